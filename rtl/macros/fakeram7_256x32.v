@@ -1,0 +1,25 @@
+// Simulation model of fakeram7_256x32, written to the pins of its LEF
+
+module fakeram7_256x32 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [31:0] wd_in,
+  output reg  [31:0] rd_out
+);
+
+  reg [31:0] mem [0:255];
+
+  // write, or registered read
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule

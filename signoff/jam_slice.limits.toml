@@ -1,0 +1,28 @@
+# Douro-JAM lane-group slice
+kind = "block"
+kit = "asap7"
+
+# planned 25,000 cells, ceiling twice that
+cells = 50000
+
+[limits]
+# the partition's share of the 3% static drop, fed at its M5 pins
+ir_drop_pct = 0.75
+
+[routing]
+top_layer = "M5"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.5
