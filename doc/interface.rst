@@ -72,8 +72,9 @@ RX contract
   for any number of beats.
 - A flit occupies 16 consecutive lane bytes from lane byte ``rx{g}_pos`` of its start beat, so it
   ends in the beat after the start beat (``rx{g}_pos`` = 0) or in the second beat after it.
-- The next flit begins either in the beat in which a flit ends, at the same ``rx{g}_pos`` (packed),
-  or in a later beat at any position.
+- The next flit begins either right after it (packed): in the beat in which the flit ends, at the
+  same ``rx{g}_pos``, or for ``rx{g}_pos`` = 0 in the next beat. Or it begins in a later beat at any
+  position. A start inside a flit is a violation.
 - All four groups show the same ``rx{g}_valid``, ``rx{g}_start``, ``rx{g}_pos`` and ``rx{g}_sds``.
   Traffic that breaks this contract is passed, but not locked (Function, Flit lock).
 
@@ -107,8 +108,11 @@ Reset clears, at every level together, the pipelines' valid bits, lock, the trac
 the expected number and the window depth, and both rule versions. The jam log's contents stay, and
 the window depth keeps them out of use. A beat that is in the pipeline at an edge at which the logic
 is held in reset is lost: its TX copy has ``tx{g}_valid`` = 0. While reset is in force, and until the
-first beat taken after it reaches TX, ``tx{g}_valid``, ``tx{g}_start``, ``tx{g}_sds`` and ``trig``
-are 0. No RX beat is taken while reset is in force.
+first beat taken after it reaches TX, ``tx{g}_valid``, ``tx{g}_start``, ``tx{g}_pos`` and
+``tx{g}_sds`` are 0, and ``trig`` is 0 until the trigger cycle of the first flit taken. A flit with a
+beat in the pipeline at an edge held in reset is lost with its trigger bits. Beats that reach TX
+before a reset takes hold carry their outgoing bytes. Only bytes of flits that a group carries whole
+are specified on TX. No RX beat is taken while reset is in force.
 
 Concurrent requests
 -------------------

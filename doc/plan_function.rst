@@ -64,8 +64,8 @@ with bit 7 of byte 0 as the highest power. There is no initial value, bit reflec
      - ``(M x^64) mod G_B``
      - 246 to 249
 
-Equivalently, bytes 0 to 245 form a codeword of ``G_A``, and bytes 0 to 241 followed by bytes 246
-to 249 form a codeword of ``G_B``. A flit passes its CRC check when both hold after FEC correction.
+Equivalently, bytes 0 to 245 form a codeword of ``G_A``, and bytes 0 to 249 with bytes 242 to 245
+taken as zero form a codeword of ``G_B``. A flit passes its CRC check when both hold after FEC correction.
 
 FEC
 ---
@@ -207,7 +207,8 @@ that hits is taken, under the version in force at the TLP's DW0.
    * - null
      - every DW of the TLP, in this flit and the following ones, becomes 00000000 (a NOP DW)
 
-A TLP whose header continues into the next flit is compared only when the next flit is the next in
+A header **spans** when any of its four compared DWs lies in the next flit (a 3-DW header at DW 56
+spans). A spanning header is compared only when the next flit is locked and the next in
 sequence (its number is one higher) and the gap before it is at most ``G`` beats (see Pipeline and
 latency). Otherwise it is passed unmatched, and trigger bit 12 pulses.
 
@@ -239,8 +240,9 @@ a TLP of exactly 5 DWs that lies wholly in one flit:
      - data of a write
 
 A message is applied only in a good flit while the tracker is framed, and only if the flit is new
-or is a replay whose record shows no earlier processing. At most the first two messages of a flit,
-in DW order, are applied. A message that is refused or ignored pulses trigger bit 13: a third or
+or is a replay whose record shows no earlier processing. The first two messages of a flit, in DW
+order, are applied or refused. A message is recognized by its DW0 (Type 74, Length 1), DW1[7:0] and
+DW2. An unknown operation is one other than 1 or 2, and an unknown field is 11 or above. A message that is refused or ignored pulses trigger bit 13: a third or
 later message, one that spans into the next flit, a write to a rule at ``RULES`` or above, an
 unknown operation or field, and a write refused as below.
 
@@ -276,7 +278,8 @@ flits since reset or since ``E`` was last reloaded, up to 511. For a good, locke
        its record is written
 
 A flit that fails takes the number one above the flit before it (its own field cannot be
-trusted). It writes a record with the rewrite part not valid, only if that number equals ``E`` (then
+trusted). A failed flit with no numbered flit before it since reset gets no number and writes
+nothing. Its record holds the carry state chosen for it, marked valid, so that its replay is framed. It writes a record with the rewrite part not valid, only if that number equals ``E`` (then
 ``E`` advances) or its record is not valid. During a replay ``E`` is not changed by a failed flit.
 Loss of lock keeps ``E``, ``W`` and the live carry. Reset clears them. The log itself is not
 cleared: ``W`` keeps every record written before reset, or before a reload, out of use.
@@ -323,11 +326,21 @@ The top watches the four groups' markers. A flit is **well formed** when all fou
 ``rx_start`` in the same beat with the same ``rx_pos``, every beat that holds a byte of the flit is
 valid in all four groups, and no group shows another ``rx_start`` before the flit's last byte except
 in the beat of that last byte at the same position. Any disagreement between groups is a violation.
-A flit is **locked** when it and the flit before it are well formed with no violation between them.
+A flit is **locked** when it and the flit before it are well formed with no violation between them,
+so the first flit after reset or after a violation is never locked. Groups disagree when
+``rx_valid`` or ``rx_start`` differ in any beat, or ``rx_pos`` or ``rx_sds`` differ in a start beat.
+An unlocked flit leaves ``E``, ``W`` and the live carry as they are.
 A flit that is not locked is not corrected, logged or rewritten, and the tracker becomes unframed.
 
 Trigger
 -------
+
+Bit 15 marks good replays only. A flit that fails during a replay raises bit 14 alone. A replay with
+a valid record repeats bits 0 to 11, the logged spanning hit included, and never raises 12 or 13.
+``W`` and the write lockout count every advance of ``E``, failed flits numbered ``E`` included.
+Writes are refused in the 511 new flits after the commit flit and accepted from the 512th. A replay
+processed live uses the active version. A replace counts as a rewrite even when the value is
+unchanged.
 
 Each bit of ``trig[15:0]`` is high for one cycle for a flit, in the flit's trigger cycle.
 

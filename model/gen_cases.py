@@ -1,0 +1,1083 @@
+#!/usr/bin/env python3
+# Bench case generator
+
+import os
+import random
+import sys
+
+import codes
+import framing
+import jam_model
+import traffic
+from framing import FLIT_DWS, TRIG_CONFIG, TRIG_FAIL, TRIG_REPLAY, TRIG_SPAN
+from traffic import (Link, Schedule, completion, config_commit, config_write, message, nops,
+                     read32, read64, type_rule, write32, write64)
+
+CASES = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+REPLACE = framing.ACTION_REPLACE
+NULL = framing.ACTION_NULL
+G = jam_model.GAP_TOLERANCE
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.schedule = Schedule(self.rng)
+        self.link = Link(self.rng, self.rng.randrange(1024))
+        self.checks = []
+        self.requirements = []
+        self.window = None
+
+    # Send flits
+    def send(self, flit, **placement):
+        return self.schedule.send(flit, **placement)
+
+    def new(self, corrupt=None, **placement):
+        number, data = self.link.next_flit()
+        if corrupt is not None:
+            data = corrupt(data)
+        return self.send((number, data), **placement)
+
+    def resend(self, number, corrupt=None, **placement):
+        data = self.link.sent[number]
+        if corrupt is not None:
+            data = corrupt(data)
+        return self.send((number, data), **placement)
+
+    def junk(self, **placement):
+        return self.send((None, self.rng.randbytes(codes.FLIT_BYTES)), **placement)
+
+    def drain(self, **placement):
+        starts = []
+        while self.link.dws:
+            starts.append(self.new(**placement))
+            placement.pop("at", None)
+            placement.pop("sds", None)
+            placement.pop("gap", None)
+        return starts
+
+    def open(self, rules):
+        """Start a data stream after reset and load the rules as version 1."""
+        self.junk(pos=0)
+        start = self.new(sds=True)
+        self.configure(rules)
+        self.link.add_whole(config_commit())
+        self.drain()
+        return start
+
+    def configure(self, rules):
+        messages = []
+        for index, rule in rules.items():
+            messages += rule.writes(index)
+        self.link.configure(messages)
+        self.drain()
+
+    # Record what the model must show
+    def expect(self, start, what, **wanted):
+        self.checks.append((start, what, wanted))
+
+    def require(self, what, test):
+        self.requirements.append((what, test))
+
+    def expect_same(self, first, second, what):
+        def test(result):
+            flits = {f.start: f for f in result.flits}
+            return flits[first].outgoing == flits[second].outgoing
+        self.require(what, test)
+
+    def replay(self, first, last, **placement):
+        starts = []
+        number = first
+        while True:
+            starts.append(self.resend(number, **placement))
+            placement = {}
+            if number == last:
+                return starts
+            number = (number + 1) % 1024
+
+    def message_flit(self, messages, filler=None):
+        """Queue one flit that holds the messages, filled up with whole quiet TLPs."""
+        link = self.link
+        link.pad_to(0)
+        for words in messages:
+            link.add(words)
+        while filler is not None:
+            tlp = filler(self.rng)
+            if link.position() == 0 or link.position() + len(tlp) > FLIT_DWS:
+                break
+            link.add(tlp)
+        link.pad_to(0)
+
+    def restart(self, jump=0, **placement):
+        """Drop the rest of the TLP stream and start a new data stream with rx_sds."""
+        self.link.discard()
+        self.link.sequence = (self.link.sequence + jump) % 1024
+        self.link.add(quiet_tlp(self.rng))
+        return self.new(sds=True, **placement)
+
+    def reset_into(self, length, make, offset=1):
+        """Assert rst_n in mid-flit while traffic goes on, and start a flit at the first beat taken."""
+        schedule = self.schedule
+        cycle = schedule.last[0] + offset
+        first = schedule.reset(cycle, length)
+        while schedule.base() + 2 < first:
+            self.traffic(1, make)
+        return first
+
+    def flits_numbered(self, starts):
+        numbers = {flit["start"]: flit["number"] for flit in self.schedule.flits}
+        return [numbers[start] for start in starts]
+
+    def compare(self, original, again):
+        self.expect_same(original, again, "flit at %d replayed at %d unchanged" % (original, again))
+
+    def traffic(self, count, make, **placement):
+        starts = []
+        for _ in range(count):
+            while len(self.link.dws) < FLIT_DWS:
+                self.link.add(make(self.rng))
+            starts.append(self.new(**placement))
+            placement = {}
+        return starts
+
+    def finish(self, workload=False):
+        lines = self.schedule.render()
+        cycles = jam_model.parse_rx(lines)
+        result = jam_model.run(cycles)
+        flits = {f.start: f for f in result.flits}
+
+        # Write the three case files
+        info = [len(lines), int(workload), 0, 0, 0, 0, 0, 0]
+        if self.window:
+            info[2], info[3] = self.window
+        base = os.path.join(CASES, self.name)
+        with open(base + ".rx.hex", "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        with open(base + ".tx.hex", "w") as handle:
+            handle.write("\n".join(jam_model.format_tx(word) for word in result.tx) + "\n")
+        with open(base + ".info.hex", "w") as handle:
+            handle.write("\n".join("%08x" % value for value in info) + "\n")
+        # Check the case against the model
+        errors = []
+        for cycle, note in result.notes:
+            errors.append("cycle %d: %s" % (cycle, note))
+        for start, what, wanted in self.checks:
+            flit = flits.get(start)
+            if flit is None:
+                errors.append("%s: no flit at cycle %d" % (what, start))
+                continue
+            got = observe(flit)
+            for key, value in wanted.items():
+                if key == "trig_has":
+                    ok = got["trig"] & value == value
+                elif key == "trig_not":
+                    ok = got["trig"] & value == 0
+                else:
+                    ok = got[key] == value
+                if not ok:
+                    errors.append("%s (cycle %d): %s is %r, wanted %r" % (what, start, key, got.get(key), value))
+        for what, test in self.requirements:
+            if not test(result):
+                errors.append("not shown: %s" % what)
+        if errors:
+            for error in errors:
+                print("gen_cases: %s: %s" % (self.name, error))
+            raise SystemExit("gen_cases: %s does not do what it claims" % self.name)
+
+        verify_tx(self.name, lines, result)
+        summarize(self.name, lines, result)
+        return result
+
+
+def verify_tx(name, lines, result):
+    """Read every locked flit back from the TX lines and check its bytes and codes."""
+    count = len(lines)
+    checked = 0
+    for flit in result.flits:
+        if not flit.locked or flit.start + jam_model.LATENCY + 2 >= count:
+            continue
+        if any(flit.start + i in result.reset_edges for i in range(jam_model.LATENCY + 3)):
+            continue
+        sent = bytearray(codes.FLIT_BYTES)
+        received = bytearray(codes.FLIT_BYTES)
+        for byte in range(codes.FLIT_BYTES):
+            beat, place, group = jam_model.lane_place(flit.start, flit.pos, byte)
+            word = result.tx[beat + jam_model.LATENCY]
+            if not (word >> (jam_model.MASK_BIT + 32 * group + place)) & 1:
+                raise SystemExit("gen_cases: %s: byte %d of the flit at %d is not compared" % (name, byte, flit.start))
+            sent[byte] = (word >> (256 * group + 8 * place)) & 0xFF
+            received[byte] = int(lines[beat][-2 * (32 * group + place) - 2:][:2], 16)
+        if flit.outgoing is not None:
+            good, _, status = codes.check(sent)
+            if not good or status != ["clean"] * 3:
+                raise SystemExit("gen_cases: %s: rewritten flit at %d leaves with bad codes" % (name, flit.start))
+        elif sent != received:
+            raise SystemExit("gen_cases: %s: flit at %d is changed but not rewritten" % (name, flit.start))
+        checked += 1
+    print("gen_cases: %-14s %d flits read back from TX" % (name, checked))
+
+
+def observe(flit):
+    outcome = flit.outcome
+    return {
+        "locked": flit.locked,
+        "good": flit.good,
+        "number": flit.number,
+        "kind": outcome.kind if outcome else None,
+        "source": outcome.carry_source if outcome else None,
+        "rewritten": flit.outgoing is not None,
+        "trig": flit.trig if flit.trig_shown else 0,
+        "hits": len(outcome.frame.hits) if outcome and outcome.frame else 0,
+        "outgoing": flit.outgoing,
+    }
+
+
+def summarize(name, lines, result):
+    flits = result.flits
+    locked = [f for f in flits if f.locked]
+    counts = {
+        "flits": len(flits),
+        "locked": len(locked),
+        "failed": sum(not f.good for f in locked),
+        "fixed": sum(1 for f in locked if f.status and "fixed" in f.status),
+        "replays": sum(1 for f in locked if f.outcome.kind == "replay"),
+        "framed": sum(1 for f in locked if f.outcome.framed),
+        "rewritten": sum(f.outgoing is not None for f in flits),
+    }
+    bits = [0] * 16
+    for word in result.tx:
+        trig = (word >> jam_model.TRIG_BIT) & 0xFFFF
+        for bit in range(16):
+            bits[bit] += trig >> bit & 1
+    print("gen_cases: %-14s %6d cycles  %s" % (name, len(lines), "  ".join("%s %d" % item for item in counts.items())))
+    print("gen_cases: %-14s trig bits %s" % ("", " ".join("%d:%d" % (b, n) for b, n in enumerate(bits) if n)))
+
+
+def standard_rules():
+    return {
+        0: type_rule(traffic.TYPE_READ32, REPLACE, 2, 0, 0x00000AB0, 0x0000FFF0,
+                     extra_value=(0, 0, 0xA0000000, 0), extra_mask=(0, 0, 0xFFFF0000, 0)),
+        1: type_rule(traffic.TYPE_WRITE32, NULL, 0, 1,
+                     extra_value=(0, 0, 0xB0000000, 0), extra_mask=(0, 0, 0xFFFF0000, 0)),
+        2: type_rule(traffic.TYPE_MESSAGE, 0, 0, 2, extra_value=(0, 0x50, 0, 0), extra_mask=(0, 0xFF, 0, 0)),
+        3: type_rule(traffic.TYPE_READ64, REPLACE, 3, 3, 0xC5C50000, 0xFFFF0000,
+                     extra_value=(0, 0, 0, 0xC0000000), extra_mask=(0, 0, 0, 0xFFFF0000)),
+        4: type_rule(traffic.TYPE_COMPLETION_DATA, REPLACE, 4, 4, 0x12345678, 0xFFFFFFFF,
+                     extra_value=(0, 0, 0x7700, 0), extra_mask=(0, 0, 0xFF00, 0)),
+    }
+
+
+def payload(rng, count):
+    return [rng.getrandbits(32) for _ in range(count)]
+
+
+# Background TLPs that no standard rule hits
+def quiet_tlp(rng):
+    choice = rng.randrange(5)
+    if choice == 0:
+        return read32(0x10000000 | rng.getrandbits(20) << 2, rng.randrange(256), rng.randrange(1, 64))
+    if choice == 1:
+        return read64(0x0000000400000000 | rng.getrandbits(24) << 2, rng.randrange(256), rng.randrange(1, 64))
+    if choice == 2:
+        return write32(0x20000000 | rng.getrandbits(20) << 2, payload(rng, rng.randrange(1, 24)))
+    if choice == 3:
+        return completion(rng.randrange(0x70), payload(rng, rng.randrange(1, 16)))
+    return message(0x20 + rng.randrange(16))
+
+
+def hit_tlp(rng, rule):
+    if rule == 0:
+        return read32(0xA0000000 | rng.getrandbits(14) << 2, rng.randrange(256), 4)
+    if rule == 1:
+        return write32(0xB0000000 | rng.getrandbits(14) << 2, payload(rng, rng.randrange(1, 40)))
+    if rule == 2:
+        return message(0x50)
+    if rule == 3:
+        return read64(0x00000001C0000000 | rng.getrandbits(14) << 2, rng.randrange(256), 8)
+    return completion(0x77, payload(rng, rng.randrange(5, 20)))
+
+
+def random_rules():
+    rules = standard_rules()
+    rules[5] = type_rule(traffic.TYPE_WRITE64, REPLACE, 9, 5, 0x5A005A00, 0xFF00FF00,
+                         extra_value=(0, 0, 0x5, 0), extra_mask=(0, 0, 0xFFFFFFFF, 0))
+    rules[6] = type_rule(traffic.TYPE_COMPLETION_DATA, REPLACE, 15, 11, 0xFFFFFFFF, 0x0000FFFF,
+                         extra_value=(0, 0, 0x6600, 0), extra_mask=(0, 0, 0xFF00, 0))
+    rules[7] = type_rule(traffic.TYPE_MESSAGE, NULL, 0, 7, extra_value=(0, 0x50, 0, 0), extra_mask=(0, 0xF0, 0, 0))
+    return rules
+
+
+def random_hit(rng, rule):
+    if rule == 5:
+        return write64(0x0000000500000000 | rng.getrandbits(20) << 2, payload(rng, rng.randrange(1, 30)))
+    if rule == 6:
+        return completion(0x66, payload(rng, rng.randrange(1, 24)))
+    if rule == 7:
+        return message(0x51 + rng.randrange(15))
+    return hit_tlp(rng, rule)
+
+
+def random_tlp(rng):
+    draw = rng.random()
+    if draw < 0.3:
+        return random_hit(rng, rng.randrange(8))
+    if draw < 0.38:
+        return nops(rng.randrange(1, 4))
+    if draw < 0.41:
+        address = rng.choice((0xB0000000, 0x20000000)) | rng.getrandbits(14) << 2
+        return write32(address, payload(rng, rng.choice((256, 511, 1024, rng.randrange(100, 1024)))))
+    return quiet_tlp(rng)
+
+
+def slices_touched(result, kind):
+    touched = set()
+    for flit in result.flits:
+        frame = flit.outcome.frame if flit.outcome else None
+        if frame is None or flit.outgoing is None:
+            continue
+        for index, operation in enumerate(frame.operations):
+            if operation is not None and (operation == framing.NULL) == (kind == "null"):
+                touched.add(index % 4)
+    return touched
+
+
+def trig_seen(result, bit):
+    return any((word >> (jam_model.TRIG_BIT + bit)) & 1 for word in result.tx)
+
+
+def run_random():
+    case = Case("random", 202)
+    rng = case.rng
+    link = case.link
+    case.open(random_rules())
+
+    # Send new flits with errors, and replay after each failure
+    pos = 0
+    nak = None
+    last_new = None
+    previous_crossing = False
+    for _ in range(1900):
+        gap = 0 if rng.random() < 0.85 else rng.choice((1, 2, 3, 4, 5, 6, 9))
+        if (gap or pos == 0) and rng.random() < 0.25:
+            pos = rng.randrange(8)
+        placement = {"gap": gap, "pos": pos, "valid_gap": gap > 0 and rng.random() < 0.3}
+        if nak is not None and nak[0] == 0:
+            first = nak[1]
+            number = first
+            while True:
+                data = link.sent[number]
+                if rng.random() < 0.06:
+                    data = traffic.correctable(data, rng, rng.sample((0, 1, 2), rng.randrange(1, 4)))
+                case.send((number, data), **placement)
+                placement = {}
+                if number == last_new:
+                    break
+                number = (number + 1) % 1024
+            previous_crossing = link.crossing[last_new]
+            nak = None
+            continue
+        while link.pending() < 2:
+            link.add(random_tlp(rng))
+        number, data = link.next_flit()
+        draw = rng.random()
+        if draw < 0.06:
+            data = traffic.correctable(data, rng, rng.sample((0, 1, 2), rng.randrange(1, 4)))
+        elif draw < 0.09 and not previous_crossing:
+            if draw < 0.075:
+                data = traffic.uncorrectable(data, rng.randrange(codes.FLIT_BYTES - 3), rng.randrange(1, 256))
+            else:
+                data = traffic.crc_error(data, rng.randrange(250), 1 << rng.randrange(8))
+            if nak is None:
+                nak = [rng.randrange(1, 4), number]
+        elif nak is not None:
+            nak[0] -= 1
+        case.send((number, data), **placement)
+        last_new = number
+        previous_crossing = link.crossing[number]
+    case.schedule.idle(8)
+
+    case.require("replace on all four slices", lambda r: slices_touched(r, "replace") == {0, 1, 2, 3})
+    case.require("null on all four slices", lambda r: slices_touched(r, "null") == {0, 1, 2, 3})
+    for bit in (0, 1, 2, 3, 4, 5, 7, 11, TRIG_SPAN, TRIG_FAIL, TRIG_REPLAY):
+        case.require("trigger bit %d" % bit, lambda r, bit=bit: trig_seen(r, bit))
+    return case.finish()
+
+
+def replay_rules():
+    rules = standard_rules()
+    rules[5] = type_rule(traffic.TYPE_READ32, NULL, 0, 6,
+                         extra_value=(0, 0, 0xD0000000, 0), extra_mask=(0, 0, 0xFFFF0000, 0))
+    return rules
+
+
+def busy_tlp(rng):
+    if rng.random() < 0.35:
+        return hit_tlp(rng, rng.randrange(5))
+    return quiet_tlp(rng)
+
+
+def run_replay():
+    case = Case("replay", 303)
+    rng = case.rng
+    link = case.link
+    link.sequence = 984
+    case.open(replay_rules())
+
+    # Replay after a NAK
+    starts = case.traffic(6, busy_tlp)
+    first = case.flits_numbered(starts)
+    replayed = case.replay(first[2], first[5], gap=3)
+    for original, again in zip(starts[2:], replayed):
+        case.expect(again, "replay after NAK", kind="replay", trig_has=1 << TRIG_REPLAY)
+        case.compare(original, again)
+
+    # Replay across the sequence-number wrap
+    while link.sequence != 1020:
+        case.traffic(1, busy_tlp)
+    starts = case.traffic(8, busy_tlp)
+    replayed = case.replay(1020, 3, gap=1)
+    for original, again in zip(starts, replayed):
+        case.expect(again, "replay across the wrap", kind="replay", source="log")
+        case.compare(original, again)
+    case.traffic(3, busy_tlp)
+
+    # Review case R4: a replay framed by its logged carry
+    case.drain()
+    link.add(quiet_tlp(rng))
+    link.pad_to(30)
+    link.add(write32(0xB0000100, payload(rng, 36)))
+    for rule in (0, 3, 0, 4):
+        link.add(hit_tlp(rng, rule))
+    link.pad_to(0)
+    flit_a = case.new(gap=2)
+    s = link.sequence
+    starts = [case.new()]
+    link.add(quiet_tlp(rng))
+    starts += [case.new(), case.new()]
+    link.pad_to(20)
+    link.add(write32(0xB0000200, payload(rng, 76)))
+    starts.append(case.new())
+    replayed = case.replay(s, (s + 3) % 1024)
+    case.expect(flit_a, "R4 TLP A nulled from here", rewritten=True, trig=1 << 1)
+    case.expect(replayed[0], "R4 replay of s framed from the log", source="log", rewritten=True)
+    for original, again in zip(starts, replayed):
+        case.compare(original, again)
+    tail = case.new()
+    case.expect(tail, "R4 TLP C tail after the replay", source="live", rewritten=True)
+    case.drain()
+
+    # Review case R5: twelve rewrites in one flit, replayed
+    for index in range(12):
+        if index % 3 == 2:
+            link.add(read32(0xA0000000 | index << 4, index, 1))
+        else:
+            link.add(read32(0xD0000000 | index << 4, index, 1))
+        link.add(nops(1))
+    link.add(quiet_tlp(rng))
+    busy = case.new(gap=1)
+    number = case.flits_numbered([busy])[0]
+    case.traffic(2, busy_tlp)
+    case.drain()
+    again = case.replay(number, (link.sequence - 1) % 1024, gap=2)[0]
+    case.expect(busy, "R5 flit with twelve rewrites", rewritten=True, hits=12, trig=(1 << 6) | 1)
+    case.expect(again, "R5 replay", kind="replay", source="log", hits=12, trig=(1 << 6) | 1 | 1 << TRIG_REPLAY)
+    case.compare(busy, again)
+
+    # Review case R7: more than 1,024 flits, a gap and a loss of lock
+    case.traffic(1100, busy_tlp)
+    expected = link.sequence
+    case.schedule.idle(6)
+    case.junk(pos=2, faults=[(1, group, "valid", 0) for group in range(4)])
+    case.junk(gap=3)
+    behind = [case.resend((expected + 3 + i) % 1024) for i in range(4)]
+    case.expect(behind[0], "R7 flit 1,021 behind reloads E", kind="reload", rewritten=False, trig=0)
+    for start in behind[1:]:
+        case.expect(start, "R7 flits after it are new", kind="new", rewritten=False, trig=0)
+    def stale_records(result):
+        numbers = {f.number for f in result.flits if f.start in behind}
+        return any(f.outgoing is not None and f.number in numbers for f in result.flits if f.start < behind[0])
+    case.require("R7 records 1,024 back hold rewrites", stale_records)
+    link.sequence = (expected + 7) % 1024
+    case.drain()
+    fresh = case.traffic(12, busy_tlp, sds=True, gap=2)
+    case.require("R7 rewrites resume after rx_sds", lambda r: any(
+        f.outgoing is not None for f in r.flits if f.start in fresh))
+    case.schedule.idle(8)
+    return case.finish()
+
+
+def run_config():
+    case = Case("config", 404)
+    rng = case.rng
+    link = case.link
+    rules = standard_rules()
+
+    # Stream traffic before any rule is loaded
+    case.junk(pos=0)
+    case.traffic(1, busy_tlp, sds=True)
+    case.traffic(8, busy_tlp)
+    case.drain()
+
+    # Load version 1 in mid-traffic, two messages a flit
+    messages = []
+    for index, rule in rules.items():
+        messages += rule.writes(index)
+    for first in range(0, len(messages), 2):
+        case.message_flit(messages[first:first + 2], quiet_tlp)
+        link.add(quiet_tlp(rng))
+        start = case.drain()[0]
+        case.expect(start, "write to the inactive version", trig=0, rewritten=False)
+    case.traffic(2, busy_tlp)
+    case.drain()
+
+    # Refuse or ignore bad messages
+    third = config_write(4, framing.FIELD_REPLACE_VALUE, 0xBADBAD00)
+    refused = (
+        ("three messages, the third ignored", [config_write(4, 9, 0x12345678), config_write(4, 10, 0xFFFFFFFF), third]),
+        ("write to a rule at RULES", [config_write(8, 0, 0)]),
+        ("unknown field", [config_write(1, 11, 0)]),
+        ("unknown operation", [config_write(1, 0, 0)[:3] + [3 << 28, 0]]),
+    )
+    for what, words in refused:
+        case.message_flit(words, quiet_tlp)
+        start = case.drain()[0]
+        case.expect(start, what, trig=1 << TRIG_CONFIG, rewritten=False)
+    link.pad_to(55)
+    link.add(config_write(0, framing.FIELD_REPLACE_VALUE, 0x0000F0F0))
+    link.add(quiet_tlp(rng))
+    starts = case.drain()
+    case.expect(starts[0], "message that spans into the next flit", trig=1 << TRIG_CONFIG)
+
+    # Commit in a flit that fails its CRC, with a spanning header after the commit
+    case.traffic(3, busy_tlp)
+    case.drain()
+    before = case.traffic(1, lambda r: hit_tlp(r, rng.randrange(5)))[0]
+    case.drain()
+    link.add(config_commit())
+    link.add(hit_tlp(rng, 0))
+    link.pad_to(57)
+    link.add(hit_tlp(rng, 3))
+    link.add(quiet_tlp(rng))
+    commit_number = link.sequence
+    failed = case.new(corrupt=lambda data: traffic.crc_error(data, 33))
+    unframed = case.traffic(2, busy_tlp)
+    replayed = case.replay(commit_number, (commit_number + 2) % 1024, gap=1)
+    case.expect(failed, "S1 commit in a failed flit", good=False, trig=1 << TRIG_FAIL)
+    for start in unframed:
+        case.expect(start, "S1 flits after the failure stay unframed", source="unframed", rewritten=False)
+    case.expect(replayed[0], "S1 commit applied in the good replay", source="log carry", trig_has=1 << TRIG_REPLAY)
+    case.expect(replayed[1], "R8 spanning header compared under the old version", source="live", rewritten=True)
+    case.require("R8 header across the commit keeps the old version", lambda r: not (
+        {f.start: f for f in r.flits}[replayed[0]].trig & (1 << 3)))
+
+    # Refuse a write within 511 flits of the commit
+    case.traffic(2, busy_tlp)
+    case.drain()
+    case.message_flit([config_write(0, framing.FIELD_REPLACE_VALUE, 0x00000F00)], quiet_tlp)
+    start = case.drain()[0]
+    case.expect(start, "write 3 flits after the commit is refused", trig=1 << TRIG_CONFIG)
+
+    # Replay once more: the commit stays applied once, older flits keep version 0
+    case.traffic(3, busy_tlp)
+    case.drain()
+    last = (link.sequence - 1) % 1024
+    first = case.flits_numbered([before])[0]
+    again = case.replay(first, last, gap=2)
+    case.expect(again[0], "R8 replay logged under version 0", kind="replay", source="log", rewritten=False)
+    case.compare(before, again[0])
+    case.expect(again[1], "S1 commit not applied twice", kind="replay", source="log")
+    later = case.traffic(4, busy_tlp)
+    case.require("version 1 still active after the second replay", lambda r: any(
+        f.outgoing is not None for f in r.flits if f.start in later))
+
+    # Let 511 new flits pass, then load version 0 with other values
+    case.traffic(515, busy_tlp)
+    case.drain()
+    second = standard_rules()
+    second[3] = type_rule(traffic.TYPE_READ64, REPLACE, 3, 9, 0x3C3C0000, 0xFFFF0000,
+                          extra_value=(0, 0, 0, 0xC0000000), extra_mask=(0, 0, 0, 0xFFFF0000))
+    messages = []
+    for index, rule in second.items():
+        writes = rule.writes(index)
+        if index == 0:
+            del writes[framing.FIELD_REPLACE_VALUE]
+        messages += writes
+    for first in range(0, len(messages), 2):
+        case.message_flit(messages[first:first + 2], quiet_tlp)
+    starts = case.drain()
+    for start in starts:
+        case.expect(start, "write after the lockout is accepted", trig=0)
+
+    # Commit between the two parts of a spanning header
+    case.traffic(2, busy_tlp)
+    case.drain()
+    link.add(config_commit())
+    link.pad_to(57)
+    link.add(read64(0x00000001C0001230, 0x42, 8))
+    link.add(hit_tlp(rng, 3))
+    commit = case.new()
+    carried = case.new()
+    case.expect(commit, "R8 commit with a spanning header", trig=1 << 3)
+    case.expect(carried, "R8 carried replace uses the old version", rewritten=True, trig_has=1 << 9)
+
+    def old_value(result):
+        flit = {f.start: f for f in result.flits}[carried]
+        return codes.flit_dw(flit.outgoing, 1) >> 16 == 0xC5C5
+    case.require("R8 carried replace value from version 1", old_value)
+
+    # Replay across the second commit
+    case.traffic(4, busy_tlp)
+    case.drain()
+    first = case.flits_numbered([commit])[0] - 2
+    again = case.replay(first % 1024, (link.sequence - 1) % 1024, gap=1)
+    case.expect(again[2], "R8 replay of the commit flit", source="log", trig=1 << 3 | 1 << TRIG_REPLAY)
+    case.expect(again[3], "R8 replay of the carried replace", source="log", rewritten=True)
+    case.compare(commit, again[2])
+    case.compare(carried, again[3])
+    case.traffic(6, busy_tlp)
+    case.schedule.idle(8)
+    return case.finish()
+
+
+def run_lock():
+    case = Case("lock", 505)
+    rng = case.rng
+    link = case.link
+    case.open(standard_rules())
+    case.traffic(10, busy_tlp)
+    case.drain()
+
+    # Groups disagree on rx_pos, then the link retrains with its numbers continuing
+    link.pad_to(40)
+    link.add(write32(0xB0000300, payload(rng, 40)))
+    case.new()
+    case.junk(gap=3, pos=0, faults=[(0, 2, "pos", 3)])
+    case.junk(gap=1)
+    start = case.new(sds=True, gap=2)
+    case.expect(start, "retrain takes the live carry", source="live", kind="new", rewritten=True)
+    case.traffic(6, busy_tlp)
+    case.drain()
+
+    # One group starts a beat late, then a new stream starts afresh
+    case.junk(gap=2, faults=[(0, 1, "start", 0), (1, 1, "start", 1)])
+    case.junk(gap=3)
+    link.discard()
+    link.sequence = (link.sequence + 300) % 1024
+    start = case.traffic(1, busy_tlp, sds=True)[0]
+    case.expect(start, "fresh stream after a late rx_start", source="sds", kind="reload")
+    case.traffic(6, busy_tlp)
+    case.drain()
+
+    # One group misses rx_start, and the numbers simply continue
+    case.junk(gap=1, pos=4, faults=[(0, 3, "start", 0)])
+    case.junk(gap=1)
+    start = case.traffic(1, busy_tlp, gap=1)[0]
+    case.expect(start, "stream continues after a missing rx_start", source="live", kind="new")
+    case.traffic(6, busy_tlp)
+    case.drain()
+
+    # rx_valid drops inside a flit of the stream
+    dropped = case.new(gap=2, pos=3, faults=[(1, group, "valid", 0) for group in range(4)])
+    unlocked = case.new()
+    case.expect(dropped, "rx_valid low inside a flit", locked=False)
+    case.expect(unlocked, "flit after a malformed one", locked=False)
+    for start in case.traffic(3, busy_tlp):
+        case.expect(start, "stream after the lost flits", source="unframed", rewritten=False)
+    case.drain()
+    start = case.traffic(1, busy_tlp, sds=True, gap=1)[0]
+    case.expect(start, "retrain with no live carry", source="sds", kind="new")
+    case.traffic(6, busy_tlp)
+    case.drain()
+
+    # Review case R6: uncorrectable error in a Length field
+    link.add(read32(0x10000100, 1, 4))
+    link.pad_to(10)
+    link.add(write32(0x20000040, payload(rng, 20)))
+    for rule in (0, 3, 4):
+        link.add(hit_tlp(rng, rule))
+    s = link.sequence
+    failed = case.new(corrupt=lambda data: traffic.uncorrectable(data, 43, 0x03), gap=1)
+    following = case.traffic(3, busy_tlp)
+    case.expect(failed, "R6 Length field error", good=False, trig=1 << TRIG_FAIL)
+    for start in following:
+        case.expect(start, "R6 good flits after it are not rewritten", source="unframed", rewritten=False)
+    case.drain()
+    last = (link.sequence - 1) % 1024
+    replayed = case.replay(s, last, gap=2)
+    case.expect(replayed[0], "R6 replay framed from the logged carry", source="log carry", rewritten=True)
+    for start in replayed[1:4]:
+        case.expect(start, "R6 replayed flits reframed", source="live", rewritten=True)
+    case.traffic(10, busy_tlp)
+    case.schedule.idle(8)
+    return case.finish()
+
+
+def run_gaps():
+    case = Case("gaps", 606)
+    rng = case.rng
+    link = case.link
+    case.open(standard_rules())
+    case.traffic(6, busy_tlp)
+    case.drain()
+
+    # Review case R3: spanning headers at gaps around G
+    spanning = (
+        ("4-DW read at DW 57, replace in the next flit", 57, lambda: read64(0x00000001C0000010, 7, 8), 3,
+         False, True),
+        ("write at DW 57, null into the next flit", 57, lambda: write32(0xB0000010, payload(rng, 12)), 1,
+         True, True),
+        ("3-DW read at DW 56, compare window into the next flit", 56, lambda: read32(0xA0000010, 9, 4), 0,
+         True, False),
+    )
+    for what, position, make, rule, head_rewritten, carried in spanning:
+        for gap in range(0, G + 3):
+            pos = rng.randrange(8) if gap else 0
+            link.add(read32(0x10000000, 1, 2))
+            link.pad_to(position)
+            link.add(make())
+            link.add(read32(0x10000200, 2, 2))
+            link.pad_to(0)
+            head = case.new(gap=3, pos=pos, valid_gap=gap % 2 == 1)
+            tail = case.new(gap=gap, pos=rng.randrange(8) if gap else None, valid_gap=gap % 2 == 0)
+            label = "%s, gap %d" % (what, gap)
+            if gap <= G:
+                case.expect(head, label, trig=1 << rule, rewritten=head_rewritten)
+                case.expect(tail, label + ", tail", rewritten=carried, trig=0)
+            else:
+                case.expect(head, label, trig=1 << TRIG_SPAN, rewritten=False)
+                case.expect(tail, label + ", tail", rewritten=False, trig=0)
+
+    # Odd gaps shift the flit phase while replays run
+    gaps = [1, 0, 3, 0, 1, 1, 5, 0, 3]
+    for round_index in range(6):
+        starts = [case.traffic(1, busy_tlp, gap=gaps[(round_index + i) % len(gaps)])[0] for i in range(5)]
+        numbers = case.flits_numbered(starts)
+        depth = rng.randrange(1, 5)
+        placement = {"gap": gaps[round_index % len(gaps)]}
+        number = numbers[-depth]
+        for index in range(depth):
+            again = case.resend((number + index) % 1024, **placement)
+            placement = {"gap": gaps[(round_index + index + 2) % len(gaps)]}
+            case.expect(again, "replay with odd gaps", kind="replay", source="log")
+            case.compare(starts[5 - depth + index], again)
+    case.traffic(6, busy_tlp, gap=1)
+    case.drain()
+    case.schedule.idle(8)
+    return case.finish()
+
+
+def run_reset():
+    case = Case("reset", 707)
+    rng = case.rng
+    link = case.link
+    case.open(random_rules())
+    case.traffic(40, random_tlp)
+    case.drain()
+    starts = case.traffic(6, busy_tlp)
+    case.replay(case.flits_numbered(starts)[2], (link.sequence - 1) % 1024, gap=1)
+    case.traffic(12, random_tlp, gap=1)
+
+    # Minimum reset in mid-traffic, first beat taken starts a flit
+    first = case.reset_into(4, random_tlp)
+    start = case.new(at=first)
+    case.expect(start, "first flit after reset is taken, not locked", locked=False)
+    for start in case.traffic(4, busy_tlp):
+        case.expect(start, "stream after reset is unframed", source="unframed", rewritten=False, trig=0)
+    case.drain()
+    case.restart(jump=0, gap=1)
+    case.configure(random_rules())
+    case.link.add_whole(config_commit())
+    case.drain()
+    case.traffic(30, random_tlp)
+    case.drain()
+
+    # Reset inside a long nulled TLP
+    link.pad_to(20)
+    link.add(write32(0xB0000400, payload(rng, 1024)))
+    head = case.new(gap=1)
+    case.expect(head, "long TLP nulled from its header", rewritten=True)
+    for start in case.traffic(12, busy_tlp):
+        case.expect(start, "long TLP nulled before reset", source="live", rewritten=True)
+    first = case.reset_into(4, busy_tlp, offset=2)
+    case.new(at=first)
+    for start in case.traffic(8, busy_tlp):
+        case.expect(start, "long TLP after reset is not nulled", source="unframed", rewritten=False)
+    case.drain()
+    case.restart(jump=40, gap=2)
+    case.configure(standard_rules())
+    case.link.add_whole(config_commit())
+    case.drain()
+    later = case.traffic(20, busy_tlp)
+    case.require("rules work again after the second reset", lambda r: any(
+        f.outgoing is not None for f in r.flits if f.start in later))
+    case.drain()
+
+    # Longer reset, traffic stops and starts again
+    case.traffic(10, random_tlp, gap=1)
+    first = case.reset_into(37, random_tlp)
+    case.schedule.idle(first - case.schedule.end_beat() + 3)
+    case.junk(pos=3)
+    case.restart(jump=500, gap=2, pos=3)
+    case.configure(random_rules())
+    case.link.add_whole(config_commit())
+    case.drain()
+    later = case.traffic(40, random_tlp)
+    case.require("rules work again after the long reset", lambda r: any(
+        f.outgoing is not None for f in r.flits if f.start in later))
+    case.drain()
+    case.schedule.idle(8)
+    return case.finish()
+
+
+def run_dense():
+    case = Case("dense", 808)
+    rng = case.rng
+    link = case.link
+    rules = {
+        0: type_rule(traffic.TYPE_READ32, REPLACE, 1, 0, 0x0000EE00, 0x0000FF00,
+                     extra_value=(0, 0, 0xE0000000, 0), extra_mask=(0, 0, 0xF0000000, 0)),
+        1: type_rule(traffic.TYPE_READ64, REPLACE, 3, 1, 0x00000DD0, 0x00000FF0,
+                     extra_value=(0, 0, 0x0000000E, 0), extra_mask=(0, 0, 0xFFFFFFFF, 0)),
+    }
+    case.open(rules)
+    case.traffic(2, quiet_tlp)
+    case.drain()
+
+    def short_read(rng, wide):
+        if wide:
+            return read64(0x0000000E00000000 | rng.getrandbits(20) << 4, rng.randrange(256), rng.randrange(1, 32))
+        return read32(0xE0000000 | rng.getrandbits(20) << 4, rng.randrange(256), rng.randrange(1, 32))
+
+    # Review case R1: back-to-back short reads, every one matched
+    patterns = (lambda r: False, lambda r: True, lambda r: r.random() < 0.5)
+    dense = []
+    total = 0
+    for wide in patterns:
+        link.add(nops(1 + rng.randrange(2)))
+        for _ in range(15 * FLIT_DWS // 3):
+            tlp = short_read(rng, wide(rng))
+            link.add(tlp)
+            total += 1
+        dense += case.drain(gap=2)
+    case.require("R1 every dense header matched", lambda r: sum(
+        len(f.outcome.frame.hits) for f in r.flits if f.start in dense) == total)
+
+    # Review case R2: a correctable error in each half of a matching flit
+    link.add(nops(2))
+    for _ in range(FLIT_DWS // 3):
+        link.add(short_read(rng, False))
+    link.pad_to(0)
+
+    def both_halves(data):
+        return traffic.byte_error(traffic.byte_error(data, 20, 0x5A), 168, 0x81)
+    fixed = case.new(corrupt=both_halves, gap=3)
+    case.expect(fixed, "R2 errors in both halves corrected before the compare", rewritten=True, hits=19)
+    case.require("R2 both codewords corrected", lambda r: {f.start: f for f in r.flits}[fixed].status.count("fixed") == 2)
+    case.traffic(4, lambda r: short_read(r, r.random() < 0.5), pos=6, gap=1)
+    case.drain()
+    case.schedule.idle(8)
+    return case.finish()
+
+
+def workload_tlp(rng):
+    draw = rng.random()
+    tag = rng.randrange(256)
+    if draw < 0.2:
+        return read32(0x80000000 | rng.getrandbits(18) << 6, tag, rng.choice((8, 16, 32)))
+    if draw < 0.35:
+        return read64(0x0000002000000000 | rng.getrandbits(28) << 6, tag, rng.choice((16, 32)))
+    if draw < 0.6:
+        return write64(0x0000002000000000 | rng.getrandbits(28) << 6, payload(rng, rng.choice((8, 16, 16, 32, 64))))
+    if draw < 0.9:
+        return completion(tag, payload(rng, rng.choice((8, 16, 32))))
+    if draw < 0.95:
+        return message(rng.choice((0x50, 0x20, 0x7E)))
+    return nops(1)
+
+
+def run_workload():
+    case = Case("workload", 909)
+    rules = {
+        0: type_rule(traffic.TYPE_READ32, REPLACE, 1, 0, 0x00005A00, 0x0000FF00,
+                     extra_value=(0, 0, 0x80000000, 0), extra_mask=(0, 0, 0xFF0000C0, 0)),
+        1: type_rule(traffic.TYPE_MESSAGE, 0, 0, 1, extra_value=(0, 0x50, 0, 0), extra_mask=(0, 0xFF, 0, 0)),
+        2: type_rule(traffic.TYPE_COMPLETION_DATA, REPLACE, 3, 2, 0xCAFEF00D, 0xFFFFFFFF,
+                     extra_value=(0, 0, 0x00000700, 0), extra_mask=(0, 0, 0x00000F00, 0)),
+        3: type_rule(traffic.TYPE_WRITE64, NULL, 0, 3,
+                     extra_value=(0, 0, 0x20, 0x00000FC0), extra_mask=(0, 0, 0xFFFFFFFF, 0x00000FC0)),
+    }
+    case.open(rules)
+    case.traffic(4, workload_tlp)
+
+    # Sustained packed traffic, one flit every two cycles
+    packed = case.traffic(640, workload_tlp)
+    case.window = (packed[0] + jam_model.LATENCY, packed[-1] + 1 + jam_model.LATENCY)
+    case.require("workload has rewrites", lambda r: sum(
+        f.outgoing is not None for f in r.flits if f.start in packed) > 20)
+    case.drain()
+    case.schedule.idle(8)
+    return case.finish(workload=True)
+
+
+def run_failed_replay():
+    case = Case("failed_replay", 1010)
+    rng = case.rng
+    link = case.link
+    case.open(standard_rules())
+    warm = case.traffic(30, busy_tlp)
+    case.drain()
+
+    # A replay whose record was never written since reset
+    never = (case.flits_numbered(warm[:1])[0] - 100) % 1024
+    resume = link.sequence
+    link.sequence = never
+    link.add(busy_tlp(rng))
+    start = case.new(gap=2)
+    link.sequence = resume
+    case.expect(start, "replay of a record never written", kind="replay", source="unframed",
+                rewritten=False, trig=1 << TRIG_REPLAY)
+    case.restart(gap=1)
+    case.traffic(6, busy_tlp)
+    case.drain()
+
+    # A replay right after its flit, while the record write is in flight
+    for rule in (0, 3, 1):
+        link.add(hit_tlp(rng, rule))
+    link.pad_to(0)
+    fresh = case.new(gap=1)
+    again = case.resend(case.flits_numbered([fresh])[0])
+    case.expect(fresh, "flit with hits", rewritten=True, trig=0b1011)
+    case.expect(again, "replay right after the flit reads the record in flight", kind="replay", source="log",
+                rewritten=True, trig=0b1011 | 1 << TRIG_REPLAY)
+    case.compare(fresh, again)
+    after = case.traffic(8, busy_tlp)
+    case.expect(after[0], "stream goes on after the replay", kind="new", source="live")
+    case.drain()
+
+    # A flit fails its CRC during a replay
+    starts = case.traffic(3, busy_tlp)
+    link.add(read32(0x10000000, 5, 4))
+    link.pad_to(56)
+    link.add(read32(0xA0000500, 6, 4))
+    starts.append(case.new())
+    starts += case.traffic(3, busy_tlp)
+    starts += case.drain()
+    numbers = case.flits_numbered(starts)
+    expected = link.sequence
+
+    def wrong_number(data):
+        data = bytearray(data)
+        data[236] = (data[236] & 0xFC) | expected >> 8
+        data[237] = expected & 0xFF
+        return bytes(codes.fill_check_bytes(data))
+    replayed = [case.resend(numbers[2], gap=1), case.resend(numbers[3], corrupt=wrong_number)]
+    replayed += [case.resend(number) for number in numbers[4:]]
+    case.expect(replayed[1], "CRC failure during a replay", good=False, number=numbers[3], trig=1 << TRIG_FAIL)
+    case.expect(replayed[2], "replay after the failure uses its record", source="log")
+    case.compare(starts[4], replayed[2])
+    again = case.replay(numbers[3], numbers[-1], gap=1)
+    case.compare(starts[3], again[0])
+    following = case.traffic(3, busy_tlp)
+    case.expect(following[0], "next new flit after the replays", kind="new", source="live")
+    case.drain()
+    lone = case.resend(numbers[3], gap=2)
+    case.expect(lone, "valid record kept through the failed replay", kind="replay", source="log",
+                rewritten=True, trig=1 | 1 << TRIG_REPLAY)
+    case.restart(jump=33, gap=6)
+    case.traffic(8, busy_tlp)
+    case.drain()
+
+    # A replay whose record lies outside the window after a reload
+    old = case.flits_numbered(case.traffic(4, busy_tlp))
+    case.drain()
+    case.restart(jump=10, gap=1)
+    start = case.resend(old[1], gap=1)
+    case.expect(start, "replay beyond the window after a reload", kind="replay", source="unframed",
+                rewritten=False, trig=1 << TRIG_REPLAY)
+    case.restart(gap=1)
+    case.traffic(6, busy_tlp)
+    case.drain()
+    case.schedule.idle(8)
+    return case.finish()
+
+
+def run_directed():
+    case = Case("directed", 101)
+    rng = case.rng
+    link = case.link
+    case.open(standard_rules())
+
+    # Single hits, one per flit, each after a gap
+    for rule, what in ((0, "replace"), (1, "null"), (2, "trigger only")):
+        link.add(quiet_tlp(rng))
+        link.pad_to(10)
+        link.add(hit_tlp(rng, rule))
+        link.add(quiet_tlp(rng))
+        start = case.new(gap=6)
+        case.expect(start, "single %s hit" % what, rewritten=rule != 2, trig=1 << rule, hits=1)
+        case.drain()
+
+    # Header spanning two flits, replace carried into the second
+    link.pad_to(57)
+    link.add(hit_tlp(rng, 3))
+    link.add(quiet_tlp(rng))
+    first = case.new(gap=5)
+    second = case.new()
+    case.expect(first, "spanning header, first part", rewritten=False, trig=1 << 3)
+    case.expect(second, "spanning header, carried replace", rewritten=True, trig=0)
+    case.drain()
+
+    # Null carried through a long write
+    link.pad_to(50)
+    link.add(write32(0xB0000040, payload(rng, 70)))
+    link.add(quiet_tlp(rng))
+    first = case.new(gap=3)
+    second = case.new()
+    third = case.new()
+    case.expect(first, "long null, head", rewritten=True, trig=1 << 1)
+    case.expect(second, "long null, all continuation", rewritten=True, source="live")
+    case.expect(third, "long null, tail", rewritten=True)
+    case.drain()
+
+    # Packed flits at rx_pos 0 and 5
+    for pos in (0, 5):
+        for index in range(6):
+            link.add(quiet_tlp(rng))
+            link.add(hit_tlp(rng, index % 5))
+            link.add(quiet_tlp(rng))
+            link.pad_to(0)
+        starts = case.drain(gap=7, pos=pos)
+        for start in starts:
+            case.expect(start, "packed at rx_pos %d" % pos, good=True, source="live")
+    case.schedule.idle(10)
+    return case.finish()
+
+
+RUNS = {
+    "directed": run_directed,
+    "random": run_random,
+    "replay": run_replay,
+    "config": run_config,
+    "lock": run_lock,
+    "gaps": run_gaps,
+    "reset": run_reset,
+    "dense": run_dense,
+    "workload": run_workload,
+    "failed_replay": run_failed_replay,
+}
+
+
+def main():
+    names = sys.argv[1:] or list(RUNS)
+    os.makedirs(CASES, exist_ok=True)
+    total = 0
+    for name in names:
+        print("gen_cases: building %s" % name)
+        result = RUNS[name]()
+        total += len(result.tx)
+    print("gen_cases: %d cycles in %d runs" % (total, len(names)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,428 @@
+#!/usr/bin/env python3
+# Douro-JAM cycle-level model
+
+import argparse
+import os
+import sys
+from typing import NamedTuple, Optional
+
+import codes
+import framing
+import jamlog
+
+GROUPS = 4
+LATENCY = 34
+TRIGGER_DELAY = 26
+GAP_TOLERANCE = 4
+TX_DIGITS = 304
+CONTROL_BIT = 1024
+RESET_BIT = 1048
+COMPARE_BIT = 1048
+TRIG_BIT = 1056
+MASK_BIT = 1072
+
+
+class Markers(NamedTuple):
+    valid: int
+    start: int
+    pos: int
+    sds: int
+
+    @classmethod
+    def from_field(cls, field):
+        return cls(field & 1, (field >> 1) & 1, (field >> 2) & 7, (field >> 5) & 1)
+
+    def field(self):
+        return self.valid | self.start << 1 | self.pos << 2 | self.sds << 5
+
+
+class Cycle(NamedTuple):
+    data: list
+    markers: list
+    control: int
+    rst_n: int
+
+
+def parse_rx(lines):
+    cycles = []
+    for text in lines:
+        text = text.strip()
+        if not text:
+            continue
+        word = int(text, 16)
+        raw = word.to_bytes(132, "little")
+        data = [raw[32 * g:32 * g + 32] for g in range(GROUPS)]
+        control = (word >> CONTROL_BIT) & 0xFFFFFF
+        markers = [Markers.from_field(control >> 6 * g) for g in range(GROUPS)]
+        cycles.append(Cycle(data, markers, control, (word >> RESET_BIT) & 1))
+    return cycles
+
+
+def lane_place(start, pos, byte):
+    """Return (beat, index in the group's 32 data bytes, group) of a flit byte."""
+    lane = byte % 16
+    offset = pos + byte // 16
+    return start + offset // 8, 8 * (lane % 4) + offset % 8, lane // 4
+
+
+class Candidate:
+    def __init__(self, start, pos, sds, segment):
+        self.start = start
+        self.pos = pos
+        self.sds = sds
+        self.segment = segment
+        self.end = start + (1 if pos == 0 else 2)
+        self.well_formed = False
+        self.locked = False
+        self.raw = None
+        self.good = False
+        self.corrected = None
+        self.status = None
+        self.number = None
+        self.outcome = None
+        self.outgoing = None
+        self.trig = 0
+        self.trig_shown = False
+
+    def dws(self):
+        return [codes.flit_dw(self.corrected, i) for i in range(framing.FLIT_DWS)]
+
+
+class Result(NamedTuple):
+    tx: list
+    flits: list
+    notes: list
+    reset_edges: set
+    first_reset_edge: Optional[int]
+
+
+def reset_edges(cycles):
+    """Edges at which the logic is held in reset: rst_n low two to four cycles earlier."""
+    count = len(cycles)
+    low = [c.rst_n == 0 for c in cycles]
+    edges = set()
+    for edge in range(count):
+        if any(low[j] for j in range(max(edge - 4, 0), edge - 1)):
+            edges.add(edge)
+    return edges
+
+
+def run(cycles, rules=8):
+    count = len(cycles)
+    in_reset = reset_edges(cycles)
+    first_edge = min(in_reset) if in_reset else None
+    notes = []
+
+    # Find the beats taken and the reset segments
+    taken = [first_edge is not None and c >= first_edge and c not in in_reset for c in range(count)]
+    segment = []
+    current = 0
+    for c in range(count):
+        if c in in_reset and (c - 1) not in in_reset:
+            current += 1
+        segment.append(current)
+
+    def alive(beat, span):
+        return 0 <= beat < count and taken[beat] and not any((beat + i) in in_reset for i in range(span))
+
+    # Mark the marker violations between groups
+    violation = [False] * count
+    for c in range(count):
+        if not taken[c]:
+            continue
+        markers = cycles[c].markers
+        if len({m.valid for m in markers}) > 1 or len({m.start for m in markers}) > 1:
+            violation[c] = True
+        elif markers[0].start and (len({m.pos for m in markers}) > 1 or len({m.sds for m in markers}) > 1):
+            violation[c] = True
+
+    # Collect flit candidates as the top sees them
+    candidates = []
+    for c in range(count):
+        if taken[c] and any(m.start for m in cycles[c].markers):
+            first = next(m for m in cycles[c].markers if m.start)
+            candidates.append(Candidate(c, first.pos, first.sds, segment[c]))
+    starts = {f.start: f for f in candidates}
+    for f in candidates:
+        ok = not violation[f.start] and f.end < count
+        ok = ok and all(m.start and m.valid for m in cycles[f.start].markers)
+        for beat in range(f.start + 1, f.end + 1):
+            if not ok:
+                break
+            ok = taken[beat] and not violation[beat] and all(m.valid for m in cycles[beat].markers)
+            if ok and beat in starts:
+                ok = beat == f.end and f.pos > 0 and starts[beat].pos == f.pos
+        f.well_formed = ok
+
+    # Decide lock from each flit and the one before it
+    for index, f in enumerate(candidates):
+        if not f.well_formed or index == 0:
+            continue
+        previous = candidates[index - 1]
+        if previous.segment != f.segment or not previous.well_formed:
+            continue
+        f.locked = not any(violation[b] for b in range(previous.end + 1, f.start))
+    for index, f in enumerate(candidates):
+        if f.sds and f.well_formed and not f.locked:
+            notes.append((f.start, "rx_sds on a flit that is not locked"))
+
+    # Check and correct every locked flit
+    for f in candidates:
+        if not f.locked:
+            continue
+        f.raw = bytearray(codes.FLIT_BYTES)
+        for byte in range(codes.FLIT_BYTES):
+            beat, index, group = lane_place(f.start, f.pos, byte)
+            f.raw[byte] = cycles[beat].data[group][index]
+        f.good, f.corrected, f.status = codes.check(f.raw)
+        if f.good:
+            f.number = codes.sequence_number(f.corrected)
+
+    # Process the flits in order
+    table = framing.RuleTable(rules)
+    control = jamlog.ReplayControl(table)
+    log = control.log
+    active_segment = None
+    for index, f in enumerate(candidates):
+        if f.segment != active_segment:
+            control = jamlog.ReplayControl(table, log)
+            table.reset()
+            active_segment = f.segment
+        if not f.locked:
+            continue
+        if not f.good:
+            f.outcome = control.failed_flit(f.sds)
+            f.number = f.outcome.number
+        else:
+            next_dws, next_kind = None, None
+            if index + 1 < len(candidates):
+                following = candidates[index + 1]
+                gap = following.start - (f.start + 2)
+                if following.segment == f.segment and gap <= GAP_TOLERANCE:
+                    if not following.locked:
+                        next_kind = "unlocked"
+                    elif not following.good:
+                        next_kind = "failed"
+                        next_dws = following.dws()
+                    elif following.number == (f.number + 1) % jamlog.SEQUENCE_MODULUS:
+                        next_kind = "next"
+                        next_dws = following.dws()
+            f.outcome = control.good_flit(f.number, f.dws(), f.sds, next_dws)
+            frame = f.outcome.frame
+            if frame is not None and next_kind in ("unlocked", "failed") and alive(f.start, TRIGGER_DELAY):
+                if frame.used_next or frame.trig & (1 << framing.TRIG_SPAN):
+                    notes.append((f.start, "spanning header into a flit that is %s" % next_kind))
+            if frame is not None and any(op is not None for op in frame.operations):
+                dws = framing.rewrite_dws(f.dws(), frame.operations, table)
+                body = bytearray(f.corrected)
+                for i, dw in enumerate(dws):
+                    body[4 * i:4 * i + 4] = dw.to_bytes(4, "big")
+                f.outgoing = codes.seal(body)
+        f.trig = f.outcome.trig
+        for note in f.outcome.notes:
+            notes.append((f.start, note))
+
+    # Place the trigger of each flit
+    trig = [0] * count
+    for f in candidates:
+        cycle = f.start + TRIGGER_DELAY
+        if f.trig and cycle < count and alive(f.start, TRIGGER_DELAY):
+            trig[cycle] |= f.trig
+            f.trig_shown = True
+    for edge in in_reset:
+        if edge + 1 not in in_reset:
+            for cycle in range(edge + 1, min(edge + 1 + LATENCY, count)):
+                if trig[cycle]:
+                    notes.append((cycle, "trigger before the first beat after reset reaches TX"))
+
+    # Build the TX stream from the RX beats
+    data = [None] * count
+    masks = [0] * count
+    controls = [0] * count
+    for c in range(count - LATENCY):
+        if alive(c, LATENCY):
+            k = c + LATENCY
+            data[k] = [bytearray(cycles[c].data[g]) for g in range(GROUPS)]
+            controls[k] = cycles[c].control
+
+    # Put the outgoing bytes of every flit a group carries whole
+    rewritten = {f.start: f for f in candidates if f.outgoing is not None}
+    for group in range(GROUPS):
+        group_starts = [(c, cycles[c].markers[group].pos) for c in range(count)
+                        if taken[c] and cycles[c].markers[group].start]
+        for index, (start, pos) in enumerate(group_starts):
+            end = start + (pos + 15) // 8
+            whole = end < count and all(taken[b] and cycles[b].markers[group].valid for b in range(start, end + 1))
+            if index > 0:
+                before, before_pos = group_starts[index - 1]
+                before_end = before + (before_pos + 15) // 8
+                whole = whole and (before_end < start or (before_end == start and before_pos == pos and pos > 0))
+            if index + 1 < len(group_starts):
+                after, after_pos = group_starts[index + 1]
+                whole = whole and (after > end or (after == end and after_pos == pos and pos > 0))
+            if not whole:
+                continue
+            flit = rewritten.get(start)
+            if flit is not None and flit.pos != pos:
+                flit = None
+            for byte in range(codes.FLIT_BYTES):
+                beat, place, byte_group = lane_place(start, pos, byte)
+                if byte_group != group or beat + LATENCY >= count or data[beat + LATENCY] is None:
+                    continue
+                k = beat + LATENCY
+                if flit is not None:
+                    data[k][group][place] = flit.outgoing[byte]
+                masks[k] |= 1 << (32 * group + place)
+
+    tx = []
+    for k in range(count):
+        word = 0
+        if data[k] is not None:
+            word = int.from_bytes(b"".join(bytes(d) for d in data[k]), "little")
+        word |= controls[k] << CONTROL_BIT
+        if first_edge is not None and k > first_edge:
+            word |= 1 << COMPARE_BIT
+        word |= trig[k] << TRIG_BIT
+        word |= masks[k] << MASK_BIT
+        tx.append(word)
+    return Result(tx, candidates, notes, in_reset, first_edge)
+
+
+def format_tx(word):
+    return "%0*x" % (TX_DIGITS, word)
+
+
+def describe(f):
+    if not f.locked:
+        state = "well formed, not locked" if f.well_formed else "malformed"
+        return "%6d pos %d sds %d  %s" % (f.start, f.pos, f.sds, state)
+    outcome = f.outcome
+    text = "%6d pos %d sds %d  %-7s seq %4s  %-16s" % (
+        f.start, f.pos, f.sds, "good" if f.good else "failed",
+        "-" if f.number is None else f.number, outcome.kind + "/" + outcome.carry_source)
+    if outcome.state is not None:
+        text += " carry %4d%s" % (outcome.state.carry, " null" if outcome.state.null else "")
+    if f.outgoing is not None:
+        text += " rewritten"
+    if f.trig:
+        text += " trig %04x%s" % (f.trig, "" if f.trig_shown else " (lost)")
+    fixed = [c for c, s in enumerate(f.status) if s == "fixed"]
+    if fixed:
+        text += " fixed cw %s" % ",".join(map(str, fixed))
+    return text
+
+
+# Self-test of the code definitions
+def self_test(corrupt=False):
+    checks = []
+
+    def expect(name, value, wanted):
+        checks.append((name, value, wanted))
+
+    expect("alpha^8", codes.EXP[8], 0x1D)
+    expect("alpha^25", codes.EXP[25], 0x03)
+    expect("inverse of 02", codes.gf_div(1, 2), 0x8E)
+    expect("02 times 8E", codes.gf_mul(2, 0x8E), 0x01)
+    expect("CRC-A of 123456789", codes.crc_a(b"123456789"), 0x89A1897F)
+    expect("CRC-B of 123456789", codes.crc_b(b"123456789"), 0x999A59CD)
+    expect("CRC-A of one zero byte", codes.crc_a(b"\x00"), 0)
+    expect("CRC-A of 01", codes.crc_a(b"\x01"), 0x04C11DB7)
+    expect("CRC-B of 01", codes.crc_b(b"\x01"), 0x3AAB4576)
+
+    body = bytearray((17 * b + 3) & 0xFF for b in range(codes.FLIT_BYTES))
+    flit = codes.seal(body)
+    good, corrected, status = codes.check(flit)
+    expect("sealed flit passes", (good, status), (True, ["clean"] * 3))
+    expect("sealed flit syndromes", codes.syndromes(flit), [[0, 0], [0, 0], [0, 0]])
+    for byte, error in ((20, 0x5A), (150, 0x01), (255, 0xFF), (0, 0x80)):
+        damaged = bytearray(flit)
+        damaged[byte] ^= error
+        good, corrected, status = codes.check(damaged)
+        expect("byte %d error corrected" % byte, (good, corrected == flit, status[byte % 3]),
+               (True, True, "fixed"))
+    damaged = bytearray(flit)
+    damaged[30] ^= 0x21
+    damaged[60] ^= 0x21
+    good, _, status = codes.check(damaged)
+    expect("equal errors in one codeword", (good, status[0]), (False, "fail"))
+    damaged = bytearray(flit)
+    damaged[100] ^= 0x10
+    codes.fill_check_bytes(damaged)
+    good, _, status = codes.check(damaged)
+    expect("data error under fresh FEC fails CRC", (good, status), (False, ["clean"] * 3))
+
+    expect("NOP length", framing.tlp_length(0x00000000), 1)
+    expect("3-DW read length", framing.tlp_length(0x03000020), 3)
+    expect("4-DW write of 1,024 DWs", framing.tlp_length(0x60000000), 1028)
+    expect("configuration message length", framing.tlp_length(0x74000001), 5)
+    record = jamlog.Record(True, True, 1027, True, (5, 1, 58), 1, True, 9)
+    expect("record packing", record.pack(), 0x9FAAF00F)
+    expect("record unpacking", jamlog.Record.unpack(0x9FAAF00F), record)
+
+    if corrupt:
+        name, value, wanted = checks[0]
+        checks[0] = (name + " (corrupted on purpose)", value, wanted ^ 1)
+    failed = 0
+    for name, value, wanted in checks:
+        ok = value == wanted
+        failed += not ok
+        print("self-test %-40s %s" % (name, "ok" if ok else "FAIL: got %r, expected %r" % (value, wanted)))
+    print("self-test: %d passed, %d failed" % (len(checks) - failed, failed))
+    return failed == 0
+
+
+def read_lines(path):
+    with open(path) as handle:
+        return handle.read().split()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Douro-JAM reference model")
+    parser.add_argument("--self-test", action="store_true", help="check the code definitions")
+    parser.add_argument("--corrupt", action="store_true", help="break one self-test value on purpose")
+    parser.add_argument("--rx", help="RX case file to run")
+    parser.add_argument("--tx", help="write the expected TX lines here")
+    parser.add_argument("--check", metavar="NAME", help="compare tests/cases/NAME.tx.hex with the model")
+    parser.add_argument("--cases", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--flits", action="store_true", help="print one line per flit")
+    args = parser.parse_args()
+
+    if args.self_test:
+        return 0 if self_test(args.corrupt) else 1
+
+    rx_path = args.rx
+    if args.check:
+        rx_path = os.path.join(args.cases, args.check + ".rx.hex")
+    if rx_path is None:
+        parser.error("give --self-test, --rx or --check")
+    print("model: reading %s" % rx_path)
+    cycles = parse_rx(read_lines(rx_path))
+    print("model: %d cycles" % len(cycles))
+    result = run(cycles)
+    print("model: %d flits, %d locked, %d rewritten" % (
+        len(result.flits), sum(f.locked for f in result.flits),
+        sum(f.outgoing is not None for f in result.flits)))
+    if args.flits:
+        for f in result.flits:
+            print(describe(f))
+    for cycle, note in result.notes:
+        print("model: note at cycle %d: %s" % (cycle, note))
+    lines = [format_tx(word) for word in result.tx]
+    if args.tx:
+        with open(args.tx, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("model: wrote %s" % args.tx)
+    if args.check:
+        expected = read_lines(os.path.join(args.cases, args.check + ".tx.hex"))
+        wrong = [k for k, (a, b) in enumerate(zip(lines, expected)) if a != b]
+        if len(expected) != len(lines):
+            wrong.append(min(len(expected), len(lines)))
+        for k in wrong[:10]:
+            print("model: mismatch in TX line %d" % k)
+        print("model: %s %s" % (args.check, "matches" if not wrong else "differs in %d lines" % len(wrong)))
+        return 1 if wrong else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

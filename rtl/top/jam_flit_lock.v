@@ -1,0 +1,109 @@
+// Flit lock
+
+module jam_flit_lock (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire [3:0]  rx_valid,
+  input  wire [3:0]  rx_start,
+  input  wire [11:0] rx_pos,
+  input  wire [3:0]  rx_sds,
+  output wire        lock_fix,
+  output wire        lock
+);
+
+  // Register the markers at the ports
+  reg [3:0]  port_valid;
+  reg [3:0]  port_start;
+  reg [11:0] port_pos;
+  reg [3:0]  port_sds;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 4'b0000;
+      port_start <= 4'b0000;
+    end else begin
+      port_valid <= rx_valid;
+      port_start <= rx_start;
+    end
+  end
+
+  always @(posedge clk) begin
+    port_pos <= rx_pos;
+    port_sds <= rx_sds;
+  end
+
+  // Compare the four groups
+  wire [2:0] pos = port_pos[2:0];
+  wire       valid_all = &port_valid;
+  wire       start_any = |port_start;
+  wire       pos_differs = (port_pos[5:3] != pos) || (port_pos[8:6] != pos) || (port_pos[11:9] != pos);
+  wire       sds_differs = (port_sds != 4'b0000) && (port_sds != 4'b1111);
+  wire       valid_differs = (port_valid != 4'b0000) && !valid_all;
+  wire       start_differs = start_any && (port_start != 4'b1111);
+  wire       disagree = valid_differs || start_differs || (start_any && (pos_differs || sds_differs));
+
+  // Keep the two beats before the current one
+  reg       previous_valid_all;
+  reg       previous_start_any;
+  reg       previous_disagree;
+  reg [2:0] previous_pos;
+  reg       older_valid_all;
+  reg       older_start_any;
+  reg       older_disagree;
+  reg [2:0] older_pos;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      previous_valid_all <= 1'b0;
+      previous_start_any <= 1'b0;
+      previous_disagree <= 1'b0;
+      older_valid_all <= 1'b0;
+      older_start_any <= 1'b0;
+      older_disagree <= 1'b0;
+    end else begin
+      previous_valid_all <= valid_all;
+      previous_start_any <= start_any;
+      previous_disagree <= disagree;
+      older_valid_all <= previous_valid_all;
+      older_start_any <= previous_start_any;
+      older_disagree <= previous_disagree;
+    end
+  end
+
+  always @(posedge clk) begin
+    previous_pos <= pos;
+    older_pos <= previous_pos;
+  end
+
+  // Judge the flit that started two beats ago
+  wire start_ok = older_valid_all && !older_disagree;
+  wire middle_ok = previous_valid_all && !previous_disagree && !previous_start_any;
+  wire tail_ok = (older_pos == 3'd0) || (valid_all && !disagree && (!start_any || pos == older_pos));
+  wire well_formed = start_ok && middle_ok && tail_ok;
+
+  // Track a well formed flit with no violation since
+  reg clean;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      clean <= 1'b0;
+    else if (older_start_any)
+      clean <= well_formed;
+    else if (older_disagree)
+      clean <= 1'b0;
+  end
+
+  // Carry the verdict from cycle 2 to cycle 14
+  reg [12:0] lock_delay;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      lock_delay <= 13'd0;
+    else
+      lock_delay <= {lock_delay[11:0], older_start_any && clean && well_formed};
+  end
+
+  assign lock_fix = lock_delay[4];
+  assign lock = lock_delay[12];
+
+endmodule
