@@ -1,0 +1,108 @@
+// Rule table, two versions
+
+module jam_match_rules #(
+  parameter RULES = 8
+) (
+  input  wire                 clk,
+  input  wire                 reset,
+  input  wire                 scan_en,
+  input  wire                 write_enable,
+  input  wire                 write_version,
+  input  wire [3:0]           write_rule,
+  input  wire [3:0]           write_field,
+  input  wire [31:0]          write_data,
+  input  wire                 version,
+  output wire [RULES*128-1:0] ones,
+  output wire [RULES*128-1:0] zeros,
+  output wire [RULES*12-1:0]  controls
+);
+
+  wire [1:0] version_clock;
+
+  reg  [RULES*128-1:0] value_0;
+  reg  [RULES*128-1:0] mask_0;
+  reg  [RULES*12-1:0]  control_0;
+  reg  [RULES*128-1:0] value_1;
+  reg  [RULES*128-1:0] mask_1;
+  reg  [RULES*12-1:0]  control_1;
+
+  // One clock gate for each version, opened by its writes and by reset
+  jam_clock_gate u_gate_0 (
+    .clk(clk),
+    .enable(reset | (write_enable & ~write_version)),
+    .scan_en(scan_en),
+    .gated_clk(version_clock[0])
+  );
+
+  jam_clock_gate u_gate_1 (
+    .clk(clk),
+    .enable(reset | (write_enable & write_version)),
+    .scan_en(scan_en),
+    .gated_clk(version_clock[1])
+  );
+
+  // Fields 0 to 3 value, 4 to 7 mask, 8 control
+  genvar rule;
+  genvar word;
+  generate
+    for (rule = 0; rule < RULES; rule = rule + 1) begin : entries
+      wire hit = write_enable & (write_rule == rule);
+
+      for (word = 0; word < 4; word = word + 1) begin : words
+        always @(posedge version_clock[0]) begin
+          if (reset) begin
+            value_0[128*rule + 32*word +: 32] <= 32'd0;
+            mask_0[128*rule + 32*word +: 32] <= 32'd0;
+          end else begin
+            if (hit & (write_field == word)) begin
+              value_0[128*rule + 32*word +: 32] <= write_data;
+            end
+            if (hit & (write_field == word + 4)) begin
+              mask_0[128*rule + 32*word +: 32] <= write_data;
+            end
+          end
+        end
+
+        always @(posedge version_clock[1]) begin
+          if (reset) begin
+            value_1[128*rule + 32*word +: 32] <= 32'd0;
+            mask_1[128*rule + 32*word +: 32] <= 32'd0;
+          end else begin
+            if (hit & (write_field == word)) begin
+              value_1[128*rule + 32*word +: 32] <= write_data;
+            end
+            if (hit & (write_field == word + 4)) begin
+              mask_1[128*rule + 32*word +: 32] <= write_data;
+            end
+          end
+        end
+      end
+
+      // Reset clears every field, so every rule is invalid
+      always @(posedge version_clock[0]) begin
+        if (reset) begin
+          control_0[12*rule +: 12] <= 12'd0;
+        end else if (hit & (write_field == 4'd8)) begin
+          control_0[12*rule +: 12] <= write_data[11:0];
+        end
+      end
+
+      always @(posedge version_clock[1]) begin
+        if (reset) begin
+          control_1[12*rule +: 12] <= 12'd0;
+        end else if (hit & (write_field == 4'd8)) begin
+          control_1[12*rule +: 12] <= write_data[11:0];
+        end
+      end
+    end
+  endgenerate
+
+  // Version of the flit in compare, as the header bits that must be one and must be zero
+  wire [RULES*128-1:0] value = version ? value_1 : value_0;
+  wire [RULES*128-1:0] mask = version ? mask_1 : mask_0;
+
+  assign ones = value & mask;
+  assign zeros = ~value & mask;
+  assign controls = version ? control_1 : control_0;
+
+endmodule
