@@ -1,0 +1,317 @@
+Physical design
+===============
+
+Douro-JAM is built as two hardened partition types, the slice (``jam_slice``, four copies) and the
+match (``jam_match``, one copy), placed in a strip by the top (``jam_top``). Each partition routes on
+M1 to M5 and is placed, timed and signed off on its own against the port budgets below. The top
+routes on M1 to M7 and places the slices and the match with channels between them.
+
+Outlines
+--------
+
+The outlines are set by trial synthesis at the slow corner (SS, LVT) with ``RULES`` = 8. The counts
+in the table are those of the synthesized netlist. Scan adds 0.073 um2 for each flop, the area step
+from ``DFFHQNx1`` to ``SDFHx1``. Utilization is the area of standard cells (scan flops in, taps out)
+and SRAMs over the core, at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Match
+   * - cells at synthesis
+     - 52,436
+     - 90,320
+   * - flops
+     - 8,679
+     - 17,452
+   * - clock gates
+     - 50
+     - 15
+   * - standard-cell area at synthesis
+     - 7,018 um2
+     - 12,248 um2
+   * - scan flops added
+     - 633 um2
+     - 1,272 um2
+   * - SRAMs
+     - 4 x ``fakeregfile_64x64``, 936 um2
+     - 4 x ``fakeram7_256x32``, 1,404 um2
+   * - target utilization
+     - 52%
+     - 54%
+   * - core height (97.2 um die, 0.54 um margins)
+     - 96.12 um
+     - 96.12 um
+   * - die width (0.432 um grid, 0.432 um margins)
+     - 171.504 um
+     - 304.128 um
+
+The core width is the cell and SRAM area at placement divided by the target utilization and the
+core height. The slice figure uses the placed cell area (7,578 um2 after repair). The match figure
+adds 6% of growth in placement to the scan netlist. Die sizes are multiples of 0.432 um, the common
+pitch of the placement sites (0.054 um) and of the M1, M3 and M5 tracks, so that a copy placed on the
+same grid keeps its pins on the top's tracks. The height of 97.2 um is 45 times the 2.16 um common
+pitch of the rows and the M4 tracks, and leaves 0.4 um above and below the partitions in the 98 um
+strip.
+
+Both partitions are larger than planned (25,000 and 20,000 cells). At these outlines the strip is
+5 + 4 x 171.5 + 304.1 + 44 + 13 = 1,052 um long against the planned 600 um, so the RTL has to come
+down before the outline is frozen. With ``RULES`` = 4 the match has 67,709 cells and 10,862 um2 of
+cells and SRAMs at synthesis.
+
+Pins
+----
+
+Every pin is on a track of its layer with a free track beside it. North and south pins are on M5,
+east and west pins on M4. The slice's edges are named in its own frame. Slices 2 and 3 are placed
+mirrored (MY), so their east edge faces the match too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Edge
+     - Pins
+     - Count
+   * - slice
+     - south
+     - ``rx_data`` under its lane column (lane ``l`` in bits ``64l`` to ``64l+63``, in bit order, over
+       0.8 of the 42.9 um column), ``rx_valid``, ``rx_start``, ``rx_pos``, ``rx_sds`` west of ``clk``,
+       ``clk`` at the middle, ``scan_in[i]`` and ``scan_out[i]`` at the quarter points of chain
+       ``i``'s band
+     - 279
+   * - slice
+     - north
+     - ``tx_*`` in the same places as ``rx_*``
+     - 262
+   * - slice
+     - east
+     - south to north in pipeline order: ``part_rx_*``, ``fix_*``, ``part_chk_*``, ``hdr_*``,
+       ``act_*``, ``cfg_*``, ``part_tx_*``, ``ins_data``, at a pitch of 0.144 um
+     - 664
+   * - slice
+     - west
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``slice_id``, 18 to 20 um from the south edge, below
+       the first SRAM
+     - 5
+   * - match
+     - west
+     - ``hdr0_*`` and ``hdr1_*`` bit by bit, then ``act0_*`` and ``act1_*`` bit by bit, south to north
+     - 636
+   * - match
+     - east
+     - the same for slices 2 and 3
+     - 636
+   * - match
+     - south
+     - ``cfg_*`` west of ``clk``, ``clk`` at the middle, ``crc_ok``, ``lock``, ``evt_trig``,
+       ``rst_n``, ``scan_en``, ``test_mode`` east of it, scan ports at their bands' quarter points
+     - 77
+
+The configuration bus leaves the match at the middle of its south edge because the top fans it out
+to slices on both sides. The header bits of two slices alternate on each edge of the match, so that
+the DWs that the compare lanes take together arrive together.
+
+SRAMs
+-----
+
+Each slice places one ``fakeregfile_64x64`` (8.36 by 28 um) at mid-height on the west side of each
+lane column, mirrored (MY) so that its pins, all on its M4 edge, face east into the lane logic. The
+SRAMs are sorted by instance name, so lane 0's delay line lands in column 0. The match places its
+four ``fakeram7_256x32`` (8.36 by 42 um) along the north edge in two back-to-back pairs, centred at a
+third and two thirds of the width, the west bank of a pair at R0 with pins facing west and the east
+bank at MY with pins facing east. The header pins on the west and east edges are far from all four.
+
+Rows are cut 2 um around every SRAM (the halo), so no standard cell lies within 2 um of one. SRAMs
+stand 2.16 um apart in y from the rows' origin, which puts their M4 pins on the M4 tracks.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails (0.018 um, 0.54 um pitch) on every row and M5 straps of
+0.12 um, in VDD and VSS pairs 0.072 um apart at a pitch of 5.4 um. The M5 straps are the partition's
+supply pins, over their whole length, and the top joins them from its M8 and M9 mesh by stacked vias.
+The straps run over the SRAMs, whose supply pins are M4 bars, and V4 vias join them wherever they
+cross.
+
+The static drop limit of 3% is shared as 2.25% for the top and 0.75% inside a partition. At the
+typical corner (0.7 V) the partition share is 5.25 mV from its M5 pins to any cell or SRAM. Each
+slice's SRAMs take 10 mW and the match's 6 mW. The drop has not been analysed yet. It is judged at
+sign-off with the pins as the feed points.
+
+Clocking
+--------
+
+The clock enters at the middle of the die's south edge. The top builds a trunk in the channels to
+each partition's ``clk`` pin at the middle of its south edge, and each partition builds its own
+tree from that pin. The SRAM clock pins hang on the register tree about 30 ps ahead of the flops,
+which covers the SRAMs' 50 ps hold time against flops launching at the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - top port to a partition's ``clk`` pin
+     - 250 ps
+   * - partition pin to its flops
+     - 200 ps
+   * - partition pin to its SRAM clock pins
+     - 170 ps
+   * - insertion at any flop or SRAM, planned and limit
+     - 450 ps, 595 ps
+   * - skew within a partition
+     - 80 ps
+   * - skew across the hierarchy
+     - 100 ps
+
+The margin of 145 ps under the insertion limit covers the outer slices, which sit furthest from the
+clock entry. Port registers must lie within 30 ps of their partition's mean clock arrival, because
+the port budgets count from that mean.
+
+Port budgets
+------------
+
+Each crossing between levels takes one cycle, registered at both ends, and is split as 200 ps in
+the sending partition, 400 ps of top wire and 200 ps in the receiving partition. A partition sees
+800 ps outside it on every crossing pin. The partition's own 200 ps holds its share of the setup
+uncertainty (30 ps), the 5% derate of its own path and its port register's offset from the mean
+arrival (up to 30 ps), which leaves about 135 ps of nominal delay from a register to the pin or
+from the pin to a register. Timed flat, a crossing then needs 800 ps derated by 5% (840 ps), plus
+30 ps of uncertainty, about 45 ps of clock derate on the unshared branches and up to 60 ps of
+port-register offset, 975 ps of the 1,000 ps cycle.
+
+All delays count from the mean clock arrival at the partition's registers (``at_mean_arrival``).
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF. Minimum delays are
+0, so each partition holds its own inputs against a change at its mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Mode
+     - Outside (max, min)
+     - Inside
+   * - slice ``rx_*``
+     - both
+     - input 500, 0 ps
+     - 500 ps
+   * - slice ``tx_*``
+     - both
+     - output 500, 0 ps
+     - 500 ps
+   * - slice ``fix_*``, ``act_*``, ``cfg_*``, ``ins_data``, ``rst_n``
+     - both
+     - input 800, 0 ps
+     - 200 ps
+   * - slice ``part_*``, ``hdr_*``
+     - both
+     - output 800, 0 ps
+     - 200 ps
+   * - slice ``slice_id``
+     - both
+     - input 0, 0 ps
+     - 1,000 ps
+   * - match ``hdr{g}_*``, ``crc_ok``, ``lock``, ``rst_n``
+     - both
+     - input 800, 0 ps
+     - 200 ps
+   * - match ``act{g}_*``, ``cfg_*``, ``evt_trig``
+     - both
+     - output 800, 0 ps
+     - 200 ps
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - 800, 0 ps
+     - 200 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``shift``
+     - 4,000, 0 ps (40% of 10 ns)
+     - 6,000 ps
+
+RX and TX pins lie on the die's south and north edges, so their top wire is a port buffer and a few
+microns. They take the top's 400 ps outside the die plus 100 ps for that wire. ``slice_id`` is tied
+at the top, so the whole cycle lies inside the slice. In ``func`` both ``scan_en`` and
+``test_mode`` are held at 0 by case analysis. In ``shift`` ``test_mode`` is held at 1, and
+``scan_en`` is timed, because it changes between shift and capture. The constraint files are
+``constraints/jam_slice.func.sdc`` and ``.shift.sdc``, and the same for ``jam_match``. One slice
+file holds in all four placements because every budget counts from the slice's own mean arrival
+and the slice's pins keep their order in the mirrored copies.
+
+Scan
+----
+
+Every flop is mapped to ``DFFHQNx1`` or ``DFFHQNx2`` and swapped for its ``SDFH`` twin after the
+floorplan, with ``SE`` on ``scan_en``. After global placement each partition is stitched into 8
+chains of nearly equal length. A chain takes a band of the die across the south edge, runs north
+through the west half of the band and back south through the east half, and starts at
+``scan_in[i]`` and ends at ``scan_out[i]`` on the south edge. ``SDFH`` has only ``QN``, so every
+stage inverts the shifted bit. The order of every chain is written to
+``build/LEVEL/reports/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Scan flops
+     - Chains
+     - Length
+   * - slice
+     - 8,679
+     - 8
+     - 1,084 to 1,085
+   * - match
+     - 17,452
+     - 8
+     - 2,181 to 2,182
+
+Flow
+----
+
+You build a partition with make from the repository root. Each stage reads the previous stage's
+checkpoint from ``build/LEVEL/`` and writes its own, with its log in ``build/LEVEL/logs/`` and its
+figures in ``build/LEVEL/reports/``. A stage runs again only when the content of its inputs changes
+(scripts, settings, constraints, RTL, tool versions), so a fresh checkout reuses a build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make synth LEVEL=jam_slice``
+     - ``synth.v``, cell counts in ``synth_stat.txt``
+   * - ``make floorplan LEVEL=jam_slice``
+     - ``floorplan.odb``: outline, pins, SRAMs, taps, grid, scan flops
+   * - ``make global LEVEL=jam_slice``
+     - ``global.odb``: timing-driven global placement and stitched chains
+   * - ``make place LEVEL=jam_slice``
+     - ``placed.odb``: repaired, legal, setup repaired at the slow corner
+   * - ``make ci-place``
+     - the slice through global placement
+   * - ``make check-floorplan LEVEL=jam_slice``
+     - the placed design and its settings against the floorplan and scan targets
+
+Synthesis maps to LVT at the slow corner. Placement repairs setup at the slow corner with the
+constraints' 5% derates (10% on the SRAMs, which have only a typical view) and 30 ps of uncertainty,
+and may swap cells to SLVT, whose share is reported against the limit of 35%. The stages stop on a
+constraint that names nothing, an unconstrained endpoint, an unplaced, off-grid or overlapping
+SRAM, and a supply pin that is not on the grid. Figures that involve the SRAMs rest on their
+typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result at placement (slow corner)
+     - Slice
+     - Match
+   * - WNS, TNS
+     - 0.1 ps, 0 ps
+     - pending
+   * - utilization
+     - 48.9% at a 181.9 um die
+     - pending
+   * - SLVT share
+     - 0.0%
+     - pending

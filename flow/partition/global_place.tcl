@@ -1,0 +1,31 @@
+# Partition global placement and scan stitching
+
+source flow/common/session.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source $::env(SETTINGS)
+
+read_views slow
+read_db $build_dir/floorplan.odb
+read_constraints $::env(SDC_FUNC)
+free_test_controls core_clk
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# Place for timing at the slow corner, where the level allows
+set timing_option [expr {$timing_driven_global ? "-timing_driven" : ""}]
+global_placement {*}$timing_option -density $placement_density -pad_left 1 -pad_right 1
+global_connect
+
+# Stitch the chains by location
+scan_stitch $scan_chain_count $scan_edge $report_dir/scan_chains.txt
+
+check_macros
+check_supplies 0
+
+estimate_parasitics -placement
+report_stage global
+
+write_db $build_dir/global.odb

@@ -1,0 +1,50 @@
+# Match floorplan settings
+
+# Outline from the trial synthesis area, on the 0.432 um grid of sites and tracks
+set die_width 304.128
+set die_height 97.2
+set core_margin_x 0.432
+set core_margin_y 0.54
+set utilization_target 54.0
+set utilization_tolerance 3.0
+set placement_density 0.64
+
+# Timing-driven global placement buffers all 100,000 nets at every reweighting, which took over an
+# hour a pass at this size, so the match is placed for wire length and repaired afterwards
+set timing_driven_global 0
+
+# Routing and supply layers
+set min_routing_layer M2
+set max_routing_layer M5
+set clock_min_layer M4
+set supply_pin_layer M5
+set strap_pitch 5.4
+
+# Jam-log SRAMs along the north edge, in two back-to-back pairs with pins facing outwards
+set macro_master fakeram7_256x32
+set macro_halo 2.0
+set macro_orientations {R0 MY}
+
+# Scan chains in bands across the south edge
+set scan_chain_count 8
+set scan_edge south
+
+# Pin edges, the first matching pattern deciding
+set pin_sides {
+  hdr0_* west
+  hdr1_* west
+  act0_* west
+  act1_* west
+  hdr2_* east
+  hdr3_* east
+  act2_* east
+  act3_* east
+  clk south
+  crc_ok south
+  lock south
+  cfg_* south
+  evt_trig* south
+  rst_n south
+  scan_* south
+  test_mode south
+}

@@ -1,0 +1,46 @@
+# Slice floorplan settings
+
+# Outline from the trial synthesis area, on the 0.432 um grid of sites and tracks
+set die_width 171.504
+set die_height 97.2
+set core_margin_x 0.432
+set core_margin_y 0.54
+set utilization_target 52.0
+set utilization_tolerance 3.0
+set placement_density 0.62
+set timing_driven_global 1
+
+# Routing and supply layers
+set min_routing_layer M2
+set max_routing_layer M5
+set clock_min_layer M4
+set supply_pin_layer M5
+set strap_pitch 5.4
+
+# SRAMs, one in each lane column at mid-height, pins facing east into the lane logic
+set macro_master fakeregfile_64x64
+set macro_halo 2.0
+set macro_orientations {MY}
+
+# Scan chains in bands across the south edge
+set scan_chain_count 8
+set scan_edge south
+
+# Pin edges in the slice's own frame, the first matching pattern deciding
+set pin_sides {
+  clk south
+  rx_* south
+  scan_in* south
+  scan_out* south
+  tx_* north
+  part_* east
+  fix_* east
+  hdr_* east
+  act_* east
+  cfg_* east
+  ins_data* east
+  scan_en west
+  test_mode west
+  slice_id* west
+  rst_n west
+}
