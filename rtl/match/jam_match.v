@@ -61,19 +61,20 @@ module jam_match #(
   localparam ADVANCE = 7;
   localparam APPLY = 8;
 
-  // Chains are stitched after placement
+  // Pass scan through, stitched after placement
   assign scan_out = scan_in;
 
-  // Reset, registered at the pin; scan holds it off
+  // Register the reset at the pin
   reg reset_pin_n;
 
   always @(posedge clk) begin
     reset_pin_n <= rst_n;
   end
 
+  // Test mode holds the internal reset off, so that scan alone controls the flops
   wire reset = ~reset_pin_n & ~test_mode;
 
-  // Input registers
+  // Register the inputs
   reg  [1023:0] header_data;
   reg           header_sds;
   reg           header_first;
@@ -95,7 +96,7 @@ module jam_match #(
     end
   end
 
-  // Put the held half in flit DW order: slice g carries DWs 4k+g
+  // Reorder each half, slice g carries flit DWs 4k+g
   wire [1023:0] header_words;
 
   genvar word;
@@ -105,10 +106,10 @@ module jam_match #(
     end
   endgenerate
 
-  // Sequence number, flit DW 59 bits [25:16], held in cycle 11
+  // Take the sequence number from flit DW 59 bits [25:16] in cycle 11
   wire [9:0] header_number = header_words[32*27+16 +: 10];
 
-  // Flit position in the pipeline: valid[k] is set while a flit is in cycle k
+  // Track flits, valid[k] marks a flit in cycle k
   reg  [21:11] valid_chain;
   wire [21:10] valid = {valid_chain, header_first};
 
@@ -120,7 +121,7 @@ module jam_match #(
     end
   end
 
-  // One clock gate for each pipeline stage
+  // Gate each pipeline stage
   wire [19:10] stage_clock;
   wire         lane_clock;
   wire         compare_clock;
@@ -138,7 +139,7 @@ module jam_match #(
     end
   endgenerate
 
-  // Lane, compare and output registers serve two cycles of each flit
+  // Gate the registers that serve two cycles of a flit
   jam_clock_gate u_lane_gate (
     .clk(clk),
     .enable(valid[16] | valid[17]),
@@ -160,7 +161,7 @@ module jam_match #(
     .gated_clk(output_clock)
   );
 
-  // Hold the TLP DWs until the lanes take them
+  // Hold the TLP DWs for the lanes
   reg  [1023:0] low_11;
   reg  [1023:0] low_13;
   reg  [1023:0] low_15;
@@ -202,7 +203,7 @@ module jam_match #(
     number_16 <= number_14;
   end
 
-  // Units
+  // Connect the units
   wire [1:0]           choice_13;
   wire [10:0]          logged_carry_13;
   wire [10:0]          live_carry;
@@ -331,7 +332,7 @@ module jam_match #(
     .write_data_20(log_write_data)
   );
 
-  // Read in cycle 11, as soon as the number is in the input register
+  // Read the record in cycle 11, straight from the input register
   jam_match_log u_log (
     .clk(clk),
     .reset(reset),
@@ -471,7 +472,7 @@ module jam_match #(
     .evt_trig(evt_trig)
   );
 
-  // The same actions go to every slice, each with its own DWs
+  // Send each slice its own DWs
   assign act0_valid = act_valid;
   assign act1_valid = act_valid;
   assign act2_valid = act_valid;

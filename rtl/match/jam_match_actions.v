@@ -30,14 +30,14 @@ module jam_match_actions (
   localparam [1:0] REPLACE = 2'd1;
   localparam [1:0] NULL = 2'd2;
 
-  // Result fields of lane l: [0] valid, [6:1] start, [7] hit, [9:8] action, [13:10] rule,
-  // [20:14] target DW, [21] changes a DW of this flit, [22] target lies in the next flit
+  // Each lane result holds, from bit 0, valid, start (6 bits), hit, action (2), rule (4), target DW (7),
+  // a flag for a DW changed in this flit and a flag for a target in the next flit
   wire [459:0] results = {second_results, first_results};
 
   reg          null_31;
   reg          rewrite_20;
 
-  // Cycle 19: DWs 0 to 31
+  // Act on DWs 0 to 31 in cycle 19
   reg [31:0]  set_low;
   reg [31:0]  value_low;
   reg [31:0]  null_low;
@@ -56,7 +56,7 @@ module jam_match_actions (
       value_low[dw] = results[23*lane] & (results[23*lane+1 +: 6] == dw[5:0]) & results[23*lane+7] & (results[23*lane+8 +: 2] == NULL);
     end
 
-    // A null lasts from its TLP's start to the next start
+    // Spread each null to the next start
     for (step = 1; step < 32; step = step * 2) begin
       for (dw = 31; dw >= 0; dw = dw - 1) begin
         if (dw >= step) begin
@@ -69,7 +69,7 @@ module jam_match_actions (
       null_low[dw] = set_low[dw] ? value_low[dw] : null_in_19;
     end
 
-    // Replace targets of lanes 0 to 10 and of the carried replace
+    // Mark the replace targets
     replace_low = 32'd0;
     rule_low = 160'd0;
     for (dw = 0; dw < 32; dw = dw + 1) begin
@@ -98,7 +98,7 @@ module jam_match_actions (
     rewrite_20 <= allowed_19 & changed_low;
   end
 
-  // Cycle 20: DWs 32 to 58
+  // Act on DWs 32 to 58 in cycle 20
   reg [26:0]  set_high;
   reg [26:0]  value_high;
   reg [26:0]  null_high;
@@ -145,7 +145,7 @@ module jam_match_actions (
       end
     end
 
-    // Replace carried into the next flit, from the TLP that crosses its end
+    // Carry a replace into the next flit
     carried = 12'd0;
     for (high_lane = 11; high_lane < 20; high_lane = high_lane + 1) begin
       if (results[23*high_lane+22]) begin
@@ -157,7 +157,7 @@ module jam_match_actions (
   assign null_out_20 = null_high[26] & carry_nonzero_20;
   assign replace_out_20 = carried;
 
-  // Output registers, half 0 in cycle 20 and half 1 in cycle 21
+  // Map DWs to the slices' halves
   reg [63:0]  op_low;
   reg [159:0] slice_rule_low;
   reg [63:0]  op_high;
@@ -200,7 +200,7 @@ module jam_match_actions (
     end
   end
 
-  // The output clock gate also opens in reset
+  // Register the outputs, half 0 in cycle 20 and half 1 in 21
   always @(posedge clock_output) begin
     if (reset) begin
       act_half <= 1'b0;

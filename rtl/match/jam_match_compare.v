@@ -19,11 +19,11 @@ module jam_match_compare #(
   localparam [1:0] REPLACE = 2'd1;
   localparam [1:0] NULL = 2'd2;
 
-  // TLP length from DW0
+  // Decode the TLP length
   wire [10:0] payload = header[30] ? {(header[9:0] == 10'd0), header[9:0]} : 11'd0;
   wire [10:0] length = (header[29] ? 11'd4 : 11'd3) + payload;
 
-  // Replace targets in_tlp the TLP, in this flit or past its last TLP DW
+  // Place each replace target in this flit or the next
   wire [15:0] fits;
 
   genvar offset;
@@ -37,7 +37,7 @@ module jam_match_compare #(
     end
   endgenerate
 
-  // Compare against every rule
+  // Compare with every rule
   genvar rule;
   generate
     for (rule = 0; rule < RULES; rule = rule + 1) begin : rules

@@ -39,7 +39,7 @@ module jam_match_config (
   reg         allowed_17;
   reg         allowed_18;
 
-  // First two messages of the lanes in compare, in DW order
+  // Pick the first two messages in DW order
   reg [41:0]  pick_first;
   reg [41:0]  pick_second;
   reg [1:0]   count;
@@ -64,7 +64,7 @@ module jam_match_config (
     end
   end
 
-  // Cycle 17: messages among lanes 0 to 10
+  // Keep lanes 0 to 10 from cycle 17
   reg [41:0]  group_first;
   reg [41:0]  group_second;
   reg [1:0]   group_count;
@@ -76,7 +76,7 @@ module jam_match_config (
     allowed_18 <= allowed_17;
   end
 
-  // Cycle 18: add lanes 11 to 19
+  // Add lanes 11 to 19 in cycle 18
   wire [41:0] message_1 = (group_count != 2'd0) ? group_first : pick_first;
   wire [41:0] message_2 = group_count[1] ? group_second : ((group_count == 2'd1) ? pick_first : pick_second);
   wire        present_1 = (group_count != 2'd0) | (count != 2'd0);
@@ -91,7 +91,7 @@ module jam_match_config (
   wire        flip = commit_1 ^ commit_2;
   wire        refused = accept & ((total > 3'd2) | (present_1 & ~commit_1 & ~write_1) | (present_2 & ~commit_2 & ~write_2));
 
-  // The version for TLPs of the flit in cycle 16 already counts a commit in cycle 18
+  // Give a commit in cycle 18 to the flit now in cycle 16
   assign version_live_16 = active ^ flip;
 
   always @(posedge clk) begin
@@ -102,7 +102,7 @@ module jam_match_config (
     end
   end
 
-  // Writes wait for 511 new flits after a commit; flits already past cycle 15 count at once
+  // Refuse writes for 511 new flits after a commit. New flits already past cycle 15 count at once.
   always @(posedge clk) begin
     if (reset) begin
       lockout <= 9'd0;
@@ -121,7 +121,7 @@ module jam_match_config (
     allowed_17 <= allowed_16 & ~commit_now;
   end
 
-  // Cycle 19 applies the second message
+  // Keep both messages for cycle 19
   reg [39:0]  second_19;
   reg         second_write_19;
   reg [39:0]  first_19;
@@ -137,7 +137,7 @@ module jam_match_config (
     refused_19 <= refused;
   end
 
-  // Rule table writes: fields 0 to 8 stay here
+  // Write fields 0 to 8 to the rule table
   wire        second_now = valid[19] & second_write_19;
   wire [39:0] written = valid[18] ? message_1[39:0] : second_19;
 
@@ -147,7 +147,7 @@ module jam_match_config (
   assign write_field = written[35:32];
   assign write_data = written[31:0];
 
-  // Replace-table writes, fields 9 and 10, go to the slices in cycles 20 and 21
+  // Send fields 9 and 10 to the slices
   wire        send_first = valid[19] & first_write_19 & (first_19[35:32] >= 4'd9);
   wire        send_second = valid[20] & second_write_19 & (second_19[35:32] >= 4'd9);
   wire [3:0]  sent_rule = valid[19] ? first_19[39:36] : second_19[39:36];

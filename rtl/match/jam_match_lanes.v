@@ -50,7 +50,7 @@ module jam_match_lanes #(
   localparam [1:0] COMMIT = 2'd2;
   localparam [1:0] REPLACE = 2'd1;
 
-  // Lane registers, group 0 (triples 0 to 10) from cycle 16, group 1 (11 to 19) from cycle 17
+  // Lane registers, triples 0 to 10 from cycle 16 and 11 to 19 from cycle 17
   reg  [LANES-1:0]       lane_valid;
   reg  [6*LANES-1:0]     lane_position;
   reg  [128*LANES-1:0]   lane_header;
@@ -60,7 +60,7 @@ module jam_match_lanes #(
   reg  [LANES-1:0]       lane_spanning;
   reg  [LANES-1:0]       lane_tail;
 
-  // Compare registers, cycles 17 and 18
+  // Compare registers
   reg  [RULES*LANES-1:0] compare_hit;
   reg  [RULES*LANES-1:0] compare_effective;
   reg  [16*LANES-1:0]    compare_beyond;
@@ -70,7 +70,7 @@ module jam_match_lanes #(
   reg  [RULES*12-1:0]    compare_controls;
   reg                    compare_unmatched;
 
-  // Next flit for headers that span, in cycle 17; the oldest one after this flit is the next
+  // Find the next flit for a header that spans. It is the oldest flit after this one.
   wire         next_at_15 = valid[15];
   wire         next_at_14 = ~valid[15] & valid[14];
   wire         next_at_13 = ~valid[15] & ~valid[14] & valid[13];
@@ -84,12 +84,12 @@ module jam_match_lanes #(
   wire         tail_present = next_at_15 | next_at_14 | next_at_13 | next_at_12 | next_at_11;
   wire         tail_ok = tail_present & (tail_number == number_16 + 10'd1);
 
-  // Flit DWs 0 to 61, padded for the windows of the unused lanes
+  // Pad the DWs for the windows of unused lanes
   wire [32*70-1:0] words = {256'd0, tail_words, high_16, low_15};
-  // Starts of DWs 59 and above stay clear, so lanes 9 and 10 find nothing in group 1
+  // Clear the starts past DW 58, so that lanes 9 and 10 stay empty for triples 20 and 21
   wire [65:0]      flit_starts = {7'd0, start_high_17, start_middle_16, start_low_15};
 
-  // Valid bit, action and target of every rule
+  // Take valid, action and target of every rule
   wire [RULES*7-1:0] compare_controls_in;
 
   genvar lane;
@@ -111,7 +111,7 @@ module jam_match_lanes #(
       reg             found;
       integer         slot;
 
-      // Take the TLP that starts in the lane's triple
+      // Take the TLP that starts in the triple
       always @(*) begin
         header = 128'd0;
         data = 32'd0;
@@ -152,7 +152,7 @@ module jam_match_lanes #(
       assign message_field[4*lane +: 4] = lane_header[128*lane+116 +: 4];
       assign message_data[32*lane +: 32] = lane_data[32*lane +: 32];
 
-      // Compare; a logged replay takes a spanning header's result from its record
+      // Compare, except that a logged replay takes a spanning header's result from its record
       wire             spanning = lane_spanning[lane];
       wire [RULES-1:0] hit;
       wire [RULES-1:0] effective;
@@ -185,13 +185,13 @@ module jam_match_lanes #(
     end
   endgenerate
 
-  // Keep the controls of the flit's version for the priority stage
+  // Keep the flit's controls for the priority stage
   always @(posedge clock_compare) begin
     compare_controls <= controls;
     compare_unmatched <= |(lane_valid & lane_spanning & ~lane_tail) & ~logged_18;
   end
 
-  // Lowest rule wins, in cycle 18 for group 0 and 19 for group 1
+  // Pick the lowest rule that hits
   wire [23*LANES-1:0] results;
   wire [12*LANES-1:0] triggers;
   wire [LANES-1:0]    winner_effective;
@@ -241,7 +241,7 @@ module jam_match_lanes #(
     end
   endgenerate
 
-  // Group trigger bits
+  // Collect the trigger bits
   reg     [11:0] trigger_any;
   integer        member;
 
@@ -265,7 +265,7 @@ module jam_match_lanes #(
 
   assign second_effective_19 = |winner_effective;
   assign span_hit_19 = |span_hits;
-  // Only triples 18 and 19, in lanes 7 and 8, can hold a header that spans
+  // Report the header that spans
   reg     [3:0]  span_rule;
 
   always @(*) begin

@@ -16,7 +16,7 @@ module jam_match_log (
   reg  [7:0]  buffer_address;
   reg  [31:0] buffer_data;
 
-  // A write that meets a read of its bank waits one cycle in the buffer
+  // Reads go first, so a write that meets a read of its bank waits one cycle in the buffer
   wire        conflict = write_enable & read_enable & (write_number[1:0] == read_number[1:0]);
   wire        buffer_read = read_enable & (read_number[1:0] == buffer_bank);
 
@@ -36,7 +36,7 @@ module jam_match_log (
     end
   end
 
-  // Four banks, bank number[1:0] at address number[9:2]
+  // Bank number[1:0], address number[9:2]
   genvar bank;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : banks

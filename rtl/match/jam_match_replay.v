@@ -124,7 +124,7 @@ module jam_match_replay (
   reg  [2:0]   hypothesis_previous;
   reg  [18:0]  older_late_13;
 
-  // Cycle 12: the previous flit is still in cycle 14 or 15 when its outcome is open
+  // Decide under each outcome of the previous flit, whose CRC result arrives only in its cycle 15
   wire         pending = valid[14] | valid[15];
 
   wire [9:0]   expected_failed = pending ? early_expected_failed : expected;
@@ -143,7 +143,7 @@ module jam_match_replay (
   wire [2:0]   state_live_valid = {live_valid_good, live_valid_failed, live_valid};
   wire [29:0]  state_live_number = {live_number_good, live_number, live_number};
 
-  // Youngest record of this number among the flits still in flight, else the stored one
+  // Bypass records still in flight, youngest first
   wire [31:0]  stored = stored_12[32*number_12[1:0] +: 32];
   wire         match_16 = (valid[16] | valid[17]) & record_16_writes & (record_16_number == number_12);
   wire         match_18 = (valid[18] | valid[19]) & record_18_writes & (record_18_number == number_12);
@@ -196,7 +196,7 @@ module jam_match_replay (
     older_late_13 <= older[31:13];
   end
 
-  // Cycle 13: the previous flit's outcome is known
+  // Select the outcome of the previous flit
   reg  [9:0]   number_13;
   reg          pending_13;
 
@@ -224,14 +224,14 @@ module jam_match_replay (
   assign choice_13 = hypothesis_choice[2*selected +: 2];
   assign logged_carry_13 = hypothesis_carry[11*selected +: 11];
 
-  // Candidates if this flit is good
+  // Prepare the state for a good flit
   wire [9:0]   next_number = number_13 + 10'd1;
   wire [8:0]   window_step = (before_window == 9'd511) ? 9'd511 : (before_window + 9'd1);
   wire [9:0]   good_expected = is_replay ? before_expected : next_number;
   wire [8:0]   good_window = is_replay ? before_window : ((is_sequential & ~is_first) ? window_step : 9'd1);
   wire         good_writes = ~is_replay | (~is_rewrite & framed);
 
-  // Candidates if this flit fails: it is numbered one above the flit before it
+  // Prepare the state for a failed flit, numbered one above the flit before it
   wire         numbered = (before_window != 9'd0);
   wire [9:0]   failed_number = before_last + 10'd1;
   wire         failed_advance = numbered & (failed_number == before_expected);
@@ -261,7 +261,7 @@ module jam_match_replay (
     early_late <= is_previous ? 19'd0 : older_late_13;
   end
 
-  // Cycle 15: the flit's own outcome
+  // Apply the flit's own outcome
   wire         good_15 = lock_15 & crc_ok_15;
   wire         failed_15 = lock_15 & ~crc_ok_15;
 
@@ -310,7 +310,7 @@ module jam_match_replay (
     status_16[APPLY] <= good_15 & early_framed & ~early_logged;
   end
 
-  // Youngest of the last four records written with a number
+  // Find the youngest of the last four records with a number
   function [3:0] youngest;
     input [9:0]  number;
     input [3:0]  entry_valid;
@@ -329,7 +329,7 @@ module jam_match_replay (
     end
   endfunction
 
-  // Cycle 16: version in force for the flit's TLPs
+  // Choose the version in force
   wire [3:0]   recent_16 = youngest(number_16, history_valid, history_number);
   wire         version_match_18 = (valid[18] | valid[19]) & record_18_writes & (record_18_number == number_16);
   wire         version_match_20 = (valid[20] | valid[21]) & record_20_writes & (record_20_number == number_16);
@@ -353,7 +353,7 @@ module jam_match_replay (
     version_18 <= version_17;
   end
 
-  // Cycles 18 and 19: spanning header result and carried fields of a logged record
+  // Read the late fields of a logged record
   wire [3:0]   recent_18 = youngest(number_18, history_valid, history_number);
   wire         late_match_20 = (valid[20] | valid[21]) & record_20_writes & (record_20_number == number_18);
   reg  [4:0]   recent_span;
@@ -388,7 +388,7 @@ module jam_match_replay (
     version_20 <= version_18;
   end
 
-  // Cycle 20: write the record, remember its late fields
+  // Write the record and remember its late fields
   assign write_enable_20 = valid[20] & record_20_writes;
   assign write_number_20 = record_20_number;
   assign write_data_20 = record_20;
@@ -410,7 +410,7 @@ module jam_match_replay (
     end
   end
 
-  // Carried fields of the live carry, known five cycles after its carry
+  // Update the live carry's null and replace, five cycles after its carry
   always @(posedge clk) begin
     if (valid[20] & status_20[SET_LIVE]) begin
       live_null <= null_out_20;

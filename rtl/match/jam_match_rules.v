@@ -26,7 +26,7 @@ module jam_match_rules #(
   reg  [RULES*128-1:0] mask_1;
   reg  [RULES*12-1:0]  control_1;
 
-  // One clock gate for each version, opened by its writes and by reset
+  // Gate each version, open for its writes and in reset
   jam_clock_gate u_gate_0 (
     .clk(clk),
     .enable(reset | (write_enable & ~write_version)),
@@ -41,7 +41,7 @@ module jam_match_rules #(
     .gated_clk(version_clock[1])
   );
 
-  // Fields 0 to 3 value, 4 to 7 mask, 8 control
+  // Store fields 0 to 3 value, 4 to 7 mask and 8 control
   genvar rule;
   genvar word;
   generate
@@ -97,7 +97,7 @@ module jam_match_rules #(
     end
   endgenerate
 
-  // Version of the flit in compare, as the header bits that must be one and must be zero
+  // Select the flit's version as the bits that must be one and must be zero
   wire [RULES*128-1:0] value = version ? value_1 : value_0;
   wire [RULES*128-1:0] mask = version ? mask_1 : mask_0;
 

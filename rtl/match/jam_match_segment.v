@@ -84,7 +84,7 @@ module jam_match_segment #(
     end
   endfunction
 
-  // Stage 1, top positions
+  // Resolve the top positions first
   always @(*) begin
     exit_work_1 = {12*SIZE{1'b0}};
     entry_1 = {(SIZE+12){1'b0}};
@@ -101,7 +101,7 @@ module jam_match_segment #(
     start_1 <= start_work_1;
   end
 
-  // Stage 2
+  // Resolve the next positions
   always @(*) begin
     exit_work_2 = exit_1;
     entry_2 = {(SIZE+12){1'b0}};
@@ -118,7 +118,7 @@ module jam_match_segment #(
     start_2 <= start_work_2;
   end
 
-  // Stage 3
+  // Resolve the next positions
   always @(*) begin
     exit_work_3 = exit_2;
     entry_3 = {(SIZE+12){1'b0}};
@@ -135,7 +135,7 @@ module jam_match_segment #(
     start_3 <= start_work_3;
   end
 
-  // Stage 4, bottom positions
+  // Resolve the bottom positions
   always @(*) begin
     exit_work_4 = exit_3;
     entry_4 = {(SIZE+12){1'b0}};

@@ -57,7 +57,7 @@ module jam_match_tracker (
   reg          carry_nonzero_18;
   reg  [58:0]  start_18;
 
-  // Segment tables, DWs 0 to 15 and 16 to 31 from half 0
+  // Build the tables of DWs 0 to 31 from half 0
   jam_match_segment #(
     .BASE(0),
     .SIZE(16),
@@ -96,7 +96,7 @@ module jam_match_tracker (
     .start_table(start_table_1)
   );
 
-  // Segment tables, DWs 32 to 47 and 48 to 58 from half 1
+  // Build the tables of DWs 32 to 58 from half 1
   jam_match_segment #(
     .BASE(32),
     .SIZE(16),
@@ -147,7 +147,7 @@ module jam_match_tracker (
     carry_14 <= carry_next;
   end
 
-  // Cycle 14: segments 0 and 1
+  // Cross segments 0 and 1 in cycle 14
   wire               first_inside = (carry_14[10:4] == 7'd0);
   wire        [11:0] first_pass = {1'b0, carry_14} + 12'd4037;
   wire        [11:0] point_1 = first_inside ? exit_0[12*carry_14[3:0] +: 12] : first_pass;
@@ -164,7 +164,7 @@ module jam_match_tracker (
     start_low_15 <= start_0;
   end
 
-  // Cycle 15: segments 2 and 3, carry out
+  // Cross segments 2 and 3 in cycle 15
   wire signed [11:0] point_2_signed = point_2_15;
   wire               third_inside = (point_2_signed <= LAST_THIRD);
   wire        [3:0]  offset_2 = point_2_15[3:0] + 4'd11;
@@ -183,7 +183,7 @@ module jam_match_tracker (
     start_middle_16 <= {start_2, start_1};
   end
 
-  // Cycle 16: starts of segment 3
+  // Select the starts of segment 3
   wire        [10:0] start_3 = fourth_inside_16 ? start_table_3[11*offset_3_16 +: 11] : 11'd0;
 
   always @(posedge clock_16) begin

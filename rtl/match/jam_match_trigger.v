@@ -25,7 +25,7 @@ module jam_match_trigger (
                         span_unmatched_20 & status_20[APPLY],
                         (first_triggers | second_triggers) & {12{compared}}};
 
-  // One cycle for each flit
+  // Pulse once for each flit
   always @(posedge clk) begin
     if (reset) begin
       evt_trig <= 16'd0;
