@@ -92,7 +92,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg (see the testben
        the decoder ignores, so it is never applied.
      - serious
      - A replay whose record has no valid rewrite part is processed live, configuration included,
-       and its record is then written. A replay with a valid record applies nothing.
+       and its record is then written. A replay with a valid record applies nothing. The replay model
+       shows this fix incomplete after a reload or a failed first replay (M4, M5): open.
      - replay Murphi model; ``test=config``
    * - S2
      - An odd RX gap shifts the flit phase, so a jam-log read and a record write can meet in one
@@ -119,6 +120,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg (see the testben
      - serious
      - Loss of lock keeps the expected number, the window and the live carry. At ``rx_sds`` the live
        carry or the log is used when the number continues the stream. A fresh link start is a reset.
+       The replay model still finds a carry of 0 taken at a later ``rx_sds`` (M2): open.
      - replay Murphi model; ``test=lock``
    * - S6
      - A flit that fails its CRC during a replay invalidates a good record or takes the expected

@@ -123,9 +123,9 @@ Concurrent requests
    * - Case
      - Outcome
    * - jam-log read and write to one single-port bank in one cycle
-     - the read goes first; the write waits in a one-entry buffer of its bank and is written in the
-       next cycle without a read of that bank; a read of the buffered address returns the buffered
-       record
+     - the read goes first; the write waits in a one-entry buffer and is written in the next cycle,
+       which never holds a read because reads are at least two cycles apart; a read of a record that
+       is still in the pipeline or in the buffer takes it from the bypass
    * - replay of a flit whose record write is still in flight
      - the read returns the in-flight record (bypass), so the replay sees the record as if written
    * - configuration write against a compare of the same rule

@@ -16,4 +16,6 @@ The design has three levels: four identical lane-group slices (``jam_slice``), o
 
 .. include:: plan_pipeline.rst
 
+.. include:: plan_models.rst
+
 .. include:: plan_physical.rst

@@ -208,9 +208,9 @@ that hits is taken, under the version in force at the TLP's DW0.
      - every DW of the TLP, in this flit and the following ones, becomes 00000000 (a NOP DW)
 
 A header **spans** when any of its four compared DWs lies in the next flit (a 3-DW header at DW 56
-spans). A spanning header is compared only when the next flit is locked and the next in
-sequence (its number is one higher) and the gap before it is at most ``G`` beats (see Pipeline and
-latency). Otherwise it is passed unmatched, and trigger bit 12 pulses.
+spans). A spanning header is compared only when the next flit is locked, its received and corrected
+sequence field is one higher (whether or not that flit later passes its CRC), and the gap before it
+is at most ``G`` beats (see Pipeline and latency). Otherwise it is passed unmatched, and trigger bit 12 pulses.
 
 A flit is **rewritten** when it is good, the tracker is framed at its start, and at least one of its
 DWs is replaced or nulled. A rewritten flit leaves with its FEC corrections applied, its DWs
