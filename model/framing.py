@@ -3,6 +3,8 @@
 from typing import NamedTuple, Optional
 
 FLIT_DWS = 59
+RULES = 4
+RULE_TRIGGERS = 12
 CONFIG_TYPE = 0x74
 CONFIG_CODE = 0x7F
 CONFIG_MAGIC = 0x4A414D31
@@ -45,7 +47,7 @@ class CarryState(NamedTuple):
 
 
 class RuleTable:
-    def __init__(self, rules=8):
+    def __init__(self, rules=RULES):
         self.rules = rules
         self.reset()
 
@@ -205,7 +207,7 @@ def frame_flit(dws, state, version, table, logged_span=None, next_dws=None, live
         if rule is not None:
             control = table.control(version, rule)
             hits.append((position, rule, version))
-            if control["trigger"] and control["trigger_bit"] < 12:
+            if control["trigger"] and control["trigger_bit"] < RULE_TRIGGERS:
                 trig |= 1 << control["trigger_bit"]
             if control["action"] == ACTION_REPLACE and control["target"] < length:
                 target = position + control["target"]

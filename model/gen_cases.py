@@ -254,22 +254,107 @@ def summarize(name, lines, result):
     print("gen_cases: %-14s trig bits %s" % ("", " ".join("%d:%d" % (b, n) for b, n in enumerate(bits) if n)))
 
 
-def standard_rules():
-    return {
-        0: type_rule(traffic.TYPE_READ32, REPLACE, 2, 0, 0x00000AB0, 0x0000FFF0,
-                     extra_value=(0, 0, 0xA0000000, 0), extra_mask=(0, 0, 0xFFFF0000, 0)),
-        1: type_rule(traffic.TYPE_WRITE32, NULL, 0, 1,
-                     extra_value=(0, 0, 0xB0000000, 0), extra_mask=(0, 0, 0xFFFF0000, 0)),
-        2: type_rule(traffic.TYPE_MESSAGE, 0, 0, 2, extra_value=(0, 0x50, 0, 0), extra_mask=(0, 0xFF, 0, 0)),
-        3: type_rule(traffic.TYPE_READ64, REPLACE, 3, 3, 0xC5C50000, 0xFFFF0000,
-                     extra_value=(0, 0, 0, 0xC0000000), extra_mask=(0, 0, 0, 0xFFFF0000)),
-        4: type_rule(traffic.TYPE_COMPLETION_DATA, REPLACE, 4, 4, 0x12345678, 0xFFFFFFFF,
-                     extra_value=(0, 0, 0x7700, 0), extra_mask=(0, 0, 0xFF00, 0)),
-    }
-
-
 def payload(rng, count):
     return [rng.getrandbits(32) for _ in range(count)]
+
+
+# Rule kinds and the TLPs that hit them
+KINDS = {
+    "read32 replace": (
+        lambda bit: type_rule(traffic.TYPE_READ32, REPLACE, 2, bit, 0x00000AB0, 0x0000FFF0,
+                              extra_value=(0, 0, 0xA0000000, 0), extra_mask=(0, 0, 0xFFFF0000, 0)),
+        lambda rng: read32(0xA0000000 | rng.getrandbits(14) << 2, rng.randrange(256), 4)),
+    "read32 null": (
+        lambda bit: type_rule(traffic.TYPE_READ32, NULL, 0, bit,
+                              extra_value=(0, 0, 0xD0000000, 0), extra_mask=(0, 0, 0xFFFF0000, 0)),
+        lambda rng: read32(0xD0000000 | rng.getrandbits(14) << 2, rng.randrange(256), 1)),
+    "read32 trigger": (
+        lambda bit: type_rule(traffic.TYPE_READ32, 0, 0, bit),
+        lambda rng: read32(rng.getrandbits(32), rng.randrange(256), rng.randrange(1, 64))),
+    "write32 null": (
+        lambda bit: type_rule(traffic.TYPE_WRITE32, NULL, 0, bit,
+                              extra_value=(0, 0, 0xB0000000, 0), extra_mask=(0, 0, 0xFFFF0000, 0)),
+        lambda rng: write32(0xB0000000 | rng.getrandbits(14) << 2, payload(rng, rng.randrange(1, 40)))),
+    "message trigger": (
+        lambda bit: type_rule(traffic.TYPE_MESSAGE, 0, 0, bit, extra_value=(0, 0x50, 0, 0),
+                              extra_mask=(0, 0xFF, 0, 0)),
+        lambda rng: message(0x50)),
+    "message null": (
+        lambda bit: type_rule(traffic.TYPE_MESSAGE, NULL, 0, bit, extra_value=(0, 0x50, 0, 0),
+                              extra_mask=(0, 0xF0, 0, 0)),
+        lambda rng: message(0x51 + rng.randrange(15))),
+    "read64 replace": (
+        lambda bit: type_rule(traffic.TYPE_READ64, REPLACE, 3, bit, 0xC5C50000, 0xFFFF0000,
+                              extra_value=(0, 0, 0, 0xC0000000), extra_mask=(0, 0, 0, 0xFFFF0000)),
+        lambda rng: read64(0x00000001C0000000 | rng.getrandbits(14) << 2, rng.randrange(256), 8)),
+    "write64 replace": (
+        lambda bit: type_rule(traffic.TYPE_WRITE64, REPLACE, 9, bit, 0x5A005A00, 0xFF00FF00,
+                              extra_value=(0, 0, 0x5, 0), extra_mask=(0, 0, 0xFFFFFFFF, 0)),
+        lambda rng: write64(0x0000000500000000 | rng.getrandbits(20) << 2, payload(rng, rng.randrange(1, 30)))),
+    "completion replace": (
+        lambda bit: type_rule(traffic.TYPE_COMPLETION_DATA, REPLACE, 4, bit, 0x12345678, 0xFFFFFFFF,
+                              extra_value=(0, 0, 0x7700, 0), extra_mask=(0, 0, 0xFF00, 0)),
+        lambda rng: completion(0x77, payload(rng, rng.randrange(5, 20)))),
+    "completion tail replace": (
+        lambda bit: type_rule(traffic.TYPE_COMPLETION_DATA, REPLACE, 15, bit, 0xFFFFFFFF, 0x0000FFFF,
+                              extra_value=(0, 0, 0x6600, 0), extra_mask=(0, 0, 0xFF00, 0)),
+        lambda rng: completion(0x66, payload(rng, rng.randrange(1, 24)))),
+}
+
+
+class RuleSet:
+    """Rules 0 upward, each a kind from KINDS with its trigger bit."""
+
+    def __init__(self, *entries):
+        if len(entries) > framing.RULES:
+            raise ValueError("%d rules, the table holds %d" % (len(entries), framing.RULES))
+        self.entries = entries
+
+    def rules(self):
+        return {index: KINDS[kind][0](bit) for index, (kind, bit) in enumerate(self.entries)}
+
+    def hit(self, rng, rule):
+        return KINDS[self.entries[rule][0]][1](rng)
+
+    def busy(self, rng):
+        if rng.random() < 0.35:
+            return self.hit(rng, rng.randrange(len(self.entries)))
+        return quiet_tlp(rng)
+
+    def random(self, rng):
+        draw = rng.random()
+        if draw < 0.3:
+            return self.hit(rng, rng.randrange(len(self.entries)))
+        if draw < 0.38:
+            return nops(rng.randrange(1, 4))
+        if draw < 0.41:
+            address = rng.choice((0xB0000000, 0x20000000)) | rng.getrandbits(14) << 2
+            return write32(address, payload(rng, rng.choice((256, 511, 1024, rng.randrange(100, 1024)))))
+        return quiet_tlp(rng)
+
+
+STANDARD = RuleSet(("read32 replace", 0), ("write32 null", 1), ("message trigger", 2), ("read64 replace", 3))
+REPLAY = RuleSet(("read32 replace", 0), ("write32 null", 1), ("read32 null", 6), ("read64 replace", 3))
+
+# Random rule sets, committed in turn so that four rules reach trigger bits 0 to 11
+RANDOM = (
+    RuleSet(("read32 replace", 0), ("write32 null", 1), ("message trigger", 2), ("message null", 7)),
+    RuleSet(("read64 replace", 3), ("completion replace", 4), ("write64 replace", 5),
+            ("completion tail replace", 11)),
+    RuleSet(("write32 null", 8), ("read32 replace", 6), ("read64 replace", 9), ("read32 trigger", 10)),
+)
+
+
+def standard_rules():
+    return STANDARD.rules()
+
+
+def hit_tlp(rng, rule):
+    return STANDARD.hit(rng, rule)
+
+
+def busy_tlp(rng):
+    return STANDARD.busy(rng)
 
 
 # Background TLPs that no standard rule hits
@@ -284,50 +369,6 @@ def quiet_tlp(rng):
     if choice == 3:
         return completion(rng.randrange(0x70), payload(rng, rng.randrange(1, 16)))
     return message(0x20 + rng.randrange(16))
-
-
-def hit_tlp(rng, rule):
-    if rule == 0:
-        return read32(0xA0000000 | rng.getrandbits(14) << 2, rng.randrange(256), 4)
-    if rule == 1:
-        return write32(0xB0000000 | rng.getrandbits(14) << 2, payload(rng, rng.randrange(1, 40)))
-    if rule == 2:
-        return message(0x50)
-    if rule == 3:
-        return read64(0x00000001C0000000 | rng.getrandbits(14) << 2, rng.randrange(256), 8)
-    return completion(0x77, payload(rng, rng.randrange(5, 20)))
-
-
-def random_rules():
-    rules = standard_rules()
-    rules[5] = type_rule(traffic.TYPE_WRITE64, REPLACE, 9, 5, 0x5A005A00, 0xFF00FF00,
-                         extra_value=(0, 0, 0x5, 0), extra_mask=(0, 0, 0xFFFFFFFF, 0))
-    rules[6] = type_rule(traffic.TYPE_COMPLETION_DATA, REPLACE, 15, 11, 0xFFFFFFFF, 0x0000FFFF,
-                         extra_value=(0, 0, 0x6600, 0), extra_mask=(0, 0, 0xFF00, 0))
-    rules[7] = type_rule(traffic.TYPE_MESSAGE, NULL, 0, 7, extra_value=(0, 0x50, 0, 0), extra_mask=(0, 0xF0, 0, 0))
-    return rules
-
-
-def random_hit(rng, rule):
-    if rule == 5:
-        return write64(0x0000000500000000 | rng.getrandbits(20) << 2, payload(rng, rng.randrange(1, 30)))
-    if rule == 6:
-        return completion(0x66, payload(rng, rng.randrange(1, 24)))
-    if rule == 7:
-        return message(0x51 + rng.randrange(15))
-    return hit_tlp(rng, rule)
-
-
-def random_tlp(rng):
-    draw = rng.random()
-    if draw < 0.3:
-        return random_hit(rng, rng.randrange(8))
-    if draw < 0.38:
-        return nops(rng.randrange(1, 4))
-    if draw < 0.41:
-        address = rng.choice((0xB0000000, 0x20000000)) | rng.getrandbits(14) << 2
-        return write32(address, payload(rng, rng.choice((256, 511, 1024, rng.randrange(100, 1024)))))
-    return quiet_tlp(rng)
 
 
 def slices_touched(result, kind):
@@ -346,25 +387,40 @@ def trig_seen(result, bit):
     return any((word >> (jam_model.TRIG_BIT + bit)) & 1 for word in result.tx)
 
 
+def rule_taken(result, rule, test):
+    """True when a TLP that passes test hit the given rule."""
+    for flit in result.flits:
+        frame = flit.outcome.frame if flit.outcome else None
+        if frame is None:
+            continue
+        dws = flit.dws()
+        for position, hit, _ in frame.hits:
+            if hit == rule and position + 4 <= FLIT_DWS and test(dws[position:position + 4]):
+                return True
+    return False
+
+
 def run_random():
     case = Case("random", 202)
     rng = case.rng
     link = case.link
-    case.open(random_rules())
-
-    # Send new flits with errors, and replay after each failure
+    case.open(RANDOM[0].rules())
     pos = 0
     nak = None
     last_new = None
     previous_crossing = False
-    for _ in range(1900):
+
+    def step(rule_set, errors=True):
+        """Send one new flit with random placement, or the replay that a NAK asked for."""
+        nonlocal pos, nak, last_new, previous_crossing
         gap = 0 if rng.random() < 0.85 else rng.choice((1, 2, 3, 4, 5, 6, 9))
         if (gap or pos == 0) and rng.random() < 0.25:
             pos = rng.randrange(8)
         placement = {"gap": gap, "pos": pos, "valid_gap": gap > 0 and rng.random() < 0.3}
+
+        # Replay from the failed flit to the last new one
         if nak is not None and nak[0] == 0:
-            first = nak[1]
-            number = first
+            number = nak[1]
             while True:
                 data = link.sent[number]
                 if rng.random() < 0.06:
@@ -376,11 +432,14 @@ def run_random():
                 number = (number + 1) % 1024
             previous_crossing = link.crossing[last_new]
             nak = None
-            continue
-        while link.pending() < 2:
-            link.add(random_tlp(rng))
+            return
+
+        # Send a new flit, damaged at random
+        if errors:
+            while link.pending() < 2:
+                link.add(rule_set.random(rng))
         number, data = link.next_flit()
-        draw = rng.random()
+        draw = rng.random() if errors else 1.0
         if draw < 0.06:
             data = traffic.correctable(data, rng, rng.sample((0, 1, 2), rng.randrange(1, 4)))
         elif draw < 0.09 and not previous_crossing:
@@ -395,26 +454,36 @@ def run_random():
         case.send((number, data), **placement)
         last_new = number
         previous_crossing = link.crossing[number]
+
+    for index, rule_set in enumerate(RANDOM):
+        # Commit the next rule set among the traffic once the last replay is done
+        if index:
+            while nak is not None:
+                step(RANDOM[index - 1])
+            messages = []
+            for rule, fields in rule_set.rules().items():
+                messages += fields.writes(rule)
+            link.configure(messages)
+            link.add_whole(config_commit())
+            while link.dws:
+                step(rule_set, errors=False)
+
+        # Send new flits with errors, and replay after each failure
+        for _ in range(640):
+            step(rule_set)
+    while nak is not None:
+        step(RANDOM[-1])
     case.schedule.idle(8)
 
     case.require("replace on all four slices", lambda r: slices_touched(r, "replace") == {0, 1, 2, 3})
     case.require("null on all four slices", lambda r: slices_touched(r, "null") == {0, 1, 2, 3})
-    for bit in (0, 1, 2, 3, 4, 5, 7, 11, TRIG_SPAN, TRIG_FAIL, TRIG_REPLAY):
+    for bit in list(range(12)) + [TRIG_SPAN, TRIG_FAIL, TRIG_REPLAY]:
         case.require("trigger bit %d" % bit, lambda r, bit=bit: trig_seen(r, bit))
+    case.require("rule priority: message 50 takes rule 2, not the null of rule 3", lambda r: rule_taken(
+        r, 2, lambda header: header[0] >> 24 == traffic.TYPE_MESSAGE and header[1] & 0xFF == 0x50))
+    case.require("rule priority: read32 at A0000000 takes rule 1, not the trigger of rule 3", lambda r: rule_taken(
+        r, 1, lambda header: header[0] >> 24 == traffic.TYPE_READ32 and header[2] >> 16 == 0xA000))
     return case.finish()
-
-
-def replay_rules():
-    rules = standard_rules()
-    rules[5] = type_rule(traffic.TYPE_READ32, NULL, 0, 6,
-                         extra_value=(0, 0, 0xD0000000, 0), extra_mask=(0, 0, 0xFFFF0000, 0))
-    return rules
-
-
-def busy_tlp(rng):
-    if rng.random() < 0.35:
-        return hit_tlp(rng, rng.randrange(5))
-    return quiet_tlp(rng)
 
 
 def run_replay():
@@ -422,10 +491,10 @@ def run_replay():
     rng = case.rng
     link = case.link
     link.sequence = 984
-    case.open(replay_rules())
+    case.open(REPLAY.rules())
 
     # Replay after a NAK
-    starts = case.traffic(6, busy_tlp)
+    starts = case.traffic(6, REPLAY.busy)
     first = case.flits_numbered(starts)
     replayed = case.replay(first[2], first[5], gap=3)
     for original, again in zip(starts[2:], replayed):
@@ -434,21 +503,21 @@ def run_replay():
 
     # Replay across the sequence-number wrap
     while link.sequence != 1020:
-        case.traffic(1, busy_tlp)
-    starts = case.traffic(8, busy_tlp)
+        case.traffic(1, REPLAY.busy)
+    starts = case.traffic(8, REPLAY.busy)
     replayed = case.replay(1020, 3, gap=1)
     for original, again in zip(starts, replayed):
         case.expect(again, "replay across the wrap", kind="replay", source="log")
         case.compare(original, again)
-    case.traffic(3, busy_tlp)
+    case.traffic(3, REPLAY.busy)
 
     # Review case R4: a replay framed by its logged carry
     case.drain()
     link.add(quiet_tlp(rng))
     link.pad_to(30)
     link.add(write32(0xB0000100, payload(rng, 36)))
-    for rule in (0, 3, 0, 4):
-        link.add(hit_tlp(rng, rule))
+    for rule in (0, 3, 0, 3):
+        link.add(REPLAY.hit(rng, rule))
     link.pad_to(0)
     flit_a = case.new(gap=2)
     s = link.sequence
@@ -477,7 +546,7 @@ def run_replay():
     link.add(quiet_tlp(rng))
     busy = case.new(gap=1)
     number = case.flits_numbered([busy])[0]
-    case.traffic(2, busy_tlp)
+    case.traffic(2, REPLAY.busy)
     case.drain()
     again = case.replay(number, (link.sequence - 1) % 1024, gap=2)[0]
     case.expect(busy, "R5 flit with twelve rewrites", rewritten=True, hits=12, trig=(1 << 6) | 1)
@@ -485,7 +554,7 @@ def run_replay():
     case.compare(busy, again)
 
     # Review case R7: more than 1,024 flits, a gap and a loss of lock
-    case.traffic(1100, busy_tlp)
+    case.traffic(1100, REPLAY.busy)
     expected = link.sequence
     case.schedule.idle(6)
     case.junk(pos=2, faults=[(1, group, "valid", 0) for group in range(4)])
@@ -500,7 +569,7 @@ def run_replay():
     case.require("R7 records 1,024 back hold rewrites", stale_records)
     link.sequence = (expected + 7) % 1024
     case.drain()
-    fresh = case.traffic(12, busy_tlp, sds=True, gap=2)
+    fresh = case.traffic(12, REPLAY.busy, sds=True, gap=2)
     case.require("R7 rewrites resume after rx_sds", lambda r: any(
         f.outgoing is not None for f in r.flits if f.start in fresh))
     case.schedule.idle(8)
@@ -532,10 +601,14 @@ def run_config():
     case.drain()
 
     # Refuse or ignore bad messages
-    third = config_write(4, framing.FIELD_REPLACE_VALUE, 0xBADBAD00)
+    # Rewrite rule 3's replace fields with their own values, so that only the ignored third one shows
+    rewrites = [config_write(3, framing.FIELD_REPLACE_VALUE, rules[3].replace_value),
+                config_write(3, framing.FIELD_REPLACE_MASK, rules[3].replace_mask)]
+    third = config_write(3, framing.FIELD_REPLACE_VALUE, 0xBADBAD00)
     refused = (
-        ("three messages, the third ignored", [config_write(4, 9, 0x12345678), config_write(4, 10, 0xFFFFFFFF), third]),
-        ("write to a rule at RULES", [config_write(8, 0, 0)]),
+        ("three messages, the third ignored", rewrites + [third]),
+        ("write to a rule at RULES", [config_write(framing.RULES, 0, 0)]),
+        ("write to rule 15", [config_write(15, framing.FIELD_CONTROL, 0)]),
         ("unknown field", [config_write(1, 11, 0)]),
         ("unknown operation", [config_write(1, 0, 0)[:3] + [3 << 28, 0]]),
     )
@@ -552,7 +625,7 @@ def run_config():
     # Commit in a flit that fails its CRC, with a spanning header after the commit
     case.traffic(3, busy_tlp)
     case.drain()
-    before = case.traffic(1, lambda r: hit_tlp(r, rng.randrange(5)))[0]
+    before = case.traffic(1, lambda r: hit_tlp(r, rng.randrange(framing.RULES)))[0]
     case.drain()
     link.add(config_commit())
     link.add(hit_tlp(rng, 0))
@@ -691,10 +764,12 @@ def run_lock():
     case.drain()
 
     # Review case R6: uncorrectable error in a Length field
+    if link.crossing[(link.sequence - 1) % 1024]:
+        case.new()
     link.add(read32(0x10000100, 1, 4))
     link.pad_to(10)
     link.add(write32(0x20000040, payload(rng, 20)))
-    for rule in (0, 3, 4):
+    for rule in (0, 3, 1):
         link.add(hit_tlp(rng, rule))
     s = link.sequence
     failed = case.new(corrupt=lambda data: traffic.uncorrectable(data, 43, 0x03), gap=1)
@@ -771,25 +846,25 @@ def run_reset():
     case = Case("reset", 707)
     rng = case.rng
     link = case.link
-    case.open(random_rules())
-    case.traffic(40, random_tlp)
+    case.open(RANDOM[0].rules())
+    case.traffic(40, RANDOM[0].random)
     case.drain()
     starts = case.traffic(6, busy_tlp)
     case.replay(case.flits_numbered(starts)[2], (link.sequence - 1) % 1024, gap=1)
-    case.traffic(12, random_tlp, gap=1)
+    case.traffic(12, RANDOM[0].random, gap=1)
 
     # Minimum reset in mid-traffic, first beat taken starts a flit
-    first = case.reset_into(4, random_tlp)
+    first = case.reset_into(4, RANDOM[0].random)
     start = case.new(at=first)
     case.expect(start, "first flit after reset is taken, not locked", locked=False)
     for start in case.traffic(4, busy_tlp):
         case.expect(start, "stream after reset is unframed", source="unframed", rewritten=False, trig=0)
     case.drain()
     case.restart(jump=0, gap=1)
-    case.configure(random_rules())
+    case.configure(RANDOM[2].rules())
     case.link.add_whole(config_commit())
     case.drain()
-    case.traffic(30, random_tlp)
+    case.traffic(30, RANDOM[2].random)
     case.drain()
 
     # Reset inside a long nulled TLP
@@ -814,15 +889,15 @@ def run_reset():
     case.drain()
 
     # Longer reset, traffic stops and starts again
-    case.traffic(10, random_tlp, gap=1)
-    first = case.reset_into(37, random_tlp)
+    case.traffic(10, STANDARD.random, gap=1)
+    first = case.reset_into(37, STANDARD.random)
     case.schedule.idle(first - case.schedule.end_beat() + 3)
     case.junk(pos=3)
     case.restart(jump=500, gap=2, pos=3)
-    case.configure(random_rules())
+    case.configure(RANDOM[1].rules())
     case.link.add_whole(config_commit())
     case.drain()
-    later = case.traffic(40, random_tlp)
+    later = case.traffic(40, RANDOM[1].random)
     case.require("rules work again after the long reset", lambda r: any(
         f.outgoing is not None for f in r.flits if f.start in later))
     case.drain()
@@ -1044,7 +1119,7 @@ def run_directed():
     for pos in (0, 5):
         for index in range(6):
             link.add(quiet_tlp(rng))
-            link.add(hit_tlp(rng, index % 5))
+            link.add(hit_tlp(rng, index % framing.RULES))
             link.add(quiet_tlp(rng))
             link.pad_to(0)
         starts = case.drain(gap=7, pos=pos)

@@ -107,7 +107,7 @@ def reset_edges(cycles):
     return edges
 
 
-def run(cycles, rules=8):
+def run(cycles, rules=framing.RULES):
     count = len(cycles)
     in_reset = reset_edges(cycles)
     first_edge = min(in_reset) if in_reset else None
@@ -202,8 +202,11 @@ def run(cycles, rules=8):
                     if not following.locked:
                         next_kind = "unlocked"
                     elif not following.good:
-                        next_kind = "failed"
-                        next_dws = following.dws()
+                        # A failed flit's CRC result comes too late, so its received number decides
+                        received = ((following.corrected[236] << 8) | following.corrected[237]) & 0x3FF
+                        if received == (f.number + 1) % jamlog.SEQUENCE_MODULUS:
+                            next_kind = "failed"
+                            next_dws = following.dws()
                     elif following.number == (f.number + 1) % jamlog.SEQUENCE_MODULUS:
                         next_kind = "next"
                         next_dws = following.dws()

@@ -86,6 +86,8 @@ class Rule:
         return self.value + self.mask + [control, self.replace_value, self.replace_mask]
 
     def writes(self, index):
+        if index >= framing.RULES:
+            raise ValueError("rule %d is beyond the table's %d rules" % (index, framing.RULES))
         return [config_write(index, field, word) for field, word in enumerate(self.fields())]
 
 

@@ -1,7 +1,7 @@
 // Match partition
 
 module jam_match #(
-  parameter RULES = 8
+  parameter RULES = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

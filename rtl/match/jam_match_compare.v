@@ -1,7 +1,7 @@
 // Masked header compare of one lane
 
 module jam_match_compare #(
-  parameter RULES = 8
+  parameter RULES = 4
 ) (
   input  wire [127:0]         header,
   input  wire                 enable,

@@ -1,7 +1,7 @@
 // Compare lanes
 
 module jam_match_lanes #(
-  parameter RULES = 8
+  parameter RULES = 4
 ) (
   input  wire                 clock_lanes,
   input  wire                 clock_compare,

@@ -1,7 +1,7 @@
 // Rule table, two versions
 
 module jam_match_rules #(
-  parameter RULES = 8
+  parameter RULES = 4
 ) (
   input  wire                 clk,
   input  wire                 reset,

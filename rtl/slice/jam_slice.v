@@ -1,7 +1,7 @@
 // Lane-group slice
 
 module jam_slice #(
-  parameter RULES = 8
+  parameter RULES = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

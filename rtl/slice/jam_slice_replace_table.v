@@ -1,7 +1,7 @@
 // Double-buffered replace table
 
 module jam_slice_replace_table #(
-  parameter RULES = 8
+  parameter RULES = 4
 ) (
   input  wire         clk,
   input  wire         reset,

@@ -1,7 +1,7 @@
 // Rewrite of the delayed halves
 
 module jam_slice_rewrite #(
-  parameter RULES = 8
+  parameter RULES = 4
 ) (
   input  wire         clk,
   input  wire         reset,
