@@ -311,7 +311,7 @@ module jam_match_replay (
   end
 
   // Find the youngest of the last four records with a number
-  function [3:0] youngest;
+  function automatic [3:0] youngest;
     input [9:0]  number;
     input [3:0]  entry_valid;
     input [39:0] entry_number;

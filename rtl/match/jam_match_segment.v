@@ -47,7 +47,7 @@ module jam_match_segment #(
   integer             position_4;
 
   // Follow a TLP that starts at one position to the positions above it
-  function [SIZE+11:0] resolve;
+  function automatic [SIZE+11:0] resolve;
     input [17:0]          type_length;
     input [3:0]           position_in;
     input [12*SIZE-1:0]   exits;
