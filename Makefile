@@ -15,7 +15,6 @@ LOGS := $(BUILD)/logs
 include flow/common/platform.mk
 
 # Levels
-PARTITIONS := jam_slice jam_match
 RTL_DIR_jam_slice := rtl/slice
 RTL_DIR_jam_match := rtl/match
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR_$(LEVEL))/*.v)) $(sort $(wildcard rtl/common/*.v))
@@ -94,3 +93,6 @@ $(BUILD)/placed.odb: $(BUILD)/global.odb $(STAMPS)/place.sum
 	$(OPENROAD) flow/partition/place.tcl 2>&1 | tee $(LOGS)/place.log
 
 FORCE:
+
+# Continuous integration
+include flow/ci.mk

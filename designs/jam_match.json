@@ -74,13 +74,15 @@
       "+test=reset",
       "+test=dense",
       "+test=workload",
-      "+test=failed_replay"
+      "+test=failed_replay",
+      "+test=rules"
     ],
     "instance": "dut.u_match"
   },
   "spec": "doc/plan.rst",
   "model": "model/jam_model.py",
   "macros": [
+    "fakeregfile_64x64",
     "fakeram7_256x32"
   ],
   "platform": "asap7",

@@ -74,14 +74,16 @@
       "+test=reset",
       "+test=dense",
       "+test=workload",
-      "+test=failed_replay"
+      "+test=failed_replay",
+      "+test=rules"
     ],
     "instance": "dut.u_slice0"
   },
   "spec": "doc/plan.rst",
   "model": "model/jam_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

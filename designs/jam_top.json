@@ -74,7 +74,8 @@
       "+test=reset",
       "+test=dense",
       "+test=workload",
-      "+test=failed_replay"
+      "+test=failed_replay",
+      "+test=rules"
     ]
   },
   "spec": "doc/plan.rst",

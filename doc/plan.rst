@@ -19,3 +19,5 @@ The design has three levels: four identical lane-group slices (``jam_slice``), o
 .. include:: plan_models.rst
 
 .. include:: plan_physical.rst
+
+.. include:: plan_physical_top.rst

@@ -31,3 +31,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# Hardened partitions, with views written from their placed databases
+[[macro]]
+name = "jam_slice"
+lef = "build/jam_top/views/jam_slice.lef"
+gds = "build/jam_slice/final.gds"
+lib = { slow = "build/jam_top/views/jam_slice.slow.lib", fast = "build/jam_top/views/jam_slice.fast.lib" }
+
+[[macro]]
+name = "jam_match"
+lef = "build/jam_top/views/jam_match.lef"
+gds = "build/jam_match/final.gds"
+lib = { slow = "build/jam_top/views/jam_match.slow.lib", fast = "build/jam_top/views/jam_match.fast.lib" }

@@ -1,0 +1,50 @@
+# Continuous integration
+
+CI_JOBS ?= 12
+CI_LEVELS := jam_slice jam_match jam_top
+
+.PHONY: ci ci-model ci-four-state ci-signoff ci-slice ci-floorplan ci-early
+
+ci: ci-model ci-four-state ci-signoff ci-slice ci-floorplan ci-early
+	@echo "ci: every step passed"
+
+# reference model self-test
+ci-model:
+	@echo "ci: reference model self-test"
+	python3 model/jam_model.py --self-test
+
+# four-state reset simulation
+ci-four-state:
+	@echo "ci: four-state reset simulation"
+	bash tests/four_state/run.sh
+
+# bench, coverage and mutants at every level
+ci-signoff:
+	@for level in $(CI_LEVELS); do \
+	  echo "ci: signoff lock,design,bench,coverage,mutants on $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	    --out build/signoff/$$level.ci || exit 1; \
+	done
+
+# slice through global placement, with its constraint checks
+ci-slice:
+	@echo "ci: slice flow through global placement"
+	$(MAKE) global LEVEL=jam_slice
+
+# floorplan and scan targets on the placed slice
+ci-floorplan: ci-slice
+	@echo "ci: floorplan and scan targets of the slice"
+	LEVEL=jam_slice SETTINGS=flow/partition/jam_slice.settings.tcl CHECK_DB=build/jam_slice/global.odb \
+	  CHAIN_FILE=build/jam_slice/reports/scan_chains.txt \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# constraints and taps before routing, every level
+ci-early: ci-slice
+	@echo "ci: early sign-off of the placed slice"
+	signoff run signoff/jam_slice.toml --early build/jam_slice/global.odb --out build/signoff/jam_slice.early
+	$(MAKE) synth LEVEL=jam_match
+	@echo "ci: early sign-off of the synthesized match"
+	signoff run signoff/jam_match.toml --early build/jam_match/synth.v --out build/signoff/jam_match.early
+	$(MAKE) -f flow/top.mk top-synth
+	@echo "ci: early sign-off of the synthesized top"
+	signoff run signoff/jam_top.toml --early build/jam_top/synth.v --out build/signoff/jam_top.early
