@@ -32,15 +32,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
 
-# Hardened partitions, with views written from their placed databases
+# Hardened partitions. Their views are written from the placed partitions; until the full run
+# they are named without views, so the early run takes their RTL ports.
 [[macro]]
 name = "jam_slice"
-lef = "build/jam_top/views/jam_slice.lef"
-gds = "build/jam_slice/final.gds"
-lib = { slow = "build/jam_top/views/jam_slice.slow.lib", fast = "build/jam_top/views/jam_slice.fast.lib" }
 
 [[macro]]
 name = "jam_match"
-lef = "build/jam_top/views/jam_match.lef"
-gds = "build/jam_match/final.gds"
-lib = { slow = "build/jam_top/views/jam_match.slow.lib", fast = "build/jam_top/views/jam_match.fast.lib" }
+
+# Port budgets beyond the specification's: scan in shift, drivers and loads
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
