@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run below was made on this machine with the flow in this repository, 8 threads for a
+partition and 4 for the top. Placement figures are at the slow corner (SS) with 5% derate and 30 ps
+uncertainty and ideal clocks, so hold is not meaningful yet. No run has reached routing, so overflow
+and DRC counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Note
+   * - S0
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - slice 7,935, top 1,658
+     - ``RULES`` = 8: slice 52,436 cells, match 90,320 (first RTL), top 10,509
+   * - P0
+     - slice
+     - placement
+     - -157.6
+     - -637.1
+     -
+     -
+     -
+     - 5,619
+     - first outline, 64.2% utilization
+   * - S1
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - slice 7,100, match 11,120, top 1,658
+     - ``RULES`` = 4: slice 43,870 cells, match 70,828, top 10,509
+   * - P1
+     - slice
+     - placement
+     - 0.0
+     - 0.0
+     -
+     -
+     -
+     - 6,932
+     - outline 156.8 x 97.2 um, 52.5% utilization, 0.5% SLVT
+   * - P2
+     - match
+     - placement
+     - -246.0
+     - -193.0
+     -
+     -
+     -
+     - 11,698
+     - outline 241.1 x 97.2 um, 56.8% utilization
+   * - P3
+     - top
+     - placement
+     - 6.7
+     - 0.0
+     - 2.2 (SS), -2.4 (FF)
+     -
+     -
+     - 1,805
+     - strip of the five partitions with 10.5 and 12 um channels, views of an earlier partition run
+   * - B1
+     - top
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 runs pass, latency 34, 128 bytes a cycle; coverage passed; mutants 23 of 30
+
+Records of the runs that decided something are in this folder: :doc:`trial_synthesis` and
+:doc:`placement`.

@@ -1,0 +1,45 @@
+Trial synthesis and RULES
+=========================
+
+Runs S0 and S1 synthesized every level at full size with the project's Yosys script, SS Liberty
+and LVT cells, before scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - ``RULES`` = 8 (S0)
+     - ``RULES`` = 4 (S1)
+     - Ceiling of the limits
+   * - slice
+     - 25,000
+     - 52,436
+     - 43,870
+     - 50,000 (size check 75,000)
+   * - match
+     - 20,000
+     - 90,320 (first RTL), 70,665 (reworked RTL)
+     - 70,828
+     - 40,000 (size check 60,000)
+   * - top's own
+     - 8,000
+     - 10,509
+     - 10,509
+     - 16,000 (size check 24,000)
+
+``RULES`` was set to 4, the value nearest the estimate. The match's own mapping at 16 rules gave
+about 121,000 cells, so no larger value was considered.
+
+The match stays off its estimate by about 3.5 times. Its largest parts are about 5,700 flops that
+hold the TLP DWs from the header bus until the compare lanes take them, which the gap tolerance
+``G`` = 4 and the two-cycle carry loop require, 2,150 flops of rule table (two versions of four
+rules), the masked compares of 11 physical lanes that serve the 20 lanes in two halves, and about
+2,700 flops of segment tables in the boundary tracker. The slice is off by 1.75 times, mostly from
+about 6,900 data pipeline flops, the eight read ports of the replace table and four CRC trees.
+
+The match at 70,828 cells fails the size check of its limits (1.5 times 40,000). This stands open
+in ``signoff/pending``. No function was cut to reach a size.
+
+What was not run: a synthesis of the match with a memory macro in place of the DW holding
+registers, which is the next candidate.
