@@ -251,6 +251,8 @@ DW0 lies in a later flit, and the previous version becomes inactive. After a com
 refused until 511 new flits have passed, so that a replay always finds the version under which it
 was logged. The first write after that starts from the contents that the previous version had.
 Reset clears both versions (every rule invalid) and makes version 0 active.
+Reset clears every field of both versions to 0, so a field that is not written after reset
+compares as 0.
 
 Jam log and replay
 ------------------

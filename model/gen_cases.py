@@ -1129,6 +1129,120 @@ def run_directed():
     return case.finish()
 
 
+def run_rules():
+    case = Case("rules", 1313)
+    rng = case.rng
+    link = case.link
+    write_header = traffic.header0(traffic.TYPE_WRITE32, 8)
+    exact = (0xFFFFFFFF,) * 4
+    rules = {
+        0: traffic.Rule((write_header, traffic.REQUESTER << 16 | 0xFF, 0xE0000100, 0xCAFEF00D), exact,
+                        REPLACE, 6, 0, 0x5A5A5A5A, 0xFFFFFFFF),
+        1: traffic.Rule((traffic.header0(traffic.TYPE_READ64, 2), traffic.REQUESTER << 16 | 0x5CFF, 0xE,
+                         0xE0000040), exact, REPLACE, 3, 1, 0x11110000, 0xFFFF0000),
+        2: KINDS["message trigger"][0](2),
+        3: traffic.Rule((traffic.header0(traffic.TYPE_WRITE64, 12), traffic.REQUESTER << 16 | 0xFF, 0x7, 0x80),
+                        exact, REPLACE, 9, 3, 0x0F0F0F0F, 0x00FFFF00),
+    }
+
+    def exact_write(rng):
+        return write32(0xE0000100, [0xCAFEF00D] + payload(rng, 7))
+
+    def exact_read(rng):
+        return read64(0x0000000EE0000040, 0x5C, 2)
+
+    def place(messages, first=0):
+        """Queue each message alone in a flit, at positions 0, 1, 2 and so on."""
+        for index, words in enumerate(messages):
+            link.pad_to(0)
+            link.pad_to((first + index) % 55)
+            link.add(words)
+        link.pad_to(0)
+
+    # Load version 1 one message per flit, at every position that holds a whole message
+    case.junk(pos=0)
+    case.new(sds=True)
+    messages = []
+    for index, rule in rules.items():
+        messages += rule.writes(index)
+
+    # Repeat the last write to fill the remaining positions
+    messages += [config_write(3, framing.FIELD_REPLACE_MASK, 0x00FFFF00)] * (55 - len(messages))
+    place(messages + [config_commit()])
+    case.drain()
+
+    # Hit the exact rules at every position, with targets beyond the flit near its end
+    hits = {}
+    for make in (exact_write, exact_read):
+        for position in range(FLIT_DWS):
+            link.pad_to(0)
+            link.pad_to(position)
+            link.add(make(rng))
+            link.pad_to(0)
+            hits[make, position] = case.drain()[0]
+    for position in (15, 16, 17, 48, 49, 50):
+        case.expect(hits[exact_write, position], "replace target 6 at DW %d" % (position + 6),
+                    rewritten=True, trig=1)
+    for position in (53, 54, 55):
+        case.expect(hits[exact_write, position], "replace target at DW %d beyond the flit" % (position + 6),
+                    rewritten=False, trig=1)
+
+    # Correct errors in slice 1's header DWs, magnitudes with bit 2 clear
+    magnitudes = [m for m in range(1, 256) if not m & 4]
+    for byte in (16 * row + 4 + lane for row in range(8) for lane in range(4)):
+        word = byte // 4
+        link.pad_to(0)
+        link.pad_to(word - 1 - rng.randrange(2) if word > 1 else 0)
+        link.add(exact_write(rng))
+        link.pad_to(0)
+        start = case.new(corrupt=lambda data: traffic.byte_error(data, byte, rng.choice(magnitudes)))
+        case.drain()
+        case.expect(start, "header byte %d corrected in slice 1" % byte, rewritten=True, trig=1)
+
+    # Refuse a message at every position, the last four spanning into the next flit
+    for position in range(FLIT_DWS):
+        link.pad_to(0)
+        link.pad_to(position)
+        link.add(config_write(0, framing.FIELDS, 0x1234))
+        link.add(quiet_tlp(rng))
+        start = case.drain()[0]
+        case.expect(start, "refused message at DW %d" % position, trig_has=1 << TRIG_CONFIG)
+
+    # Pack flits at every rx_pos with errors in all three codewords. A new rx_pos needs a gap of one.
+    for pos in range(8):
+        for index in range(60):
+            while len(link.dws) < FLIT_DWS:
+                link.add(STANDARD.busy(rng) if rng.random() < 0.7 else exact_write(rng))
+            corrupt = (lambda data: traffic.correctable(data, rng)) if index % 2 else None
+            case.new(corrupt=corrupt, gap=1 if index == 0 else 0, pos=pos)
+    case.drain()
+
+    # Write control and masks of version 0 but no values, so that they compare against 0. Every mask
+    # holds bit 18 and the last write to each rule is a mask, so a value that takes any other
+    # write, or a reset that leaves a value bit set, misses the reads below.
+    messages = []
+    for rule in range(framing.RULES):
+        control = 1 | 1 << 7 | (4 + rule) << 8
+        messages.append(config_write(rule, framing.FIELD_CONTROL, control))
+        masks = [1 << 18 | 1 << (10 + rule), 1 << 18, 1 << 18, 1 << 18]
+        messages += [config_write(rule, 4 + word, mask) for word, mask in enumerate(masks)]
+    place(messages + [config_commit()], first=30)
+    case.drain()
+
+    # Hit each rule once, with the attribute bits of the rules before it set
+    for rule in range(framing.RULES):
+        dws = read64(0x0000000300000000 | (rng.getrandbits(12) << 2) | 0x10000000, rng.randrange(256))
+        dws[0] = traffic.header0(traffic.TYPE_READ64, 1, (1 << rule) - 1)
+        link.pad_to(0)
+        link.pad_to(7 * rule)
+        link.add(dws)
+        link.pad_to(0)
+        start = case.drain(gap=2)[0]
+        case.expect(start, "version 0 rule %d compared against zero values" % rule, trig=1 << (4 + rule))
+    case.schedule.idle(10)
+    return case.finish()
+
+
 RUNS = {
     "directed": run_directed,
     "random": run_random,
@@ -1140,6 +1254,7 @@ RUNS = {
     "dense": run_dense,
     "workload": run_workload,
     "failed_replay": run_failed_replay,
+    "rules": run_rules,
 }
 
 
