@@ -89,6 +89,17 @@ and DRC counts do not exist yet.
      -
      -
      - 10 runs pass, latency 34, 128 bytes a cycle; coverage passed; mutants 23 of 30
+   * - B2
+     - all
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11 runs with ``rules``: every level passes lock, design, bench, coverage and mutants; top
+       mutants 28 of 30 and 19 of 20 in control
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis` and
 :doc:`placement`.
