@@ -54,8 +54,11 @@ fi
 mapfile -t args < "$work/args"
 [ "${#args[@]}" -gt 0 ] || fail "no RTL files found"
 
-# Take the kit cells, such as the clock gate ICGx1_ASAP7_75t_R, as libraries
+# Take the SRAM models and the kit cells, such as the clock gate ICGx1_ASAP7_75t_R, as libraries
 libraries=()
+for model in rtl/macros/*.v; do
+  libraries+=(-l "$model")
+done
 for model in "$kit"/asap7sc7p5t_*.v; do
   libraries+=(-l "$model")
 done
