@@ -82,7 +82,9 @@
   "model": "model/jam_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "jam_slice",
+    "jam_match"
   ],
   "platform": "asap7",
   "flow": {
