@@ -43,8 +43,8 @@ set_input_delay {*}$outside -min 0 [get_ports {fix_* act_* cfg_* ins_data* rst_n
 set_output_delay {*}$outside -max 800 [get_ports {part_* hdr_*}]
 set_output_delay {*}$outside -min 0 [get_ports {part_* hdr_*}]
 
-# Slice number, tied at the top, so that the whole period lies inside the slice
-set_input_delay {*}$outside -max 0 [get_ports slice_id*]
+# Slice number, tied at the top, with 100 for its tie cell and wire
+set_input_delay {*}$outside -max 100 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 
 # Scan ports, idle in this mode and timed like a crossing

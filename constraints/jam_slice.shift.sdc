@@ -42,8 +42,8 @@ set_output_delay {*}$outside -min 0 [get_ports {tx_data* tx_valid tx_start tx_po
 set_input_delay {*}$outside -max 800 [get_ports {fix_* act_* cfg_* ins_data* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {fix_* act_* cfg_* ins_data* rst_n}]
 
-# Slice number, tied at the top
-set_input_delay {*}$outside -max 0 [get_ports slice_id*]
+# Slice number, tied at the top, with 100 for its tie cell and wire
+set_input_delay {*}$outside -max 100 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 set_output_delay {*}$outside -max 800 [get_ports {part_* hdr_*}]
 set_output_delay {*}$outside -min 0 [get_ports {part_* hdr_*}]

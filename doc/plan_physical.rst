@@ -21,20 +21,23 @@ and SRAMs over the core, at placement.
      - Slice
      - Match
    * - cells at synthesis
-     - 52,436
-     - 90,320
+     - 43,821
+     - 70,828
    * - flops
-     - 8,679
-     - 17,452
+     - 8,167
+     - 15,153
    * - clock gates
      - 50
      - 15
    * - standard-cell area at synthesis
-     - 7,018 um2
-     - 12,248 um2
+     - 6,175 um2
+     - 9,744 um2
    * - scan flops added
-     - 633 um2
-     - 1,272 um2
+     - 595 um2
+     - 1,105 um2
+   * - allowance for repair in placement
+     - 1%
+     - 2%
    * - SRAMs
      - 4 x ``fakeregfile_64x64``, 936 um2
      - 4 x ``fakeram7_256x32``, 1,404 um2
@@ -44,22 +47,26 @@ and SRAMs over the core, at placement.
    * - core height (97.2 um die, 0.54 um margins)
      - 96.12 um
      - 96.12 um
+   * - core width
+     - 155.952 um
+     - 240.192 um
    * - die width (0.432 um grid, 0.432 um margins)
-     - 171.504 um
-     - 304.128 um
+     - 156.816 um
+     - 241.056 um
 
 The core width is the cell and SRAM area at placement divided by the target utilization and the
-core height. The slice figure uses the placed cell area (7,578 um2 after repair). The match figure
-adds 6% of growth in placement to the scan netlist. Die sizes are multiples of 0.432 um, the common
+core height. For the slice this is (6,175 + 595) x 1.01 + 936 = 7,774 um2, which needs 14,950 um2
+of core at 52%, and for the match (9,744 + 1,105) x 1.02 + 1,404 = 12,470 um2, which needs about
+23,090 um2 at 54%. Each width is rounded to the grid. Die sizes are multiples of 0.432 um, the common
 pitch of the placement sites (0.054 um) and of the M1, M3 and M5 tracks, so that a copy placed on the
 same grid keeps its pins on the top's tracks. The height of 97.2 um is 45 times the 2.16 um common
 pitch of the rows and the M4 tracks, and leaves 0.4 um above and below the partitions in the 98 um
 strip.
 
 Both partitions are larger than planned (25,000 and 20,000 cells). At these outlines the strip is
-5 + 4 x 171.5 + 304.1 + 44 + 13 = 1,052 um long against the planned 600 um, so the RTL has to come
-down before the outline is frozen. With ``RULES`` = 4 the match has 67,709 cells and 10,862 um2 of
-cells and SRAMs at synthesis.
+5 + 4 x 156.8 + 241.1 + 44 + 13 = 930 um long against the planned 600 um, with 12 um channels
+beside the match and 10 um outer channels. Either the RTL comes down or the strip grows before the
+outline is frozen.
 
 Pins
 ----
@@ -78,7 +85,7 @@ mirrored (MY), so their east edge faces the match too.
    * - slice
      - south
      - ``rx_data`` under its lane column (lane ``l`` in bits ``64l`` to ``64l+63``, in bit order, over
-       0.8 of the 42.9 um column), ``rx_valid``, ``rx_start``, ``rx_pos``, ``rx_sds`` west of ``clk``,
+       0.8 of the 39.2 um column), ``rx_valid``, ``rx_start``, ``rx_pos``, ``rx_sds`` west of ``clk``,
        ``clk`` at the middle, ``scan_in[i]`` and ``scan_out[i]`` at the quarter points of chain
        ``i``'s band
      - 279
@@ -131,15 +138,21 @@ Power grid
 ----------
 
 Each partition has M1 and M2 rails (0.018 um, 0.54 um pitch) on every row and M5 straps of
-0.12 um, in VDD and VSS pairs 0.072 um apart at a pitch of 5.4 um. The M5 straps are the partition's
+0.12 um, in VDD and VSS pairs 0.072 um apart at a pitch of 2.7 um. The M5 straps are the partition's
 supply pins, over their whole length, and the top joins them from its M8 and M9 mesh by stacked vias.
 The straps run over the SRAMs, whose supply pins are M4 bars, and V4 vias join them wherever they
 cross.
 
 The static drop limit of 3% is shared as 2.25% for the top and 0.75% inside a partition. At the
 typical corner (0.7 V) the partition share is 5.25 mV from its M5 pins to any cell or SRAM. Each
-slice's SRAMs take 10 mW and the match's 6 mW. The drop has not been analysed yet. It is judged at
-sign-off with the pins as the feed points.
+slice's SRAMs take 10 mW and the match's 6 mW.
+
+The drop was estimated on the placed slice at the typical corner, fed over the whole length of the
+M5 straps, with 20% activity on every net and the SRAMs' Liberty power (5.5 mW each, more than the
+2.5 mW of the requirements). The slice then draws 48 mW. At a strap pitch of 5.4 um the worst drop
+was 1.21% on VDD and 2.01% on VSS, at rail ends beyond the last strap. At 2.7 um it is 0.65% on VDD
+and 1.18% on VSS, the VSS figure at one rail segment beside the halo of the easternmost SRAM. These
+are estimates, and the drop is judged at sign-off with the partition's pins as the feed points.
 
 Clocking
 --------
@@ -212,8 +225,8 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF. M
      - 200 ps
    * - slice ``slice_id``
      - both
-     - input 0, 0 ps
-     - 1,000 ps
+     - input 100, 0 ps
+     - 900 ps
    * - match ``hdr{g}_*``, ``crc_ok``, ``lock``, ``rst_n``
      - both
      - input 800, 0 ps
@@ -233,7 +246,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF. M
 
 RX and TX pins lie on the die's south and north edges, so their top wire is a port buffer and a few
 microns. They take the top's 400 ps outside the die plus 100 ps for that wire. ``slice_id`` is tied
-at the top, so the whole cycle lies inside the slice. In ``func`` both ``scan_en`` and
+at the top, and its 100 ps cover the tie cell and its wire. In ``func`` both ``scan_en`` and
 ``test_mode`` are held at 0 by case analysis. In ``shift`` ``test_mode`` is held at 1, and
 ``scan_en`` is timed, because it changes between shift and capture. The constraint files are
 ``constraints/jam_slice.func.sdc`` and ``.shift.sdc``, and the same for ``jam_match``. One slice
@@ -259,13 +272,13 @@ stage inverts the shifted bit. The order of every chain is written to
      - Chains
      - Length
    * - slice
-     - 8,679
+     - 8,167
      - 8
-     - 1,084 to 1,085
+     - 1,020 to 1,021
    * - match
-     - 17,452
+     - 15,153
      - 8
-     - 2,181 to 2,182
+     - 1,894 to 1,895
 
 Flow
 ----
@@ -307,11 +320,22 @@ typical-only view and are estimates.
      - Slice
      - Match
    * - WNS, TNS
-     - 0.1 ps, 0 ps
-     - pending
+     - 0.0 ps, 0.0 ps
+     - -291 ps, -311 ns
    * - utilization
-     - 48.9% at a 181.9 um die
-     - pending
+     - 52.4%
+     - 56.7%
+   * - cells (taps aside)
+     - 43,391
+     - 71,763
    * - SLVT share
-     - 0.0%
-     - pending
+     - 0.4%
+     - 6.1%
+
+The match is placed for wire length and repaired afterwards, because timing-driven global placement
+took over an hour a pass at its size. Its worst paths end in the compare lanes (``compare_hit``,
+from the rule version ``version_17``), in the configuration decoder (``message``, from the stage-17
+clock gate's enable) and in the rule table's write (``mask_0`` and ``mask_1``, from ``message``).
+The action pins of all four slices share one register for ``act_valid``, ``act_half`` and
+``act_rewrite``, so a register drives pins on both the west and the east edge. These are fixed in
+the RTL. Clock trees, hold repair and routing have not been run yet.

@@ -169,6 +169,35 @@ foreach net [$block getNets] {
 }
 result [expr {$high_wires == 0}] "signal wires" "$high_wires nets above $max_routing_layer"
 
+# A net and every net behind the buffers and inverters that repair added on it
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets] && $i < 200} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The scan flop whose SI one of the nets reaches
+proc next_scan_flop {nets} {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return ""
+}
+
 # Scan chains traced through the netlist, from scan_in[i] to scan_out[i]
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -196,16 +225,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set length 0
   set ended 0
   while {$length <= $scan_flops} {
-    if {[$out_port getNet] eq $net} {
+    set nets [buffered_nets $net]
+    if {[$out_port getNet] in $nets} {
       set ended 1
       break
     }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
-    }
+    set next [next_scan_flop $nets]
     if {$next eq ""} break
     incr length
     set net [[$next findITerm QN] getNet]

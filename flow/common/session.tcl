@@ -57,11 +57,18 @@ proc set_flow_dont_use {} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
 
-# Time the test controls from their pins instead of holding them by case analysis, so that repair
-# buffers their nets. Sign-off's modes hold them as the constraints say.
+# Time the test controls from their pins instead of holding them by case analysis, so that
+# repair_design buffers their nets, which it skips while they are constant
 proc free_test_controls {clock} {
   foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
     set_input_delay -clock $clock 0 [get_ports $port]
+  }
+}
+
+# Hold the test controls at their functional values again
+proc hold_test_controls {} {
+  foreach port {scan_en test_mode} {
+    set_case_analysis 0 [get_ports $port]
   }
 }

@@ -25,6 +25,14 @@ foreach file $::env(RTL_FILES) {
 }
 hierarchy -check -top $top
 
+# Keep one register for each output port. Flat synthesis would otherwise share equal port registers
+# between pins on opposite edges of the partition.
+yosys proc
+flatten
+opt_clean
+select -set port_registers o:* %ci1 t:$*dff* %i
+setattr -set keep 1 @port_registers
+
 # Synthesize flat
 synth -top $top -flatten
 opt -purge

@@ -13,6 +13,10 @@ read_verilog $build_dir/synth.v
 link_design $level
 read_constraints $::env(SDC_FUNC)
 
+# Take out the synthesis buffers, which ABC strings in series on wide fanouts, so that repair
+# buffers the placed nets instead
+remove_buffers
+
 # Outline and rows
 set core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_area -site $site

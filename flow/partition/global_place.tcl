@@ -9,7 +9,6 @@ source $::env(SETTINGS)
 read_views slow
 read_db $build_dir/floorplan.odb
 read_constraints $::env(SDC_FUNC)
-free_test_controls core_clk
 set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer

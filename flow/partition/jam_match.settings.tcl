@@ -1,7 +1,7 @@
 # Match floorplan settings
 
 # Outline from the trial synthesis area, on the 0.432 um grid of sites and tracks
-set die_width 304.128
+set die_width 241.056
 set die_height 97.2
 set core_margin_x 0.432
 set core_margin_y 0.54
@@ -18,7 +18,7 @@ set min_routing_layer M2
 set max_routing_layer M5
 set clock_min_layer M4
 set supply_pin_layer M5
-set strap_pitch 5.4
+set strap_pitch 2.7
 
 # Jam-log SRAMs along the north edge, in two back-to-back pairs with pins facing outwards
 set macro_master fakeram7_256x32

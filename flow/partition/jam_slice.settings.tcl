@@ -1,7 +1,7 @@
 # Slice floorplan settings
 
 # Outline from the trial synthesis area, on the 0.432 um grid of sites and tracks
-set die_width 171.504
+set die_width 156.816
 set die_height 97.2
 set core_margin_x 0.432
 set core_margin_y 0.54
@@ -15,7 +15,7 @@ set min_routing_layer M2
 set max_routing_layer M5
 set clock_min_layer M4
 set supply_pin_layer M5
-set strap_pitch 5.4
+set strap_pitch 2.7
 
 # SRAMs, one in each lane column at mid-height, pins facing east into the lane logic
 set macro_master fakeregfile_64x64

@@ -8,14 +8,15 @@ source $::env(SETTINGS)
 read_views slow
 read_db $build_dir/global.odb
 read_constraints $::env(SDC_FUNC)
-free_test_controls core_clk
 set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, the scan enable's tree too
 estimate_parasitics -placement
+free_test_controls core_clk
 repair_design
+hold_test_controls
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -25,6 +26,9 @@ report_stage design_repair
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+
+# Mend the slews that setup repair leaves behind
+repair_design
 global_connect
 detailed_placement
 check_placement -verbose
