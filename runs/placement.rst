@@ -32,7 +32,7 @@ and that outline the slice placed with no setup violation (P1).
 Match
 -----
 
-The match placed at 56.8% utilization (P2) and misses setup by 246 ps. The worst paths start at a
+The match placed at 56.7% utilization (P2) and misses setup by 291 ps, with 311 ns of TNS. The worst paths start at a
 stage valid register, ``stages[17].u_gate.enable``, which also feeds the configuration decoder's
 message select. The placer strings about 20 buffers across the partition to reach every load, about
 650 ps, before the select logic:

@@ -58,17 +58,17 @@ and DRC counts do not exist yet.
      -
      -
      - 6,932
-     - outline 156.8 x 97.2 um, 52.5% utilization, 0.5% SLVT
+     - outline 156.8 x 97.2 um, 52.4% utilization, 0.4% SLVT
    * - P2
      - match
      - placement
-     - -246.0
-     - -193.0
+     - -291.2
+     - -311.2
      -
      -
      -
      - 11,698
-     - outline 241.1 x 97.2 um, 56.8% utilization
+     - outline 241.1 x 97.2 um, 56.7% utilization
    * - P3
      - top
      - placement

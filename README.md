@@ -25,16 +25,16 @@ every figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock, setup at SS | 1.0 GHz | slice WNS 0.0 ps, match WNS -246 ps, top WNS 6.7 ps at placement [P1, P2, P3] | match open |
+| Clock, setup at SS | 1.0 GHz | slice WNS 0.0 ps, match WNS -291 ps, top WNS 6.7 ps at placement [P1, P2, P3] | match open |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B1] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B1] | met |
 | Cells, slice | 25,000 planned, 50,000 ceiling | 43,870 at synthesis, RULES = 4 [S1] | over plan |
 | Cells, match | 20,000 planned, 40,000 ceiling | 65,571 logic cells (70,824 in all) at synthesis, RULES = 4 [S1] | over ceiling, open |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,509 at synthesis [S1] | over plan |
-| Utilization, slice | 52% | 52.5% at placement [P1] | met |
-| Utilization, match | 54% | 56.8% at placement [P2] | open |
+| Utilization, slice | 52% | 52.4% at placement [P1] | met |
+| Utilization, match | 54% | 56.7% at placement [P2] | open |
 | Channels between partitions | at most 12 um | 12.0 and 10.5 um [P3] | met |
-| SLVT cells per level | at most 35% | slice 0.5% [P1] | met so far |
+| SLVT cells per level | at most 35% | slice 0.4%, match 6.1% [P1, P2] | met so far |
 | Insertion delay, skew, hold buffers, IR drop | 595 ps, 80/100 ps, 8%/10%, 3% | not measured (no clock tree or routing yet) | open |
 | Line and branch coverage | 90% | passed at every level [B2] | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice and match passed [B2] | met |
@@ -56,7 +56,7 @@ What is open (each item with its figure stands in `signoff/pending`):
 - The match partition maps to 65,571 logic cells at `RULES` = 4, above what the size check allows
   (60,000, 1.5 times the 40,000 planned). Most of it is the DW holding registers that the gap tolerance needs,
   the two rule versions and the compare lanes.
-- The match misses setup at placement by 246 ps.
+- The match misses setup at placement by 291 ps.
 - Clock trees, routing, antenna repair, fill, GDS, the hand-off views and the full sign-off run.
 - The strip is about 930 um long against the planned 600 um, because both partitions are larger
   than planned. The outline is not frozen.
