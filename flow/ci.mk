@@ -31,10 +31,12 @@ ci-slice:
 	@echo "ci: slice flow through global placement"
 	$(MAKE) global LEVEL=jam_slice
 
-# floorplan and scan targets on the placed slice
+# floorplan and scan targets on the slice after detailed placement, which honours the halos
 ci-floorplan: ci-slice
+	@echo "ci: detailed placement of the slice"
+	$(MAKE) place LEVEL=jam_slice
 	@echo "ci: floorplan and scan targets of the slice"
-	LEVEL=jam_slice SETTINGS=flow/partition/jam_slice.settings.tcl CHECK_DB=build/jam_slice/global.odb \
+	LEVEL=jam_slice SETTINGS=flow/partition/jam_slice.settings.tcl CHECK_DB=build/jam_slice/placed.odb \
 	  CHAIN_FILE=build/jam_slice/reports/scan_chains.txt \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
