@@ -1,0 +1,309 @@
+Top-level floorplan
+===================
+
+The top level is a strip between the RX PCS to the south and the TX PCS to the north. It holds
+the four slices and the match as hardened partitions, and its own logic in the margins and
+channels between them. The scripts in ``flow/top`` build it from the partitions' abstracts, and
+every size below is computed from the partitions' outlines when you run them. The figures in this
+section are from the current trial outlines.
+
+Strip
+-----
+
+From west to east the strip holds the items below. The height is that of the taller partition,
+in whole rows, and the width is their sum, rounded up to a whole site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned width (um)
+     - Placed (um)
+     - Contents
+   * - scan margin
+     - 5
+     - 4.992
+     - scan, test and reset ports
+   * - ``u_slice0``
+     - slice
+     - 171.504
+     - lanes 0 to 3
+   * - outer channel
+     - 10.5
+     - 10.464
+     - the top's port registers for slice 0
+   * - ``u_slice1``
+     - slice
+     - 171.504
+     - lanes 4 to 7
+   * - match channel
+     - 12
+     - 12.000
+     - the top's port registers for slice 1, half of the combine logic
+   * - ``u_match``
+     - match
+     - 304.128
+     - rule table, compare lanes and jam log
+   * - match channel
+     - 12
+     - 11.976
+     - the top's port registers for slice 2, the other half of the combine logic
+   * - ``u_slice2`` (MY)
+     - slice
+     - 171.504
+     - lanes 8 to 11
+   * - outer channel
+     - 10.5
+     - 10.464
+     - the top's port registers for slice 3
+   * - ``u_slice3`` (MY)
+     - slice
+     - 171.504
+     - lanes 12 to 15
+   * - trigger margin
+     - 13
+     - 13.122
+     - trigger output registers
+
+With slices of 171.504 by 97.2 um and a match of 304.128 by 97.2 um the strip is 1053.162 by
+97.2 um. The plan's first cuts (107 by 98 um and 99 by 98 um) gave about 593 by 98 um, so the
+trial outlines make the strip almost twice as long. The outline is fixed at RTL freeze and must
+follow the partitions at that point.
+
+Each partition is placed with ``place_macro``, which moves it onto the routing tracks by up to one
+track. The script steps a partition west while its channel is wider than planned, so that no
+channel exceeds the specification's 12 um. The outer channels are planned at 10.5 um, so that
+they stay inside their range of 10 to 12 um after that step. The match channels are planned at
+the full 12 um, because they take the combine logic.
+
+Rows and channels
+-----------------
+
+The top's rows exist only in the margins and channels. Tapcell cuts the rows with a halo of ten
+sites (0.54 um) on each side of a partition, and with a vertical halo as tall as the die, so no
+row is left over a partition. The first and last row of the die are removed, so that the outer
+rails and their vias stay inside the die. Every row ends in a tap cell on both sides, so no cell
+is more than 6.4 um from a tap.
+
+The top's cells are held to their channels by regions, one group of cells for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Channel
+     - Members
+   * - ``outer_west``
+     - outer channel west
+     - flops that capture slice 0's outputs or drive its inputs, their buffers, the clock gates that
+       clock only them, and the west end of the combine logic that does not fit beside the match
+   * - ``combine_west``, ``combine_east``
+     - the match channels
+     - the combine logic, the flit lock, the reset pipeline and the port registers of slices 1 and 2
+   * - ``outer_east``
+     - outer channel east
+     - the same as ``outer_west`` for slice 3
+   * - ``trigger``
+     - trigger margin
+     - the flops that drive ``trig`` and the buffers before the ports
+
+The combine logic is split after a wirelength-only first placement, which orders its cells from
+west to east. The match channels take it up to 60% of their rows, which leaves room for repeaters,
+hold buffers and the clock tree. What does not fit goes from the two ends of that order to the outer
+channels, whose port registers fill less than a fifth of their rows.
+
+Nets that cross a partition are repeated only in the channels. Repair places a repeater on the
+wire, over the partition, and the flow then moves it into the nearest channel at the same height
+and into that channel's group. Note that the legalizer keeps a cell of no group out of every region,
+even an inclusive one, so every buffer added later (hold repair, the clock tree) must also join the
+group of its channel.
+
+Pins
+----
+
+The RX and TX ports sit exactly under and over the slice pins that their nets reach, with the
+pin's layer, position and size, so the connection is by abutment. A mirrored slice reverses its
+bit order, and the top connects ``rx2_data[i]`` to slice pin ``rx_data[255-i]``, so each bus keeps
+the PCS lane order from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``rx{g}_*``
+     - south
+     - M5
+     - under the pin of slice ``g`` that the port's net reaches
+   * - ``tx{g}_*``
+     - north
+     - M5
+     - over the pin of slice ``g`` that the port's net reaches
+   * - ``clk``
+     - south
+     - M5
+     - middle of the edge
+   * - ``trig[15:0]``
+     - east
+     - M4
+     - evenly spread, 2 um clear of the corners
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - evenly spread, 2 um clear of the corners, ``scan_in[i]`` beside ``scan_out[i]``
+
+Scan
+----
+
+After the floorplan every flop of the top is swapped for its SDFH scan twin, with SE on
+``scan_en``. The two flops of the reset synchronizer keep their asynchronous clear and stay out of
+the chains. After global placement the flops are stitched into four chains, from ``scan_in[40]``
+to ``scan_in[43]`` and back to ``scan_out[40]`` to ``scan_out[43]`` on the west edge. Each chain takes
+a band of rows, runs east on its lower half and returns west on its upper half. The order is in
+``build/jam_top/reports/scan_chains.txt``. Every SDFH stage inverts.
+
+Clock trunk
+-----------
+
+The clock enters at the middle of the south edge, under the match. The top builds a trunk along
+the south end of the channels, with buffers only in the channels, to each partition's clock pin
+at the middle of its south edge, and a leaf tree for its own registers in each channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffer position
+     - Drives
+   * - root
+     - south end of each match channel, fed from the port over equal M6 and M7 wires
+     - the next level on its side
+   * - west branch
+     - match channel west
+     - ``u_slice1`` and ``u_match`` clock pins, the outer buffer west, the leaf tree of the channel
+   * - east branch
+     - match channel east
+     - ``u_slice2`` clock pin, the outer buffer east, the leaf tree of the channel
+   * - outer buffers
+     - outer channels
+     - ``u_slice0`` or ``u_slice3`` clock pin, the leaf tree of the channel
+   * - margin leaves
+     - scan and trigger margins
+     - the registers there, from the nearest outer buffer
+
+The plan gives 250 ps from the port to every partition pin and 200 ps inside, so every flop
+lands near 450 ps, under the specification's 595 ps. The partition pins are balanced against each
+other within the 100 ps hierarchy skew. The top's own registers are balanced to the partitions'
+flops, not to their pins, because the top's port budgets count from the mean arrival at its own
+registers. The trunk runs on M6 and M7 with double width and spacing. Note that the port lies under
+the match, 150 um from either match channel, and that the wires from the port to the roots carry
+no buffer.
+
+Power grid
+----------
+
+The top carries the whole block's supply current from bumps on M9 to the partitions' M5 supply
+pins. Its grid has these layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width (um)
+     - Pitch per net (um)
+     - Purpose
+   * - M1, M2
+     - rows of the channels and margins
+     - 0.018
+     - 0.54
+     - rails of the top's cells
+   * - M5
+     - channels and margins
+     - 0.12
+     - 2.16
+     - straps joining the rails to M8
+   * - M8
+     - whole die, east to west
+     - 0.8
+     - 8.0
+     - mesh, and the landing of the stacked vias to every M5 strap and partition pin
+   * - M9
+     - whole die, south to north
+     - 1.6
+     - 5.2
+     - mesh, fed at the bumps
+
+Stacked vias join M2 to M5, M5 to M8 (through M6 and M7) and M8 to M9. The M5 to M8 stacks use a
+cut pitch of 0.08 um and the M8 to M9 arrays 0.114 um, since pdngen's default arrays break the
+rule deck's via spacing above M5. The M9 straps are pins of the block.
+
+The bumps stand on M9 straps, 50 um apart for each supply along the strip, in two rows at a
+quarter and three quarters of the height (24.3 and 72.9 um). The VSS bumps are offset 25 um from
+the VDD bumps along the strip.
+
+Static drop
+~~~~~~~~~~~
+
+The specification's 3% of static drop is shared between the levels, whose drops add. The top
+takes 2.25% (15.75 mV at 0.7 V), from the bumps to the partitions' M5 pins, and each partition
+takes 0.75% (5.25 mV) from its M5 pins to its cells.
+
+The estimated 150 mW at 0.7 V is 214 mA on each supply. On the planned 593 um strip a bump serves
+about 50 by 49 um and carries 9.0 mA. M8 and M9 are thin (0.4 ohm a square), so the mesh is sized
+as follows.
+
+#. M9 straps of 1.6 um every 5.2 um give 0.4 x 5.2 / 1.6 = 1.3 ohm a square along the strip's
+   height. The 1.0 um between a VDD and a VSS strap is the spacing that the rule deck asks of
+   straps wider than 1 um.
+#. M8 straps of 0.8 um every 8 um give 0.4 x 8 / 0.8 = 4 ohm a square along its length. Both
+   nets' M8 straps cover 20% of the height, and every stacked via under them also blocks the M6
+   tracks on which the top's buses cross the partitions. That leaves 80% of the 1519 M6 tracks
+   over a partition, about 1215, for some 700 signals across slice 1.
+#. A resistor network of this mesh, with a uniform load and one feed point at each bump, gives a
+   worst drop of 10.6 mV (1.5%) on the 593 um strip and 6.0 mV (0.9%) on the current 1053 um
+   strip, where each bump serves less current. With M8 straps of 0.4 um the drop is 2.4% on the
+   593 um strip, over the top's share, so 0.8 um is the narrowest that fits.
+#. A stack at the crossing of a 0.12 um partition pin and a 0.8 um M8 strap has ten cuts on each
+   of V5, V6 and V7, about 2.8 ohm. A slice has about 31 VDD pins under 12 VDD straps, so its 372
+   stacks add 7.5 mOhm, under 0.3 mV at 40 mA.
+
+That leaves at least 5 mV of the top's share for the local peaks that a uniform load leaves out,
+such as the SRAM rows. These are estimates. The signoff IR check, fed at the bumps above, gives
+the figure that counts.
+
+Building the top
+----------------
+
+The flow runs from synthesis to a placed database with make, either from the root makefile or on
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make -f flow/top.mk top-views``
+     - the partitions' abstracts, written from their placed databases
+   * - ``make -f flow/top.mk top-synth``
+     - ``build/jam_top/synth.v``, the top's own logic with the partitions as black boxes
+   * - ``make -f flow/top.mk top-floorplan``
+     - the strip, partitions, rows, regions, scan flops and ports
+   * - ``make -f flow/top.mk top-pdn``
+     - the power grid
+   * - ``make -f flow/top.mk top-place``
+     - global placement, scan stitching, repair and legalization
+
+OpenROAD runs on ``TOP_THREADS`` threads (4), pinned to the cores in ``TOP_CPUS`` (0-3). You can
+point ``TOP_VIEWS`` at another set of abstracts, and the partitions' databases are named by
+``PARTITION_ODB_jam_slice`` and ``PARTITION_ODB_jam_match``.
+
+Each abstract is written by ``flow/top/abstract.tcl`` from a partition's placed database and its
+functional constraints. The LEF comes from ``write_abstract_lef``. The timing model is written by
+``write_timing_model`` in a session with one corner loaded, once for the slow and once for the fast
+corner, because with several corners every view gets the slow clock-to-output and hides hold at the
+top. The constraints are read without their ``set_driving_cell``, which ``write_timing_model`` would
+count into every arc. Timing at the top therefore rests on abstracts of placed partitions with
+ideal clocks and estimated wires, and its figures are estimates.
