@@ -47,6 +47,11 @@ ci-early: ci-slice
 	$(MAKE) synth LEVEL=jam_match
 	@echo "ci: early sign-off of the synthesized match"
 	signoff run signoff/jam_match.toml --early build/jam_match/synth.v --out build/signoff/jam_match.early
-	$(MAKE) -f flow/top.mk top-synth
+	@echo "ci: synthesis of the top with the partitions as black boxes from their RTL ports"
+	@mkdir -p build/jam_top/logs build/jam_top/views
+	TOP_BUILD=build/jam_top TOP_VIEWS=build/jam_top/views TOP_ABC_DELAY=800 TMPDIR=/tmp \
+	  TOP_PARTITION_RTL="rtl/slice/jam_slice.v rtl/match/jam_match.v" \
+	  TOP_RTL="$(sort $(wildcard rtl/top/*.v)) rtl/common/jam_clock_gate.v rtl/common/jam_reset_sync.v" \
+	  yosys -q -l build/jam_top/logs/synth.log -c flow/top/synth.tcl
 	@echo "ci: early sign-off of the synthesized top"
 	signoff run signoff/jam_top.toml --early build/jam_top/synth.v --out build/signoff/jam_top.early

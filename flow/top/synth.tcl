@@ -22,9 +22,17 @@ foreach vt [dict keys $flavor_suffix] {
   }
 }
 
-# Read the partitions as black boxes from their slow timing views
-foreach partition {jam_slice jam_match} {
-  read_liberty -lib $views/$partition.slow.lib
+# Read the partitions as black boxes from their slow timing views, or from their RTL ports
+# when no placed views exist yet (continuous integration)
+if {[info exists ::env(TOP_PARTITION_RTL)] && $::env(TOP_PARTITION_RTL) ne ""} {
+  foreach file $::env(TOP_PARTITION_RTL) {
+    read_verilog -sv -lib $file
+  }
+  set views "their RTL ports"
+} else {
+  foreach partition {jam_slice jam_match} {
+    read_liberty -lib $views/$partition.slow.lib
+  }
 }
 
 # Elaborate the top's own logic
