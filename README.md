@@ -18,8 +18,7 @@ signed off.
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.rst` (the run id is given in brackets) on commit
-`HEAD` of this README. Figures at placement are from the slow corner (SS) with 5% derate and 30 ps
+Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Figures at placement are from the slow corner (SS) with 5% derate and 30 ps
 uncertainty, before the clock tree, so they are estimates. The SRAMs have typical views only, so
 every figure that rests on them is an estimate.
 
@@ -60,6 +59,10 @@ What is open (each item with its figure stands in `signoff/pending`):
 - Clock trees, routing, antenna repair, fill, GDS, the hand-off views and the full sign-off run.
 - The strip is about 930 um long against the planned 600 um, because both partitions are larger
   than planned. The outline is not frozen.
+- A rough static IR estimate of the placed slice (20% activity, not the sign-off analysis) gives
+  1.18% on VSS against the partition's share of 0.75%, at one rail segment beside an SRAM halo.
+- No signoff run has been made in full at any level, so no level is signed off. Only SIGNOFF PASS
+  at every level, with the project's own scripts passing, would sign the design off.
 
 ## Tools
 
@@ -77,7 +80,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's self-test, the four-state reset check, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with
 its constraint checks, the floorplan and scan check on the placed slice, and `signoff run --early`
-on the placed slice and on the synthesized match and top. It takes about 45 minutes on 15 cores.
+on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
+It takes about 35 minutes on 15 cores, over the 20 minutes aimed at, mostly in the mutant runs.
 
 Other targets:
 
