@@ -78,7 +78,17 @@ and DRC counts do not exist yet.
      -
      -
      - 1,805
-     - strip of the five partitions with 10.5 and 12 um channels, views of an earlier partition run
+     - strip of the five partitions with 10.5 and 12 um channels, placeholder partition views
+   * - P4
+     - top
+     - placement
+     - -1,683.7
+     - -22.6
+     - 23.6 (SS), 7.9 (FF)
+     -
+     -
+     -
+     - views written from the placed partitions (P1, P2); cause of the setup miss not yet read
    * - B1
      - top
      - bench, coverage, mutants

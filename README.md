@@ -24,7 +24,7 @@ every figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock, setup at SS | 1.0 GHz | slice WNS 0.0 ps, match WNS -291 ps, top WNS 6.7 ps at placement [P1, P2, P3] | match open |
+| Clock, setup at SS | 1.0 GHz | slice WNS 0.0 ps, match WNS -291 ps [P1, P2]; top WNS 6.7 ps with placeholder partition views [P3], -1,684 ps with the placed partitions' views [P4] | match and top open |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B1] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B1] | met |
 | Cells, slice | 25,000 planned, 50,000 ceiling | 43,870 at synthesis, RULES = 4 [S1] | over plan |
@@ -55,7 +55,8 @@ What is open (each item with its figure stands in `signoff/pending`):
 - The match partition maps to 65,571 logic cells at `RULES` = 4, above what the size check allows
   (60,000, 1.5 times the 40,000 planned). Most of it is the DW holding registers that the gap tolerance needs,
   the two rule versions and the compare lanes.
-- The match misses setup at placement by 291 ps.
+- The match misses setup at placement by 291 ps. The top, timed with views written from the placed
+  partitions, misses by 1,684 ps, and the cause is not yet diagnosed.
 - Clock trees, routing, antenna repair, fill, GDS, the hand-off views and the full sign-off run.
 - The strip is about 930 um long against the planned 600 um, because both partitions are larger
   than planned. The outline is not frozen.
@@ -81,7 +82,8 @@ It runs the reference model's self-test, the four-state reset check, `signoff ru
 lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with
 its constraint checks, the floorplan and scan check on the placed slice, and `signoff run --early`
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
-It takes about 35 minutes on 15 cores, over the 20 minutes aimed at, mostly in the mutant runs.
+It took 23 minutes on 15 cores from a clean clone with an empty HOME, over the 20 minutes aimed at,
+mostly in the mutant runs.
 
 Other targets:
 
