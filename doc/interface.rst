@@ -104,8 +104,9 @@ rising edge at which the last of these registers holds 0, so reset takes hold at
 rises. The minimum assertion is 4 cycles of ``clk``. With ``test_mode`` = 1 the synchronizer is
 bypassed and each partition holds its reset inactive.
 
-Reset clears, at every level together, the pipelines' valid bits, lock, the tracker, the live carry,
-the expected number and the window depth, and both rule versions. The jam log's contents stay, and
+Reset clears, at every level together, the pipelines' valid bits, lock, the tracker, the live and
+replay carries, the skipped range, the expected number and the window depth, and both rule
+versions. The jam log's contents stay, and
 the window depth keeps them out of use. A beat that is in the pipeline at an edge at which the logic
 is held in reset is lost: its TX copy has ``tx{g}_valid`` = 0. While reset is in force, and until the
 first beat taken after it reaches TX, ``tx{g}_valid``, ``tx{g}_start``, ``tx{g}_pos`` and

@@ -139,22 +139,32 @@ Framing
 The boundary tracker knows where TLPs start only while it is **framed**, that is, while it has a
 carry for the flit. The carry state is the tuple (carry, null carry, carried replace), where the
 carried replace is a replace action of a TLP that began earlier and whose target DW lies in this
-flit (valid, rule, version and DW position). The top keeps the **live carry**: the carry state left
-by the last good flit that was framed, the number that it applies to (that flit's number plus one)
-and a valid bit.
+flit (valid, rule, version and DW position). The top keeps two carry states, each with the number
+that it applies to and a valid bit:
+
+* The **live carry** is the state at the end of the last framed new flit, applying to the number
+  after it, ``E``. A framed replay of ``E - 1`` sets it too.
+* The **replay carry** is the state at the end of the last framed replayed flit, applying to the
+  number after that flit. A framed replay replaces it only when the replay carry is not valid or
+  the number after the replayed flit lies nearer ``E`` than the number it applies to, so a replay
+  that starts again from an older number never moves it back.
 
 For a good, locked flit with number ``s`` the carry state is chosen in this order:
 
+#. a skipped number above the lowest one (see Jam log and replay): the flit is passed untouched;
 #. a replay whose record has a valid rewrite part: the logged carry state;
 #. the live carry, if it is valid and applies to ``s``;
+#. the replay carry, if it is valid and applies to ``s``;
 #. a replay whose record has a valid carry: the logged carry state;
-#. a flit marked with ``rx_sds`` (the first flit of a data stream): carry 0, nothing carried;
-#. otherwise the flit is unframed: it is not rewritten, and its record (if written) holds no carry.
+#. the first flit after reset, if it is marked with ``rx_sds``: carry 0, nothing carried;
+#. otherwise the flit is unframed: it is not rewritten, and its record (if written) is not valid.
 
-After a framed good flit the live carry is the state at its end, applying to ``s + 1``. An unframed
-flit, a flit that fails and reset clear the live carry. Loss of lock does not. A link that retrains
-keeps its sequence numbers, so the first flit after the new ``rx_sds`` takes the live carry or the
-log. A link that starts afresh is reset by the exerciser through ``rst_n``.
+The first flit after reset is the first flit whose start the top sees after reset, whatever its
+kind. An ``rx_sds`` on any later flit, after a retrain, gives no carry, because the link keeps its
+sequence numbers and a TLP can continue across the retrain. Neither carry is cleared by an
+unframed flit, a failed flit or a loss of lock. Each is cleared by reset, and when the number it
+applies to falls 512 or more behind ``E``. A link that starts afresh is reset by the exerciser
+through ``rst_n``.
 
 Rules and actions
 -----------------
@@ -257,9 +267,9 @@ compares as 0.
 Jam log and replay
 ------------------
 
-The expected sequence number ``E`` and the window depth ``W`` track new flits. ``W`` counts the new
-flits since reset or since ``E`` was last reloaded, up to 511. For a good, locked flit with number
-``s`` and ``d = (E - s) mod 1024``:
+The expected sequence number ``E`` and the window depth ``W`` track new flits. ``W`` counts the
+numbers below ``E`` that the log may hold, up to 511, and is 0 after reset. For a good, locked flit
+with number ``s`` and ``d = (E - s) mod 1024``:
 
 .. list-table::
    :header-rows: 1
@@ -269,22 +279,39 @@ flits since reset or since ``E`` was last reloaded, up to 511. For a good, locke
      - Effect
    * - ``W = 0``, or ``d = 0``
      - new
-     - processed live, record ``s`` written, ``E = s + 1``, ``W`` counts up
+     - processed live, record ``s`` written, ``E = s + 1``, ``W`` counts up by 1
    * - ``W > 0`` and ``d`` from 512 to 1023
-     - new
-     - as above, but ``E`` is reloaded: ``W`` restarts at 1
-   * - ``W > 0`` and ``d`` from 1 to 511
+     - new, ahead of ``E``
+     - as above, but ``E`` jumps: ``W`` counts up by the jump ``(s - E) mod 1024 + 1``, and the
+       numbers from the old ``E`` to ``s - 1`` are marked skipped
+   * - ``W > 0``, ``d`` from 1 to 511, ``s`` not skipped
      - replay
-     - record ``s`` read, and taken as not valid if ``d > W``. With a valid rewrite part the logged rewrite is repeated and nothing is
-       written. Otherwise the flit is processed live (see Framing for its carry) and, if framed,
-       its record is written
+     - record ``s`` read, and taken as not valid if ``d > W``. With a valid rewrite part the logged
+       rewrite is repeated and nothing is written. Otherwise the flit is processed live (see
+       Framing for its carry) and, if framed, its record is written
+   * - ``W > 0``, ``d`` from 1 to 511, ``s`` the lowest skipped number
+     - replay
+     - processed live as if its record were not valid, and its record is written (not valid if
+       the flit is unframed). The skipped range then starts at ``s + 1``
+   * - ``W > 0``, ``d`` from 1 to 511, ``s`` a higher skipped number
+     - replay
+     - passed untouched, nothing logged, and a message in it is neither applied nor refused. The
+       receiver cannot take it before the lower skipped numbers
 
-A flit that fails takes the number one above the flit before it (its own field cannot be
-trusted). A failed flit with no numbered flit before it since reset gets no number and writes
-nothing. Its record holds the carry state chosen for it, marked valid, so that its replay is framed. It writes a record with the rewrite part not valid, only if that number equals ``E`` (then
-``E`` advances) or its record is not valid. During a replay ``E`` is not changed by a failed flit.
-Loss of lock keeps ``E``, ``W`` and the live carry. Reset clears them. The log itself is not
-cleared: ``W`` keeps every record written before reset, or before a reload, out of use.
+The skipped range is one range from its lowest to its highest number. A later jump extends it up to
+the number below the new flit. It is dropped when its lowest number falls 512 or more behind ``E``.
+
+A flit that fails (uncorrectable FEC or CRC) gets no number. It writes no record and leaves ``E``,
+``W``, the skipped range and both carries as they are, so its replay finds its carry in the live or
+replay carry, or arrives as the lowest skipped number. Loss of lock keeps the same state. Reset
+clears ``E``, ``W``, the skipped range and both carries. The log itself is not cleared: ``W`` keeps
+every record written before reset out of use.
+
+The log is read in pipeline cycle 11 and the record is complete and written in cycle 20 (see
+Pipeline). A flit whose number equals that of a flit read fewer than 9 cycles before takes its
+record as not valid, because the earlier flit's record is not complete yet. It is counted as a
+replay (trigger bit 15) and processed live. A replay over the link always comes later than that,
+because its nak crosses the other direction's jammer first.
 
 A record of 32 bits is kept for each of the 1,024 numbers, in bank ``s[1:0]`` at address
 ``s[9:2]``:
@@ -328,19 +355,19 @@ The top watches the four groups' markers. A flit is **well formed** when all fou
 ``rx_start`` in the same beat with the same ``rx_pos``, every beat that holds a byte of the flit is
 valid in all four groups, and no group shows another ``rx_start`` before the flit's last byte except
 in the beat of that last byte at the same position. Any disagreement between groups is a violation.
-A flit is **locked** when it and the flit before it are well formed with no violation between them,
-so the first flit after reset or after a violation is never locked. Groups disagree when
-``rx_valid`` or ``rx_start`` differ in any beat, or ``rx_pos`` or ``rx_sds`` differ in a start beat.
-An unlocked flit leaves ``E``, ``W`` and the live carry as they are.
-A flit that is not locked is not corrected, logged or rewritten, and the tracker becomes unframed.
+A flit is **locked** when it is well formed. A violation ends the flit in which it is seen, which
+is then not locked, and the next well-formed flit is locked again, the first flit after reset
+included. Groups disagree when ``rx_valid`` or ``rx_start`` differ in any beat, or ``rx_pos`` or
+``rx_sds`` differ in a start beat. A flit that is not locked is not corrected, logged or rewritten,
+and leaves ``E``, ``W``, the skipped range and both carries as they are.
 
 Trigger
 -------
 
 Bit 15 marks good replays only. A flit that fails during a replay raises bit 14 alone. A replay with
 a valid record repeats bits 0 to 11, the logged spanning hit included, and never raises 12 or 13.
-``W`` and the write lockout count every advance of ``E``, failed flits numbered ``E`` included.
-Writes are refused in the 511 new flits after the commit flit and accepted from the 512th. A replay
+The write lockout counts new flits, one for each, whatever the jump of ``E``. Writes are refused
+in the 511 new flits after the commit flit and accepted from the 512th. A replay
 processed live uses the active version. A replace counts as a rewrite even when the value is
 unchanged.
 
