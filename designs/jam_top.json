@@ -75,7 +75,8 @@
       "+test=dense",
       "+test=workload",
       "+test=failed_replay",
-      "+test=rules"
+      "+test=rules",
+      "+test=replay_rules"
     ]
   },
   "spec": "doc/plan.rst",

@@ -56,8 +56,6 @@ class RuleTable:
         self.active = 0
         self.lockout = 0
         self.committed = False
-        self.since_commit = None
-        self.good_since_commit = None
         self.notes = []
 
     def control(self, version, rule):
@@ -98,27 +96,18 @@ class RuleTable:
             return False
         if rule >= self.rules or field >= FIELDS:
             return False
-        if self.since_commit is not None:
-            near_end = LOCKOUT_FLITS - 2 <= self.since_commit <= LOCKOUT_FLITS + 1
-            if near_end or (self.since_commit >= LOCKOUT_FLITS) != (self.good_since_commit >= LOCKOUT_FLITS):
-                self.notes.append("configuration write near the end of the lockout")
         if self.lockout:
             return False
         self.fields[self.active ^ 1][rule][field] = data
         return True
 
-    def flit_end(self, advances, good):
-        # The commit flit itself is not one of the 511 that must pass
+    def flit_end(self, new):
+        # The commit flit itself is not one of the 511 new flits that must pass
         if self.committed:
             self.committed = False
-            self.since_commit = 0
-            self.good_since_commit = 0
             return
-        if advances and self.lockout:
+        if new and self.lockout:
             self.lockout -= 1
-        if self.since_commit is not None:
-            self.since_commit += int(advances)
-            self.good_since_commit += int(advances and good)
 
 
 class FrameResult(NamedTuple):

@@ -8,6 +8,7 @@ import sys
 import codes
 import framing
 import jam_model
+import jamlog
 import traffic
 from framing import FLIT_DWS, TRIG_CONFIG, TRIG_FAIL, TRIG_REPLAY, TRIG_SPAN
 from traffic import (Link, Schedule, completion, config_commit, config_write, message, nops,
@@ -39,10 +40,16 @@ class Case:
             data = corrupt(data)
         return self.send((number, data), **placement)
 
-    def resend(self, number, corrupt=None, **placement):
+    def resend(self, number, corrupt=None, soon=False, **placement):
+        """Send a flit again, by default no sooner than the read of its number has completed."""
         data = self.link.sent[number]
         if corrupt is not None:
             data = corrupt(data)
+        if not soon and "at" not in placement:
+            earlier = [flit["start"] for flit in self.schedule.flits if flit["number"] == number]
+            if earlier:
+                settled = earlier[-1] + jamlog.READ_WINDOW - self.schedule.base()
+                placement["gap"] = max(placement.get("gap", 0), settled)
         return self.send((number, data), **placement)
 
     def junk(self, **placement):
@@ -59,7 +66,6 @@ class Case:
 
     def open(self, rules):
         """Start a data stream after reset and load the rules as version 1."""
-        self.junk(pos=0)
         start = self.new(sds=True)
         self.configure(rules)
         self.link.add_whole(config_commit())
@@ -109,12 +115,28 @@ class Case:
             link.add(tlp)
         link.pad_to(0)
 
-    def restart(self, jump=0, **placement):
+    def restart(self, jump=0, length=4, tlps=None, **placement):
+        """Reset once the pipeline is empty, and start a fresh link with rx_sds at the first beat taken."""
+        schedule = self.schedule
+        first = schedule.reset(schedule.end_beat() + jam_model.LATENCY + 2, length)
+        placement.pop("gap", None)
+        return self.stream(jump, tlps, at=first, **placement)
+
+    def stream(self, jump=0, tlps=None, **placement):
         """Drop the rest of the TLP stream and start a new data stream with rx_sds."""
         self.link.discard()
         self.link.sequence = (self.link.sequence + jump) % 1024
-        self.link.add(quiet_tlp(self.rng))
+        for tlp in tlps or [quiet_tlp(self.rng)]:
+            self.link.add(tlp)
         return self.new(sds=True, **placement)
+
+    def reopen(self, rules, jump=0, **placement):
+        """Restart the link and load the rules again, since reset clears them."""
+        start = self.restart(jump, **placement)
+        self.configure(rules)
+        self.link.add_whole(config_commit())
+        self.drain()
+        return start
 
     def reset_into(self, length, make, offset=1):
         """Assert rst_n in mid-flit while traffic goes on, and start a flit at the first beat taken."""
@@ -225,6 +247,7 @@ def observe(flit):
         "good": flit.good,
         "number": flit.number,
         "kind": outcome.kind if outcome else None,
+        "record": outcome.record if outcome else None,
         "source": outcome.carry_source if outcome else None,
         "rewritten": flit.outgoing is not None,
         "trig": flit.trig if flit.trig_shown else 0,
@@ -422,10 +445,11 @@ def run_random():
         if nak is not None and nak[0] == 0:
             number = nak[1]
             while True:
-                data = link.sent[number]
+                corrupt = None
                 if rng.random() < 0.06:
-                    data = traffic.correctable(data, rng, rng.sample((0, 1, 2), rng.randrange(1, 4)))
-                case.send((number, data), **placement)
+                    codewords = rng.sample((0, 1, 2), rng.randrange(1, 4))
+                    corrupt = lambda data: traffic.correctable(data, rng, codewords)
+                case.resend(number, corrupt=corrupt, **placement)
                 placement = {}
                 if number == last_new:
                     break
@@ -560,17 +584,19 @@ def run_replay():
     case.junk(pos=2, faults=[(1, group, "valid", 0) for group in range(4)])
     case.junk(gap=3)
     behind = [case.resend((expected + 3 + i) % 1024) for i in range(4)]
-    case.expect(behind[0], "R7 flit 1,021 behind reloads E", kind="reload", rewritten=False, trig=0)
+    case.expect(behind[0], "R7 flit 1,021 behind moves E ahead", kind="jump", source="unframed", rewritten=False,
+                trig=0)
     for start in behind[1:]:
-        case.expect(start, "R7 flits after it are new", kind="new", rewritten=False, trig=0)
+        case.expect(start, "R7 flits after it are new", kind="new", source="unframed", rewritten=False, trig=0)
     def stale_records(result):
         numbers = {f.number for f in result.flits if f.start in behind}
         return any(f.outgoing is not None and f.number in numbers for f in result.flits if f.start < behind[0])
     case.require("R7 records 1,024 back hold rewrites", stale_records)
     link.sequence = (expected + 7) % 1024
     case.drain()
-    fresh = case.traffic(12, REPLAY.busy, sds=True, gap=2)
-    case.require("R7 rewrites resume after rx_sds", lambda r: any(
+    case.reopen(REPLAY.rules())
+    fresh = case.traffic(12, REPLAY.busy)
+    case.require("R7 rewrites resume after a reset and rx_sds", lambda r: any(
         f.outgoing is not None for f in r.flits if f.start in fresh))
     case.schedule.idle(8)
     return case.finish()
@@ -583,7 +609,6 @@ def run_config():
     rules = standard_rules()
 
     # Stream traffic before any rule is loaded
-    case.junk(pos=0)
     case.traffic(1, busy_tlp, sds=True)
     case.traffic(8, busy_tlp)
     case.drain()
@@ -639,8 +664,10 @@ def run_config():
     case.expect(failed, "S1 commit in a failed flit", good=False, trig=1 << TRIG_FAIL)
     for start in unframed:
         case.expect(start, "S1 flits after the failure stay unframed", source="unframed", rewritten=False)
-    case.expect(replayed[0], "S1 commit applied in the good replay", source="log carry", trig_has=1 << TRIG_REPLAY)
-    case.expect(replayed[1], "R8 spanning header compared under the old version", source="live", rewritten=True)
+    case.expect(replayed[0], "S1 commit applied in the good replay of the lowest skipped number", kind="replay",
+                source="live", trig_has=1 << TRIG_REPLAY)
+    case.expect(replayed[1], "R8 spanning header compared under the old version", source="replay carry",
+                rewritten=True)
     case.require("R8 header across the commit keeps the old version", lambda r: not (
         {f.start: f for f in r.flits}[replayed[0]].trig & (1 << 3)))
 
@@ -732,13 +759,11 @@ def run_lock():
     case.traffic(6, busy_tlp)
     case.drain()
 
-    # One group starts a beat late, then a new stream starts afresh
+    # One group starts a beat late, then the exerciser resets the jammer for a fresh link
     case.junk(gap=2, faults=[(0, 1, "start", 0), (1, 1, "start", 1)])
     case.junk(gap=3)
-    link.discard()
-    link.sequence = (link.sequence + 300) % 1024
-    start = case.traffic(1, busy_tlp, sds=True)[0]
-    case.expect(start, "fresh stream after a late rx_start", source="sds", kind="reload")
+    start = case.reopen(standard_rules(), jump=300)
+    case.expect(start, "fresh link after a late rx_start and a reset", source="sds", kind="new")
     case.traffic(6, busy_tlp)
     case.drain()
 
@@ -750,16 +775,22 @@ def run_lock():
     case.traffic(6, busy_tlp)
     case.drain()
 
-    # rx_valid drops inside a flit of the stream
+    # rx_valid drops inside a flit of the stream, which is sent again after the flits behind it
     dropped = case.new(gap=2, pos=3, faults=[(1, group, "valid", 0) for group in range(4)])
-    unlocked = case.new()
+    lost = case.flits_numbered([dropped])[0]
+    ahead = case.new()
     case.expect(dropped, "rx_valid low inside a flit", locked=False)
-    case.expect(unlocked, "flit after a malformed one", locked=False)
+    case.expect(ahead, "flit after a malformed one is locked and moves E ahead", locked=True, kind="jump",
+                source="unframed", rewritten=False)
     for start in case.traffic(3, busy_tlp):
-        case.expect(start, "stream after the lost flits", source="unframed", rewritten=False)
+        case.expect(start, "stream after the lost flit", source="unframed", rewritten=False)
     case.drain()
+    again = case.replay(lost, (link.sequence - 1) % 1024, gap=1)
+    case.expect(again[0], "lost flit framed from the live carry", kind="replay", source="live")
+    for start in again[1:]:
+        case.expect(start, "flits after it framed from the replay carry", kind="replay", source="replay carry")
     start = case.traffic(1, busy_tlp, sds=True, gap=1)[0]
-    case.expect(start, "retrain with no live carry", source="sds", kind="new")
+    case.expect(start, "retrain after the replay takes the live carry", source="live", kind="new")
     case.traffic(6, busy_tlp)
     case.drain()
 
@@ -780,9 +811,9 @@ def run_lock():
     case.drain()
     last = (link.sequence - 1) % 1024
     replayed = case.replay(s, last, gap=2)
-    case.expect(replayed[0], "R6 replay framed from the logged carry", source="log carry", rewritten=True)
+    case.expect(replayed[0], "R6 replay framed from the live carry", source="live", rewritten=True)
     for start in replayed[1:4]:
-        case.expect(start, "R6 replayed flits reframed", source="live", rewritten=True)
+        case.expect(start, "R6 replayed flits reframed", source="replay carry", rewritten=True)
     case.traffic(10, busy_tlp)
     case.schedule.idle(8)
     return case.finish()
@@ -853,17 +884,19 @@ def run_reset():
     case.replay(case.flits_numbered(starts)[2], (link.sequence - 1) % 1024, gap=1)
     case.traffic(12, RANDOM[0].random, gap=1)
 
-    # Minimum reset in mid-traffic, first beat taken starts a flit
+    # Minimum reset in mid-traffic, first beat taken starts a flit without rx_sds
     first = case.reset_into(4, RANDOM[0].random)
     start = case.new(at=first)
-    case.expect(start, "first flit after reset is taken, not locked", locked=False)
+    case.expect(start, "first flit after reset is locked, and without rx_sds it is unframed", locked=True,
+                kind="new", source="unframed", rewritten=False)
     for start in case.traffic(4, busy_tlp):
         case.expect(start, "stream after reset is unframed", source="unframed", rewritten=False, trig=0)
     case.drain()
-    case.restart(jump=0, gap=1)
-    case.configure(RANDOM[2].rules())
-    case.link.add_whole(config_commit())
+    start = case.stream(gap=1)
+    case.expect(start, "rx_sds on a later flit gives no carry", source="unframed", rewritten=False)
+    case.traffic(4, busy_tlp)
     case.drain()
+    case.reopen(RANDOM[2].rules())
     case.traffic(30, RANDOM[2].random)
     case.drain()
 
@@ -879,21 +912,18 @@ def run_reset():
     for start in case.traffic(8, busy_tlp):
         case.expect(start, "long TLP after reset is not nulled", source="unframed", rewritten=False)
     case.drain()
-    case.restart(jump=40, gap=2)
-    case.configure(standard_rules())
-    case.link.add_whole(config_commit())
-    case.drain()
+    case.reopen(standard_rules(), jump=40)
     later = case.traffic(20, busy_tlp)
     case.require("rules work again after the second reset", lambda r: any(
         f.outgoing is not None for f in r.flits if f.start in later))
     case.drain()
 
-    # Longer reset, traffic stops and starts again
+    # Longer reset, traffic stops and starts again with rx_sds
     case.traffic(10, STANDARD.random, gap=1)
     first = case.reset_into(37, STANDARD.random)
     case.schedule.idle(first - case.schedule.end_beat() + 3)
-    case.junk(pos=3)
-    case.restart(jump=500, gap=2, pos=3)
+    start = case.stream(jump=500, gap=2, pos=3)
+    case.expect(start, "first flit after the long reset framed with carry 0", source="sds", kind="new")
     case.configure(RANDOM[1].rules())
     case.link.add_whole(config_commit())
     case.drain()
@@ -1012,18 +1042,19 @@ def run_failed_replay():
     link.sequence = resume
     case.expect(start, "replay of a record never written", kind="replay", source="unframed",
                 rewritten=False, trig=1 << TRIG_REPLAY)
-    case.restart(gap=1)
-    case.traffic(6, busy_tlp)
+    after = case.traffic(6, busy_tlp, gap=1)
+    case.expect(after[0], "stream goes on from the live carry", kind="new", source="live")
     case.drain()
 
-    # A replay right after its flit, while the record write is in flight
+    # A replay whose read comes 9 cycles after its flit's, in the cycle of the record write
     for rule in (0, 3, 1):
         link.add(hit_tlp(rng, rule))
     link.pad_to(0)
     fresh = case.new(gap=1)
     again = case.resend(case.flits_numbered([fresh])[0])
+    case.require("replay 9 cycles after its flit", lambda r, gap=again - fresh: gap == jamlog.READ_WINDOW)
     case.expect(fresh, "flit with hits", rewritten=True, trig=0b1011)
-    case.expect(again, "replay right after the flit reads the record in flight", kind="replay", source="log",
+    case.expect(again, "replay takes the record in flight", kind="replay", record="valid", source="log",
                 rewritten=True, trig=0b1011 | 1 << TRIG_REPLAY)
     case.compare(fresh, again)
     after = case.traffic(8, busy_tlp)
@@ -1048,7 +1079,7 @@ def run_failed_replay():
         return bytes(codes.fill_check_bytes(data))
     replayed = [case.resend(numbers[2], gap=1), case.resend(numbers[3], corrupt=wrong_number)]
     replayed += [case.resend(number) for number in numbers[4:]]
-    case.expect(replayed[1], "CRC failure during a replay", good=False, number=numbers[3], trig=1 << TRIG_FAIL)
+    case.expect(replayed[1], "CRC failure during a replay", good=False, number=None, trig=1 << TRIG_FAIL)
     case.expect(replayed[2], "replay after the failure uses its record", source="log")
     case.compare(starts[4], replayed[2])
     again = case.replay(numbers[3], numbers[-1], gap=1)
@@ -1059,19 +1090,7 @@ def run_failed_replay():
     lone = case.resend(numbers[3], gap=2)
     case.expect(lone, "valid record kept through the failed replay", kind="replay", source="log",
                 rewritten=True, trig=1 | 1 << TRIG_REPLAY)
-    case.restart(jump=33, gap=6)
     case.traffic(8, busy_tlp)
-    case.drain()
-
-    # A replay whose record lies outside the window after a reload
-    old = case.flits_numbered(case.traffic(4, busy_tlp))
-    case.drain()
-    case.restart(jump=10, gap=1)
-    start = case.resend(old[1], gap=1)
-    case.expect(start, "replay beyond the window after a reload", kind="replay", source="unframed",
-                rewritten=False, trig=1 << TRIG_REPLAY)
-    case.restart(gap=1)
-    case.traffic(6, busy_tlp)
     case.drain()
     case.schedule.idle(8)
     return case.finish()
@@ -1160,7 +1179,6 @@ def run_rules():
         link.pad_to(0)
 
     # Load version 1 one message per flit, at every position that holds a whole message
-    case.junk(pos=0)
     case.new(sds=True)
     messages = []
     for index, rule in rules.items():
@@ -1243,6 +1261,279 @@ def run_rules():
     return case.finish()
 
 
+# Rules of the replay model's counterexamples M1 to M7
+RULE_MASK = 0xFFF00000
+HIT_ADDRESS = 0x00001000
+MISS_ADDRESS = 0x10001000
+REPLACE_TARGET = 12
+REPLACE_VALUE = 0xA5A5A5A5
+REPLACE_MASK = 0xFFFF0000
+
+
+def null_control():
+    return 1 | NULL << 1 | 1 << 7
+
+
+def replace_control():
+    return 1 | REPLACE << 1 | REPLACE_TARGET << 3 | 1 << 7 | 1 << 8
+
+
+def control_write(control):
+    return config_write(0, framing.FIELD_CONTROL, control)
+
+
+def mask_write():
+    # Rule 0 compares header DW2[31:20] against 0, the value that reset leaves
+    return config_write(0, 6, RULE_MASK)
+
+
+def hit_write(rng, length):
+    return write32(HIT_ADDRESS | rng.getrandbits(8) << 2, payload(rng, length))
+
+
+def miss_write(rng, length):
+    return write32(MISS_ADDRESS | rng.getrandbits(8) << 2, payload(rng, length))
+
+
+def run_replay_rules():
+    case = Case("replay_rules", 1414)
+    rng = case.rng
+    link = case.link
+    flits = {}
+    begun = set()
+
+    def flit(label, *tlps, **placement):
+        """Queue the TLPs from the flit's DW 0 and send one flit."""
+        for tlp in tlps:
+            link.add(tlp)
+        flits[label] = case.new(**placement)
+        return flits[label]
+
+    def begin(label, number, *tlps, reset=True):
+        """Start a fresh link at a number, with rx_sds on the first flit after reset."""
+        link.sequence = number
+        if reset:
+            flits[label] = case.restart(tlps=list(tlps))
+        else:
+            link.discard()
+            flits[label] = flit(label, *tlps, sds=True)
+        name = label.split()[0]
+        if name not in begun:
+            begun.add(name)
+            print("gen_cases: replay_rules   case %s from cycle %d" % (name, case.schedule.resets[-1][0]))
+        return flits[label]
+
+    def at(position, *tlps):
+        link.pad_to(position)
+        return [word for tlp in tlps for word in tlp]
+
+    def outgoing(result, label):
+        flit_result = {f.start: f for f in result.flits}[flits[label]]
+        return flit_result
+
+    def nulled(label, first, last, what):
+        def test(result):
+            f = outgoing(result, label)
+            sent = [codes.flit_dw(f.outgoing, i) for i in range(first, last + 1)] if f.outgoing else None
+            taken = [codes.flit_dw(f.corrected, i) for i in range(first, last + 1)]
+            return sent == [0] * len(taken) and any(taken)
+        case.require("%s: DWs %d to %d of %s leave as zeros" % (what, first, last, label), test)
+
+    def kept(label, first, last, what):
+        def test(result):
+            f = outgoing(result, label)
+            body = f.outgoing if f.outgoing is not None else f.corrected
+            return all(codes.flit_dw(body, i) == codes.flit_dw(f.corrected, i) for i in range(first, last + 1))
+        case.require("%s: DWs %d to %d of %s leave unchanged" % (what, first, last, label), test)
+
+    # M1a: the first flit after reset locks and is framed with carry 0
+    link.sequence = 0
+    begin("M1a 0", 0, control_write(null_control()), mask_write(), reset=False)
+    flit("M1a 1", config_commit())
+    flit("M1a 2", miss_write(rng, 4), hit_write(rng, 6), miss_write(rng, 2))
+    case.traffic(2, lambda r: nops(1))
+    case.expect(flits["M1a 0"], "M1a first flit after reset", locked=True, kind="new", source="sds", trig=0)
+    case.expect(flits["M1a 1"], "M1a commit applied", source="live", trig=0)
+    case.expect(flits["M1a 2"], "M1a TLP hits the rule written in flit 0", rewritten=True, trig=1 << 0)
+    nulled("M1a 2", 7, 15, "M1a")
+    kept("M1a 2", 0, 6, "M1a")
+
+    # M1b: the flit sent again after a malformed one is locked
+    begin("M1b 0", 0, control_write(null_control()), mask_write())
+    flit("M1b 1", config_commit())
+    flit("M1b 2", at(40, hit_write(rng, 40)))
+    flit("M1b 3", faults=[(1, group, "valid", 0) for group in range(4)])
+    flits["M1b 3 again"] = case.resend(3)
+    case.traffic(2, lambda r: nops(1))
+    case.expect(flits["M1b 2"], "M1b TLP nulled from its header", rewritten=True, trig=1)
+    case.expect(flits["M1b 3"], "M1b flit with rx_valid low in its second beat", locked=False)
+    case.expect(flits["M1b 3 again"], "M1b flit sent again", locked=True, kind="new", source="live",
+                rewritten=True, trig=0)
+    nulled("M1b 3 again", 0, 23, "M1b")
+
+    # M2: rx_sds on a later flit gives no carry
+    begin("M2 0", 0, control_write(null_control()), mask_write())
+    flit("M2 1", config_commit())
+    flit("M2 2", miss_write(rng, 8))
+    flit("M2 3", miss_write(rng, 8), corrupt=lambda data: traffic.crc_error(data, 40))
+    tail = [traffic.header0(traffic.TYPE_WRITE32, 6), traffic.REQUESTER << 16 | 0xFF, HIT_ADDRESS] + payload(rng, 6)
+    flit("M2 4", at(30, miss_write(rng, 26 + len(tail)))[:-len(tail)] + tail)
+    link.pad_to(0)
+    flit("M2 5", sds=True, gap=3)
+    case.traffic(2, lambda r: nops(1))
+    case.expect(flits["M2 3"], "M2 flit 3 fails", good=False, trig=1 << TRIG_FAIL)
+    case.expect(flits["M2 4"], "M2 flit 4 moves E ahead, unframed", kind="jump", source="unframed", rewritten=False)
+    case.expect(flits["M2 5"], "M2 flit with rx_sds after a retrain", kind="new", source="unframed",
+                rewritten=False, trig=0)
+    case.require("M2 flit 5 holds a header that the rule would hit from carry 0", lambda r: framing.frame_flit(
+        outgoing(r, "M2 5").dws(), framing.CarryState(), 1, rule_copy(), live=False).hits)
+    kept("M2 5", 0, 58, "M2")
+
+    # M3a: a replay of an older flit leaves the live carry with E
+    begin("M3a 100", 100, control_write(null_control()), mask_write())
+    flit("M3a 101", config_commit())
+    flit("M3a 102", at(30, hit_write(rng, 40)))
+    flits["M3a 100 again"] = case.resend(100)
+    flit("M3a 103", miss_write(rng, 4))
+    case.traffic(2, lambda r: nops(1))
+    case.expect(flits["M3a 100 again"], "M3a replay of 100", kind="replay", source="log", trig=1 << TRIG_REPLAY)
+    case.expect(flits["M3a 103"], "M3a flit 103 after the replay", kind="new", source="live", rewritten=True)
+    nulled("M3a 103", 0, 13, "M3a")
+
+    # M3b: a malformed flit sent again after a newer one is framed, and so is the newer one
+    begin("M3b 100", 100, control_write(null_control()), mask_write())
+    flit("M3b 101", config_commit())
+    flit("M3b 102", at(30, hit_write(rng, 40)))
+    flit("M3b 103", miss_write(rng, 4), faults=[(1, group, "valid", 0) for group in range(4)])
+    link.pad_to(0)
+    flit("M3b 104", miss_write(rng, 4), hit_write(rng, 3))
+    flits["M3b 103 again"] = case.resend(103)
+    flits["M3b 104 again"] = case.resend(104)
+    flit("M3b 105", hit_write(rng, 2))
+    case.expect(flits["M3b 103"], "M3b flit 103 malformed", locked=False)
+    case.expect(flits["M3b 104"], "M3b flit 104 moves E ahead, unframed", kind="jump", source="unframed",
+                rewritten=False)
+    case.expect(flits["M3b 103 again"], "M3b flit 103 again, the lowest skipped number", kind="replay",
+                record="lowest skipped", source="live", rewritten=True, trig=1 << TRIG_REPLAY)
+    nulled("M3b 103 again", 0, 13, "M3b")
+    case.expect(flits["M3b 104 again"], "M3b flit 104 again framed from the replay carry", kind="replay",
+                record="not valid", source="replay carry", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
+    nulled("M3b 104 again", 7, 12, "M3b")
+    kept("M3b 104 again", 0, 6, "M3b")
+    case.expect(flits["M3b 105"], "M3b next new flit", kind="new", source="live", rewritten=True, trig=1)
+
+    # M4: a write in a flit lost to a loss of lock is applied once
+    begin("M4 100", 100, control_write(null_control()))
+    flit("M4 101", mask_write(), config_commit(), faults=[(1, group, "valid", 0) for group in range(4)])
+    link.pad_to(0)
+    flit("M4 102", miss_write(rng, 4))
+    flits["M4 101 again"] = case.resend(101)
+    flits["M4 101 third"] = case.resend(101)
+    flits["M4 102 again"] = case.resend(102)
+    flit("M4 103", miss_write(rng, 4), hit_write(rng, 3))
+    case.expect(flits["M4 102"], "M4 flit 102 moves E ahead", kind="jump", source="unframed")
+    case.expect(flits["M4 101 again"], "M4 first pass of 101 applies its messages", kind="replay",
+                record="lowest skipped", source="live", rewritten=False, trig=1 << TRIG_REPLAY)
+    case.expect(flits["M4 101 third"], "M4 second pass of 101 repeats its record", kind="replay", record="valid",
+                source="log", rewritten=False, trig=1 << TRIG_REPLAY)
+    case.expect(flits["M4 102 again"], "M4 flit 102 again", source="replay carry")
+    case.expect(flits["M4 103"], "M4 rule with the written mask active", kind="new", source="live", rewritten=True,
+                trig=1)
+    kept("M4 103", 0, 6, "M4")
+    nulled("M4 103", 7, 12, "M4")
+
+    # M5: a replay that fails at the jammer takes no number
+    begin("M5 100", 100, control_write(null_control()))
+    flit("M5 101", mask_write(), config_commit())
+    window = []
+    for index in range(509):
+        tlps = [miss_write(rng, rng.randrange(1, 30))]
+        if index % 5 == 0:
+            tlps.append(hit_write(rng, 4))
+        window.append(flit("M5 window", *tlps))
+    flits["M5 100 failed"] = case.resend(100, corrupt=lambda data: traffic.crc_error(data, 77))
+    again = case.replay(100, 101) + case.replay(100, 101)
+    flit("M5 611", miss_write(rng, 4), hit_write(rng, 3))
+    case.expect(window[-1], "M5 flit 610 is new, 511 flits outstanding", kind="new", number=610)
+    case.expect(flits["M5 100 failed"], "M5 replay of 100 fails at the jammer", good=False, number=None,
+                trig=1 << TRIG_FAIL)
+    for start in again:
+        case.expect(start, "M5 resent flit is a replay of its record", kind="replay", record="valid", source="log",
+                    trig_has=1 << TRIG_REPLAY, trig_not=1 << TRIG_CONFIG)
+    case.expect(flits["M5 611"], "M5 rule with the written mask active", kind="new", rewritten=True, trig=1)
+    kept("M5 611", 0, 6, "M5")
+    nulled("M5 611", 7, 12, "M5")
+
+    # M6: the replay carry moves only towards E
+    begin("M6 98", 98, control_write(replace_control()), mask_write())
+    flit("M6 99", config_write(0, framing.FIELD_REPLACE_VALUE, REPLACE_VALUE),
+         config_write(0, framing.FIELD_REPLACE_MASK, REPLACE_MASK))
+    flit("M6 100", config_commit())
+    flit("M6 101", at(50, hit_write(rng, 20)), corrupt=lambda data: traffic.crc_error(data, 20))
+    flit("M6 102")
+    again = case.replay(100, 101)
+    late = [case.resend(100), case.resend(101, corrupt=lambda data: traffic.crc_error(data, 20)), case.resend(102)]
+    flit("M6 103", miss_write(rng, 4))
+    case.expect(flits["M6 102"], "M6 flit 102 unframed", kind="jump", rewritten=False)
+    case.expect(again[1], "M6 flit 101 again carries the replace into 102", record="lowest skipped",
+                source="live", trig=1 << 1 | 1 << TRIG_REPLAY)
+    case.expect(late[0], "M6 flit 100 replayed again", record="valid", source="log")
+    case.expect(late[1], "M6 flit 101 fails again", good=False, trig=1 << TRIG_FAIL)
+    case.expect(late[2], "M6 last flit 102", kind="replay", source="replay carry", rewritten=True,
+                trig=1 << TRIG_REPLAY)
+    flits["M6 102 last"] = late[2]
+
+    def replaced(result):
+        f = outgoing(result, "M6 102 last")
+        old = codes.flit_dw(f.corrected, 3)
+        return f.outgoing is not None and codes.flit_dw(f.outgoing, 3) == (old & ~REPLACE_MASK) | (
+            REPLACE_VALUE & REPLACE_MASK) != old
+    case.require("M6 target DW 3 of the last 102 replaced", replaced)
+    kept("M6 102 last", 4, 58, "M6")
+
+    # M7: a record is read valid only 9 cycles after its number's last read. Flit 100's record from
+    # before the reset, with a nulled carry, is still in the bank when the second 100 is read.
+    begin("M7 old 96", 96, control_write(null_control()), mask_write())
+    flit("M7 old 97", config_commit())
+    flit("M7 old 98", miss_write(rng, 8))
+    flit("M7 old 99", at(40, hit_write(rng, 40)))
+    flit("M7 old 100", miss_write(rng, 4))
+    begin("M7 96", 96, control_write(null_control()), mask_write())
+    flit("M7 97", config_commit())
+    flit("M7 98", miss_write(rng, 8))
+    flit("M7 99", miss_write(rng, 8))
+    flits["M7 99 again"] = case.resend(99)
+    spanning = hit_write(rng, 10)
+    flit("M7 100", at(57, spanning)[:2], miss_write(rng, 4))
+    link.discard()
+    flits["M7 100 second"] = case.resend(100, soon=True)
+    flit("M7 101", spanning[2:], miss_write(rng, 4))
+    link.pad_to(0)
+    flits["M7 100 third"] = case.resend(100, at=flits["M7 100 second"] + jamlog.READ_WINDOW)
+    case.traffic(3, lambda r: miss_write(r, 6))
+    case.expect(flits["M7 old 100"], "M7 record 100 before the reset holds a nulled carry", rewritten=True)
+    case.expect(flits["M7 99 again"], "M7 replay of 99 sets the replay carry", source="log")
+    case.expect(flits["M7 100"], "M7 flit 100, spanning header not compared", kind="new", source="live",
+                rewritten=False, trig=1 << TRIG_SPAN)
+    case.expect(flits["M7 100 second"], "M7 second 100, read 2 cycles after the first", kind="replay",
+                record="in flight", source="replay carry", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
+    nulled("M7 100 second", 57, 58, "M7")
+    kept("M7 100 second", 0, 56, "M7")
+    case.expect(flits["M7 100 third"], "M7 third 100 takes the second's record", kind="replay", record="valid",
+                source="log", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
+    case.expect_same(flits["M7 100 second"], flits["M7 100 third"], "M7 third 100 leaves as the second")
+    case.schedule.idle(8)
+    return case.finish()
+
+
+def rule_copy():
+    """Rule table with the null rule of the replay rules run in version 1."""
+    table = framing.RuleTable()
+    table.apply(control_write(null_control())[3], null_control())
+    table.apply(mask_write()[3], RULE_MASK)
+    return table
+
+
 RUNS = {
     "directed": run_directed,
     "random": run_random,
@@ -1255,6 +1546,7 @@ RUNS = {
     "workload": run_workload,
     "failed_replay": run_failed_replay,
     "rules": run_rules,
+    "replay_rules": run_replay_rules,
 }
 
 

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import sys
 from typing import NamedTuple, Optional
 
@@ -154,26 +155,28 @@ def run(cycles, rules=framing.RULES):
                 ok = beat == f.end and f.pos > 0 and starts[beat].pos == f.pos
         f.well_formed = ok
 
-    # Decide lock from each flit and the one before it
+    # Lock every well-formed flit
+    for f in candidates:
+        f.locked = f.well_formed
+
+    # Find the first flit of each reset segment
+    first_flits = set()
     for index, f in enumerate(candidates):
-        if not f.well_formed or index == 0:
-            continue
-        previous = candidates[index - 1]
-        if previous.segment != f.segment or not previous.well_formed:
-            continue
-        f.locked = not any(violation[b] for b in range(previous.end + 1, f.start))
-    for index, f in enumerate(candidates):
-        if f.sds and f.well_formed and not f.locked:
-            notes.append((f.start, "rx_sds on a flit that is not locked"))
+        if index == 0 or candidates[index - 1].segment != f.segment:
+            first_flits.add(f.start)
+            if violation[f.start]:
+                notes.append((f.start, "first flit after reset starts with groups that disagree"))
 
     # Check and correct every locked flit
     for f in candidates:
-        if not f.locked:
+        if f.end >= count:
             continue
         f.raw = bytearray(codes.FLIT_BYTES)
         for byte in range(codes.FLIT_BYTES):
             beat, index, group = lane_place(f.start, f.pos, byte)
             f.raw[byte] = cycles[beat].data[group][index]
+        if not f.locked:
+            continue
         f.good, f.corrected, f.status = codes.check(f.raw)
         if f.good:
             f.number = codes.sequence_number(f.corrected)
@@ -189,10 +192,11 @@ def run(cycles, rules=framing.RULES):
             table.reset()
             active_segment = f.segment
         if not f.locked:
+            if f.raw is not None:
+                control.unlocked_flit(f.start, codes.sequence_number(f.raw))
             continue
         if not f.good:
-            f.outcome = control.failed_flit(f.sds)
-            f.number = f.outcome.number
+            f.outcome = control.failed_flit(f.start, codes.sequence_number(f.corrected))
         else:
             next_dws, next_kind = None, None
             if index + 1 < len(candidates):
@@ -203,14 +207,13 @@ def run(cycles, rules=framing.RULES):
                         next_kind = "unlocked"
                     elif not following.good:
                         # A failed flit's CRC result comes too late, so its received number decides
-                        received = ((following.corrected[236] << 8) | following.corrected[237]) & 0x3FF
-                        if received == (f.number + 1) % jamlog.SEQUENCE_MODULUS:
+                        if codes.sequence_number(following.corrected) == (f.number + 1) % jamlog.SEQUENCE_MODULUS:
                             next_kind = "failed"
                             next_dws = following.dws()
                     elif following.number == (f.number + 1) % jamlog.SEQUENCE_MODULUS:
                         next_kind = "next"
                         next_dws = following.dws()
-            f.outcome = control.good_flit(f.number, f.dws(), f.sds, next_dws)
+            f.outcome = control.good_flit(f.number, f.dws(), f.sds, next_dws, f.start, f.start in first_flits)
             frame = f.outcome.frame
             if frame is not None and next_kind in ("unlocked", "failed") and alive(f.start, TRIGGER_DELAY):
                 if frame.used_next or frame.trig & (1 << framing.TRIG_SPAN):
@@ -234,9 +237,11 @@ def run(cycles, rules=framing.RULES):
             f.trig_shown = True
     for edge in in_reset:
         if edge + 1 not in in_reset:
-            for cycle in range(edge + 1, min(edge + 1 + LATENCY, count)):
+            after = [f.start for f in candidates if f.start > edge]
+            quiet_until = min(after[0] + TRIGGER_DELAY if after else count, count)
+            for cycle in range(edge + 1, quiet_until):
                 if trig[cycle]:
-                    notes.append((cycle, "trigger before the first beat after reset reaches TX"))
+                    notes.append((cycle, "trigger before the trigger cycle of the first flit after reset"))
 
     # Build the TX stream from the RX beats
     data = [None] * count
@@ -297,12 +302,11 @@ def format_tx(word):
 
 def describe(f):
     if not f.locked:
-        state = "well formed, not locked" if f.well_formed else "malformed"
-        return "%6d pos %d sds %d  %s" % (f.start, f.pos, f.sds, state)
+        return "%6d pos %d sds %d  malformed, not locked" % (f.start, f.pos, f.sds)
     outcome = f.outcome
-    text = "%6d pos %d sds %d  %-7s seq %4s  %-16s" % (
+    text = "%6d pos %d sds %d  %-7s seq %4s  %-34s" % (
         f.start, f.pos, f.sds, "good" if f.good else "failed",
-        "-" if f.number is None else f.number, outcome.kind + "/" + outcome.carry_source)
+        "-" if f.number is None else f.number, "/".join((outcome.kind, outcome.record, outcome.carry_source)))
     if outcome.state is not None:
         text += " carry %4d%s" % (outcome.state.carry, " null" if outcome.state.null else "")
     if f.outgoing is not None:
@@ -361,6 +365,64 @@ def self_test(corrupt=False):
     record = jamlog.Record(True, True, 1027, True, (5, 1, 58), 1, True, 9)
     expect("record packing", record.pack(), 0x9FAAF00F)
     expect("record unpacking", jamlog.Record.unpack(0x9FAAF00F), record)
+
+    # Replay rules on a bare log
+    table = framing.RuleTable()
+    control = jamlog.ReplayControl(table)
+    quiet = [0] * framing.FLIT_DWS
+    long_write = [0] * 50 + [0x40000014, 0x010000FF, 0x20000000] + [1] * 6
+    outcome = control.good_flit(100, long_write, True, None, 0, True)
+    expect("first flit after reset framed at rx_sds", (outcome.kind, outcome.carry_source), ("new", "sds"))
+    expect("live carry after a new flit", (control.live.number, control.live.state.carry), (101, 14))
+    control.failed_flit(10, 101)
+    expect("failed flit leaves E and W", (control.expected, control.depth), (101, 1))
+    outcome = control.good_flit(102, quiet, True, None, 20)
+    expect("flit ahead of E jumps, rx_sds gives no carry", (outcome.kind, outcome.carry_source), ("jump", "unframed"))
+    expect("jump counted in W and skipped", (control.depth, control.skipped), (3, (101, 101)))
+    outcome = control.good_flit(101, long_write, False, None, 30)
+    expect("lowest skipped number takes the live carry", (outcome.kind, outcome.record, outcome.carry_source),
+           ("replay", "lowest skipped", "live"))
+    expect("skipped range dropped after its last number", control.skipped, None)
+    expect("replay below E - 1 leaves the live carry", control.live.number, 101)
+    outcome = control.good_flit(102, quiet, False, None, 40)
+    expect("next replay takes the replay carry", (outcome.record, outcome.carry_source, outcome.state.carry),
+           ("not valid", "replay carry", 14))
+    expect("replay of E - 1 sets both carries", (control.live.number, control.replay.number), (103, 103))
+    outcome = control.good_flit(102, quiet, False, None, 48)
+    expect("read 8 cycles after the last read of its number", (outcome.record, outcome.carry_source),
+           ("in flight", "unframed"))
+    outcome = control.good_flit(102, quiet, False, None, 57)
+    expect("read 9 cycles after the last read of its number", (outcome.record, outcome.carry_source),
+           ("valid", "log"))
+    outcome = control.good_flit(100, long_write, False, None, 70)
+    expect("older replay leaves the replay carry", (outcome.carry_source, control.replay.number), ("log", 103))
+    outcome = control.good_flit(103, quiet, False, None, 80)
+    expect("new flit after the replays", (outcome.kind, outcome.carry_source), ("new", "live"))
+    control.good_flit(104, quiet, False, None, 90)
+    expect("new flit framed from the live carry", control.live.number, 105)
+    control.good_flit(110, quiet, False, None, 100)
+    outcome = control.good_flit(107, quiet, False, None, 110)
+    expect("higher skipped number passed untouched", (outcome.kind, outcome.frame, outcome.trig),
+           ("skipped", None, 1 << framing.TRIG_REPLAY))
+    control.good_flit(111 + 510, quiet, False, None, 120)
+    expect("carries and range dropped 512 behind E", (control.live, control.replay, control.skipped),
+           (None, None, None))
+    table.lockout = 5
+    control.good_flit(700, quiet, False, None, 130)
+    control.failed_flit(140, 701)
+    control.good_flit(701, quiet, False, None, 150)
+    expect("lockout counts new flits once each", table.lockout, 3)
+
+    # Lock on the first well-formed flit after reset
+    import traffic
+    schedule = traffic.Schedule(random.Random(1))
+    link = traffic.Link(random.Random(2), 7)
+    link.add([0x40000014, 0x010000FF, 0x20000000] + [0] * 20)
+    schedule.send(link.next_flit(), sds=True)
+    result = run(parse_rx(schedule.render()))
+    first = result.flits[0]
+    expect("first flit after reset locked", (first.locked, first.outcome.kind, first.outcome.carry_source),
+           (True, "new", "sds"))
 
     if corrupt:
         name, value, wanted = checks[0]

@@ -5,7 +5,11 @@ from typing import NamedTuple, Optional
 from framing import CarryState, MESSAGES_PER_FLIT, TRIG_CONFIG, TRIG_FAIL, TRIG_REPLAY, frame_flit
 
 SEQUENCE_MODULUS = 1024
+HALF_RANGE = 512
 WINDOW_LIMIT = 511
+
+# A record is complete 9 cycles after its number is read, so a nearer read of the same number misses it
+READ_WINDOW = 9
 
 
 class Record(NamedTuple):
@@ -63,6 +67,7 @@ class JamLog:
 class Outcome(NamedTuple):
     kind: str
     number: Optional[int]
+    record: str
     carry_source: str
     state: Optional[CarryState]
     frame: object
@@ -74,8 +79,19 @@ class Outcome(NamedTuple):
         return self.frame is not None
 
 
+class Carry(NamedTuple):
+    state: CarryState
+    number: int
+
+
+class Read(NamedTuple):
+    start: int
+    number: int
+    wrote: bool
+
+
 class ReplayControl:
-    """Expected number, window depth, live carry and the per-flit decisions."""
+    """Expected number, window depth, skipped range, live and replay carries, and the per-flit decisions."""
 
     def __init__(self, table, log=None):
         self.table = table
@@ -85,59 +101,104 @@ class ReplayControl:
     def reset(self):
         self.expected = 0
         self.depth = 0
-        self.good_depth = 0
         self.live = None
-        self.last_number = None
+        self.replay = None
+        self.skipped = None
+        self.reads = []
+        self.unsure = []
 
-    def _advance(self, number, good):
+    def behind(self, number):
+        return (self.expected - number) % SEQUENCE_MODULUS
+
+    def is_skipped(self, number):
+        if self.skipped is None:
+            return False
+        low, high = self.skipped
+        return (number - low) % SEQUENCE_MODULUS <= (high - low) % SEQUENCE_MODULUS
+
+    def _advance(self, number, jump):
+        count = 1
+        if jump:
+            count = (number - self.expected) % SEQUENCE_MODULUS + 1
+            low = self.expected if self.skipped is None else self.skipped[0]
+            self.skipped = (low, (number - 1) % SEQUENCE_MODULUS)
         self.expected = (number + 1) % SEQUENCE_MODULUS
-        self.depth = min(self.depth + 1, WINDOW_LIMIT)
-        self.good_depth = min(self.good_depth + int(good), WINDOW_LIMIT)
+        self.depth = min(self.depth + count, WINDOW_LIMIT)
 
-    def _in_window(self, number, notes):
-        distance = (self.expected - number) % SEQUENCE_MODULUS
-        inside = self.depth > 0 and 0 < distance <= self.depth
-        if inside != (self.good_depth > 0 and 0 < distance <= self.good_depth):
-            notes.append("window depth differs when failed flits are not counted")
-        return inside
+        # Drop the range and the carries that fell 512 behind
+        if self.skipped is not None and self.behind(self.skipped[0]) >= HALF_RANGE:
+            self.skipped = None
+        if self.live is not None and self.behind(self.live.number) >= HALF_RANGE:
+            self.live = None
+        if self.replay is not None and self.behind(self.replay.number) >= HALF_RANGE:
+            self.replay = None
 
-    def good_flit(self, number, dws, sds, next_dws):
+    def _recent(self, start, number, notes):
+        """True when the same number was read fewer than READ_WINDOW cycles before."""
+        self.reads = [r for r in self.reads if start - r.start < READ_WINDOW]
+        self.unsure = [u for u in self.unsure if start - u[0] < READ_WINDOW]
+        if any(field == number for _, field in self.unsure):
+            notes.append("number read fewer than 9 cycles after a failed or unlocked flit with that field")
+        recent = [r for r in self.reads if r.number == number]
+        if any(not r.wrote for r in recent):
+            notes.append("number read fewer than 9 cycles after a flit of that number that wrote no record")
+        return bool(recent)
+
+    def unlocked_flit(self, start, field):
+        self.unsure.append((start, field))
+
+    def good_flit(self, number, dws, sds, next_dws, start=0, first=False):
         notes = []
         self.table.notes = notes
-        distance = (self.expected - number) % SEQUENCE_MODULUS
+        distance = self.behind(number)
+        in_flight = self._recent(start, number, notes)
+
+        # Classify the flit and take its record
         record = None
+        taken = "none"
         if self.depth == 0 or distance == 0:
             kind = "new"
-            self._advance(number, True)
-        elif distance >= 512:
-            kind = "reload"
-            self.expected = (number + 1) % SEQUENCE_MODULUS
-            self.depth = 1
-            self.good_depth = 1
+        elif distance >= HALF_RANGE:
+            kind = "jump"
+        elif self.is_skipped(number) and number != self.skipped[0]:
+            kind = "skipped"
         else:
             kind = "replay"
-            if self._in_window(number, notes):
+            if self.is_skipped(number):
+                taken = "lowest skipped"
+            elif distance > self.depth:
+                taken = "outside"
+            elif in_flight:
+                taken = "in flight"
+            else:
                 record = self.log.read(number)
-        is_new = kind != "replay"
+                taken = "valid" if record is not None and record.rewrite_valid else "not valid"
+        is_new = kind in ("new", "jump")
 
         # Choose the carry state
         live = True
         version = self.table.active
-        if record is not None and record.rewrite_valid:
-            source, state, version, live = "log", record.state(), record.version, False
-        elif self.live is not None and self.live[1] == number:
-            source, state = "live", self.live[0]
-        elif record is not None and record.carry_valid:
-            source, state = "log carry", record.state()
-        elif sds:
+        usable = record if taken in ("valid", "not valid") else None
+        if kind == "skipped":
+            source, state = "held", None
+        elif usable is not None and usable.rewrite_valid:
+            source, state, version, live = "log", usable.state(), usable.version, False
+        elif self.live is not None and self.live.number == number:
+            source, state = "live", self.live.state
+        elif self.replay is not None and self.replay.number == number:
+            source, state = "replay carry", self.replay.state
+        elif usable is not None and usable.carry_valid:
+            source, state = "log carry", usable.state()
+        elif first and sds:
             source, state = "sds", CarryState()
         else:
             source, state = "unframed", None
 
         trig = 0 if is_new else 1 << TRIG_REPLAY
         frame = None
+        wrote = False
         if state is not None:
-            logged_span = record.span_rule if (not live and record.span_hit) else None
+            logged_span = usable.span_rule if (not live and usable.span_hit) else None
             frame = frame_flit(dws, state, version, self.table, logged_span=logged_span,
                                next_dws=next_dws if live else None, live=live)
             trig |= frame.trig
@@ -151,46 +212,36 @@ class ReplayControl:
                 elif not self.table.apply(message["operation"], message["data"]):
                     trig |= 1 << TRIG_CONFIG
 
-            # Write the record of a live flit
+            # Write the record of a flit processed live
             if live:
                 span = frame.spanning
                 span_hit = span is not None and span["rule"] is not None
                 self.log.write(number, Record(True, True, state.carry, state.null, state.replace, version,
                                               span_hit, span["rule"] if span_hit else 0))
-            self.live = (frame.end, (number + 1) % SEQUENCE_MODULUS)
-        else:
-            if is_new:
-                self.log.write(number, Record(version=version))
-            self.live = None
+                wrote = True
 
-        self.table.flit_end(is_new, True)
-        self.last_number = number
-        return Outcome(kind, number, source, state, frame, trig, tuple(notes))
+            # Move the carries on
+            following = (number + 1) % SEQUENCE_MODULUS
+            if is_new or following == self.expected:
+                self.live = Carry(frame.end, following)
+            if not is_new and (self.replay is None or self.behind(following) < self.behind(self.replay.number)):
+                self.replay = Carry(frame.end, following)
+        elif is_new or taken == "lowest skipped":
+            self.log.write(number, Record(version=version))
+            wrote = True
 
-    def failed_flit(self, sds):
-        notes = []
-        if self.last_number is None:
-            self.table.flit_end(False, False)
-            return Outcome("failed", None, "none", None, None, 1 << TRIG_FAIL, ("failed flit without a number",))
-        number = (self.last_number + 1) % SEQUENCE_MODULUS
-        advances = number == self.expected
-        record = self.log.read(number) if self._in_window(number, notes) else None
+        # Narrow the skipped range past its lowest number
+        if taken == "lowest skipped":
+            low, high = self.skipped
+            self.skipped = None if number == high else ((number + 1) % SEQUENCE_MODULUS, high)
+        if is_new:
+            self._advance(number, kind == "jump")
 
-        # Write a record only where it is the expected number or no valid record stands
-        if advances or record is None or not record.rewrite_valid:
-            if self.live is not None and self.live[1] == number:
-                stored = Record(False, True, *self.live[0], version=self.table.active)
-            elif record is not None and record.carry_valid:
-                stored = record._replace(span_hit=False, span_rule=0)
-            elif sds:
-                stored = Record(False, True, version=self.table.active)
-            else:
-                stored = Record(version=self.table.active)
-            self.log.write(number, stored)
-        if advances:
-            self._advance(number, False)
+        self.table.flit_end(is_new)
+        self.reads.append(Read(start, number, wrote))
+        return Outcome(kind, number, taken, source, state, frame, trig, tuple(notes))
 
-        self.live = None
-        self.table.flit_end(advances, False)
-        self.last_number = number
-        return Outcome("failed", number, "none", None, None, 1 << TRIG_FAIL, tuple(notes))
+    def failed_flit(self, start, field):
+        self.unsure.append((start, field))
+        self.table.flit_end(False)
+        return Outcome("failed", None, "none", "none", None, None, 1 << TRIG_FAIL, ())
