@@ -8,9 +8,9 @@ five minutes on four threads. Both models hold the rule changes listed below. Ea
 constant at the top of its model, and setting it to false brings back the earlier rule and its
 counterexample.
 
-The RTL, the reference model and the testbench still implement the rules of Function without
-these changes. Counterexamples M1 to M7 therefore stand open against the design and are listed
-among the open sign-off items, and the cases under Cases for the testbench are not yet bench runs.
+The reference model and the bench cases follow the changed rules, and every case under Cases for
+the testbench is checked by the bench run ``replay_rules``. A bench run that fails on the RTL is
+listed among the open sign-off items with its reason.
 
 Replay model
 ------------
@@ -261,38 +261,48 @@ rule's outcome.
    * - Id
      - Flits and events
      - Expected outcome
+     - Bench run
    * - M1a
      - 0 (``rx_sds``) writes rule 0 with a null action, 1 commits, 2 holds a TLP that matches
      - flit 0 is locked and framed with carry 0, both messages are applied, the TLP in flit 2 is
        nulled
+     - ``replay_rules``
    * - M1b
      - 0 and 1 configure a null rule, 2 starts a matching TLP that runs into 3, 3 has ``rx_valid``
        low in its second beat, 3 is sent again without ``rx_sds``
      - the resent flit 3 is locked, and the TLP's DWs in it are nulled
+     - ``replay_rules``
    * - M2
      - 0 fails its CRC, 1 starts a TLP that runs into 2, the link retrains, 2 carries ``rx_sds``
        and payload that looks like a matching header
      - flit 2 is passed unchanged, no header in it hits
+     - ``replay_rules``, with flit 3 failing in place of flit 0
    * - M3a
      - 100 writes a null rule, 101 commits, 102 starts a matching TLP that runs into 103, 100 is
        resent alone, then 103 is sent
      - the TLP's DWs in 103 are nulled
+     - ``replay_rules``
    * - M3b
      - 102 starts a nulled TLP that runs into 103, 103 is malformed, 104 is sent, then 103 and 104
        are resent
      - the resent 103 nulls the TLP's tail, and 104 is framed
+     - ``replay_rules``
    * - M4
      - 100, then 101 with a write is malformed, 102 is sent, 101 is resent twice
      - the write is applied once, trigger bit 13 stays low, both passes of 101 leave the same
+     - ``replay_rules``
    * - M5
      - 511 flits from 100 are outstanding, 100 leaves corrupted after the jammer, its replay fails
        its CRC at the jammer, then 100 and 101 (with a write) are resent twice
      - every resent flit is a replay (trigger bit 15), and the write is applied once
+     - ``replay_rules``
    * - M6
      - 100 commits, 101 starts a replaced TLP whose target is in 102 and fails, 102 is sent, 100
        and 101 are resent, then 100, 101 (failing) and 102 are resent
      - the target DW in the last 102 is replaced
+     - ``replay_rules``
    * - M7
      - 100, then 100 again packed two cycles later, then 100 again nine cycles after the second
      - the second flit counts as a replay with no valid record, and the third takes the latest
        record of 100 from the one in flight
+     - ``replay_rules``
