@@ -1510,6 +1510,10 @@ def run_replay_rules():
     flit("M7 101", spanning[2:], miss_write(rng, 4))
     link.pad_to(0)
     flits["M7 100 third"] = case.resend(100, at=flits["M7 100 second"] + jamlog.READ_WINDOW)
+    flit("M7 102", miss_write(rng, 4), hit_write(rng, 3))
+    link.pad_to(0)
+    flits["M7 102 second"] = case.resend(102, at=flits["M7 102"] + jamlog.READ_WINDOW - 1)
+    flits["M7 102 third"] = case.resend(102, at=flits["M7 102 second"] + jamlog.READ_WINDOW)
     case.traffic(3, lambda r: miss_write(r, 6))
     case.expect(flits["M7 old 100"], "M7 record 100 before the reset holds a nulled carry", rewritten=True)
     case.expect(flits["M7 99 again"], "M7 replay of 99 sets the replay carry", source="log")
@@ -1522,6 +1526,12 @@ def run_replay_rules():
     case.expect(flits["M7 100 third"], "M7 third 100 takes the second's record", kind="replay", record="valid",
                 source="log", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
     case.expect_same(flits["M7 100 second"], flits["M7 100 third"], "M7 third 100 leaves as the second")
+    case.expect(flits["M7 102"], "M7 flit 102 nulls its TLP", kind="new", source="live", rewritten=True, trig=1)
+    case.expect(flits["M7 102 second"], "M7 102 again, read 8 cycles after the first", kind="replay",
+                record="in flight", source="unframed", rewritten=False, trig=1 << TRIG_REPLAY)
+    case.expect(flits["M7 102 third"], "M7 102 a third time, read 9 cycles after the second", kind="replay",
+                record="valid", source="log", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
+    case.expect_same(flits["M7 102"], flits["M7 102 third"], "M7 third 102 leaves as the first")
     case.schedule.idle(8)
     return case.finish()
 
