@@ -204,6 +204,8 @@ class ReplayControl:
             trig |= frame.trig
 
             # Apply configuration messages
+            if frame.messages and taken == "in flight":
+                notes.append("configuration message in a flit whose record is still being written")
             for index, message in enumerate(frame.messages):
                 if message["hit"]:
                     notes.append("configuration message hit a rule")
