@@ -91,6 +91,7 @@ module jam_scan_shift_tb;
     edge_count = 0;
     $display("scan_shift: %0d chains, %0d flops, longest %0d, %0d rounds of %0d edges and a flush",
       CHAINS, FLOPS, LONGEST, ROUNDS, LONGEST);
+    $fflush;
 
     // Shift each round in, then read every listed flop by name
     for (round = 0; round <= ROUNDS; round = round + 1) begin
@@ -131,6 +132,7 @@ module jam_scan_shift_tb;
           end
         end
         $display("scan_shift: round %0d of %0d shifted, %0d flop readings out of order so far", round + 1, ROUNDS, order_misses);
+        $fflush;
       end
     end
 

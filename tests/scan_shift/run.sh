@@ -11,7 +11,7 @@ fail() {
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root" || fail "cannot enter $root"
 level=${1:-jam_top}
-work=${SCAN_WORK:-build/own_checks/scan_shift_$level}
+work=${SCAN_OUT:-build/own_checks/scan_shift_$level}
 export TMPDIR=${TMPDIR:-/tmp}
 
 # Check the tools and the kit
@@ -25,11 +25,14 @@ for model in "${kit_models[@]}"; do
   [ -f "$model" ] || fail "no ASAP7 cell model $model"
 done
 
-# Final netlist of a level: the sign-off run's, else the flow's, unless SCAN_NETLIST_LEVEL names one
+# Final netlist of a level: NETLIST_<level>, else under OWN_DIR_<level>, else the sign-off run's, else the flow's
 netlist_of() {
-  local name="SCAN_NETLIST_$1"
+  local name="NETLIST_$1"
+  local dir="OWN_DIR_$1"
   if [ -n "${!name:-}" ]; then
     echo "${!name}"
+  elif [ -n "${!dir:-}" ]; then
+    echo "${!dir}/layout/final.v"
   elif [ -f "build/signoff/$1.full/layout/final.v" ]; then
     echo "build/signoff/$1.full/layout/final.v"
   else
@@ -37,9 +40,9 @@ netlist_of() {
   fi
 }
 
-# Chain order that the flow wrote, unless SCAN_CHAINS_LEVEL names another
+# Chain order that the flow wrote, unless CHAINS_<level> names another
 chains_of() {
-  local name="SCAN_CHAINS_$1"
+  local name="CHAINS_$1"
   echo "${!name:-build/$1/reports/scan_chains.txt}"
 }
 
@@ -98,6 +101,10 @@ timeout 3600 vvp -n "$work/scan_shift.vvp" 2>&1 | tee "$work/sim.log"
 status=${PIPESTATUS[0]}
 [ "$status" -ne 124 ] || fail "simulation timed out"
 [ "$status" -eq 0 ] || fail "vvp exited with $status"
+
+# Name the flops that were read out of order
+grep "^SCAN_ORDER_MISS" "$work/sim.log" | awk 'NR == FNR {name[$1] = $2; next} {print "scan_shift: probe " $3 + 0 " is " name[$3 + 0]}' \
+  "$work/probe_names.txt" - | sort -u | head -n 10
 grep -q "^SCAN_SHIFT FAIL" "$work/sim.log" && exit 1
 grep -q "^SCAN_SHIFT PASS" "$work/sim.log" || fail "the simulation gave no verdict"
 exit 0

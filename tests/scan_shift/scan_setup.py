@@ -329,11 +329,14 @@ def main():
                   "  .test_mode(test_mode),\n  .scan_in(scan_in),\n  .scan_out(scan_out)\n);\n\n" % args.top)
         out.write("task sample_probes;\n  begin\n")
         index = 0
+        names = open(args.out + "/probe_names.txt", "w")
         for chain in chains:
             path = "dut." + (chain["instance"] + "." if chain["instance"] else "")
             for flop in chain["flops"]:
                 out.write("    probe[%d] = %s%s.QN;\n" % (index, path, verilog_name(flop)))
+                names.write("%d %s%s\n" % (index, chain["instance"] + "/" if chain["instance"] else "", flop))
                 index += 1
+        names.close()
         out.write("  end\nendtask\n\ntask load_chains;\n  begin\n")
         first = 0
         for number, chain in enumerate(chains):

@@ -1,0 +1,130 @@
+# Full sign-off of every level
+
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RESULTS := build/signoff/summary
+SIGNOFF_CPUS ?=
+SIGNOFF_TASKSET := $(if $(SIGNOFF_CPUS),taskset -c $(SIGNOFF_CPUS) )
+OWN_THREADS ?= 2
+export OWN_THREADS
+
+.PHONY: signoff own-checks own-check-steps own-checks-trial own-checks-faults signoff-summary
+
+# Run a step, keep its log and status, and go on whatever the result
+define signoff_step
+	@echo "signoff: $(1)"
+	@set +e; echo $(1) >> $(SIGNOFF_RESULTS)/steps; \
+	  ( $(2) ) > $(SIGNOFF_RESULTS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_RESULTS)/$(1).status; \
+	  tail -n 2 $(SIGNOFF_RESULTS)/$(1).log
+endef
+
+# Every level from its sources to GDS, the sign-off command on each level, partitions first,
+# then the own checks. Every step runs, and the summary fails if any of them failed.
+signoff:
+	@rm -rf $(SIGNOFF_RESULTS)
+	@mkdir -p $(SIGNOFF_RESULTS)
+	$(call signoff_step,build_jam_slice,$(MAKE) final views LEVEL=jam_slice)
+	$(call signoff_step,build_jam_match,$(MAKE) final views LEVEL=jam_match)
+	$(call signoff_step,build_jam_top,$(MAKE) -f flow/top.mk top-final)
+	$(call signoff_step,signoff_jam_slice,$(SIGNOFF_TASKSET)signoff run signoff/jam_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_slice.full)
+	$(call signoff_step,signoff_jam_match,$(SIGNOFF_TASKSET)signoff run signoff/jam_match.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_match.full)
+	$(call signoff_step,signoff_jam_top,$(SIGNOFF_TASKSET)signoff run signoff/jam_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_top.full)
+	@$(MAKE) --no-print-directory own-check-steps
+	@$(MAKE) --no-print-directory signoff-summary
+
+# The own checks alone, on the views that a sign-off run or the flow left
+own-checks:
+	@rm -rf $(SIGNOFF_RESULTS)
+	@mkdir -p $(SIGNOFF_RESULTS)
+	@$(MAKE) --no-print-directory own-check-steps
+	@$(MAKE) --no-print-directory signoff-summary
+
+own-check-steps:
+	$(call signoff_step,four_state,$(SIGNOFF_TASKSET)bash tests/four_state/run.sh)
+	$(call signoff_step,scan_shift,$(SIGNOFF_TASKSET)tests/scan_shift/run.sh jam_top)
+	$(call signoff_step,flat_timing,$(SIGNOFF_TASKSET)scripts/flat_timing.sh)
+	$(call signoff_step,clock_table,$(SIGNOFF_TASKSET)scripts/clock_table.sh)
+	$(call signoff_step,hold_buffers,$(SIGNOFF_TASKSET)scripts/own_check.sh hold_buffers scripts/hold_buffers.tcl)
+	$(call signoff_step,slvt_share,$(SIGNOFF_TASKSET)scripts/own_check.sh slvt_share scripts/slvt_share.tcl)
+	$(call signoff_step,floorplan_figures,$(SIGNOFF_TASKSET)scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl)
+
+# One line for each step: its verdict line, or its status when it printed none. Only SIGNOFF PASS
+# and the own checks' PASS count, so SIGNOFF OPEN fails here although the command exits with 0.
+signoff-summary:
+	@set +e; \
+	while read -r step; do \
+	  status=$$(cat $(SIGNOFF_RESULTS)/$$step.status 2>/dev/null || echo missing); \
+	  verdict=$$(grep -aE "^(SIGNOFF|[A-Z_]+) (PASS|FAIL|OPEN|PARTIAL|ERROR)" $(SIGNOFF_RESULTS)/$$step.log | tail -n 1); \
+	  case $$step in build_*) verdict="BUILD $$([ "$$status" = 0 ] && echo PASS || echo FAIL)" ;; esac; \
+	  [ -n "$$verdict" ] || verdict="no verdict"; \
+	  [ "$$status" = 0 ] || verdict="$$verdict (exit $$status)"; \
+	  printf "%-20s %s\n" $$step "$$verdict"; \
+	done < $(SIGNOFF_RESULTS)/steps | tee $(SIGNOFF_RESULTS)/summary.txt; \
+	if grep -qvE "^[a-z_]+ +[A-Z_]+ PASS([^(]*)$$" $(SIGNOFF_RESULTS)/summary.txt; then \
+	  echo "signoff: some steps failed, logs in $(SIGNOFF_RESULTS)"; exit 1; \
+	fi; \
+	echo "signoff: every step passed"
+
+# Trial views written from the latest database of each level, with parasitics estimated from
+# placement, so that the own checks run before anything is routed. Their figures are estimates.
+TRIAL_DIR := build/own_checks/trial
+latest_odb = $(firstword $(wildcard $(foreach stage,final eco routed cts placed,build/$(1)/$(stage).odb)))
+TRIAL_ENV := $(foreach level,jam_slice jam_match jam_top,OWN_DIR_$(level)=$(TRIAL_DIR)/$(level))
+
+own-checks-trial:
+	@for level in jam_slice jam_match jam_top; do \
+	  case $$level in \
+	    jam_slice) database="$(call latest_odb,jam_slice)" ;; \
+	    jam_match) database="$(call latest_odb,jam_match)" ;; \
+	    jam_top) database="$(call latest_odb,jam_top)" ;; \
+	  esac; \
+	  [ -n "$$database" ] || { echo "own-checks-trial: no database for $$level"; exit 1; }; \
+	  TRIAL_DB=$$database TRIAL_OUT=$(TRIAL_DIR)/$$level TRIAL_VIEWS=build/jam_top/views \
+	    $(SIGNOFF_TASKSET)openroad -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/trial_views.tcl \
+	    > $(TRIAL_DIR)/$$level.log 2>&1 || { cat $(TRIAL_DIR)/$$level.log; exit 1; }; \
+	  grep "^trial_views" $(TRIAL_DIR)/$$level.log; \
+	done
+	@$(MAKE) --no-print-directory own-checks $(TRIAL_ENV)
+
+# Bad inputs: damaged copies of the views, on which each own check must fail
+FAULT_DIR := build/own_checks/faults
+
+# Run a check that must fail; a pass or a run without a verdict is an error
+define fault_run
+	@echo "fault: $(1)"
+	@set +e; ( $(2) ) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	  verdict=$$(grep -aE "^[A-Z_]+ (PASS|FAIL)" $(FAULT_DIR)/$(1).log | tail -n 1); \
+	  echo "  $$verdict"; \
+	  case $$verdict in *" FAIL"*) [ "$$status" != 0 ] || { echo "fault: $(1) printed FAIL with exit 0"; exit 1; } ;; \
+	    *) echo "fault: $(1) was not caught, log in $(FAULT_DIR)/$(1).log"; exit 1 ;; esac
+endef
+
+own-checks-faults:
+	@rm -rf $(FAULT_DIR)
+	@mkdir -p $(FAULT_DIR)
+	@echo "fault: swap flops 10 and 11 of the slice's chain 0 in a copy of its chain file"
+	@awk '/^chain /{chain++} {if (chain == 1 && ++row == 11) {held = $$0; next} print; if (chain == 1 && row == 12) print held}' \
+	  $${CHAINS_jam_slice:-build/jam_slice/reports/scan_chains.txt} > $(FAULT_DIR)/swapped_chains.txt
+	$(call fault_run,scan_order,CHAINS_jam_slice=$(FAULT_DIR)/swapped_chains.txt SCAN_OUT=$(FAULT_DIR)/scan_order $(SIGNOFF_TASKSET)tests/scan_shift/run.sh jam_slice)
+	@echo "fault: tie the first scan input in a copy of the slice's netlist low"
+	@netlist=$${NETLIST_jam_slice:-$${OWN_DIR_jam_slice:-build/signoff/jam_slice.full}/layout/final.v}; \
+	  sed -e "0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/" $$netlist > $(FAULT_DIR)/tied_si.v
+	$(call fault_run,scan_broken,NETLIST_jam_slice=$(FAULT_DIR)/tied_si.v SCAN_OUT=$(FAULT_DIR)/scan_broken $(SIGNOFF_TASKSET)tests/scan_shift/run.sh jam_slice)
+	@echo "fault: raise every resistance in a copy of the top's slow parasitics a thousandfold"
+	@spef=$${SPEF_jam_top_SS:-$${OWN_DIR_jam_top:-build/signoff/jam_top.full}/parasitics/SS.spef}; \
+	  awk '/^\*[A-Z_]+/{section = $$1} section == "*RES" && NF == 4 {$$4 = $$4 * 1000} {print}' $$spef \
+	  > $(FAULT_DIR)/top_resistive.spef
+	$(call fault_run,flat_timing,SPEF_jam_top_SS=$(FAULT_DIR)/top_resistive.spef FLAT_MODES=func FLAT_CORNERS=SS FLAT_OUT=$(FAULT_DIR)/flat_timing $(SIGNOFF_TASKSET)scripts/flat_timing.sh)
+	$(call fault_run,clock_table,SPEF_jam_top_SS=$(FAULT_DIR)/top_resistive.spef CLOCK_CORNERS=SS CLOCK_OUT=$(FAULT_DIR)/clock_table $(SIGNOFF_TASKSET)scripts/clock_table.sh)
+	@echo "fault: name cells of the match hold<N> up to 9% of its cell area, in a copy of its database"
+	@DAMAGE=hold DAMAGE_LEVEL=jam_match DAMAGE_OUT=$(FAULT_DIR)/hold.odb \
+	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
+	$(call fault_run,hold_buffers,ODB_jam_match=$(FAULT_DIR)/hold.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh hold_buffers scripts/hold_buffers.tcl)
+	@echo "fault: swap two cells in five of the top to SLVT, in a copy of its database"
+	@DAMAGE=slvt DAMAGE_LEVEL=jam_top DAMAGE_OUT=$(FAULT_DIR)/slvt.odb \
+	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
+	$(call fault_run,slvt_share,ODB_jam_top=$(FAULT_DIR)/slvt.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh slvt_share scripts/slvt_share.tcl)
+	@echo "fault: move u_slice3 6 um east, in a copy of the top's database"
+	@DAMAGE=channel DAMAGE_LEVEL=jam_top DAMAGE_OUT=$(FAULT_DIR)/channel.odb \
+	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
+	$(call fault_run,floorplan_figures,ODB_jam_top=$(FAULT_DIR)/channel.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl)
+	@echo "fault: every bad input was caught"
