@@ -1,0 +1,291 @@
+Own sign-off checks
+===================
+
+The ``signoff`` command judges each level on its own. A few targets of the specification span the
+hierarchy or are not measured by it, so the project checks them with its own short scripts. Each
+script reports its progress, ends with one verdict line (``NAME PASS`` or ``NAME FAIL`` with its
+figure) and exits with a non-zero status on a miss. A script also fails when it cannot run: a
+missing file, a line that it cannot parse, an empty report, a crash or a time-out is never a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target of the specification
+     - Command
+   * - flat timing
+     - setup at SS, hold at SS and FF, modes ``func`` and ``shift``, across both levels
+     - ``scripts/flat_timing.sh``
+   * - clock table
+     - insertion at most 595 ps, skew at most 80 ps within a partition and 100 ps across the
+       hierarchy
+     - ``scripts/clock_table.sh``
+   * - hold buffers
+     - under 8% of cell area per partition and 10% across the block
+     - ``scripts/own_check.sh hold_buffers scripts/hold_buffers.tcl``
+   * - SLVT share
+     - at most 35% of cells per level
+     - ``scripts/own_check.sh slvt_share scripts/slvt_share.tcl``
+   * - floorplan figures
+     - partition utilization (52% slice, 54% match), channels at most 12 um wide
+     - ``scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl``
+   * - scan shift
+     - every chain shifts, with the length and order of the flow's chain file
+     - ``tests/scan_shift/run.sh jam_top``
+   * - four-state reset
+     - no control output unknown after reset
+     - ``bash tests/four_state/run.sh``
+
+You run the commands from the repository root. Reports go to ``build/own_checks/``.
+
+Full sign-off run
+-----------------
+
+``make signoff`` rebuilds the block and judges it. It runs these steps in order and records the
+log and status of each in ``build/signoff/summary/``:
+
+#. ``make final views`` for ``jam_slice`` and ``jam_match``, then ``make -f flow/top.mk top-final``,
+   which take every level to GDS, ECOs included.
+#. ``signoff run`` on each level in every mode, the partitions first, with ``--out
+   build/signoff/LEVEL.full``.
+#. Every check in the table above.
+
+A failed step does not stop the run, so every check is made. The last step prints one line for
+each step and fails unless every line is a pass. ``SIGNOFF OPEN`` counts as a miss there, although
+the command exits with 0, because only ``SIGNOFF PASS`` at every level signs the design off. The
+run takes hours and is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``SIGNOFF_JOBS``
+     - 4
+     - cores that each ``signoff run`` uses (``-j``)
+   * - ``SIGNOFF_CPUS``
+     - none
+     - cores to pin the sign-off runs and checks to (``taskset -c``)
+   * - ``OWN_THREADS``
+     - 2
+     - threads of each OpenSTA and OpenROAD session of the checks
+
+``make own-checks`` runs only the checks and the summary, on whatever views exist.
+
+Views that the checks read
+--------------------------
+
+Each check reads a level's final views from the first place that holds them:
+
+#. a file named by its own variable: ``NETLIST_LEVEL``, ``SPEF_LEVEL_CORNER`` (corner ``SS`` or
+   ``FF``), ``ODB_LEVEL``, ``CHAINS_LEVEL`` or ``PLACED_ODB_LEVEL``,
+#. the folder named by ``OWN_DIR_LEVEL``, laid out like a sign-off run's folder
+   (``layout/final.v``, ``parasitics/SS.spef``, ``parasitics/FF.spef``) with ``final.odb`` beside,
+#. the sign-off run's folder ``build/signoff/LEVEL.full``,
+#. the flow's ``build/LEVEL/final.v`` and ``build/LEVEL/final.odb``.
+
+The chain files are the flow's ``build/LEVEL/reports/scan_chains.txt``, and the placed databases
+``build/LEVEL/placed.odb``.
+
+Before any level is routed, ``make own-checks-trial`` writes trial views from the latest database
+of each level (``final``, ``eco``, ``routed``, ``cts`` or ``placed``, in that order) into
+``build/own_checks/trial/``, with parasitics estimated from placement, and runs the checks on
+them. Both corners then share one SPEF. Every figure from trial views is an estimate.
+
+Flat timing
+-----------
+
+``flat_timing.sh`` runs one OpenSTA session for each mode and corner. Each session reads one
+corner's Liberty (LVT, RVT and SLVT cells and the two SRAMs), links ``jam_top`` with the final
+netlists of the slice and the match, and reads the top's SPEF and each partition copy's SPEF below
+its instance (``read_spef -path u_slice0`` and so on). It then reads the top's constraints for the
+mode with the clock trees taken as built, and adds the 10% derate of the typical-only SRAM views
+that the partitions' constraints carry. It reports setup at SS and hold at SS and FF, with WNS,
+TNS and the 20 worst paths of each, in ``build/own_checks/flat_timing/MODE.CHECK.CORNER.rpt``.
+
+A check is missed on negative slack, and also when a net that has loads is left without
+parasitics, because its delay would be taken as zero. Note that ``at_mean_arrival`` in the top's
+constraints then counts the partitions' registers too, while the top's own sign-off run counts only
+its own registers. The two means differ by the imbalance between the partitions' trees and the
+top's.
+
+The corners are read in separate sessions because OpenSTA 3.1, with two corners defined, counted
+most of the parasitics read below an instance as missing.
+
+Clock table
+-----------
+
+``clock_table.sh`` reads the block as for flat timing, once at SS and once at FF, with the
+functional constraints, and takes the rising clock edge's arrival at every sink, midway between
+its early and late arrival, so without the derates. Sinks are the flops' clock pins and every clock
+pin of the SRAMs (``clk``, ``rclk`` and ``wclk``). Clock gates are not sinks. The insertion counts
+from the top's ``clk`` port.
+
+Each partition instance (``u_slice0`` to ``u_slice3``, ``u_match``) and the top's own registers get
+one row for the flops, one for the SRAMs and one for both, with the earliest, mean and latest
+insertion and the skew (latest minus earliest). The last row covers every sink of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Limit
+   * - every sink
+     - insertion at most 595 ps
+   * - both groups of one partition instance
+     - skew at most 80 ps
+   * - every sink of the block
+     - skew at most 100 ps
+
+The top's own registers are held to the block's limit only, since the 80 ps limit is the
+partitions'. The tables are written as ``clock_table.CORNER.rst`` and ``.csv`` in
+``build/own_checks/clock_table/`` and are part of the hand-off.
+
+Hold buffers
+------------
+
+``hold_buffers.tcl`` reads each level's final database. A cell counts as a hold buffer when its
+name is ``hold`` followed by a number, which is the name that ``repair_timing -hold`` gives every
+buffer it inserts, or when it is a delay cell (``HB*``), which only hold repair would choose. The
+share is the hold buffers' area over the standard-cell area, without taps, fill, decap and SRAMs.
+Across the block each slice counts four times and the top's own cells once.
+
+SLVT share
+----------
+
+``slvt_share.tcl`` counts each level's standard cells by the flavour that their name ends with
+(``_L``, ``_R`` or ``_SL``) and judges the share of SLVT cells in the count. The share of area is
+printed beside it. A cell name without a flavour stops the check.
+
+Utilization and channels
+------------------------
+
+``floorplan_figures.tcl`` judges each partition's utilization at placement, where the
+specification sets it, as standard cells (scan flops in, taps and fill out) and SRAMs over the
+core. The target and its tolerance (3 points) are the ones in the partition's settings, which the
+floorplan check also uses. The figure on the final database is printed beside it. From the top's
+final database it takes the five partition instances from west to east and judges each channel
+between neighbours, which must be wider than zero and at most 12 um. The scan and trigger margins
+at the ends are printed only.
+
+Scan shift simulation
+---------------------
+
+``tests/scan_shift/run.sh`` simulates the final netlists in Icarus Verilog. With ``jam_top`` it
+links the top with the slice and match netlists and drives all 44 chains from the top's ports
+(``scan_in[8g+i]`` for slice ``g``, ``scan_in[39:32]`` for the match and ``scan_in[43:40]`` for the
+top). With ``jam_slice`` or ``jam_match`` it simulates that partition's 8 chains alone.
+
+The combinational cells are the kit's models, with the LVT and SLVT cells mapped to their RVT
+models. The scan flops, the flops of the reset synchronizer and the clock gates have their own
+models in ``jam_scan_cells.v``, because the kit's models switch in zero time, and a flop behind a
+deeper branch of the clock tree would then take the value that its neighbour has just captured.
+Their outputs change 10 ps after the clock edge.
+
+Before the simulation, ``scan_setup.py`` keeps only the cells that shifting needs: the scan
+inputs, the scan enables and the clocks of the scan flops and clock gates, and the cones behind
+them. Functional data and gate enables are left undriven, which the models ignore while
+``scan_en`` is 1. This cuts the slice to about a fifth of its cells and the runtime with it.
+
+The testbench holds ``scan_en`` and ``test_mode`` at 1 and shifts at 100 MHz in rounds as long as
+the longest chain: one of random bits, then one for each bit of a flop's position in its chain,
+then a flush. After each round it reads every flop named in the chain files by its instance name
+and compares it with the bit that should have reached that position, with the inversion of every
+stage counted. Together the rounds give each position of a chain its own code, so any flop out of
+order is found. At the end it compares each ``scan_out`` with its ``scan_in`` delayed by the chain's
+length. When a chain fails, the testbench searches for the length that fits the bits seen, or
+reports the chain as broken.
+
+Bad inputs
+----------
+
+``make own-checks-faults`` damages copies of the views and runs each check on them. The target
+fails if a check passes on its damaged copy or stops without a verdict. It was run on the trial
+views below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Damaged copy
+     - Verdict printed
+   * - scan shift
+     - the slice's chain file with flops 10 and 11 of chain 0 swapped
+     - ``SCAN_SHIFT FAIL: 0 of 8 chains wrong at scan_out, 18 flop readings out of order``
+   * - scan shift
+     - the slice's netlist with the first scan input in the file tied low
+     - ``SCAN_SHIFT FAIL: 1 of 8 chains wrong at scan_out, 5558 flop readings out of order``
+       (``scan_in[4]``: no length fits, chain broken)
+   * - flat timing
+     - the top's SS SPEF with every resistance a thousand times higher (``func`` at SS only)
+     - ``FLAT_TIMING FAIL: 2 of 2 checks missed, worst setup -56883778.8 ps, worst hold
+       -136052098.8 ps``
+   * - clock table
+     - the same SPEF (SS only)
+     - ``CLOCK_TABLE FAIL: latest insertion 1515952.1 ps, block skew 1385433.8 ps at SS``
+   * - hold buffers
+     - the match's database with cells renamed ``hold<N>`` up to 9% of its cell area
+     - ``HOLD_BUFFERS FAIL: slice 11.77%, match 9.00%, block 10.50% of cell area``
+   * - SLVT share
+     - the top's database with two cells in five swapped to SLVT
+     - ``SLVT_SHARE FAIL: jam_slice 0.5%, jam_match 6.1%, jam_top 40.8% of cells``
+   * - floorplan figures
+     - the top's database with ``u_slice3`` moved 6 um east
+     - ``FLOORPLAN_FIGURES FAIL: ... channels 10.464 to 16.464 um``
+
+The flat timing and clock table checks also fail on the undamaged trial views, so these two runs
+do not yet show a fault that a passing input would hide. They need routed views that pass.
+
+Results on the trial views
+--------------------------
+
+These figures are from the checks on trial views written from the slice after its clock tree
+(``build/jam_slice/cts.odb``), the placed match and the placed top (``placed.odb``), with
+parasitics estimated from placement. The match and the top had no clock tree yet, so their clock
+nets are single unbuffered nets, and the timing and clock figures show that rather than the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - flat timing
+     - fail
+     - setup at SS -14,310 ps (``func``) and -2,169 ps (``shift``), hold at SS -14,393 ps and at FF
+       -6,987 ps (``func``), all at the match's scan inputs behind its untreed clock; 16 nets at
+       partition pins without parasitics
+   * - clock table
+     - fail
+     - slices 2,403 to 2,791 ps latest insertion with 144 ps skew each, match 13,431 ps skew,
+       top's own registers 1,949 ps skew
+   * - hold buffers
+     - fail
+     - slice 11.83% (13,338 buffers, 972 um2), match 0%, block 8.30%
+   * - SLVT share
+     - pass
+     - slice 0.4%, match 6.1%, top 1.4% of cells
+   * - floorplan figures
+     - pass
+     - slice 52.4%, match 56.7% at placement (61.1% and 56.7% final), channels 10.464, 12.000,
+       11.976 and 10.464 um
+   * - scan shift
+     - pass
+     - slice alone: 8 chains, 8,167 flops, 41 s; match alone: 8 chains, 15,153 flops
+
+The hold-buffer share of the slice after its clock tree is a real miss of the flow at that stage,
+and agrees with the flow's own report (``cts_hold_buffers.txt``).
+
+What is not checked
+-------------------
+
+- The flat timing and clock table have not yet been run on routed views that pass, so neither has
+  been seen to pass.
+- Flat timing reads the SRAMs' typical views at both corners with a 10% derate, so its figures on
+  SRAM paths are estimates.
+- On the trial views OpenSTA left 16 nets at partition pins without parasitics after reading the
+  partitions' SPEF below their instances. The check counts them as misses, and it will fail the
+  same way on routed views if they show it too.
+- The scan shift simulation checks shifting only. Capture through the functional logic is left to
+  ATPG, which the project does not run.
