@@ -104,8 +104,8 @@ mode with the clock trees taken as built, and adds the 10% derate of the typical
 that the partitions' constraints carry. It reports setup at SS and hold at SS and FF, with WNS,
 TNS and the 20 worst paths of each, in ``build/own_checks/flat_timing/MODE.CHECK.CORNER.rpt``.
 
-A check is missed on negative slack, and also when a net that has loads is left without
-parasitics, because its delay would be taken as zero. Note that ``at_mean_arrival`` in the top's
+A check is missed on negative slack, and also when a driver or load pin of a net that has loads
+is left without parasitics, because its delay would be taken as zero. Note that ``at_mean_arrival`` in the top's
 constraints then counts the partitions' registers too, while the top's own sign-off run counts only
 its own registers. The two means differ by the imbalance between the partitions' trees and the
 top's.
@@ -254,8 +254,8 @@ nets are single unbuffered nets, and the timing and clock figures show that rath
    * - flat timing
      - fail
      - setup at SS -14,310 ps (``func``) and -2,169 ps (``shift``), hold at SS -14,393 ps and at FF
-       -6,987 ps (``func``), all at the match's scan inputs behind its untreed clock; 16 nets at
-       partition pins without parasitics
+       -6,987 ps (``func``), all at the match's scan inputs behind its untreed clock; 16 pins
+       without parasitics
    * - clock table
      - fail
      - slices 2,403 to 2,791 ps latest insertion with 144 ps skew each, match 13,431 ps skew,
@@ -284,8 +284,9 @@ What is not checked
   been seen to pass.
 - Flat timing reads the SRAMs' typical views at both corners with a 10% derate, so its figures on
   SRAM paths are estimates.
-- On the trial views OpenSTA left 16 nets at partition pins without parasitics after reading the
-  partitions' SPEF below their instances. The check counts them as misses, and it will fail the
-  same way on routed views if they show it too.
+- On the trial views OpenSTA left 16 pins without parasitics after reading the partitions' SPEF
+  below their instances: five match nets that each drive two or more output pins, and their loads
+  inside the slices. The check counts them as misses, and it will fail the same way on routed views
+  if they show it too.
 - The scan shift simulation checks shifting only. Capture through the functional logic is left to
   ATPG, which the project does not run.

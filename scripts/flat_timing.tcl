@@ -12,7 +12,7 @@ puts "flat_timing: mode $mode, corner $corner, reports in $out_dir"
 # Read the whole block at one corner
 own_read_flat $corner
 
-# Count drivers without parasitics whose nets have loads
+# Count the drivers and loads without parasitics on nets that have loads
 report_parasitic_annotation -report_unannotated > $out_dir/$mode.$corner.annotation.rpt
 set unannotated 0
 set channel [open $out_dir/$mode.$corner.annotation.rpt]
@@ -30,12 +30,12 @@ foreach line [split [read $channel] "\n"] {
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     incr unannotated
     if {$unannotated <= 5} {
-      puts "flat_timing: no parasitics on loaded net [get_full_name $net] from $name"
+      puts "flat_timing: no parasitics at $name on [get_full_name $net]"
     }
   }
 }
 close $channel
-puts "flat_timing: $unannotated loaded nets without parasitics"
+puts "flat_timing: $unannotated pins of loaded nets without parasitics"
 
 # Take the top's constraints with the clock tree built
 set ::clock_tree_built 1
