@@ -14,6 +14,12 @@ LOGS := $(BUILD)/logs
 
 include flow/common/platform.mk
 
+PYTHON_EXE ?= python3
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+STREAM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # Levels
 RTL_DIR_jam_slice := rtl/slice
 RTL_DIR_jam_match := rtl/match
@@ -24,20 +30,27 @@ SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 SETTINGS := flow/partition/$(LEVEL).settings.tcl
 COMMON_TCL := flow/common/platform.tcl flow/common/session.tcl flow/common/pins.tcl flow/common/scan.tcl \
   flow/common/checks.tcl flow/common/check_mode.tcl flow/common/reports.tcl
+BACKEND_SETTINGS := flow/partition/$(LEVEL).backend.tcl
+BACKEND_TCL := $(COMMON_TCL) flow/common/clock.tcl flow/common/repair.tcl $(SETTINGS) $(BACKEND_SETTINGS)
 
-export LEVEL THREADS ABC_DELAY SDC_FUNC SDC_SHIFT SETTINGS
+export LEVEL THREADS ABC_DELAY SDC_FUNC SDC_SHIFT SETTINGS BACKEND_SETTINGS
 export BUILD_DIR := $(BUILD)
 
 # CPU_SET pins the OpenROAD runs to a set of cores (taskset -c), when given
 CPU_SET ?=
 OPENROAD := $(if $(CPU_SET),taskset -c $(CPU_SET) )openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan global place ci-place check-floorplan model clean-level FORCE
+.PHONY: synth floorplan global place cts route eco final views ci-place check-floorplan model clean-level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 global: $(BUILD)/global.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+views: $(BUILD)/views/$(LEVEL).slow.lib
 
 # CI takes the slice through global placement, whose checks fail the run
 ci-place:
@@ -70,6 +83,23 @@ $(STAMPS)/place.sum: FORCE
 	@flow/common/stamp.sh $@ flow/partition/place.tcl $(SETTINGS) $(SDC_FUNC) $(COMMON_TCL) \
 	  -s "$(THREADS) $(TOOL_VERSIONS)"
 
+$(STAMPS)/cts.sum: FORCE
+	@flow/common/stamp.sh $@ flow/partition/cts.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
+
+$(STAMPS)/route.sum: FORCE
+	@flow/common/stamp.sh $@ flow/partition/route.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
+
+$(STAMPS)/eco.sum: FORCE
+	@flow/common/stamp.sh $@ flow/partition/eco.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
+
+$(STAMPS)/final.sum: FORCE
+	@flow/common/stamp.sh $@ flow/partition/finish.tcl flow/common/stream.py $(BACKEND_TCL) $(SDC_FUNC) \
+	  -s "$(THREADS) $(TOOL_VERSIONS)"
+
+$(STAMPS)/views.sum: FORCE
+	@flow/common/stamp.sh $@ flow/partition/views.tcl $(COMMON_TCL) $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	  -s "$(TOOL_VERSIONS)"
+
 # Stages
 $(BUILD)/synth.v: $(STAMPS)/synth.sum $(LIB_CACHE)/.unpacked
 	@mkdir -p $(LOGS)
@@ -92,7 +122,45 @@ $(BUILD)/placed.odb: $(BUILD)/global.odb $(STAMPS)/place.sum
 	@echo "placement: $(LEVEL)"
 	$(OPENROAD) flow/partition/place.tcl 2>&1 | tee $(LOGS)/place.log
 
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sum
+	@echo "clock tree: $(LEVEL)"
+	$(OPENROAD) flow/partition/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(BUILD)/routed.odb: $(BUILD)/cts.odb $(STAMPS)/route.sum
+	@echo "routing: $(LEVEL)"
+	$(OPENROAD) flow/partition/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# The ECO passes the routed database on unchanged when nothing is left to repair
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(STAMPS)/eco.sum
+	@echo "eco: $(LEVEL)"
+	$(OPENROAD) flow/partition/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# Fill, final database, DEF, netlist, parasitics and timing, then the GDS from the DEF
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/final.sum
+	@echo "finish: $(LEVEL)"
+	$(OPENROAD) flow/partition/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+	$(PYTHON_EXE) flow/common/stream.py --def $(BUILD)/final.def --top $(LEVEL) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --allow-empty 'fake(ram|regfile).*' --out $(BUILD)/final.gds 2>&1 | tee $(LOGS)/stream.log
+
+# Hand-off views, each Liberty written in a session with one corner loaded
+$(BUILD)/views/$(LEVEL).slow.lib: $(BUILD)/final.odb $(STAMPS)/views.sum
+	@echo "views: $(LEVEL)"
+	@mkdir -p $(BUILD)/views
+	for corner in fast typical slow; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/partition/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  grep "^views:" $(LOGS)/views_$$corner.log; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/views/$(LEVEL).gds
+	cp $(BUILD)/final.v $(BUILD)/views/$(LEVEL).v
+	cp $(BUILD)/final.spef $(BUILD)/views/$(LEVEL).spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/views/
+
 FORCE:
 
 # Continuous integration
 include flow/ci.mk
+
+# Full sign-off of every level
+-include flow/signoff.mk

@@ -1,0 +1,119 @@
+# Partition ECO on the routed database
+
+source flow/common/session.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/common/repair.tcl
+source $::env(SETTINGS)
+source $::env(BACKEND_SETTINGS)
+
+read_views {slow fast}
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# Time the routed wires as sign-off does
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_input.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_input.spef
+}
+report_corner_slack eco_before
+
+# Find what is left: setup or hold below zero in either corner, or a slew, capacitance or fanout miss
+proc eco_misses {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d electrical misses" $setup $hold $electrical]
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+}
+
+if {![eco_misses]} {
+  puts "eco: nothing to repair, the routed database passes unchanged"
+  write_db $build_dir/eco.odb
+  exit
+}
+
+# Record every cell's master and place, so that the nets of changed cells can be found afterwards
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair slew, then setup, then hold, with the unchanged cells held in place
+global_route -start_incremental
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_hold $eco_hold_margin $hold_buffer_percent
+
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Strip the wires of every net on a new, resized or moved cell, so that the router routes them again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells changed, [dict size $touched] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -top_routing_layer $max_routing_layer -verbose 1
+set drc_count 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set channel [open $report_dir/eco_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "eco: $drc_count DRC markers after routing"
+if {$drc_count} {
+  error "the ECO's routing left $drc_count DRC markers"
+}
+check_placement -verbose
+
+# Time the result again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_output.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_output.spef
+}
+report_corner_slack eco_after
+report_hold_buffers eco
+eco_misses
+
+write_db $build_dir/eco.odb

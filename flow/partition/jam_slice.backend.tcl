@@ -1,0 +1,24 @@
+# Slice back-end settings
+
+# Clock tree: the tree builder's own buffers to the clock gates, the ungated flops in clusters
+# of one buffer each, delayed by local chains to the gated flops' mean
+set cluster_size 24
+set cluster_buffer BUFx12f_ASAP7_75t_L
+set cluster_tolerance 13.0
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_step 25.0
+set trim_passes 6
+
+# SRAM clock pins on a buffer each, ahead of the flops
+set sram_buffer BUFx4_ASAP7_75t_L
+set macro_clock_pins {rclk wclk}
+set macro_clock_lead 30.0
+
+# Repair margins in ps, and the hold buffers allowed as a share of the cells
+set setup_margin 0.0
+set hold_margin 8.0
+set eco_hold_margin 5.0
+set hold_buffer_percent 10
+
+# Global routing capacity held back on every layer
+set layer_adjustment 0.25
