@@ -50,6 +50,7 @@ own-check-steps:
 # One line for each step: its verdict line, or its status when it printed none. Only SIGNOFF PASS
 # and the own checks' PASS count, so SIGNOFF OPEN fails here although the command exits with 0.
 signoff-summary:
+	@[ -s $(SIGNOFF_RESULTS)/steps ] || { echo "signoff: no step ran"; exit 1; }
 	@set +e; \
 	while read -r step; do \
 	  status=$$(cat $(SIGNOFF_RESULTS)/$$step.status 2>/dev/null || echo missing); \
