@@ -186,7 +186,8 @@ Their outputs change 10 ps after the clock edge.
 Before the simulation, ``scan_setup.py`` keeps only the cells that shifting needs: the scan
 inputs, the scan enables and the clocks of the scan flops and clock gates, and the cones behind
 them. Functional data and gate enables are left undriven, which the models ignore while
-``scan_en`` is 1. This cuts the slice to about a fifth of its cells and the runtime with it.
+``scan_en`` is 1. This keeps a third of the slice's cells after its clock tree and hold repair
+(19,544 of 60,975), and cuts the runtime with it.
 
 The testbench holds ``scan_en`` and ``test_mode`` at 1 and shifts at 100 MHz in rounds as long as
 the longest chain: one of random bits, then one for each bit of a flop's position in its chain,

@@ -72,6 +72,7 @@ latest_odb = $(firstword $(wildcard $(foreach stage,final eco routed cts placed,
 TRIAL_ENV := $(foreach level,jam_slice jam_match jam_top,OWN_DIR_$(level)=$(TRIAL_DIR)/$(level))
 
 own-checks-trial:
+	@mkdir -p $(TRIAL_DIR)
 	@for level in jam_slice jam_match jam_top; do \
 	  case $$level in \
 	    jam_slice) database="$(call latest_odb,jam_slice)" ;; \

@@ -8,9 +8,13 @@ set database $::env(TRIAL_DB)
 set out_dir $::env(TRIAL_OUT)
 file mkdir $out_dir/layout $out_dir/parasitics
 
-# Read the database with the slow Liberty and any partition views
+# Copy the database and its chain order first, so that every view comes from one run of the flow
 puts "trial_views: $database"
-read_db $database
+file copy -force $database $out_dir/final.odb
+file copy -force [file dirname $database]/reports/scan_chains.txt $out_dir/scan_chains.txt
+
+# Read the copy with the slow Liberty and any partition views
+read_db $out_dir/final.odb
 suppress_message STA 1212
 foreach lib [concat [cell_libs SS $all_flavors] $macro_libs] {
   read_liberty $lib
@@ -25,6 +29,5 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file $out_dir/parasitics/SS.spef
 file copy -force $out_dir/parasitics/SS.spef $out_dir/parasitics/FF.spef
-file delete -force $out_dir/final.odb
-file link -symbolic $out_dir/final.odb [file normalize $database]
+
 puts "trial_views: wrote $out_dir"

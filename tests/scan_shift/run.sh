@@ -40,10 +40,17 @@ netlist_of() {
   fi
 }
 
-# Chain order that the flow wrote, unless CHAINS_<level> names another
+# Chain order that the flow wrote: CHAINS_<level>, else beside the views under OWN_DIR_<level>
 chains_of() {
   local name="CHAINS_$1"
-  echo "${!name:-build/$1/reports/scan_chains.txt}"
+  local dir="OWN_DIR_$1"
+  if [ -n "${!name:-}" ]; then
+    echo "${!name}"
+  elif [ -n "${!dir:-}" ] && [ -f "${!dir}/scan_chains.txt" ]; then
+    echo "${!dir}/scan_chains.txt"
+  else
+    echo "build/$1/reports/scan_chains.txt"
+  fi
 }
 
 # Levels, submodules first, with each chain file's instance and port offset
