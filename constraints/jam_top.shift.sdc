@@ -44,6 +44,9 @@ set_output_delay {*}$outside -max 550 [get_ports {trig[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {trig[*]}]
 
 # Reset
+set_input_delay {*}$outside -max 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
 # Bound the asynchronous rst_n to one functional period at the synchronizer's clear pins and, through
 # the bypass, at the reset pipeline register, as in functional mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

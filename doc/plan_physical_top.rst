@@ -26,15 +26,15 @@ in whole rows, and the width is their sum, rounded up to a whole site.
      - scan, test and reset ports
    * - ``u_slice0``
      - slice
-     - 171.504
+     - 156.816
      - lanes 0 to 3
    * - outer channel
      - 10.5
      - 10.464
-     - the top's port registers for slice 0
+     - the top's port registers for slice 0, and the logic that only they feed
    * - ``u_slice1``
      - slice
-     - 171.504
+     - 156.816
      - lanes 4 to 7
    * - match channel
      - 12
@@ -42,7 +42,7 @@ in whole rows, and the width is their sum, rounded up to a whole site.
      - the top's port registers for slice 1, half of the combine logic
    * - ``u_match``
      - match
-     - 304.128
+     - 241.056
      - rule table, compare lanes and jam log
    * - match channel
      - 12
@@ -50,25 +50,25 @@ in whole rows, and the width is their sum, rounded up to a whole site.
      - the top's port registers for slice 2, the other half of the combine logic
    * - ``u_slice2`` (MY)
      - slice
-     - 171.504
+     - 156.816
      - lanes 8 to 11
    * - outer channel
      - 10.5
      - 10.464
-     - the top's port registers for slice 3
+     - the top's port registers for slice 3, and the logic that only they feed
    * - ``u_slice3`` (MY)
      - slice
-     - 171.504
+     - 156.816
      - lanes 12 to 15
    * - trigger margin
      - 13
      - 13.122
      - trigger output registers
 
-With slices of 171.504 by 97.2 um and a match of 304.128 by 97.2 um the strip is 1053.162 by
+With slices of 156.816 by 97.2 um and a match of 241.056 by 97.2 um the strip is 931.338 by
 97.2 um. The plan's first cuts (107 by 98 um and 99 by 98 um) gave about 593 by 98 um, so the
-trial outlines make the strip almost twice as long. The outline is fixed at RTL freeze and must
-follow the partitions at that point.
+trial outlines make the strip 1.6 times as long, and about 9.6 times as long as high. The outline
+is fixed at RTL freeze and must follow the partitions at that point.
 
 Each partition is placed with ``place_macro``, which moves it onto the routing tracks by up to one
 track. The script steps a partition west while its channel is wider than planned, so that no
@@ -96,7 +96,7 @@ The top's cells are held to their channels by regions, one group of cells for ea
    * - ``outer_west``
      - outer channel west
      - flops that capture slice 0's outputs or drive its inputs, their buffers, the clock gates that
-       clock only them, and the west end of the combine logic that does not fit beside the match
+       clock only them, and the logic that only the capturing flops feed
    * - ``combine_west``, ``combine_east``
      - the match channels
      - the combine logic, the flit lock, the reset pipeline and the port registers of slices 1 and 2
@@ -107,10 +107,11 @@ The top's cells are held to their channels by regions, one group of cells for ea
      - trigger margin
      - the flops that drive ``trig`` and the buffers before the ports
 
-The combine logic is split after a wirelength-only first placement, which orders its cells from
-west to east. The match channels take it up to 60% of their rows, which leaves room for repeaters,
-hold buffers and the clock tree. What does not fit goes from the two ends of that order to the outer
-channels, whose port registers fill less than a fifth of their rows.
+The logic that only slice 0's capturing flops feed is mainly the first product of each Horner
+combine, ``P0 x^32``. It stands beside those flops, so that only its 32-bit result crosses slice 1.
+The rest of the combine logic is split between the match channels after a wirelength-only first
+placement, which orders its cells from west to east, at the point where half of its area lies on
+each side.
 
 Nets that cross a partition are repeated only in the channels. Repair places a repeater on the
 wire, over the partition, and the flow then moves it into the nearest channel at the same height
@@ -238,11 +239,12 @@ pins. Its grid has these layers.
 
 Stacked vias join M2 to M5, M5 to M8 (through M6 and M7) and M8 to M9. The M5 to M8 stacks use a
 cut pitch of 0.08 um and the M8 to M9 arrays 0.114 um, since pdngen's default arrays break the
-rule deck's via spacing above M5. The M9 straps are pins of the block.
+rule deck's via spacing above M5.
 
 The bumps stand on M9 straps, 50 um apart for each supply along the strip, in two rows at a
 quarter and three quarters of the height (24.3 and 72.9 um). The VSS bumps are offset 25 um from
-the VDD bumps along the strip.
+the VDD bumps along the strip. The bumps are the block's supply connections, and the grid has no
+supply pins of its own, so a static drop analysis must be fed at the bumps as its sources.
 
 Static drop
 ~~~~~~~~~~~
@@ -263,7 +265,7 @@ as follows.
    tracks on which the top's buses cross the partitions. That leaves 80% of the 1519 M6 tracks
    over a partition, about 1215, for some 700 signals across slice 1.
 #. A resistor network of this mesh, with a uniform load and one feed point at each bump, gives a
-   worst drop of 10.6 mV (1.5%) on the 593 um strip and 6.0 mV (0.9%) on the current 1053 um
+   worst drop of 10.6 mV (1.5%) on the 593 um strip and 6.8 mV (1.0%) on the current 931 um
    strip, where each bump serves less current. With M8 straps of 0.4 um the drop is 2.4% on the
    593 um strip, over the top's share, so 0.8 um is the narrowest that fits.
 #. A stack at the crossing of a 0.12 um partition pin and a 0.8 um M8 strap has ten cuts on each
@@ -305,5 +307,14 @@ functional constraints. The LEF comes from ``write_abstract_lef``. The timing mo
 ``write_timing_model`` in a session with one corner loaded, once for the slow and once for the fast
 corner, because with several corners every view gets the slow clock-to-output and hides hold at the
 top. The constraints are read without their ``set_driving_cell``, which ``write_timing_model`` would
-count into every arc. Timing at the top therefore rests on abstracts of placed partitions with
-ideal clocks and estimated wires, and its figures are estimates.
+count into every arc.
+
+A placed partition has no clock tree, and its bare clock net would give the view a clock pin of
+hundreds of femtofarads and a ``clock_tree_path`` of up to 5.7 ns, by which the top's timer moves
+every arc of the partition. The script therefore stands in for the tree: one root buffer drives
+the clock net at the pin, the clock gets the plan's 200 ps of latency, and both ``clock_tree_path``
+values are set to 200 ps. A database whose clock pin drives 100 loads or fewer is taken as routed
+and timed with propagated clocks as it is. Once a partition is routed its own hand-off views in
+``build/LEVEL/views`` replace the abstract, which make picks up by itself (``VIEWS_jam_slice`` and
+``VIEWS_jam_match`` name another folder). Timing at the top on placed partitions therefore rests on
+a stand-in tree and estimated wires, and its figures are estimates.

@@ -13,6 +13,7 @@ link_design jam_top
 read_constraints $::env(TOP_SDC_FUNC)
 set_flow_rc
 
+# Find the row site
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,9 +33,9 @@ foreach partition {jam_slice jam_match} {
 }
 
 # Order the strip from west to east
-# The outer channels hold only the port registers of slices 0 and 3, so they take the narrow end of
-# their 10 to 12 um range, with room for the track snap below. The channels beside the match take the
-# combine logic at the full 12 um.
+# The outer channels hold the port registers of slices 0 and 3 and the logic that only those feed,
+# so they take the narrow end of their 10 to 12 um range, with room for the track snap below. The
+# channels beside the match take the combine logic at the full 12 um.
 set scan_margin 5.0
 set outer_channel 10.5
 set match_channel 12.0
@@ -213,6 +214,53 @@ proc port_registers {partition} {
   return $members
 }
 
+# Collect the logic that only a slice's capturing port registers feed
+# Such logic (slice 0's first Horner product, for example) stands beside those registers, so only
+# its result crosses the next slice.
+proc capture_cone {registers} {
+  set inside {}
+  set frontier {}
+  foreach inst $registers {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set d_net [[$inst findITerm D] getNet]
+    if {$d_net eq "NULL" || [net_driver $d_net] ne "NULL"} continue
+    dict set inside $inst 1
+    lappend frontier [[$inst findITerm QN] getNet]
+  }
+  set cone {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set name [[$inst getMaster] getName]
+        if {![$load isInputSignal] || [dict exists $inside $inst] || [[$inst getMaster] isBlock]} continue
+        if {[regexp {^(SDFH|DFF|ICG|TIE)} $name]} continue
+        set fed 1
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+          set driver [net_driver [$iterm getNet]]
+          if {$driver eq "NULL" || (![dict exists $inside $driver] && ![string match TIE* [[$driver getMaster] getName]])} {
+            set fed 0
+            break
+          }
+        }
+        if {!$fed} continue
+        dict set inside $inst 1
+        lappend cone $inst
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
 # Collect the trigger's output registers, with any buffer before the port
 set trigger_cells {}
 foreach bterm [$block getBTerms] {
@@ -225,10 +273,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Fence the outer port registers and the trigger registers
+# Fence the outer port registers, the logic that only they feed, and the trigger registers
 # The combine logic is fenced after a first placement, which splits it between the match's channels.
-fence slice0_ports $gap_of(channel_0_1) [port_registers u_slice0]
-fence slice3_ports $gap_of(channel_2_3) [port_registers u_slice3]
+set west_registers [port_registers u_slice0]
+set east_registers [port_registers u_slice3]
+fence outer_west $gap_of(channel_0_1) [concat $west_registers [capture_cone $west_registers]]
+fence outer_east $gap_of(channel_2_3) [concat $east_registers [capture_cone $east_registers]]
 fence trigger $gap_of(trigger_margin) $trigger_cells
 
 # Place RX and TX ports under and over their slice pins

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The mesh on M8 and M9 carries the whole block's current from bumps 50 um apart on M9. M8 straps
 # cover only a fifth of the height, since every stacked via under them also blocks the M6 tracks
 # on which the top's buses cross the partitions. M9 blocks nothing below it and is made wide.
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6

@@ -14,10 +14,15 @@ read_constraints $::env(TOP_SDC_FUNC)
 set_flow_rc
 set_flow_dont_use
 
+# Estimate wires on M6 and M7
+# Every net that leaves a channel crosses a partition on M6 or M7, and the nets inside a channel are
+# short, so the platform's average of the lower layers would overstate the crossings threefold.
+set_wire_rc -signal -layers {M6 M7}
+set_wire_rc -clock -layers {M6 M7}
+
 # Split the combine logic between the two channels beside the match
 # A wirelength-only first placement orders the cells from west to east, and the cut falls where half
-# of their area lies on each side, since both channels have the same rows. Every cell of no group
-# joins, so that nothing but repair and clock buffers is left to spill into the outer channels.
+# of their area lies on each side, since both channels have the same rows.
 set block [ord::get_db_block]
 global_placement -skip_nesterov_place
 foreach gap [strip_gaps [partition_halo]] {
@@ -29,16 +34,19 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$inst getGroup] ne "NULL"} continue
   set box [$inst getBBox]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / [$block getDbUnitsPerMicron] ** 2}]
   lappend free_cells [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] $area]
   set free_area [expr {$free_area + $area}]
 }
+set rows [expr {[row_area {*}[lrange $gap_of(channel_1_match) 1 2]] + [row_area {*}[lrange $gap_of(channel_match_2) 1 2]]}]
+puts [format "place: %.0f um2 of combine logic in %.0f um2 of rows beside the match, %.1f%%" \
+  $free_area $rows [expr {100.0 * $free_area / $rows}]]
 set west_cells {}
 set east_cells {}
 set west_area 0.0
 foreach cell [lsort -integer -index 1 $free_cells] {
   lassign $cell inst x area
-  if {$west_area < $free_area / 2} {
+  if {$west_area + $area / 2 <= $free_area / 2} {
     lappend west_cells $inst
     set west_area [expr {$west_area + $area}]
   } else {
@@ -95,12 +103,33 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 close $chain_report
 
-# Repair slew, capacitance and fanout
+# Buffer the ports on the west and east edges, beside their pins
+# The RX and TX ports abut the slices' own pins and the clock port feeds the tree, so they take none.
+set dbu [$block getDbUnitsPerMicron]
+set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [regexp {^((rx|tx)[0-3]_|clk$)} [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set x [expr {[$box xMin] == 0 ? 1.0 : $die_east - 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  incr port_buffers
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_$main_suffix -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+}
+puts "place: $port_buffers port buffers"
+write_db $build_dir/global.odb
+
+# Repair slew, capacitance and fanout, with the repeaters in the channels
+# The repeaters of a bus land in one stack at the channel's edge, so legalization may move a cell
+# along the whole channel to make room, and across it.
 set start [clock seconds]
 estimate_parasitics -placement
 repair_design
 global_connect
-detailed_placement
+move_into_channels
+set reach [list 20 [expr {int(ceil([[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])))}]]
+detailed_placement -max_displacement $reach
 puts "place: repair_design took [expr {[clock seconds] - $start}] s"
 report_stage design_repair
 
@@ -110,7 +139,8 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 global_connect
-detailed_placement
+move_into_channels
+detailed_placement -max_displacement $reach
 check_placement -verbose
 puts "place: repair_timing took [expr {[clock seconds] - $start}] s"
 
@@ -126,62 +156,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 1 \
   > $report_dir/place_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
-set timing [open $report_dir/place_timing.txt w]
-foreach corner {slow fast} {
-  set line [format "%-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min]]
-  puts "place: $line"
-  puts $timing $line
-}
-close $timing
-
-# Report the utilization of each channel and margin, taps left out
-set dbu [$block getDbUnitsPerMicron]
-set regions {}
-foreach gap [strip_gaps [partition_halo]] {
-  lassign $gap name row_west row_east west east
-  lappend regions $name
-  set span($name) [list [expr {round($west * $dbu)}] [expr {round($east * $dbu)}]]
-  set row_area($name) 0.0
-  set cell_area($name) 0.0
-  set cells($name) 0
-}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach name $regions {
-    lassign $span($name) west east
-    if {[$box xMin] >= $west && [$box xMax] <= $east} {
-      set row_area($name) [expr {$row_area($name) + double([$box dx]) * [$box dy]}]
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  set box [$inst getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach name $regions {
-    lassign $span($name) west east
-    if {$centre >= $west && $centre < $east} {
-      set cell_area($name) [expr {$cell_area($name) + double([$master getWidth]) * [$master getHeight]}]
-      incr cells($name)
-    }
-  }
-}
-set table [open $report_dir/place_channels.txt w]
-set header [format "%-16s %8s %7s %10s %10s %6s" region width cells cell_um2 row_um2 util]
-puts "place: $header"
-puts $table $header
-foreach name $regions {
-  lassign $span($name) west east
-  set line [format "%-16s %8.3f %7d %10.1f %10.1f %5.1f%%" $name [expr {($east - $west) / double($dbu)}] \
-    $cells($name) [expr {$cell_area($name) / $dbu / $dbu}] [expr {$row_area($name) / $dbu / $dbu}] \
-    [expr {$row_area($name) > 0 ? 100.0 * $cell_area($name) / $row_area($name) : 0}]]
-  puts "place: $line"
-  puts $table $line
-}
-close $table
+report_top_slack place
+report_channels place
 
 write_db $build_dir/placed.odb
 puts "place: wrote $build_dir/placed.odb"

@@ -1,17 +1,25 @@
 # Top-level session helpers
 
+# Folder of a partition's views: its own hand-off views once routed, else the top's abstracts
+proc view_dir {partition} {
+  if {[info exists ::env(VIEWS_$partition)] && $::env(VIEWS_$partition) ne ""} {
+    return $::env(VIEWS_$partition)
+  }
+  return $::env(TOP_VIEWS)
+}
+
 # Read each partition's timing view at each corner, and its abstract when there is no database yet
 proc read_partition_views {corners read_abstracts} {
-  set views $::env(TOP_VIEWS)
   foreach partition {jam_slice jam_match} {
+    set views [view_dir $partition]
     if {$read_abstracts} {
       read_lef $views/$partition.lef
     }
     foreach corner $corners {
       read_liberty -corner $corner $views/$partition.$corner.lib
     }
+    puts "views: $partition from [file normalize $views]"
   }
-  puts "views: partitions from [file normalize $views]"
 }
 
 # Keep-out between the top's rows and each partition, ten sites
@@ -44,8 +52,21 @@ proc strip_gaps {halo} {
   return $gaps
 }
 
+# Area of the rows between two x coordinates in microns, in square microns
+proc row_area {west east} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= round($west * $dbu) && [$box xMax] <= round($east * $dbu)} {
+      set area [expr {$area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
+  }
+  return $area
+}
+
 # Fence a group of cells into one gap's rows, over the die's height
-# Regions are inclusive, so repair and clock buffers may still stand wherever they are needed.
 proc fence {name gap cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -58,4 +79,263 @@ proc fence {name gap cells} {
     $group addInst $inst
   }
   puts "fence: [llength $cells] cells into $name, $gap_name"
+}
+
+# Move every cell of no group into the nearest margin or channel, at its height, and into the group
+# whose region it lands in
+# Repair puts repeaters on the wires, over the partitions, where there are no rows. The legalizer
+# keeps a cell of no group out of every region, even an inclusive one, so a repeater must join the
+# group of its channel to stand there.
+proc move_into_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spans {}
+  foreach gap [strip_gaps [partition_halo]] {
+    lassign $gap name west east
+    lappend spans [list [expr {round($west * $dbu)}] [expr {round($east * $dbu)}]]
+  }
+  set moved 0
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set left [$box xMin]
+    set best ""
+    foreach span $spans {
+      lassign $span west east
+      set target [expr {min(max($left, $west), $east - $width)}]
+      if {$best eq "" || abs($target - $left) < abs($best - $left)} {
+        set best $target
+      }
+    }
+    if {$best != $left} {
+      $inst setLocation $best [$box yMin]
+      incr moved
+    }
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL"} continue
+      foreach boundary [$region getBoundaries] {
+        if {$best >= [$boundary xMin] && $best + $width <= [$boundary xMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} break
+    }
+  }
+  puts "place: $moved cells moved into the channels, $joined joined the group there"
+}
+
+# Name of the margin or channel that holds an x coordinate in microns, or "" over a partition
+proc gap_at {x} {
+  foreach gap [strip_gaps [partition_halo]] {
+    lassign $gap name row_west row_east west east
+    if {$x >= $west && $x <= $east} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Place a clock buffer at a point in microns, driven by a net, and return the net that it drives
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_clk]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind eq "POWER"} {
+      $iterm connect [$block findNet VDD]
+    } elseif {$kind eq "GROUND"} {
+      $iterm connect [$block findNet VSS]
+    }
+  }
+  return $output_net
+}
+
+# Clock latency inside a partition at one corner, {min max} in ps, from its view's clock_tree_path
+proc view_clock_latency {partition corner} {
+  set channel [open [view_dir $partition]/$partition.$corner.lib]
+  set text [read $channel]
+  close $channel
+  set latency {}
+  foreach side {min max} {
+    if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
+        $text -> value]} {
+      error "the $corner view of $partition has no ${side}_clock_tree_path"
+    }
+    lappend latency $value
+  }
+  return $latency
+}
+
+# Late clock arrival at a pin at the slow corner, in ps
+proc late_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Clock pins of the registers below a clock net, through buffers, inverters and clock gates
+proc clock_sink_pins_below {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDFH|DFF)} $master]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# Setup and hold slack of each corner, written to a file and printed
+proc report_top_slack {stage} {
+  global report_dir
+  set channel [open $report_dir/${stage}_timing.txt w]
+  foreach corner {slow fast} {
+    set line [format "%-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    puts "$stage: $line"
+    puts $channel $line
+  }
+  close $channel
+}
+
+# Clock arrival at every register of the hierarchy, by branch, at the slow corner (late) and the
+# fast corner (early). A partition's registers count its view's internal latency behind its pin.
+proc report_top_clock_table {file partition_latency} {
+  set block [ord::get_db_block]
+  set rows {}
+  dict for {partition latency} $partition_latency {
+    set pin [get_pins $partition/clk]
+    set master [[[$block findInst $partition] getMaster] getName]
+    lassign [view_clock_latency $master slow] slow_early slow_late
+    lassign [view_clock_latency $master fast] fast_early fast_late
+    set pin_late [get_property $pin arrival_max_rise]
+    lappend rows [list $partition 1 [expr {$pin_late + $slow_early}] [expr {$pin_late + $slow_late}] \
+      [expr {$pin_late + $latency}] [expr {[get_property $pin arrival_min_rise] + $fast_early}] $pin_late]
+  }
+  set top_pins [clock_sink_pins_below [[$block findBTerm clk] getNet]]
+  set late {}
+  set early {}
+  foreach pin $top_pins {
+    lappend late [get_property [get_pins $pin] arrival_max_rise]
+    lappend early [get_property [get_pins $pin] arrival_min_rise]
+  }
+  set late [lsort -real $late]
+  lappend rows [list top [llength $late] [lindex $late 0] [lindex $late end] \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::min {*}$early] ""]
+  set channel [open $file w]
+  puts $channel [format "%-10s %6s %9s %9s %9s %9s %9s" branch flops slow_min slow_max slow_mean fast_min pin]
+  set lows {}
+  set highs {}
+  foreach row $rows {
+    lassign $row name count low high mean fast pin
+    lappend lows $low
+    lappend highs $high
+    puts $channel [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f %9s" $name $count $low $high $mean $fast \
+      [expr {$pin eq "" ? "" : [format %.1f $pin]}]]
+  }
+  set first [tcl::mathfunc::min {*}$lows]
+  set last [tcl::mathfunc::max {*}$highs]
+  puts $channel [format "insertion_ps %.1f" $last]
+  puts $channel [format "skew_ps %.1f" [expr {$last - $first}]]
+  close $channel
+  set channel [open $file]
+  puts "clock table (ps, late arrival at the slow corner, partitions by their views):"
+  puts [string trimright [read $channel]]
+  close $channel
+}
+
+# Utilization of each margin and channel, taps left out, written to a file and printed
+proc report_channels {stage} {
+  global report_dir
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set regions {}
+  foreach gap [strip_gaps [partition_halo]] {
+    lassign $gap name row_west row_east west east
+    lappend regions $name
+    set span($name) [list [expr {round($west * $dbu)}] [expr {round($east * $dbu)}]]
+    set row_area($name) 0.0
+    set cell_area($name) 0.0
+    set cells($name) 0
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach name $regions {
+      lassign $span($name) west east
+      if {[$box xMin] >= $west && [$box xMax] <= $east} {
+        set row_area($name) [expr {$row_area($name) + double([$box dx]) * [$box dy]}]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach name $regions {
+      lassign $span($name) west east
+      if {$centre >= $west && $centre < $east} {
+        set cell_area($name) [expr {$cell_area($name) + double([$master getWidth]) * [$master getHeight]}]
+        incr cells($name)
+      }
+    }
+  }
+  set table [open $report_dir/${stage}_channels.txt w]
+  set header [format "%-16s %8s %7s %10s %10s %6s" region width cells cell_um2 row_um2 util]
+  puts "$stage: $header"
+  puts $table $header
+  foreach name $regions {
+    lassign $span($name) west east
+    set line [format "%-16s %8.3f %7d %10.1f %10.1f %5.1f%%" $name [expr {($east - $west) / double($dbu)}] \
+      $cells($name) [expr {$cell_area($name) / $dbu / $dbu}] [expr {$row_area($name) / $dbu / $dbu}] \
+      [expr {$row_area($name) > 0 ? 100.0 * $cell_area($name) / $row_area($name) : 0}]]
+    puts "$stage: $line"
+    puts $table $line
+  }
+  close $table
+}
+
+# Move a cell into the group whose region holds its location, or into none
+proc join_channel_group {inst} {
+  set block [ord::get_db_block]
+  set old [$inst getGroup]
+  if {$old ne "NULL"} {
+    $old removeInst $inst
+  }
+  set box [$inst getBBox]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach boundary [$region getBoundaries] {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]} {
+        $group addInst $inst
+        return [$group getName]
+      }
+    }
+  }
+  return ""
 }

@@ -31,7 +31,11 @@ if {[info exists ::env(TOP_PARTITION_RTL)] && $::env(TOP_PARTITION_RTL) ne ""} {
   set views "their RTL ports"
 } else {
   foreach partition {jam_slice jam_match} {
-    read_liberty -lib $views/$partition.slow.lib
+    set folder $views
+    if {[info exists ::env(VIEWS_$partition)] && $::env(VIEWS_$partition) ne ""} {
+      set folder $::env(VIEWS_$partition)
+    }
+    read_liberty -lib $folder/$partition.slow.lib
   }
 }
 
