@@ -26,6 +26,7 @@ module jam_scan_shift_tb;
   integer chain_port [0:CHAINS-1];
   integer chain_length [0:CHAINS-1];
   integer chain_first [0:CHAINS-1];
+  integer chain_order_misses [0:CHAINS-1];
 
   // Bits driven before and seen after each edge on every port, from edge 1
   reg shifted_in [0:CHAINS*(EDGES+1)-1];
@@ -81,6 +82,9 @@ module jam_scan_shift_tb;
 
   initial begin
     load_chains;
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      chain_order_misses[chain] = 0;
+    end
     seed = 20240601;
     misses = 0;
     order_misses = 0;
@@ -128,6 +132,7 @@ module jam_scan_shift_tb;
                   probe[chain_first[chain] + position - 1], expected, round);
               end
               order_misses = order_misses + 1;
+              chain_order_misses[chain] = chain_order_misses[chain] + 1;
             end
           end
         end
@@ -157,10 +162,16 @@ module jam_scan_shift_tb;
       end else begin
         $display("scan_shift: scan_in[%0d] to scan_out[%0d] shifts through %0d flops", port, port, chain_length[chain]);
       end
+      if (chain_order_misses[chain]) begin
+        $display("SCAN_CHAIN_MISS scan_in[%0d]: %0d flop readings out of order", port, chain_order_misses[chain]);
+        if (!chain_misses) begin
+          misses = misses + 1;
+        end
+      end
     end
 
     if (misses || order_misses) begin
-      $display("SCAN_SHIFT FAIL: %0d of %0d chains wrong at scan_out, %0d flop readings out of order", misses, CHAINS, order_misses);
+      $display("SCAN_SHIFT FAIL: %0d of %0d chains wrong, %0d flop readings out of order", misses, CHAINS, order_misses);
     end else begin
       $display("SCAN_SHIFT PASS: %0d chains, %0d flops, every length and order as in the chain files", CHAINS, FLOPS);
     end
