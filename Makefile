@@ -38,7 +38,7 @@ export BUILD_DIR := $(BUILD)
 
 # CPU_SET pins the OpenROAD runs to a set of cores (taskset -c), when given
 CPU_SET ?=
-OPENROAD := $(if $(CPU_SET),taskset -c $(CPU_SET) )openroad -no_init -no_splash -exit
+OPENROAD := $(if $(CPU_SET),taskset -c $(CPU_SET) )stdbuf -oL openroad -no_init -no_splash -exit
 
 .PHONY: synth floorplan global place cts route eco final views ci-place check-floorplan model clean-level FORCE
 

@@ -318,10 +318,10 @@ proc clock_groups {} {
   return $groups
 }
 
-# Delay each cluster buffer (named by the pattern) that lands early against the target by a chain of buffers in front
+# Delay each group of a kind (clusters, srams or gates) that lands early against the target by a chain of buffers in front
 # of it, and shorten the chain of one that lands late. The chains are local with one load each,
 # so their delay is steady. Returns the number of buffers added and taken out.
-proc trim_clusters {pattern target tolerance delay_master delay_step} {
+proc trim_clusters {kind target tolerance delay_master delay_step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
@@ -329,7 +329,12 @@ proc trim_clusters {pattern target tolerance delay_master delay_step} {
   set released {}
   foreach group [clock_groups] {
     lassign $group inst input output pins
-    if {![string match $pattern [$inst getName]]} continue
+    switch $kind {
+      clusters { set keep [string match clkcluster_* [$inst getName]] }
+      srams { set keep [string match clksram_* [$inst getName]] }
+      gates { set keep [string match ICG* [[$inst getMaster] getName]] }
+    }
+    if {!$keep} continue
     set miss [expr {[mean_arrival $pins] - $target}]
     if {abs($miss) <= $tolerance} continue
     set steps [expr {max(1, round(abs($miss) / $delay_step))}]
@@ -370,7 +375,7 @@ proc trim_clusters {pattern target tolerance delay_master delay_step} {
     }
   }
   estimate_parasitics -placement
-  puts "clock: $pattern trimmed, $added delay buffers added and $removed taken out"
+  puts "clock: $kind trimmed, $added delay buffers added and $removed taken out"
   return [expr {$added + $removed}]
 }
 
@@ -384,23 +389,45 @@ proc report_clock_groups {} {
   puts [format "clock: %d groups, mean arrivals from %.1f to %.1f ps" [llength $means] [lindex $means 0] [lindex $means end]]
 }
 
-# Flops of scan chain i in order, traced from scan_in[i] through the SI pins
+# The scan flop whose SI a net reaches, directly or through buffers that placement put on the
+# chain, with those buffers
+proc next_scan_flop {net} {
+  set queue [list [list $net {}]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] current path
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list $inst $path]
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [concat $path [list $inst]]]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# Flops of scan chain i in order, traced from scan_in[i], and the buffers met on the way
 proc traced_chain {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set order {}
+  set buffers {}
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} break
-    lappend order $next
-    set net [[$next findITerm QN] getNet]
+    set next [next_scan_flop $net]
+    if {![llength $next]} break
+    lassign $next inst path
+    lappend order $inst
+    lappend buffers {*}$path
+    set net [[$inst findITerm QN] getNet]
   }
-  return $order
+  return [list $order $buffers]
 }
 
 # Stitch every chain again with the same flops and ends, grouped by clock leaf net, the latest
@@ -410,8 +437,14 @@ proc restitch_chains_by_clock {count report} {
   set block [ord::get_db_block]
   set channel [open $report w]
   set total 0
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
   for {set chain 0} {$chain < $count} {incr chain} {
-    set flops [traced_chain $chain]
+    lassign [traced_chain $chain] flops buffers
     set leaves {}
     foreach inst $flops {
       dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
@@ -440,6 +473,14 @@ proc restitch_chains_by_clock {count report} {
     $out disconnect
     $out connect $previous
 
+    # Remove the chain's old buffers, which drive nothing now
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output ne "NULL" && ![has_loads $output]} {
+        sweep_unloaded $output
+      }
+    }
+
     if {!$chain} {
       puts $channel "# $count chains, each grouped by clock leaf with the latest leaf first, [llength $flops] flops in chain 0; every stage inverts"
     }
@@ -448,8 +489,11 @@ proc restitch_chains_by_clock {count report} {
       puts $channel [$inst getName]
     }
     incr total [llength $order]
-    puts "scan: chain $chain stitched again over [dict size $leaves] clock leaves"
+    puts "scan: chain $chain stitched again over [dict size $leaves] clock leaves, [llength $buffers] buffers taken out"
   }
   close $channel
+  if {$total != $scan_flops} {
+    error "the chains hold $total of $scan_flops scan flops"
+  }
   puts "scan: $total flops in $count chains"
 }

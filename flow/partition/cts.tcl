@@ -34,11 +34,16 @@ attach_macro_clocks $sram_clocks clk $sram_buffer
 set clusters [cluster_ungated_flops clk $ungated_flops $cluster_size $cluster_buffer]
 estimate_parasitics -placement
 
-# Delay the clusters to the gated flops' mean, and the SRAMs to a little ahead of it
+# Delay the clusters to the gated flops' mean, and the SRAMs to a little ahead of it, and where
+# the level asks for it the clock gates whose subtrees land early
 set clock_target [mean_register_arrival]
 for {set pass 0} {$pass < $trim_passes} {incr pass} {
-  set changes [trim_clusters clkcluster_* $clock_target $cluster_tolerance $delay_buffer $delay_step]
-  incr changes [trim_clusters clksram_* [expr {$clock_target - $macro_clock_lead}] $cluster_tolerance \
+  set changes 0
+  if {$trim_gates} {
+    incr changes [trim_clusters gates $clock_target $cluster_tolerance $delay_buffer $delay_step]
+  }
+  incr changes [trim_clusters clusters $clock_target $cluster_tolerance $delay_buffer $delay_step]
+  incr changes [trim_clusters srams [expr {$clock_target - $macro_clock_lead}] $cluster_tolerance \
     $delay_buffer $delay_step]
   report_clock_groups
   if {!$changes} break

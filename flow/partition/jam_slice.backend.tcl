@@ -8,6 +8,7 @@ set cluster_tolerance 13.0
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 25.0
 set trim_passes 6
+set trim_gates 0
 
 # SRAM clock pins on a buffer each, ahead of the flops
 set sram_buffer BUFx4_ASAP7_75t_L
@@ -21,4 +22,6 @@ set eco_hold_margin 5.0
 set hold_buffer_percent 10
 
 # Global routing capacity held back on every layer
-set layer_adjustment 0.25
+# The platform's 0.25 left overflow at the east pin wall of the slice that the router worked on for
+# over 20 minutes, while 0.05 routed in under a minute with 56% use of M2 and no overflow.
+set layer_adjustment 0.10
