@@ -32,10 +32,9 @@ and that outline the slice placed with no setup violation (P1).
 Match
 -----
 
-The match placed at 56.7% utilization (P2) and misses setup by 291 ps, with 311 ns of TNS. The worst paths start at a
-stage valid register, ``stages[17].u_gate.enable``, which also feeds the configuration decoder's
-message select. The placer strings about 20 buffers across the partition to reach every load, about
-650 ps, before the select logic:
+The match placed at 56.7% utilization (P2) and missed setup by 291 ps, with 311 ns of TNS. The
+worst paths started at registers whose one output served loads across the whole partition, and
+the placer strung about 20 buffers from the register to its loads before any logic:
 
 ::
 
@@ -45,5 +44,93 @@ message select. The placer strings about 20 buffers across the partition to reac
    ... OR and AND trees                    1230.5 ^ message[9]$_DFF_P_/D
    slack                                   -291.2
 
-The fix is in the RTL: keep the stage valid on the clock gate alone and give the decoder's select a
-local copy of the valid. It was not made in this run, so the match's setup stands open.
+The same run, repeated in ``build/rtl_match`` with 2 threads, gave the same figures. Its paths fall
+into four groups, each fixed in the RTL without a change of function or latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst paths
+     - Cause
+     - Fix
+   * - cycle 17 valid to the lane registers (``message[*]``), -291 ps
+     - the valid of cycle 17 selects the window of every compare lane, about 2,500 loads
+     - ten kept copies of the valid, each selecting four DWs; neighbouring lanes share the
+       selected DWs, as their windows overlap
+   * - ``u_replay.version_17`` to ``u_lanes.compare_hit``, -275 ps
+     - one register selects the version of all 1,072 rule-table bits
+     - two kept copies for each rule, one for its value and one for its mask and control
+   * - ``message[0]`` to the rule-table write, -266 ps
+     - the configuration decoder picks the first two messages with a counting chain over the
+       lanes, about 620 ps before the write enable
+     - a flat pick from one-hot masks of the lanes below each lane
+   * - ``hdr0_valid`` to ``header_first``, -69 ps (after the first fix)
+     - the flit valid combines header pins from the west and east edges in the 200 ps inside
+       the partition
+     - one marker register for each edge, combined after the registers
+
+The action markers (``act{g}_valid``, ``act{g}_half``, ``act{g}_rewrite``) were also given one
+register for each slice, since slices 0 and 1 sit on the west edge and slices 2 and 3 on the east.
+
+The duplicated registers carry ``(* keep *)`` on their ``always`` blocks. Yosys then keeps each copy
+and merges only unmarked equal registers into one of them. A small test case showed that the
+attribute on the ``reg`` declaration alone does not stop the merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P2
+     - P2a
+     - P2b
+   * - RTL
+     - as in P2
+     - lane select, version and marker copies
+     - P2a with the flat message pick, shared lane select and edge markers
+   * - WNS (ps)
+     - -291.2
+     - -69.4
+     - -57.5
+   * - TNS (ns)
+     - -311.2
+     - -38.8
+     - -7.6
+   * - cells at synthesis
+     - 70,828
+     - 74,165
+     - 69,978
+   * - cells placed
+     - 71,763
+     - 75,047
+     - 70,349
+   * - utilization
+     - 56.7%
+     - 57.7%
+     - 55.9%
+   * - SLVT
+     - 6.1%
+     - 4.0%
+     - 4.8%
+
+P2a selected each lane's whole window with its own copy of the valid, which stopped Yosys from
+sharing the select of the DWs that neighbouring lanes both take, and cost 3,300 cells. P2b selects
+each DW once.
+
+In P2b the match still misses setup by 57.5 ps, with 7.6 ns of TNS over 409 endpoints. The
+remaining paths are:
+
+- registers of ``act0_rule``, ``act1_rule`` and ``evt_trig`` to their ports (-57.5 ps): the placer
+  leaves the port register between its logic and the pin, and the register also drives the next
+  flop of its scan chain, so the wire alone exceeds the 200 ps inside the partition
+- ``u_rules.version[*]`` to ``u_lanes.compare_hit`` (-50.1 ps): the copy still reaches 128 selects
+  through about 280 ps of buffers, and each selected rule bit feeds all 11 lanes
+
+A further run (P2c) gave every DW of the rule table its own version copy, 32 in all. It missed by
+156.4 ps with 114 ns of TNS: setup repair stopped after 1,300 iterations against 3,800 in P2b and
+left the version paths on LVT cells. That change was withdrawn, so the RTL is that of P2b. The port
+paths need the port registers placed at their pins, which is a flow setting and was not tried here.
+
+Every run used ``make place LEVEL=jam_match BUILD=build/rtl_match THREADS=2 CPU_SET=11-12``. After
+each RTL change the bench passed every run of the cases written for the replay rules before
+changes M1 to M7. The cases written for the changed rules fail on this RTL, which keeps the earlier
+rules.

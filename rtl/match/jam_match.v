@@ -76,25 +76,39 @@ module jam_match #(
 
   // Register the inputs
   reg  [1023:0] header_data;
-  reg           header_sds;
-  reg           header_first;
   reg           crc_ok_15;
   reg           lock_15;
 
   always @(posedge clk) begin
     header_data <= {hdr3_data, hdr2_data, hdr1_data, hdr0_data};
-    header_sds <= hdr0_sds | hdr1_sds | hdr2_sds | hdr3_sds;
     crc_ok_15 <= crc_ok;
     lock_15 <= lock;
   end
 
+  // Register the markers of each edge on its own. The header pins sit on the west and east edges,
+  // and the input budget leaves no time to cross the partition before the register.
+  reg           west_first;
+  reg           east_first;
+  reg           west_sds;
+  reg           east_sds;
+
   always @(posedge clk) begin
     if (reset) begin
-      header_first <= 1'b0;
+      west_first <= 1'b0;
+      east_first <= 1'b0;
     end else begin
-      header_first <= hdr0_valid & hdr1_valid & hdr2_valid & hdr3_valid & ~(hdr0_half | hdr1_half | hdr2_half | hdr3_half);
+      west_first <= hdr0_valid & hdr1_valid & ~(hdr0_half | hdr1_half);
+      east_first <= hdr2_valid & hdr3_valid & ~(hdr2_half | hdr3_half);
     end
   end
+
+  always @(posedge clk) begin
+    west_sds <= hdr0_sds | hdr1_sds;
+    east_sds <= hdr2_sds | hdr3_sds;
+  end
+
+  wire header_first = west_first & east_first;
+  wire header_sds = west_sds | east_sds;
 
   // Reorder each half, slice g carries flit DWs 4k+g
   wire [1023:0] header_words;
@@ -120,6 +134,24 @@ module jam_match #(
       valid_chain <= valid[20:10];
     end
   end
+
+  // Copy the cycle 17 valid for every four DWs that the lanes select, so that the select needs no
+  // buffer tree across the partition
+  reg  [9:0]  group_select;
+
+  genvar lane_copy;
+  generate
+    for (lane_copy = 0; lane_copy < 10; lane_copy = lane_copy + 1) begin : group_copies
+      (* keep *)
+      always @(posedge clk) begin
+        if (reset) begin
+          group_select[lane_copy] <= 1'b0;
+        end else begin
+          group_select[lane_copy] <= valid[16];
+        end
+      end
+    end
+  endgenerate
 
   // Gate each pipeline stage
   wire [19:10] stage_clock;
@@ -219,7 +251,7 @@ module jam_match #(
   wire [8:0]           status_16;
   wire [8:0]           status_18;
   wire [8:0]           status_20;
-  wire                 version_17;
+  wire                 version_next_16;
   wire                 version_18;
   wire                 version_20;
   wire                 span_logged_hit_18;
@@ -255,9 +287,9 @@ module jam_match #(
   wire [3:0]           rule_write_field;
   wire [31:0]          rule_write_data;
   wire                 refused_19;
-  wire                 act_valid;
-  wire                 act_half;
-  wire                 act_rewrite;
+  wire [3:0]           act_valid;
+  wire [3:0]           act_half;
+  wire [3:0]           act_rewrite;
   wire [63:0]          act_op;
   wire [159:0]         act_rule;
 
@@ -320,7 +352,7 @@ module jam_match #(
     .status_16(status_16),
     .status_18(status_18),
     .status_20(status_20),
-    .version_17(version_17),
+    .version_next_16(version_next_16),
     .version_18(version_18),
     .version_20(version_20),
     .span_logged_hit_18(span_logged_hit_18),
@@ -355,7 +387,8 @@ module jam_match #(
     .write_rule(rule_write_rule),
     .write_field(rule_write_field),
     .write_data(rule_write_data),
-    .version(version_17),
+    .clock_version(stage_clock[16]),
+    .version_next(version_next_16),
     .ones(rule_ones),
     .zeros(rule_zeros),
     .controls(rule_controls)
@@ -368,7 +401,7 @@ module jam_match #(
     .clock_compare(compare_clock),
     .clock_18(stage_clock[18]),
     .clock_19(stage_clock[19]),
-    .group_one(valid[17]),
+    .group_one(group_select),
     .valid(valid[15:11]),
     .low_15(low_15),
     .high_16(high_16),
@@ -473,18 +506,18 @@ module jam_match #(
   );
 
   // Send each slice its own DWs
-  assign act0_valid = act_valid;
-  assign act1_valid = act_valid;
-  assign act2_valid = act_valid;
-  assign act3_valid = act_valid;
-  assign act0_half = act_half;
-  assign act1_half = act_half;
-  assign act2_half = act_half;
-  assign act3_half = act_half;
-  assign act0_rewrite = act_rewrite;
-  assign act1_rewrite = act_rewrite;
-  assign act2_rewrite = act_rewrite;
-  assign act3_rewrite = act_rewrite;
+  assign act0_valid = act_valid[0];
+  assign act1_valid = act_valid[1];
+  assign act2_valid = act_valid[2];
+  assign act3_valid = act_valid[3];
+  assign act0_half = act_half[0];
+  assign act1_half = act_half[1];
+  assign act2_half = act_half[2];
+  assign act3_half = act_half[3];
+  assign act0_rewrite = act_rewrite[0];
+  assign act1_rewrite = act_rewrite[1];
+  assign act2_rewrite = act_rewrite[2];
+  assign act3_rewrite = act_rewrite[3];
   assign act0_op = act_op[15:0];
   assign act1_op = act_op[31:16];
   assign act2_op = act_op[47:32];

@@ -18,9 +18,9 @@ module jam_match_actions (
   input  wire         version_19,
   input  wire         version_20,
   input  wire         carry_nonzero_20,
-  output reg          act_valid,
-  output reg          act_half,
-  output reg          act_rewrite,
+  output reg  [3:0]   act_valid,
+  output reg  [3:0]   act_half,
+  output reg  [3:0]   act_rewrite,
   output reg  [63:0]  act_op,
   output reg  [159:0] act_rule,
   output wire         null_out_20,
@@ -192,27 +192,43 @@ module jam_match_actions (
     end
   end
 
-  always @(posedge clk) begin
-    if (reset) begin
-      act_valid <= 1'b0;
-    end else begin
-      act_valid <= valid[19] | valid[20];
-    end
-  end
-
   // Register the outputs, half 0 in cycle 20 and half 1 in 21
   always @(posedge clock_output) begin
     if (reset) begin
-      act_half <= 1'b0;
-      act_rewrite <= 1'b0;
       act_op <= 64'd0;
       act_rule <= 160'd0;
     end else begin
-      act_half <= valid[20];
-      act_rewrite <= valid[20] ? rewrite_20 : (allowed_19 & changed_low);
       act_op <= valid[20] ? op_high : op_low;
       act_rule <= valid[20] ? slice_rule_high : slice_rule_low;
     end
   end
+
+  // Give each slice its own markers, since the slices sit on both sides of the partition
+  wire rewrite_next = valid[20] ? rewrite_20 : (allowed_19 & changed_low);
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < 4; copy = copy + 1) begin : markers
+      (* keep *)
+      always @(posedge clk) begin
+        if (reset) begin
+          act_valid[copy] <= 1'b0;
+        end else begin
+          act_valid[copy] <= valid[19] | valid[20];
+        end
+      end
+
+      (* keep *)
+      always @(posedge clock_output) begin
+        if (reset) begin
+          act_half[copy] <= 1'b0;
+          act_rewrite[copy] <= 1'b0;
+        end else begin
+          act_half[copy] <= valid[20];
+          act_rewrite[copy] <= rewrite_next;
+        end
+      end
+    end
+  endgenerate
 
 endmodule

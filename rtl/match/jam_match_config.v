@@ -39,29 +39,37 @@ module jam_match_config (
   reg         allowed_17;
   reg         allowed_18;
 
-  // Pick the first two messages in DW order
+  // Pick the first two messages in DW order. Each lane learns from the lanes below it whether it
+  // holds the first or the second message, so the pick is a flat AND-OR rather than a chain.
+  reg [10:0]  one_below;
+  reg [10:0]  two_below;
   reg [41:0]  pick_first;
   reg [41:0]  pick_second;
   reg [1:0]   count;
   integer     lane;
 
+  wire [10:0] lowest = message & ~(message - 11'd1);
+  wire [10:0] others = message & ~lowest;
+
+  always @(*) begin
+    for (lane = 0; lane < 11; lane = lane + 1) begin
+      one_below[lane] = |(message & ((11'd1 << lane) - 11'd1));
+      two_below[lane] = |(others & ((11'd1 << lane) - 11'd1));
+    end
+  end
+
+  wire [10:0] first_lane = lowest;
+  wire [10:0] second_lane = message & one_below & ~two_below;
+  wire        third = |(message & two_below);
+
   always @(*) begin
     pick_first = 42'd0;
     pick_second = 42'd0;
-    count = 2'd0;
     for (lane = 0; lane < 11; lane = lane + 1) begin
-      if (message[lane]) begin
-        if (count == 2'd0) begin
-          pick_first = {message_kind[2*lane +: 2], message_rule[4*lane +: 4], message_field[4*lane +: 4], message_data[32*lane +: 32]};
-        end
-        if (count == 2'd1) begin
-          pick_second = {message_kind[2*lane +: 2], message_rule[4*lane +: 4], message_field[4*lane +: 4], message_data[32*lane +: 32]};
-        end
-        if (count != 2'd3) begin
-          count = count + 2'd1;
-        end
-      end
+      pick_first = pick_first | ({42{first_lane[lane]}} & {message_kind[2*lane +: 2], message_rule[4*lane +: 4], message_field[4*lane +: 4], message_data[32*lane +: 32]});
+      pick_second = pick_second | ({42{second_lane[lane]}} & {message_kind[2*lane +: 2], message_rule[4*lane +: 4], message_field[4*lane +: 4], message_data[32*lane +: 32]});
     end
+    count = third ? 2'd3 : ((|second_lane) ? 2'd2 : ((|first_lane) ? 2'd1 : 2'd0));
   end
 
   // Keep lanes 0 to 10 from cycle 17

@@ -7,7 +7,7 @@ module jam_match_lanes #(
   input  wire                 clock_compare,
   input  wire                 clock_18,
   input  wire                 clock_19,
-  input  wire                 group_one,
+  input  wire [9:0]           group_one,
   input  wire [15:11]         valid,
   input  wire [1023:0]        low_15,
   input  wire [863:0]         high_16,
@@ -94,17 +94,33 @@ module jam_match_lanes #(
 
   genvar lane;
   genvar entry;
+  genvar dw;
   generate
     for (entry = 0; entry < RULES; entry = entry + 1) begin : rule_fields
       assign compare_controls_in[7*entry +: 7] = controls[12*entry +: 7];
     end
   endgenerate
 
+  // Select the DWs of this cycle's triples, four DWs on each copy of the select. Neighbouring lanes
+  // share the selected DWs, since their windows overlap.
+  wire [32*37-1:0] chosen_words;
+  wire [32:0]      chosen_starts;
+
+  generate
+    for (dw = 0; dw < 37; dw = dw + 1) begin : choose
+      assign chosen_words[32*dw +: 32] = group_one[dw / 4] ? words[32*(dw+33) +: 32] : words[32*dw +: 32];
+      if (dw < 33) begin : starts
+        assign chosen_starts[dw] = group_one[dw / 4] ? flit_starts[dw+33] : flit_starts[dw];
+      end
+    end
+  endgenerate
+
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : capture
-      wire    [223:0] window = group_one ? words[32*(3*lane+33) +: 224] : words[32*3*lane +: 224];
-      wire    [2:0]   window_starts = group_one ? flit_starts[3*lane+33 +: 3] : flit_starts[3*lane +: 3];
-      wire    [5:0]   base = group_one ? (6'd33 + 6'd3 * lane) : (6'd3 * lane);
+      wire            second = group_one[(3 * lane) / 4];
+      wire    [223:0] window = chosen_words[32*3*lane +: 224];
+      wire    [2:0]   window_starts = chosen_starts[3*lane +: 3];
+      wire    [5:0]   base = second ? (6'd33 + 6'd3 * lane) : (6'd3 * lane);
       reg     [127:0] header;
       reg     [31:0]  data;
       reg     [5:0]   position;
@@ -142,7 +158,7 @@ module jam_match_lanes #(
         lane_data[32*lane +: 32] <= data;
         lane_message[lane] <= found & opening & labelled;
         lane_kind[2*lane +: 2] <= kind;
-        lane_spanning[lane] <= group_one & (position >= 6'd56);
+        lane_spanning[lane] <= second & (position >= 6'd56);
         lane_tail[lane] <= tail_ok;
       end
 

@@ -30,7 +30,7 @@ module jam_match_replay (
   output reg  [8:0]   status_16,
   output reg  [8:0]   status_18,
   output reg  [8:0]   status_20,
-  output reg          version_17,
+  output wire         version_next_16,
   output reg          version_18,
   output reg          version_20,
   output wire         span_logged_hit_18,
@@ -330,6 +330,7 @@ module jam_match_replay (
   endfunction
 
   // Choose the version in force
+  reg          version_17;
   wire [3:0]   recent_16 = youngest(number_16, history_valid, history_number);
   wire         version_match_18 = (valid[18] | valid[19]) & record_18_writes & (record_18_number == number_16);
   wire         version_match_20 = (valid[20] | valid[21]) & record_20_writes & (record_20_number == number_16);
@@ -337,8 +338,10 @@ module jam_match_replay (
                                 (version_match_20 ? record_20[26] :
                                 ((recent_16 != 4'd0) ? |(recent_16 & history_version) : late_16[13]));
 
+  assign version_next_16 = status_16[REWRITE_LOGGED] ? logged_version : version_live_16;
+
   always @(posedge clock_16) begin
-    version_17 <= status_16[REWRITE_LOGGED] ? logged_version : version_live_16;
+    version_17 <= version_next_16;
   end
 
   always @(posedge clock_17) begin

@@ -11,7 +11,8 @@ module jam_match_rules #(
   input  wire [3:0]           write_rule,
   input  wire [3:0]           write_field,
   input  wire [31:0]          write_data,
-  input  wire                 version,
+  input  wire                 clock_version,
+  input  wire                 version_next,
   output wire [RULES*128-1:0] ones,
   output wire [RULES*128-1:0] zeros,
   output wire [RULES*12-1:0]  controls
@@ -97,12 +98,33 @@ module jam_match_rules #(
     end
   endgenerate
 
+  // Hold the flit's version twice for each rule, one copy for the value and one for the mask and
+  // control, so that no select drives more than one rule's fields
+  reg  [2*RULES-1:0] version;
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < 2 * RULES; copy = copy + 1) begin : version_copies
+      (* keep *)
+      always @(posedge clock_version) begin
+        version[copy] <= version_next;
+      end
+    end
+  endgenerate
+
   // Select the flit's version as the bits that must be one and must be zero
-  wire [RULES*128-1:0] value = version ? value_1 : value_0;
-  wire [RULES*128-1:0] mask = version ? mask_1 : mask_0;
+  wire [RULES*128-1:0] value;
+  wire [RULES*128-1:0] mask;
+
+  generate
+    for (rule = 0; rule < RULES; rule = rule + 1) begin : select
+      assign value[128*rule +: 128] = version[2*rule] ? value_1[128*rule +: 128] : value_0[128*rule +: 128];
+      assign mask[128*rule +: 128] = version[2*rule+1] ? mask_1[128*rule +: 128] : mask_0[128*rule +: 128];
+      assign controls[12*rule +: 12] = version[2*rule+1] ? control_1[12*rule +: 12] : control_0[12*rule +: 12];
+    end
+  endgenerate
 
   assign ones = value & mask;
   assign zeros = ~value & mask;
-  assign controls = version ? control_1 : control_0;
 
 endmodule
