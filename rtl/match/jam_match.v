@@ -89,6 +89,8 @@ module jam_match #(
   // and the input budget leaves no time to cross the partition before the register.
   reg           west_first;
   reg           east_first;
+  reg           west_any;
+  reg           east_any;
   reg           west_sds;
   reg           east_sds;
 
@@ -96,9 +98,13 @@ module jam_match #(
     if (reset) begin
       west_first <= 1'b0;
       east_first <= 1'b0;
+      west_any <= 1'b0;
+      east_any <= 1'b0;
     end else begin
       west_first <= hdr0_valid & hdr1_valid & ~(hdr0_half | hdr1_half);
       east_first <= hdr2_valid & hdr3_valid & ~(hdr2_half | hdr3_half);
+      west_any <= (hdr0_valid & ~hdr0_half) | (hdr1_valid & ~hdr1_half);
+      east_any <= (hdr2_valid & ~hdr2_half) | (hdr3_valid & ~hdr3_half);
     end
   end
 
@@ -108,7 +114,19 @@ module jam_match #(
   end
 
   wire header_first = west_first & east_first;
+  wire header_any = west_any | east_any;
   wire header_sds = west_sds | east_sds;
+
+  // Note whether a flit has started since reset, in any group
+  reg seen;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      seen <= 1'b0;
+    end else if (header_any) begin
+      seen <= 1'b1;
+    end
+  end
 
   // Reorder each half, slice g carries flit DWs 4k+g
   wire [1023:0] header_words;
@@ -204,17 +222,20 @@ module jam_match #(
   reg  [9:0]    number_14;
   reg  [9:0]    number_16;
   reg           sds_11;
-  reg           sds_12;
+  reg           first_11;
+  reg           stream_start_12;
 
   always @(posedge stage_clock[10]) begin
     low_11 <= header_words;
     sds_11 <= header_sds;
+    first_11 <= ~seen;
   end
 
+  // Only the first flit after reset may start from carry 0 at its data stream marker
   always @(posedge stage_clock[11]) begin
     high_12 <= header_words[863:0];
     number_12 <= header_number;
-    sds_12 <= sds_11 | header_sds;
+    stream_start_12 <= first_11 & (sds_11 | header_sds);
   end
 
   always @(posedge stage_clock[12]) begin
@@ -236,9 +257,7 @@ module jam_match #(
   end
 
   // Connect the units
-  wire [1:0]           choice_13;
-  wire [10:0]          logged_carry_13;
-  wire [10:0]          live_carry;
+  wire [10:0]          carry_next_13;
   wire [10:0]          carry_14;
   wire [10:0]          carry_out_15;
   wire [15:0]          start_low_15;
@@ -248,9 +267,9 @@ module jam_match #(
   wire [26:0]          start_high_20;
   wire                 carry_nonzero_20;
   wire                 advance_15;
-  wire [8:0]           status_16;
-  wire [8:0]           status_18;
-  wire [8:0]           status_20;
+  wire [9:0]           status_16;
+  wire [9:0]           status_18;
+  wire [9:0]           status_20;
   wire                 version_next_16;
   wire                 version_18;
   wire                 version_20;
@@ -308,10 +327,7 @@ module jam_match #(
     .low_13(low_13),
     .high_12(high_12),
     .high_14(high_14),
-    .choice_13(choice_13),
-    .logged_carry_13(logged_carry_13),
-    .live_carry(live_carry),
-    .previous_15(valid[15] & lock_15),
+    .carry_next_13(carry_next_13),
     .carry_14(carry_14),
     .carry_out_15(carry_out_15),
     .start_low_15(start_low_15),
@@ -331,10 +347,9 @@ module jam_match #(
     .clock_16(stage_clock[16]),
     .clock_17(stage_clock[17]),
     .clock_19(stage_clock[19]),
-    .valid(valid[21:14]),
+    .valid(valid[21:13]),
     .number_12(number_12),
-    .number_16(number_16),
-    .sds_12(sds_12),
+    .stream_start_12(stream_start_12),
     .crc_ok_15(crc_ok_15),
     .lock_15(lock_15),
     .stored_12(log_read_data),
@@ -345,9 +360,7 @@ module jam_match #(
     .span_rule_19(span_rule_19),
     .null_out_20(null_out_20),
     .replace_out_20(replace_out_20),
-    .choice_13(choice_13),
-    .logged_carry_13(logged_carry_13),
-    .live_carry(live_carry),
+    .carry_next_13(carry_next_13),
     .advance_15(advance_15),
     .status_16(status_16),
     .status_18(status_18),

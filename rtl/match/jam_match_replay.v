@@ -9,10 +9,9 @@ module jam_match_replay (
   input  wire         clock_16,
   input  wire         clock_17,
   input  wire         clock_19,
-  input  wire [21:14] valid,
+  input  wire [21:13] valid,
   input  wire [9:0]   number_12,
-  input  wire [9:0]   number_16,
-  input  wire         sds_12,
+  input  wire         stream_start_12,
   input  wire         crc_ok_15,
   input  wire         lock_15,
   input  wire [127:0] stored_12,
@@ -23,13 +22,11 @@ module jam_match_replay (
   input  wire [3:0]   span_rule_19,
   input  wire         null_out_20,
   input  wire [11:0]  replace_out_20,
-  output wire [1:0]   choice_13,
-  output wire [10:0]  logged_carry_13,
-  output reg  [10:0]  live_carry,
+  output wire [10:0]  carry_next_13,
   output wire         advance_15,
-  output reg  [8:0]   status_16,
-  output reg  [8:0]   status_18,
-  output reg  [8:0]   status_20,
+  output reg  [9:0]   status_16,
+  output reg  [9:0]   status_18,
+  output reg  [9:0]   status_20,
   output wire         version_next_16,
   output reg          version_18,
   output reg          version_20,
@@ -42,10 +39,12 @@ module jam_match_replay (
   output wire [31:0]  write_data_20
 );
 
-  localparam [1:0] UNFRAMED = 2'd0;
-  localparam [1:0] ZERO = 2'd1;
-  localparam [1:0] LIVE = 2'd2;
-  localparam [1:0] LOGGED = 2'd3;
+  // Carry sources
+  localparam [2:0] UNFRAMED = 3'd0;
+  localparam [2:0] ZERO = 3'd1;
+  localparam [2:0] LIVE = 3'd2;
+  localparam [2:0] CHAIN = 3'd3;
+  localparam [2:0] LOGGED = 3'd4;
 
   // Status bits
   localparam GOOD = 0;
@@ -57,246 +56,285 @@ module jam_match_replay (
   localparam SET_LIVE = 6;
   localparam ADVANCE = 7;
   localparam APPLY = 8;
+  localparam SET_CHAIN = 9;
 
   // Replay state
   reg  [9:0]   expected;
   reg  [8:0]   window;
-  reg  [9:0]   last_number;
+  reg          skip_valid;
+  reg  [9:0]   skip_low;
+  reg  [9:0]   skip_high;
   reg          live_valid;
   reg  [9:0]   live_number;
+  reg  [10:0]  live_carry;
   reg          live_null;
   reg  [11:0]  live_replace;
+  reg          chain_valid;
+  reg  [9:0]   chain_number;
+  reg  [10:0]  chain_carry;
+  reg          chain_null;
+  reg  [11:0]  chain_replace;
 
-  // Outcome candidates of the flit in cycles 14 and 15
+  // State after the flit in cycles 14 and 15, should it be good
   reg  [9:0]   early_number;
-  reg  [9:0]   early_failed_number;
-  reg  [1:0]   early_choice;
-  reg          early_framed;
-  reg          early_logged;
+  reg  [2:0]   early_choice;
+  reg          early_new;
   reg          early_replay;
-  reg          early_writes_good;
-  reg          early_writes_failed;
-  reg          early_carry_valid_failed;
-  reg  [9:0]   early_expected_good;
-  reg  [8:0]   early_window_good;
-  reg          early_advance_good;
-  reg  [9:0]   early_expected_failed;
-  reg  [8:0]   early_window_failed;
-  reg  [9:0]   early_last_failed;
-  reg          early_advance_failed;
+  reg          early_logged;
+  reg          early_writes;
+  reg          early_sets_live;
+  reg          early_sets_chain;
+  reg  [9:0]   early_expected;
+  reg  [8:0]   early_window;
+  reg          early_skip_valid;
+  reg  [9:0]   early_skip_low;
+  reg  [9:0]   early_skip_high;
+  reg          early_live_valid;
+  reg  [9:0]   early_live_number;
+  reg          early_chain_valid;
+  reg  [9:0]   early_chain_number;
   reg  [18:0]  early_late;
 
   // Records on their way to the jam log
-  reg  [9:0]   record_16_number;
-  reg          record_16_writes;
-  reg  [12:0]  record_16_early;
-  reg  [1:0]   choice_16;
-  reg  [18:0]  late_16;
-  reg  [9:0]   record_18_number;
-  reg          record_18_writes;
-  reg  [12:0]  record_18_early;
-  reg          record_18_version;
-  reg  [1:0]   choice_18;
-  reg  [17:0]  late_18;
+  reg  [9:0]   number_13;
+  reg  [9:0]   number_16;
   reg  [9:0]   number_18;
-  reg  [9:0]   record_20_number;
-  reg          record_20_writes;
+  reg  [9:0]   number_20;
+  reg          writes_16;
+  reg          writes_18;
+  reg          writes_20;
+  reg  [12:0]  early_16;
+  reg  [12:0]  early_18;
+  reg  [2:0]   choice_16;
+  reg  [2:0]   choice_18;
+  reg  [18:0]  late_16;
+  reg  [17:0]  late_18;
   reg  [31:0]  record_20;
 
-  // Late fields of the last four records written
-  reg  [3:0]   history_valid;
-  reg  [39:0]  history_number;
-  reg  [3:0]   history_version;
-  reg  [19:0]  history_span;
-  reg  [51:0]  history_carried;
+  // Take a record that is being written in this cycle from the write stage
+  wire [31:0]  stored = stored_12[32*number_12[1:0] +: 32];
+  wire         written_now = valid[21] & writes_20 & (number_20 == number_12);
+  wire [31:0]  record = written_now ? record_20 : stored;
 
-  // Hypotheses, one for each outcome of the previous flit
-  reg  [29:0]  hypothesis_expected;
-  reg  [26:0]  hypothesis_window;
-  reg  [29:0]  hypothesis_last;
-  reg  [5:0]   hypothesis_choice;
-  reg  [32:0]  hypothesis_carry;
-  reg  [2:0]   hypothesis_first;
-  reg  [2:0]   hypothesis_sequential;
-  reg  [2:0]   hypothesis_replay;
-  reg  [2:0]   hypothesis_rewrite;
-  reg  [2:0]   hypothesis_kept;
-  reg  [2:0]   hypothesis_previous;
-  reg  [18:0]  older_late_13;
+  // A flit read fewer than 9 cycles earlier has not completed its record
+  wire         recent = ((valid[13] | valid[14]) & (number_13 == number_12)) |
+                        (valid[15] & (early_number == number_12)) |
+                        ((valid[16] | valid[17]) & (number_16 == number_12)) |
+                        ((valid[18] | valid[19]) & (number_18 == number_12)) |
+                        (valid[20] & (number_20 == number_12));
 
-  // Decide under each outcome of the previous flit, whose CRC result arrives only in its cycle 15
+  // Decide under both outcomes of the previous flit, whose CRC result arrives only in its cycle 15.
+  // Outcome 0 leaves the state as it is, outcome 1 takes the previous flit's state after a good pass.
   wire         pending = valid[14] | valid[15];
 
-  wire [9:0]   expected_failed = pending ? early_expected_failed : expected;
-  wire [9:0]   expected_good = pending ? early_expected_good : expected;
-  wire [8:0]   window_failed = pending ? early_window_failed : window;
-  wire [8:0]   window_good = pending ? early_window_good : window;
-  wire [9:0]   last_failed = pending ? early_last_failed : last_number;
-  wire [9:0]   last_good = pending ? early_number : last_number;
-  wire         live_valid_failed = pending ? 1'b0 : live_valid;
-  wire         live_valid_good = pending ? early_framed : live_valid;
-  wire [9:0]   live_number_good = pending ? (early_number + 10'd1) : live_number;
+  wire [19:0]  state_expected = {pending ? early_expected : expected, expected};
+  wire [17:0]  state_window = {pending ? early_window : window, window};
+  wire [1:0]   state_skip_valid = {pending ? early_skip_valid : skip_valid, skip_valid};
+  wire [19:0]  state_skip_low = {pending ? early_skip_low : skip_low, skip_low};
+  wire [19:0]  state_skip_high = {pending ? early_skip_high : skip_high, skip_high};
+  wire [1:0]   state_live_valid = {pending ? early_live_valid : live_valid, live_valid};
+  wire [19:0]  state_live_number = {pending ? early_live_number : live_number, live_number};
+  wire [1:0]   state_chain_valid = {pending ? early_chain_valid : chain_valid, chain_valid};
+  wire [19:0]  state_chain_number = {pending ? early_chain_number : chain_number, chain_number};
 
-  wire [29:0]  state_expected = {expected_good, expected_failed, expected};
-  wire [26:0]  state_window = {window_good, window_failed, window};
-  wire [29:0]  state_last = {last_good, last_failed, last_number};
-  wire [2:0]   state_live_valid = {live_valid_good, live_valid_failed, live_valid};
-  wire [29:0]  state_live_number = {live_number_good, live_number, live_number};
+  wire [9:0]   next_number_12 = number_12 + 10'd1;
 
-  // Bypass records still in flight, youngest first
-  wire [31:0]  stored = stored_12[32*number_12[1:0] +: 32];
-  wire         match_16 = (valid[16] | valid[17]) & record_16_writes & (record_16_number == number_12);
-  wire         match_18 = (valid[18] | valid[19]) & record_18_writes & (record_18_number == number_12);
-  wire         match_20 = (valid[20] | valid[21]) & record_20_writes & (record_20_number == number_12);
-  wire [31:0]  older = match_16 ? {19'd0, record_16_early} :
-                       (match_18 ? {5'd0, record_18_version, 13'd0, record_18_early} :
-                       (match_20 ? record_20 : stored));
-  wire [2:0]   previous_match = {pending & early_writes_good & (early_number == number_12),
-                                 pending & early_writes_failed & (early_failed_number == number_12),
-                                 1'b0};
-
-  wire [10:0]  previous_carry = early_framed ? carry_in_14 : 11'd0;
+  reg  [5:0]   hypothesis_choice;
+  reg  [1:0]   hypothesis_new;
+  reg  [1:0]   hypothesis_replay;
+  reg  [1:0]   hypothesis_rewrite;
+  reg  [1:0]   hypothesis_writes;
+  reg  [1:0]   hypothesis_sets_live;
+  reg  [1:0]   hypothesis_sets_chain;
+  reg  [19:0]  hypothesis_expected;
+  reg  [17:0]  hypothesis_window;
+  reg  [1:0]   hypothesis_skip_valid;
+  reg  [19:0]  hypothesis_skip_low;
+  reg  [19:0]  hypothesis_skip_high;
+  reg  [1:0]   hypothesis_live_valid;
+  reg  [19:0]  hypothesis_live_number;
+  reg  [1:0]   hypothesis_chain_valid;
+  reg  [19:0]  hypothesis_chain_number;
 
   genvar outcome;
   generate
-    for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : hypothesis
+    for (outcome = 0; outcome < 2; outcome = outcome + 1) begin : hypothesis
       wire [9:0]  state_e = state_expected[10*outcome +: 10];
       wire [8:0]  state_w = state_window[9*outcome +: 9];
+      wire        state_skip = state_skip_valid[outcome];
+      wire [9:0]  state_low = state_skip_low[10*outcome +: 10];
+      wire [9:0]  state_high = state_skip_high[10*outcome +: 10];
+      wire        state_live = state_live_valid[outcome];
+      wire [9:0]  state_live_n = state_live_number[10*outcome +: 10];
+      wire        state_chain = state_chain_valid[outcome];
+      wire [9:0]  state_chain_n = state_chain_number[10*outcome +: 10];
+
+      // Classify the flit
       wire [9:0]  distance = state_e - number_12;
       wire        first = (state_w == 9'd0);
       wire        sequential = ~first & (distance == 10'd0);
+      wire        ahead = ~first & distance[9];
       wire        replay = ~first & (distance != 10'd0) & ~distance[9];
-      wire        in_window = (distance <= {1'b0, state_w});
-      wire        from_previous = previous_match[outcome];
-      wire        rewrite_valid = from_previous ? ((outcome == 2) & early_framed) : older[0];
-      wire        carry_valid = from_previous ? ((outcome == 2) ? early_framed : early_carry_valid_failed) : older[1];
-      wire [10:0] carry = from_previous ? previous_carry : older[12:2];
-      wire        rewrite = replay & in_window & rewrite_valid;
-      wire        carried = replay & in_window & carry_valid;
-      wire        applies = state_live_valid[outcome] & (state_live_number[10*outcome +: 10] == number_12);
-      wire [1:0]  choice = rewrite ? LOGGED : (applies ? LIVE : (carried ? LOGGED : (sds_12 ? ZERO : UNFRAMED)));
+      wire [9:0]  skip_offset = number_12 - state_low;
+      wire [9:0]  skip_span = state_high - state_low;
+      wire        skipped = state_skip & (skip_offset <= skip_span);
+      wire        bottom = replay & skipped & (skip_offset == 10'd0);
+      wire        held = replay & skipped & (skip_offset != 10'd0);
+      wire        usable = replay & ~skipped & ~recent & (distance <= {1'b0, state_w});
+      wire        rewrite = usable & record[0];
+      wire        live_applies = state_live & (state_live_n == number_12);
+      wire        chain_applies = state_chain & (state_chain_n == number_12);
+      wire [2:0]  choice = held ? UNFRAMED :
+                           (rewrite ? LOGGED :
+                           (live_applies ? LIVE :
+                           (chain_applies ? CHAIN :
+                           (stream_start_12 ? ZERO : UNFRAMED))));
+      wire        framed = (choice != UNFRAMED);
+      wire        is_new = first | sequential | ahead;
+
+      // Count the window up by the jump of the expected number
+      wire [10:0] jump = ahead ? ({1'b0, number_12 - state_e} + 11'd1) : 11'd1;
+      wire [11:0] window_sum = {3'd0, state_w} + {1'b0, jump};
+      wire [8:0]  window_next = (window_sum > 12'd511) ? 9'd511 : window_sum[8:0];
+      wire [9:0]  good_expected = is_new ? next_number_12 : state_e;
+
+      // Mark the numbers that a jump skips, and move the range past its lowest number
+      wire        last_skipped = bottom & (number_12 == state_high);
+      wire        skip_marked = ahead | (state_skip & ~last_skipped);
+      wire [9:0]  low_marked = (ahead & ~state_skip) ? state_e : (bottom ? next_number_12 : state_low);
+      wire [9:0]  high_marked = ahead ? (number_12 - 10'd1) : state_high;
+      wire [9:0]  skip_age = good_expected - low_marked;
+
+      // Set the carries. The replay carry only moves nearer the expected number.
+      wire        sets_live = framed & (is_new | (next_number_12 == state_e));
+      wire [9:0]  chain_new_distance = state_e - next_number_12;
+      wire [9:0]  chain_old_distance = state_e - state_chain_n;
+      wire        sets_chain = framed & replay & (~state_chain | (chain_new_distance < chain_old_distance));
+      wire [9:0]  live_marked = sets_live ? next_number_12 : state_live_n;
+      wire [9:0]  chain_marked = sets_chain ? next_number_12 : state_chain_n;
+      wire [9:0]  live_age = good_expected - live_marked;
+      wire [9:0]  chain_age = good_expected - chain_marked;
 
       always @(posedge clock_12) begin
-        hypothesis_expected[10*outcome +: 10] <= state_e;
-        hypothesis_window[9*outcome +: 9] <= state_w;
-        hypothesis_last[10*outcome +: 10] <= state_last[10*outcome +: 10];
-        hypothesis_choice[2*outcome +: 2] <= choice;
-        hypothesis_carry[11*outcome +: 11] <= carry;
-        hypothesis_first[outcome] <= first;
-        hypothesis_sequential[outcome] <= sequential;
+        hypothesis_choice[3*outcome +: 3] <= choice;
+        hypothesis_new[outcome] <= is_new;
         hypothesis_replay[outcome] <= replay;
         hypothesis_rewrite[outcome] <= rewrite;
-        hypothesis_kept[outcome] <= in_window & rewrite_valid;
-        hypothesis_previous[outcome] <= from_previous;
+        hypothesis_writes[outcome] <= is_new | bottom | (replay & ~held & ~rewrite & framed);
+        hypothesis_sets_live[outcome] <= sets_live;
+        hypothesis_sets_chain[outcome] <= sets_chain;
+        hypothesis_expected[10*outcome +: 10] <= good_expected;
+        hypothesis_window[9*outcome +: 9] <= is_new ? window_next : state_w;
+        hypothesis_skip_valid[outcome] <= skip_marked & ~(is_new & skip_age[9]);
+        hypothesis_skip_low[10*outcome +: 10] <= low_marked;
+        hypothesis_skip_high[10*outcome +: 10] <= high_marked;
+        hypothesis_live_valid[outcome] <= (state_live | sets_live) & ~(is_new & live_age[9]);
+        hypothesis_live_number[10*outcome +: 10] <= live_marked;
+        hypothesis_chain_valid[outcome] <= (state_chain | sets_chain) & ~(is_new & chain_age[9]);
+        hypothesis_chain_number[10*outcome +: 10] <= chain_marked;
       end
     end
   endgenerate
 
-  always @(posedge clock_12) begin
-    older_late_13 <= older[31:13];
-  end
-
-  // Select the outcome of the previous flit
-  reg  [9:0]   number_13;
+  // Keep the record's fields for the selected outcome
+  reg  [10:0]  logged_carry_13;
+  reg  [18:0]  late_13;
   reg          pending_13;
 
   always @(posedge clock_12) begin
     number_13 <= number_12;
     pending_13 <= pending;
+    logged_carry_13 <= record[12:2];
+    late_13 <= record[31:13];
   end
 
+  // Select the outcome of the previous flit
   wire         from_pin = valid[15];
-  wire         previous_locked = from_pin ? lock_15 : status_16[LOCKED];
-  wire         previous_good = from_pin ? crc_ok_15 : status_16[GOOD];
-  wire [1:0]   selected = (~pending_13 | ~previous_locked) ? 2'd0 : (~previous_good ? 2'd1 : 2'd2);
+  wire         previous_good = from_pin ? (lock_15 & crc_ok_15) : status_16[GOOD];
+  wire         selected = pending_13 & previous_good;
+  wire [2:0]   choice_13 = hypothesis_choice[3*selected +: 3];
 
-  wire [9:0]   before_expected = hypothesis_expected[10*selected +: 10];
-  wire [8:0]   before_window = hypothesis_window[9*selected +: 9];
-  wire [9:0]   before_last = hypothesis_last[10*selected +: 10];
-  wire         is_first = hypothesis_first[selected];
-  wire         is_sequential = hypothesis_sequential[selected];
-  wire         is_replay = hypothesis_replay[selected];
-  wire         is_rewrite = hypothesis_rewrite[selected];
-  wire         is_kept = hypothesis_kept[selected];
-  wire         is_previous = hypothesis_previous[selected];
-  wire         framed = (choice_13 != UNFRAMED);
+  // Take the previous flit's carry out while it is still on its way to the registers
+  wire         previous_now = valid[15] & lock_15 & crc_ok_15;
+  wire [10:0]  live_value = (previous_now & early_sets_live) ? carry_out_15 : live_carry;
+  wire [10:0]  chain_value = (previous_now & early_sets_chain) ? carry_out_15 : chain_carry;
 
-  assign choice_13 = hypothesis_choice[2*selected +: 2];
-  assign logged_carry_13 = hypothesis_carry[11*selected +: 11];
-
-  // Prepare the state for a good flit
-  wire [9:0]   next_number = number_13 + 10'd1;
-  wire [8:0]   window_step = (before_window == 9'd511) ? 9'd511 : (before_window + 9'd1);
-  wire [9:0]   good_expected = is_replay ? before_expected : next_number;
-  wire [8:0]   good_window = is_replay ? before_window : ((is_sequential & ~is_first) ? window_step : 9'd1);
-  wire         good_writes = ~is_replay | (~is_rewrite & framed);
-
-  // Prepare the state for a failed flit, numbered one above the flit before it
-  wire         numbered = (before_window != 9'd0);
-  wire [9:0]   failed_number = before_last + 10'd1;
-  wire         failed_advance = numbered & (failed_number == before_expected);
-  wire [9:0]   failed_expected = failed_advance ? (failed_number + 10'd1) : before_expected;
-  wire [8:0]   failed_window = failed_advance ? window_step : before_window;
-  wire [9:0]   failed_last = numbered ? failed_number : before_last;
-  wire         failed_own = (failed_number == number_13);
-  wire         failed_writes = numbered & (failed_advance | (failed_own & ~(is_replay & is_kept)));
+  assign carry_next_13 = (choice_13 == LOGGED) ? logged_carry_13 :
+                         ((choice_13 == LIVE) ? live_value :
+                         ((choice_13 == CHAIN) ? chain_value : 11'd0));
 
   always @(posedge clock_13) begin
     early_number <= number_13;
-    early_failed_number <= failed_number;
     early_choice <= choice_13;
-    early_framed <= framed;
-    early_logged <= is_rewrite;
-    early_replay <= is_replay;
-    early_writes_good <= good_writes;
-    early_writes_failed <= failed_writes;
-    early_carry_valid_failed <= framed & failed_own;
-    early_expected_good <= good_expected;
-    early_window_good <= good_window;
-    early_advance_good <= ~is_replay;
-    early_expected_failed <= failed_expected;
-    early_window_failed <= failed_window;
-    early_last_failed <= failed_last;
-    early_advance_failed <= failed_advance;
-    early_late <= is_previous ? 19'd0 : older_late_13;
+    early_new <= hypothesis_new[selected];
+    early_replay <= hypothesis_replay[selected];
+    early_logged <= hypothesis_rewrite[selected];
+    early_writes <= hypothesis_writes[selected];
+    early_sets_live <= hypothesis_sets_live[selected];
+    early_sets_chain <= hypothesis_sets_chain[selected];
+    early_expected <= hypothesis_expected[10*selected +: 10];
+    early_window <= hypothesis_window[9*selected +: 9];
+    early_skip_valid <= hypothesis_skip_valid[selected];
+    early_skip_low <= hypothesis_skip_low[10*selected +: 10];
+    early_skip_high <= hypothesis_skip_high[10*selected +: 10];
+    early_live_valid <= hypothesis_live_valid[selected];
+    early_live_number <= hypothesis_live_number[10*selected +: 10];
+    early_chain_valid <= hypothesis_chain_valid[selected];
+    early_chain_number <= hypothesis_chain_number[10*selected +: 10];
+    early_late <= late_13;
   end
 
-  // Apply the flit's own outcome
+  // Apply the flit's own outcome. A failed or unlocked flit changes nothing.
   wire         good_15 = lock_15 & crc_ok_15;
   wire         failed_15 = lock_15 & ~crc_ok_15;
+  wire         update = valid[15] & good_15;
+  wire         early_framed = (early_choice != UNFRAMED);
 
-  assign advance_15 = valid[15] & lock_15 & (crc_ok_15 ? early_advance_good : early_advance_failed);
+  assign advance_15 = update & early_new;
 
   always @(posedge clk) begin
     if (reset) begin
       expected <= 10'd0;
       window <= 9'd0;
-      last_number <= 10'd0;
+      skip_valid <= 1'b0;
       live_valid <= 1'b0;
-    end else if (valid[15] & good_15) begin
-      expected <= early_expected_good;
-      window <= early_window_good;
-      last_number <= early_number;
-      live_valid <= early_framed;
-    end else if (valid[15] & failed_15) begin
-      expected <= early_expected_failed;
-      window <= early_window_failed;
-      last_number <= early_last_failed;
-      live_valid <= 1'b0;
+      chain_valid <= 1'b0;
+    end else if (update) begin
+      expected <= early_expected;
+      window <= early_window;
+      skip_valid <= early_skip_valid;
+      live_valid <= early_live_valid;
+      chain_valid <= early_chain_valid;
     end
   end
 
   always @(posedge clk) begin
-    if (valid[15] & good_15) begin
-      live_number <= early_number + 10'd1;
+    if (update) begin
+      skip_low <= early_skip_low;
+      skip_high <= early_skip_high;
+      live_number <= early_live_number;
+      chain_number <= early_chain_number;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (update & early_sets_live) begin
       live_carry <= carry_out_15;
     end
   end
 
+  always @(posedge clk) begin
+    if (update & early_sets_chain) begin
+      chain_carry <= carry_out_15;
+    end
+  end
+
+  wire [10:0]  previous_carry = early_framed ? carry_in_14 : 11'd0;
+
   always @(posedge clock_15) begin
-    record_16_number <= crc_ok_15 ? early_number : early_failed_number;
-    record_16_writes <= lock_15 & (crc_ok_15 ? early_writes_good : early_writes_failed);
-    record_16_early <= {previous_carry, (crc_ok_15 ? early_framed : early_carry_valid_failed), good_15 & early_framed};
+    number_16 <= early_number;
+    writes_16 <= good_15 & early_writes;
+    early_16 <= {previous_carry, early_framed, early_framed};
     choice_16 <= early_choice;
     late_16 <= early_late;
     status_16[GOOD] <= good_15;
@@ -305,119 +343,69 @@ module jam_match_replay (
     status_16[REWRITE_LOGGED] <= early_logged;
     status_16[REPLAY] <= good_15 & early_replay;
     status_16[FAILED] <= failed_15;
-    status_16[SET_LIVE] <= good_15 & early_framed;
+    status_16[SET_LIVE] <= good_15 & early_sets_live;
     status_16[ADVANCE] <= advance_15;
     status_16[APPLY] <= good_15 & early_framed & ~early_logged;
+    status_16[SET_CHAIN] <= good_15 & early_sets_chain;
   end
-
-  // Find the youngest of the last four records with a number
-  function automatic [3:0] youngest;
-    input [9:0]  number;
-    input [3:0]  entry_valid;
-    input [39:0] entry_number;
-    reg          found;
-    integer      entry;
-    begin
-      youngest = 4'd0;
-      found = 1'b0;
-      for (entry = 0; entry < 4; entry = entry + 1) begin
-        if (!found && entry_valid[entry] && (entry_number[10*entry +: 10] == number)) begin
-          youngest[entry] = 1'b1;
-          found = 1'b1;
-        end
-      end
-    end
-  endfunction
 
   // Choose the version in force
   reg          version_17;
-  wire [3:0]   recent_16 = youngest(number_16, history_valid, history_number);
-  wire         version_match_18 = (valid[18] | valid[19]) & record_18_writes & (record_18_number == number_16);
-  wire         version_match_20 = (valid[20] | valid[21]) & record_20_writes & (record_20_number == number_16);
-  wire         logged_version = version_match_18 ? record_18_version :
-                                (version_match_20 ? record_20[26] :
-                                ((recent_16 != 4'd0) ? |(recent_16 & history_version) : late_16[13]));
 
-  assign version_next_16 = status_16[REWRITE_LOGGED] ? logged_version : version_live_16;
+  assign version_next_16 = status_16[REWRITE_LOGGED] ? late_16[13] : version_live_16;
 
   always @(posedge clock_16) begin
     version_17 <= version_next_16;
   end
 
   always @(posedge clock_17) begin
-    record_18_number <= record_16_number;
-    record_18_writes <= record_16_writes;
-    record_18_early <= record_16_early;
-    record_18_version <= version_17;
+    number_18 <= number_16;
+    writes_18 <= writes_16;
+    early_18 <= early_16;
     choice_18 <= choice_16;
     late_18 <= {late_16[18:14], late_16[12:0]};
-    number_18 <= number_16;
     status_18 <= status_16;
     version_18 <= version_17;
   end
 
-  // Read the late fields of a logged record
-  wire [3:0]   recent_18 = youngest(number_18, history_valid, history_number);
-  wire         late_match_20 = (valid[20] | valid[21]) & record_20_writes & (record_20_number == number_18);
-  reg  [4:0]   recent_span;
-  reg  [12:0]  recent_carried;
-  integer      entry;
-
-  always @(*) begin
-    recent_span = 5'd0;
-    recent_carried = 13'd0;
-    for (entry = 0; entry < 4; entry = entry + 1) begin
-      if (recent_18[entry]) begin
-        recent_span = recent_span | history_span[5*entry +: 5];
-        recent_carried = recent_carried | history_carried[13*entry +: 13];
-      end
-    end
-  end
-
-  wire [4:0]   logged_span = late_match_20 ? record_20[31:27] : ((recent_18 != 4'd0) ? recent_span : late_18[17:13]);
-  wire [12:0]  logged_carried = late_match_20 ? record_20[25:13] : ((recent_18 != 4'd0) ? recent_carried : late_18[12:0]);
+  // Take the carried null and replace from the chosen source
+  wire [4:0]   logged_span = late_18[17:13];
+  wire [12:0]  logged_carried = late_18[12:0];
 
   assign span_logged_hit_18 = status_18[REWRITE_LOGGED] & logged_span[0];
   assign span_logged_rule_18 = logged_span[4:1];
 
-  assign null_in_19 = (choice_18 == LIVE) ? live_null : ((choice_18 == LOGGED) & logged_carried[0]);
-  assign replace_in_19 = (choice_18 == LIVE) ? live_replace : ((choice_18 == LOGGED) ? logged_carried[12:1] : 12'd0);
+  assign null_in_19 = (choice_18 == LIVE) ? live_null :
+                      ((choice_18 == CHAIN) ? chain_null : ((choice_18 == LOGGED) & logged_carried[0]));
+  assign replace_in_19 = (choice_18 == LIVE) ? live_replace :
+                         ((choice_18 == CHAIN) ? chain_replace :
+                         ((choice_18 == LOGGED) ? logged_carried[12:1] : 12'd0));
 
   always @(posedge clock_19) begin
-    record_20_number <= record_18_number;
-    record_20_writes <= record_18_writes;
-    record_20 <= {span_rule_19, span_hit_19 & record_18_early[0], record_18_version, replace_in_19, null_in_19, record_18_early};
+    number_20 <= number_18;
+    writes_20 <= writes_18;
+    record_20 <= {span_rule_19, span_hit_19 & early_18[0], version_18, replace_in_19, null_in_19, early_18};
     status_20 <= status_18;
     version_20 <= version_18;
   end
 
-  // Write the record and remember its late fields
-  assign write_enable_20 = valid[20] & record_20_writes;
-  assign write_number_20 = record_20_number;
+  // Write the record
+  assign write_enable_20 = valid[20] & writes_20;
+  assign write_number_20 = number_20;
   assign write_data_20 = record_20;
 
-  always @(posedge clk) begin
-    if (reset) begin
-      history_valid <= 4'd0;
-    end else if (write_enable_20) begin
-      history_valid <= {history_valid[2:0], 1'b1};
-    end
-  end
-
-  always @(posedge clk) begin
-    if (write_enable_20) begin
-      history_number <= {history_number[29:0], record_20_number};
-      history_version <= {history_version[2:0], record_20[26]};
-      history_span <= {history_span[14:0], record_20[31:27]};
-      history_carried <= {history_carried[38:0], record_20[25:13]};
-    end
-  end
-
-  // Update the live carry's null and replace, five cycles after its carry
+  // Complete the carries with their null and replace, five cycles after their carry
   always @(posedge clk) begin
     if (valid[20] & status_20[SET_LIVE]) begin
       live_null <= null_out_20;
       live_replace <= replace_out_20;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (valid[20] & status_20[SET_CHAIN]) begin
+      chain_null <= null_out_20;
+      chain_replace <= replace_out_20;
     end
   end
 

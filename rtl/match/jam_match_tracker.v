@@ -15,10 +15,7 @@ module jam_match_tracker (
   input  wire [1023:0] low_13,
   input  wire [863:0]  high_12,
   input  wire [863:0]  high_14,
-  input  wire [1:0]    choice_13,
-  input  wire [10:0]   logged_carry_13,
-  input  wire [10:0]   live_carry,
-  input  wire          previous_15,
+  input  wire [10:0]   carry_next_13,
   output reg  [10:0]   carry_14,
   output wire [10:0]   carry_out_15,
   output reg  [15:0]   start_low_15,
@@ -28,9 +25,6 @@ module jam_match_tracker (
   output reg  [26:0]   start_high_20,
   output reg           carry_nonzero_20
 );
-
-  localparam [1:0] LIVE = 2'd2;
-  localparam [1:0] LOGGED = 2'd3;
 
   // Positions are held minus 59, so these bounds mark the segments' last DWs 31 and 47
   localparam signed [11:0] LAST_SECOND = -12'sd28;
@@ -139,12 +133,9 @@ module jam_match_tracker (
   assign exit_3 = {60'd0, exit_3_short};
   assign start_table_3 = {55'd0, start_table_3_short};
 
-  // Select the carry in, closing the loop from the previous flit's carry out
-  wire [10:0] live_value = previous_15 ? carry_out_15 : live_carry;
-  wire [10:0] carry_next = (choice_13 == LOGGED) ? logged_carry_13 : ((choice_13 == LIVE) ? live_value : 11'd0);
-
+  // Take the carry in, which the replay decision selects from the previous flit's carry out
   always @(posedge clock_13) begin
-    carry_14 <= carry_next;
+    carry_14 <= carry_next_13;
   end
 
   // Cross segments 0 and 1 in cycle 14

@@ -4,7 +4,7 @@ module jam_match_trigger (
   input  wire        clk,
   input  wire        reset,
   input  wire        valid_20,
-  input  wire [8:0]  status_20,
+  input  wire [9:0]  status_20,
   input  wire [11:0] first_triggers,
   input  wire [11:0] second_triggers,
   input  wire        span_unmatched_20,

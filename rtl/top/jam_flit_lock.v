@@ -81,26 +81,14 @@ module jam_flit_lock (
   wire tail_ok = (older_pos == 3'd0) || (valid_all && !disagree && (!start_any || pos == older_pos));
   wire well_formed = start_ok && middle_ok && tail_ok;
 
-  // Track a well formed flit with no violation since
-  reg clean;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      clean <= 1'b0;
-    else if (older_start_any)
-      clean <= well_formed;
-    else if (older_disagree)
-      clean <= 1'b0;
-  end
-
-  // Carry the verdict from cycle 2 to cycle 14
+  // Lock every well formed flit and carry the verdict from cycle 2 to cycle 14
   reg [12:0] lock_delay;
 
   always @(posedge clk) begin
     if (!rst_n)
       lock_delay <= 13'd0;
     else
-      lock_delay <= {lock_delay[11:0], older_start_any && clean && well_formed};
+      lock_delay <= {lock_delay[11:0], older_start_any && well_formed};
   end
 
   assign lock_fix = lock_delay[4];
