@@ -39,8 +39,9 @@ that covers it. Bench runs are named by their ``+test`` plusarg (see the testben
    * - R4
      - A replayed flit framed with the live carry misreads the tail of an older TLP as new headers.
      - serious
-     - The jam log keeps each flit's carry, and a replay is framed from its record.
-     - replay Murphi model; ``test=replay``
+     - The jam log keeps each flit's carry, and a replay is framed from its record. A separate
+       replay carry, which only moves forward, frames a replay whose record is not valid (M3, M6).
+     - replay Murphi model; ``test=replay``; ``test=replay_rules`` (cases M3a, M3b, M6, M7)
    * - R5
      - A record of rule and ordinal per rewrite cannot hold eight rewrites of one flit.
      - serious
@@ -93,8 +94,9 @@ that covers it. Bench runs are named by their ``+test`` plusarg (see the testben
      - serious
      - A replay whose record has no valid rewrite part is processed live, configuration included,
        and its record is then written. A replay with a valid record applies nothing. The replay model
-       shows this fix incomplete after a reload or a failed first replay (M4, M5): open.
-     - replay Murphi model; ``test=config``
+       showed this incomplete after a jump of the expected number or a failed first replay (M4, M5),
+       so a jump now marks the numbers it skips and a failed flit gets no number.
+     - replay Murphi model; ``test=config``; ``test=replay_rules`` (cases M4, M5)
    * - S2
      - An odd RX gap shifts the flit phase, so a jam-log read and a record write can meet in one
        single-port bank.
@@ -118,15 +120,14 @@ that covers it. Bench runs are named by their ``+test`` plusarg (see the testben
      - After retraining, the first flit of the new data stream is tracked with a carry of zero,
        although a TLP continues into it.
      - serious
-     - Loss of lock keeps the expected number, the window and the live carry. At ``rx_sds`` the live
-       carry or the log is used when the number continues the stream. A fresh link start is a reset.
-       The replay model still finds a carry of 0 taken at a later ``rx_sds`` (M2): open.
-     - replay Murphi model; ``test=lock``
+     - Loss of lock keeps the expected number, the window and both carries. Carry 0 at ``rx_sds``
+       is taken only by the first flit after reset (M2). A later flit takes the live carry, the
+       replay carry or its record, or is unframed. A fresh link start is a reset.
+     - replay Murphi model; ``test=lock``; ``test=replay_rules`` (cases M1a, M1b, M2)
    * - S6
      - A flit that fails its CRC during a replay invalidates a good record or takes the expected
        number forward.
      - serious
-     - A failed flit is numbered one above the flit before it, writes a record only where none is
-       valid or where it is the expected number, and leaves the expected number alone during a
-       replay.
-     - replay Murphi model; ``test=failed_replay``
+     - A failed flit gets no number. It writes no record and leaves the expected number, the window
+       and both carries alone (M5).
+     - replay Murphi model; ``test=failed_replay``; ``test=replay_rules`` (case M5)
