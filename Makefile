@@ -40,13 +40,14 @@ export BUILD_DIR := $(BUILD)
 CPU_SET ?=
 OPENROAD := $(if $(CPU_SET),taskset -c $(CPU_SET) )stdbuf -oL openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan global place cts route eco final views ci-place check-floorplan model clean-level FORCE
+.PHONY: synth floorplan global place cts groute route eco final views ci-place check-floorplan model clean-level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 global: $(BUILD)/global.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
+groute: $(BUILD)/grouted.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
@@ -85,6 +86,9 @@ $(STAMPS)/place.sum: FORCE
 
 $(STAMPS)/cts.sum: FORCE
 	@flow/common/stamp.sh $@ flow/partition/cts.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
+
+$(STAMPS)/groute.sum: FORCE
+	@flow/common/stamp.sh $@ flow/partition/groute.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
 
 $(STAMPS)/route.sum: FORCE
 	@flow/common/stamp.sh $@ flow/partition/route.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
@@ -126,8 +130,13 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sum
 	@echo "clock tree: $(LEVEL)"
 	$(OPENROAD) flow/partition/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-$(BUILD)/routed.odb: $(BUILD)/cts.odb $(STAMPS)/route.sum
-	@echo "routing: $(LEVEL)"
+# Global routing with repair, judged before the detailed routing
+$(BUILD)/grouted.odb: $(BUILD)/cts.odb $(STAMPS)/groute.sum
+	@echo "global routing: $(LEVEL)"
+	$(OPENROAD) flow/partition/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+
+$(BUILD)/routed.odb: $(BUILD)/grouted.odb $(STAMPS)/route.sum
+	@echo "detailed routing: $(LEVEL)"
 	$(OPENROAD) flow/partition/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # The ECO passes the routed database on unchanged when nothing is left to repair

@@ -379,6 +379,17 @@ proc trim_clusters {kind target tolerance delay_master delay_step} {
   return [expr {$added + $removed}]
 }
 
+# Latest mean arrival of the flops below one clock gate
+proc latest_gate_arrival {} {
+  set latest 0.0
+  foreach group [clock_groups] {
+    lassign $group inst input output pins
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set latest [expr {max($latest, [mean_arrival $pins])}]
+  }
+  return $latest
+}
+
 # Spread of the clock groups' mean arrivals, printed
 proc report_clock_groups {} {
   set means {}

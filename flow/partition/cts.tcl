@@ -35,8 +35,14 @@ set clusters [cluster_ungated_flops clk $ungated_flops $cluster_size $cluster_bu
 estimate_parasitics -placement
 
 # Delay the clusters to the gated flops' mean, and the SRAMs to a little ahead of it, and where
-# the level asks for it the clock gates whose subtrees land early
-set clock_target [mean_register_arrival]
+# the level asks for it the clock gates whose subtrees land early. Where the gates' subtrees differ
+# in depth, every group is delayed to the latest instead.
+if {$clock_target_rule eq "latest"} {
+  set clock_target [latest_gate_arrival]
+} else {
+  set clock_target [mean_register_arrival]
+}
+puts [format "clock: target %.1f ps (%s)" $clock_target $clock_target_rule]
 for {set pass 0} {$pass < $trim_passes} {incr pass} {
   set changes 0
   if {$trim_gates} {

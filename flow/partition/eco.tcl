@@ -93,7 +93,7 @@ puts "eco: $changed cells changed, [dict size $touched] nets to route again"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set drc_count 0
 if {[file exists $report_dir/eco_drc.rpt]} {
   set channel [open $report_dir/eco_drc.rpt]

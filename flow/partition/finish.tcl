@@ -32,10 +32,14 @@ check_supplies
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 set physical_only {}
-foreach master [get_lib_cells {*/TAPCELL* */FILLER*}] {
-  lappend physical_only [get_name $master]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
 }
-write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/final.v
+write_verilog -remove_cells $physical_only $build_dir/final.v
 
 # Extract with the platform's rules, one set for both corners
 define_process_corner -ext_model_index 0 X

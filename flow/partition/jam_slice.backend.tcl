@@ -9,6 +9,7 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 25.0
 set trim_passes 6
 set trim_gates 0
+set clock_target_rule mean
 
 # SRAM clock pins on a buffer each, ahead of the flops
 set sram_buffer BUFx4_ASAP7_75t_L
