@@ -16,13 +16,26 @@ set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
+# Read an extraction for both corners, then the constraints, so that the port delays' reference
+# register is chosen on extracted wires, then the extraction again, under which the SDC's loads
+# are timed right
+proc read_extraction {file} {
+  global build_dir
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$file
+  }
+  read_constraints $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$file
+  }
+}
+
 # Time the routed wires as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_input.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_input.spef
-}
+read_extraction eco_input.spef
 report_corner_slack eco_before
 
 # Find what is left: setup or hold below zero in either corner, or a slew, capacitance or fanout miss
@@ -109,9 +122,7 @@ check_placement -verbose
 # Time the result again
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_output.spef
-}
+read_extraction eco_output.spef
 report_corner_slack eco_after
 report_hold_buffers eco
 eco_misses

@@ -45,6 +45,14 @@ write_verilog -remove_cells $physical_only $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+
+# Read the extraction, then the constraints on it as sign-off does, then the extraction again,
+# under which the SDC's loads are timed right
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }

@@ -20,6 +20,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on routed wires, so that the port delays' reference register is the
+# one nearest the mean with its wires, as sign-off chooses it
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 report_corner_slack groute_before_repair
 
 # Repair setup, then hold, on global-route parasitics
