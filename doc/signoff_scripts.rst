@@ -196,14 +196,17 @@ and compares it with the bit that should have reached that position, with the in
 stage counted. Together the rounds give each position of a chain its own code, so any flop out of
 order is found. At the end it compares each ``scan_out`` with its ``scan_in`` delayed by the chain's
 length. When a chain fails, the testbench searches for the length that fits the bits seen, or
-reports the chain as broken.
+reports the chain as broken. The names of the first flops read out of order are printed.
+
+The whole block (44 chains, 49,810 flops) takes about 22 minutes on one core, and a slice alone
+(``run.sh jam_slice``) about 75 seconds.
 
 Bad inputs
 ----------
 
 ``make own-checks-faults`` damages copies of the views and runs each check on them. The target
-fails if a check passes on its damaged copy or stops without a verdict. It was run on the trial
-views below.
+fails if a check passes on its damaged copy or stops without a verdict. It was last run on the
+trial views of the run below, and printed these verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -213,38 +216,44 @@ views below.
      - Verdict printed
    * - scan shift
      - the slice's chain file with flops 10 and 11 of chain 0 swapped
-     - ``SCAN_SHIFT FAIL: 0 of 8 chains wrong at scan_out, 18 flop readings out of order``
+     - ``SCAN_SHIFT FAIL: 1 of 8 chains wrong, 18 flop readings out of order`` (both flops named)
    * - scan shift
      - the slice's netlist with the first scan input in the file tied low
-     - ``SCAN_SHIFT FAIL: 1 of 8 chains wrong at scan_out, 5558 flop readings out of order``
-       (``scan_in[4]``: no length fits, chain broken)
+     - ``SCAN_SHIFT FAIL: 1 of 8 chains wrong, 3997 flop readings out of order``, with
+       ``scan_in[4]: 5628 bits wrong at scan_out, no length fits, chain broken``
    * - flat timing
      - the top's SS SPEF with every resistance a thousand times higher (``func`` at SS only)
-     - ``FLAT_TIMING FAIL: 2 of 2 checks missed, worst setup -56883778.8 ps, worst hold
-       -136052098.8 ps``
+     - ``FLAT_TIMING FAIL: 2 of 2 checks missed, worst setup -18912424.0 ps, worst hold
+       -132946705.5 ps``
    * - clock table
      - the same SPEF (SS only)
-     - ``CLOCK_TABLE FAIL: latest insertion 1515952.1 ps, block skew 1385433.8 ps at SS``
+     - ``CLOCK_TABLE FAIL: latest insertion 1499961.1 ps, block skew 1367856.9 ps at SS``
    * - hold buffers
      - the match's database with cells renamed ``hold<N>`` up to 9% of its cell area
-     - ``HOLD_BUFFERS FAIL: slice 11.77%, match 9.00%, block 10.50% of cell area``
+     - ``HOLD_BUFFERS FAIL: slice 5.52%, match 9.00%, block 6.13% of cell area, over the limit:
+       jam_match 9.00%``
    * - SLVT share
      - the top's database with two cells in five swapped to SLVT
-     - ``SLVT_SHARE FAIL: jam_slice 0.5%, jam_match 6.1%, jam_top 40.8% of cells``
+     - ``SLVT_SHARE FAIL: jam_slice 0.7%, jam_match 4.8%, jam_top 40.7% of cells, over 35.0%:
+       jam_top 40.7%``
    * - floorplan figures
      - the top's database with ``u_slice3`` moved 6 um east
-     - ``FLOORPLAN_FIGURES FAIL: ... channels 10.464 to 16.464 um``
+     - ``FLOORPLAN_FIGURES FAIL: jam_slice 52.4%, jam_match 55.4%, channels 10.464 to 16.464 um;
+       missed: channel u_slice2 to u_slice3 16.464 um``
 
-The flat timing and clock table checks also fail on the undamaged trial views, so these two runs
+The scan shift of the slice, the hold-buffer, SLVT and floorplan checks pass on the same views
+undamaged. The flat timing and clock table checks fail on them undamaged too, so these two runs
 do not yet show a fault that a passing input would hide. They need routed views that pass.
 
 Results on the trial views
 --------------------------
 
-These figures are from the checks on trial views written from the slice after its clock tree
+``make own-checks-trial`` was run on views written from the slice after its clock tree
 (``build/jam_slice/cts.odb``), the placed match and the placed top (``placed.odb``), with
-parasitics estimated from placement. The match and the top had no clock tree yet, so their clock
-nets are single unbuffered nets, and the timing and clock figures show that rather than the design.
+parasitics estimated from placement. The utilization at placement was read from the placed
+databases of that time. The match and the top had no clock tree yet, so their clock nets are
+single unbuffered nets, and the timing and clock figures show that rather than the design. The
+whole run took 36 minutes on two cores, 22 of them in the scan shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -252,42 +261,50 @@ nets are single unbuffered nets, and the timing and clock figures show that rath
    * - Check
      - Verdict
      - Figures
+   * - four-state reset
+     - pass
+     -
+   * - scan shift
+     - fail
+     - the 32 slice chains and the top's 4 chains (480 and 481 flops) shift with the length and
+       order of their chain files. Match chains 3 to 7 shift through 1,898 flops each where the
+       chain file lists 584, 88, 536, 314 and 729. That file came from a clock-tree run of the match
+       that stopped on a broken chain trace, after it had rewritten the chain file over the one of
+       the placed database.
    * - flat timing
      - fail
-     - setup at SS -14,310 ps (``func``) and -2,169 ps (``shift``), hold at SS -14,393 ps and at FF
-       -6,987 ps (``func``), all at the match's scan inputs behind its untreed clock; 16 pins
-       without parasitics
+     - setup at SS -16,727 ps (``func``) and -2,091 ps (``shift``), hold at SS -16,426 ps and at FF
+       -9,419 ps (``func``), at the match's scan inputs behind its unbuffered clock net; every
+       loaded pin annotated
    * - clock table
      - fail
-     - slices 2,403 to 2,791 ps latest insertion with 144 ps skew each, match 13,431 ps skew,
-       top's own registers 1,949 ps skew
+     - each slice 72.5 ps of skew (flops 70 ps, SRAMs 34 ps earlier on average), inside the 80 ps
+       limit, but 2,451 to 2,841 ps of insertion behind the top's unbuffered trunk; match 14,659 ps
+       of skew; top's own registers 1,954 ps
    * - hold buffers
-     - fail
-     - slice 11.83% (13,338 buffers, 972 um2), match 0%, block 8.30%
+     - pass
+     - slice 5.52% (4,157 buffers, 424 um2), match 0%, block 3.80%
    * - SLVT share
      - pass
-     - slice 0.4%, match 6.1%, top 1.4% of cells
+     - slice 0.7%, match 4.8%, top 1.3% of cells
    * - floorplan figures
      - pass
-     - slice 52.4%, match 56.7% at placement (61.1% and 56.7% final), channels 10.464, 12.000,
-       11.976 and 10.464 um
-   * - scan shift
-     - pass
-     - slice alone: 8 chains, 8,167 flops, 41 s; match alone: 8 chains, 15,153 flops
+     - slice 52.4%, match 55.4% at placement (57.5% and 55.9% on the trial databases), channels
+       10.464, 12.000, 11.976 and 10.464 um
 
-The hold-buffer share of the slice after its clock tree is a real miss of the flow at that stage,
-and agrees with the flow's own report (``cts_hold_buffers.txt``).
+An earlier clock-tree run of the slice had 11.83% hold buffers (13,338 cells, 972 um2), which
+the check failed, in agreement with the flow's own report (``cts_hold_buffers.txt``).
 
 What is not checked
 -------------------
 
-- The flat timing and clock table have not yet been run on routed views that pass, so neither has
-  been seen to pass.
+- The flat timing and clock table have not yet been run on routed views, so neither has been seen
+  to pass. Routed views of the top and the match are the next input for both.
 - Flat timing reads the SRAMs' typical views at both corners with a 10% derate, so its figures on
   SRAM paths are estimates.
-- On the trial views OpenSTA left 16 pins without parasitics after reading the partitions' SPEF
-  below their instances: five match nets that each drive two or more output pins, and their loads
-  inside the slices. The check counts them as misses, and it will fail the same way on routed views
-  if they show it too.
+- On earlier trial views OpenSTA left 16 pins without parasitics after reading the partitions'
+  SPEF below their instances: five match nets that each drove two or more output pins, and their
+  loads inside the slices. The check counts such pins as misses. The later match netlist had no
+  such net, and every loaded pin was annotated.
 - The scan shift simulation checks shifting only. Capture through the functional logic is left to
   ATPG, which the project does not run.

@@ -104,8 +104,10 @@ own-checks-faults:
 	@rm -rf $(FAULT_DIR)
 	@mkdir -p $(FAULT_DIR)
 	@echo "fault: swap flops 10 and 11 of the slice's chain 0 in a copy of its chain file"
-	@awk '/^chain /{chain++} {if (chain == 1 && ++row == 11) {held = $$0; next} print; if (chain == 1 && row == 12) print held}' \
-	  $${CHAINS_jam_slice:-build/jam_slice/reports/scan_chains.txt} > $(FAULT_DIR)/swapped_chains.txt
+	@chains=$${CHAINS_jam_slice:-build/jam_slice/reports/scan_chains.txt}; \
+	  [ -z "$${OWN_DIR_jam_slice:-}" ] || [ -n "$${CHAINS_jam_slice:-}" ] || chains=$$OWN_DIR_jam_slice/scan_chains.txt; \
+	  awk '/^chain /{chain++} {if (chain == 1 && ++row == 11) {held = $$0; next} print; if (chain == 1 && row == 12) print held}' \
+	  $$chains > $(FAULT_DIR)/swapped_chains.txt
 	$(call fault_run,scan_order,CHAINS_jam_slice=$(FAULT_DIR)/swapped_chains.txt SCAN_OUT=$(FAULT_DIR)/scan_order $(SIGNOFF_TASKSET)tests/scan_shift/run.sh jam_slice)
 	@echo "fault: tie the first scan input in a copy of the slice's netlist low"
 	@netlist=$${NETLIST_jam_slice:-$${OWN_DIR_jam_slice:-build/signoff/jam_slice.full}/layout/final.v}; \

@@ -41,7 +41,7 @@ items=$(cd "$out" && for corner in $corners; do grep -h "^CLOCK_TABLE_ITEM" "$co
 latest=$(awk -F, '$1 == "block" {print $6}' "$out"/clock_table.SS.csv)
 skew=$(awk -F, '$1 == "block" {print $7}' "$out"/clock_table.SS.csv)
 if echo "$items" | grep -q " missed"; then
-  echo "CLOCK_TABLE FAIL: latest insertion $latest ps, block skew $skew ps at SS; $(echo "$items" | grep " missed" | cut -d' ' -f2- | paste -sd' ')"
+  echo "CLOCK_TABLE FAIL: latest insertion $latest ps, block skew $skew ps at SS; $(echo "$items" | grep " missed" | cut -d' ' -f2- | paste -sd'|' | sed 's/|/; /g')"
   exit 1
 fi
 echo "CLOCK_TABLE PASS: latest insertion $latest ps, block skew $skew ps at SS, tables in $out"

@@ -75,5 +75,5 @@ if {[llength $misses]} {
   puts "FLOORPLAN_FIGURES FAIL: [join $figures {, }]; missed: [join $misses {, }]"
   exit 1
 }
-puts "FLOORPLAN_FIGURES PASS: [join $figures {, }], channels at most $channel_limit um"
+puts "FLOORPLAN_FIGURES PASS: [join $figures {, }], limit $channel_limit um"
 exit 0
