@@ -198,7 +198,7 @@ order is found. At the end it compares each ``scan_out`` with its ``scan_in`` de
 length. When a chain fails, the testbench searches for the length that fits the bits seen, or
 reports the chain as broken. The names of the first flops read out of order are printed.
 
-The whole block (44 chains, 49,810 flops) takes about 22 minutes on one core, and a slice alone
+The whole block (44 chains, about 50,000 flops) took 22 to 27 minutes on one core, and a slice alone
 (``run.sh jam_slice``) about 75 seconds.
 
 Bad inputs
