@@ -81,12 +81,16 @@ Each check reads a level's final views from the first place that holds them:
 #. a file named by its own variable: ``NETLIST_LEVEL``, ``SPEF_LEVEL_CORNER`` (corner ``SS`` or
    ``FF``), ``ODB_LEVEL``, ``CHAINS_LEVEL`` or ``PLACED_ODB_LEVEL``,
 #. the folder named by ``OWN_DIR_LEVEL``, laid out like a sign-off run's folder
-   (``layout/final.v``, ``parasitics/SS.spef``, ``parasitics/FF.spef``) with ``final.odb`` beside,
+   (``layout/final.v``, ``parasitics/SS.spef``, ``parasitics/FF.spef``) with ``final.odb`` and
+   ``scan_chains.txt`` beside. When this variable is set, no other place is tried.
 #. the sign-off run's folder ``build/signoff/LEVEL.full``,
 #. the flow's ``build/LEVEL/final.v`` and ``build/LEVEL/final.odb``.
 
-The chain files are the flow's ``build/LEVEL/reports/scan_chains.txt``, and the placed databases
-``build/LEVEL/placed.odb``.
+The parasitics of the slow and fast corners are also taken under the names ``WC.spef`` and
+``BC.spef``. A check that finds no file stops with the list of places it tried.
+
+Unless they are named so, the chain files are the flow's ``build/LEVEL/reports/scan_chains.txt``.
+The placed databases are ``build/LEVEL/placed.odb``.
 
 Before any level is routed, ``make own-checks-trial`` writes trial views from the latest database
 of each level (``final``, ``eco``, ``routed``, ``cts`` or ``placed``, in that order) into

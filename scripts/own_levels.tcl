@@ -1,7 +1,7 @@
 # Level views for the project's own checks
 
 # Each level's final views: a folder named by OWN_DIR_<level>, else the sign-off run's, else the
-# flow's. A file named by its own variable (NETLIST_, SPEF_, ODB_, CHAINS_) wins over both.
+# flow's. A file named by its own variable (NETLIST_, SPEF_, ODB_, CHAINS_) wins over all of them.
 set own_levels {jam_slice jam_match jam_top}
 set own_instances {u_slice0 jam_slice u_slice1 jam_slice u_slice2 jam_slice u_slice3 jam_slice u_match jam_match}
 
@@ -17,39 +17,28 @@ proc own_file {variable candidates} {
   error "no file for $variable, tried: [join $candidates {, }]"
 }
 
-proc own_dirs {level} {
-  set dirs {}
-  if {[info exists ::env(OWN_DIR_$level)]} {
-    lappend dirs $::env(OWN_DIR_$level)
-  }
-  lappend dirs build/signoff/$level.full
-  return $dirs
-}
-
 proc own_netlist {level} {
-  set candidates {}
-  foreach dir [own_dirs $level] {
-    lappend candidates $dir/layout/final.v
+  if {[info exists ::env(OWN_DIR_$level)]} {
+    return [own_file NETLIST_$level [list $::env(OWN_DIR_$level)/layout/final.v]]
   }
-  lappend candidates build/$level/final.v
-  return [own_file NETLIST_$level $candidates]
+  return [own_file NETLIST_$level [list build/signoff/$level.full/layout/final.v build/$level/final.v]]
 }
 
+# The kit's corners may also be named WC and BC
 proc own_spef {level corner} {
-  set candidates {}
-  foreach dir [own_dirs $level] {
-    lappend candidates $dir/parasitics/$corner.spef
+  set dir build/signoff/$level.full
+  if {[info exists ::env(OWN_DIR_$level)]} {
+    set dir $::env(OWN_DIR_$level)
   }
-  return [own_file SPEF_${level}_$corner $candidates]
+  set other [dict get {SS WC FF BC} $corner]
+  return [own_file SPEF_${level}_$corner [list $dir/parasitics/$corner.spef $dir/parasitics/$other.spef]]
 }
 
 proc own_odb {level} {
-  set candidates {}
   if {[info exists ::env(OWN_DIR_$level)]} {
-    lappend candidates $::env(OWN_DIR_$level)/final.odb
+    return [own_file ODB_$level [list $::env(OWN_DIR_$level)/final.odb]]
   }
-  lappend candidates build/$level/final.odb
-  return [own_file ODB_$level $candidates]
+  return [own_file ODB_$level [list build/$level/final.odb]]
 }
 
 # Read one corner's cells, link the top with the partitions' final netlists and read every

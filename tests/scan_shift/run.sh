@@ -46,7 +46,7 @@ chains_of() {
   local dir="OWN_DIR_$1"
   if [ -n "${!name:-}" ]; then
     echo "${!name}"
-  elif [ -n "${!dir:-}" ] && [ -f "${!dir}/scan_chains.txt" ]; then
+  elif [ -n "${!dir:-}" ]; then
     echo "${!dir}/scan_chains.txt"
   else
     echo "build/$1/reports/scan_chains.txt"
