@@ -40,6 +40,10 @@ for mode in $modes; do
     [ "$status" -ne 124 ] || fail "$mode at $corner timed out"
     [ "$status" -eq 0 ] || fail "sta exited with $status in $mode at $corner"
     grep -q "^flat_timing: $mode at $corner done" "$out/$mode.$corner.log" || fail "$mode at $corner did not finish"
+    for report in "$out/$mode".*."$corner".end.rpt; do
+      echo "flat_timing: worst endpoints in $report"
+      grep -E "VIOLATED|MET|group" "$report" | head -n 12
+    done
   done
 done
 
@@ -49,6 +53,7 @@ items=$(cat "$out"/*.log | grep "^FLAT_TIMING_ITEM")
 echo "$items" | awk '{printf "%-6s %-6s %-3s WNS %10s ps  TNS %14s ps  %s\n", $2, $3, $4, $6, $9, $11}' | tee "$out/summary.txt"
 worst_setup=$(echo "$items" | awk '$3 == "setup" {print $6}' | sort -g | head -1)
 worst_hold=$(echo "$items" | awk '$3 == "hold" {print $6}' | sort -g | head -1)
+worst_setup=${worst_setup:-"(not run)"}
 misses=$(echo "$items" | grep -c " missed$")
 if [ "$misses" -gt 0 ]; then
   echo "FLAT_TIMING FAIL: $misses of $expected checks missed, worst setup $worst_setup ps, worst hold $worst_hold ps"
