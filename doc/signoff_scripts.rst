@@ -48,6 +48,9 @@ log and status of each in ``build/signoff/summary/``:
    which take every level to GDS, ECOs included.
 #. ``signoff run`` on each level in every mode, the partitions first, with ``--out
    build/signoff/LEVEL.full``.
+#. When ``signoff/`` holds an ECO's configuration (any file there other than the three levels'
+   and the limits), ``make -f flow/top.mk top-eco`` and ``signoff run`` on each such
+   configuration, with ``--out build/signoff/NAME.full``.
 #. Every check in the table above.
 
 A failed step does not stop the run, so every check is made. The last step prints one line for

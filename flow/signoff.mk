@@ -17,8 +17,11 @@ define signoff_step
 	  tail -n 2 $(SIGNOFF_RESULTS)/$(1).log
 endef
 
+# Sign-off configurations of ECOs, which are built by the top's ECO target
+ECO_CONFIGS := $(filter-out %.limits.toml signoff/jam_slice.toml signoff/jam_match.toml signoff/jam_top.toml,$(wildcard signoff/*.toml))
+
 # Every level from its sources to GDS, the sign-off command on each level, partitions first,
-# then the own checks. Every step runs, and the summary fails if any of them failed.
+# then on each ECO, then the own checks. Every step runs, and the summary fails if any of them failed.
 signoff:
 	@rm -rf $(SIGNOFF_RESULTS)
 	@mkdir -p $(SIGNOFF_RESULTS)
@@ -28,6 +31,12 @@ signoff:
 	$(call signoff_step,signoff_jam_slice,$(SIGNOFF_TASKSET)signoff run signoff/jam_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_slice.full)
 	$(call signoff_step,signoff_jam_match,$(SIGNOFF_TASKSET)signoff run signoff/jam_match.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_match.full)
 	$(call signoff_step,signoff_jam_top,$(SIGNOFF_TASKSET)signoff run signoff/jam_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_top.full)
+	$(if $(ECO_CONFIGS),$(call signoff_step,build_eco,$(MAKE) -f flow/top.mk top-eco))
+	@set +e; for config in $(ECO_CONFIGS); do \
+	  step=signoff_$$(basename $$config .toml); echo "signoff: $$step"; echo $$step >> $(SIGNOFF_RESULTS)/steps; \
+	  ( $(SIGNOFF_TASKSET)signoff run $$config -j $(SIGNOFF_JOBS) --out build/signoff/$$(basename $$config .toml).full ) \
+	    > $(SIGNOFF_RESULTS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_RESULTS)/$$step.status; tail -n 2 $(SIGNOFF_RESULTS)/$$step.log; \
+	done
 	@$(MAKE) --no-print-directory own-check-steps
 	@$(MAKE) --no-print-directory signoff-summary
 
