@@ -190,11 +190,9 @@ proc detach_ungated_flops {clock_port} {
   return $detached
 }
 
-# Split clock pins into groups of at most size by halving along the longer side at the median
-proc split_by_location {pins size} {
-  if {[llength $pins] <= $size} {
-    return [list $pins]
-  }
+# Split clock pins into groups of at most size pins and at most extent database units on a side,
+# by halving along the longer side at the median
+proc split_by_location {pins size extent} {
   set xs {}
   set ys {}
   set points {}
@@ -206,14 +204,17 @@ proc split_by_location {pins size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && max($width, $height) <= $extent} {
+    return [list $pins]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted {}
   foreach point [lsort -integer -index $axis $points] {
     lappend sorted [lindex $point 0]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $sorted $half end] $size]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $extent] \
+    [split_by_location [lrange $sorted $half end] $size $extent]]
 }
 
 # Make a buffer at a place in microns, driving a new net
@@ -231,14 +232,14 @@ proc make_clock_buffer {name master x y} {
 
 # Drive the ungated flops in clusters, one buffer each at the cluster's centre, and hang each
 # cluster on the nearest net of the built tree for now
-proc cluster_ungated_flops {clock_port pins size master} {
+proc cluster_ungated_flops {clock_port pins size extent master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set root [[$block findBTerm $clock_port] getNet]
   set tree [ungated_tree_nets $root]
   set clusters {}
   set index 0
-  foreach group [split_by_location $pins $size] {
+  foreach group [split_by_location $pins $size [expr {round($extent * $dbu)}]] {
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $group {
@@ -259,7 +260,7 @@ proc cluster_ungated_flops {clock_port pins size master} {
     lappend clusters $buffer
     incr index
   }
-  puts "clock: [llength $pins] ungated flops in [llength $clusters] clusters of at most $size"
+  puts "clock: [llength $pins] ungated flops in [llength $clusters] clusters of at most $size within $extent um"
   return $clusters
 }
 

@@ -31,7 +31,7 @@ set_propagated_clock [all_clocks]
 
 # Drive the ungated flops in small clusters, and each SRAM, from buffers of their own
 attach_macro_clocks $sram_clocks clk $sram_buffer
-set clusters [cluster_ungated_flops clk $ungated_flops $cluster_size $cluster_buffer]
+set clusters [cluster_ungated_flops clk $ungated_flops $cluster_size $cluster_extent $cluster_buffer]
 estimate_parasitics -placement
 
 # Delay the clusters to the gated flops' mean, and the SRAMs to a little ahead of it, and where

@@ -3,6 +3,8 @@
 # Clock tree: the tree builder's own buffers to the clock gates, the ungated flops in clusters
 # of one buffer each, delayed by local chains to the gated flops' mean
 set cluster_size 24
+# A cluster wider than this left 60 ps of wire between its buffer and its far flops.
+set cluster_extent 20.0
 set cluster_buffer BUFx12f_ASAP7_75t_L
 set cluster_tolerance 13.0
 set delay_buffer BUFx4_ASAP7_75t_L
@@ -16,11 +18,13 @@ set sram_buffer BUFx4_ASAP7_75t_L
 set macro_clock_pins {rclk wclk}
 set macro_clock_lead 30.0
 
-# Repair margins in ps, and the hold buffers allowed as a share of the cells
+# Repair margins in ps, and the buffers that one repair may add as a share of the instances. The
+# share is a guard against runaway repair and counts buffers of every kind, so at 10% the hold
+# repair after global routing stopped with misses left; the hold-buffer limit is on area.
 set setup_margin 0.0
 set hold_margin 8.0
 set eco_hold_margin 5.0
-set hold_buffer_percent 10
+set hold_buffer_percent 25
 
 # Global routing capacity held back on every layer
 # The platform's 0.25 left overflow at the east pin wall of the slice that the router worked on for
