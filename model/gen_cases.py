@@ -869,6 +869,49 @@ def run_gaps():
             case.compare(starts[5 - depth + index], again)
     case.traffic(6, busy_tlp, gap=1)
     case.drain()
+
+    def quiet_flit(**placement):
+        link.add(quiet_tlp(rng))
+        link.pad_to(0)
+        return case.new(**placement)
+
+    # Before a reset, record J holds a nulled carry of 20 DWs
+    jump = 300
+    link.sequence = jump - 30
+    case.reopen(standard_rules())
+    while link.sequence != jump - 1:
+        quiet_flit()
+    link.add(quiet_tlp(rng))
+    link.pad_to(40)
+    link.add(write32(0xB0000500, payload(rng, 36)))
+    case.new()
+    old_pass = quiet_flit()
+    case.expect(old_pass, "record J written with a nulled carry before the reset", rewritten=True)
+
+    # After the reset, J moves E ahead right after J - 4, and the replay of J - 4 is read in the idle
+    # write slot between them. J's write, in the next cycle, must not give way to a waiting write.
+    link.sequence = jump - 40
+    case.reopen(standard_rules())
+    while link.sequence != jump - 4:
+        quiet_flit()
+    behind = quiet_flit()
+    for _ in range(3):
+        link.add(quiet_tlp(rng))
+        link.pad_to(0)
+        link.next_flit()
+    ahead = quiet_flit()
+    again = case.resend(jump - 4, at=behind + 10)
+    early = case.resend(jump, at=behind + 12)
+    resent = case.replay(jump - 3, jump, gap=1)
+    case.expect(ahead, "J moves E ahead", kind="jump", source="unframed")
+    case.expect(again, "replay of J - 4 read between the writes of J - 4 and J", kind="replay", record="valid")
+    case.expect(early, "J read in the cycle after its write takes its own record", kind="replay",
+                record="not valid", source="unframed", rewritten=False)
+    case.expect(resent[0], "lowest skipped number framed", record="lowest skipped", source="live")
+    case.expect(resent[-1], "J again takes its own record, not the one before the reset", record="not valid",
+                source="replay carry", rewritten=False)
+    case.compare(ahead, resent[-1])
+    quiet_flit(gap=1)
     case.schedule.idle(8)
     return case.finish()
 
@@ -1186,7 +1229,10 @@ def run_rules():
 
     # Repeat the last write to fill the remaining positions
     messages += [config_write(3, framing.FIELD_REPLACE_MASK, 0x00FFFF00)] * (55 - len(messages))
-    place(messages + [config_commit()])
+    place(messages)
+
+    # Commit alone in compare lane 2, so that a lane taking itself for a second message shows
+    place([config_commit()], first=6)
     case.drain()
 
     # Hit the exact rules at every position, with targets beyond the flit near its end
@@ -1244,7 +1290,10 @@ def run_rules():
         messages.append(config_write(rule, framing.FIELD_CONTROL, control))
         masks = [1 << 18 | 1 << (10 + rule), 1 << 18, 1 << 18, 1 << 18]
         messages += [config_write(rule, 4 + word, mask) for word, mask in enumerate(masks)]
-    place(messages + [config_commit()], first=30)
+    place(messages, first=30)
+
+    # Commit alone in compare lane 13, the third lane of the second group
+    place([config_commit()], first=39)
     case.drain()
 
     # Hit each rule once, with the attribute bits of the rules before it set
