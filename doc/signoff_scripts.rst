@@ -299,6 +299,54 @@ whole run took 36 minutes on two cores, 22 of them in the scan shift simulation.
      - slice 52.4%, match 55.4% at placement (57.5% and 55.9% on the trial databases), channels
        10.464, 12.000, 11.976 and 10.464 um
 
+A later run of ``clock_table.sh`` at SS alone, on trial views of the slice and the top after
+their clock trees (``cts.odb``) and the placed match, gives the first figures with both levels'
+trees. The match still had none, so its rows and the block's are not meaningful.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Result
+   * - ``u_slice0``
+     - 539.3
+     - 576.0
+     - 611.3
+     - 72.0
+     - insertion missed
+   * - ``u_slice1``
+     - 520.6
+     - 557.2
+     - 592.5
+     - 72.0
+     - met
+   * - ``u_slice2``
+     - 518.9
+     - 555.6
+     - 590.9
+     - 72.0
+     - met
+   * - ``u_slice3``
+     - 546.7
+     - 583.4
+     - 618.7
+     - 72.0
+     - insertion missed
+   * - top's own registers
+     - 380.4
+     - 457.7
+     - 485.8
+     - 105.4
+     - met (block limit only)
+
+The outer slices miss the 595 ps insertion limit by 16 and 24 ps, and the slices' flops arrive
+about 100 ps after the top's own registers on average, so the skew across the hierarchy would
+exceed 100 ps even with a balanced match. These figures rest on wires estimated from placement.
+
 An earlier clock-tree run of the slice had 11.83% hold buffers (13,338 cells, 972 um2), which
 the check failed, in agreement with the flow's own report (``cts_hold_buffers.txt``).
 
