@@ -343,9 +343,10 @@ trees. The match still had none, so its rows and the block's are not meaningful.
      - 105.4
      - met (block limit only)
 
-The outer slices miss the 595 ps insertion limit by 16 and 24 ps, and the slices' flops arrive
-about 100 ps after the top's own registers on average, so the skew across the hierarchy would
-exceed 100 ps even with a balanced match. These figures rest on wires estimated from placement.
+The outer slices miss the 595 ps insertion limit by 16 and 24 ps. The sinks outside the match
+already spread from 380 to 619 ps, 238 ps against the 100 ps limit across the hierarchy, because
+the slices' flops arrive about 100 ps after the top's own registers on average. These figures rest
+on wires estimated from placement.
 
 An earlier clock-tree run of the slice had 11.83% hold buffers (13,338 cells, 972 um2), which
 the check failed, in agreement with the flow's own report (``cts_hold_buffers.txt``).
