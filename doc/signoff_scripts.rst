@@ -45,7 +45,7 @@ Full sign-off run
 log and status of each in ``build/signoff/summary/``:
 
 #. ``make final views`` for ``jam_slice`` and ``jam_match``, then ``make -f flow/top.mk top-final``,
-   which take every level to GDS, ECOs included.
+   which take every level to GDS.
 #. ``signoff run`` on each level in every mode, the partitions first, with ``--out
    build/signoff/LEVEL.full``.
 #. When ``signoff/`` holds an ECO's configuration (any file there other than the three levels'
