@@ -192,10 +192,16 @@ module jam_match_replay (
       wire        framed = (choice != UNFRAMED);
       wire        is_new = first | sequential | ahead;
 
+      // Take the ages from s + 1, the expected number after a new flit, alongside the classification
+      wire [9:0]  age_expected = next_number_12 - state_e;
+      wire [9:0]  age_low = next_number_12 - state_low;
+      wire [9:0]  age_live = next_number_12 - state_live_n;
+      wire [9:0]  age_chain = next_number_12 - state_chain_n;
+
       // Count the window up by the jump of the expected number
-      wire [10:0] jump = ahead ? ({1'b0, number_12 - state_e} + 11'd1) : 11'd1;
-      wire [11:0] window_sum = {3'd0, state_w} + {1'b0, jump};
-      wire [8:0]  window_next = (window_sum > 12'd511) ? 9'd511 : window_sum[8:0];
+      wire [9:0]  jump = ahead ? age_expected : 10'd1;
+      wire [10:0] window_sum = {2'd0, state_w} + {1'b0, jump};
+      wire [8:0]  window_next = (window_sum > 11'd511) ? 9'd511 : window_sum[8:0];
       wire [9:0]  good_expected = is_new ? next_number_12 : state_e;
 
       // Mark the numbers that a jump skips, and move the range past its lowest number
@@ -203,7 +209,7 @@ module jam_match_replay (
       wire        skip_marked = ahead | (state_skip & ~last_skipped);
       wire [9:0]  low_marked = (ahead & ~state_skip) ? state_e : (bottom ? next_number_12 : state_low);
       wire [9:0]  high_marked = ahead ? (number_12 - 10'd1) : state_high;
-      wire [9:0]  skip_age = good_expected - low_marked;
+      wire        skip_old = (ahead & ~state_skip) ? age_expected[9] : age_low[9];
 
       // Set the carries. The replay carry only moves nearer the expected number.
       wire        sets_live = framed & (is_new | (next_number_12 == state_e));
@@ -212,8 +218,6 @@ module jam_match_replay (
       wire        sets_chain = framed & replay & (~state_chain | (chain_new_distance < chain_old_distance));
       wire [9:0]  live_marked = sets_live ? next_number_12 : state_live_n;
       wire [9:0]  chain_marked = sets_chain ? next_number_12 : state_chain_n;
-      wire [9:0]  live_age = good_expected - live_marked;
-      wire [9:0]  chain_age = good_expected - chain_marked;
 
       always @(posedge clock_12) begin
         hypothesis_choice[3*outcome +: 3] <= choice;
@@ -225,12 +229,12 @@ module jam_match_replay (
         hypothesis_sets_chain[outcome] <= sets_chain;
         hypothesis_expected[10*outcome +: 10] <= good_expected;
         hypothesis_window[9*outcome +: 9] <= is_new ? window_next : state_w;
-        hypothesis_skip_valid[outcome] <= skip_marked & ~(is_new & skip_age[9]);
+        hypothesis_skip_valid[outcome] <= skip_marked & ~(is_new & skip_old);
         hypothesis_skip_low[10*outcome +: 10] <= low_marked;
         hypothesis_skip_high[10*outcome +: 10] <= high_marked;
-        hypothesis_live_valid[outcome] <= (state_live | sets_live) & ~(is_new & live_age[9]);
+        hypothesis_live_valid[outcome] <= (state_live | sets_live) & ~(is_new & ~sets_live & age_live[9]);
         hypothesis_live_number[10*outcome +: 10] <= live_marked;
-        hypothesis_chain_valid[outcome] <= (state_chain | sets_chain) & ~(is_new & chain_age[9]);
+        hypothesis_chain_valid[outcome] <= (state_chain | sets_chain) & ~(is_new & age_chain[9]);
         hypothesis_chain_number[10*outcome +: 10] <= chain_marked;
       end
     end
