@@ -109,9 +109,11 @@ The top's cells are held to their channels by regions, one group of cells for ea
 
 The logic that only slice 0's capturing flops feed is mainly the first product of each Horner
 combine, ``P0 x^32``. It stands beside those flops, so that only its 32-bit result crosses slice 1.
-The rest of the combine logic is split between the match channels after a wirelength-only first
-placement, which orders its cells from west to east, at the point where half of its area lies on
-each side.
+The rest of the combine logic is split after a wirelength-only first placement, which orders its
+cells from west to east. The match channels take up to 55% of their rows, because repair, the clock
+tree and hold buffers fill about a third more. What does not fit goes from the two ends of the
+order to the outer channels, half to each, and the remainder is cut where half of its area lies on
+each side of the match.
 
 Nets that cross a partition are repeated only in the channels. Repair places a repeater on the
 wire, over the partition, and the flow then moves it into the nearest channel at the same height
@@ -178,28 +180,38 @@ at the middle of its south edge, and a leaf tree for its own registers in each c
    * - Level
      - Buffer position
      - Drives
-   * - root
-     - south end of each match channel, fed from the port over equal M6 and M7 wires
-     - the next level on its side
-   * - west branch
-     - match channel west
-     - ``u_slice1`` and ``u_match`` clock pins, the outer buffer west, the leaf tree of the channel
-   * - east branch
-     - match channel east
-     - ``u_slice2`` clock pin, the outer buffer east, the leaf tree of the channel
-   * - outer buffers
-     - outer channels
-     - ``u_slice0`` or ``u_slice3`` clock pin, the leaf tree of the channel
-   * - margin leaves
-     - scan and trigger margins
-     - the registers there, from the nearest outer buffer
+   * - roots (``trunk_root_west``, ``trunk_root_east``)
+     - south end of each match channel, fed from the port over M6 and M7 without a buffer
+     - the pin drivers and the outer buffer on its side, the leaf root of its channel
+   * - outer buffers (``trunk_outer_west``, ``trunk_outer_east``)
+     - south end of each outer channel
+     - the pin driver of ``u_slice0`` or ``u_slice3``, the leaf roots of the outer channel and
+       margin
+   * - pin drivers (``trunk_u_slice0`` and so on)
+     - beside the buffer that feeds them
+     - one partition's ``clk`` pin each; ``u_slice1`` and ``u_match`` from the west root,
+       ``u_slice2`` from the east root
+   * - leaf roots (``leaf_channel_1_match_gates``, ``leaf_channel_1_match_registers`` and so on)
+     - south end of each channel and margin that holds registers of the top
+     - a tree that the tree builder makes for the clock gates there, and one for the registers
+       that no gate clocks, so that the balance can delay the second by the gates' delay
 
-The plan gives 250 ps from the port to every partition pin and 200 ps inside, so every flop
-lands near 450 ps, under the specification's 595 ps. The partition pins are balanced against each
-other within the 100 ps hierarchy skew. The top's own registers are balanced to the partitions'
-flops, not to their pins, because the top's port budgets count from the mean arrival at its own
-registers. The trunk runs on M6 and M7 with double width and spacing. Note that the port lies under
-the match, 150 um from either match channel, and that the wires from the port to the roots carry
+The combine logic is split between the match channels by position, so a clock gate and its
+registers can stand on opposite sides of the match. Before the tree is built, every gate moves to
+the channel that holds most of its registers, and each other channel that holds some of them
+gets a copy of the gate on the same enable (``clock_gate_copy_N``). The tree builder then makes one
+tree below each leaf root and each gate, and leaves the trunk as placed.
+
+The plan gives 250 ps from the port to every partition pin and 200 ps inside, so every flop lands
+near 450 ps, under the specification's 595 ps. The top's own registers are balanced to the
+partitions' flops, not to their pins, because the top's port budgets count from the mean arrival
+at its own registers. A partition's flops are taken to sit behind its pin by the mean of its view's
+``clock_tree_path`` values (200 ps for a placed partition). After the tree is built, the latest of
+the branches (five partitions and the leaf roots) sets the target, and every other branch gets
+one ``BUFx2`` ahead of its driver for each 40 ps that it lies below (about one buffer and its
+wire), measured again after legalization. The trunk nets run on M6 and M7 at double spacing. Their width stays at the minimum,
+because the layers' width table allows 0.032 um and then 0.16 um. Note that the port lies under the
+match, about 130 um from either match channel, and that the wires from the port to the roots carry
 no buffer.
 
 Power grid
@@ -279,8 +291,9 @@ the figure that counts.
 Building the top
 ----------------
 
-The flow runs from synthesis to a placed database with make, either from the root makefile or on
-its own.
+The flow runs from synthesis to GDS with make, either from the root makefile or on its own. Each
+stage reads the previous stage's database from ``build/jam_top`` and runs again only when the
+content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +310,21 @@ its own.
      - the power grid
    * - ``make -f flow/top.mk top-place``
      - global placement, scan stitching, repair and legalization
+   * - ``make -f flow/top.mk top-cts``
+     - ``cts.odb``: the clock trunk, leaf trees, balance, setup and hold repair with the
+       constraints read again after the tree
+   * - ``make -f flow/top.mk top-route``
+     - ``routed.odb``: global routing on M2 to M7, repair on its parasitics, detailed routing, fill
+   * - ``make -f flow/top.mk top-final``
+     - ``final.odb``, ``final.v``, ``final.def``, ``final.spef`` and the reports on extracted wires,
+       then ``final.gds`` with the cells', the partitions' and the SRAMs' layouts
+   * - ``make -f flow/top.mk top-eco``
+     - ``eco/final.odb`` and ``eco/final.gds``: setup and hold repair on the extracted routed
+       database, with only new and resized cells moved and their nets routed again
 
-OpenROAD runs on ``TOP_THREADS`` threads (4), pinned to the cores in ``TOP_CPUS`` (0-3). You can
+OpenROAD runs on ``TOP_THREADS`` threads (4), pinned to the cores in ``TOP_CPUS`` (0-3).
+The SRAMs have no layout in the kit, so the GDS gives each one the outline, pins and pin labels of
+its LEF, and stops on any other cell without a layout. You can
 point ``TOP_VIEWS`` at another set of abstracts, and the partitions' databases are named by
 ``PARTITION_ODB_jam_slice`` and ``PARTITION_ODB_jam_match``.
 
@@ -312,8 +338,9 @@ count into every arc.
 A placed partition has no clock tree, and its bare clock net would give the view a clock pin of
 hundreds of femtofarads and a ``clock_tree_path`` of up to 5.7 ns, by which the top's timer moves
 every arc of the partition. The script therefore stands in for the tree: one root buffer drives
-the clock net at the pin, the clock gets the plan's 200 ps of latency, and both ``clock_tree_path``
-values are set to 200 ps. A database whose clock pin drives 100 loads or fewer is taken as routed
+the clock net at the pin, the clock gets the plan's 200 ps of latency at the slow corner (120 ps at
+the fast corner, where a clock buffer is about 0.6 times as slow), and both ``clock_tree_path``
+values are set to that latency. A database whose clock pin drives 100 loads or fewer is taken as routed
 and timed with propagated clocks as it is. Once a partition is routed its own hand-off views in
 ``build/LEVEL/views`` replace the abstract, which make picks up by itself (``VIEWS_jam_slice`` and
 ``VIEWS_jam_match`` name another folder). Timing at the top on placed partitions therefore rests on

@@ -1,4 +1,4 @@
-# Top-level flow, from synthesis to placement
+# Top-level flow, from synthesis to GDS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -14,16 +14,31 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_VIEWS ?= $(TOP_BUILD)/views
 TOP_THREADS ?= 4
 TOP_CPUS ?= 0-3
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_ABC_DELAY ?= 800
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) rtl/common/jam_clock_gate.v rtl/common/jam_reset_sync.v
 TOP_SDC_FUNC := constraints/jam_top.func.sdc
 TOP_SDC_SHIFT := constraints/jam_top.shift.sdc
 
+# Layouts merged into the GDS: the cells of every flavour and the partitions' own GDS
+TOP_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(foreach p,jam_slice jam_match,build/$(p)/views/$(p).gds)
+TOP_GDS_ARGS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach p,jam_slice jam_match,$(VIEWS_$(p))/$(p).lef) \
+  --gds $(TOP_GDS_FILES) \
+  --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
 # Partition databases that the abstracts are written from
 PARTITION_ODB_jam_slice ?= build/jam_slice/placed.odb
 PARTITION_ODB_jam_match ?= build/jam_match/placed.odb
 
-export TOP_BUILD TOP_VIEWS TOP_ABC_DELAY TOP_SDC_FUNC TOP_SDC_SHIFT
+# Views of each partition: its own hand-off views once it is routed, else abstracts that the top
+# writes from its placed database
+VIEWS_jam_slice ?= $(if $(wildcard build/jam_slice/views/jam_slice.lef),build/jam_slice/views,$(TOP_VIEWS))
+VIEWS_jam_match ?= $(if $(wildcard build/jam_match/views/jam_match.lef),build/jam_match/views,$(TOP_VIEWS))
+
+export TOP_BUILD TOP_VIEWS TOP_ABC_DELAY TOP_SDC_FUNC TOP_SDC_SHIFT VIEWS_jam_slice VIEWS_jam_match
 
 # OpenROAD runs pinned to its own cores, with its log beside the stage
 TOP_OPENROAD = LEVEL=jam_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
@@ -32,15 +47,19 @@ TOP_TOOL_VERSIONS := $(shell yosys -V 2>/dev/null | head -1) $(shell openroad -v
 TOP_FLOW_TCL := flow/common/platform.tcl flow/common/session.tcl flow/common/checks.tcl \
   flow/common/reports.tcl flow/common/scan.tcl flow/top/session.tcl
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place FORCE
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-eco FORCE
 
-TOP_VIEW_FILES := $(foreach p,jam_slice jam_match,$(TOP_VIEWS)/$(p).lef $(TOP_VIEWS)/$(p).slow.lib $(TOP_VIEWS)/$(p).fast.lib)
+TOP_VIEW_FILES := $(foreach p,jam_slice jam_match,$(VIEWS_$(p))/$(p).lef $(VIEWS_$(p))/$(p).slow.lib $(VIEWS_$(p))/$(p).fast.lib)
 
 top-views: $(TOP_VIEW_FILES)
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final.gds
+top-eco: $(TOP_BUILD)/eco/final.gds
 
 # Partition abstracts, the LEF and the slow view in one session and the fast view in another
 .SECONDEXPANSION:
@@ -59,7 +78,7 @@ $(TOP_VIEWS)/%.fast.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/a
 # Stage stamps follow the content of each stage's inputs
 $(TOP_STAMPS)/synth.sum: FORCE $(TOP_VIEW_FILES)
 	@flow/common/stamp.sh $@ flow/top/synth.tcl flow/common/platform.tcl $(TOP_RTL) \
-	  $(TOP_VIEWS)/jam_slice.slow.lib $(TOP_VIEWS)/jam_match.slow.lib -s "$(TOP_ABC_DELAY) $(TOP_TOOL_VERSIONS)"
+	  $(VIEWS_jam_slice)/jam_slice.slow.lib $(VIEWS_jam_match)/jam_match.slow.lib -s "$(TOP_ABC_DELAY) $(TOP_TOOL_VERSIONS)"
 
 $(TOP_STAMPS)/floorplan.sum: FORCE $(TOP_VIEW_FILES)
 	@flow/common/stamp.sh $@ flow/top/floorplan.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) -s "$(TOP_TOOL_VERSIONS)"
@@ -67,8 +86,21 @@ $(TOP_STAMPS)/floorplan.sum: FORCE $(TOP_VIEW_FILES)
 $(TOP_STAMPS)/pdn.sum: FORCE
 	@flow/common/stamp.sh $@ flow/top/pdn.tcl $(TOP_FLOW_TCL) -s "$(TOP_TOOL_VERSIONS)"
 
-$(TOP_STAMPS)/place.sum: FORCE
-	@flow/common/stamp.sh $@ flow/top/place.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) -s "$(TOP_TOOL_VERSIONS)"
+$(TOP_STAMPS)/place.sum: FORCE $(TOP_VIEW_FILES)
+	@flow/common/stamp.sh $@ flow/top/place.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) -s "$(TOP_TOOL_VERSIONS)"
+
+$(TOP_STAMPS)/cts.sum: FORCE $(TOP_VIEW_FILES)
+	@flow/common/stamp.sh $@ flow/top/cts.tcl flow/top/clock.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_VIEW_FILES) \
+	  -s "$(TOP_TOOL_VERSIONS)"
+
+$(TOP_STAMPS)/route.sum: FORCE $(TOP_VIEW_FILES)
+	@flow/common/stamp.sh $@ flow/top/route.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) -s "$(TOP_TOOL_VERSIONS)"
+
+$(TOP_STAMPS)/final.sum: FORCE
+	@flow/common/stamp.sh $@ flow/top/final.tcl flow/top/clock.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) -s "$(TOP_TOOL_VERSIONS)"
+
+$(TOP_STAMPS)/eco.sum: FORCE
+	@flow/common/stamp.sh $@ flow/top/eco.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) -s "$(TOP_TOOL_VERSIONS)"
 
 # Stages
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum $(LIB_CACHE)/.unpacked
@@ -91,5 +123,39 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb $(TOP_STAMPS)/place.sum
 	@echo "placement: jam_top, log in $(TOP_LOGS)/place.log"
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_LOGS)/place.log 2>&1
 	@grep "^place:" $(TOP_LOGS)/place.log
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_STAMPS)/cts.sum
+	@echo "clock tree: jam_top, log in $(TOP_LOGS)/cts.log"
+	$(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/cts.log 2>&1
+	@grep -E "^(cts|clock table|branch|jam_|u_|top |insertion|skew)" $(TOP_LOGS)/cts.log
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb $(TOP_STAMPS)/route.sum
+	@echo "routing: jam_top, log in $(TOP_LOGS)/route.log"
+	$(TOP_OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/route.log 2>&1
+	@grep "^route" $(TOP_LOGS)/route.log
+
+# Final database, netlist and DEF, then the GDS with the partitions' layouts merged in
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(TOP_STAMPS)/final.sum
+	@echo "final: jam_top, log in $(TOP_LOGS)/final.log"
+	$(TOP_OPENROAD) flow/top/final.tcl > $(TOP_LOGS)/final.log 2>&1
+	@grep "^final" $(TOP_LOGS)/final.log
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.py $(TOP_GDS_FILES)
+	@echo "gds: jam_top, log in $(TOP_LOGS)/gds.log"
+	taskset -c $(TOP_CPUS) $(TOP_PYTHON) flow/top/gds.py --def $(TOP_BUILD)/final.def --top jam_top $(TOP_GDS_ARGS) \
+	  --out $@ > $(TOP_LOGS)/gds.log 2>&1 || { tail -5 $(TOP_LOGS)/gds.log; exit 1; }
+	@grep "^gds" $(TOP_LOGS)/gds.log
+
+# Scripted ECO on the routed database, in a folder of its own
+$(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/eco.sum
+	@mkdir -p $(TOP_BUILD)/eco
+	@echo "eco: jam_top, log in $(TOP_LOGS)/eco.log"
+	$(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/eco.log 2>&1
+	@grep "^eco" $(TOP_LOGS)/eco.log
+
+$(TOP_BUILD)/eco/final.gds: $(TOP_BUILD)/eco/final.odb flow/top/gds.py $(TOP_GDS_FILES)
+	taskset -c $(TOP_CPUS) $(TOP_PYTHON) flow/top/gds.py --def $(TOP_BUILD)/eco/final.def --top jam_top $(TOP_GDS_ARGS) \
+	  --out $@ > $(TOP_LOGS)/eco_gds.log 2>&1 || { tail -5 $(TOP_LOGS)/eco_gds.log; exit 1; }
+	@grep "^gds" $(TOP_LOGS)/eco_gds.log
 
 FORCE:

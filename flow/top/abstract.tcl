@@ -40,7 +40,9 @@ read_sdc $::env(PARTITION_SDC)
 # Time a built tree as propagated, and stand in for a missing one with the plan's 200 ps
 # The timing model's clock_tree_path values would otherwise come from the unbuffered clock and gated
 # nets (0 to 5.7 ns in the placed match), and the top's timer shifts every arc of the view by them.
-set planned_latency 200.0
+# The plan's figure is for the slow corner. A clock buffer is about 0.6 times as slow at the fast
+# corner, so the fast view takes 120 ps.
+set planned_latency [dict get {slow 200.0 typical 150.0 fast 120.0} $corner]
 if {$tree_built} {
   set_propagated_clock [all_clocks]
   puts "abstract: clock tree built, $clock_loads loads on clk, clocks propagated"

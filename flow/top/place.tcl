@@ -20,9 +20,11 @@ set_flow_dont_use
 set_wire_rc -signal -layers {M6 M7}
 set_wire_rc -clock -layers {M6 M7}
 
-# Split the combine logic between the two channels beside the match
-# A wirelength-only first placement orders the cells from west to east, and the cut falls where half
-# of their area lies on each side, since both channels have the same rows.
+# Split the combine logic between the channels
+# A wirelength-only first placement orders the cells from west to east. The match channels take up
+# to 55% of their rows, since repair, the clock tree and hold buffers fill about a third more. What
+# does not fit goes from the two ends of the order to the outer channels, half to each, and the
+# rest is cut where half of its area lies on each side of the match.
 set block [ord::get_db_block]
 global_placement -skip_nesterov_place
 foreach gap [strip_gaps [partition_halo]] {
@@ -39,14 +41,40 @@ foreach inst [$block getInsts] {
   set free_area [expr {$free_area + $area}]
 }
 set rows [expr {[row_area {*}[lrange $gap_of(channel_1_match) 1 2]] + [row_area {*}[lrange $gap_of(channel_match_2) 1 2]]}]
-puts [format "place: %.0f um2 of combine logic in %.0f um2 of rows beside the match, %.1f%%" \
+puts [format "place: %.0f um2 of combine logic for %.0f um2 of rows beside the match, %.1f%%" \
   $free_area $rows [expr {100.0 * $free_area / $rows}]]
+set free_cells [lsort -integer -index 1 $free_cells]
+set overflow [expr {max(0.0, $free_area - 0.55 * $rows) / 2}]
+set outer_west_cells {}
+set outer_west_area 0.0
+while {$outer_west_area < $overflow} {
+  lassign [lindex $free_cells 0] inst x area
+  lappend outer_west_cells $inst
+  set outer_west_area [expr {$outer_west_area + $area}]
+  set free_cells [lrange $free_cells 1 end]
+}
+set outer_east_cells {}
+set outer_east_area 0.0
+while {$outer_east_area < $overflow} {
+  lassign [lindex $free_cells end] inst x area
+  lappend outer_east_cells $inst
+  set outer_east_area [expr {$outer_east_area + $area}]
+  set free_cells [lrange $free_cells 0 end-1]
+}
+foreach {name cells} [list outer_west $outer_west_cells outer_east $outer_east_cells] {
+  set group [$block findGroup $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+}
+puts [format "place: %.0f and %.0f um2 of combine logic into the outer channels" $outer_west_area $outer_east_area]
+set rest [expr {$free_area - $outer_west_area - $outer_east_area}]
 set west_cells {}
 set east_cells {}
 set west_area 0.0
-foreach cell [lsort -integer -index 1 $free_cells] {
+foreach cell $free_cells {
   lassign $cell inst x area
-  if {$west_area + $area / 2 <= $free_area / 2} {
+  if {$west_area + $area / 2 <= $rest / 2} {
     lappend west_cells $inst
     set west_area [expr {$west_area + $area}]
   } else {
