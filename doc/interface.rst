@@ -127,8 +127,11 @@ Concurrent requests
      - the read goes first; the write waits in a one-entry buffer and is written in the next cycle,
        which never holds a read because reads are at least two cycles apart; a read of a record that
        is still in the pipeline or in the buffer takes it from the bypass
-   * - replay of a flit whose record write is still in flight
-     - the read returns the in-flight record (bypass), so the replay sees the record as if written
+   * - flit whose number was read fewer than 9 cycles before
+     - its record is taken as not valid, and the flit counts as a replay processed live (Function,
+       Jam log and replay)
+   * - flit whose number was read 9 cycles before or earlier, with that record still in flight
+     - the read returns the in-flight record (bypass), so the flit sees the record as if written
    * - configuration write against a compare of the same rule
      - no conflict: compares use the active version, writes go to the inactive one
    * - commit in flit ``n``

@@ -160,7 +160,8 @@ For a good, locked flit with number ``s`` the carry state is chosen in this orde
 #. otherwise the flit is unframed: it is not rewritten, and its record (if written) is not valid.
 
 The first flit after reset is the first flit whose start the top sees after reset, whatever its
-kind. An ``rx_sds`` on any later flit, after a retrain, gives no carry, because the link keeps its
+kind. When the groups disagree on that flit's start beat, whether a later flit counts as the first
+is left free. An ``rx_sds`` on any later flit, after a retrain, gives no carry, because the link keeps its
 sequence numbers and a TLP can continue across the retrain. Neither carry is cleared by an
 unframed flit, a failed flit or a loss of lock. Each is cleared by reset, and when the number it
 applies to falls 512 or more behind ``E``. A link that starts afresh is reset by the exerciser
@@ -295,8 +296,8 @@ with number ``s`` and ``d = (E - s) mod 1024``:
        the flit is unframed). The skipped range then starts at ``s + 1``
    * - ``W > 0``, ``d`` from 1 to 511, ``s`` a higher skipped number
      - replay
-     - passed untouched, nothing logged, and a message in it is neither applied nor refused. The
-       receiver cannot take it before the lower skipped numbers
+     - passed untouched, nothing logged, and a message in it is neither applied nor refused. It
+       raises trigger bit 15 alone. The receiver cannot take it before the lower skipped numbers
 
 The skipped range is one range from its lowest to its highest number. A later jump extends it up to
 the number below the new flit. It is dropped when its lowest number falls 512 or more behind ``E``.
@@ -310,7 +311,9 @@ every record written before reset out of use.
 The log is read in pipeline cycle 11 and the record is complete and written in cycle 20 (see
 Pipeline). A flit whose number equals that of a flit read fewer than 9 cycles before takes its
 record as not valid, because the earlier flit's record is not complete yet. It is counted as a
-replay (trigger bit 15) and processed live. A replay over the link always comes later than that,
+replay (trigger bit 15) and processed live, so a configuration message in it is applied if it is
+framed. Every flit whose start was taken counts as read, with the number in its received field,
+whether it was locked, failed or wrote a record. A replay over the link always comes later than that,
 because its nak crosses the other direction's jammer first.
 
 A record of 32 bits is kept for each of the 1,024 numbers, in bank ``s[1:0]`` at address
