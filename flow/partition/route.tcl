@@ -20,7 +20,13 @@ if {![grt::have_routes]} {
 # repair_antennas to do. check_antennas runs after detailed routing and its count is reported.
 
 # Route in detail on M2 to M5
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+# DROUTE_END_ITER stops the router after that many passes, which leaves markers, for a trial
+# database when a full run does not fit the time at hand.
+set iteration_option {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set iteration_option [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$iteration_option
 set drc_count 0
 if {[file exists $report_dir/route_drc.rpt]} {
   set channel [open $report_dir/route_drc.rpt]
