@@ -312,8 +312,8 @@ The log is read in pipeline cycle 11 and the record is complete and written in c
 Pipeline). A flit whose number equals that of a flit read fewer than 9 cycles before takes its
 record as not valid, because the earlier flit's record is not complete yet. It is counted as a
 replay (trigger bit 15) and processed live, so a configuration message in it is applied if it is
-framed. Every flit whose start was taken counts as read, with the number in its received field,
-whether it was locked, failed or wrote a record. A replay over the link always comes later than that,
+framed. Every flit whose start all four groups show in one beat counts as read, with the number
+in its received field, whether it was locked, failed or wrote a record. A replay over the link always comes later than that,
 because its nak crosses the other direction's jammer first.
 
 A record of 32 bits is kept for each of the 1,024 numbers, in bank ``s[1:0]`` at address
