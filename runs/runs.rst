@@ -88,7 +88,58 @@ and DRC counts do not exist yet.
      -
      -
      -
-     - views written from the placed partitions (P1, P2); cause of the setup miss not yet read
+     - views written from the placed partitions (P1, P2); the views held the unbuffered clock nets
+       as insertion delay (:doc:`top_placed_setup`)
+   * - P2a
+     - match
+     - placement
+     - -69.4
+     - -38.8
+     -
+     -
+     -
+     -
+     - select, version and marker copies; 74,165 cells at synthesis
+   * - P2b
+     - match
+     - placement
+     - -57.5
+     - -7.6
+     -
+     -
+     -
+     -
+     - flat message pick, shared select, edge markers; 69,978 cells
+   * - P2c
+     - match
+     - placement
+     - -156.4
+     - -114.0
+     -
+     -
+     -
+     -
+     - a version copy per DW, withdrawn; 70,452 cells
+   * - P2d
+     - match
+     - placement
+     - -135.5
+     - -85.0
+     -
+     -
+     -
+     -
+     - P2b with the replay rules M1 to M7; 69,624 cells
+   * - P2e
+     - match
+     - placement
+     - -69.7
+     - -18.8
+     -
+     -
+     -
+     -
+     - P2d with the replay ages from s + 1; 69,656 cells
    * - B1
      - top
      - bench, coverage, mutants
