@@ -929,9 +929,17 @@ def run_reset():
 
     # Minimum reset in mid-traffic, first beat taken starts a flit without rx_sds
     first = case.reset_into(4, RANDOM[0].random)
+
+    # Open the flit with a rule that hits every TLP and its commit. Framed from carry 0, it would
+    # null the stream after it, so the missing rx_sds must keep both messages unapplied.
+    link.discard()
+    link.add(config_write(0, framing.FIELD_CONTROL, 1 | NULL << 1 | 1 << 7))
+    link.add(config_commit())
+    link.add(quiet_tlp(rng))
+    link.pad_to(0)
     start = case.new(at=first)
     case.expect(start, "first flit after reset is locked, and without rx_sds it is unframed", locked=True,
-                kind="new", source="unframed", rewritten=False)
+                kind="new", source="unframed", rewritten=False, trig=0)
     for start in case.traffic(4, busy_tlp):
         case.expect(start, "stream after reset is unframed", source="unframed", rewritten=False, trig=0)
     case.drain()
