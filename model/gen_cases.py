@@ -641,6 +641,17 @@ def run_config():
         case.message_flit(words, quiet_tlp)
         start = case.drain()[0]
         case.expect(start, what, trig=1 << TRIG_CONFIG, rewritten=False)
+
+    # Refuse unknown fields in compare lane 7 of both halves while writes are still allowed, since
+    # the write lockout after a commit refuses them anyway
+    for position, field in ((22, 12), (54, 15)):
+        link.pad_to(0)
+        link.pad_to(position)
+        link.add(config_write(1, field, 0xFFFFFFFF))
+        link.add(quiet_tlp(rng))
+        start = case.drain()[0]
+        case.expect(start, "unknown field %d at DW %d" % (field, position), trig=1 << TRIG_CONFIG,
+                    rewritten=False)
     link.pad_to(55)
     link.add(config_write(0, framing.FIELD_REPLACE_VALUE, 0x0000F0F0))
     link.add(quiet_tlp(rng))
