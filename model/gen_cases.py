@@ -1309,7 +1309,10 @@ def run_rules():
         messages.append(config_write(rule, framing.FIELD_CONTROL, control))
         masks = [1 << 18 | 1 << (10 + rule), 1 << 18, 1 << 18, 1 << 18]
         messages += [config_write(rule, 4 + word, mask) for word, mask in enumerate(masks)]
-    place(messages, first=30)
+
+    # Start at DW 32, so that rule 0's control has its data in DW 36, the one DW of the first half
+    # that the last copy of the lane select serves
+    place(messages, first=32)
 
     # Commit alone in compare lane 13, the third lane of the second group
     place([config_commit()], first=39)
