@@ -594,6 +594,26 @@ def run_replay():
     case.require("R7 records 1,024 back hold rewrites", stale_records)
     link.sequence = (expected + 7) % 1024
     case.drain()
+
+    # Jump 511 ahead, so that the skipped range from the loss of lock falls 512 behind E and is
+    # dropped. Replays inside the old range then repeat the records of the previous lap.
+    origin = link.sequence
+    link.sequence = (origin + 511) % 1024
+    link.add(quiet_tlp(rng))
+    link.pad_to(0)
+    far = case.new(gap=1)
+    case.expect(far, "jump of 511 drops the skipped range", kind="jump", source="unframed", rewritten=False)
+    numbers = [(origin + 508 + i) % 1024 for i in range(3)]
+    firsts = {number: flit["start"] for flit in case.schedule.flits for number in numbers
+              if flit["number"] == number and flit["start"] < far}
+    lap = []
+    for number in numbers:
+        lap.append(case.resend(number))
+        case.expect(lap[-1], "replay of %d from the previous lap" % number, kind="replay", record="valid",
+                    source="log")
+        case.compare(firsts[number], lap[-1])
+    case.require("a replay from the previous lap is rewritten", lambda r: any(
+        f.outgoing is not None for f in r.flits if f.start in lap))
     case.reopen(REPLAY.rules())
     fresh = case.traffic(12, REPLAY.busy)
     case.require("R7 rewrites resume after a reset and rx_sds", lambda r: any(
