@@ -61,22 +61,27 @@ module jam_slice_replace_table #(
   // Writes to rules beyond the table are dropped
   assign write = cfg_valid_q & ({1'b0, cfg_rule_q} < RULE_LIMIT);
 
-  // Version 0
+  // Version 0, cleared at reset with the gate open
   jam_clock_gate u_gate_0 (
     .clk(clk),
-    .enable(write & ~cfg_version_q),
+    .enable((write & ~cfg_version_q) | reset),
     .scan_en(scan_en),
     .gated_clk(version_0_clk)
   );
 
   always @(posedge version_0_clk) begin : write_0
     integer entry;
-    for (entry = 0; entry < RULES; entry = entry + 1) begin
-      if (cfg_rule_q == entry[3:0] && !cfg_field_q) begin
-        value_0[32*entry +: 32] <= cfg_data_q;
-      end
-      if (cfg_rule_q == entry[3:0] && cfg_field_q) begin
-        mask_0[32*entry +: 32] <= cfg_data_q;
+    if (reset) begin
+      value_0 <= {32*RULES{1'b0}};
+      mask_0 <= {32*RULES{1'b0}};
+    end else begin
+      for (entry = 0; entry < RULES; entry = entry + 1) begin
+        if (cfg_rule_q == entry[3:0] && !cfg_field_q) begin
+          value_0[32*entry +: 32] <= cfg_data_q;
+        end
+        if (cfg_rule_q == entry[3:0] && cfg_field_q) begin
+          mask_0[32*entry +: 32] <= cfg_data_q;
+        end
       end
     end
   end
@@ -84,19 +89,24 @@ module jam_slice_replace_table #(
   // Version 1
   jam_clock_gate u_gate_1 (
     .clk(clk),
-    .enable(write & cfg_version_q),
+    .enable((write & cfg_version_q) | reset),
     .scan_en(scan_en),
     .gated_clk(version_1_clk)
   );
 
   always @(posedge version_1_clk) begin : write_1
     integer entry;
-    for (entry = 0; entry < RULES; entry = entry + 1) begin
-      if (cfg_rule_q == entry[3:0] && !cfg_field_q) begin
-        value_1[32*entry +: 32] <= cfg_data_q;
-      end
-      if (cfg_rule_q == entry[3:0] && cfg_field_q) begin
-        mask_1[32*entry +: 32] <= cfg_data_q;
+    if (reset) begin
+      value_1 <= {32*RULES{1'b0}};
+      mask_1 <= {32*RULES{1'b0}};
+    end else begin
+      for (entry = 0; entry < RULES; entry = entry + 1) begin
+        if (cfg_rule_q == entry[3:0] && !cfg_field_q) begin
+          value_1[32*entry +: 32] <= cfg_data_q;
+        end
+        if (cfg_rule_q == entry[3:0] && cfg_field_q) begin
+          mask_1[32*entry +: 32] <= cfg_data_q;
+        end
       end
     end
   end
