@@ -246,8 +246,16 @@ The models needed these rules, which the specification left open.
    * - a message in a pass that is passed untouched as a higher skipped number
      - it is neither applied nor refused on that pass
 
-A known limit remains. When the first flit after reset fails or is lost, no later flit can give the
-jammer a carry, so nothing is rewritten until the next reset.
+Two known limits remain. When the first flit after reset fails or is lost, no later flit can give
+the jammer a carry, so nothing is rewritten until the next reset.
+
+The skipped range is dropped when its lowest number falls 512 behind ``E``, while its higher
+numbers can still lie within the window. After a jump of 511, a replay of such a number reads the
+record of the previous lap, or one written before a reset, and repeats it. The model cannot reach
+this, because its transmitter window of three flits allows no jump as long as half the number
+space. The ``replay`` run shows it as the rule stands (a jump of 511 and replays of three numbers
+from inside the dropped range). Dropping the range when its highest number falls 512 behind ``E``
+would close the gap, but that rule has not been model-checked and is not made.
 
 Cases for the testbench
 -----------------------
