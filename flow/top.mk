@@ -16,6 +16,7 @@ TOP_THREADS ?= 4
 TOP_CPUS ?= 0-3
 TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_ABC_DELAY ?= 800
+TOP_DROUTE_ITERATIONS ?= 64
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) rtl/common/jam_clock_gate.v rtl/common/jam_reset_sync.v
 TOP_SDC_FUNC := constraints/jam_top.func.sdc
 TOP_SDC_SHIFT := constraints/jam_top.shift.sdc
@@ -38,7 +39,7 @@ PARTITION_ODB_jam_match ?= build/jam_match/placed.odb
 VIEWS_jam_slice ?= $(if $(wildcard build/jam_slice/views/jam_slice.lef),build/jam_slice/views,$(TOP_VIEWS))
 VIEWS_jam_match ?= $(if $(wildcard build/jam_match/views/jam_match.lef),build/jam_match/views,$(TOP_VIEWS))
 
-export TOP_BUILD TOP_VIEWS TOP_ABC_DELAY TOP_SDC_FUNC TOP_SDC_SHIFT VIEWS_jam_slice VIEWS_jam_match
+export TOP_BUILD TOP_VIEWS TOP_ABC_DELAY TOP_DROUTE_ITERATIONS TOP_SDC_FUNC TOP_SDC_SHIFT VIEWS_jam_slice VIEWS_jam_match
 
 # OpenROAD runs pinned to its own cores, with its log beside the stage
 TOP_OPENROAD = LEVEL=jam_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
@@ -94,7 +95,8 @@ $(TOP_STAMPS)/cts.sum: FORCE $(TOP_VIEW_FILES)
 	  -s "$(TOP_TOOL_VERSIONS)"
 
 $(TOP_STAMPS)/route.sum: FORCE $(TOP_VIEW_FILES)
-	@flow/common/stamp.sh $@ flow/top/route.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) -s "$(TOP_TOOL_VERSIONS)"
+	@flow/common/stamp.sh $@ flow/top/route.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) \
+	  -s "$(TOP_DROUTE_ITERATIONS) $(TOP_TOOL_VERSIONS)"
 
 $(TOP_STAMPS)/final.sum: FORCE
 	@flow/common/stamp.sh $@ flow/top/final.tcl flow/top/clock.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) -s "$(TOP_TOOL_VERSIONS)"

@@ -1,0 +1,119 @@
+# Top-level routing
+
+source flow/common/session.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/top/session.tcl
+
+read_views {slow fast}
+read_partition_views {slow fast} 0
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_flow_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [list 20 [expr {int(ceil([[$block getDieArea] dy] / double($dbu)))}]]
+
+# Route signals and clocks on M2 to M7
+# M1 holds the cells' pins and rails. Over a partition its abstract blocks M1 to M5, so every
+# crossing runs on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Give the trunk double spacing on M6 and M7
+# The layers' width table allows 0.032 um and then 0.16 um, so the width stays at the minimum.
+create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^(clk|trunk_.*_clk)$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "route: $trunk_nets trunk nets at double spacing"
+
+# Hold back a quarter of the channel layers' capacity for detailed routing
+# M6 and M7 carry every crossing over the partitions, whose stacked supply vias already take a fifth
+# of their tracks, so they keep all the rest.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# Route globally
+# Congestion that is left is reported, and detailed routing shows what it costs.
+set start [clock seconds]
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt \
+  -verbose
+puts "route: global route took [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_top_slack groute_before_repair
+
+# Repair setup, then hold, on global-route parasitics
+set start [clock seconds]
+repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+  set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports $port]
+}
+# Leave hold from the RX ports and to the TX ports out of the repair. Those ports
+# abut the slices' pins with no logic of the top between, and each slice holds its own pins
+# against the mean clock arrival. A buffer there would stand in a channel, far from both pins.
+set_false_path -hold -from [get_ports {rx*}]
+set_false_path -hold -to [get_ports {tx*}]
+# A hold repair that runs out of buffers stops with RSZ-0060. Its figures are reported below
+# and judged at sign-off, so the stage goes on to write them.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+  puts "route: hold repair stopped: $message"
+}
+foreach port {scan_en test_mode} {
+  set_case_analysis 0 [get_ports $port]
+}
+unset_path_exceptions -hold -from [get_ports {rx*}]
+unset_path_exceptions -hold -to [get_ports {tx*}]
+puts "route: repair took [expr {[clock seconds] - $start}] s"
+
+# Legalize the repairs in their channels and route their nets again
+global_route -start_incremental
+global_connect
+move_into_channels
+detailed_placement -max_displacement $reach
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage groute
+report_top_slack groute
+write_db $build_dir/grouted.odb
+
+# The kit's technology LEF has no antenna rules and the library no diode, so repair_antennas has
+# nothing to do. check_antennas runs after detailed routing and its count is reported.
+
+# Route in detail
+set start [clock seconds]
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter $::env(TOP_DROUTE_ITERATIONS) -verbose 1
+puts "route: detailed route took [expr {[clock seconds] - $start}] s"
+set drc_count 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set channel [open $report_dir/route_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set antenna_count [check_antennas -report_file $report_dir/route_antennas.txt]
+
+# Fill the rows
+filler_placement [list FILLER_ASAP7_75t_$main_suffix FILLERxp5_ASAP7_75t_$main_suffix]
+global_connect
+check_placement -verbose
+
+set channel [open $report_dir/route.txt w]
+puts $channel "drc_markers $drc_count"
+puts $channel "antenna_violations $antenna_count"
+close $channel
+puts "route: $drc_count DRC markers, $antenna_count antenna violations"
+
+write_db $build_dir/routed.odb
+puts "route: wrote $build_dir/routed.odb"

@@ -1,0 +1,105 @@
+Top-level clock trunk and routing
+=================================
+
+This run (P6) took the top from placement through its own clock trunk and into routing, on the
+views of the placed partitions with their stand-in clock trees (see :doc:`top_placed_setup`). The
+partitions' routed views did not exist yet, so every figure below is an estimate. OpenROAD ran on 3
+threads.
+
+Placement
+---------
+
+The first placements filled the west match channel to 91 to 95% of its rows, and the clock tree
+could not legalize there (``DPL-0016``). The match channels now take at most 55% of their rows of
+combine logic before repair, and the rest goes to the outer channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Before the cap
+     - Placed (P6)
+     - After the clock tree
+   * - ``channel_0_1``
+     - 32.4%
+     - 49.8%
+     - 54.6%
+   * - ``channel_1_match``
+     - 95.3%
+     - 82.4%
+     - 85.7%
+   * - ``channel_match_2``
+     - 88.3%
+     - 76.1%
+     - 81.5%
+   * - ``channel_2_3``
+     - 22.7%
+     - 37.5%
+     - 42.9%
+
+The first global route found an unbuffered net of 1,959 pins (``GRT-0281``): ``scan_en``, which
+the functional constraints hold constant, so ``repair_design`` had left it, as it had every
+``scan_in``. Placement now times the test inputs during that repair.
+
+Clock trunk
+-----------
+
+The first trunk, on views whose clock pins carried the whole unbuffered clock net, reached the
+match's pin at 1,247 ps. A first balance that added one buffer per round chased its own target to
+1,747 ps with 353 buffers. Two faults inside the top then showed: the combine split had left clock
+gates on the other side of the match from their registers (``u_crc_parity.u_gate_fold`` drove a
+root 240 um away, 442 ps and 716 ps of slew), and the gated registers arrived up to 136 ps after the
+ungated ones. The gates are now copied into each channel that holds their registers, each channel
+has separate leaf roots for its gates and its other registers, and the balance counts its buffers
+from the deficit.
+
+::
+
+   branch      flops  slow_min  slow_max slow_mean  fast_min       pin
+   u_slice0        1     442.8     442.8     442.8     251.8     242.8
+   u_slice1        1     469.1     469.1     469.1     252.0     269.1
+   u_match         1     457.9     457.9     457.9     250.3     257.9
+   u_slice2        1     446.5     446.5     446.5     240.6     246.5
+   u_slice3        1     457.9     457.9     457.9     257.1     257.9
+   top          1923     432.2     471.7     452.5     207.8
+   insertion_ps 471.7
+   skew_ps 39.5
+
+The partitions' rows count their stand-in 200 ps behind the pin. Partition pins arrive at 243 to
+269 ps against the plan's 250 ps. 63 delay buffers balance the branches.
+
+Timing after the tree
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS (slow, fast)
+     - Note
+   * - placement (ideal clocks)
+     - -255.5 ps
+     - -262.5 ps
+     - -12.5, -46.4 ps
+     - hold on RX pins of the placed slices
+   * - clock tree, repaired
+     - -291.9 ps
+     - -441.9 ps
+     - -95.4, -68.9 ps
+     - 1,024 hold buffers; hold misses are all RX pins of the slices
+
+The setup miss is one cone, the check-CRC result into ``crc_ok``. Its gates were split between
+channels by the wirelength-only placement, so the path crosses the match five times, about 100 ps
+each time, and ``repair_timing`` stops at -287 ps (``RSZ-0062``). The hold misses that remain are
+from the RX ports into the slices. Those ports abut the slices' pins, and hold there is each
+slice's own, so the top's hold repair leaves them out. The placed slices have not repaired their
+input hold yet, and their stand-in latency sets the figure.
+
+Routing
+-------
+
+Global routing with a quarter of every layer held back found congestion over the partitions,
+where M6 carries every east-west crossing, and did not converge in 15 extra passes (45 s each).
+M6 and M7 now keep all their capacity, and global routing goes on with the congestion that is left.
