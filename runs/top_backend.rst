@@ -101,5 +101,29 @@ Routing
 -------
 
 Global routing with a quarter of every layer held back found congestion over the partitions,
-where M6 carries every east-west crossing, and did not converge in 15 extra passes (45 s each).
-M6 and M7 now keep all their capacity, and global routing goes on with the congestion that is left.
+where M6 carries every east-west crossing, and had not converged after 15 extra passes of about
+45 s each. A single pass that was allowed to end congested reported its spots (the report stops at
+10,000) over all three kinds of partition, for example:
+
+::
+
+   srcs: net:part_tx_crc\[96\] net:part_tx_crc\[97\] net:part_tx_crc\[98\] net:part_tx_crc\[99\] net:net9962
+   bbox = (213.7500, 87.2100) - (214.3200, 87.7800) on Layer -
+   srcs: net:_09232_ net:hdr_data\[815\] net:hdr_data\[919\] net:hdr_data\[945\] net:hdr_data\[963\] ...
+   bbox = (629.2800, 54.7200) - (629.8500, 55.2900) on Layer -
+
+M6 and M7 then kept all their capacity. Twenty passes still left congestion, the router dropped
+the trunk's rule on ``clk`` (``GRT-0273``) and started twenty more. The run was stopped there, at
+about 45 minutes of global routing, so this run reached no routed database, no overflow figure
+and no DRC count. The cap on the match channels sends part of the combine logic to the outer
+channels, which adds crossings over slices 1 and 2, and that is the first thing to weigh against
+the channels' fill.
+
+What failed or was not run
+--------------------------
+
+- Setup misses by 292 ps on the ``crc_ok`` cone (three endpoints), a placement fault of the top.
+- Global routing did not converge, so detailed routing, fill, the final database, the GDS merge,
+  the ECO and the sign-off run were not reached.
+- The partitions' routed views were not there, so the clock balance and all timing rest on the
+  stand-in 200 ps (120 ps at the fast corner) inside each partition.
