@@ -153,7 +153,14 @@ write_db $build_dir/global.odb
 # along the whole channel to make room, and across it.
 set start [clock seconds]
 estimate_parasitics -placement
+# Time the test inputs during the repair, which leaves a constant net unbuffered. scan_en reaches
+# every flop of the top, and scan_in crosses the strip to the slices' chains.
+free_test_controls core_clk
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk 0 [get_ports {scan_in[*]}]
 repair_design
+hold_test_controls
+set_case_analysis 0 [get_ports {scan_in[*]}]
 global_connect
 move_into_channels
 set reach [list 20 [expr {int(ceil([[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])))}]]
