@@ -80,8 +80,8 @@ Timing after the tree
      - Hold WNS (slow, fast)
      - Note
    * - placement (ideal clocks)
-     - -255.5 ps
-     - -262.5 ps
+     - -256.1 ps
+     - -261.2 ps
      - -12.5, -46.4 ps
      - hold on RX pins of the placed slices
    * - clock tree, repaired
