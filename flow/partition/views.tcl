@@ -17,7 +17,7 @@ read_spef $build_dir/final.spef
 # write_timing_model counts a driver's delay into every arc, which would hide hold at the top.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
-  puts "views: left out set_driving_cell $args"
+  puts "views: left out a set_driving_cell of the SDC"
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
