@@ -112,10 +112,11 @@ where M6 carries every east-west crossing, and had not converged after 15 extra 
    srcs: net:_09232_ net:hdr_data\[815\] net:hdr_data\[919\] net:hdr_data\[945\] net:hdr_data\[963\] ...
    bbox = (629.2800, 54.7200) - (629.8500, 55.2900) on Layer -
 
-M6 and M7 then kept all their capacity. Twenty passes still left congestion, the router dropped
-the trunk's rule on ``clk`` (``GRT-0273``) and started twenty more. The run was stopped there, at
-about 45 minutes of global routing, so this run reached no routed database, no overflow figure
-and no DRC count. The cap on the match channels sends part of the combine logic to the outer
+M6 and M7 then kept all their capacity. Twenty passes still left congestion. The router then
+dropped the trunk's spacing rule from one net after another (``GRT-0273`` on ``clk``, then on
+``trunk_root_east_clk``) and started twenty more passes after each. The run was stopped there, after
+46 minutes of global routing, so it reached no routed database, no overflow figure and no DRC
+count. The cap on the match channels sends part of the combine logic to the outer
 channels, which adds crossings over slices 1 and 2, and that is the first thing to weigh against
 the channels' fill.
 
