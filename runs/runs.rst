@@ -140,6 +140,26 @@ and DRC counts do not exist yet.
      -
      -
      - P2d with the replay ages from s + 1; 69,656 cells
+   * - P5
+     - top
+     - placement
+     - -41.8
+     - -0.05
+     - -12.5 (SS), -19.7 (FF)
+     -
+     -
+     -
+     - views with a stand-in tree of 200 ps in each placed partition; ``scan_out`` gets no time outside the block in ``func`` (:doc:`top_placed_setup`)
+   * - P6
+     - top
+     - clock tree
+     - -291.9
+     - -0.44
+     - -95.4 (SS), -68.9 (FF), RX pins only
+     -
+     -
+     -
+     - insertion 471.7 ps, skew 39.5 ps across the hierarchy, 1,024 hold buffers; the ``crc_ok`` cone crosses the match five times; global routing stopped after 46 min without converging (:doc:`top_backend`)
    * - B1
      - top
      - bench, coverage, mutants
