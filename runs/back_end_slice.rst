@@ -135,3 +135,42 @@ The skew measured on the extracted wires (176 ps) is more than twice the 75 ps e
 tree, which shows that the trimming, done on placement estimates at the slow corner alone, does not
 hold once the clock nets are routed. The worst setup paths remain the ``cfg_data`` port registers
 and the worst hold paths ``scan_in`` and the ``cfg_data`` and ``act_*`` port registers.
+
+Sign-off run
+------------
+
+``signoff run signoff/jam_slice.toml -j 8 --out build/signoff/jam_slice.full`` was run on the trial
+database above (``final.odb`` and ``final.gds`` made from ``routed_with_markers.odb``). It ended
+``SIGNOFF FAIL`` with 19 checks passed, among them equiv, structure, crossings, bench, coverage,
+mutants, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power (73.1 mW)
+and ir (0.53% against 0.75%, fed at the 58 M5 pin shapes of each rail). The failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - routing, drc, lvs
+     - 10,957 router markers; M4 bends and spacing among others; 525 shorts
+     - detailed routing stopped after two passes
+   * - slack
+     - setup -209 ps at SS (194 endpoints), hold -45 ps at FF (160 endpoints)
+     - ``cfg_data`` port registers between hold buffers and the 200 ps budget; ``scan_in`` and port hold
+   * - clocks
+     - clock-pin slew 227 ps at TT (limit 60, 45 pins); port skew 67 ps at SS (limit 50, 5 registers)
+     - clock nets damaged by the unfinished routing, and the trimming done on estimates
+   * - electrical
+     - 290 slew misses at SS; 38 ports meet logic with no buffer
+     - no port buffers in the flow (``buffer_ports`` is now in the clock-tree stage, not yet rerun)
+   * - gatesim
+     - 0 of 24 runs; the synthesized netlist fails from a random start too (``tx_valid`` in cycle 3)
+     - not the back end: the same failure is on ``files.synth``
+   * - rtl
+     - 512 of 8,167 registers (``u_rewrite.u_table.mask_0`` and ``mask_1``) differ from the RTL
+     - not the back end: equiv proves the final netlist equal to the synthesized one
+   * - record
+     - no row for ``jam_slice`` in ``runs/signoff.csv``
+     - the run was not made with ``--record``
+
+The ECO stage, a converged detailed routing and the run after the port-buffer change were not made.

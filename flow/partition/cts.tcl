@@ -16,6 +16,9 @@ set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
+# Buffer every port but the clock, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Take the SRAM clock pins off the clock net
 # The tree builder would put them on a macro tree of their own, clocked apart from the flops.
 set sram_clocks [detach_macro_clocks $macro_master $macro_clock_pins]
