@@ -433,7 +433,7 @@ module jam_tb;
     integer group;
 
     clk = 1'b0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     rx_data = 1024'd0;
     rx_control = 24'd0;
     loaded = 1'b0;
@@ -467,10 +467,13 @@ module jam_tb;
     loaded = 1'b1;
 
     // Apply line k just after edge k-1, and compare line k at the falling edge before edge k
+    // Drop rst_n after time 0, so that its fall reaches the synchronizer's asynchronous clear
+    // whatever value the simulator gave it at start
+    #(drive_ps / 1000.0);
     drive_line(0);
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
       if (cycle == 0)
-        #(half_ps / 1000.0);
+        #((half_ps - drive_ps) / 1000.0);
       else
         #((period_ps - half_ps - drive_ps) / 1000.0);
       compare_case(cycle);
