@@ -3,8 +3,8 @@ Runs
 
 Every run below was made on this machine with the flow in this repository, 8 threads for a
 partition and 4 for the top. Placement figures are at the slow corner (SS) with 5% derate and 30 ps
-uncertainty and ideal clocks, so hold is not meaningful yet. No run has reached routing, so overflow
-and DRC counts do not exist yet.
+uncertainty and ideal clocks, so hold is not meaningful there. Later stages have propagated clocks,
+and routed figures are from extracted parasitics. The DRC column counts the router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +160,26 @@ and DRC counts do not exist yet.
      -
      -
      - insertion 471.7 ps, skew 39.5 ps across the hierarchy, 1,024 hold buffers; the ``crc_ok`` cone crosses the match five times; global routing stopped after 46 min without converging (:doc:`top_backend`)
+   * - R1
+     - slice
+     - detailed routing, 2 passes
+     - -203.0
+     - -3.55
+     - -36 (SS), -45 (FF)
+     - 0
+     - 11,699
+     - 7,740
+     - clustered ungated flops, skew 75 ps after the tree and 176 ps extracted, 5.9% hold buffers, 57.9% utilization; GDS and views from this database; sign-off FAIL (:doc:`back_end_slice`)
+   * - C2
+     - match
+     - clock tree, stopped
+     - -135.5
+     - -85.0
+     - -300 before repair
+     -
+     -
+     -
+     - gated subtrees of unequal depth, flop skew 282 ps (506 to 789 ps); stopped in hold repair (:doc:`back_end_match`)
    * - B1
      - top
      - bench, coverage, mutants
@@ -182,5 +202,6 @@ and DRC counts do not exist yet.
      - 11 runs with ``rules``: every level passes lock, design, bench, coverage and mutants; top
        mutants 28 of 30 and 19 of 20 in control
 
-Records of the runs that decided something are in this folder: :doc:`trial_synthesis` and
-:doc:`placement`.
+Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
+:doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match` and
+:doc:`top_backend`.
