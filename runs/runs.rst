@@ -1,8 +1,8 @@
 Runs
 ====
 
-Every run below was made on this machine with the flow in this repository, 8 threads for a
-partition and 4 for the top. Placement figures are at the slow corner (SS) with 5% derate and 30 ps
+Every run below was made on this machine with the flow in this repository, on 2 to 8 pinned
+threads, which each record names. Placement figures are at the slow corner (SS) with 5% derate and 30 ps
 uncertainty and ideal clocks, so hold is not meaningful there. Later stages have propagated clocks,
 and routed figures are from extracted parasitics. The DRC column counts the router's markers.
 
