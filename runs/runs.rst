@@ -201,6 +201,18 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      -
      - 11 runs with ``rules``: every level passes lock, design, bench, coverage and mutants; top
        mutants 28 of 30 and 19 of 20 in control
+   * - B3
+     - all
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 runs with ``replay_rules``, pass at RTL from zero, all-ones and random starts; latency 34,
+       128 bytes a cycle; mutants top 28 of 30 and 19 of 20, match 30 of 30 and 17 of 20
+
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match` and

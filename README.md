@@ -12,58 +12,73 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 The picture is the placed top level with the partitions as abstracts, drawn by
 `scripts/layout_picture.py` from `build/jam_top/placed.odb`.
 
-This is the trial netlist: every level is synthesized at full size and placed on its designed
-floorplan. Clock trees, routing, GDS and a full sign-off run are not done yet, so nothing is
-signed off.
+The picture is the placed top level (run P4) with the partitions as abstracts, drawn by
+`scripts/layout_picture.py`. No level has a clean routed layout yet.
+
+Every level has been taken as far as the back end reached in its first full pass: the slice through
+detailed routing (stopped after two passes), GDS, hand-off views and a full `signoff run`; the match
+through its clock tree; the top through its clock tree. Nothing is signed off.
 
 ## Targets and measured results
 
-Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Figures at placement are from the slow corner (SS) with 5% derate and 30 ps
-uncertainty, before the clock tree, so they are estimates. The SRAMs have typical views only, so
-every figure that rests on them is an estimate.
+Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets, and from the
+slice's full sign-off run on R1. Timing is at the slow corner (SS) with 5% derate and 30 ps
+uncertainty unless a corner is named. The SRAMs have typical views only, and the top's figures rest
+on partition views with a stand-in clock tree, so those figures are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock, setup at SS | 1.0 GHz | slice WNS 0.0 ps, match WNS -291 ps [P1, P2]; top WNS 6.7 ps with placeholder partition views [P3], -1,684 ps with the placed partitions' views [P4] | match and top open |
-| TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B1] | met |
-| South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B1] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 43,870 at synthesis, RULES = 4 [S1] | over plan |
-| Cells, match | 20,000 planned, 40,000 ceiling | 65,571 logic cells (70,824 in all) at synthesis, RULES = 4 [S1] | over ceiling, open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice -209 ps after routing, sign-off [R1]; match -69.7 ps placed [P2e], -135.5 ps after its tree [C2]; top -291.9 ps after its tree [P6] | open |
+| Hold at SS and FF | 0 | slice -36 ps (SS), -45 ps (FF) [R1]; top -95.4 ps (SS), -68.9 ps (FF) on RX pins [P6]; match -300 ps before repair [C2] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | slice 285 ps mean inside the partition [R1]; top 471.7 ps [P6]; outer slices 611 and 619 ps in the own clock table on trial views | open |
+| Skew within a partition | 80 ps | slice 164 ps [R1]; match 282 ps [C2] | open |
+| Skew across the hierarchy | 100 ps | 39.5 ps at the partitions' pins [P6]; 238 ps spread of all sinks in the own clock table on trial views | open |
+| Hold buffers | 8% a partition, 10% the block | slice 5.9% [R1]; block 3.8% on trial views (the match had no hold repair) | slice met |
+| SLVT cells per level | 35% | slice 0.8% [R1]; match 4.8%, top 1.3% on trial views | met so far |
+| Static IR drop | 3% in all, slice share 0.75% | slice 0.53% [R1]; match and top not measured | slice met |
+| Utilization | 52% slice, 54% match | slice 58.3% after routing [R1]; match 55.3% placed [C2] | open |
+| Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
+| TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
+| South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 43,817 at synthesis, 49,039 placed after routing [R1] | over plan |
+| Cells, match | 20,000 planned, 40,000 ceiling | 69,656 at synthesis, `RULES` = 4 [P2e] | over ceiling, open |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,509 at synthesis [S1] | over plan |
-| Utilization, slice | 52% | 52.4% at placement [P1] | met |
-| Utilization, match | 54% | 56.7% at placement [P2] | open |
-| Channels between partitions | at most 12 um | 12.0 and 10.5 um [P3] | met |
-| SLVT cells per level | at most 35% | slice 0.4%, match 6.1% [P1, P2] | met so far |
-| Insertion delay, skew, hold buffers, IR drop | 595 ps, 80/100 ps, 8%/10%, 3% | not measured (no clock tree or routing yet) | open |
-| Line and branch coverage | 90% | passed at every level [B2] | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice and match passed [B2] | met |
+| Line and branch coverage | 90% | slice 100% and 95.3% [R1]; every level passes [B3] | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B3, R1] | met |
 
 ## Status
 
 What is closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table
-  (`doc/design_review.rst`).
+  (`doc/design_review.rst`). The replay rules hold the seven changes that the Murphi model found
+  (M1 to M7), in the specification, the RTL, the reference model and the bench, whose
+  `replay_rules` run checks each case.
 - The RTL of every level, the Python reference model (`model/`), the self-checking testbench
-  (`tb/`) with ten runs generated by the model, and the four-state reset check. The bench passes
-  every run through `signoff`.
-- The flow through placement at every level, with content stamps per stage.
+  (`tb/`) with twelve runs generated by the model, and the four-state reset check. Every run passes
+  at RTL from zero, all-ones and random starts.
+- The partition back end as make stages (clock tree, global and detailed routing, ECO, fill, GDS,
+  hand-off views), the top's stages through routing, `make signoff`, and the project's own checks
+  (`doc/signoff_scripts.rst`), each seen to fail on a bad input.
 
 What is open (each item with its figure stands in `signoff/pending`):
-- The replay Murphi model finds seven counterexamples (M1 to M7) to the specification's replay
-  rules. The models hold the proposed rule changes, but the RTL and the reference model still
-  implement the earlier rules (see Models of the replay rules in the specification).
-- The match partition maps to 65,571 logic cells at `RULES` = 4, above what the size check allows
-  (60,000, 1.5 times the 40,000 planned). Most of it is the DW holding registers that the gap tolerance needs,
-  the two rule versions and the compare lanes.
-- The match misses setup at placement by 291 ps. The top, timed with views written from the placed
-  partitions, misses by 1,684 ps, and the cause is not yet diagnosed.
-- Clock trees, routing, antenna repair, fill, GDS, the hand-off views and the full sign-off run.
+- Detailed routing of the slice did not converge in the time at hand. The GDS, views and sign-off
+  run of the slice come from a database stopped after two passes with 11,699 router markers, so
+  routing, DRC, LVS, slack, clocks and electrical fail there. That netlist also predates the
+  replace table's reset, so its `rtl` and `gatesim` checks fail until the slice is rebuilt.
+- The match's clock tree misses its skew limit by far (282 ps), because its gated subtrees differ
+  in depth, and its run stopped in hold repair. The match is not routed.
+- The top's global routing did not converge over the partitions, where M6 carries every east-west
+  crossing. Its setup misses by 292 ps on the `crc_ok` cone, which crosses the match five times.
+- The clock budget: the outer slices reach 611 and 619 ps on trial views against 595 ps, and the
+  match's tree alone takes about 550 ps.
+- The match maps to 69,656 cells at `RULES` = 4, above what the size check allows (60,000).
+- Flat timing and the clock table have run only on trial views and have not passed.
 - The strip is about 930 um long against the planned 600 um, because both partitions are larger
-  than planned. The outline is not frozen.
-- A rough static IR estimate of the placed slice (20% activity, not the sign-off analysis) gives
-  1.18% on VSS against the partition's share of 0.75%, at one rail segment beside an SRAM halo.
-- No signoff run has been made in full at any level, so no level is signed off. Only SIGNOFF PASS
-  at every level, with the project's own scripts passing, would sign the design off.
+  than planned. The outline is not frozen, and the RTL is not frozen.
+- After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
+  the previous lap's record (Models of the replay rules, Findings).
+- Only SIGNOFF PASS at every level, with the project's own checks passing, would sign the design
+  off. No level has it.
 
 ## Tools
 
@@ -90,7 +105,9 @@ Other targets:
 | Command | What it does |
 |---|---|
 | `make place LEVEL=jam_slice` | synthesis, floorplan, power grid, scan, placement of a partition |
-| `make -f flow/top.mk top-place` | the top level through placement, with the partitions' views |
+| `make final views LEVEL=jam_slice` | clock tree, routing, ECO, fill, GDS and the hand-off views of a partition |
+| `make -f flow/top.mk top-final` | the top level through routing, fill and GDS, with the partitions' views |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/gen_cases.py` | rewrites every bench case in `tests/cases/` |
 
