@@ -71,7 +71,11 @@ partitions' resets inactive, so the reset is controlled from ``rst_n`` during te
 Hand-off views
 --------------
 
-``make handoff`` builds the views of every level into ``build/handoff/``: GDS, LEF abstract,
-Liberty per corner, netlist, SPEF and SDC, and the clock table per partition instance. The views
-are built from the routed databases and are not committed. The status of each view is in the
-README.
+``make views LEVEL=jam_slice`` (and ``LEVEL=jam_match``) writes a partition's views into
+``build/LEVEL/views/``: the LEF abstract, Liberty at the slow, typical and fast corners (each
+written in a session with one corner loaded, from the constraints without a driving cell), GDS,
+netlist, SPEF and both constraint files. ``make -f flow/top.mk top-final`` builds the top's
+database, netlist and GDS with the partitions merged in. ``make signoff`` rebuilds all of them and
+writes the clock table per partition instance into ``build/own_checks/clock_table/``. The views are built from the
+routed databases and are not committed. Which views exist and what they rest on is in the README:
+so far only the slice's, written from a routing trial that did not converge.
