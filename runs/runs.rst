@@ -201,6 +201,17 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      -
      - 11 runs with ``rules``: every level passes lock, design, bench, coverage and mutants; top
        mutants 28 of 30 and 19 of 20 in control
+   * - G1
+     - slice
+     - synthesis, gate-level bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - the current RTL synthesized again: sign-off's ``gatesim`` passes all 12 runs on it from seeds
+       1 to 3 and all ones (the final netlist was not rebuilt)
    * - B3
      - all
      - bench, coverage, mutants
