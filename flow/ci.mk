@@ -1,12 +1,16 @@
 # Continuous integration
 
-CI_JOBS ?= 12
+CI_JOBS ?= 7
 CI_LEVELS := jam_slice jam_match jam_top
 
-.PHONY: ci ci-model ci-four-state ci-signoff ci-slice ci-floorplan ci-early
+.PHONY: ci ci-steps ci-model ci-four-state ci-signoff ci-slice ci-floorplan ci-early
 
-ci: ci-model ci-four-state ci-signoff ci-slice ci-floorplan ci-early
+# Run the sign-off checks beside the slice flow: 7 cores for signoff and 8 threads for OpenROAD
+ci:
+	$(MAKE) -j 4 --output-sync=line ci-steps
 	@echo "ci: every step passed"
+
+ci-steps: ci-model ci-four-state ci-signoff ci-slice ci-floorplan ci-early
 
 # reference model self-test
 ci-model:
@@ -41,7 +45,7 @@ ci-floorplan: ci-slice
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # constraints and taps before routing, every level
-ci-early: ci-slice
+ci-early: ci-floorplan
 	@echo "ci: early sign-off of the placed slice"
 	signoff run signoff/jam_slice.toml --early build/jam_slice/global.odb --out build/signoff/jam_slice.early
 	$(MAKE) synth LEVEL=jam_match
