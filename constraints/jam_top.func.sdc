@@ -41,9 +41,9 @@ set_output_delay {*}$outside -min 0 [get_ports {trig[*]}]
 # Hold the scan inputs low, as the tester does outside scan test. They enter on the west edge and
 # reach slice 3 across the whole strip, which no functional cycle allows.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-# Give scan_out no time outside the block. It carries no functional data and the tester samples it
-# only in shift mode, but slice 3's chains reach it across the whole strip from the east.
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+# Give scan_out 200 ps outside the block, half the functional budget. It carries no functional data
+# and the tester samples it only in shift mode, but slice 3's chains reach it across the whole strip.
+set_output_delay {*}$outside -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset

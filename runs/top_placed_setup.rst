@@ -65,8 +65,10 @@ routed partition is read with propagated clocks as it is.
 With correct views the scan outputs became the worst endpoints (``scan_out[25]``, -110.6 ps):
 slice 3's chains reach the west edge across the whole strip, and the functional constraints gave
 ``scan_out`` 400 ps outside the block. ``scan_out`` carries no functional data, so the functional
-constraints now give it no time outside the block (0 ps), and the sign-off configuration states
-that budget. Shift mode keeps its 4,000 ps.
+constraints gave it no time outside the block (0 ps) in runs P5 and P6. Sign-off's constraint
+check refuses a maximum of 0, so the budget is now 200 ps, which the sign-off configuration states,
+and the 110.6 ps miss would become a margin of about 90 ps. That figure has not been timed again.
+Shift mode keeps its 4,000 ps.
 
 Results
 -------

@@ -37,14 +37,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 name = "jam_slice"
 lef = "build/jam_slice/views/jam_slice.lef"
 gds = "build/jam_slice/views/jam_slice.gds"
-lib = { slow = "build/jam_slice/views/jam_slice.slow.lib", fast = "build/jam_slice/views/jam_slice.fast.lib" }
+lib = { slow = "build/jam_slice/views/jam_slice.slow.lib", typical = "build/jam_slice/views/jam_slice.typical.lib", fast = "build/jam_slice/views/jam_slice.fast.lib" }
 report = "build/signoff/jam_slice.full/report.json"
 
 [[macro]]
 name = "jam_match"
 lef = "build/jam_match/views/jam_match.lef"
 gds = "build/jam_match/views/jam_match.gds"
-lib = { slow = "build/jam_match/views/jam_match.slow.lib", fast = "build/jam_match/views/jam_match.fast.lib" }
+lib = { slow = "build/jam_match/views/jam_match.slow.lib", typical = "build/jam_match/views/jam_match.typical.lib", fast = "build/jam_match/views/jam_match.fast.lib" }
 report = "build/signoff/jam_match.full/report.json"
 
 # Supplies fed at the bumps, 50 um apart along the strip in rows at a quarter and three quarters of
@@ -87,7 +87,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
