@@ -97,8 +97,8 @@ It runs the reference model's self-test, the four-state reset check, `signoff ru
 lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with
 its constraint checks, the floorplan and scan check on the placed slice, and `signoff run --early`
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
-It took 23 minutes on 15 cores from a clean clone with an empty HOME, over the 20 minutes aimed at,
-mostly in the mutant runs.
+The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in
+12.5 minutes on 15 cores (commit 3025c7f), most of it in the mutant runs.
 
 Other targets:
 
