@@ -31,6 +31,8 @@ SETTINGS := flow/partition/$(LEVEL).settings.tcl
 COMMON_TCL := flow/common/platform.tcl flow/common/session.tcl flow/common/pins.tcl flow/common/scan.tcl \
   flow/common/checks.tcl flow/common/check_mode.tcl flow/common/reports.tcl
 BACKEND_SETTINGS := flow/partition/$(LEVEL).backend.tcl
+# A level may build its clock tree with a script of its own
+CTS_TCL := $(firstword $(wildcard flow/partition/$(LEVEL).cts.tcl) flow/partition/cts.tcl)
 BACKEND_TCL := $(COMMON_TCL) flow/common/clock.tcl flow/common/repair.tcl $(SETTINGS) $(BACKEND_SETTINGS)
 
 export LEVEL THREADS ABC_DELAY SDC_FUNC SDC_SHIFT SETTINGS BACKEND_SETTINGS
@@ -85,7 +87,7 @@ $(STAMPS)/place.sum: FORCE
 	  -s "$(THREADS) $(TOOL_VERSIONS)"
 
 $(STAMPS)/cts.sum: FORCE
-	@flow/common/stamp.sh $@ flow/partition/cts.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
+	@flow/common/stamp.sh $@ $(CTS_TCL) $(wildcard flow/partition/$(LEVEL).clock.tcl) $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
 
 $(STAMPS)/groute.sum: FORCE
 	@flow/common/stamp.sh $@ flow/partition/groute.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
@@ -128,7 +130,7 @@ $(BUILD)/placed.odb: $(BUILD)/global.odb $(STAMPS)/place.sum
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sum
 	@echo "clock tree: $(LEVEL)"
-	$(OPENROAD) flow/partition/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	$(OPENROAD) $(CTS_TCL) 2>&1 | tee $(LOGS)/cts.log
 
 # Global routing with repair, judged before the detailed routing
 $(BUILD)/grouted.odb: $(BUILD)/cts.odb $(STAMPS)/groute.sum

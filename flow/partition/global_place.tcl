@@ -13,9 +13,22 @@ set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# Place for timing at the slow corner, where the level allows
-set timing_option [expr {$timing_driven_global ? "-timing_driven" : ""}]
-global_placement {*}$timing_option -density $placement_density -pad_left 1 -pad_right 1
+# Hold back routing capacity for the placer's congestion estimate, where the level asks for it
+set placement_options {}
+if {[info exists placement_layer_adjustments]} {
+  foreach {layer adjustment} $placement_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Place for timing at the slow corner and for routability, where the level allows
+if {$timing_driven_global} {
+  lappend placement_options -timing_driven
+}
+if {[info exists routability_driven_global] && $routability_driven_global} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options -density $placement_density -pad_left 1 -pad_right 1
 global_connect
 
 # Stitch the chains by location

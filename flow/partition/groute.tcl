@@ -18,6 +18,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 
 # Route globally on M2 to M5
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 
