@@ -65,8 +65,30 @@ strip.
 
 Both partitions are larger than planned (25,000 and 20,000 cells). At these outlines the strip is
 5 + 4 x 156.8 + 241.1 + 44 + 13 = 930 um long against the planned 600 um, with 12 um channels
-beside the match and 10 um outer channels. Either the RTL comes down or the strip grows before the
-outline is frozen.
+beside the match and 10 um outer channels.
+
+The outlines are frozen with the RTL at these sizes. Coordinates are in um, with the origin at the
+lower left corner of each die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+   * - ``jam_slice``
+     - (0, 0) to (156.816, 97.2)
+     - (0.432, 0.54) to (156.384, 96.66)
+   * - ``jam_match``
+     - (0, 0) to (241.056, 97.2)
+     - (0.432, 0.54) to (240.624, 96.66)
+   * - ``jam_top``
+     - (0, 0) to (931.338, 97.2)
+     - (0, 0) to (931.338, 97.2), with the first and last rows removed
+
+The strip is about 9.6 times as long as high, against about six in the requirements. Meeting that
+ratio would need partitions about 25% taller and narrower, which the frozen floorplan does not
+have, so the ratio stands as an open item.
 
 Pins
 ----

@@ -67,8 +67,8 @@ in whole rows, and the width is their sum, rounded up to a whole site.
 
 With slices of 156.816 by 97.2 um and a match of 241.056 by 97.2 um the strip is 931.338 by
 97.2 um. The plan's first cuts (107 by 98 um and 99 by 98 um) gave about 593 by 98 um, so the
-trial outlines make the strip 1.6 times as long, and about 9.6 times as long as high. The outline
-is fixed at RTL freeze and must follow the partitions at that point.
+trial outlines make the strip 1.6 times as long, and about 9.6 times as long as high. These are
+the frozen outlines (Physical design, Outlines).
 
 Each partition is placed with ``place_macro``, which moves it onto the routing tracks by up to one
 track. The script steps a partition west while its channel is wider than planned, so that no

@@ -13,6 +13,10 @@ set placement_density 0.64
 # hour a pass at this size, so the match is placed for wire length and repaired afterwards
 set timing_driven_global 0
 
+# Spread the placement against the congestion estimate, because the match is denser than the slice,
+# whose routed trial on the same four layers still held 11,699 markers after two passes
+set routability_driven_global 1
+
 # Routing and supply layers
 set min_routing_layer M2
 set max_routing_layer M5

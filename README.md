@@ -73,12 +73,24 @@ What is open (each item with its figure stands in `signoff/pending`):
   match's tree alone takes about 550 ps.
 - The match maps to 69,656 cells at `RULES` = 4, above what the size check allows (60,000).
 - Flat timing and the clock table have run only on trial views and have not passed.
-- The strip is about 930 um long against the planned 600 um, because both partitions are larger
-  than planned. The outline is not frozen, and the RTL is not frozen.
+- The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
+  and about six, because both partitions are larger than planned.
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
   the previous lap's record (Models of the replay rules, Findings).
 - Only SIGNOFF PASS at every level, with the project's own checks passing, would sign the design
   off. No level has it.
+
+## RTL freeze and outlines
+
+The RTL is frozen at commit a8fbb62 (`rtl/` as it stands there). After the freeze, an RTL change
+needs a reason from a report, a review or a failing test, and is recorded in `runs/` with it. The
+outlines are frozen with it (Physical design, Outlines, in the specification):
+
+| Level | Die (um) | Core (um) |
+|---|---|---|
+| `jam_slice` | 156.816 by 97.2 | (0.432, 0.54) to (156.384, 96.66) |
+| `jam_match` | 241.056 by 97.2 | (0.432, 0.54) to (240.624, 96.66) |
+| `jam_top` | 931.338 by 97.2 | the whole die, first and last rows removed |
 
 ## Tools
 
