@@ -58,3 +58,12 @@ foreach sram $srams {
   place_macro -macro_name $sram -location [list $sram_x $sram_y] -orientation MY
   incr lane
 }
+
+# Thin out the cells between x = 66 and 100 um, where every east-west net between the west lanes
+# and the east pins crosses the slice and the third SRAM takes 28 of the 96 um of M2 and M4.
+# Global placement fills the region to 70% of its target density. The blockage is made soft
+# afterwards, because detailed placement takes any other blockage as a hard keep-out and would
+# empty the region.
+set thinned [create_blockage -region [list 66.0 $core_margin_y 100.0 [expr {$die_height - $core_margin_y}]] \
+  -max_density 70]
+$thinned setSoft

@@ -10,6 +10,12 @@ set utilization_tolerance 3.0
 set placement_density 0.62
 set timing_driven_global 1
 
+# Spread for routability against the capacity that detailed routing really finds. The uniform 10%
+# of global routing showed no overflow where the first detailed route left 32,426 markers, most of
+# them on M2 and M4 in the middle of the slice.
+set routability_driven_global 1
+set placement_layer_adjustments {M2 0.45 M3 0.25 M4 0.15 M5 0.10}
+
 # Routing and supply layers
 set min_routing_layer M2
 set max_routing_layer M5
