@@ -1,20 +1,29 @@
 # Match back-end settings
 
-# Clock tree: the tree builder's own buffers to the clock gates, the ungated flops in clusters
-# of one buffer each, delayed by local chains to the gated flops' mean
+# Clock tree, built by hand from the core's centre with every domain alike, then the clusters
+# delayed to one target
+# The tree is six cells deep below the pin. SLVT buffers took the flops' mean arrival from 306 to
+# 269 ps on the trial placement, against about 40 ps a stage in LVT.
+set branch_columns 4
+set tile_size 10
+set tile_extent 40.0
+set root_master BUFx24_ASAP7_75t_SL
+set head_master BUFx4_ASAP7_75t_SL
+set driver_master BUFx24_ASAP7_75t_SL
+set branch_master BUFx24_ASAP7_75t_SL
+set tile_master BUFx16f_ASAP7_75t_SL
 set cluster_size 24
 # A cluster wider than this left 60 ps of wire between its buffer and its far flops.
 set cluster_extent 20.0
-set cluster_buffer BUFx12f_ASAP7_75t_L
+set cluster_master BUFx12f_ASAP7_75t_SL
 set cluster_tolerance 13.0
-set delay_buffer BUFx4_ASAP7_75t_L
+set clock_target_fraction 0.9
+set delay_buffer BUFx4_ASAP7_75t_SL
 set delay_step 25.0
 set trim_passes 6
-set trim_gates 1
-set clock_target_rule latest
 
 # SRAM clock pins on a buffer each, ahead of the flops
-set sram_buffer BUFx4_ASAP7_75t_L
+set sram_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_pins {clk}
 set macro_clock_lead 30.0
 
