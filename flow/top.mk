@@ -17,18 +17,22 @@ TOP_CPUS ?= 0-3
 TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_ABC_DELAY ?= 800
 TOP_DROUTE_ITERATIONS ?= 64
+TOP_ALLOW_OVERFLOW ?= 0
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) rtl/common/jam_clock_gate.v rtl/common/jam_reset_sync.v
 TOP_SDC_FUNC := constraints/jam_top.func.sdc
 TOP_SDC_SHIFT := constraints/jam_top.shift.sdc
 
-# Layouts merged into the GDS: the cells of every flavour and the partitions' own GDS
-TOP_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-  $(foreach p,jam_slice jam_match,build/$(p)/views/$(p).gds)
+# Layouts merged into the GDS: the cells of every flavour and the GDS beside each partition's views.
+# A partition whose views have no GDS yet (a placed partition's abstract) gets the outline and pins
+# of its LEF, as the SRAMs do, and the log says so.
+TOP_PARTITION_GDS = $(foreach p,jam_slice jam_match,$(wildcard $(VIEWS_$(p))/$(p).gds))
+TOP_PARTITION_ABSTRACTS = $(foreach p,jam_slice jam_match,$(if $(wildcard $(VIEWS_$(p))/$(p).gds),,$(VIEWS_$(p))/$(p).lef))
+TOP_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_PARTITION_GDS)
 TOP_GDS_ARGS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach p,jam_slice jam_match,$(VIEWS_$(p))/$(p).lef) \
   --gds $(TOP_GDS_FILES) \
-  --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+  --abstract-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_PARTITION_ABSTRACTS)
 
 # Partition databases that the abstracts are written from
 PARTITION_ODB_jam_slice ?= build/jam_slice/placed.odb
@@ -39,7 +43,7 @@ PARTITION_ODB_jam_match ?= build/jam_match/placed.odb
 VIEWS_jam_slice ?= $(if $(wildcard build/jam_slice/views/jam_slice.lef),build/jam_slice/views,$(TOP_VIEWS))
 VIEWS_jam_match ?= $(if $(wildcard build/jam_match/views/jam_match.lef),build/jam_match/views,$(TOP_VIEWS))
 
-export TOP_BUILD TOP_VIEWS TOP_ABC_DELAY TOP_DROUTE_ITERATIONS TOP_SDC_FUNC TOP_SDC_SHIFT VIEWS_jam_slice VIEWS_jam_match
+export TOP_BUILD TOP_VIEWS TOP_ABC_DELAY TOP_DROUTE_ITERATIONS TOP_ALLOW_OVERFLOW TOP_SDC_FUNC TOP_SDC_SHIFT VIEWS_jam_slice VIEWS_jam_match
 
 # OpenROAD runs pinned to its own cores, with its log beside the stage
 TOP_OPENROAD = LEVEL=jam_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \

@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
 
 # Repair what is left of setup and hold on the extracted wires
 remove_fillers
+open_partition_masters {slow fast}
 global_route -start_incremental
 set before [llength [$block getInsts]]
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -83,6 +84,7 @@ puts "eco: [dict size $rerouted] nets to route again"
 
 # Route the changed nets again
 global_route -end_incremental
+restore_partition_masters
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set drc_count 0
 if {[file exists $report_dir/eco_drc.rpt]} {

@@ -273,12 +273,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Fence the outer port registers, the logic that only they feed, and the trigger registers
-# The combine logic is fenced after a first placement, which splits it between the match's channels.
-set west_registers [port_registers u_slice0]
-set east_registers [port_registers u_slice3]
-fence outer_west $gap_of(channel_0_1) [concat $west_registers [capture_cone $west_registers]]
-fence outer_east $gap_of(channel_2_3) [concat $east_registers [capture_cone $east_registers]]
+# Fence each slice's port registers and the logic that only they feed into the channel at its pins,
+# and the trigger registers into their margin
+# Placement splits the rest of the combine logic between the channels and adds it to these groups.
+foreach {group slice channel} {
+  outer_west u_slice0 channel_0_1
+  combine_west u_slice1 channel_1_match
+  combine_east u_slice2 channel_match_2
+  outer_east u_slice3 channel_2_3
+} {
+  set registers [port_registers $slice]
+  fence $group $gap_of($channel) [concat $registers [capture_cone $registers]]
+}
 fence trigger $gap_of(trigger_margin) $trigger_cells
 
 # Place RX and TX ports under and over their slice pins

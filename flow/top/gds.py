@@ -1,4 +1,4 @@
-"""Top-level GDS from the routed DEF, the cells' and partitions' layouts and the SRAM abstracts."""
+"""Top-level GDS from the routed DEF, the cells' and partitions' layouts and LEF abstracts."""
 
 import argparse
 import os
@@ -12,8 +12,8 @@ LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, 
 BOUNDARY = (100, 0)
 
 
-def sram_abstract(layout, cell, lef_file):
-    """Fill an empty SRAM cell with its LEF outline, pins and pin labels."""
+def lef_abstract(layout, cell, lef_file):
+    """Fill an empty cell with its LEF outline, pins and pin labels."""
     source = kdb.Layout()
     options = kdb.LoadLayoutOptions()
     options.lefdef_config.produce_obstructions = False
@@ -46,7 +46,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the DEF layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and partition LEF")
     parser.add_argument("--gds", nargs="+", required=True, help="cell and partition layouts")
-    parser.add_argument("--sram-lef", nargs="*", default=[], help="LEF of the SRAMs inside the partitions")
+    parser.add_argument("--abstract-lef", nargs="*", default=[], help="LEF of cells without a layout (SRAMs, unrouted partitions)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -76,12 +76,12 @@ def main():
     result.dbu = layout.dbu
     result.create_cell(args.top).copy_tree(top)
 
-    # Give the SRAMs, which have no layout in the kit, their abstract from LEF
+    # Give the SRAMs, which have no layout in the kit, and any partition without a GDS their abstract from LEF
     for cell in result.each_cell():
         if not cell.is_empty():
             continue
-        for lef_file in args.sram_lef:
-            if sram_abstract(result, cell, lef_file):
+        for lef_file in args.abstract_lef:
+            if lef_abstract(result, cell, lef_file):
                 print(f"gds: {cell.name} takes its abstract from {lef_file}")
                 break
 

@@ -43,7 +43,11 @@ set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double(
 set halo [expr {10 * $site_width}]
 define_pdn_grid -macro -cells [lsort -unique $partitions] -name partitions -voltage_domains CORE \
   -halo [list $halo 0 $halo 0]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08}
+# Give each stack three rows of cuts instead of the ten that fit under a strap. Its M6 and M7
+# landings then cover about 0.2 um instead of 0.8 um of the strap's width, which frees eight of the
+# thirteen M6 tracks that a full stack blocks across the whole partition. Three cuts a layer keep
+# a slice's 372 stacks near 25 mOhm.
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 3
 
 pdngen
 check_supplies 0

@@ -20,69 +20,104 @@ set_flow_dont_use
 set_wire_rc -signal -layers {M6 M7}
 set_wire_rc -clock -layers {M6 M7}
 
-# Split the combine logic between the channels
-# A wirelength-only first placement orders the cells from west to east. The match channels take up
-# to 55% of their rows, since repair, the clock tree and hold buffers fill about a third more. What
-# does not fit goes from the two ends of the order to the outer channels, half to each, and the
-# rest is cut where half of its area lies on each side of the match.
+# Collect the free cells of the combine logic, and the fenced cells at their channel's middle
 set block [ord::get_db_block]
-global_placement -skip_nesterov_place
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach gap [strip_gaps [partition_halo]] {
-  set gap_of([lindex $gap 0]) $gap
+  lassign $gap name row_west row_east edge_west edge_east
+  set gap_of($name) $gap
+  set middle($name) [expr {($row_west + $row_east) / 2.0}]
+  set rows($name) [row_area $row_west $row_east]
 }
+set channel_of {outer_west channel_0_1 combine_west channel_1_match combine_east channel_match_2 outer_east channel_2_3
+  trigger trigger_margin}
+set anchor_of {}
+set fenced {outer_west 0.0 combine_west 0.0 combine_east 0.0 outer_east 0.0 trigger 0.0}
 set free_cells {}
-set free_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$inst getGroup] ne "NULL"} continue
-  set box [$inst getBBox]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / [$block getDbUnitsPerMicron] ** 2}]
-  lappend free_cells [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] $area]
-  set free_area [expr {$free_area + $area}]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    lappend free_cells $inst
+    continue
+  }
+  set group_name [$group getName]
+  dict set anchor_of [$inst getName] $middle([dict get $channel_of $group_name])
+  dict set fenced $group_name [expr {[dict get $fenced $group_name] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set rows [expr {[row_area {*}[lrange $gap_of(channel_1_match) 1 2]] + [row_area {*}[lrange $gap_of(channel_match_2) 1 2]]}]
-puts [format "place: %.0f um2 of combine logic for %.0f um2 of rows beside the match, %.1f%%" \
-  $free_area $rows [expr {100.0 * $free_area / $rows}]]
-set free_cells [lsort -integer -index 1 $free_cells]
-set overflow [expr {max(0.0, $free_area - 0.55 * $rows) / 2}]
-set outer_west_cells {}
-set outer_west_area 0.0
-while {$outer_west_area < $overflow} {
-  lassign [lindex $free_cells 0] inst x area
-  lappend outer_west_cells $inst
-  set outer_west_area [expr {$outer_west_area + $area}]
-  set free_cells [lrange $free_cells 1 end]
+
+# Group them into register cones
+# Every register keeps the cone that feeds it, so that a path between two of the top's registers
+# crosses a partition at most once. The crc_ok cone, split by position, once crossed the match five times.
+set cone_of [register_cones $free_cells]
+set weights {}
+set free_area 0.0
+foreach inst $free_cells {
+  set master [$inst getMaster]
+  dict incr weights [dict get $cone_of [$inst getName]] [expr {[$master getWidth] / $site_width}]
+  set free_area [expr {$free_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set outer_east_cells {}
-set outer_east_area 0.0
-while {$outer_east_area < $overflow} {
-  lassign [lindex $free_cells end] inst x area
-  lappend outer_east_cells $inst
-  set outer_east_area [expr {$outer_east_area + $area}]
-  set free_cells [lrange $free_cells 0 end-1]
+set crc_ok_register [[[$block findNet crc_ok] getFirstOutput] getInst]
+while {[regexp {^(BUF|INV)} [[$crc_ok_register getMaster] getName]]} {
+  set crc_ok_register [[[[$crc_ok_register findITerm A] getNet] getFirstOutput] getInst]
 }
-foreach {name cells} [list outer_west $outer_west_cells outer_east $outer_east_cells] {
-  set group [$block findGroup $name]
-  foreach inst $cells {
-    $group addInst $inst
+set crc_ok_cone [dict get $cone_of [$crc_ok_register getName]]
+puts [format "place: %.0f um2 of combine logic in %d register cones, the crc_ok cone has %d sites" \
+  $free_area [dict size $weights] [dict get $weights $crc_ok_cone]]
+
+# Cut the cones across the match with the fewest nets
+# Each side takes the share that fills both sides' rows alike, counting the fenced port registers.
+set west_rows [expr {$rows(channel_0_1) + $rows(channel_1_match)}]
+set east_rows [expr {$rows(channel_match_2) + $rows(channel_2_3)}]
+set west_fenced [expr {[dict get $fenced outer_west] + [dict get $fenced combine_west]}]
+set east_fenced [expr {[dict get $fenced outer_east] + [dict get $fenced combine_east]}]
+set fill [expr {($free_area + $west_fenced + $east_fenced) / ($west_rows + $east_rows)}]
+set west_share [expr {($fill * $west_rows - $west_fenced) / $free_area}]
+set match_middle [expr {([lindex $gap_of(channel_1_match) 4] + [lindex $gap_of(channel_match_2) 3]) / 2.0}]
+set side_of [cut_cones across_match $weights [cone_nets $cone_of $match_middle $anchor_of] $west_share]
+
+# Cut each side between its match channel and its outer channel
+# The cells on the other side count as terminals at that side's match channel.
+foreach side {west east} part {0 1} outer {channel_0_1 channel_2_3} inner {channel_1_match channel_match_2} \
+    slice {u_slice1 u_slice2} other {channel_match_2 channel_1_match} {
+  set side_cones {}
+  set side_weights {}
+  set side_anchors $anchor_of
+  set side_area 0.0
+  foreach inst $free_cells {
+    set name [$inst getName]
+    set cone [dict get $cone_of $name]
+    if {[dict get $side_of $cone] != $part} {
+      dict set side_anchors $name $middle($other)
+      continue
+    }
+    dict set side_cones $name $cone
+    dict set side_weights $cone [dict get $weights $cone]
+    set side_area [expr {$side_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
+  set box [[$block findInst $slice] getBBox]
+  set cut [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set outer_fenced [dict get $fenced outer_$side]
+  set inner_fenced [dict get $fenced combine_$side]
+  set side_fill [expr {($side_area + $outer_fenced + $inner_fenced) / ($rows($outer) + $rows($inner))}]
+  set outer_share [expr {min(0.98, max(0.02, ($side_fill * $rows($outer) - $outer_fenced) / $side_area))}]
+  set first_share [expr {$side eq "west" ? $outer_share : 1.0 - $outer_share}]
+  set part_of [cut_cones ${side}_channels $side_weights [cone_nets $side_cones $cut $side_anchors] $first_share]
+  set outer_part [expr {$side eq "west" ? 0 : 1}]
+  set joined {}
+  dict for {name cone} $side_cones {
+    set group [expr {[dict get $part_of $cone] == $outer_part ? "outer_$side" : "combine_$side"}]
+    [$block findGroup $group] addInst [$block findInst $name]
+    dict incr joined $group
+  }
+  dict for {group count} $joined {
+    puts "place: $count cells of the $side side join $group, [dict get $channel_of $group]"
   }
 }
-puts [format "place: %.0f and %.0f um2 of combine logic into the outer channels" $outer_west_area $outer_east_area]
-set rest [expr {$free_area - $outer_west_area - $outer_east_area}]
-set west_cells {}
-set east_cells {}
-set west_area 0.0
-foreach cell $free_cells {
-  lassign $cell inst x area
-  if {$west_area + $area / 2 <= $rest / 2} {
-    lappend west_cells $inst
-    set west_area [expr {$west_area + $area}]
-  } else {
-    lappend east_cells $inst
-  }
-}
-fence combine_west $gap_of(channel_1_match) $west_cells
-fence combine_east $gap_of(channel_match_2) $east_cells
+set crc_ok_side [expr {[dict get $side_of $crc_ok_cone] ? "east" : "west"}]
+puts "place: the crc_ok cone stands on the $crc_ok_side side of the match"
 
 # Place globally, timing-driven
 # The buffers of the timing-driven passes are not kept. Those on nets to ports under the partitions

@@ -40,8 +40,76 @@ puts "route: $trunk_nets trunk nets at double spacing"
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 
-# Route globally
+# Count the nets that cross each partition against its free M6 tracks
+# A net crosses when it has pins on both sides of the partition. A track is free unless a supply
+# shape on M6, such as a stacked via under an M8 strap, lies within a spacing of its centre line.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set track_ys [[$block findTrackGrid $m6] getGridY]
+set clearance [expr {[$m6 getSpacing] + [$m6 getWidth] / 2}]
+set edge [expr {$dbu * 3 / 10}]
+set crossing_report [open $report_dir/route_crossings.txt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set west [[$inst getBBox] xMin]
+  set east [[$inst getBBox] xMax]
+  set spans {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape xMax] < $west || [$shape xMin] > $east} continue
+        if {![$shape isVia]} {
+          if {[$shape getTechLayer] eq $m6} {
+            lappend spans [list [expr {[$shape yMin] - $clearance}] [expr {[$shape yMax] + $clearance}]]
+          }
+          continue
+        }
+        set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+        lassign [$shape getViaXY] via_x via_y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $m6} {
+            lappend spans [list [expr {$via_y + [$box yMin] - $clearance}] [expr {$via_y + [$box yMax] + $clearance}]]
+          }
+        }
+      }
+    }
+  }
+  set free 0
+  foreach y $track_ys {
+    set blocked 0
+    foreach span $spans {
+      if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+        set blocked 1
+        break
+      }
+    }
+    incr free [expr {!$blocked}]
+  }
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set xs {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+    }
+    foreach bterm [$net getBTerms] {
+      lappend xs [[$bterm getBBox] xCenter]
+    }
+    if {[llength $xs] > 1 && [tcl::mathfunc::min {*}$xs] < $west + $edge && [tcl::mathfunc::max {*}$xs] > $east - $edge} {
+      incr crossing
+    }
+  }
+  set line [format "%-9s %5d nets cross, %5d of %5d M6 tracks free, %3.0f%%" [$inst getName] $crossing $free \
+    [llength $track_ys] [expr {100.0 * $crossing / $free}]]
+  puts "route: $line"
+  puts $crossing_report $line
+}
+close $crossing_report
+
+# Route globally, with the partitions open on M6
 # Congestion that is left is reported, and detailed routing shows what it costs.
+open_partition_masters {slow fast}
+file delete $report_dir/route_congestion.rpt $report_dir/route_congestion_repair.rpt
 set start [clock seconds]
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt \
   -verbose
@@ -86,7 +154,26 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage groute
 report_top_slack groute
+restore_partition_masters
 write_db $build_dir/grouted.odb
+
+# Stop while global routing leaves overflow
+# Detailed routing over an overflowing M6 does not converge in useful time. TOP_ALLOW_OVERFLOW=1
+# lets it start anyway, for a database that is known to stay dirty.
+set overflow_report $report_dir/route_congestion.rpt
+if {[file exists $report_dir/route_congestion_repair.rpt]} {
+  set overflow_report $report_dir/route_congestion_repair.rpt
+}
+set overflow 0
+if {[file exists $overflow_report]} {
+  set channel [open $overflow_report]
+  set overflow [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+puts "route: $overflow congested edges left by global routing ([file tail $overflow_report])"
+if {$overflow > 0 && !([info exists ::env(TOP_ALLOW_OVERFLOW)] && $::env(TOP_ALLOW_OVERFLOW))} {
+  error "route: global routing left overflow, so detailed routing was not started"
+}
 
 # The kit's technology LEF has no antenna rules and the library no diode, so repair_antennas has
 # nothing to do. check_antennas runs after detailed routing and its count is reported.

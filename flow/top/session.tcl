@@ -204,3 +204,276 @@ proc gap_at {x} {
   }
   return ""
 }
+
+# Root of a cell's register cone, with path halving
+proc cone_root {name} {
+  while {$::cone_parent($name) ne $name} {
+    set ::cone_parent($name) $::cone_parent($::cone_parent($name))
+    set name $::cone_parent($name)
+  }
+  return $name
+}
+
+# Loads below a net through buffers and inverters
+proc tree_loads {net} {
+  if {[dict exists $::tree_loads_of $net]} {
+    return [dict get $::tree_loads_of $net]
+  }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] ? [[$inst findITerm Y] getNet] : "NULL"}]
+    incr count [expr {$output eq "NULL" ? 1 : [tree_loads $output]}]
+  }
+  dict set ::tree_loads_of $net $count
+  return $count
+}
+
+# Whether a net belongs to a buffer tree of more than 16 loads
+proc broadcast_net {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return [expr {[tree_loads $net] > 16}]
+}
+
+# Group cells into register cones, as a dict of cell name to cone name
+# A combinational cell joins every cell that its output feeds, and a register or clock gate joins
+# the cone at its D or ENA pin. A broadcast joins nothing: synthesis buffers the reset and other
+# wide nets into trees that would tie every cone together.
+proc register_cones {cells} {
+  array unset ::cone_parent
+  set ::tree_loads_of {}
+  foreach inst $cells {
+    set ::cone_parent([$inst getName]) [$inst getName]
+  }
+  foreach inst $cells {
+    if {[regexp {^(SDFH|DFF|ICG|TIE)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [broadcast_net $net]} continue
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        set load_name [$load_inst getName]
+        if {$load_inst eq $inst || ![info exists ::cone_parent($load_name)]} continue
+        set kind [[$load_inst getMaster] getName]
+        set pin [[$load getMTerm] getName]
+        if {([regexp {^(SDFH|DFF)} $kind] && $pin ne "D") || ([string match ICG* $kind] && $pin ne "ENA")} continue
+        set from [cone_root [$inst getName]]
+        set to [cone_root $load_name]
+        if {$from ne $to} {
+          set ::cone_parent($from) $to
+        }
+      }
+    }
+  }
+  set cones {}
+  foreach inst $cells {
+    dict set cones [$inst getName] [cone_root [$inst getName]]
+  }
+  return $cones
+}
+
+# Nets among cones, each as the list of its cones and terminals
+# A pin outside the cones becomes terminal T0 west of the cut and T1 east of it, by the x in microns
+# that anchor_of gives its cell, or by its own x for a partition pin or a port. A partition pin
+# within 20 um of the cut reaches both sides alike and is left out. Clock nets, broadcasts of more
+# than 64 pins and nets inside one cone are left out.
+proc cone_nets {cone_of cut anchor_of} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 64} continue
+    set members {}
+    set inside 0
+    set clock 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[regexp {^(CLK|GCLK|clk)$} [[$iterm getMTerm] getName]]} {
+        set clock 1
+        break
+      }
+      if {[dict exists $cone_of $name]} {
+        lappend members [dict get $cone_of $name]
+        set inside 1
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {$x / $dbu}]
+        if {abs($x - $cut) < 20.0} continue
+      } elseif {[dict exists $anchor_of $name]} {
+        set x [dict get $anchor_of $name]
+      } else {
+        continue
+      }
+      lappend members [expr {$x < $cut ? "T0" : "T1"}]
+    }
+    if {$clock} continue
+    foreach bterm [$net getBTerms] {
+      set x [expr {[[$bterm getBBox] xCenter] / $dbu}]
+      lappend members [expr {$x < $cut ? "T0" : "T1"}]
+    }
+    set members [lsort -unique $members]
+    if {$inside && [llength $members] > 1} {
+      lappend nets $members
+    }
+  }
+  return $nets
+}
+
+# Cut cones in two with TritonPart, with the fewest nets cut, and return a dict of cone name to part
+# Terminals T0 and T1 stay in parts 0 and 1, and part 0 takes first_share of the weight within 5%.
+# The partitioner is a heuristic whose cut varies with its seed, so the best of four seeds is kept.
+# Each seed runs in a process of its own, because the partitioner can abort. It aborted in its
+# coarsening on these graphs of a few hundred cones, so it coarsens them only once.
+proc cut_cones {name weights nets first_share} {
+  global build_dir
+  set folder $build_dir/split
+  file mkdir $folder
+  set order [concat {T0 T1} [dict keys $weights]]
+  set index {}
+  foreach vertex $order {
+    dict set index $vertex [expr {[dict size $index] + 1}]
+  }
+  set graph [open $folder/$name.hgr w]
+  puts $graph "[llength $nets] [llength $order] 10"
+  foreach net $nets {
+    set ids {}
+    foreach member $net {
+      lappend ids [dict get $index $member]
+    }
+    puts $graph [join $ids]
+  }
+  puts $graph "1\n1"
+  foreach cone [lrange $order 2 end] {
+    puts $graph [dict get $weights $cone]
+  }
+  close $graph
+  set fixed [open $folder/$name.fixed w]
+  puts $fixed "0\n1"
+  foreach cone [lrange $order 2 end] {
+    puts $fixed -1
+  }
+  close $fixed
+  set best ""
+  foreach seed {1 2 3 4} {
+    set script [open $folder/$name.$seed.tcl w]
+    puts $script [list triton_part_hypergraph -hypergraph_file $folder/$name.hgr -fixed_file $folder/$name.fixed \
+      -num_parts 2 -balance_constraint 5 -base_balance [list $first_share [expr {1.0 - $first_share}]] -seed $seed \
+      -max_coarsen_iters 1]
+    close $script
+    file delete $folder/$name.hgr.part.2
+    if {[catch {exec openroad -no_init -no_splash -exit $folder/$name.$seed.tcl > $folder/$name.$seed.log 2>@1}] \
+        || ![file exists $folder/$name.hgr.part.2]} {
+      puts "split: $name with seed $seed failed, see $folder/$name.$seed.log"
+      continue
+    }
+    set channel [open $folder/$name.hgr.part.2]
+    set parts [split [string trim [read $channel]] "\n"]
+    close $channel
+    set part_of {}
+    foreach vertex $order part $parts {
+      dict set part_of $vertex $part
+    }
+    set cut 0
+    foreach net $nets {
+      set seen {}
+      foreach member $net {
+        dict set seen [dict get $part_of $member] 1
+      }
+      if {[dict size $seen] > 1} {
+        incr cut
+      }
+    }
+    puts "split: $name with seed $seed cuts $cut of [llength $nets] nets"
+    if {$best eq "" || $cut < $best} {
+      set best $cut
+      set best_part_of $part_of
+    }
+  }
+  if {$best eq ""} {
+    error "split: every partitioning of $name failed"
+  }
+  puts "split: $name cuts $best nets"
+  return [dict remove $best_part_of T0 T1]
+}
+
+# Give global routing a copy of each partition without its M5 obstruction, and block M5 over the
+# partitions at the top instead
+# The global router keeps half of the layer above a macro's highest obstructed layer free for access
+# to pins inside the macro, so over every partition it counted half of the M6 tracks, on which the
+# buses cross. The partitions' pins all lie on their edges. Detailed routing must get the real
+# abstracts back, so restore_partition_masters undoes this after global routing. The copies get
+# timing views of their own, since the timer checks a swapped master's arcs.
+proc open_partition_masters {corners} {
+  global build_dir
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set m5 [[$db getTech] findLayer M5]
+  file mkdir $build_dir/groute
+  set ::partition_blockages {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name [$master getName]
+    if {[$db findMaster ${name}_groute] eq "NULL"} {
+      set channel [open [view_dir $name]/$name.lef]
+      set text [read $channel]
+      close $channel
+      regsub -all -line "^(MACRO|END) $name\$" $text "\\1 ${name}_groute" text
+      if {![regsub {\n    LAYER M5 ;\n(     RECT[^\n]*\n)+} $text "\n" text]} {
+        error "groute: the abstract of $name has no M5 obstruction"
+      }
+      set channel [open $build_dir/groute/${name}_groute.lef w]
+      puts -nonewline $channel $text
+      close $channel
+      read_lef $build_dir/groute/${name}_groute.lef
+      foreach corner $corners {
+        set channel [open [view_dir $name]/$name.$corner.lib]
+        set text [read $channel]
+        close $channel
+        regsub {^library \(([^)]*)\)} $text {library (\1_groute)} text
+        regsub -all "cell \\(\"$name\"\\)" $text "cell (\"${name}_groute\")" text
+        set channel [open $build_dir/groute/${name}_groute.$corner.lib w]
+        puts -nonewline $channel $text
+        close $channel
+        read_liberty -corner $corner $build_dir/groute/${name}_groute.$corner.lib
+      }
+    }
+    if {![$inst swapMaster [$db findMaster ${name}_groute]]} {
+      error "groute: [$inst getName] does not take ${name}_groute"
+    }
+    set box [$inst getBBox]
+    lappend ::partition_blockages [odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "groute: [llength $::partition_blockages] partitions without their M5 obstruction, M5 blocked over them"
+}
+
+# Give every partition its real abstract back, and remove the M5 blockages and the copies
+proc restore_partition_masters {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_groute$} $name {} original]} continue
+    if {![$inst swapMaster [$db findMaster $original]]} {
+      error "groute: [$inst getName] does not take $original back"
+    }
+  }
+  foreach blockage $::partition_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  set ::partition_blockages {}
+  foreach lib [$db getLibs] {
+    if {[string match *_groute [$lib getName]]} {
+      odb::dbLib_destroy $lib
+    }
+  }
+  puts "groute: partitions have their abstracts back"
+}
