@@ -36,6 +36,6 @@ set eco_hold_margin 5.0
 set hold_buffer_percent 25
 
 # Global routing capacity held back on every layer
-# The platform's 0.25 left overflow at the east pin wall of the slice that the router worked on for
-# over 20 minutes, while 0.05 routed in under a minute with 56% use of M2 and no overflow.
-set layer_adjustment 0.10
+# At 0.10 a trial of the match's tree on a routability-driven placement was still removing overflow
+# in its 16th extra pass after 30 minutes on 2 threads, so the match holds back 5%.
+set layer_adjustment 0.05

@@ -13,9 +13,9 @@ set placement_density 0.64
 # hour a pass at this size, so the match is placed for wire length and repaired afterwards
 set timing_driven_global 0
 
-# Spread the placement against the congestion estimate, because the match is denser than the slice,
-# whose routed trial on the same four layers still held 11,699 markers after two passes
-set routability_driven_global 1
+# Leave routability-driven placement off. It inflated the cells by 39%, spread the rule versions'
+# fanout, and left setup at -263.7 ps after repair against -69.7 ps placed for wire length.
+set routability_driven_global 0
 
 # Routing and supply layers
 set min_routing_layer M2
