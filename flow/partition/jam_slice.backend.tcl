@@ -10,7 +10,9 @@ set cluster_tolerance 13.0
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 25.0
 set trim_passes 6
-set trim_gates 0
+# Delay the clock gates whose flops land early as well. With the clusters alone the flops spread
+# from 266 to 340 ps after the tree, and with the gates from 290 to 340 ps.
+set trim_gates 1
 set clock_target_rule mean
 
 # SRAM clock pins on a buffer each, ahead of the flops
@@ -30,3 +32,8 @@ set hold_buffer_percent 25
 # The platform's 0.25 left overflow at the east pin wall of the slice that the router worked on for
 # over 20 minutes, while 0.05 routed in under a minute with 56% use of M2 and no overflow.
 set layer_adjustment 0.10
+
+# Hold back more of M2 and M3, so that global routing moves wires from M2, where the detailed
+# router met its pin access and end-of-line rules, to M4. At 0.30 on M2 the routing after the tree
+# still had overflow after 50 iterations, and 0.25 cleared it. M4 stays at 0.10 for the east pin wall.
+set layer_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.05}
