@@ -1,0 +1,38 @@
+# Match global routing with overflow kept
+
+source flow/common/session.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/common/repair.tcl
+source $::env(SETTINGS)
+source $::env(BACKEND_SETTINGS)
+
+read_views {slow fast}
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# Route globally on M2 to M5, keeping what overflows
+# The match's horizontal demand is above what M2 and M4 hold (91% and 83% of M2 and M4 used after
+# two passes, 246,524 overflow), so the flow's 50 passes would end in an error. Few passes and
+# -allow_congestion give the detailed router its guides, and the overflow is reported.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+global_route -congestion_report_file $report_dir/route_congestion.rpt \
+  -congestion_iterations 5 -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+# Read the constraints again on routed wires, so that the port delays' reference register is the
+# one nearest the mean with its wires, as sign-off chooses it
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# Repair is left to the ECO stage, because every added cell would need the congested guides again
+report_stage groute
+report_corner_slack groute
+report_hold_buffers groute
+write_db $build_dir/grouted.odb
