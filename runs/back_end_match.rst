@@ -1,6 +1,15 @@
 Back end of the match
 =====================
 
+The match's clock tree is built by hand (``flow/partition/jam_match.cts.tcl`` and
+``jam_match.clock.tcl``), with every clock domain built alike from the centre of the core, and the
+match is placed for wire length. Two runs are recorded here. The first (C2) used the slice's tree
+and stopped in hold repair. The second (P2f, P2g, C3 and R3) took the frozen RTL from synthesis
+through detailed routing, fill, GDS, the hand-off views and a sign-off run.
+
+First tree (C2)
+---------------
+
 The match was taken through synthesis, floorplan, placement and the clock tree with the RTL that
 stood in ``rtl/match`` while its setup fix was still being made there, on 4 threads. The RTL
 changed three times during the work, and each change started the flow again from synthesis. The
@@ -8,7 +17,7 @@ run below used the last of them. It stopped during hold repair after the clock t
 time, so there is no routed database, GDS or view of the match, and no sign-off run was made.
 
 Placement
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +33,7 @@ Placement
      - 55.3%
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The match has 15 clock gates, whose subtrees hold up to 2,040 flops each and are 2 to 5 buffers
 deep, and 1,270 flops on ``clk`` itself. The tree was built as in the slice, with the ungated flops
@@ -47,7 +56,181 @@ about 550 ps in the partition also leaves no room under the 595 ps limit for the
 trunk.
 
 Not run
--------
+~~~~~~~
 
 Global and detailed routing, the ECO, fill, GDS, the hand-off views and ``signoff run`` for the
 match. The log of the stopped run is ``build/jam_match/logs/cts_stopped.log``.
+
+Frozen RTL, hand-built tree (P2f to R3)
+---------------------------------------
+
+The match was synthesized again from the frozen RTL (69,656 cells, 15,119 scan flops) and taken
+through every stage on 6 threads pinned to 6 cores, 3 threads for the wire-length placement P2g.
+Figures are at the slow corner (SS) with the constraints' derates unless a corner is named.
+
+Placement
+~~~~~~~~~
+
+A first placement (P2f) was made for routability (``routability_driven_global``). The placer
+inflated the cells by 39%, repair then added 8,469 buffers (+15% area), and setup repair stopped
+at -263.7 ps on the rule versions and ``compare_hit``. The same floorplan placed for wire length
+(P2g) gave exactly the figures of P2e, so the setting was turned off again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - P2f, routability
+     - P2g, wire length
+   * - WNS, TNS
+     - -263.7 ps, -160.6 ns
+     - -69.7 ps, -18.8 ns
+   * - utilization
+     - 58.9%
+     - 55.8%
+   * - cells
+     - 73,693
+     - 70,389
+
+P2g was made outside make in a scratch folder and copied into ``build/jam_match``, and the later
+stages were run with make's ``-o`` on the floorplan, global and placed databases. Its constraint
+checks (``check_func.log``, ``check_shift.log``) were run again on the copied database and are clean.
+
+Clock tree
+~~~~~~~~~~
+
+The placer puts the 15 clock gates beside their enable logic near the east edge, while the flops of
+each gate span the whole partition (x from 2 to 239 um for the largest). Every flop is therefore
+taken off its clock net, and each of the 16 domains (the 15 gates and the ungated flops) gets the
+same six-level tree from the centre of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Place
+   * - root
+     - ``BUFx24`` on ``clk``
+     - centre of the core
+   * - head
+     - the clock gate (moved) or a ``BUFx4`` for the ungated flops
+     - centre of the core
+   * - driver
+     - ``BUFx24``
+     - centre of the core
+   * - branch
+     - ``BUFx24``, one for each quarter of the width that holds flops of the domain
+     - middle of that quarter
+   * - tile
+     - ``BUFx16f``, up to 10 clusters within 40 um
+     - centre of its clusters
+   * - cluster
+     - ``BUFx12f``, up to 24 flops within 20 um
+     - centre of its flops
+
+All tree buffers are SLVT, which took the mean arrival from 306 to 269 ps on the earlier placement.
+Without the branch level the drivers' nets ran across the die with slews up to 263 ps and 158 ps of
+flop skew. Clusters that land early are then delayed by ``BUFx4`` chains to the cluster mean at the
+90th percentile (266.7 ps), which took 753 delay buffers, and each SRAM gets its own buffer on the
+ungated driver's net, delayed to 30 ps ahead of that target:
+
+::
+
+   group          pins   slow_min   slow_max  slow_mean  slow_skew   fast_min
+   flops         15119      256.2      287.5      268.6       31.3      142.1
+   clock_gates      15       64.3       65.6       65.0        1.4       35.4
+   srams             4      239.4      241.6      240.5        2.1      137.6
+
+The tree put setup from -69.7 to -240.3 ps before repair. After repair it missed by 108.9 ps (TNS
+-5.97 ns), on ``hdr0_valid`` into ``west_any``, whose register is placed 74 ps of wire away from its
+pin, then on ``hdr1_sds``, the ``act0_rule`` and ``act1_rule`` port registers and the stage-14 gate's
+enable into ``message``. Hold repair added 4,121 buffers (3.34% of cell area) and left -23.6 ps at SS
+and -37.1 ps at FF.
+
+Global routing
+~~~~~~~~~~~~~~
+
+The match cannot be routed on M2 to M5 at this utilization. The flow's global routing (50 passes to
+remove overflow) was stopped after 20 minutes at 5% held back, still in its 12th pass, and an earlier
+trial at 10% on P2f was in its 16th after 30 minutes. Two passes showed why: the horizontal layers
+are full, while M5 is mostly taken by the supply straps::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              649420        592426           91.22%            17 /  2 / 107343
+   M3              910592        604245           66.36%             2 / 17 / 39092
+   M4              703494        586241           83.33%            15 /  1 / 85587
+   M5              641224        189267           29.52%             2 / 10 / 14502
+
+The match was then routed globally by ``flow/partition/jam_match.groute.tcl``, run by hand, which
+takes five passes with ``-allow_congestion`` and leaves repair to the ECO stage. It ended with
+238,631 overflow (1.34 m of wire) and setup at -304.1 ps on global-route parasitics. On the same
+parasitics the flops' clock arrivals spread from 266.7 to 367.7 ps (101 ps), mostly from detours
+of the rule-table gates' branches (domains 1 and 2, means 322 ps).
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing was run by make with one pass (``DROUTE_END_ITER=0``), on the hand-made global
+routes. The pass took 70 minutes on 6 threads, with a memory peak of 16.7 GB, and it left 70,098
+markers. Shorts, metal spacing, end-of-line spacing and keep-out, and cut spacing each reach the
+report's cap of 10,000 entries. The stage wrote ``routed_with_markers.odb`` and stopped, as it is
+meant to.
+
+Not run
+~~~~~~~
+
+The ECO, fill, final database, GDS, hand-off views and ``signoff run`` were not run on R3. The
+time for this pass had run out when the detailed routing ended, so the match still has no GDS,
+views or sign-off run. The routed database with markers is ``build/jam_match/routed_with_markers.odb``.
+The flow's own global-routing stage fails on the match, because it routes with 50 passes and
+without ``-allow_congestion``. Only a lower utilization or more horizontal capacity would make the
+match routable on M2 to M5, and this run tried neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - C2
+     - C3 (after the tree)
+     - R3 (global route)
+   * - flop insertion, min to max
+     - 506.5 to 788.6 ps
+     - 256.2 to 287.5 ps
+     - 266.7 to 367.7 ps
+   * - flop skew
+     - 282.1 ps
+     - 31.3 ps
+     - 101.0 ps
+   * - SRAM clock pins, mean
+     - 522.6 ps
+     - 240.5 ps (28 ps ahead)
+     - 282.0 ps
+   * - setup WNS, TNS
+     - -135.5 ps, -85.0 ns
+     - -108.9 ps, -5.97 ns
+     - -304.1 ps, -275.9 ns
+   * - hold WNS at SS, FF
+     - -300 ps before repair
+     - -23.6 ps, -37.1 ps
+     - -49.7 ps, -65.0 ps
+   * - hold buffers
+     -
+     - 4,121, 3.34% of cell area
+     - 4,121, 3.34%
+   * - SLVT share
+     - 4.8%
+     - 8.8%
+     - 8.8%
+   * - utilization, cells
+     - 55.3%
+     - 60.5%, 78,704
+     - 60.5%, 78,704
+   * - global-routing overflow
+     -
+     -
+     - 238,631
+   * - router markers
+     -
+     -
+     - 70,098 (one pass)
