@@ -174,3 +174,135 @@ and ir (0.53% against 0.75%, fed at the 58 M5 pin shapes of each rail). The fail
      - the run was not made with ``--record``
 
 The ECO stage, a converged detailed routing and the run after the port-buffer change were not made.
+
+Rebuild from the current RTL (R2)
+---------------------------------
+
+The slice was synthesized again from the frozen RTL (a8fbb62, with the replace table's reset) and
+taken through every stage with ``make ... LEVEL=jam_slice THREADS=6 CPU_SET=0-5``, under
+``taskset -c 0-5``. Synthesis gave 44,267 cells (7,133 um2).
+
+Cause of the markers in the middle
+++++++++++++++++++++++++++++++++++
+
+The markers of R1 were counted by 10 um columns from its ``route_drc.rpt``. Columns x = 70 to 100 um
+held 6,457 of the 11,699, and the three columns on either side 450 to 810 each. The cell density of
+R1's placement was even across the width (about 60% in the rows above and below the SRAMs), so the
+crowding was in the wires, not in the cells.
+
+Two things meet in those columns. The SRAMs block M1 to M4 over their whole outline (8.36 by 28 um),
+so at x = 80.8 to 89.2 um the third SRAM takes 28 of the 96 um of height from M2 and M4, the only
+horizontal layers. The number of nets that cross a vertical line through the slice also peaks
+there, at about 1,900 against 1,300 at x = 40 um, because the header bus, the fix, action and
+configuration nets and the partial syndromes run between the west lanes and the east pins. Global
+routing at the uniform 10% holdback used 60% of M2, which the detailed router cannot reach, and
+found no overflow. A trial with the capacity held back harder (0.45 on M2, 0.15 on M4) put all of
+its overflow in the columns of the SRAMs, over the whole height, worst in the third:
+
+::
+
+   overflow by 10 um column (sum over the height)
+   x =  40-50   310
+   x =  80-90  969
+   x = 120-130  95
+   every other column under 40
+
+Changes
++++++++
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - R1
+     - R2
+   * - global placement
+     - timing-driven
+     - timing- and routability-driven, against 0.45, 0.25, 0.15 and 0.10 held back on M2 to M5
+   * - cells between x = 66 and 100 um
+     - target density 0.62
+     - 70% of the target, by a partial blockage that is made soft after it is created, because
+       detailed placement takes any other blockage as a hard keep-out and empties the region
+   * - clock gates
+     - not trimmed
+     - trimmed to the flops' mean like the clusters
+   * - global routing holdback
+     - 0.10 on M2 to M5
+     - 0.25 on M2, 0.15 on M3, 0.10 on M4, 0.05 on M5
+
+M4 keeps 0.10 because of the east pin wall. Global routing after the tree did not clear its
+overflow in 50 iterations at 0.30 on M2 and was stopped, and 0.25 cleared it in 32.
+
+Results
++++++++
+
+Figures at SS with the constraints' 5% derates, from ``build/jam_slice/reports``. Placement and the
+clock tree are timed on placement estimates and global routing on its own parasitics. Nothing of
+R2 was extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R1
+     - R2
+   * - setup WNS at placement
+     - 0.0 ps
+     - -0.1 ps
+   * - utilization at placement
+     - 52.4%
+     - 52.9%
+   * - flop insertion after the tree, min to max
+     - 262 to 337 ps
+     - 290 to 340 ps
+   * - hold buffers after the tree
+     - 4,157 (5.5%)
+     - 3,738 (4.9%)
+   * - global routing use of M2, M3, M4, M5
+     - 60%, 43%, 48%, 10%
+     - 69%, 50%, 57%, 16% of the reduced capacity
+   * - setup WNS, TNS after global routing and repair
+     - -176.8 ps, -0.76 ns
+     - -254.8 ps, -19.7 ns
+   * - hold WNS after global routing, SS and FF
+     - -45.8 ps, -52.9 ps
+     - -46.4 ps, -39.5 ps
+   * - hold buffers after global routing
+     - 4,519 (5.9%)
+     - 4,902 (6.25%)
+   * - utilization after global routing
+     - 58.3% at the end
+     - 59.5%
+   * - router markers after each pass
+     - 32,426, 11,699 (stopped)
+     - 32,247, 10,077, 8,809, 1,496, 407 (stopped)
+
+The first pass found as many markers as in R1, so the changes did not make the first routing
+easier, but the later passes converged. The router was capped at five passes
+(``DROUTE_END_ITER=4``) for time and took 92 minutes on 6 threads. The 407 markers that are left
+are end-of-line keep-out, shorts and spacing on M2 to M4, and most of them lie at the second and
+third SRAMs (x = 40 to 60 um and 80 to 100 um). The database was kept as
+``routed_with_markers.odb``.
+
+Setup after global routing is worse than in R1. The worst paths run from the ``cfg_data`` pins to
+``u_rewrite.u_table.cfg_data_q``, whose registers sit far from the east pins. Repair has turned
+the port buffer into a delay cell that drives the whole wire::
+
+   cfg_data[18] (in)                                 2.1   1107.1
+   input5168/Y (HB3xp67_ASAP7_75t_SL)   23.4 fF   178.5   1285.6
+   u_rewrite.u_table.cfg_data_q[18]$_DFF_P_/D        52.2   1337.7
+   slack (placement estimates)                            -151.8
+
+The chains are stitched again after ``buffer_ports`` in the clock-tree stage, and the new stitch
+joins ``scan_in`` and ``scan_out`` straight to the first and last flop of each chain. The 16 scan
+ports are therefore unbuffered again, and their buffers drive nothing (``RSZ-0104`` on the nets
+``scan_out[0]`` to ``scan_out[7]``).
+
+Not run
++++++++
+
+The ECO stage, finish, GDS, hand-off views and the sign-off run were not made on R2, and its
+parasitics were never extracted, so the clock-pin slew and port skew on routed wires are unknown.
+The stages after the tree were kept with ``-o build/jam_slice/cts.odb``, because
+``jam_slice.backend.tcl`` changed after the tree had been built. Only the comments and
+``layer_adjustments`` changed, and the tree stage reads neither.
