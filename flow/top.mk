@@ -99,7 +99,10 @@ $(TOP_STAMPS)/cts.sum: FORCE $(TOP_VIEW_FILES)
 	  -s "$(TOP_TOOL_VERSIONS)"
 
 $(TOP_STAMPS)/route.sum: FORCE $(TOP_VIEW_FILES)
-	@flow/common/stamp.sh $@ flow/top/route.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) \
+	@flow/common/stamp.sh $@ flow/top/route.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) -s "$(TOP_TOOL_VERSIONS)"
+
+$(TOP_STAMPS)/droute.sum: FORCE $(TOP_VIEW_FILES)
+	@flow/common/stamp.sh $@ flow/top/droute.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) \
 	  -s "$(TOP_DROUTE_ITERATIONS) $(TOP_TOOL_VERSIONS)"
 
 $(TOP_STAMPS)/final.sum: FORCE
@@ -135,10 +138,16 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_STAMPS)/cts.sum
 	$(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/cts.log 2>&1
 	@grep -E "^(cts|clock table|branch|jam_|u_|top |insertion|skew)" $(TOP_LOGS)/cts.log
 
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/cts.odb $(TOP_STAMPS)/route.sum
-	@echo "routing: jam_top, log in $(TOP_LOGS)/route.log"
+$(TOP_BUILD)/grouted.odb: $(TOP_BUILD)/cts.odb $(TOP_STAMPS)/route.sum
+	@echo "global routing: jam_top, log in $(TOP_LOGS)/route.log"
 	$(TOP_OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/route.log 2>&1
 	@grep "^route" $(TOP_LOGS)/route.log
+
+# Detailed routing starts only without overflow, unless TOP_ALLOW_OVERFLOW=1
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grouted.odb $(TOP_STAMPS)/droute.sum
+	@echo "detailed routing: jam_top, log in $(TOP_LOGS)/droute.log"
+	$(TOP_OPENROAD) flow/top/droute.tcl > $(TOP_LOGS)/droute.log 2>&1 || { grep "^droute" $(TOP_LOGS)/droute.log; exit 1; }
+	@grep "^droute" $(TOP_LOGS)/droute.log
 
 # Final database, netlist and DEF, then the GDS with the partitions' layouts merged in
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(TOP_STAMPS)/final.sum

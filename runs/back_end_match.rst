@@ -5,7 +5,7 @@ The match's clock tree is built by hand (``flow/partition/jam_match.cts.tcl`` an
 ``jam_match.clock.tcl``), with every clock domain built alike from the centre of the core, and the
 match is placed for wire length. Two runs are recorded here. The first (C2) used the slice's tree
 and stopped in hold repair. The second (P2f, P2g, C3 and R3) took the frozen RTL from synthesis
-through detailed routing, fill, GDS, the hand-off views and a sign-off run.
+through one pass of detailed routing, which left 70,098 markers.
 
 First tree (C2)
 ---------------

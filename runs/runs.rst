@@ -224,6 +224,66 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - 12 runs with ``replay_rules``, pass at RTL from zero, all-ones and random starts; latency 34,
        128 bytes a cycle; mutants top 28 of 30 and 19 of 20, match 30 of 30 and 17 of 20
 
+   * - R2
+     - slice
+     - detailed routing, 5 passes
+     - -254.8 (global route)
+     - -19.70
+     - -46.4 (SS), -39.5 (FF)
+     - 0
+     - 407
+     - 7,978.9
+     - frozen RTL, routability-driven placement with the middle thinned, M2 held back 0.25, router capped at five passes; 4,902 hold buffers (6.25%), 59.5% utilization
+   * - P2f
+     - match
+     - placement
+     - -263.7
+     - -160.6
+     -
+     -
+     -
+     - 12,196.6
+     - routability-driven placement inflated cells by 39%, withdrawn
+   * - P2g
+     - match
+     - placement
+     - -69.7
+     - -18.8
+     -
+     -
+     -
+     - 11,473.6
+     - wire-length placement of the frozen RTL, same figures as P2e, 55.8%
+   * - C3
+     - match
+     - clock tree
+     - -108.9
+     - -5.97
+     - -23.6 (SS), -37.1 (FF)
+     -
+     -
+     - 12,571.2
+     - hand-built tree, flop skew 31.3 ps, mean insertion 268.6 ps, 4,121 hold buffers (3.34%)
+   * - R3
+     - match
+     - detailed routing, 1 pass
+     - -304.1 (global route)
+     - -275.9
+     - -49.7 (SS), -65.0 (FF)
+     - 238,631
+     - 70,098
+     - 12,571.2
+     - global routing allowed to end congested (M2 91%, M4 83%); skew 101 ps on its wires
+   * - P7
+     - top
+     - global routing (stopped)
+     - -50.2 (after the tree)
+     - -0.16
+     - -99.2 (SS), -45.0 (FF)
+     - 481
+     -
+     -
+     - combine logic split by register cones, port registers fenced at slice pins; placed -1.2 ps; trunk insertion 664.1 ps, skew 193.5 ps; repair on global-route wires stopped by the session end after 108 minutes
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match` and

@@ -128,3 +128,49 @@ What failed or was not run
   the ECO and the sign-off run were not reached.
 - The partitions' routed views were not there, so the clock balance and all timing rest on the
   stand-in 200 ps (120 ps at the fast corner) inside each partition.
+
+Second pass (P7)
+----------------
+
+The combine logic was split between the channels by register cones with TritonPart instead of by
+position, so that the ``crc_ok`` cone stays on one side of the match, and every slice's port
+registers were fenced at its pins. Global routing was given the partitions without their M5
+obstruction, and the supply stacks over the partitions were cut to three rows, so that it sees the
+M6 tracks that exist. OpenROAD ran on 3 threads, on the same views of the placed partitions with
+the stand-in 200 ps tree, so every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - P6
+     - P7
+   * - setup WNS at placement
+     - -256.1 ps
+     - -1.2 ps
+   * - setup WNS, TNS after the tree
+     - -291.9 ps, -0.44 ns
+     - -50.2 ps, -0.16 ns
+   * - hold WNS after the tree, SS and FF
+     - -95.4 ps, -68.9 ps
+     - -99.2 ps, -45.0 ps
+   * - trunk insertion, skew
+     - 471.7 ps, 39.5 ps
+     - 664.1 ps, 193.5 ps
+   * - global-routing overflow
+     - not converged after 46 minutes
+     - 481 after 42 minutes
+
+The M6 tracks over each slice are counted by the routing stage::
+
+   route: u_slice0     84 nets cross,  1399 of  1519 M6 tracks free,   6%
+   route: u_slice1    994 nets cross,  1399 of  1519 M6 tracks free,  71%
+   route: u_slice2    794 nets cross,  1399 of  1519 M6 tracks free,  57%
+   route: u_slice3     26 nets cross,  1399 of  1519 M6 tracks free,   2%
+
+On global-route wires the top missed setup by 899.6 ps before repair. The repair on those wires
+ran for 108 minutes and was stopped by the end of the session, so P7 has no routed database either.
+The trunk's insertion and skew grew with the new split and were not balanced again. The routing
+stage is now split into global routing (``flow/top/route.tcl``) and detailed routing
+(``flow/top/droute.tcl``), which starts only without overflow unless ``TOP_ALLOW_OVERFLOW=1``.
+The detailed stage has not run.

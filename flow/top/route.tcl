@@ -1,4 +1,4 @@
-# Top-level routing
+# Top-level global routing and repair
 
 source flow/common/session.tcl
 source flow/common/checks.tcl
@@ -156,51 +156,4 @@ report_stage groute
 report_top_slack groute
 restore_partition_masters
 write_db $build_dir/grouted.odb
-
-# Stop while global routing leaves overflow
-# Detailed routing over an overflowing M6 does not converge in useful time. TOP_ALLOW_OVERFLOW=1
-# lets it start anyway, for a database that is known to stay dirty.
-set overflow_report $report_dir/route_congestion.rpt
-if {[file exists $report_dir/route_congestion_repair.rpt]} {
-  set overflow_report $report_dir/route_congestion_repair.rpt
-}
-set overflow 0
-if {[file exists $overflow_report]} {
-  set channel [open $overflow_report]
-  set overflow [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-}
-puts "route: $overflow congested edges left by global routing ([file tail $overflow_report])"
-if {$overflow > 0 && !([info exists ::env(TOP_ALLOW_OVERFLOW)] && $::env(TOP_ALLOW_OVERFLOW))} {
-  error "route: global routing left overflow, so detailed routing was not started"
-}
-
-# The kit's technology LEF has no antenna rules and the library no diode, so repair_antennas has
-# nothing to do. check_antennas runs after detailed routing and its count is reported.
-
-# Route in detail
-set start [clock seconds]
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter $::env(TOP_DROUTE_ITERATIONS) -verbose 1
-puts "route: detailed route took [expr {[clock seconds] - $start}] s"
-set drc_count 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set channel [open $report_dir/route_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-set antenna_count [check_antennas -report_file $report_dir/route_antennas.txt]
-
-# Fill the rows
-filler_placement [list FILLER_ASAP7_75t_$main_suffix FILLERxp5_ASAP7_75t_$main_suffix]
-global_connect
-check_placement -verbose
-
-set channel [open $report_dir/route.txt w]
-puts $channel "drc_markers $drc_count"
-puts $channel "antenna_violations $antenna_count"
-close $channel
-puts "route: $drc_count DRC markers, $antenna_count antenna violations"
-
-write_db $build_dir/routed.odb
-puts "route: wrote $build_dir/routed.odb"
+puts "route: wrote $build_dir/grouted.odb"
