@@ -9,15 +9,13 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 
 ![Placed top level: slices 0 and 1, the match partition, slices 2 and 3 (mirrored), west to east](doc/images/top_placed.png)
 
-The picture is the placed top level with the partitions as abstracts, drawn by
-`scripts/layout_picture.py` from `build/jam_top/placed.odb`.
-
 The picture is the placed top level (run P4) with the partitions as abstracts, drawn by
-`scripts/layout_picture.py`. No level has a clean routed layout yet.
+`scripts/layout_picture.py` from `build/jam_top/placed.odb`. No level has a clean routed layout yet.
 
-Every level has been taken as far as the back end reached in its first full pass: the slice through
-detailed routing (stopped after two passes), GDS, hand-off views and a full `signoff run`; the match
-through its clock tree; the top through its clock tree. Nothing is signed off.
+In the second pass on the frozen RTL, the slice was routed to 407 router markers (R2) and the match,
+whose clock tree now meets its skew limit, through one detailed-routing pass with 70,098 markers
+(R3). Their final databases, GDS and views were written from those routed databases. The top reached
+global routing (P7). Nothing is signed off.
 
 ## Targets and measured results
 
@@ -28,19 +26,19 @@ on partition views with a stand-in clock tree, so those figures are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice -209 ps after routing, sign-off [R1]; match -69.7 ps placed [P2e], -135.5 ps after its tree [C2]; top -291.9 ps after its tree [P6] | open |
-| Hold at SS and FF | 0 | slice -36 ps (SS), -45 ps (FF) [R1]; top -95.4 ps (SS), -68.9 ps (FF) on RX pins [P6]; match -300 ps before repair [C2] | open |
-| Insertion delay, top port to any flop or SRAM | 595 ps | slice 285 ps mean inside the partition [R1]; top 471.7 ps [P6]; outer slices 611 and 619 ps in the own clock table on trial views | open |
-| Skew within a partition | 80 ps | slice 164 ps [R1]; match 282 ps [C2] | open |
-| Skew across the hierarchy | 100 ps | 39.5 ps at the partitions' pins [P6]; 238 ps spread of all sinks in the own clock table on trial views | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.9% [R1]; block 3.8% on trial views (the match had no hold repair) | slice met |
-| SLVT cells per level | 35% | slice 0.8% [R1]; match 4.8%, top 1.3% on trial views | met so far |
+| Setup at SS, 1.0 GHz | WNS 0 | slice -254.8 ps after global routing [R2]; match -108.9 ps after its tree, -304.1 ps on congested global routes [C3, R3]; top -1.2 ps placed, -50.2 ps after its tree [P7] | open |
+| Hold at SS and FF | 0 | slice -46.4 ps (SS), -39.5 ps (FF) [R2]; match -49.7 ps (SS), -65.0 ps (FF) [R3]; top -99.2 ps (SS), -45.0 ps (FF) [P7] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | slice flops 290 to 340 ps inside the partition after its tree [R2]; match 268.6 ps mean inside [C3]; top trunk 664.1 ps [P7], with stand-in partition trees | open |
+| Skew within a partition | 80 ps | slice 50.4 ps after the tree [R2]; match 31.3 ps after the tree, 101 ps on global routes [C3, R3] | open |
+| Skew across the hierarchy | 100 ps | 193.5 ps in the top after its tree [P7] | open |
+| Hold buffers | 8% a partition, 10% the block | slice 6.25% [R2]; match 3.34% [C3] | partitions met so far |
+| SLVT cells per level | 35% | slice 1.0% placed [R2]; match 8.8% [C3] | met so far |
 | Static IR drop | 3% in all, slice share 0.75% | slice 0.53% [R1]; match and top not measured | slice met |
-| Utilization | 52% slice, 54% match | slice 58.3% after routing [R1]; match 55.3% placed [C2] | open |
+| Utilization | 52% slice, 54% match | slice 52.9% placed, 59.5% after global routing [R2]; match 55.8% placed, 60.5% after its tree [P2g, C3] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 43,817 at synthesis, 49,039 placed after routing [R1] | over plan |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 44,267 at synthesis, 51,563 after global routing [R2] | over ceiling after routing |
 | Cells, match | 20,000 planned, 40,000 ceiling | 69,656 at synthesis, `RULES` = 4 [P2e] | over ceiling, open |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,509 at synthesis [S1] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R1]; every level passes [B3] | met |
@@ -61,18 +59,16 @@ What is closed:
   (`doc/signoff_scripts.rst`), each seen to fail on a bad input.
 
 What is open (each item with its figure stands in `signoff/pending`):
-- Detailed routing of the slice did not converge in the time at hand. The GDS, views and sign-off
-  run of the slice come from a database stopped after two passes with 11,699 router markers, so
-  routing, DRC, LVS, slack, clocks and electrical fail there. That netlist also predates the
-  replace table's reset, so its `rtl` and `gatesim` checks fail until the slice is rebuilt.
-- The match's clock tree misses its skew limit by far (282 ps), because its gated subtrees differ
-  in depth, and its run stopped in hold repair. The match is not routed.
-- The top's global routing did not converge over the partitions, where M6 carries every east-west
-  crossing. Its setup misses by 292 ps on the `crc_ok` cone, which crosses the match five times.
-- The clock budget: the outer slices reach 611 and 619 ps on trial views against 595 ps, and the
-  match's tree alone takes about 550 ps.
+- The match cannot be routed on M2 to M5 at its frozen outline: global routing leaves 238,631
+  overflow (M2 91%, M4 83%) and one detailed pass 70,098 markers. Its hand-built clock tree meets
+  the skew limit after the tree (31.3 ps) but not on the congested wires (101 ps).
+- The slice's detailed routing was capped at five passes with 407 markers left. Setup misses by
+  255 ps on the `cfg_data` port registers, and 16 scan ports are left unbuffered by the chain
+  restitch.
+- The top's global routing reached 481 overflow and its repair was stopped, so the top has no
+  routed database, GDS or sign-off run. Its trunk reaches 664 ps with 194 ps of skew.
 - The match maps to 69,656 cells at `RULES` = 4, above what the size check allows (60,000).
-- Flat timing and the clock table have run only on trial views and have not passed.
+- Flat timing, the clock table and the scan shift have not been run on the second-pass databases.
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
