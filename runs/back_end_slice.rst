@@ -306,3 +306,27 @@ parasitics were never extracted, so the clock-pin slew and port skew on routed w
 The stages after the tree were kept with ``-o build/jam_slice/cts.odb``, because
 ``jam_slice.backend.tcl`` changed after the tree had been built. Only the comments and
 ``layer_adjustments`` changed, and the tree stage reads neither.
+
+Finish and sign-off on R2
++++++++++++++++++++++++++
+
+The finish stage, GDS and hand-off views were written from R2's ``routed_with_markers.odb``, taken
+as the ECO's output without running the ECO (``make final views LEVEL=jam_slice THREADS=7
+CPU_SET=0-6 -o build/jam_slice/eco.odb``). ``signoff run signoff/jam_slice.toml -j 6 --out
+build/signoff/jam_slice.full`` was started on it, without ``--record``, and had not ended when the
+session closed. The checks that had ended:
+
+::
+
+   PASS  lock, size, placement, design, crossings, grid, parasitics, corners, macros, coverage, bench
+   FAIL  structure    drivers: scan_out[0] to scan_out[7] have drivers that can fight
+   FAIL  equiv        132 of 8167 registers' next states differ from the synthesised netlist
+                      (g_late[1].u_stage.d[101] and others)
+   fail  setup/func/SS   -275.7 ps, cfg_data[9] to u_rewrite.u_table.cfg_data_q[9], 986 endpoints
+   fail  hold/func/FF    -45.1 ps, scan_in[7] to g_late[7].u_stage.q[248]/SI, 125 endpoints
+   fail  shorts          43 shorts, VSS and VDD among them
+   fail  slew/func/SS    524 pins, worst 712 ps on cfg_data_q[21]/D
+
+The fighting drivers on ``scan_out`` come from the chain restitch, which puts the last flop's
+output on the port's own net after ``buffer_ports`` has put a buffer there. The ``equiv`` failure was
+not diagnosed. The ECO stage was not run on R2.
