@@ -31,8 +31,9 @@ SETTINGS := flow/partition/$(LEVEL).settings.tcl
 COMMON_TCL := flow/common/platform.tcl flow/common/session.tcl flow/common/pins.tcl flow/common/scan.tcl \
   flow/common/checks.tcl flow/common/check_mode.tcl flow/common/reports.tcl
 BACKEND_SETTINGS := flow/partition/$(LEVEL).backend.tcl
-# A level may build its clock tree with a script of its own
+# A level may build its clock tree and route globally with scripts of its own
 CTS_TCL := $(firstword $(wildcard flow/partition/$(LEVEL).cts.tcl) flow/partition/cts.tcl)
+GROUTE_TCL := $(firstword $(wildcard flow/partition/$(LEVEL).groute.tcl) flow/partition/groute.tcl)
 BACKEND_TCL := $(COMMON_TCL) flow/common/clock.tcl flow/common/repair.tcl $(SETTINGS) $(BACKEND_SETTINGS)
 
 export LEVEL THREADS ABC_DELAY SDC_FUNC SDC_SHIFT SETTINGS BACKEND_SETTINGS
@@ -90,7 +91,7 @@ $(STAMPS)/cts.sum: FORCE
 	@flow/common/stamp.sh $@ $(CTS_TCL) $(wildcard flow/partition/$(LEVEL).clock.tcl) $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
 
 $(STAMPS)/groute.sum: FORCE
-	@flow/common/stamp.sh $@ flow/partition/groute.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
+	@flow/common/stamp.sh $@ $(GROUTE_TCL) $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
 
 $(STAMPS)/route.sum: FORCE
 	@flow/common/stamp.sh $@ flow/partition/route.tcl $(BACKEND_TCL) $(SDC_FUNC) -s "$(THREADS) $(TOOL_VERSIONS)"
@@ -135,7 +136,7 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sum
 # Global routing with repair, judged before the detailed routing
 $(BUILD)/grouted.odb: $(BUILD)/cts.odb $(STAMPS)/groute.sum
 	@echo "global routing: $(LEVEL)"
-	$(OPENROAD) flow/partition/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+	$(OPENROAD) $(GROUTE_TCL) 2>&1 | tee $(LOGS)/groute.log
 
 $(BUILD)/routed.odb: $(BUILD)/grouted.odb $(STAMPS)/route.sum
 	@echo "detailed routing: $(LEVEL)"

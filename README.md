@@ -106,7 +106,8 @@ lock,design,bench,coverage,mutants` at every level, the slice flow through globa
 its constraint checks, the floorplan and scan check on the placed slice, and `signoff run --early`
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
 The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in
-12.5 minutes on 15 cores (commit 3025c7f), most of it in the mutant runs.
+12.5 minutes on 15 cores (commit 3025c7f), most of it in the mutant runs, and in 18 minutes at
+commit 9b041a4, whose slice placement is routability-driven, with two back-end runs beside it.
 
 Other targets:
 
