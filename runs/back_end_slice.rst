@@ -313,8 +313,14 @@ Finish and sign-off on R2
 The finish stage, GDS and hand-off views were written from R2's ``routed_with_markers.odb``, taken
 as the ECO's output without running the ECO (``make final views LEVEL=jam_slice THREADS=7
 CPU_SET=0-6 -o build/jam_slice/eco.odb``). ``signoff run signoff/jam_slice.toml -j 6 --out
-build/signoff/jam_slice.full`` was started on it, without ``--record``, and had not ended when the
-session closed. The checks that had ended:
+build/signoff/jam_slice.full`` was run on it, without ``--record``, and ended::
+
+   SIGNOFF FAIL jam_slice (not signed off): 15 passed; failed: equiv, structure, power, ir; open:
+   gatesim, rtl, routing, drc, lvs, slack, clocks, electrical, record
+
+Power and IR could not run, because the workload fails on the final netlist (``tx_pos`` of group 0
+wrong from cycle 67), and gatesim fails every run on it from cycle 18, while the synthesized netlist
+passes. Some lines of the run:
 
 ::
 
@@ -328,5 +334,7 @@ session closed. The checks that had ended:
    fail  slew/func/SS    524 pins, worst 712 ps on cfg_data_q[21]/D
 
 The fighting drivers on ``scan_out`` come from the chain restitch, which puts the last flop's
-output on the port's own net after ``buffer_ports`` has put a buffer there. The ``equiv`` failure was
-not diagnosed. The ECO stage was not run on R2.
+output on the port's own net after ``buffer_ports`` has put a buffer there. The ``equiv`` failure
+means that a back-end stage of R2 changed the function of 132 registers in ``g_late[1].u_stage``.
+R1 passed equiv, and R2 added the clock gates' trimming and routability-driven placement. The stage
+that changed them was not found. The ECO stage was not run on R2.

@@ -62,6 +62,8 @@ What is open (each item with its figure stands in `signoff/pending`):
 - The match cannot be routed on M2 to M5 at its frozen outline: global routing leaves 238,631
   overflow (M2 91%, M4 83%) and one detailed pass 70,098 markers. Its hand-built clock tree meets
   the skew limit after the tree (31.3 ps) but not on the congested wires (101 ps).
+- The slice's final netlist of R2 differs from the synthesized one in 132 registers, so a back-end
+  stage changed its function, and gatesim, power and IR fail on it (sign-off on R2, SIGNOFF FAIL).
 - The slice's detailed routing was capped at five passes with 407 markers left. Setup misses by
   255 ps on the `cfg_data` port registers, and 16 scan ports are left unbuffered by the chain
   restitch.
