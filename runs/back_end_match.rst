@@ -234,3 +234,27 @@ match routable on M2 to M5, and this run tried neither.
      -
      -
      - 70,098 (one pass)
+
+Finish and sign-off on R3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finish stage, GDS and hand-off views were written from R3's ``routed_with_markers.odb``, taken
+as the ECO's output without running the ECO (``make final views LEVEL=jam_match THREADS=7
+CPU_SET=7-13 -o build/jam_match/eco.odb``). ``signoff run signoff/jam_match.toml -j 6 --out
+build/signoff/jam_match.full`` was started on it, without ``--record``, and had not ended when the
+session closed. The checks that had ended by then:
+
+::
+
+   PASS   lock, placement, design, bench, grid, crossings, coverage, macros, parasitics, corners
+   FAIL   structure    scan_out[0] to scan_out[7] have drivers that can fight
+   FAIL   equiv        468 of 15119 registers differ from the synthesised netlist (act0_rewrite ...)
+   ERROR  power, ir    the workload fails on the final netlist (trig wrong at cycle 82)
+   FAIL   lvs, electrical
+   FAIL   slack        setup -436.1 ps at SS (u_rules.version[1] to u_lanes.compare_hit[28]),
+                       hold -42.5 ps at SS
+   OPEN   size         64,990 cells against 60,000
+
+The slice's R2 shows the same two faults (fighting drivers on ``scan_out`` and registers changed
+by the back end). Both levels ran ``buffer_ports`` in the clock-tree stage for the first time, ahead
+of the chain restitch, which is the first place to look. That cause was not confirmed.
