@@ -474,22 +474,22 @@ proc restitch_chains_by_clock {count report} {
       lappend order {*}[lindex $entry 1]
     }
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [scan_in_net $block "scan_in\[$chain\]"]
     foreach inst $order {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    set out [$block findBTerm "scan_out\[$chain\]"]
-    $out disconnect
-    $out connect $previous
+    connect_scan_out $block "scan_out\[$chain\]" $previous
 
     # Remove the chain's old buffers, which drive nothing now
+    set removed 0
     foreach buffer $buffers {
       set output [[$buffer findITerm Y] getNet]
       if {$output ne "NULL" && ![has_loads $output]} {
         sweep_unloaded $output
+        incr removed
       }
     }
 
@@ -501,11 +501,94 @@ proc restitch_chains_by_clock {count report} {
       puts $channel [$inst getName]
     }
     incr total [llength $order]
-    puts "scan: chain $chain stitched again over [dict size $leaves] clock leaves, [llength $buffers] buffers taken out"
+    puts "scan: chain $chain stitched again over [dict size $leaves] clock leaves, $removed buffers taken out"
   }
   close $channel
   if {$total != $scan_flops} {
     error "the chains hold $total of $scan_flops scan flops"
   }
   puts "scan: $total flops in $count chains"
+}
+
+# The net that a chain starts on: the scan_in port's own net, or the output of the port buffer
+# that buffer_ports put there, which stays in the chain
+proc scan_in_net {block name} {
+  set net [[$block findBTerm $name] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# End a chain on a scan_out port. Where buffer_ports put a buffer on the port, its input moves to
+# the chain's last net and the port stays on the buffer's output. Moving the port itself left the
+# buffer's output under the port's name, which the netlist writer joined to the last flop's
+# functional net as a second driver. Returns the nets whose connections changed.
+proc connect_scan_out {block name net} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name is missing from the netlist"
+  }
+  set buffer ""
+  foreach candidate [list [$bterm getNet] [$block findNet $name]] {
+    if {$candidate eq "NULL"} continue
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match output* [$inst getName]] \
+        && [string match BUF* [[$inst getMaster] getName]]} {
+        set buffer $inst
+      }
+    }
+  }
+  set changed {}
+  if {$buffer eq ""} {
+    if {[$bterm getNet] ne $net} {
+      lappend changed [$bterm getNet] $net
+      $bterm disconnect
+      $bterm connect $net
+    }
+    return $changed
+  }
+  set output [[$buffer findITerm Y] getNet]
+  if {[$bterm getNet] ne $output} {
+    lappend changed [$bterm getNet] $output
+    $bterm disconnect
+    $bterm connect $output
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $net} {
+    lappend changed [$input getNet] $net
+    $input disconnect
+    $input connect $net
+  }
+  return $changed
+}
+
+# Put every scan_out port back behind its port buffer, for a database whose chains were stitched
+# again by moving the ports. Returns the nets whose connections changed.
+proc repair_scan_out_ports {count} {
+  set block [ord::get_db_block]
+  set changed {}
+  set repaired 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set name "scan_out\[$chain\]"
+    set bterm [$block findBTerm $name]
+    set last [$bterm getNet]
+    set named [$block findNet $name]
+    if {$named ne "NULL" && $named ne $last} {
+      lappend changed {*}[connect_scan_out $block $name $last]
+      incr repaired
+    }
+  }
+  puts "scan: $repaired scan_out ports put back behind their port buffers"
+  return $changed
 }

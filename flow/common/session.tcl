@@ -72,3 +72,8 @@ proc hold_test_controls {} {
     set_case_analysis 0 [get_ports $port]
   }
 }
+
+# An environment switch, set when it is 1
+proc env_flag {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) eq "1"}]
+}

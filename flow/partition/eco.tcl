@@ -4,6 +4,8 @@ source flow/common/session.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/common/repair.tcl
+source flow/common/scan.tcl
+source flow/common/clock.tcl
 source $::env(SETTINGS)
 source $::env(BACKEND_SETTINGS)
 
@@ -48,26 +50,43 @@ proc eco_misses {} {
   return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 }
 
-if {![eco_misses]} {
+# Put the scan_out ports back behind their port buffers where the chains were stitched again by
+# moving the ports
+set block [ord::get_db_block]
+set scan_changed [repair_scan_out_ports $scan_chain_count]
+
+# Markers that detailed routing left, by its own report
+set route_markers 0
+if {[file exists $report_dir/route.txt]} {
+  set channel [open $report_dir/route.txt]
+  regexp -line {^drc_markers (\d+)} [read $channel] -> route_markers
+  close $channel
+}
+puts "eco: $route_markers markers left by detailed routing"
+
+if {![eco_misses] && ![llength $scan_changed] && !$route_markers} {
   puts "eco: nothing to repair, the routed database passes unchanged"
   write_db $build_dir/eco.odb
   exit
 }
 
 # Record every cell's master and place, so that the nets of changed cells can be found afterwards
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # Repair slew, then setup, then hold, with the unchanged cells held in place
+# ECO_SKIP_REPAIR = 1 leaves timing as it is, for a database whose wires are too congested for
+# their timing to mean anything, so that only the connection changes above are routed.
 global_route -start_incremental
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_hold $eco_hold_margin $hold_buffer_percent
+if {![env_flag ECO_SKIP_REPAIR]} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_hold $eco_hold_margin $hold_buffer_percent
+}
 
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -84,6 +103,11 @@ foreach inst [$block getInsts] {
 
 # Strip the wires of every net on a new, resized or moved cell, so that the router routes them again
 set touched {}
+foreach net $scan_changed {
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -106,7 +130,13 @@ puts "eco: $changed cells changed, [dict size $touched] nets to route again"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# ECO_DROUTE_END_ITER caps the router's passes, as DROUTE_END_ITER does in routing
+set iteration_option {}
+if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
+  set iteration_option [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+}
+file delete -force $report_dir/eco_drc.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$iteration_option
 set drc_count 0
 if {[file exists $report_dir/eco_drc.rpt]} {
   set channel [open $report_dir/eco_drc.rpt]
@@ -114,8 +144,12 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   close $channel
 }
 puts "eco: $drc_count DRC markers after routing"
-if {$drc_count} {
-  error "the ECO's routing left $drc_count DRC markers"
+
+# ECO_KEEP_MARKERS = 1 keeps a database with markers for a trial finish and sign-off run, whose
+# drc and lvs checks then fail on them
+if {$drc_count && ![env_flag ECO_KEEP_MARKERS]} {
+  write_db $build_dir/eco_with_markers.odb
+  error "the ECO's routing left $drc_count DRC markers, database kept as eco_with_markers.odb"
 }
 check_placement -verbose
 

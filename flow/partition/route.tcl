@@ -42,7 +42,10 @@ puts $channel "drc_markers $drc_count"
 puts $channel "antenna_violations $antenna_count"
 close $channel
 puts "report route: $drc_count DRC markers, $antenna_count antenna violations"
-if {$drc_count} {
+# ROUTE_KEEP_MARKERS = 1 hands a database with markers on to the ECO, which routes them again
+if {$drc_count && [env_flag ROUTE_KEEP_MARKERS]} {
+  puts "report route: $drc_count DRC markers kept for the ECO"
+} elseif {$drc_count} {
   write_db $build_dir/routed_with_markers.odb
   error "detailed routing left $drc_count DRC markers, database kept as routed_with_markers.odb"
 }

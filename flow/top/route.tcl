@@ -111,7 +111,10 @@ close $crossing_report
 open_partition_masters {slow fast}
 file delete $report_dir/route_congestion.rpt $report_dir/route_congestion_repair.rpt
 set start [clock seconds]
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt \
+# Five rounds of congestion iterations, since after each round the router takes the double
+# spacing off one more trunk net and starts again. Twenty a round took 42 minutes on three threads
+# and left the same few overflowing edges (run P7).
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt \
   -verbose
 puts "route: global route took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
@@ -121,7 +124,9 @@ report_top_slack groute_before_repair
 set start [clock seconds]
 repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+# Each move is judged on incremental global routes, about 3 s apiece here. The first 2,000 moves
+# took it from -291 to -67 ps, and the rest of a repair of 108 minutes gained 3 ps (run P7).
+repair_timing -setup -repair_tns 100 -skip_last_gasp -max_iterations 600
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 foreach port {scan_en test_mode} {
   unset_case_analysis [get_ports $port]
