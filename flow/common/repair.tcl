@@ -60,3 +60,111 @@ proc repair_hold {margin buffer_percent} {
   set_dont_use $delay_cells
   hold_test_controls
 }
+
+# The flops whose D a net reaches, directly or through buffers and delay cells, with those cells
+proc port_register_path {net depth} {
+  set flops {}
+  set cells {}
+  if {$depth > 8} {
+    return [list $flops $cells]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lassign [port_register_path $output [expr {$depth + 1}]] more_flops more_cells
+      lappend flops {*}$more_flops
+      lappend cells $inst {*}$more_cells
+    }
+  }
+  return [list $flops $cells]
+}
+
+# Move the first register of each input port that matches the patterns, with the buffers between,
+# to within reach of its pin, where it is further. The cells are put at the pin's edge of the core
+# and legalized afterwards. Returns the moved instances, and lists in ::released_clock_nets the
+# clock nets that registers left.
+proc pull_port_registers {patterns reach} {
+  set ::released_clock_nets {}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set reach_dbu [expr {round($reach * $dbu)}]
+  set moved {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set match 1
+      }
+    }
+    if {!$match || [$bterm getNet] eq "NULL"} continue
+    lassign [port_register_path [$bterm getNet] 0] flops cells
+    if {[llength $flops] != 1} continue
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set target_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set target_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $dbu)}]
+    set flop [lindex $flops 0]
+    set flop_box [$flop getBBox]
+    set distance [expr {abs([$flop_box xMin] - $target_x) + abs([$flop_box yMin] - $target_y)}]
+    if {$distance <= $reach_dbu} continue
+    foreach inst [concat $cells [list $flop]] {
+      $inst setLocation $target_x $target_y
+      $inst setPlacementStatus PLACED
+      lappend moved $inst
+    }
+    incr ports
+
+    # Hang an ungated register on the nearest cluster of ungated flops, since its own cluster
+    # buffer now lies far away
+    set clock [$flop findITerm CLK]
+    set driver [clock_driver [$clock getNet]]
+    if {$driver ne "" && [string match clkcluster_* [$driver getName]]} {
+      set nearest [nearest_cluster $target_x $target_y]
+      if {$nearest ne "" && $nearest ne $driver} {
+        lappend ::released_clock_nets [$clock getNet]
+        $clock disconnect
+        $clock connect [[$nearest findITerm Y] getNet]
+      }
+    }
+  }
+  puts "place: $ports port registers pulled to within $reach um of their pins, [llength $moved] cells moved"
+  return $moved
+}
+
+proc clock_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The cluster buffer of ungated flops nearest a point in database units
+proc nearest_cluster {x y} {
+  set nearest ""
+  set nearest_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkcluster_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}

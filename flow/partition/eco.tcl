@@ -90,6 +90,11 @@ foreach inst [$block getInsts] {
 # ECO_SKIP_REPAIR = 1 leaves timing as it is, for a database whose wires are too congested for
 # their timing to mean anything, so that only the connection changes above are routed.
 if {![env_flag ECO_SKIP_REPAIR]} {
+
+  # Pull the crossings' port registers to their pins, where placement left them far away
+  pull_port_registers $port_register_patterns $port_register_reach
+  estimate_parasitics -global_routing
+
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
@@ -98,7 +103,9 @@ if {![env_flag ECO_SKIP_REPAIR]} {
 }
 
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 1] eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -112,7 +119,10 @@ foreach inst [$block getInsts] {
 
 # Strip the wires of every net on a new, resized or moved cell, so that the router routes them again
 set touched {}
-foreach net $scan_changed {
+if {![info exists released_clock_nets]} {
+  set released_clock_nets {}
+}
+foreach net [concat $scan_changed $released_clock_nets] {
   if {$net ne "NULL"} {
     dict set touched [$net getName] $net
   }
