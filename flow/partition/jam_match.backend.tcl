@@ -40,6 +40,3 @@ set hold_buffer_percent 25
 # in its 16th extra pass after 30 minutes on 2 threads, so the match holds back 5%.
 set layer_adjustment 0.05
 
-# Port registers of the crossings, pulled to their pins by the ECO
-set port_register_patterns {hdr* crc_ok lock}
-set port_register_reach 12.0

@@ -52,3 +52,8 @@ set pin_sides {
   scan_* south
   test_mode south
 }
+
+# Port registers of the crossings, pulled to within this reach of their pins after global
+# placement and again in the ECO
+set port_register_patterns {hdr* crc_ok lock}
+set port_register_reach 12.0

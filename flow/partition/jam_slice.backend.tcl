@@ -38,8 +38,3 @@ set layer_adjustment 0.10
 # still had overflow after 50 iterations, and 0.25 cleared it. M4 stays at 0.10 for the east pin wall.
 set layer_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.05}
 
-# Port registers of the crossings, which have 200 ps inside the slice, are pulled to within this
-# reach of their pins by the ECO. Placement left the cfg_data registers 91 um from their pins on
-# average and the fix_* registers 38 to 52 um (run R2).
-set port_register_patterns {cfg_* fix_* act_* ins_data*}
-set port_register_reach 12.0

@@ -50,3 +50,9 @@ set pin_sides {
   slice_id* west
   rst_n west
 }
+
+# Port registers of the crossings, which have 200 ps inside the slice, are pulled to within this
+# reach of their pins after global placement and again in the ECO. Placement left the cfg_data
+# registers 91 um from their pins on average and the fix_* registers 38 to 52 um (run R2).
+set port_register_patterns {cfg_* fix_* act_* ins_data*}
+set port_register_reach 12.0

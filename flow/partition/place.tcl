@@ -3,6 +3,7 @@
 source flow/common/session.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/repair.tcl
 source $::env(SETTINGS)
 
 read_views slow
@@ -11,6 +12,10 @@ read_constraints $::env(SDC_FUNC)
 set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# Pull the crossings' port registers to their pins
+# Global placement draws them towards their fanout, which left no time for the wire from the pin.
+pull_port_registers $port_register_patterns $port_register_reach
 
 # Repair slew, capacitance and fanout, the scan enable's tree too
 estimate_parasitics -placement
