@@ -33,8 +33,17 @@ proc read_extraction {file} {
   }
 }
 
-# Route globally first, so that every net that changes below is routed again at the end
-global_route -start_incremental -allow_congestion -congestion_iterations 5
+# Route globally as the routing stage did, so that repairs below are timed on global routes, and
+# start an incremental route, so that every net that changes below is routed again at the end.
+# Overflow is allowed, because the detailed routes already exist.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/eco_congestion_start.rpt
+global_route -start_incremental
 
 # Put the scan_out ports back behind their port buffers where the chains were stitched again by
 # moving the ports, and strip those nets' wires. This comes ahead of the extraction, because the
@@ -148,7 +157,7 @@ dict for {name net} $touched {
 puts "eco: $changed cells changed, [dict size $touched] nets to route again"
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 # ECO_DROUTE_END_ITER caps the router's passes, as DROUTE_END_ITER does in routing
 set iteration_option {}
 if {[info exists ::env(ECO_DROUTE_END_ITER)]} {

@@ -126,7 +126,9 @@ repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # Each move is judged on incremental global routes, about 3 s apiece here. The first 2,000 moves
 # took it from -291 to -67 ps, and the rest of a repair of 108 minutes gained 3 ps (run P7).
-repair_timing -setup -repair_tns 100 -skip_last_gasp -max_iterations 600
+# Buffers are kept, since a repair that removed 47 of them on the crossings ended 120 ps worse on
+# fix_pos than it began (run P8).
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffer_removal -max_iterations 600
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 foreach port {scan_en test_mode} {
   unset_case_analysis [get_ports $port]
@@ -154,7 +156,7 @@ global_route -start_incremental
 global_connect
 move_into_channels
 detailed_placement -max_displacement $reach
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage groute
