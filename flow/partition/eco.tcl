@@ -33,16 +33,15 @@ proc read_extraction {file} {
   }
 }
 
-# Route globally as the routing stage did, so that repairs below are timed on global routes, and
-# start an incremental route, so that every net that changes below is routed again at the end.
-# Overflow is allowed, because the detailed routes already exist.
+# Start an incremental global route with the level's layer adjustments, so that every net that
+# changes below is routed again at the end. On a routed database it routes nothing now, so the
+# repairs below are timed on placement estimates.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 if {[info exists layer_adjustments]} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/eco_congestion_start.rpt
 global_route -start_incremental
 
 # Put the scan_out ports back behind their port buffers where the chains were stitched again by
@@ -102,7 +101,7 @@ if {![env_flag ECO_SKIP_REPAIR]} {
 
   # Pull the crossings' port registers to their pins, where placement left them far away
   pull_port_registers $port_register_patterns $port_register_reach
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_design
@@ -157,6 +156,8 @@ dict for {name net} $touched {
 puts "eco: $changed cells changed, [dict size $touched] nets to route again"
 
 # Route the changed nets
+# The end of the incremental route routes every net globally, and overflow is allowed there, because
+# the detailed routes already exist
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 # ECO_DROUTE_END_ITER caps the router's passes, as DROUTE_END_ITER does in routing
 set iteration_option {}
