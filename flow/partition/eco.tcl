@@ -164,8 +164,14 @@ set iteration_option {}
 if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
   set iteration_option [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
 }
+# ECO_SKIP_DROUTE = 1 leaves the changed nets with global routes only, for a database whose
+# detailed routing is known to fail and will be made again
 file delete -force $report_dir/eco_drc.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$iteration_option
+if {[env_flag ECO_SKIP_DROUTE]} {
+  puts "eco: detailed routing skipped, [dict size $touched] nets left without detailed routes"
+} else {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$iteration_option
+}
 set drc_count 0
 if {[file exists $report_dir/eco_drc.rpt]} {
   set channel [open $report_dir/eco_drc.rpt]

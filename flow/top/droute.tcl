@@ -37,8 +37,8 @@ if {$overflow > 0 && !([info exists ::env(TOP_ALLOW_OVERFLOW)] && $::env(TOP_ALL
 
 # Route in detail
 set start [clock seconds]
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter $::env(TOP_DROUTE_ITERATIONS) -verbose 1
+set_routing_layers -signal M2-M7 -clock M2-M7
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $::env(TOP_DROUTE_ITERATIONS) -verbose 1
 puts "droute: detailed route took [expr {[clock seconds] - $start}] s"
 set drc_count 0
 if {[file exists $report_dir/route_drc.rpt]} {
