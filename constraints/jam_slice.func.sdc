@@ -47,8 +47,7 @@ set_output_delay {*}$outside -min 0 [get_ports {part_* hdr_*}]
 set_input_delay {*}$outside -max 100 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 # The top ties slice_id to each slice's constant, so it never switches and its paths need no
-# setup check. The hold check stays. The testbench asserts in every run that each slice's
-# slice_id holds its constant.
+# setup check. The hold check stays. scripts/static_inputs.sh proves the ties on the top's RTL.
 set_false_path -setup -from [get_ports slice_id*]
 
 # Scan ports, idle in this mode and timed like a crossing

@@ -269,8 +269,8 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF. M
 RX and TX pins lie on the die's south and north edges, so their top wire is a port buffer and a few
 microns. They take the top's 400 ps outside the die plus 100 ps for that wire. ``slice_id`` is tied
 at the top, and its 100 ps cover the tie cell and its wire. Because it never switches, ``func``
-removes its setup check by a false path and keeps its hold check. The testbench checks in every run
-that each slice's ``slice_id`` holds its constant. In ``func`` both ``scan_en`` and
+removes its setup check by a false path and keeps its hold check. The own check ``scripts/static_inputs.sh``
+proves on the top's RTL that each slice's ``slice_id`` is tied to its constant. In ``func`` both ``scan_en`` and
 ``test_mode`` are held at 0 by case analysis. In ``shift`` ``test_mode`` is held at 1, and
 ``scan_en`` is timed, because it changes between shift and capture. The constraint files are
 ``constraints/jam_slice.func.sdc`` and ``.shift.sdc``, and the same for ``jam_match``. One slice

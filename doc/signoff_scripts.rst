@@ -35,6 +35,10 @@ missing file, a line that it cannot parse, an empty report, a crash or a time-ou
    * - four-state reset
      - no control output unknown after reset
      - ``bash tests/four_state/run.sh``
+   * - static inputs
+     - ``slice_id`` of ``u_slice0`` to ``u_slice3`` tied to 0 to 3, which the slices' false path
+       from ``slice_id`` in ``func`` rests on
+     - ``scripts/static_inputs.sh``
 
 You run the commands from the repository root. Reports go to ``build/own_checks/``.
 
@@ -247,6 +251,9 @@ trial views of the run below, and printed these verdicts.
      - the top's database with ``u_slice3`` moved 6 um east
      - ``FLOORPLAN_FIGURES FAIL: jam_slice 52.4%, jam_match 55.4%, channels 10.464 to 16.464 um;
        missed: channel u_slice2 to u_slice3 16.464 um``
+   * - static inputs
+     - a copy of ``jam_top.v`` that ties ``u_slice1`` to 0
+     - ``STATIC_INPUTS FAIL: 1 slice instances without their constant slice number``
 
 The scan shift of the slice, the hold-buffer, SLVT and floorplan checks pass on the same views
 undamaged. The flat timing and clock table checks fail on them undamaged too, so these two runs

@@ -21,6 +21,8 @@ ci-model:
 ci-four-state:
 	@echo "ci: four-state reset simulation"
 	bash tests/four_state/run.sh
+	@echo "ci: slice numbers tied at the top"
+	scripts/static_inputs.sh
 
 # bench, coverage and mutants at every level
 ci-signoff:

@@ -49,6 +49,7 @@ own-checks:
 
 own-check-steps:
 	$(call signoff_step,four_state,$(SIGNOFF_TASKSET)bash tests/four_state/run.sh)
+	$(call signoff_step,static_inputs,$(SIGNOFF_TASKSET)scripts/static_inputs.sh)
 	$(call signoff_step,scan_shift,$(SIGNOFF_TASKSET)tests/scan_shift/run.sh jam_top)
 	$(call signoff_step,flat_timing,$(SIGNOFF_TASKSET)scripts/flat_timing.sh)
 	$(call signoff_step,clock_table,$(SIGNOFF_TASKSET)scripts/clock_table.sh)
@@ -140,4 +141,9 @@ own-checks-faults:
 	@DAMAGE=channel DAMAGE_LEVEL=jam_top DAMAGE_OUT=$(FAULT_DIR)/channel.odb \
 	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
 	$(call fault_run,floorplan_figures,ODB_jam_top=$(FAULT_DIR)/channel.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl)
+	@echo "fault: tie u_slice1's slice number to 0 in a copy of the top's RTL"
+	@sed -e "s/\.slice_id(2'd1)/.slice_id(2'd0)/" rtl/top/jam_top.v > $(FAULT_DIR)/jam_top_tied.v
+	@python3 -c 'import json, sys; d = json.load(open("designs/jam_top.json")); d["files"] = [sys.argv[1] if f == "rtl/top/jam_top.v" else f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
+	  $(FAULT_DIR)/jam_top_tied.v $(FAULT_DIR)/jam_top_tied.json
+	$(call fault_run,static_inputs,STATIC_DESIGN=$(FAULT_DIR)/jam_top_tied.json STATIC_OUT=$(FAULT_DIR)/static_inputs $(SIGNOFF_TASKSET)scripts/static_inputs.sh)
 	@echo "fault: every bad input was caught"

@@ -499,14 +499,6 @@ module jam_tb;
     finish_run;
   end
 
-  // Check the slice numbers
-  // The slices' constraints take slice_id as static, so it must hold its constant in every run.
-  always @(posedge clk) begin
-    if (dut.u_slice0.slice_id !== 2'd0 || dut.u_slice1.slice_id !== 2'd1
-        || dut.u_slice2.slice_id !== 2'd2 || dut.u_slice3.slice_id !== 2'd3)
-      stop_with_failure("slice_id of a slice differs from its constant");
-  end
-
   // Watchdog
   initial begin : watchdog
     wait (loaded === 1'b1);
