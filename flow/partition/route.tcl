@@ -3,6 +3,8 @@
 source flow/common/session.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/scan.tcl
+source flow/common/clock.tcl
 source $::env(SETTINGS)
 source $::env(BACKEND_SETTINGS)
 
@@ -15,6 +17,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 if {![grt::have_routes]} {
   error "grouted.odb holds no global routes"
 }
+
+# Put the scan_out ports back behind their port buffers where an older tree stage moved them, and
+# route the changed nets globally again
+global_route -start_incremental
+repair_scan_out_ports $scan_chain_count
+global_route -end_incremental -allow_congestion
 
 # The kit's technology LEF has no antenna rules and the library no diode, so there is nothing for
 # repair_antennas to do. check_antennas runs after detailed routing and its count is reported.
