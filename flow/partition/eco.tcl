@@ -178,7 +178,9 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
-puts "eco: $drc_count DRC markers after routing"
+if {![env_flag ECO_SKIP_DROUTE]} {
+  puts "eco: $drc_count DRC markers after routing"
+}
 
 # ECO_KEEP_MARKERS = 1 keeps a database with markers for a trial finish and sign-off run, whose
 # drc and lvs checks then fail on them
