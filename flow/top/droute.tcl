@@ -40,6 +40,9 @@ set start [clock seconds]
 set_routing_layers -signal M2-M7 -clock M2-M7
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $::env(TOP_DROUTE_ITERATIONS) -verbose 1
 puts "droute: detailed route took [expr {[clock seconds] - $start}] s"
+
+# Keep the routes before anything else can stop the stage
+write_db $build_dir/routed_unfilled.odb
 set drc_count 0
 if {[file exists $report_dir/route_drc.rpt]} {
   set channel [open $report_dir/route_drc.rpt]
@@ -49,7 +52,13 @@ if {[file exists $report_dir/route_drc.rpt]} {
 set antenna_count [check_antennas -report_file $report_dir/route_antennas.txt]
 
 # Fill the rows
-filler_placement [list FILLER_ASAP7_75t_$main_suffix FILLERxp5_ASAP7_75t_$main_suffix]
+set fillers {}
+foreach vt $all_flavors {
+  foreach size {FILLER FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_[dict get $flavor_suffix $vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -92,7 +92,13 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
-filler_placement [list FILLER_ASAP7_75t_$main_suffix FILLERxp5_ASAP7_75t_$main_suffix]
+set fillers {}
+foreach vt $all_flavors {
+  foreach size {FILLER FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_[dict get $flavor_suffix $vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 puts "eco: $drc_count DRC markers after rerouting"
