@@ -258,3 +258,48 @@ session closed. The checks that had ended by then:
 The slice's R2 shows the same two faults (fighting drivers on ``scan_out`` and registers changed
 by the back end). Both levels ran ``buffer_ports`` in the clock-tree stage for the first time, ahead
 of the chain restitch, which is the first place to look. That cause was not confirmed.
+
+Scan ports and sign-off on R3 (E2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fighting ``scan_out`` drivers and the registers changed by the back end have one cause. The
+clock-tree stage buffers every port (``buffer_ports``) and then stitches the chains again in clock
+order. The restitch moved each ``scan_out`` port onto the net of the chain's new last flop, which
+also drives functional logic, and left the port buffer driving a net that still carried the port's
+name. The netlist writer then wrote that net under the port's name and joined it to the flop's net by
+an ``assign``, so the buffer became a second driver of the flop's functional net. The restitch now
+keeps each port behind its buffer and moves the buffer's input instead (``connect_scan_out`` in
+``flow/common/clock.tcl``). A test on the slice's placed database, with ``buffer_ports`` and the
+restitch run by hand, left every ``scan_out`` port on its buffer's output and every ``scan_in``
+port on its buffer's input.
+
+For R3 the ECO stage puts the ports back (``repair_scan_out_ports``). It was run with the timing
+repair and detailed routing left out, because the match's routing is redone after its RTL change in
+any case, and the finish, GDS and views were written from its result::
+
+   make eco LEVEL=jam_match THREADS=3 CPU_SET=12-14 ECO_KEEP_MARKERS=1 ECO_SKIP_REPAIR=1 \
+     ECO_SKIP_DROUTE=1 -o build/jam_match/routed.odb
+   make final views LEVEL=jam_match THREADS=3 CPU_SET=12-14 -o build/jam_match/eco.odb
+
+::
+
+   scan: 8 scan_out ports put back behind their port buffers
+   eco: 0 cells changed, 24 nets to route again
+   eco: detailed routing skipped, 24 nets left without detailed routes
+
+The 24 nets (three for each chain) stay open in the GDS, on top of the 70,098 markers of R3.
+``signoff run signoff/jam_match.toml -j 3 --record --out build/signoff/jam_match.full`` was run
+on the result. ``equiv`` and ``structure`` now find nothing (their only failures are the pending rows
+that no longer apply, which were then removed), and the workload runs on the final netlist, so
+``power`` passes:
+
+::
+
+   PASS  lock, design, placement, crossings, grid, macros, coverage, corners, bench, power
+   FAIL  structure, equiv   nothing fails under the pending rows jam_match:structure, jam_match:equiv
+   FAIL  lvs           1453 shorts; 24 of 79884 nets open (the scan-port nets left unrouted)
+   FAIL  parasitics    24 of 79878 loaded nets have no or partial parasitics
+   FAIL  electrical    9885 pins over the slew limit at SS, worst 0.95 ns
+   OPEN  slack         setup -436.2 ps at SS (u_rules.version[1] to u_lanes.compare_hit[28]),
+                       4395 of 30413 endpoints; hold -56.7 ps at SS
+   OPEN  size          64,990 cells against 60,000

@@ -338,3 +338,52 @@ output on the port's own net after ``buffer_ports`` has put a buffer there. The 
 means that a back-end stage of R2 changed the function of 132 registers in ``g_late[1].u_stage``.
 R1 passed equiv, and R2 added the clock gates' trimming and routability-driven placement. The stage
 that changed them was not found. The ECO stage was not run on R2.
+
+ECO attempts on R2, and R2 routed again (R2b)
++++++++++++++++++++++++++++++++++++++++++++++
+
+The fighting ``scan_out`` drivers and the 132 changed registers have one cause, which the match's
+sign-off run on E2 confirmed (see the match's record). The clock-tree stage buffers every port and
+then stitches the chains again; the restitch moved each ``scan_out`` port onto the last flop's
+functional net and left the port buffer driving a net under the port's name, which the netlist
+writer joined to the flop's net. The restitch now keeps the ports behind their buffers, and the
+ECO and routing stages put them back on databases made before.
+
+Two constraint and placement findings from R2 went into the same round. 850 of R2's 1,007 setup
+misses at SS started at ``slice_id``, through a fanout tree of ten large buffers, although the top
+ties it to a constant. The functional SDC now takes its setup check off by a false path, and
+``scripts/static_inputs.sh`` proves the ties on the top's RTL. The crossings' port registers lay far
+from their pins (``cfg_data`` 91 um on average, the ``fix_*`` registers 38 to 52 um), so both
+placement and the ECO now pull them to within 12 um of their pins.
+
+The ECO stage on R2's routed database did not reach a result. In order of the attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Where it stopped
+   * - 1
+     - signal 11 in the timer's fanout count (``CheckFanouts::check``), before any repair
+   * - 2
+     - ``EST-0005``: the global router routes nothing on a routed database until the incremental
+       route ends, so the repairs are now timed on placement estimates
+   * - 3
+     - ``GRT-0232`` at the end of the incremental route, which routes every net again; it now
+       allows overflow
+   * - 4
+     - killed by the kernel at 25 GB, beside the match's and the top's routing
+   * - 5
+     - the detailed router routed every net again from the new guides, ended its first pass with
+       3,005,320 violations after 23 minutes (24 GB) and crashed (signal 11)
+
+The repairs themselves ran in attempt 5. 88 port registers and the buffers before them (178 cells)
+were pulled to their pins, ``repair_design`` added 46 buffers on 31 nets, setup repair went from
+-71.7 to -16.9 ps on placement estimates, and hold repair stopped at -35.0 ps after one buffer
+(``RSZ-0064``). None of it reached a database.
+
+R2's detailed routing was therefore run again from its global routes, with the scan ports put back
+first (R2b), on 6 threads and capped at six passes::
+
+   make route LEVEL=jam_slice THREADS=6 CPU_SET=0-5 ROUTE_KEEP_MARKERS=1 DROUTE_END_ITER=5 \
+     -o build/jam_slice/grouted.odb

@@ -174,3 +174,50 @@ The trunk's insertion and skew grew with the new split and were not balanced aga
 stage is now split into global routing (``flow/top/route.tcl``) and detailed routing
 (``flow/top/droute.tcl``), which starts only without overflow unless ``TOP_ALLOW_OVERFLOW=1``.
 The detailed stage has not run.
+
+Third pass (P8)
+---------------
+
+P8 takes P7's placement on to the routed partition views (the slice's R2 and the match's R3), on
+6 to 9 pinned threads. The clock tree was built again on those views, global routing takes five
+congestion rounds in place of twenty, setup repair on global routes stops after 600 moves and keeps
+its buffers, and the incremental route after repair allows overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - P7
+     - P8
+   * - setup WNS, TNS after the tree
+     - -50.2 ps, -0.16 ns
+     - -76.9 ps, -0.14 ns
+   * - hold WNS after the tree, SS and FF
+     - -99.2 ps, -45.0 ps
+     - -68.0 ps, -42.7 ps
+   * - insertion, skew across the hierarchy (top's estimate from the views)
+     - 664.1 ps, 193.5 ps
+     - 648.8 ps, 152.0 ps
+   * - global route
+     - 42 minutes, 481 overflow
+     - 130 s, 451 overflow (M5 255, M7 131, M6 41)
+   * - setup WNS on global routes, before and after repair
+     - -899.6 ps, not finished
+     - -135.6 ps, -161.6 ps
+   * - hold buffers added on global routes
+     -
+     - 676
+
+The partitions' registers sit 231.7 to 372.6 ps behind their clock pins in the routed slice's slow
+view, and the trunk reaches the pins at 265 to 282 ps, so the latest register lands at 648.8 ps
+against the limit of 595 ps. The top's setup miss is on ``fix_pos``, the crossing from the top's
+syndrome combine to the slices. The first setup repair removed 47 buffers on the crossings and ended
+at -282.8 ps from -162.6 ps, so the repair now keeps its buffers (-127.5 ps at its end).
+
+The first detailed routing, capped at 64 passes, was stopped after its first pass to cap it at ten.
+The ten-pass run took 134 minutes on 6 threads (11,271 violations after the first pass, 2,036 after
+the seventh, 1,684 after the tenth) and then stopped in the fill (``DPL-0050``, no filler for the
+SLVT rows), before it wrote a database. The fill now takes the fillers of every flavour, as the
+partitions' finish does, which a fill of the globally routed database passed, and the stage writes
+``routed_unfilled.odb`` ahead of the fill. The routing was started again, capped at five passes on
+9 threads.

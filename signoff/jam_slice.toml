@@ -25,6 +25,12 @@ sdc = ["constraints/jam_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/jam_slice.shift.sdc"]
 
+# The slice number is tied at the top and never switches; func takes its setup check off
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied to each slice's constant at the top, which scripts/static_inputs.sh proves on the top's RTL"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
