@@ -284,6 +284,36 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      -
      -
      - combine logic split by register cones, port registers fenced at slice pins; placed -1.2 ps; trunk insertion 664.1 ps, skew 193.5 ps; repair on global-route wires stopped by the session end after 108 minutes
+   * - R2b
+     - slice
+     - sign-off, 6 routing passes
+     - -278.2 (signoff)
+     - -4.59
+     - -52.2 (SS), -49.7 (FF)
+     - 0
+     - 181
+     - 7,978.9
+     - R2's global routes routed again with the scan ports behind their buffers, ECO not run (its rerouting crashed); equiv, gatesim, power (75.5 mW) and IR (0.53%) pass; SIGNOFF FAIL on routing, drc, lvs, slack, clocks, electrical
+   * - E2
+     - match
+     - sign-off
+     - -436.2 (signoff)
+     - -537.3
+     - -56.7 (SS), -66.7 (FF)
+     - 238,631
+     - 70,098
+     - 12,571.2
+     - R3 with the scan ports put back by the ECO and 24 nets left without detailed routes; equiv, structure, power and IR pass
+   * - P8
+     - top
+     - global routing
+     - -161.6 (global route)
+     - -1.03
+     - -153.7 (SS), -74.2 (FF)
+     - 451
+     - 1,600 (stopped run)
+     -
+     - P7's placement on the routed partition views; clock tree again (insertion 648.8 ps, skew 152.0 ps), 676 hold buffers; ten routing passes in 134 minutes lost to a fill error, routed again with five
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match` and
