@@ -303,3 +303,16 @@ that no longer apply, which were then removed), and the workload runs on the fin
    OPEN  slack         setup -436.2 ps at SS (u_rules.version[1] to u_lanes.compare_hit[28]),
                        4395 of 30413 endpoints; hold -56.7 ps at SS
    OPEN  size          64,990 cells against 60,000
+
+What the match needs
+~~~~~~~~~~~~~~~~~~~~
+
+R3's global routes use 91% of M2 and 83% of M4, the two horizontal layers, against 69% of M3 and
+31% of M5, so the match's wiring runs mostly along the strip: the header buses enter on the west
+and east edges, and every compare lane takes DWs from all four slices. A wider outline would lower
+the utilization below the specification's 54% and lengthen those same horizontal wires, and the
+layers are fixed at M1 to M5. The match therefore needs fewer cells and fewer long wires from its
+RTL, which the size check asks for too (64,990 cells against 60,000). The candidates named at trial
+synthesis stand: the DW holding registers (about 5,700 flops) in a memory, and fewer copies of the
+rule versions at the compare lanes. That is an RTL change after the freeze, whose reasons are R3's
+congestion report and the size check, and it has not been made.

@@ -12,10 +12,13 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 The picture is the placed top level (run P4) with the partitions as abstracts, drawn by
 `scripts/layout_picture.py` from `build/jam_top/placed.odb`. No level has a clean routed layout yet.
 
-In the second pass on the frozen RTL, the slice was routed to 407 router markers (R2) and the match,
-whose clock tree now meets its skew limit, through one detailed-routing pass with 70,098 markers
-(R3). Their final databases, GDS and views were written from those routed databases. The top reached
-global routing (P7). Nothing is signed off.
+In the third pass the back end's change of function was found and fixed: the chain restitch after
+the clock tree had moved the `scan_out` ports off their port buffers, which the netlist writer then
+joined to functional nets. The slice's routing was made again from its global routes (R2b, 181
+router markers), and on it `equiv`, `rtl`, gatesim, power and IR now pass; the match's sign-off run
+on R3 with the ports put back (E2) passes `equiv` and power too. The top was given a clock tree and
+global routes on the routed partitions' views (P8). Its detailed routing is not finished, so the top
+has no routed database, GDS or sign-off run. Nothing is signed off.
 
 ## Targets and measured results
 
