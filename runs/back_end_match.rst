@@ -312,7 +312,6 @@ R3's global routes use 91% of M2 and 83% of M4, the two horizontal layers, again
 and east edges, and every compare lane takes DWs from all four slices. A wider outline would lower
 the utilization below the specification's 54% and lengthen those same horizontal wires, and the
 layers are fixed at M1 to M5. The match therefore needs fewer cells and fewer long wires from its
-RTL, which the size check asks for too (64,990 cells against 60,000). The candidates named at trial
-synthesis stand: the DW holding registers (about 5,700 flops) in a memory, and fewer copies of the
-rule versions at the compare lanes. That is an RTL change after the freeze, whose reasons are R3's
+RTL, which the size check asks for too (64,990 cells against 60,000). The candidate named at trial
+synthesis stands: the DW holding registers (about 5,700 flops) in a memory. That is an RTL change after the freeze, whose reasons are R3's
 congestion report and the size check, and it has not been made.
