@@ -22,29 +22,30 @@ has no routed database, GDS or sign-off run. Nothing is signed off.
 
 ## Targets and measured results
 
-Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets, and from the
-slice's full sign-off run on R1. Timing is at the slow corner (SS) with 5% derate and 30 ps
-uncertainty unless a corner is named. The SRAMs have typical views only, and the top's figures rest
-on partition views with a stand-in clock tree, so those figures are estimates.
+Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of R2b
+and E2 are from `signoff run` on the final databases, with extracted parasitics. Timing is at the
+slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs have
+typical views only, and the top's figures rest on global routes and partition views, so those
+figures are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice -254.8 ps after global routing [R2]; match -108.9 ps after its tree, -304.1 ps on congested global routes [C3, R3]; top -1.2 ps placed, -50.2 ps after its tree [P7] | open |
-| Hold at SS and FF | 0 | slice -46.4 ps (SS), -39.5 ps (FF) [R2]; match -49.7 ps (SS), -65.0 ps (FF) [R3]; top -99.2 ps (SS), -45.0 ps (FF) [P7] | open |
-| Insertion delay, top port to any flop or SRAM | 595 ps | slice flops 290 to 340 ps inside the partition after its tree [R2]; match 268.6 ps mean inside [C3]; top trunk 664.1 ps [P7], with stand-in partition trees | open |
-| Skew within a partition | 80 ps | slice 50.4 ps after the tree [R2]; match 31.3 ps after the tree, 101 ps on global routes [C3, R3] | open |
-| Skew across the hierarchy | 100 ps | 193.5 ps in the top after its tree [P7] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 6.25% [R2]; match 3.34% [C3] | partitions met so far |
-| SLVT cells per level | 35% | slice 1.0% placed [R2]; match 8.8% [C3] | met so far |
-| Static IR drop | 3% in all, slice share 0.75% | slice 0.53% [R1]; match and top not measured | slice met |
-| Utilization | 52% slice, 54% match | slice 52.9% placed, 59.5% after global routing [R2]; match 55.8% placed, 60.5% after its tree [P2g, C3] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice -278.2 ps on the `cfg_data` port registers, 90 endpoints [R2b]; match -436.2 ps on congested routes [E2]; top -161.6 ps on global routes [P8] | open |
+| Hold at SS and FF | 0 | slice -52.2 ps (SS), -49.7 ps (FF) [R2b]; match -56.7 ps (SS), -66.7 ps (FF) [E2]; top -153.7 ps (SS), -74.2 ps (FF) on global routes [P8] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | slice 308 ps mean inside the partition [R2b]; match 268.6 ps mean inside [C3]; latest register 648.8 ps through the top's trunk on the routed views [P8] | open |
+| Skew within a partition | 80 ps | slice 114.8 ps, port skew 56.1 ps against 50 ps [R2b]; match 31.3 ps after the tree, 101 ps on global routes [C3, R3] | open |
+| Skew across the hierarchy | 100 ps | 152.0 ps in the top after its tree [P8] | open |
+| Hold buffers | 8% a partition, 10% the block | slice 6.25% [R2b]; match 3.34% [E2] | partitions met so far |
+| SLVT cells per level | 35% | slice 2.1% [R2b]; match 8.8% [C3]; top 8.0% [P8] | met so far |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [R2b]; match passes its share [E2]; top not measured | partitions met |
+| Utilization | 52% slice, 54% match | slice 52.9% placed, 59.9% final [R2, R2b]; match 55.8% placed, 60.5% after its tree [P2g, C3] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 44,267 at synthesis, 51,563 after global routing [R2] | over ceiling after routing |
-| Cells, match | 20,000 planned, 40,000 ceiling | 69,656 at synthesis, `RULES` = 4 [P2e] | over ceiling, open |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,563 final [R2b] | over ceiling after routing |
+| Cells, match | 20,000 planned, 40,000 ceiling | 69,656 at synthesis, `RULES` = 4 [P2e]; 64,990 counted by the size check, against 60,000 [E2] | over ceiling, open |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,509 at synthesis [S1] | over plan |
-| Line and branch coverage | 90% | slice 100% and 95.3% [R1]; every level passes [B3] | met |
+| Line and branch coverage | 90% | slice 100% and 95.3% [R2b]; every level passes [B3, E2] | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B3, R1] | met |
 
 ## Status
@@ -62,18 +63,19 @@ What is closed:
   (`doc/signoff_scripts.rst`), each seen to fail on a bad input.
 
 What is open (each item with its figure stands in `signoff/pending`):
-- The match cannot be routed on M2 to M5 at its frozen outline: global routing leaves 238,631
-  overflow (M2 91%, M4 83%) and one detailed pass 70,098 markers. Its hand-built clock tree meets
-  the skew limit after the tree (31.3 ps) but not on the congested wires (101 ps).
-- The slice's final netlist of R2 differs from the synthesized one in 132 registers, so a back-end
-  stage changed its function, and gatesim, power and IR fail on it (sign-off on R2, SIGNOFF FAIL).
-- The slice's detailed routing was capped at five passes with 407 markers left. Setup misses by
-  255 ps on the `cfg_data` port registers, and 16 scan ports are left unbuffered by the chain
-  restitch.
-- The top's global routing reached 481 overflow and its repair was stopped, so the top has no
-  routed database, GDS or sign-off run. Its trunk reaches 664 ps with 194 ps of skew.
-- The match maps to 69,656 cells at `RULES` = 4, above what the size check allows (60,000).
-- Flat timing, the clock table and the scan shift have not been run on the second-pass databases.
+- The match cannot be routed on M2 to M5 at the specification's 54%: global routing leaves 238,631
+  overflow (M2 91%, M4 83%) and one detailed pass 70,098 markers. It needs an RTL change that cuts
+  its cells and long horizontal wires, which its size check asks for too (64,990 cells against
+  60,000). That change has not been made (`runs/back_end_match.rst`).
+- The slice's routing, made again from R2's global routes, leaves 181 router markers (34 shorts).
+  The ECO stage could not route on the slice: its incremental route routes every net again, and the
+  detailed router crashed after its first pass. Setup misses by 278 ps on the `cfg_data` port
+  registers, which placement left up to 148 um from their pins, and hold by 52 ps on a scan input.
+  Placement now pulls those registers to their pins, which no routed run has tested yet.
+- The top has no routed database, GDS or sign-off run: its ten-pass detailed routing stopped in the
+  fill (since mended), and the routing was started again. Its latest register is clocked at about
+  649 ps against 595 ps, with 152 ps of skew.
+- Flat timing, the clock table and the scan shift have not been run on the third-pass databases.
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
@@ -112,7 +114,8 @@ its constraint checks, the floorplan and scan check on the placed slice, and `si
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
 The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in
 12.5 minutes on 15 cores (commit 3025c7f), most of it in the mutant runs, and in 18 minutes at
-commit 9b041a4, whose slice placement is routability-driven, with two back-end runs beside it.
+commit 9b041a4, whose slice placement is routability-driven, with two back-end runs beside it, and
+in 17.5 minutes at commit 386c03a beside two sign-off runs and the top's routing.
 
 Other targets:
 
