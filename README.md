@@ -108,7 +108,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's self-test, the four-state reset check, `signoff run --only
+It runs the reference model's self-test, the four-state reset check, the check that the top ties each
+slice's `slice_id` to its constant, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with
 its constraint checks, the floorplan and scan check on the placed slice, and `signoff run --early`
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
