@@ -289,13 +289,19 @@ any case, and the finish, GDS and views were written from its result::
 
 The 24 nets (three for each chain) stay open in the GDS, on top of the 70,098 markers of R3.
 ``signoff run signoff/jam_match.toml -j 3 --record --out build/signoff/jam_match.full`` was run
-on the result. ``equiv`` and ``structure`` now find nothing (their only failures are the pending rows
+on the result (the first such run was stopped by the kernel for memory beside two routing runs,
+and was made again once one of them had ended), and ended::
+
+   SIGNOFF FAIL jam_match (not signed off): 18 passed; failed: equiv, structure, routing, drc, lvs,
+   parasitics, electrical; open: size, slack
+ ``equiv`` and ``structure`` now find nothing (their only failures are the pending rows
 that no longer apply, which were then removed), and the workload runs on the final netlist, so
-``power`` passes:
+``power`` (62.2 mW), ``ir`` (0.44%), gatesim and ``rtl`` pass:
 
 ::
 
-   PASS  lock, design, placement, crossings, grid, macros, coverage, corners, bench, power
+   PASS  lock, design, placement, crossings, grid, macros, coverage, corners, bench, power, ir,
+         gatesim, rtl, mutants, clocks, sdc, constrained, exceptions
    FAIL  structure, equiv   nothing fails under the pending rows jam_match:structure, jam_match:equiv
    FAIL  lvs           1453 shorts; 24 of 79884 nets open (the scan-port nets left unrouted)
    FAIL  parasitics    24 of 79878 loaded nets have no or partial parasitics
@@ -303,6 +309,10 @@ that no longer apply, which were then removed), and the workload runs on the fin
    OPEN  slack         setup -436.2 ps at SS (u_rules.version[1] to u_lanes.compare_hit[28]),
                        4395 of 30413 endpoints; hold -56.7 ps at SS
    OPEN  size          64,990 cells against 60,000
+   FAIL  routing, drc  175,815 router-rule violations; 25,331 deck violations in its sample
+
+The scan shift (``tests/scan_shift/run.sh jam_match``) passes on the final netlist of E2: 8 chains
+and 15,119 flops, every length and order as in the chain file.
 
 What the match needs
 ~~~~~~~~~~~~~~~~~~~~

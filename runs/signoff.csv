@@ -1,4 +1,19 @@
 name,figure,value
+jam_match,bench_cycles,1403
+jam_match,bench_latency_cycles,34
+jam_match,bench_tx_bytes_per_cycle,128
+jam_match,cell_area_um2,12571.2
+jam_match,core_area_um2,23087.3
+jam_match,die_area_um2,23430.6
+jam_match,excepted_endpoints,0
+jam_match,exceptions,3
+jam_match,hold_slack_ns,-0.066729
+jam_match,period_ns,1
+jam_match,power_mw,62.1666
+jam_match,setup_slack_ns,-0.436174
+jam_match,synth_cells,69652
+jam_match,timed_endpoints,76558
+jam_match,wire_length_um,1.17745e+06
 jam_slice,bench_cycles,1403
 jam_slice,bench_latency_cycles,34
 jam_slice,bench_tx_bytes_per_cycle,128
