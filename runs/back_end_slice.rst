@@ -387,3 +387,41 @@ first (R2b), on 6 threads and capped at six passes::
 
    make route LEVEL=jam_slice THREADS=6 CPU_SET=0-5 ROUTE_KEEP_MARKERS=1 DROUTE_END_ITER=5 \
      -o build/jam_slice/grouted.odb
+
+The six passes took 105 minutes and left 181 markers (R2's five left 407)::
+
+   [INFO DRT-0199]   Number of violations = 32307.   (first pass)
+   [INFO DRT-0199]   Number of violations = 1309.    (fourth)
+   [INFO DRT-0199]   Number of violations = 181.     (sixth)
+   70 Short, 44 Lef58EolKeepOut, 43 Metal Spacing, 15 Lef58CutSpacingTable, 9 Lef58SpacingEndOfLine
+
+The routed database was taken as the ECO's output without running the ECO, and the finish, GDS
+and views were written from it (``make final views LEVEL=jam_slice THREADS=6 CPU_SET=0-5 -o
+build/jam_slice/eco.odb``). ``signoff run signoff/jam_slice.toml -j 6 --record --out
+build/signoff/jam_slice.full`` ended::
+
+   SIGNOFF FAIL jam_slice (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, power, ir, record; open: routing, drc, lvs, slack, clocks, electrical
+
+Of the failures, gatesim, equiv, rtl, structure, power, ir and record failed only on their pending
+rows, which no longer applied and were removed: the final netlist now matches the synthesized one
+and the RTL, the workload runs on it (75.5 mW), and the drop is 0.53%. ``crossings`` found the
+false path from ``slice_id`` as an asynchronous input (2,566 crossings), and passes with
+``slice_id`` listed as a static crossing (``signoff run --only crossings``, out folder
+``build/signoff/jam_slice.crossings``). What is still open:
+
+::
+
+   setup/func/SS    -278.2 ps, cfg_data[21] to its port register, 90 of 16692 endpoints
+   output_setup/SS  -78.9 ps on part_tx_syn[41]
+   hold/func/SS,FF  -52.2 ps and -49.7 ps, scan_in[7] to the first flop of chain 7
+   port_skew        56.1 ps against 50 ps on 10 cfg_data port registers
+   clock slew (TT)  113.8 ps against 60 ps on 13 flops of g_late[7]
+   electrical       476 slew and 7 capacitance misses, worst on cfg_data_q[21]
+   lvs              34 shorts;  drc: 12 deck violations in its sample
+
+The scan shift (``tests/scan_shift/run.sh jam_slice``) passes on the final netlist: 8 chains and
+8,167 flops, every length and order as in the chain file.
+
+Not run: the ECO's timing repair and the port-register pull on a routed database, which only the
+crashed attempt reached, and the new placement with the registers pulled to their pins.
