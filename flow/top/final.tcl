@@ -31,7 +31,17 @@ check_supplies
 # Extract parasitics with the platform's rules
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The extractor can stop on the router's shapes (ODB-0420 in P8). The stage then writes no SPEF and
+# no timing reports, says so, and keeps its database for the GDS and sign-off, whose own extraction
+# judges the parasitics.
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  file delete -force $out_dir/final.spef
+  set channel [open $report_dir/final_extraction_failed.txt w]
+  puts $channel $message
+  close $channel
+  puts "final: extraction failed ($message), so no SPEF and no timing reports were written"
+  exit
+}
 write_spef $out_dir/final.spef
 
 # Report timing, the clock table and the channels on extracted wires
