@@ -306,14 +306,14 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - R3 with the scan ports put back by the ECO and 24 nets left without detailed routes; equiv, structure, power and IR pass
    * - P8
      - top
-     - global routing
+     - detailed routing, 5 passes
      - -161.6 (global route)
      - -1.03
      - -153.7 (SS), -74.2 (FF)
      - 451
-     - 1,600 (stopped run)
+     - 2,694
      -
-     - P7's placement on the routed partition views; clock tree again (insertion 648.8 ps, skew 152.0 ps), 676 hold buffers; ten routing passes in 134 minutes lost to a fill error, routed again with five
+     - P7's placement on the routed partition views; clock tree again (insertion 648.8 ps, skew 152.0 ps), 676 hold buffers; ten routing passes in 134 minutes lost to a fill error, routed again with five in 67 minutes; the finish's extraction stopped (ODB-0420)
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match` and

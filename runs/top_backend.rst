@@ -220,4 +220,11 @@ the seventh, 1,684 after the tenth) and then stopped in the fill (``DPL-0050``, 
 SLVT rows), before it wrote a database. The fill now takes the fillers of every flavour, as the
 partitions' finish does, which a fill of the globally routed database passed, and the stage writes
 ``routed_unfilled.odb`` ahead of the fill. The routing was started again, capped at five passes on
-9 threads.
+9 threads, and took 67 minutes to 2,694 markers (1,026 end-of-line keep-out, 734 shorts, 392 metal
+spacing), after 11,271, 5,293, 5,632 and 3,030 in the earlier passes. Global routing's 451 overflow
+is where most of them stand.
+
+The finish then stopped in the extractor (``ODB-0420``, ``tmg_conn::detachTilePins: tilepin inside
+iterm``) after it had checked the macros and 223,614 supply pins. The finish now keeps its database
+when the extractor stops, writes no SPEF or timing reports, and says so. Its GDS and the sign-off
+run on it were started at the end of this pass, and their results are not in this record.

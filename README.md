@@ -17,8 +17,8 @@ the clock tree had moved the `scan_out` ports off their port buffers, which the 
 joined to functional nets. The slice's routing was made again from its global routes (R2b, 181
 router markers), and on it `equiv`, `rtl`, gatesim, power and IR now pass; the match's sign-off run
 on R3 with the ports put back (E2) passes `equiv` and power too. The top was given a clock tree and
-global routes on the routed partitions' views (P8). Its detailed routing is not finished, so the top
-has no routed database, GDS or sign-off run. Nothing is signed off.
+routes on the routed partitions' views (P8, 2,694 router markers), but its finish's extraction
+stopped, and its GDS and sign-off run had not ended when this was written. Nothing is signed off.
 
 ## Targets and measured results
 
@@ -72,9 +72,10 @@ What is open (each item with its figure stands in `signoff/pending`):
   detailed router crashed after its first pass. Setup misses by 278 ps on the `cfg_data` port
   registers, which placement left up to 148 um from their pins, and hold by 52 ps on a scan input.
   Placement now pulls those registers to their pins, which no routed run has tested yet.
-- The top has no routed database, GDS or sign-off run: its ten-pass detailed routing stopped in the
-  fill (since mended), and the routing was started again. Its latest register is clocked at about
-  649 ps against 595 ps, with 152 ps of skew.
+- The top's routing leaves 451 global-routing overflow and 2,694 router markers (P8). Its finish's
+  extraction stopped (ODB-0420), so it has no SPEF of its own, and its GDS and sign-off run had not
+  ended when this was written. Its latest register is clocked at about 649 ps against 595 ps, with
+  152 ps of skew.
 - Flat timing, the clock table and the scan shift have not been run on the third-pass databases.
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
