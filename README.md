@@ -7,10 +7,11 @@ corrected, rewritten and sent with a new CRC and new FEC check bytes. Every othe
 unchanged. The design has four identical lane-group slices (`jam_slice`), one match partition
 (`jam_match`) and the top (`jam_top`), which holds the combine logic in the channels between them.
 
-![Placed top level: slices 0 and 1, the match partition, slices 2 and 3 (mirrored), west to east](doc/images/top_placed.png)
+![Routed top level: slices 0 and 1, the match partition, slices 2 and 3 (mirrored), west to east](doc/images/top_routed.png)
 
-The picture is the placed top level (run P4) with the partitions as abstracts, drawn by
-`scripts/layout_picture.py` from `build/jam_top/placed.odb`. No level has a clean routed layout yet.
+The picture is the routed top level (run P8), drawn by `scripts/layout_picture.py` from
+`build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. No
+level has a clean routed layout yet. The placed top of run P4 is in `doc/images/top_placed.png`.
 
 In the third pass the back end's change of function was found and fixed: the chain restitch after
 the clock tree had moved the `scan_out` ports off their port buffers, which the netlist writer then
