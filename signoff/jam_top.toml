@@ -26,6 +26,14 @@ sdc = ["constraints/jam_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/jam_top.shift.sdc"]
 
+# The asynchronous reset enters through the two-stage synchronizer jam_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.meta", "u_reset.u_sync.sync"]
+modes = ["func"]
+reason = "asynchronous reset into the reset synchronizer, whose output feeds the reset pipeline"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
