@@ -226,5 +226,21 @@ is where most of them stand.
 
 The finish then stopped in the extractor (``ODB-0420``, ``tmg_conn::detachTilePins: tilepin inside
 iterm``) after it had checked the macros and 223,614 supply pins. The finish now keeps its database
-when the extractor stops, writes no SPEF or timing reports, and says so. Its GDS and the sign-off
-run on it were started at the end of this pass, and their results are not in this record.
+when the extractor stops, writes no SPEF or timing reports, and says so. The GDS was written with the
+partitions' layouts merged in (209 cells), and ``signoff run signoff/jam_top.toml -j 10 --record
+--out build/signoff/jam_top.full`` was started on it. By the time this record was written it had
+reported::
+
+   PASS   lock, placement, bench, design, coverage, gatesim, rtl, mutants
+   ERROR  parasitics, slack, clocks, electrical, sdc, constrained, exceptions, power, ir
+          openroad exited with 1: [ERROR ODB-0420] tmg_conn::detachTilePins: tilepin inside iterm
+   FAIL   macros     lef/jam_match: 11 differences from the LEF that the layout was made with
+   FAIL   lvs        jam_slice and jam_match are not drawn as in their library
+   FAIL   routing    cut shorts and spacing among the 2,694 markers
+   FAIL   crossings  rst_n into the reset synchronizer has no [[crossing]] entry
+
+The macros and lvs failures show the cause of the extractor's stop as well: the top's database
+still holds the partition masters of the placed stand-in abstracts that P7 was placed with, whose
+pins and obstructions differ from the routed partitions' views that the GDS and sign-off read.
+The top must be made again from its floorplan on the routed views. The reset crossing is now listed
+for ``func`` (``signoff run --only crossings`` passes on P8).

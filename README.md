@@ -18,8 +18,9 @@ the clock tree had moved the `scan_out` ports off their port buffers, which the 
 joined to functional nets. The slice's routing was made again from its global routes (R2b, 181
 router markers), and on it `equiv`, `rtl`, gatesim, power and IR now pass; the match's sign-off run
 on R3 with the ports put back (E2) passes `equiv` and power too. The top was given a clock tree and
-routes on the routed partitions' views (P8, 2,694 router markers), but its finish's extraction
-stopped, and its GDS and sign-off run had not ended when this was written. Nothing is signed off.
+routes on the routed partitions' views (P8, 2,694 router markers), and a GDS, but its database
+still holds the placed stand-in abstracts of the partitions, so the extractor stops on it and the
+sign-off run could not time it. Nothing is signed off.
 
 ## Targets and measured results
 
@@ -73,10 +74,11 @@ What is open (each item with its figure stands in `signoff/pending`):
   detailed router crashed after its first pass. Setup misses by 278 ps on the `cfg_data` port
   registers, which placement left up to 148 um from their pins, and hold by 52 ps on a scan input.
   Placement now pulls those registers to their pins, which no routed run has tested yet.
-- The top's routing leaves 451 global-routing overflow and 2,694 router markers (P8). Its finish's
-  extraction stopped (ODB-0420), so it has no SPEF of its own, and its GDS and sign-off run had not
-  ended when this was written. Its latest register is clocked at about 649 ps against 595 ps, with
-  152 ps of skew.
+- The top's routing leaves 451 global-routing overflow and 2,694 router markers (P8). Its database
+  holds the partitions' placed stand-in abstracts, which differ from their routed views, so the
+  extractor stops (ODB-0420) and sign-off could not time, extract or measure power at the top. The
+  top must be made again from its floorplan on the routed views. Its latest register is clocked at
+  about 649 ps against 595 ps, with 152 ps of skew.
 - Flat timing, the clock table and the scan shift have not been run on the third-pass databases.
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
