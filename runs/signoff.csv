@@ -29,3 +29,12 @@ jam_slice,setup_slack_ns,-0.278168
 jam_slice,synth_cells,44263
 jam_slice,timed_endpoints,43113
 jam_slice,wire_length_um,473210
+jam_top,bench_cycles,1403
+jam_top,bench_latency_cycles,34
+jam_top,bench_tx_bytes_per_cycle,128
+jam_top,cell_area_um2,2790.52
+jam_top,core_area_um2,90526.1
+jam_top,die_area_um2,90526.1
+jam_top,latency_spread_cycles,0
+jam_top,synth_cells,10449
+jam_top,wire_length_um,655107

@@ -228,16 +228,22 @@ The finish then stopped in the extractor (``ODB-0420``, ``tmg_conn::detachTilePi
 iterm``) after it had checked the macros and 223,614 supply pins. The finish now keeps its database
 when the extractor stops, writes no SPEF or timing reports, and says so. The GDS was written with the
 partitions' layouts merged in (209 cells), and ``signoff run signoff/jam_top.toml -j 10 --record
---out build/signoff/jam_top.full`` was started on it. By the time this record was written it had
-reported::
+--out build/signoff/jam_top.full`` was started on it. It ended::
 
-   PASS   lock, placement, bench, design, coverage, gatesim, rtl, mutants
+   SIGNOFF FAIL jam_top (not signed off): 13 passed; failed: crossings, macros, routing, power, ir,
+   drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels
+
+   PASS   lock, placement, size, grid, structure, equiv, bench, design, coverage, gatesim, rtl,
+          mutants, goals
    ERROR  parasitics, slack, clocks, electrical, sdc, constrained, exceptions, power, ir
           openroad exited with 1: [ERROR ODB-0420] tmg_conn::detachTilePins: tilepin inside iterm
    FAIL   macros     lef/jam_match: 11 differences from the LEF that the layout was made with
    FAIL   lvs        jam_slice and jam_match are not drawn as in their library
    FAIL   routing    cut shorts and spacing among the 2,694 markers
    FAIL   crossings  rst_n into the reset synchronizer has no [[crossing]] entry
+   FAIL   drc        the partitions not drawn as in their library; 391 M2.S.6 and 27 M3.S.2 in its
+                     sample, among other rules
+   FAIL   levels     the slice's and the match's own runs say FAIL
 
 The macros and lvs failures show the cause of the extractor's stop as well: the top's database
 still holds the partition masters of the placed stand-in abstracts that P7 was placed with, whose
