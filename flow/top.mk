@@ -114,7 +114,7 @@ $(TOP_STAMPS)/eco.sum: FORCE
 # Stages
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum $(LIB_CACHE)/.unpacked
 	@mkdir -p $(TOP_LOGS)
-	@echo "synth: jam_top from $(words $(TOP_RTL)) files, partitions from $(TOP_VIEWS)"
+	@echo "synth: jam_top from $(words $(TOP_RTL)) files, partitions from $(VIEWS_jam_slice) and $(VIEWS_jam_match)"
 	TOP_RTL="$(TOP_RTL)" TMPDIR=/tmp yosys -q -l $(TOP_LOGS)/synth.log -c flow/top/synth.tcl
 	@grep -E "cells$$|Chip area" $(TOP_BUILD)/reports/synth_stat.txt | head -2
 

@@ -184,8 +184,12 @@ estimate_parasitics -placement
 
 # Balance the partitions' registers and the top's own against one target
 # A partition's registers sit its view's mean clock_tree_path behind its pin. The latest branch sets
-# the target, and every earlier one gets a buffer ahead of its driver for each 40 ps that it lies
-# below (a BUFx2 and its wire at the slow corner), measured again after legalization.
+# the target. Each round gives every branch that lies more than 24 ps below it buffers ahead of its
+# driver, as many as fit in the gap at the delay that one of them added to that branch in the last
+# round (50 ps in the first, where a BUFx2 and its wire add 40 to 48 ps before a partition pin and
+# about 20 ps before a leaf root), and measures again after legalization. Rounding the gap to 40 ps
+# steps put slice 1's registers 39 ps past the target (run P9's first tree), and one buffer a round
+# left the top's leaves 150 ps early (its second).
 proc branch_arrivals {branches partition_latency} {
   set block [ord::get_db_block]
   set arrivals {}
@@ -221,11 +225,19 @@ dict for {branch arrival} $arrivals {
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set step 40.0
 set padded 0
-for {set round 0} {$round < 8} {incr round} {
+set per_buffer {}
+set added {}
+dict for {branch arrival} $arrivals {
+  dict set per_buffer $branch 50.0
+}
+for {set round 0} {$round < 12} {incr round} {
   set moved 0
+  set added {}
   dict for {branch arrival} $arrivals {
-    set count [expr {int(round(($target - $arrival) / $step))}]
-    if {$count < 1} continue
+    set gap [expr {$target - $arrival}]
+    if {$gap <= 0.6 * $step} continue
+    set count [expr {max(1, int(floor($gap / [dict get $per_buffer $branch])))}]
+    dict set added $branch $count
     set driver [$block findInst [dict get $branches $branch]]
     lassign [[$driver findITerm A] getAvgXY] found x y
     for {set i 0} {$i < $count} {incr i} {
@@ -240,7 +252,12 @@ for {set round 0} {$round < 8} {incr round} {
   move_into_channels
   detailed_placement -max_displacement $reach
   estimate_parasitics -placement
+  set before $arrivals
   set arrivals [branch_arrivals $branches $partition_latency]
+  dict for {branch count} $added {
+    set gain [expr {([dict get $arrivals $branch] - [dict get $before $branch]) / $count}]
+    dict set per_buffer $branch [expr {max($gain, 10.0)}]
+  }
 }
 dict for {branch arrival} [branch_arrivals $branches $partition_latency] {
   puts [format "cts: %-24s registers at %.1f ps" $branch $arrival]
@@ -269,11 +286,9 @@ foreach port {scan_en test_mode} {
   unset_case_analysis [get_ports $port]
   set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports $port]
 }
-# Leave hold from the RX ports and to the TX ports out of the repair. Those ports
-# abut the slices' pins with no logic of the top between, and each slice holds its own pins
-# against the mean clock arrival. A buffer there would stand in a channel, far from both pins.
-set_false_path -hold -from [get_ports {rx*}]
-set_false_path -hold -to [get_ports {tx*}]
+# Leave the RX ports' wires into the slices and the slices' wires out to the TX ports out of the
+# repair (see hold_repair_exceptions)
+hold_repair_exceptions set
 # A hold repair that runs out of buffers stops with RSZ-0060. Its figures are reported below
 # and judged at sign-off, so the stage goes on to write them.
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
@@ -282,8 +297,7 @@ if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]
 foreach port {scan_en test_mode} {
   set_case_analysis 0 [get_ports $port]
 }
-unset_path_exceptions -hold -from [get_ports {rx*}]
-unset_path_exceptions -hold -to [get_ports {tx*}]
+hold_repair_exceptions unset
 
 # Legalize the repairs
 global_connect

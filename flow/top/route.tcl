@@ -134,11 +134,9 @@ foreach port {scan_en test_mode} {
   unset_case_analysis [get_ports $port]
   set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports $port]
 }
-# Leave hold from the RX ports and to the TX ports out of the repair. Those ports
-# abut the slices' pins with no logic of the top between, and each slice holds its own pins
-# against the mean clock arrival. A buffer there would stand in a channel, far from both pins.
-set_false_path -hold -from [get_ports {rx*}]
-set_false_path -hold -to [get_ports {tx*}]
+# Leave the RX ports' wires into the slices and the slices' wires out to the TX ports out of the
+# repair (see hold_repair_exceptions)
+hold_repair_exceptions set
 # A hold repair that runs out of buffers stops with RSZ-0060. Its figures are reported below
 # and judged at sign-off, so the stage goes on to write them.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
@@ -147,8 +145,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]
 foreach port {scan_en test_mode} {
   set_case_analysis 0 [get_ports $port]
 }
-unset_path_exceptions -hold -from [get_ports {rx*}]
-unset_path_exceptions -hold -to [get_ports {tx*}]
+hold_repair_exceptions unset
 puts "route: repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize the repairs in their channels and route their nets again

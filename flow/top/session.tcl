@@ -477,3 +477,21 @@ proc restore_partition_masters {} {
   }
   puts "groute: partitions have their abstracts back"
 }
+
+# Paths that the flow's hold repair leaves out: an RX port straight into a slice's RX pin, and a
+# slice's TX pin straight out to a TX port. Those wires abut the slices' pins with no logic of the
+# top between, and each slice holds its own pins against the mean clock arrival, so a buffer there
+# would stand in a channel far from both pins. RX ports that also feed the top's own registers
+# (the flit lock takes the position and SDS inputs) keep those paths in the repair. Sign-off times
+# every path; these are settings of the repair, not of the constraints.
+proc hold_repair_exceptions {action} {
+  set rx_to_slices [list -from [get_ports {rx*}] -to [get_pins {u_slice*/rx_*}]]
+  set slices_to_tx [list -through [get_pins {u_slice*/tx_*}] -to [get_ports {tx*}]]
+  if {$action eq "set"} {
+    set_false_path -hold {*}$rx_to_slices
+    set_false_path -hold {*}$slices_to_tx
+  } else {
+    unset_path_exceptions -hold {*}$rx_to_slices
+    unset_path_exceptions -hold {*}$slices_to_tx
+  }
+}
