@@ -425,3 +425,64 @@ The scan shift (``tests/scan_shift/run.sh jam_slice``) passes on the final netli
 
 Not run: the ECO's timing repair and the port-register pull on a routed database, which only the
 crashed attempt reached, and the new placement with the registers pulled to their pins.
+
+Third routing (S3)
+------------------
+
+S3 takes the slice from its floorplan to GDS again with the current flow, in a folder of its own,
+on 6 pinned threads (``make final BUILD=<folder> CPU_SET=8-13 THREADS=6 DROUTE_END_ITER=8
+ROUTE_KEEP_MARKERS=1``), and was then moved to ``build/jam_slice``. Its global placement left the
+``cfg_data``, ``fix_pos`` and ``ins_data`` port registers within 2 um of their pins (R2's had
+``cfg_data_q[21]`` 127 um away), so the placement pull had nothing to move (``place: 0 port
+registers pulled``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - R2b
+     - S3
+   * - setup after the tree, on placement estimates
+     - -115.6 ps
+     - -34.0 ps
+   * - setup on global routes, after repair
+     -
+     - -37.2 ps
+   * - detailed passes, markers after each
+     - 6: 32,307 to 181
+     - 8: 27,318, 8,201, 7,346, 930, 232, 105, 83, 8
+   * - hold buffers
+     - 6.25%
+     - 5.97%
+   * - clock arrival at the flops (finish)
+     - 289.7 to 340.1 ps at the tree
+     - 284.3 to 393.2 ps, mean 323.2 ps
+
+The ECO was run with its repair and rerouting turned off (``ECO_SKIP_REPAIR=1 ECO_SKIP_DROUTE=1
+ECO_KEEP_MARKERS=1``), since its rerouting of the whole slice crashed on R2. Its first finish
+wrote the ECO's database from the session that had extracted the wires, which drops the router's
+patches: ``signoff run signoff/jam_slice.toml`` then counted 14,979 M2 minimum-area and 9,976
+corner-spacing misses, and the deck 1,751 M2.S.6 and M3.S.6, none of which R2b had. The ECO now
+passes the routed database on as the file that routing wrote when it changes nothing, and writes
+its own database ahead of its last extraction. The finish and views were made again (``make final
+views -o build/jam_slice/routed.odb CPU_SET=10-14 THREADS=5`` with the same ECO settings); the LEF
+and the three Liberty views came out byte for byte as before. ``signoff run signoff/jam_slice.toml
+-j 5 --record --out build/signoff/jam_slice.full`` then ended::
+
+   SIGNOFF FAIL jam_slice (not signed off): 21 passed; failed: drc; open: routing, lvs, slack,
+   clocks, electrical
+
+``drc`` failed only on its pending row, which no longer applied and was removed. What is open::
+
+   setup/func/SS    -41.3 ps, rst_n_q into the enable of u_rewrite.u_table.u_gate_0, 8 endpoints
+   output_setup/SS  -31.5 ps on hdr_data[84], 124 of 756 outputs
+   hold/func        -91.8 ps (SS), -85.1 ps (FF), scan_in[5] into the first flop of its chain
+   port_skew        55.3 ps (SS) against 50 ps on one g_late[7] register
+   clock slew (TT)  214.3 ps against 60 ps on 15 flops of g_late[7]
+   electrical       381 slew misses at SS, worst 474.7 ps against 320 ps
+   routing, lvs     8 router markers: 7 shorts and 1 M4 spacing near x = 127 um
+
+Power is 74.7 mW on the bench's workload and the static drop passes its share. The hold misses on
+the scan inputs and the slews are what the ECO's repair is for; it was not run on S3, and it is
+known to extract in the session that it repairs in, which drops the patches of every net that its
+routing does not touch again.

@@ -314,6 +314,26 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - 2,694
      -
      - P7's placement on the routed partition views; clock tree again (insertion 648.8 ps, skew 152.0 ps), 676 hold buffers; ten routing passes in 134 minutes lost to a fill error, routed again with five in 67 minutes; the finish's extraction stopped (ODB-0420)
+   * - S3
+     - slice
+     - GDS and sign-off
+     - -41.3 (signoff)
+     - -0.12
+     - -91.8 (SS), -85.1 (FF)
+     - 0
+     - 8
+     - 7,850.1
+     - from the floorplan again with the current flow, port registers at their pins; eight detailed passes; ECO without repair; SIGNOFF FAIL on its stale drc row, open routing, lvs, slack, clocks, electrical
+   * - P9
+     - top
+     - detailed routing, 6 passes
+     - -115.6 (global route)
+     - -1.38
+     - -24.2 (SS), -39.0 (FF)
+     - 447
+     - 2,125
+     - 2,698.1
+     - made again from synthesis on the routed views (R2b, E2); third tree 652.5 ps, skew 170.8 ps; hold repair now reaches the flit lock's RX registers; the extraction stopped again (ODB-0420), traced to RX and TX ports drawn inside the slice pins
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match` and

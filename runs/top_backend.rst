@@ -250,3 +250,74 @@ still holds the partition masters of the placed stand-in abstracts that P7 was p
 pins and obstructions differ from the routed partitions' views that the GDS and sign-off read.
 The top must be made again from its floorplan on the routed views. The reset crossing is now listed
 for ``func`` (``signoff run --only crossings`` passes on P8).
+
+Fourth pass (P9)
+----------------
+
+P9 makes the top again from its synthesis on the routed partition views (the slice's R2b and the
+match's E2), so that its database holds the partition masters that sign-off reads, on 8 pinned
+threads (``make -f flow/top.mk top-final TOP_THREADS=8 TOP_CPUS=0-7 TOP_ALLOW_OVERFLOW=1
+TOP_DROUTE_ITERATIONS=6``). Placement met setup at SS (+0.4 ps, hold +18.1 ps at SS and -9.6 ps
+at FF on ideal clocks). Three trees were built on that placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Change
+     - Latest register, skew (top's estimate)
+     - Setup, hold at SS after the tree
+   * - first
+     - as in P8
+     - 680.2 ps, 198.8 ps
+     - -28.2 ps, -54.8 ps
+   * - second
+     - one trunk buffer a balancing round; hold repair leaves out only the RX-to-slice and
+       slice-to-TX wires
+     - 650.7 ps, 238.3 ps
+     - -18.7 ps, -41.1 ps
+   * - third
+     - each round's buffers sized by the last round's gain of that branch
+     - 652.5 ps, 170.8 ps
+     - -46.6 ps, -14.6 ps
+
+The first tree's balancing rounded each branch's gap to 40 ps steps; a buffer ahead of a
+partition pin's driver adds 40 to 48 ps there, so slice 1's registers went 39 ps past the target
+(594.4 ps against 570.1 ps) and set the insertion delay. One buffer a round left the top's leaves,
+where a buffer adds about 20 ps, 150 ps early. The third tree sizes each round by the branch's own
+gain and leaves the partitions within 31 ps of each other; the spread that remains is the slice's
+own (its registers lie 231.0 to 370.7 ps behind its pin in R2b's slow view).
+
+The first global routing's worst hold paths (SS, placement estimates) ran from ``rx1_pos`` and
+``rx1_sds`` into the flit lock's registers (-85.5 ps). The hold repair had left out every path from
+an RX port, so these top registers were never repaired. It now leaves out only RX ports into the
+slices' RX pins and the slices' TX pins out to TX ports (``hold_repair_exceptions`` in the top's
+session script), and ``report_checks`` on the globally routed database showed that the flit lock
+paths stay in the repair and the RX-to-slice paths are out.
+
+Global routing of the third tree left 447 overflow (M5 305, M7 74, M6 49) and, after repair,
+setup -115.6 ps and hold -24.2 ps at SS and -39.0 ps at FF (``groute.txt``). Six detailed passes
+took 76 minutes on 8 threads (10,560, 5,175, 5,171, 2,981, 2,513, 2,258, 2,125 markers).
+
+Two causes were read from the paths of the globally routed database:
+
+* Setup: the worst paths run from ``u_fec_decode`` syndrome registers in ``channel_1_match``
+  through the syndrome sum of the cone ``u_crc_check.uncorrectable`` in ``channel_2_3`` back to
+  the ``fix_pos`` port registers in ``channel_1_match``, 420 um each way. Placement put that cone
+  on the east side to balance the channels. Weighting nets to fenced registers four times in the
+  cone partitioning was tried on the same floorplan and left the cone in ``channel_2_3``, so that
+  change was dropped.
+* Hold at FF: an RX port's data reaches a slice's RX pin at the top's mean register arrival at FF
+  (277.6 ps), while the slice's RX registers are clocked 136.9 ps (its fast view's hold time)
+  after its pin, at 206.3 ps. The trunk to the slice pins scales from SS to FF by about 0.76 and
+  the registers behind them by about 0.5, so the slices' RX registers lie about 80 ps later than
+  the top's at FF although they are balanced at SS. The slices hold their RX pins only against
+  their own mean arrival, so the miss (about -75 ps at FF on placement estimates) is left to the
+  slice's constraints; the top's repair does not reach it.
+
+The finish's extraction stopped again (ODB-0420), so the stand-in partition masters of P8 were not
+its cause. A scratch session on P9's final database found the cause: with the 2,096 RX and TX port
+shapes removed, or moved from M5 to M7 at the same place, ``extract_parasitics`` passed. Each port
+had been drawn with the position, layer and size of the slice pin that its net reaches, inside that
+pin. The floorplan now draws each port two layers up (M7) over its pin, and the router joins them
+by a via stack (run P10). P9's sign-off run was stopped for P10.

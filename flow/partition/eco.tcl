@@ -82,10 +82,21 @@ if {[file exists $report_dir/route.txt]} {
 }
 puts "eco: $route_markers markers left by detailed routing"
 
-if {![eco_misses] && ![llength $scan_changed] && !$route_markers} {
-  puts "eco: nothing to repair, the routed database passes unchanged"
-  write_db $build_dir/eco.odb
+# The extraction above drops the router's patches from the session's wires (as the finish notes), so
+# a database that the ECO leaves unchanged is passed on as the file that routing wrote. Written from
+# this session, it lost about 17,000 minimum-area patches and sign-off counted 9,976 corner-spacing
+# misses on M2 to M4 (run S3's first sign-off).
+proc pass_routed_database {reason} {
+  global build_dir
+  file copy -force $build_dir/routed.odb $build_dir/eco.odb
+  puts "eco: $reason, the routed database passes unchanged"
   exit
+}
+if {![eco_misses] && ![llength $scan_changed] && !$route_markers} {
+  pass_routed_database "nothing to repair"
+}
+if {[env_flag ECO_SKIP_REPAIR] && ![llength $scan_changed]} {
+  pass_routed_database "no repair asked for and no scan port to put back"
 }
 
 # Record every cell's master and place, so that the nets of changed cells can be found afterwards
@@ -190,6 +201,9 @@ if {$drc_count && ![env_flag ECO_KEEP_MARKERS]} {
 }
 check_placement -verbose
 
+# Write the database ahead of the extraction, which drops the router's patches
+write_db $build_dir/eco.odb
+
 # Time the result again
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_output.spef
@@ -197,5 +211,3 @@ read_extraction eco_output.spef
 report_corner_slack eco_after
 report_hold_buffers eco
 eco_misses
-
-write_db $build_dir/eco.odb

@@ -288,25 +288,38 @@ foreach {group slice channel} {
 fence trigger $gap_of(trigger_margin) $trigger_cells
 
 # Place RX and TX ports under and over their slice pins
-# Each port takes the position, layer and size of the partition pin that its net reaches, so the
-# south and north buses keep the PCS lane order through the mirrored slices.
+# Each port stands at the position and length of the partition pin that its net reaches, so the
+# south and north buses keep the PCS lane order through the mirrored slices, but two layers up, in
+# the same direction, and at least that layer's width. A port drawn inside the partition pin, on
+# its layer, stopped the extractor (ODB-0420, "tilepin inside iterm") in runs P8 and P9, which
+# passed with the same ports moved up to M7. The router joins each port to its pin by a via stack.
 set edge_ports 0
+set port_layers {}
+set tech [[ord::get_db] getTech]
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if {![regexp {^(rx|tx)[0-3]_} $port]} continue
   foreach iterm [[$bterm getNet] getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} continue
     set box [$iterm getBBox]
-    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set pin_layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set layer [$tech findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 2}]]
+    set layer_width [expr {[$layer getWidth] / double($dbu)}]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {[string match rx* $port] ? 0.0 : $die_height}]
-    place_pin -pin_name $port -layer [$layer getName] -location [list $pin_x $pin_y] \
-      -pin_size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]] -force_to_die_boundary
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set size [list [expr {max([$box dx] / double($dbu), $layer_width)}] [expr {[$box dy] / double($dbu)}]]
+    } else {
+      set size [list [expr {[$box dx] / double($dbu)}] [expr {max([$box dy] / double($dbu), $layer_width)}]]
+    }
+    place_pin -pin_name $port -layer [$layer getName] -location [list $pin_x $pin_y] -pin_size $size \
+      -force_to_die_boundary
+    dict incr port_layers [$layer getName]
     incr edge_ports
     break
   }
 }
-puts "floorplan: $edge_ports RX and TX ports placed over the slice pins"
+puts "floorplan: $edge_ports RX and TX ports placed over the slice pins, on [join $port_layers {, }]"
 
 # Place the clock at the middle of the south edge
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -pin_size {0.024 0.24} \

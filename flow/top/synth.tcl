@@ -30,13 +30,16 @@ if {[info exists ::env(TOP_PARTITION_RTL)] && $::env(TOP_PARTITION_RTL) ne ""} {
   }
   set views "their RTL ports"
 } else {
+  set folders {}
   foreach partition {jam_slice jam_match} {
     set folder $views
     if {[info exists ::env(VIEWS_$partition)] && $::env(VIEWS_$partition) ne ""} {
       set folder $::env(VIEWS_$partition)
     }
     read_liberty -lib $folder/$partition.slow.lib
+    lappend folders $folder
   }
+  set views [join $folders " and "]
 }
 
 # Elaborate the top's own logic
