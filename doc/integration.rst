@@ -16,10 +16,10 @@ Connections
      - Edge
      - Notes
    * - ``rx{g}_*``
-     - south, under slice ``g``, in PCS lane order
+     - south, under slice ``g``, in PCS lane order, on M7
      - driven by the RX PCS registers, 400 ps of the cycle outside the block
    * - ``tx{g}_*``
-     - north, above slice ``g``, in the same order
+     - north, above slice ``g``, in the same order, on M7
      - captured by the TX PCS registers, 400 ps of the cycle outside the block
    * - ``trig``
      - east

@@ -124,8 +124,11 @@ group of its channel.
 Pins
 ----
 
-The RX and TX ports sit exactly under and over the slice pins that their nets reach, with the
-pin's layer, position and size, so the connection is by abutment. A mirrored slice reverses its
+The RX and TX ports sit exactly under and over the slice pins that their nets reach, at the pin's
+position and length, two layers above the slice pin (M7 over the slices' M5 pins) and at least that
+layer's width, and the router joins each port to its pin by a via stack. Ports drawn on the pin's
+own layer, inside the pin, were joined by abutment, but the extractor stops on a port that lies
+inside a partition pin (ODB-0420 in runs P8 and P9, see the top's back-end record). A mirrored slice reverses its
 bit order, and the top connects ``rx2_data[i]`` to slice pin ``rx_data[255-i]``, so each bus keeps
 the PCS lane order from west to east.
 

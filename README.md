@@ -32,14 +32,14 @@ figures are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice -278.2 ps on the `cfg_data` port registers, 90 endpoints [R2b]; match -436.2 ps on congested routes [E2]; top -161.6 ps on global routes [P8] | open |
-| Hold at SS and FF | 0 | slice -52.2 ps (SS), -49.7 ps (FF) [R2b]; match -56.7 ps (SS), -66.7 ps (FF) [E2]; top -153.7 ps (SS), -74.2 ps (FF) on global routes [P8] | open |
-| Insertion delay, top port to any flop or SRAM | 595 ps | slice 308 ps mean inside the partition [R2b]; match 268.6 ps mean inside [C3]; latest register 648.8 ps through the top's trunk on the routed views [P8] | open |
-| Skew within a partition | 80 ps | slice 114.8 ps, port skew 56.1 ps against 50 ps [R2b]; match 31.3 ps after the tree, 101 ps on global routes [C3, R3] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice -41.3 ps into a clock gate's enable, 8 endpoints, and -31.5 ps on outputs [S3]; match -436.2 ps on congested routes [E2]; top -161.6 ps on global routes [P8] | open |
+| Hold at SS and FF | 0 | slice -91.8 ps (SS), -85.1 ps (FF) from the scan inputs [S3]; match -56.7 ps (SS), -66.7 ps (FF) [E2]; top -153.7 ps (SS), -74.2 ps (FF) on global routes [P8] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | slice 323.2 ps mean inside the partition [S3]; match 268.6 ps mean inside [C3]; latest register 648.8 ps through the top's trunk on the routed views [P8] | open |
+| Skew within a partition | 80 ps | slice 108.9 ps, port skew 55.3 ps against 50 ps [S3]; match 31.3 ps after the tree, 101 ps on global routes [C3, R3] | open |
 | Skew across the hierarchy | 100 ps | 152.0 ps in the top after its tree [P8] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 6.25% [R2b]; match 3.34% [E2] | partitions met so far |
+| Hold buffers | 8% a partition, 10% the block | slice 5.97% [S3]; match 3.34% [E2] | partitions met so far |
 | SLVT cells per level | 35% | slice 2.1% [R2b]; match 8.8% [C3]; top 8.0% [P8] | met so far |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [R2b]; match passes its share [E2]; top not measured | partitions met |
+| Static IR drop | 3% in all, partition share 0.75% | slice passes its share [S3]; match passes its share [E2]; top not measured | partitions met |
 | Utilization | 52% slice, 54% match | slice 52.9% placed, 59.9% final [R2, R2b]; match 55.8% placed, 60.5% after its tree [P2g, C3] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
@@ -69,11 +69,11 @@ What is open (each item with its figure stands in `signoff/pending`):
   overflow (M2 91%, M4 83%) and one detailed pass 70,098 markers. It needs an RTL change that cuts
   its cells and long horizontal wires, which its size check asks for too (64,990 cells against
   60,000). That change has not been made (`runs/back_end_match.rst`).
-- The slice's routing, made again from R2's global routes, leaves 181 router markers (34 shorts).
-  The ECO stage could not route on the slice: its incremental route routes every net again, and the
-  detailed router crashed after its first pass. Setup misses by 278 ps on the `cfg_data` port
-  registers, which placement left up to 148 um from their pins, and hold by 52 ps on a scan input.
-  Placement now pulls those registers to their pins, which no routed run has tested yet.
+- The slice, routed again from its floorplan (S3), leaves 8 router markers (7 shorts). Setup misses
+  by 41.3 ps into a clock gate's enable and by 31.5 ps on header outputs, hold by 91.8 ps from the
+  scan inputs, and 381 pins miss the slew limit: the ECO's repair, which these need, was not run,
+  since its rerouting crashed on the slice before and it extracts in the session that it repairs in,
+  which drops the router's patches from nets that it does not route again.
 - The top's routing leaves 451 global-routing overflow and 2,694 router markers (P8). Its database
   holds the partitions' placed stand-in abstracts, which differ from their routed views, so the
   extractor stops (ODB-0420) and sign-off could not time, extract or measure power at the top. The
@@ -120,7 +120,8 @@ on the placed slice and on the synthesized match and top (the top with its parti
 The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in
 12.5 minutes on 15 cores (commit 3025c7f), most of it in the mutant runs, and in 18 minutes at
 commit 9b041a4, whose slice placement is routability-driven, with two back-end runs beside it, and
-in 17.5 minutes at commit 386c03a beside two sign-off runs and the top's routing.
+in 17.5 minutes at commit 386c03a beside two sign-off runs and the top's routing, and in 18 minutes
+on 5 pinned cores at commit d4f0e22 beside the top's detailed routing.
 
 Other targets:
 
