@@ -24,7 +24,7 @@ TOP_SDC_SHIFT := constraints/jam_top.shift.sdc
 
 # Layouts merged into the GDS: the cells of every flavour and the GDS beside each partition's views.
 # A partition whose views have no GDS yet (a placed partition's abstract) gets the outline and pins
-# of its LEF, as the SRAMs do, and the log says so.
+# of its LEF, and the log says so. The SRAMs stay empty cells, as in the partitions' own GDS.
 TOP_PARTITION_GDS = $(foreach p,jam_slice jam_match,$(wildcard $(VIEWS_$(p))/$(p).gds))
 TOP_PARTITION_ABSTRACTS = $(foreach p,jam_slice jam_match,$(if $(wildcard $(VIEWS_$(p))/$(p).gds),,$(VIEWS_$(p))/$(p).lef))
 TOP_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_PARTITION_GDS)
@@ -32,7 +32,7 @@ TOP_GDS_ARGS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach p,jam_slice jam_match,$(VIEWS_$(p))/$(p).lef) \
   --gds $(TOP_GDS_FILES) \
-  --abstract-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_PARTITION_ABSTRACTS)
+  --allow-empty 'fake(ram|regfile).*' $(if $(TOP_PARTITION_ABSTRACTS),--abstract-lef $(TOP_PARTITION_ABSTRACTS))
 
 # Partition databases that the abstracts are written from
 PARTITION_ODB_jam_slice ?= build/jam_slice/placed.odb

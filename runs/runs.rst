@@ -334,6 +334,16 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - 2,125
      - 2,698.1
      - made again from synthesis on the routed views (R2b, E2); third tree 652.5 ps, skew 170.8 ps; hold repair now reaches the flit lock's RX registers; the extraction stopped again (ODB-0420), traced to RX and TX ports drawn inside the slice pins
+   * - P10
+     - top
+     - GDS and sign-off
+     - -363.1 (signoff)
+     - -10.83
+     - -71.9 (SS), -63.6 (FF)
+     - 611
+     - 3,056
+     - 2,686.8
+     - from the floorplan with the RX and TX ports on M7 over the slice pins, on S3's and E2's views; extraction passed; SIGNOFF FAIL with 21 passed (equiv, gatesim, power 372.9 mW, parasitics, macros); IR 7.72%; the GDS merge repeated the partitions' cell shapes, fixed afterwards
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match` and

@@ -32,9 +32,17 @@ jam_slice,wire_length_um,443605
 jam_top,bench_cycles,1403
 jam_top,bench_latency_cycles,34
 jam_top,bench_tx_bytes_per_cycle,128
-jam_top,cell_area_um2,2790.52
+jam_top,cell_area_um2,2686.8
 jam_top,core_area_um2,90526.1
 jam_top,die_area_um2,90526.1
+jam_top,excepted_endpoints,12
+jam_top,exceptions,9
+jam_top,hold_slack_ns,-0.08583
 jam_top,latency_spread_cycles,0
+jam_top,max_delays_ns,1
+jam_top,period_ns,1
+jam_top,power_mw,372.891
+jam_top,setup_slack_ns,-0.363114
 jam_top,synth_cells,10449
-jam_top,wire_length_um,655107
+jam_top,timed_endpoints,15573
+jam_top,wire_length_um,648354

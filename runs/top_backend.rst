@@ -321,3 +321,72 @@ shapes removed, or moved from M5 to M7 at the same place, ``extract_parasitics``
 had been drawn with the position, layer and size of the slice pin that its net reaches, inside that
 pin. The floorplan now draws each port two layers up (M7) over its pin, and the router joins them
 by a via stack (run P10). P9's sign-off run was stopped for P10.
+
+Fifth pass (P10)
+----------------
+
+P10 makes the top again from its floorplan with the RX and TX ports on M7 over the slice pins, on
+the slice's S3 views and the match's E2 views, on 10 pinned threads (``make -f flow/top.mk
+top-final TOP_THREADS=10 TOP_CPUS=0-9 TOP_ALLOW_OVERFLOW=1 TOP_DROUTE_ITERATIONS=6``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P10
+   * - setup at SS after placement (ideal clocks)
+     - -1.5 ps
+   * - latest register, skew (top's estimate after the tree)
+     - 649.3 ps, 168.6 ps
+   * - global route
+     - 407 s, 611 overflow (M7 179, M6 92)
+   * - setup, hold at SS on global routes after repair
+     - -109.6 ps, -59.9 ps (-61.0 ps at FF)
+   * - detailed passes, markers after each
+     - 12,711, 6,451, 7,025, 4,442, 3,610, 3,226, 3,056 (72 minutes)
+   * - finish
+     - extraction passed; GDS with 206 cells
+
+Global routing took 407 s against 44 s in P9, since every RX and TX net now needs a via stack from
+M7 to its slice pin. The extraction passed, so the ports inside the pins were the cause of
+``ODB-0420``. The finish's own report gave setup +179.8 ps at SS where sign-off, on its own
+extraction, gives -363.1 ps on the same database; the cause of that difference was not found, and
+the finish's timing figures are not used below.
+
+The hold misses into the slices' RX pins now show at SS too: slice 1's pin lies 40 ps later than the
+others after the tree (298.3 ps against 251.0 to 273.9 ps), and the S3 slice's slow view asks
+198.9 ps of hold at its RX pins behind its clock pin, while the RX data comes at the top's mean
+register arrival.
+
+``signoff run signoff/jam_top.toml -j 14 --record --out build/signoff/jam_top.full`` on P10 took
+49 minutes, 39 of them in ``drc``, and ended::
+
+   SIGNOFF FAIL jam_top (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks,
+   electrical, levels
+
+   PASS   lock, placement, grid, size, structure, equiv, parasitics, crossings, corners, design,
+          macros, bench, gatesim, coverage, power (372.9 mW), rtl, exceptions, constrained, sdc,
+          mutants, goals
+   FAIL   slack       setup -363.1 ps on fix_pos[2] (89 endpoints, TNS -10.8 ns); output setup
+                      -42.5 ps on scan_out[30]; hold -71.9 ps (SS), -63.6 ps (FF) rx1_data[207] to
+                      u_slice1/rx_data[207] (840 endpoints at FF); shift hold -85.8 ps scan_in[9]
+                      to u_slice1/scan_in[1]
+   FAIL   clocks      port skew 115.9 ps at SS on u_flit_lock.port_pos[1], 12 of 44 registers
+   FAIL   electrical  666 slew misses at SS, worst 1,572 ps into the reset synchronizer;
+                      port_buffers: 2,096 RX and TX ports meet the slice pins unbuffered
+   FAIL   ir          7.72% on VDD, 5.43% on VSS (limit 2.25%), worst inside slice 0
+   FAIL   routing     3,078 rule violations (540 M6 shorts), mostly in channel_1_match
+   FAIL   drc         M4.AUX.3 3,451, M4.S.1 2,318, M3.S.6 1,894, M4.S.2 1,312 and eight more
+                      rules in the sample; jam_slice and jam_match not drawn as their own GDS
+   FAIL   lvs         jam_slice and jam_match not drawn as their own GDS, so not traced
+   FAIL   levels      the slice's and the match's own runs say FAIL
+
+The setup path is the one that P9 showed on global routes: two wires of about 420 um, each
+221 to 232 ps behind its repeater at SS. ``lvs`` and ``drc`` found the partitions' cells in the
+top's GDS unlike their own GDS. A comparison of the two in KLayout showed every shape of the kit's
+cells three times inside ``jam_slice`` and ``jam_match``: the merge read the kit's GDS and then each
+partition's GDS, which holds the same cells, into cells of the same name, and the reader added the
+shapes again. The SRAMs also took their LEF abstracts at the top but are empty cells in the
+partitions' own GDS. The merge now reads into the emptied cells as ghost cells, keeps every cell
+that is already there, and leaves the SRAMs empty; the rebuilt GDS has both partitions shape for
+shape as their own GDS (``make -f flow/top.mk build/jam_top/final.gds -o build/jam_top/final.odb``).

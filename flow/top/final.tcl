@@ -31,9 +31,11 @@ check_supplies
 # Extract parasitics with the platform's rules
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-# The extractor can stop on the router's shapes (ODB-0420 in P8). The stage then writes no SPEF and
-# no timing reports, says so, and keeps its database for the GDS and sign-off, whose own extraction
-# judges the parasitics.
+# The extractor stopped (ODB-0420) on ports drawn inside partition pins in P8 and P9; the floorplan
+# now draws them a layer pair above. Should it stop again, the stage writes no SPEF and no timing
+# reports, says so, and keeps its database for the GDS and sign-off, whose own extraction judges
+# the parasitics.
+file delete -force $report_dir/final_extraction_failed.txt
 if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
   file delete -force $out_dir/final.spef
   set channel [open $report_dir/final_extraction_failed.txt w]

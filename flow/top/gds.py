@@ -46,7 +46,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the DEF layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and partition LEF")
     parser.add_argument("--gds", nargs="+", required=True, help="cell and partition layouts")
-    parser.add_argument("--abstract-lef", nargs="*", default=[], help="LEF of cells without a layout (SRAMs, unrouted partitions)")
+    parser.add_argument("--abstract-lef", nargs="*", default=[], help="LEF of cells without a layout (unrouted partitions)")
+    parser.add_argument("--allow-empty", default="", help="cells that may stay empty, as a regular expression")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -64,21 +65,31 @@ def main():
         sys.exit(f"gds: the DEF has no cell {args.top}")
 
     # Empty the cells that LEF gave, keeping the via cells, and read the layouts into them
+    # Each emptied cell is a ghost cell, which the reader fills, and every cell that is already
+    # there is kept as it is. The partitions' layouts hold the kit's cells and vias too, and read
+    # into cells of the same name they added their shapes again (the top's jam_slice held each
+    # shape of its cells three times, and sign-off's lvs found it not drawn as its own GDS, run P10).
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+            cell.ghost_cell = True
+    gds_options = kdb.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
         print(f"gds: reading {path}")
-        layout.read(path)
+        layout.read(path, gds_options)
 
     # Copy the top's own tree
     result = kdb.Layout()
     result.dbu = layout.dbu
     result.create_cell(args.top).copy_tree(top)
 
-    # Give the SRAMs, which have no layout in the kit, and any partition without a GDS their abstract from LEF
+    # Give any partition without a GDS its abstract from LEF. The SRAMs, which have no layout in the
+    # kit, stay empty cells, as in the partitions' own GDS, so that each partition here is drawn as
+    # its own GDS is (sign-off's lvs holds them to each other).
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
     for cell in result.each_cell():
-        if not cell.is_empty():
+        if not cell.is_empty() or (allowed and allowed.fullmatch(cell.name)):
             continue
         for lef_file in args.abstract_lef:
             if lef_abstract(result, cell, lef_file):
@@ -89,8 +100,11 @@ def main():
     errors = 0
     for cell in result.each_cell():
         if cell.is_empty():
-            print(f"gds: error: {cell.name} has no layout")
-            errors += 1
+            if allowed and allowed.fullmatch(cell.name):
+                print(f"gds: {cell.name} has no layout and stays an empty cell (abstract only)")
+            else:
+                print(f"gds: error: {cell.name} has no layout")
+                errors += 1
         if cell.name != args.top and cell.parent_cells() == 0:
             print(f"gds: error: {cell.name} is not placed in {args.top}")
             errors += 1

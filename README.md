@@ -9,37 +9,36 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 
 ![Routed top level: slices 0 and 1, the match partition, slices 2 and 3 (mirrored), west to east](doc/images/top_routed.png)
 
-The picture is the routed top level (run P8), drawn by `scripts/layout_picture.py` from
+The picture is the routed top level (run P10), drawn by `scripts/layout_picture.py` from
 `build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. No
 level has a clean routed layout yet. The placed top of run P4 is in `doc/images/top_placed.png`.
 
-In the third pass the back end's change of function was found and fixed: the chain restitch after
-the clock tree had moved the `scan_out` ports off their port buffers, which the netlist writer then
-joined to functional nets. The slice's routing was made again from its global routes (R2b, 181
-router markers), and on it `equiv`, `rtl`, gatesim, power and IR now pass; the match's sign-off run
-on R3 with the ports put back (E2) passes `equiv` and power too. The top was given a clock tree and
-routes on the routed partitions' views (P8, 2,694 router markers), and a GDS, but its database
-still holds the placed stand-in abstracts of the partitions, so the extractor stops on it and the
-sign-off run could not time it. Nothing is signed off.
+In the fourth pass the slice was routed again from its floorplan (S3, 8 router markers, setup
+-41.3 ps, `drc` passing), and the top was made again from its synthesis on the routed views. The
+extractor's stop at the top (ODB-0420) was traced to RX and TX ports drawn inside the slice pins;
+with the ports on M7 over the pins, the top (P10) was routed, extracted and signed off in full for
+the first time: 21 checks pass, among them `equiv`, gatesim, power (372.9 mW for the block),
+`parasitics` and `macros`; timing, routing, IR drop, `drc` and `lvs` fail. The GDS merge that
+made `lvs` fail has been fixed since. Nothing is signed off.
 
 ## Targets and measured results
 
 Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of R2b
-and E2 are from `signoff run` on the final databases, with extracted parasitics. Timing is at the
-slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs have
-typical views only, and the top's figures rest on global routes and partition views, so those
-figures are estimates.
+S3, E2 and P10 are from `signoff run` on the final databases, with extracted parasitics. Timing is
+at the slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs
+have typical views only, and the top's tree figures are the flow's estimates from the partitions'
+views.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice -41.3 ps into a clock gate's enable, 8 endpoints, and -31.5 ps on outputs [S3]; match -436.2 ps on congested routes [E2]; top -161.6 ps on global routes [P8] | open |
-| Hold at SS and FF | 0 | slice -91.8 ps (SS), -85.1 ps (FF) from the scan inputs [S3]; match -56.7 ps (SS), -66.7 ps (FF) [E2]; top -153.7 ps (SS), -74.2 ps (FF) on global routes [P8] | open |
-| Insertion delay, top port to any flop or SRAM | 595 ps | slice 323.2 ps mean inside the partition [S3]; match 268.6 ps mean inside [C3]; latest register 648.8 ps through the top's trunk on the routed views [P8] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice -41.3 ps into a clock gate's enable, 8 endpoints, and -31.5 ps on outputs [S3]; match -436.2 ps on congested routes [E2]; top -363.1 ps on `fix_pos`, 89 endpoints [P10] | open |
+| Hold at SS and FF | 0 | slice -91.8 ps (SS), -85.1 ps (FF) from the scan inputs [S3]; match -56.7 ps (SS), -66.7 ps (FF) [E2]; top -71.9 ps (SS), -63.6 ps (FF) from the RX ports into the slices, -86 ps in shift [P10] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | slice 323.2 ps mean inside the partition [S3]; match 268.6 ps mean inside [C3]; latest register 649.3 ps through the top's trunk on the routed views [P10] | open |
 | Skew within a partition | 80 ps | slice 108.9 ps, port skew 55.3 ps against 50 ps [S3]; match 31.3 ps after the tree, 101 ps on global routes [C3, R3] | open |
-| Skew across the hierarchy | 100 ps | 152.0 ps in the top after its tree [P8] | open |
+| Skew across the hierarchy | 100 ps | 168.6 ps in the top after its tree [P10]; top port skew 115.9 ps against 50 ps [P10] | open |
 | Hold buffers | 8% a partition, 10% the block | slice 5.97% [S3]; match 3.34% [E2] | partitions met so far |
 | SLVT cells per level | 35% | slice 2.1% [R2b]; match 8.8% [C3]; top 8.0% [P8] | met so far |
-| Static IR drop | 3% in all, partition share 0.75% | slice passes its share [S3]; match passes its share [E2]; top not measured | partitions met |
+| Static IR drop | 3% in all, partition share 0.75% | slice passes its share [S3]; match passes its share [E2]; top 7.72% (VDD) and 5.43% (VSS) against its 2.25%, worst inside slice 0 [P10] | open |
 | Utilization | 52% slice, 54% match | slice 52.9% placed, 59.9% final [R2, R2b]; match 55.8% placed, 60.5% after its tree [P2g, C3] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
@@ -74,11 +73,14 @@ What is open (each item with its figure stands in `signoff/pending`):
   scan inputs, and 381 pins miss the slew limit: the ECO's repair, which these need, was not run,
   since its rerouting crashed on the slice before and it extracts in the session that it repairs in,
   which drops the router's patches from nets that it does not route again.
-- The top's routing leaves 451 global-routing overflow and 2,694 router markers (P8). Its database
-  holds the partitions' placed stand-in abstracts, which differ from their routed views, so the
-  extractor stops (ODB-0420) and sign-off could not time, extract or measure power at the top. The
-  top must be made again from its floorplan on the routed views. Its latest register is clocked at
-  about 649 ps against 595 ps, with 152 ps of skew.
+- The top (P10) misses setup by 363 ps, where placement put the syndrome sum behind `fix_pos` in the
+  outer channel, 420 um from both ends of its paths; hold by 72 ps at SS and 64 ps at FF from the
+  RX ports into the slices, whose RX pins are held only against their own clock arrival; port skew
+  by 66 ps; and the static drop is 7.7% against 2.25%. Routing leaves 611 global-routing overflow
+  and 3,056 router markers, most of them in the channel west of the match. Its latest register is
+  clocked at about 649 ps against 595 ps, with 169 ps of skew, most of it the slice's own spread.
+- The ECO stages extract in the session that they repair in, which drops the router's patches
+  from every net that their routing does not touch again; they were not run on S3 or P10.
 - Flat timing, the clock table and the scan shift have not been run on the third-pass databases.
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
