@@ -33,17 +33,17 @@ views.
 |---|---|---|---|
 | Setup at SS, 1.0 GHz | WNS 0 | slice -41.3 ps into a clock gate's enable, 8 endpoints, and -31.5 ps on outputs [S3]; match -436.2 ps on congested routes [E2]; top -363.1 ps on `fix_pos`, 89 endpoints [P10] | open |
 | Hold at SS and FF | 0 | slice -91.8 ps (SS), -85.1 ps (FF) from the scan inputs [S3]; match -56.7 ps (SS), -66.7 ps (FF) [E2]; top -71.9 ps (SS), -63.6 ps (FF) from the RX ports into the slices, -86 ps in shift [P10] | open |
-| Insertion delay, top port to any flop or SRAM | 595 ps | slice 323.2 ps mean inside the partition [S3]; match 268.6 ps mean inside [C3]; latest register 649.3 ps through the top's trunk on the routed views [P10] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 657.5 ps at SS, in the match, by the own clock table on sign-off parasitics [S3, E2, P10]; slice 323.2 ps mean inside the partition [S3] | open |
 | Skew within a partition | 80 ps | slice 108.9 ps, port skew 55.3 ps against 50 ps [S3]; match 31.3 ps after the tree, 101 ps on global routes [C3, R3] | open |
-| Skew across the hierarchy | 100 ps | 168.6 ps in the top after its tree [P10]; top port skew 115.9 ps against 50 ps [P10] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.97% [S3]; match 3.34% [E2] | partitions met so far |
-| SLVT cells per level | 35% | slice 2.1% [R2b]; match 8.8% [C3]; top 8.0% [P8] | met so far |
+| Skew across the hierarchy | 100 ps | 201.7 ps at SS by the own clock table, 98.5 to 100.0 ps inside each partition there [S3, E2, P10]; top port skew 115.9 ps against 50 ps [P10] | open |
+| Hold buffers | 8% a partition, 10% the block | slice 5.97% [S3]; match 3.34% [E2]; block 5.16% [P10] | met |
+| SLVT cells per level | 35% | slice 1.8% [S3]; match 8.8% [E2]; top 2.5% [P10] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice passes its share [S3]; match passes its share [E2]; top 7.72% (VDD) and 5.43% (VSS) against its 2.25%, worst inside slice 0 [P10] | open |
-| Utilization | 52% slice, 54% match | slice 52.9% placed, 59.9% final [R2, R2b]; match 55.8% placed, 60.5% after its tree [P2g, C3] | open |
+| Utilization | 52% slice, 54% match | slice 52.3% placed, 58.6% final [S3]; match 55.8% placed, 60.5% after its tree [P2g, C3] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,563 final [R2b] | over ceiling after routing |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 50,522 final [S3] | over ceiling after routing |
 | Cells, match | 20,000 planned, 40,000 ceiling | 69,656 at synthesis, `RULES` = 4 [P2e]; 64,990 counted by the size check, against 60,000 [E2] | over ceiling, open |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,509 at synthesis [S1] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b]; every level passes [B3, E2] | met |
@@ -81,7 +81,10 @@ What is open (each item with its figure stands in `signoff/pending`):
   clocked at about 649 ps against 595 ps, with 169 ps of skew, most of it the slice's own spread.
 - The ECO stages extract in the session that they repair in, which drops the router's patches
   from every net that their routing does not touch again; they were not run on S3 or P10.
-- Flat timing, the clock table and the scan shift have not been run on the third-pass databases.
+- Flat timing of the whole block (S3, E2, P10) misses setup by 436 ps (the match) and hold by
+  67 ps at FF, and its clock table puts the latest register at 657.5 ps with 201.7 ps of skew. The
+  scan shift of the whole block passes: 44 chains, 49,708 flops, every length and order as in the
+  chain files.
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
