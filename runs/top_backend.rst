@@ -390,3 +390,33 @@ shapes again. The SRAMs also took their LEF abstracts at the top but are empty c
 partitions' own GDS. The merge now reads into the emptied cells as ghost cells, keeps every cell
 that is already there, and leaves the SRAMs empty; the rebuilt GDS has both partitions shape for
 shape as their own GDS (``make -f flow/top.mk build/jam_top/final.gds -o build/jam_top/final.odb``).
+
+On the rebuilt GDS, ``signoff run signoff/jam_top.toml --only lvs,drc -j 8 --out
+build/signoff/jam_top.lvsdrc`` no longer found the partitions unlike their own GDS in ``drc`` (3 of
+28 items pass; M4.AUX.3 3,414, M4.S.1 2,616, M3.S.6 1,894, M4.S.2 1,446, M5.S.2 818, M2.S.6 384
+and 19 smaller rules stay, around the router markers). Its ``lvs``, which now traced the
+connections, was killed by the kernel for memory at 45 GB while the own checks ran beside it. Run
+again alone (``--only lvs -j 4 --out build/signoff/jam_top.lvs``), it grew to 49 GB in 30 minutes
+and was killed again, so on this 47 GB machine the top's connections have not been traced. The row
+``jam_top:lvs`` says so with a reason that starts with "tool:"; no own check stands in for the trace.
+
+The project's own checks on the sign-off runs' netlists and parasitics (S3, E2, P10; ``make
+own-checks OWN_THREADS=4``) gave::
+
+   four_state         FOUR_STATE PASS
+   static_inputs      STATIC_INPUTS PASS: slice_id is tied to 0, 1, 2 and 3
+   scan_shift         SCAN_SHIFT PASS: 44 chains, 49708 flops, every length and order as in the
+                      chain files
+   flat_timing        FLAT_TIMING FAIL: func setup -436.2 ps (SS), func hold -56.7 ps (SS) and
+                      -66.8 ps (FF), shift hold -34.0 ps (FF); every check also misses on the
+                      match's 24 nets without parasitics (E2)
+   clock_table        CLOCK_TABLE FAIL: latest insertion 657.5 ps, block skew 201.7 ps at SS;
+                      98.5 to 100.0 ps inside each partition
+   hold_buffers       HOLD_BUFFERS PASS: slice 5.97%, match 3.34%, block 5.16% of cell area
+   slvt_share         SLVT_SHARE PASS: jam_slice 1.8%, jam_match 8.8%, jam_top 2.5% of cells
+   floorplan_figures  FLOORPLAN_FIGURES PASS: jam_slice 52.3%, jam_match 55.8%, channels 10.464
+                      to 12.000 um
+
+The clock table on extracted wires puts slice 1's registers 97 ps after slice 0's, where the top's
+own estimate after its tree had them within 47 ps: the trunk's balance was judged on placement
+estimates, and the routed trunk differs.

@@ -19,7 +19,9 @@ extractor's stop at the top (ODB-0420) was traced to RX and TX ports drawn insid
 with the ports on M7 over the pins, the top (P10) was routed, extracted and signed off in full for
 the first time: 21 checks pass, among them `equiv`, gatesim, power (372.9 mW for the block),
 `parasitics` and `macros`; timing, routing, IR drop, `drc` and `lvs` fail. The GDS merge that
-made `lvs` fail has been fixed since. Nothing is signed off.
+made `lvs` fail has been fixed since, but `signoff`'s `lvs` on the top then ran out of this
+machine's 47 GB twice (pending row `jam_top:lvs`, reason "tool:"), so the top's connections have
+not been traced by any check. Nothing is signed off.
 
 ## Targets and measured results
 
@@ -38,7 +40,7 @@ views.
 | Skew across the hierarchy | 100 ps | 201.7 ps at SS by the own clock table, 98.5 to 100.0 ps inside each partition there [S3, E2, P10]; top port skew 115.9 ps against 50 ps [P10] | open |
 | Hold buffers | 8% a partition, 10% the block | slice 5.97% [S3]; match 3.34% [E2]; block 5.16% [P10] | met |
 | SLVT cells per level | 35% | slice 1.8% [S3]; match 8.8% [E2]; top 2.5% [P10] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice passes its share [S3]; match passes its share [E2]; top 7.72% (VDD) and 5.43% (VSS) against its 2.25%, worst inside slice 0 [P10] | open |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S3]; match passes its share [E2]; top 7.72% (VDD) and 5.43% (VSS) against its 2.25%, worst inside slice 0 [P10] | open |
 | Utilization | 52% slice, 54% match | slice 52.3% placed, 58.6% final [S3]; match 55.8% placed, 60.5% after its tree [P2g, C3] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
