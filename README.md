@@ -132,7 +132,8 @@ The sign-off checks run beside the slice flow. A clean clone with an empty HOME 
 12.5 minutes on 15 cores (commit 3025c7f), most of it in the mutant runs, and in 18 minutes at
 commit 9b041a4, whose slice placement is routability-driven, with two back-end runs beside it, and
 in 17.5 minutes at commit 386c03a beside two sign-off runs and the top's routing, and in 18 minutes
-on 5 pinned cores at commit d4f0e22 beside the top's detailed routing.
+on 5 pinned cores at commit d4f0e22 beside the top's detailed routing, and in 12.5 minutes at commit
+74a61e4 on an idle machine.
 
 Other targets:
 
