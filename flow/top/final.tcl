@@ -46,6 +46,13 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
 }
 write_spef $out_dir/final.spef
 
+# Time the written SPEF, one corner at a time
+# The session's own extraction gave +179.8 ps of setup slack on run P10, where this SPEF read in a
+# new session gives sign-off's -363.1 ps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
+
 # Report timing, the clock table and the channels on extracted wires
 report_stage final
 report_top_slack final

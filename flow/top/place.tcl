@@ -67,7 +67,28 @@ set crc_ok_cone [dict get $cone_of [$crc_ok_register getName]]
 puts [format "place: %.0f um2 of combine logic in %d register cones, the crc_ok cone has %d sites" \
   $free_area [dict size $weights] [dict get $weights $crc_ok_cone]]
 
-# Cut the cones across the match with the fewest nets
+# Weigh each net by its slack on ideal wires
+# In run P10 the min cut put the syndrome sum, which feeds fix_pos, in the outer channel east, and
+# its two crossings of about 420 um took 440 ps on extracted M6. A crossing of a slice costs about
+# 100 ps and one of the match about 200 ps, so a net whose path keeps under 600 ps of slack with
+# ideal wires weighs up to nine times as much as a free one, and the cut goes round it.
+set net_weights {}
+set heavy 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$pin eq "NULL"} continue
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack >= 600.0} continue
+  set weight [expr {min(9, max(1, 1 + int(round(8.0 * (600.0 - $slack) / 300.0))))}]
+  dict set net_weights [$net getName] $weight
+  incr heavy
+}
+puts "place: $heavy nets weigh more than one for their slack on ideal wires"
+
+# Cut the cones across the match with the least weight of nets
 # Each side takes the share that fills both sides' rows alike, counting the fenced port registers.
 set west_rows [expr {$rows(channel_0_1) + $rows(channel_1_match)}]
 set east_rows [expr {$rows(channel_match_2) + $rows(channel_2_3)}]
@@ -76,7 +97,7 @@ set east_fenced [expr {[dict get $fenced outer_east] + [dict get $fenced combine
 set fill [expr {($free_area + $west_fenced + $east_fenced) / ($west_rows + $east_rows)}]
 set west_share [expr {($fill * $west_rows - $west_fenced) / $free_area}]
 set match_middle [expr {([lindex $gap_of(channel_1_match) 4] + [lindex $gap_of(channel_match_2) 3]) / 2.0}]
-set side_of [cut_cones across_match $weights [cone_nets $cone_of $match_middle $anchor_of] $west_share]
+set side_of [cut_cones across_match $weights [cone_nets $cone_of $match_middle $anchor_of $net_weights] $west_share]
 
 # Cut each side between its match channel and its outer channel
 # The cells on the other side count as terminals at that side's match channel.
@@ -104,7 +125,7 @@ foreach side {west east} part {0 1} outer {channel_0_1 channel_2_3} inner {chann
   set side_fill [expr {($side_area + $outer_fenced + $inner_fenced) / ($rows($outer) + $rows($inner))}]
   set outer_share [expr {min(0.98, max(0.02, ($side_fill * $rows($outer) - $outer_fenced) / $side_area))}]
   set first_share [expr {$side eq "west" ? $outer_share : 1.0 - $outer_share}]
-  set part_of [cut_cones ${side}_channels $side_weights [cone_nets $side_cones $cut $side_anchors] $first_share]
+  set part_of [cut_cones ${side}_channels $side_weights [cone_nets $side_cones $cut $side_anchors $net_weights] $first_share]
   set outer_part [expr {$side eq "west" ? 0 : 1}]
   set joined {}
   dict for {name cone} $side_cones {
@@ -125,6 +146,12 @@ puts "place: the crc_ok cone stands on the $crc_ok_side side of the match"
 set start [clock seconds]
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.65
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Give every constant pin a tie cell of its own beside it
+# Synthesis leaves one tie cell for the whole top, whose net ran from slice 1 to slice 3 and the reset
+# synchronizer with a slew of 1.57 ns (run P10). The copies join their channels below.
+repair_tie_fanout -separation 1 $tie_high_cell/H
+repair_tie_fanout -separation 1 $tie_low_cell/L
 
 # Stitch the top's four chains by location, from scan_in[40] to scan_in[43] on the west edge
 # Each chain takes a band of rows, runs east on its lower half and back west on its upper half.
@@ -181,6 +208,31 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
 }
 puts "place: $port_buffers port buffers"
+
+# Buffer the top's own loads of RX ports that also reach a slice pin
+# The flit lock read rx0 and rx3 valid and start straight from the ports beside the slice pins, so
+# those ports met logic with no buffer between (run P10). Only the slice pin stays on the port.
+set branch_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^rx[0-3]_} [$bterm getName]]} continue
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {![llength $loads]} continue
+  incr branch_buffers
+  insert_buffer -net [[$bterm getNet] getName] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_$main_suffix \
+    -location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]] \
+    -buffer_name port_branch_$branch_buffers -net_name port_branch_net_$branch_buffers
+}
+puts "place: $branch_buffers RX ports get a buffer in front of the top's own loads"
 write_db $build_dir/global.odb
 
 # Repair slew, capacitance and fanout, with the repeaters in the channels

@@ -122,7 +122,11 @@ report_top_slack groute_before_repair
 
 # Repair setup, then hold, on global-route parasitics
 set start [clock seconds]
+# Time the test controls during the repair, which leaves a constant net unbuffered. scan_en missed
+# the slew limit by up to 597 ps at sign-off in run P10.
+free_test_controls core_clk
 repair_design
+hold_test_controls
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # Each move is judged on incremental global routes, about 3 s apiece here. The first 2,000 moves
 # took it from -291 to -67 ps, and the rest of a repair of 108 minutes gained 3 ps (run P7).

@@ -281,8 +281,9 @@ proc register_cones {cells} {
 # A pin outside the cones becomes terminal T0 west of the cut and T1 east of it, by the x in microns
 # that anchor_of gives its cell, or by its own x for a partition pin or a port. A partition pin
 # within 20 um of the cut reaches both sides alike and is left out. Clock nets, broadcasts of more
-# than 64 pins and nets inside one cone are left out.
-proc cone_nets {cone_of cut anchor_of} {
+# than 64 pins and nets inside one cone are left out. Each net comes with its weight from
+# net_weights, or 1.
+proc cone_nets {cone_of cut anchor_of {net_weights {}}} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set nets {}
@@ -321,13 +322,18 @@ proc cone_nets {cone_of cut anchor_of} {
     }
     set members [lsort -unique $members]
     if {$inside && [llength $members] > 1} {
-      lappend nets $members
+      set weight 1
+      if {[dict exists $net_weights [$net getName]]} {
+        set weight [dict get $net_weights [$net getName]]
+      }
+      lappend nets [list $weight $members]
     }
   }
   return $nets
 }
 
-# Cut cones in two with TritonPart, with the fewest nets cut, and return a dict of cone name to part
+# Cut cones in two with TritonPart, with the least weight of nets cut, and return a dict of cone
+# name to part
 # Terminals T0 and T1 stay in parts 0 and 1, and part 0 takes first_share of the weight within 5%.
 # The partitioner is a heuristic whose cut varies with its seed, so the best of four seeds is kept.
 # Each seed runs in a process of its own, because the partitioner can abort. It aborted in its
@@ -342,13 +348,14 @@ proc cut_cones {name weights nets first_share} {
     dict set index $vertex [expr {[dict size $index] + 1}]
   }
   set graph [open $folder/$name.hgr w]
-  puts $graph "[llength $nets] [llength $order] 10"
+  puts $graph "[llength $nets] [llength $order] 11"
   foreach net $nets {
+    lassign $net weight members
     set ids {}
-    foreach member $net {
+    foreach member $members {
       lappend ids [dict get $index $member]
     }
-    puts $graph [join $ids]
+    puts $graph "$weight [join $ids]"
   }
   puts $graph "1\n1"
   foreach cone [lrange $order 2 end] {
@@ -382,16 +389,20 @@ proc cut_cones {name weights nets first_share} {
       dict set part_of $vertex $part
     }
     set cut 0
+    set cut_weight 0
     foreach net $nets {
+      lassign $net weight members
       set seen {}
-      foreach member $net {
+      foreach member $members {
         dict set seen [dict get $part_of $member] 1
       }
       if {[dict size $seen] > 1} {
         incr cut
+        incr cut_weight $weight
       }
     }
-    puts "split: $name with seed $seed cuts $cut of [llength $nets] nets"
+    puts "split: $name with seed $seed cuts $cut of [llength $nets] nets, weight $cut_weight"
+    set cut $cut_weight
     if {$best eq "" || $cut < $best} {
       set best $cut
       set best_part_of $part_of
@@ -400,7 +411,7 @@ proc cut_cones {name weights nets first_share} {
   if {$best eq ""} {
     error "split: every partitioning of $name failed"
   }
-  puts "split: $name cuts $best nets"
+  puts "split: $name cuts nets of weight $best"
   return [dict remove $best_part_of T0 T1]
 }
 
