@@ -28,8 +28,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set outside [at_mean_arrival core_clk]
 
 # RX from the south edge, 400 outside the die and 100 of top wire
+# The top times its RX ports from its own mean arrival and wires them to these pins without a
+# buffer, so the slice holds them 100 ps early, the specification's skew across the hierarchy.
 set_input_delay {*}$outside -max 500 [get_ports {rx_data* rx_valid rx_start rx_pos* rx_sds}]
-set_input_delay {*}$outside -min 0 [get_ports {rx_data* rx_valid rx_start rx_pos* rx_sds}]
+set_input_delay {*}$outside -min -100 [get_ports {rx_data* rx_valid rx_start rx_pos* rx_sds}]
 
 # TX to the north edge, 400 outside the die and 100 of top wire
 set_output_delay {*}$outside -max 500 [get_ports {tx_data* tx_valid tx_start tx_pos* tx_sds}]
@@ -52,6 +54,6 @@ set_false_path -setup -from [get_ports slice_id*]
 
 # Scan ports, idle in this mode and timed like a crossing
 set_input_delay {*}$outside -max 800 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min -100 [get_ports scan_in*]
 set_output_delay {*}$outside -max 800 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -220,7 +220,11 @@ port-register offset, 975 ps of the 1,000 ps cycle.
 
 All delays count from the mean clock arrival at the partition's registers (``at_mean_arrival``).
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF. Minimum delays are
-0, so each partition holds its own inputs against a change at its mean arrival.
+0, so each partition holds its own inputs against a change at its mean arrival, except on the
+slice's RX and scan inputs. Those come straight from the top's ports, which the top times from its
+own mean arrival, so the slice holds them from 100 ps before its mean, the specification's skew
+across the hierarchy. With a minimum of 0 the top missed hold on them by 72 ps at SS and 64 ps at
+FF (run P10), where slice 1's registers were clocked late.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +235,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF. M
      - Inside
    * - slice ``rx_*``
      - both
-     - input 500, 0 ps
+     - input 500, -100 ps
      - 500 ps
    * - slice ``tx_*``
      - both
@@ -259,11 +263,11 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF. M
      - 200 ps
    * - ``scan_in``, ``scan_out``
      - ``func``
-     - 800, 0 ps
+     - 800, 0 ps (slice ``scan_in``: 800, -100 ps)
      - 200 ps
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - ``shift``
-     - 4,000, 0 ps (40% of 10 ns)
+     - 4,000, 0 ps (40% of 10 ns; slice ``scan_in``: 4,000, -100 ps)
      - 6,000 ps
 
 RX and TX pins lie on the die's south and north edges, so their top wire is a port buffer and a few

@@ -217,6 +217,69 @@ proc split_by_location {pins size extent} {
     [split_by_location [lrange $sorted $half end] $size $extent]]
 }
 
+# Split each leaf net of the built tree that spans more than twice extent microns into groups of at
+# most extent microns, each on a copy of the leaf buffer fed from the same net. Other loads, such as
+# the tree builder's dummy loads, stay on the first group's buffer.
+proc split_wide_leaves {extent} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {2.0 * $extent * $dbu}]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks $iterm
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $sinks] < 2} continue
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span > $limit} {
+      lappend wide [list $net $driver $sinks]
+    }
+  }
+  set added 0
+  foreach item $wide {
+    lassign $item net driver sinks
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    set feed [[$buffer findITerm A] getNet]
+    set index 0
+    foreach group [split_by_location $sinks [llength $sinks] [expr {round($extent * $dbu)}]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $group] / $dbu}]
+      set y [expr {$sum_y / [llength $group] / $dbu}]
+      if {$index == 0} {
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      } else {
+        set copy [make_clock_buffer [$buffer getName]_part_$index $master $x $y]
+        [$copy findITerm A] connect $feed
+        set copy_net [[$copy findITerm Y] getNet]
+        foreach iterm $group {
+          $iterm connect $copy_net
+        }
+        incr added
+      }
+      incr index
+    }
+  }
+  puts "clock: [llength $wide] leaf nets wider than [expr {2.0 * $extent}] um split with $added more buffers"
+}
+
 # Make a buffer at a place in microns, driving a new net
 proc make_clock_buffer {name master x y} {
   set block [ord::get_db_block]

@@ -32,6 +32,12 @@ set ungated_flops [detach_ungated_flops clk]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Split the leaf nets that run across the partition
+# The tree builder drove 20 flops of one stage register across 129 um from one leaf buffer, also
+# with its clustering diameter set to 30 um (run S3), which left 214 ps of clock slew at TT and 55 ps
+# of port skew there.
+split_wide_leaves $cluster_extent
+
 # Drive the ungated flops in small clusters, and each SRAM, from buffers of their own
 attach_macro_clocks $sram_clocks clk $sram_buffer
 set clusters [cluster_ungated_flops clk $ungated_flops $cluster_size $cluster_extent $cluster_buffer]
