@@ -29,6 +29,11 @@ missing file, a line that it cannot parse, an empty report, a crash or a time-ou
    * - floorplan figures
      - partition utilization (52% slice, 54% match), channels at most 12 um wide
      - ``scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl``
+   * - port buffers
+     - a buffer at each RX and TX port, which ``signoff`` cannot see at the top because it reads each
+       slice as its Liberty view: every slice RX and TX port meets one buffer or delay cell at its pin,
+       and every top RX and TX port meets one slice pin and otherwise only buffers
+     - ``scripts/own_check.sh port_buffers scripts/port_buffers.tcl``
    * - scan shift
      - every chain shifts, with the length and order of the flow's chain file
      - ``tests/scan_shift/run.sh jam_top``

@@ -56,6 +56,7 @@ own-check-steps:
 	$(call signoff_step,hold_buffers,$(SIGNOFF_TASKSET)scripts/own_check.sh hold_buffers scripts/hold_buffers.tcl)
 	$(call signoff_step,slvt_share,$(SIGNOFF_TASKSET)scripts/own_check.sh slvt_share scripts/slvt_share.tcl)
 	$(call signoff_step,floorplan_figures,$(SIGNOFF_TASKSET)scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl)
+	$(call signoff_step,port_buffers,$(SIGNOFF_TASKSET)scripts/own_check.sh port_buffers scripts/port_buffers.tcl)
 
 # One line for each step: its verdict line, or its status when it printed none. Only SIGNOFF PASS
 # and the own checks' PASS count, so SIGNOFF OPEN fails here although the command exits with 0.
@@ -141,6 +142,10 @@ own-checks-faults:
 	@DAMAGE=channel DAMAGE_LEVEL=jam_top DAMAGE_OUT=$(FAULT_DIR)/channel.odb \
 	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
 	$(call fault_run,floorplan_figures,ODB_jam_top=$(FAULT_DIR)/channel.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl)
+	@echo "fault: take the buffer off the slice's rx_data[0], in a copy of its database"
+	@DAMAGE=port DAMAGE_LEVEL=jam_slice DAMAGE_OUT=$(FAULT_DIR)/port.odb \
+	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
+	$(call fault_run,port_buffers,ODB_jam_slice=$(FAULT_DIR)/port.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh port_buffers scripts/port_buffers.tcl)
 	@echo "fault: tie u_slice1's slice number to 0 in a copy of the top's RTL"
 	@sed -e "s/\.slice_id(2'd1)/.slice_id(2'd0)/" rtl/top/jam_top.v > $(FAULT_DIR)/jam_top_tied.v
 	@python3 -c 'import json, sys; d = json.load(open("designs/jam_top.json")); d["files"] = [sys.argv[1] if f == "rtl/top/jam_top.v" else f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \

@@ -60,6 +60,34 @@ switch $damage {
     $inst setLocation [expr {$x + 6 * $dbu}] $y
     puts "damage_copy: u_slice3 moved 6 um east"
   }
+  port {
+    # Move the first logic load behind the buffers of the first RX port onto the port itself
+    set bterm [$block findBTerm {rx_data[0]}]
+    if {$bterm eq "NULL"} {
+      error "no rx_data\[0\] in $path"
+    }
+    set port_net [$bterm getNet]
+    set net $port_net
+    set moved ""
+    while {$moved eq ""} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+          set moved $iterm
+          break
+        }
+      }
+      if {$moved eq "" && $next eq ""} {
+        error "no logic behind rx_data\[0\] in $path"
+      }
+      set net $next
+    }
+    $moved connect $port_net
+    puts "damage_copy: [[$moved getInst] getName] moved onto rx_data\[0\]"
+  }
   default {
     error "unknown damage $damage"
   }
