@@ -52,8 +52,10 @@ set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 # setup check. The hold check stays. scripts/static_inputs.sh proves the ties on the top's RTL.
 set_false_path -setup -from [get_ports slice_id*]
 
-# Scan ports, idle in this mode and timed like a crossing
-set_input_delay {*}$outside -max 800 [get_ports scan_in*]
+# Scan ports, idle in this mode
+# scan_in comes from a top port without a buffer, as RX does, so it takes RX's budget. With the
+# crossings' 800 ps and the early hold, the window was too narrow for hold repair (-162.7 ps left).
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min -100 [get_ports scan_in*]
 set_output_delay {*}$outside -max 800 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

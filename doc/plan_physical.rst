@@ -263,8 +263,8 @@ FF (run P10), where slice 1's registers were clocked late.
      - 200 ps
    * - ``scan_in``, ``scan_out``
      - ``func``
-     - 800, 0 ps (slice ``scan_in``: 800, -100 ps)
-     - 200 ps
+     - 800, 0 ps (slice ``scan_in``: 500, -100 ps, as RX)
+     - 200 ps (slice ``scan_in``: 500 ps)
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - ``shift``
      - 4,000, 0 ps (40% of 10 ns; slice ``scan_in``: 4,000, -100 ps)

@@ -52,6 +52,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan_in is wired from a top port like RX
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "rx_*"
 input_ns = [0.0, 0.5]
