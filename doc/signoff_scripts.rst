@@ -44,6 +44,11 @@ missing file, a line that it cannot parse, an empty report, a crash or a time-ou
      - ``slice_id`` of ``u_slice0`` to ``u_slice3`` tied to 0 to 3, which the slices' false path
        from ``slice_id`` in ``func`` rests on
      - ``scripts/static_inputs.sh``
+   * - top wiring trace
+     - the top's connections, which ``signoff``'s ``lvs`` could not trace for memory: each net of
+       the top's database lies on one traced net of its GDS (M1 to M9, VDD and VSS included) and no
+       traced net touches two, with each partition reduced to the pins of its LEF
+     - ``scripts/top_trace.sh``
 
 You run the commands from the repository root. Reports go to ``build/own_checks/``.
 

@@ -57,6 +57,7 @@ own-check-steps:
 	$(call signoff_step,slvt_share,$(SIGNOFF_TASKSET)scripts/own_check.sh slvt_share scripts/slvt_share.tcl)
 	$(call signoff_step,floorplan_figures,$(SIGNOFF_TASKSET)scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl)
 	$(call signoff_step,port_buffers,$(SIGNOFF_TASKSET)scripts/own_check.sh port_buffers scripts/port_buffers.tcl)
+	$(call signoff_step,top_trace,$(SIGNOFF_TASKSET)scripts/top_trace.sh)
 
 # One line for each step: its verdict line, or its status when it printed none. Only SIGNOFF PASS
 # and the own checks' PASS count, so SIGNOFF OPEN fails here although the command exits with 0.
@@ -151,4 +152,31 @@ own-checks-faults:
 	@python3 -c 'import json, sys; d = json.load(open("designs/jam_top.json")); d["files"] = [sys.argv[1] if f == "rtl/top/jam_top.v" else f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
 	  $(FAULT_DIR)/jam_top_tied.v $(FAULT_DIR)/jam_top_tied.json
 	$(call fault_run,static_inputs,STATIC_DESIGN=$(FAULT_DIR)/jam_top_tied.json STATIC_OUT=$(FAULT_DIR)/static_inputs $(SIGNOFF_TASKSET)scripts/static_inputs.sh)
+	@$(MAKE) --no-print-directory top-trace-faults
 	@echo "fault: every bad input was caught"
+
+# Wiring trace of the top level
+.PHONY: top-trace top-trace-faults
+TRACE_GDS = $(or $(GDS_jam_top),$(if $(OWN_DIR_jam_top),$(OWN_DIR_jam_top)/final.gds,build/jam_top/final.gds))
+TRACE_DAMAGE = $(SIGNOFF_TASKSET)$(PYTHON_EXE) scripts/top_trace_damage.py --gds $(TRACE_GDS) \
+  --database $(FAULT_DIR)/top_trace.tsv --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+top-trace:
+	$(SIGNOFF_TASKSET)scripts/top_trace.sh
+
+# Copies of the top's GDS with one M4 wire of a two-pin net cut, and with the M4 wires of two such
+# nets on neighbouring tracks joined. Each run must fail and name the damaged nets in its findings.
+top-trace-faults:
+	@mkdir -p $(FAULT_DIR)
+	@TRACE_EXPORT=$(FAULT_DIR)/top_trace.tsv $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit \
+	  scripts/top_trace_export.tcl | grep "^top_trace_export"
+	@echo "fault: cut one M4 wire of a two-pin net in a copy of the top's GDS"
+	@$(TRACE_DAMAGE) open --out $(FAULT_DIR)/top_trace_open.gds --nets $(FAULT_DIR)/top_trace_open.nets
+	$(call fault_run,top_trace_open,GDS_jam_top=$(FAULT_DIR)/top_trace_open.gds TRACE_OUT=$(FAULT_DIR)/top_trace_open $(SIGNOFF_TASKSET)scripts/top_trace.sh)
+	@net=$$(cat $(FAULT_DIR)/top_trace_open.nets); grep -q "^open.$$net: " $(FAULT_DIR)/top_trace_open/findings.txt \
+	  || { echo "fault: top_trace_open names no open on $$net"; exit 1; }
+	@echo "fault: join the M4 wires of two nets with a rectangle in a copy of the top's GDS"
+	@$(TRACE_DAMAGE) short --out $(FAULT_DIR)/top_trace_short.gds --nets $(FAULT_DIR)/top_trace_short.nets
+	$(call fault_run,top_trace_short,GDS_jam_top=$(FAULT_DIR)/top_trace_short.gds TRACE_OUT=$(FAULT_DIR)/top_trace_short $(SIGNOFF_TASKSET)scripts/top_trace.sh)
+	@set -- $$(cat $(FAULT_DIR)/top_trace_short.nets); grep "^short" $(FAULT_DIR)/top_trace_short/findings.txt \
+	  | grep " $$1 at " | grep -q " $$2 at " || { echo "fault: top_trace_short names no short of $$1 and $$2"; exit 1; }
