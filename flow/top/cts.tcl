@@ -263,6 +263,18 @@ dict for {branch arrival} [branch_arrivals $branches $partition_latency] {
   puts [format "cts: %-24s registers at %.1f ps" $branch $arrival]
 }
 puts "cts: $padded delay buffers in the trunk"
+
+# Fix the trunk where it was balanced
+# Legalizing the repairs below moved the match's delay buffers up to 40 um along their channel, which
+# put its registers 78 ps past the balanced target (run P11's first tree).
+set fixed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(trunk_|leaf_)} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "cts: $fixed trunk cells fixed in place"
 report_stage cts_tree
 
 # Read the constraints again, so that port delays count from the registers' mean arrival

@@ -321,8 +321,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $edge_ports RX and TX ports placed over the slice pins, on [join $port_layers {, }]"
 
-# Place the clock at the middle of the south edge
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -pin_size {0.024 0.24} \
+# Place the clock at the middle of the south edge, on M7 over the match
+# On M5 the port lay on u_match's evt_trig[13] pin, a short that the router did not mark and the
+# top's wiring trace found (run P10). M7 is two levels above the partitions' pins, as for RX and TX.
+set clock_layer [$tech findLayer M7]
+set clock_width [expr {max(0.024, [$clock_layer getWidth] / double($dbu))}]
+place_pin -pin_name clk -layer M7 -location [list [expr {$die_width / 2}] 0] -pin_size [list $clock_width 0.24] \
   -force_to_die_boundary
 
 # Spread a list of ports evenly along the west or east edge
