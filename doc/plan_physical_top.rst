@@ -141,16 +141,16 @@ the PCS lane order from west to east.
      - Position
    * - ``rx{g}_*``
      - south
-     - M5
+     - M7
      - under the pin of slice ``g`` that the port's net reaches
    * - ``tx{g}_*``
      - north
-     - M5
+     - M7
      - over the pin of slice ``g`` that the port's net reaches
    * - ``clk``
      - south
-     - M5
-     - middle of the edge
+     - M7
+     - middle of the edge, over the match, whose own pins there are on M5
    * - ``trig[15:0]``
      - east
      - M4
