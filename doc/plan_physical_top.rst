@@ -109,11 +109,17 @@ The top's cells are held to their channels by regions, one group of cells for ea
 
 The logic that only slice 0's capturing flops feed is mainly the first product of each Horner
 combine, ``P0 x^32``. It stands beside those flops, so that only its 32-bit result crosses slice 1.
-The rest of the combine logic is split after a wirelength-only first placement, which orders its
-cells from west to east. The match channels take up to 55% of their rows, because repair, the clock
-tree and hold buffers fill about a third more. What does not fit goes from the two ends of the
-order to the outer channels, half to each, and the remainder is cut where half of its area lies on
-each side of the match.
+The rest of the combine logic is grouped into register cones, each register with the logic that
+feeds it, so that a path between two of the top's registers crosses a partition at most once. The
+cones are cut in two across the match, and each side again between its match channel and its outer
+channel, by TritonPart, with the least weight of nets cut and the area shared so that every channel
+fills alike. A net weighs one, and up to nine where its path keeps less than 600 ps of slack on
+ideal wires, because a crossing of a slice costs about 100 ps and one of the match about 200 ps on
+extracted M6 wires. The unweighted cut put the syndrome sum behind ``fix_pos`` in the outer channel
+east, with two crossings of about 420 um that took 440 ps (run P10).
+
+Every constant pin gets a tie cell of its own beside it, and the flit lock's loads of the RX
+ports get a buffer of their own, so that each RX port meets only its slice pin and that buffer.
 
 Nets that cross a partition are repeated only in the channels. Repair places a repeater on the
 wire, over the partition, and the flow then moves it into the nearest channel at the same height
@@ -212,7 +218,10 @@ at its own registers. A partition's flops are taken to sit behind its pin by the
 ``clock_tree_path`` values (200 ps for a placed partition). After the tree is built, the latest of
 the branches (five partitions and the leaf roots) sets the target, and every other branch gets
 one ``BUFx2`` ahead of its driver for each 40 ps that it lies below (about one buffer and its
-wire), measured again after legalization. The trunk nets run on M6 and M7 at double spacing. Their width stays at the minimum,
+wire), measured again after legalization. Once balanced, the trunk's cells are fixed in place,
+because the legalization of the later repairs moved the match's delay buffers up to 40 um along
+their channel and put its registers 78 ps late (run P11's first tree). The trunk nets run on M6
+and M7 at double spacing. Their width stays at the minimum,
 because the layers' width table allows 0.032 um and then 0.16 um. Note that the port lies under the
 match, about 130 um from either match channel, and that the wires from the port to the roots carry
 no buffer.
