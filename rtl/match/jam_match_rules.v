@@ -42,6 +42,9 @@ module jam_match_rules #(
     .gated_clk(version_clock[1])
   );
 
+  // Clear through the write data, so that each register takes only its own field's select
+  wire [31:0] stored_data = reset ? 32'd0 : write_data;
+
   // Store fields 0 to 3 value, 4 to 7 mask and 8 control
   genvar rule;
   genvar word;
@@ -50,49 +53,40 @@ module jam_match_rules #(
       wire hit = write_enable & (write_rule == rule);
 
       for (word = 0; word < 4; word = word + 1) begin : words
+        wire value_select = reset | (hit & (write_field == word));
+        wire mask_select = reset | (hit & (write_field == word + 4));
+
         always @(posedge version_clock[0]) begin
-          if (reset) begin
-            value_0[128*rule + 32*word +: 32] <= 32'd0;
-            mask_0[128*rule + 32*word +: 32] <= 32'd0;
-          end else begin
-            if (hit & (write_field == word)) begin
-              value_0[128*rule + 32*word +: 32] <= write_data;
-            end
-            if (hit & (write_field == word + 4)) begin
-              mask_0[128*rule + 32*word +: 32] <= write_data;
-            end
+          if (value_select) begin
+            value_0[128*rule + 32*word +: 32] <= stored_data;
+          end
+          if (mask_select) begin
+            mask_0[128*rule + 32*word +: 32] <= stored_data;
           end
         end
 
         always @(posedge version_clock[1]) begin
-          if (reset) begin
-            value_1[128*rule + 32*word +: 32] <= 32'd0;
-            mask_1[128*rule + 32*word +: 32] <= 32'd0;
-          end else begin
-            if (hit & (write_field == word)) begin
-              value_1[128*rule + 32*word +: 32] <= write_data;
-            end
-            if (hit & (write_field == word + 4)) begin
-              mask_1[128*rule + 32*word +: 32] <= write_data;
-            end
+          if (value_select) begin
+            value_1[128*rule + 32*word +: 32] <= stored_data;
+          end
+          if (mask_select) begin
+            mask_1[128*rule + 32*word +: 32] <= stored_data;
           end
         end
       end
 
       // Reset clears every field, so every rule is invalid
+      wire control_select = reset | (hit & (write_field == 4'd8));
+
       always @(posedge version_clock[0]) begin
-        if (reset) begin
-          control_0[12*rule +: 12] <= 12'd0;
-        end else if (hit & (write_field == 4'd8)) begin
-          control_0[12*rule +: 12] <= write_data[11:0];
+        if (control_select) begin
+          control_0[12*rule +: 12] <= stored_data[11:0];
         end
       end
 
       always @(posedge version_clock[1]) begin
-        if (reset) begin
-          control_1[12*rule +: 12] <= 12'd0;
-        end else if (hit & (write_field == 4'd8)) begin
-          control_1[12*rule +: 12] <= write_data[11:0];
+        if (control_select) begin
+          control_1[12*rule +: 12] <= stored_data[11:0];
         end
       end
     end
