@@ -211,13 +211,14 @@ module jam_match #(
     .gated_clk(output_clock)
   );
 
-  // Hold the TLP DWs for the lanes
-  reg  [1023:0] low_11;
+  // Hold the TLP DWs for the lanes. Alternate stages are held inverted, because the library's flops
+  // have only an inverted output and a plain chain of them needs an inverter behind every flop.
+  reg  [1023:0] low_inverted_11;
   reg  [1023:0] low_13;
-  reg  [1023:0] low_15;
-  reg  [863:0]  high_12;
+  reg  [1023:0] low_inverted_15;
+  reg  [863:0]  high_inverted_12;
   reg  [863:0]  high_14;
-  reg  [863:0]  high_16;
+  reg  [863:0]  high_inverted_16;
   reg  [9:0]    number_12;
   reg  [9:0]    number_14;
   reg  [9:0]    number_16;
@@ -225,15 +226,20 @@ module jam_match #(
   reg           first_11;
   reg           stream_start_12;
 
+  wire [1023:0] low_11 = ~low_inverted_11;
+  wire [1023:0] low_15 = ~low_inverted_15;
+  wire [863:0]  high_12 = ~high_inverted_12;
+  wire [863:0]  high_16 = ~high_inverted_16;
+
   always @(posedge stage_clock[10]) begin
-    low_11 <= header_words;
+    low_inverted_11 <= ~header_words;
     sds_11 <= header_sds;
     first_11 <= ~seen;
   end
 
   // Only the first flit after reset may start from carry 0 at its data stream marker
   always @(posedge stage_clock[11]) begin
-    high_12 <= header_words[863:0];
+    high_inverted_12 <= ~header_words[863:0];
     number_12 <= header_number;
     stream_start_12 <= first_11 & (sds_11 | header_sds);
   end
@@ -248,11 +254,11 @@ module jam_match #(
   end
 
   always @(posedge stage_clock[14]) begin
-    low_15 <= low_13;
+    low_inverted_15 <= ~low_13;
   end
 
   always @(posedge stage_clock[15]) begin
-    high_16 <= high_14;
+    high_inverted_16 <= ~high_14;
     number_16 <= number_14;
   end
 
