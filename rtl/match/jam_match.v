@@ -268,7 +268,7 @@ module jam_match #(
   wire [10:0]          carry_out_15;
   wire [15:0]          start_low_15;
   wire [31:0]          start_middle_16;
-  wire [10:0]          start_high_17;
+  wire [10:0]          start_high_16;
   wire [31:0]          start_low_18;
   wire [26:0]          start_high_20;
   wire                 carry_nonzero_20;
@@ -338,7 +338,7 @@ module jam_match #(
     .carry_out_15(carry_out_15),
     .start_low_15(start_low_15),
     .start_middle_16(start_middle_16),
-    .start_high_17(start_high_17),
+    .start_high_16(start_high_16),
     .start_low_18(start_low_18),
     .start_high_20(start_high_20),
     .carry_nonzero_20(carry_nonzero_20)
@@ -432,7 +432,7 @@ module jam_match #(
     .number_16(number_16),
     .start_low_15(start_low_15),
     .start_middle_16(start_middle_16),
-    .start_high_17(start_high_17),
+    .start_high_16(start_high_16),
     .framed_16(status_16[FRAMED]),
     .logged_18(status_18[REWRITE_LOGGED]),
     .recorded_hit_18(span_logged_hit_18),

@@ -19,7 +19,7 @@ module jam_match_lanes #(
   input  wire [9:0]           number_16,
   input  wire [15:0]          start_low_15,
   input  wire [31:0]          start_middle_16,
-  input  wire [10:0]          start_high_17,
+  input  wire [10:0]          start_high_16,
   input  wire                 framed_16,
   input  wire                 logged_18,
   input  wire                 recorded_hit_18,
@@ -87,7 +87,7 @@ module jam_match_lanes #(
   // Pad the DWs for the windows of unused lanes
   wire [32*70-1:0] words = {256'd0, tail_words, high_16, low_15};
   // Clear the starts past DW 58, so that lanes 9 and 10 stay empty for triples 20 and 21
-  wire [65:0]      flit_starts = {7'd0, start_high_17, start_middle_16, start_low_15};
+  wire [65:0]      flit_starts = {7'd0, start_high_16, start_middle_16, start_low_15};
 
   // Take valid, action and target of every rule
   wire [RULES*7-1:0] compare_controls_in;

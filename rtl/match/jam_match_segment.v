@@ -15,36 +15,49 @@ module jam_match_segment #(
   input  wire [32*SIZE-1:0]   words_2,
   input  wire [32*SIZE-1:0]   words_3,
   input  wire [32*SIZE-1:0]   words_4,
-  output reg  [12*SIZE-1:0]   exit_table,
-  output reg  [SIZE*SIZE-1:0] start_table
+  output wire [12*SIZE-1:0]   exit_table,
+  output wire [SIZE*SIZE-1:0] start_table
 );
 
   // Exit values are flit positions minus 59, so the last segment gives the carry itself
   localparam integer OFFSET = BASE + 4096 - 59;
   localparam [4:0] LIMIT = SIZE;
 
-  reg [12*SIZE-1:0]   exit_1;
-  reg [SIZE*SIZE-1:0] start_1;
-  reg [12*SIZE-1:0]   exit_2;
-  reg [SIZE*SIZE-1:0] start_2;
-  reg [12*SIZE-1:0]   exit_3;
-  reg [SIZE*SIZE-1:0] start_3;
-  reg [12*SIZE-1:0]   exit_work_1;
-  reg [SIZE*SIZE-1:0] start_work_1;
-  reg [12*SIZE-1:0]   exit_work_2;
-  reg [SIZE*SIZE-1:0] start_work_2;
-  reg [12*SIZE-1:0]   exit_work_3;
-  reg [SIZE*SIZE-1:0] start_work_3;
-  reg [12*SIZE-1:0]   exit_work_4;
-  reg [SIZE*SIZE-1:0] start_work_4;
-  reg [SIZE+11:0]     entry_1;
-  reg [SIZE+11:0]     entry_2;
-  reg [SIZE+11:0]     entry_3;
-  reg [SIZE+11:0]     entry_4;
-  integer             position_1;
-  integer             position_2;
-  integer             position_3;
-  integer             position_4;
+  // Each stage registers only the positions that it resolves. A register holds for the two cycles of
+  // a flit, so the top positions are copied once for the last stage and the next positions once for
+  // the table's use, one cycle after the last stage.
+  localparam integer TOP = SIZE - SECOND;
+  localparam integer NEXT = SECOND - THIRD;
+  localparam integer LOWER = THIRD - FOURTH;
+
+  reg  [12*TOP-1:0]        exit_top_1;
+  reg  [SIZE*TOP-1:0]      start_top_1;
+  reg  [12*TOP-1:0]        exit_top_3;
+  reg  [SIZE*TOP-1:0]      start_top_3;
+  reg  [12*NEXT-1:0]       exit_next_2;
+  reg  [SIZE*NEXT-1:0]     start_next_2;
+  reg  [12*NEXT-1:0]       exit_next_4;
+  reg  [SIZE*NEXT-1:0]     start_next_4;
+  reg  [12*LOWER-1:0]      exit_lower_3;
+  reg  [SIZE*LOWER-1:0]    start_lower_3;
+  reg  [12*FOURTH-1:0]     exit_bottom_4;
+  reg  [SIZE*FOURTH-1:0]   start_bottom_4;
+  reg  [12*SIZE-1:0]       exit_work_1;
+  reg  [SIZE*SIZE-1:0]     start_work_1;
+  reg  [12*SIZE-1:0]       exit_work_2;
+  reg  [SIZE*SIZE-1:0]     start_work_2;
+  reg  [12*SIZE-1:0]       exit_work_3;
+  reg  [SIZE*SIZE-1:0]     start_work_3;
+  reg  [12*SIZE-1:0]       exit_work_4;
+  reg  [SIZE*SIZE-1:0]     start_work_4;
+  reg  [SIZE+11:0]         entry_1;
+  reg  [SIZE+11:0]         entry_2;
+  reg  [SIZE+11:0]         entry_3;
+  reg  [SIZE+11:0]         entry_4;
+  integer                  position_1;
+  integer                  position_2;
+  integer                  position_3;
+  integer                  position_4;
 
   // Follow a TLP that starts at one position to the positions above it
   function automatic [SIZE+11:0] resolve;
@@ -97,15 +110,15 @@ module jam_match_segment #(
   end
 
   always @(posedge clock_1) begin
-    exit_1 <= exit_work_1;
-    start_1 <= start_work_1;
+    exit_top_1 <= exit_work_1[12*SECOND +: 12*TOP];
+    start_top_1 <= start_work_1[SIZE*SECOND +: SIZE*TOP];
   end
 
   // Resolve the next positions
   always @(*) begin
-    exit_work_2 = exit_1;
+    exit_work_2 = {exit_top_1, {12*SECOND{1'b0}}};
     entry_2 = {(SIZE+12){1'b0}};
-    start_work_2 = start_1;
+    start_work_2 = {start_top_1, {SIZE*SECOND{1'b0}}};
     for (position_2 = SECOND - 1; position_2 >= THIRD; position_2 = position_2 - 1) begin
       entry_2 = resolve({words_2[32*position_2+24 +: 8], words_2[32*position_2 +: 10]}, position_2[3:0], exit_work_2, start_work_2);
       exit_work_2[12*position_2 +: 12] = entry_2[11:0];
@@ -114,15 +127,15 @@ module jam_match_segment #(
   end
 
   always @(posedge clock_2) begin
-    exit_2 <= exit_work_2;
-    start_2 <= start_work_2;
+    exit_next_2 <= exit_work_2[12*THIRD +: 12*NEXT];
+    start_next_2 <= start_work_2[SIZE*THIRD +: SIZE*NEXT];
   end
 
-  // Resolve the next positions
+  // Resolve the next positions, and copy the top ones for the last stage
   always @(*) begin
-    exit_work_3 = exit_2;
+    exit_work_3 = {exit_top_1, exit_next_2, {12*THIRD{1'b0}}};
     entry_3 = {(SIZE+12){1'b0}};
-    start_work_3 = start_2;
+    start_work_3 = {start_top_1, start_next_2, {SIZE*THIRD{1'b0}}};
     for (position_3 = THIRD - 1; position_3 >= FOURTH; position_3 = position_3 - 1) begin
       entry_3 = resolve({words_3[32*position_3+24 +: 8], words_3[32*position_3 +: 10]}, position_3[3:0], exit_work_3, start_work_3);
       exit_work_3[12*position_3 +: 12] = entry_3[11:0];
@@ -131,15 +144,17 @@ module jam_match_segment #(
   end
 
   always @(posedge clock_3) begin
-    exit_3 <= exit_work_3;
-    start_3 <= start_work_3;
+    exit_lower_3 <= exit_work_3[12*FOURTH +: 12*LOWER];
+    start_lower_3 <= start_work_3[SIZE*FOURTH +: SIZE*LOWER];
+    exit_top_3 <= exit_top_1;
+    start_top_3 <= start_top_1;
   end
 
-  // Resolve the bottom positions
+  // Resolve the bottom positions, and copy the next ones for the table's use
   always @(*) begin
-    exit_work_4 = exit_3;
+    exit_work_4 = {exit_top_3, exit_next_2, exit_lower_3, {12*FOURTH{1'b0}}};
     entry_4 = {(SIZE+12){1'b0}};
-    start_work_4 = start_3;
+    start_work_4 = {start_top_3, start_next_2, start_lower_3, {SIZE*FOURTH{1'b0}}};
     for (position_4 = FOURTH - 1; position_4 >= 0; position_4 = position_4 - 1) begin
       entry_4 = resolve({words_4[32*position_4+24 +: 8], words_4[32*position_4 +: 10]}, position_4[3:0], exit_work_4, start_work_4);
       exit_work_4[12*position_4 +: 12] = entry_4[11:0];
@@ -148,8 +163,14 @@ module jam_match_segment #(
   end
 
   always @(posedge clock_4) begin
-    exit_table <= exit_work_4;
-    start_table <= start_work_4;
+    exit_bottom_4 <= exit_work_4[0 +: 12*FOURTH];
+    start_bottom_4 <= start_work_4[0 +: SIZE*FOURTH];
+    exit_next_4 <= exit_next_2;
+    start_next_4 <= start_next_2;
   end
+
+  // Give the table for the cycle after the last stage
+  assign exit_table = {exit_top_3, exit_next_4, exit_lower_3, exit_bottom_4};
+  assign start_table = {start_top_3, start_next_4, start_lower_3, start_bottom_4};
 
 endmodule

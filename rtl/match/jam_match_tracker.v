@@ -20,7 +20,7 @@ module jam_match_tracker (
   output wire [10:0]   carry_out_15,
   output reg  [15:0]   start_low_15,
   output reg  [31:0]   start_middle_16,
-  output reg  [10:0]   start_high_17,
+  output reg  [10:0]   start_high_16,
   output wire [31:0]   start_low_18,
   output reg  [26:0]   start_high_20,
   output reg           carry_nonzero_20
@@ -41,11 +41,8 @@ module jam_match_tracker (
   wire [191:0] exit_3;
   wire [175:0] start_table_3;
 
-  reg  [3:0]   offset_1_15;
+  reg  [15:0]  start_1_15;
   reg  [11:0]  point_2_15;
-  reg          second_inside_15;
-  reg          fourth_inside_16;
-  reg  [3:0]   offset_3_16;
   reg  [10:0]  carry_out_16;
   reg  [15:0]  start_low_17;
   reg          carry_nonzero_18;
@@ -147,12 +144,13 @@ module jam_match_tracker (
   wire        [3:0]  offset_1 = point_1[3:0] + 4'd11;
   wire        [11:0] point_2 = second_inside ? exit_1[12*offset_1 +: 12] : point_1;
   wire        [15:0] start_0 = first_inside ? start_table_0[16*carry_14[3:0] +: 16] : 16'd0;
+  wire        [15:0] start_1 = second_inside ? start_table_1[16*offset_1 +: 16] : 16'd0;
 
+  // Take the starts of segments 0 and 1 while their tables hold
   always @(posedge clock_14) begin
-    offset_1_15 <= offset_1;
     point_2_15 <= point_2;
-    second_inside_15 <= second_inside;
     start_low_15 <= start_0;
+    start_1_15 <= start_1;
   end
 
   // Cross segments 2 and 3 in cycle 15
@@ -162,29 +160,25 @@ module jam_match_tracker (
   wire        [11:0] point_3 = third_inside ? exit_2[12*offset_2 +: 12] : point_2_15;
   wire               fourth_inside = point_3[11];
   wire        [3:0]  offset_3 = point_3[3:0] + 4'd11;
-  wire        [15:0] start_1 = second_inside_15 ? start_table_1[16*offset_1_15 +: 16] : 16'd0;
   wire        [15:0] start_2 = third_inside ? start_table_2[16*offset_2 +: 16] : 16'd0;
+  wire        [10:0] start_3 = fourth_inside ? start_table_3[11*offset_3 +: 11] : 11'd0;
 
   assign carry_out_15 = fourth_inside ? exit_3[12*offset_3 +: 11] : point_3[10:0];
 
+  // Take the starts of segments 2 and 3 while their tables hold
   always @(posedge clock_15) begin
-    fourth_inside_16 <= fourth_inside;
-    offset_3_16 <= offset_3;
     carry_out_16 <= carry_out_15;
-    start_middle_16 <= {start_2, start_1};
+    start_middle_16 <= {start_2, start_1_15};
+    start_high_16 <= start_3;
   end
 
-  // Select the starts of segment 3
-  wire        [10:0] start_3 = fourth_inside_16 ? start_table_3[11*offset_3_16 +: 11] : 11'd0;
-
   always @(posedge clock_16) begin
-    start_high_17 <= start_3;
     start_low_17 <= start_low_15;
   end
 
   // Keep the starts for the actions
   always @(posedge clock_17) begin
-    start_18 <= {start_high_17, start_middle_16, start_low_17};
+    start_18 <= {start_high_16, start_middle_16, start_low_17};
     carry_nonzero_18 <= (carry_out_16 != 11'd0);
   end
 
