@@ -226,6 +226,7 @@ module jam_match #(
   reg           first_11;
   reg           stream_start_12;
 
+  // Give every reader the DWs as received
   wire [1023:0] low_11 = ~low_inverted_11;
   wire [1023:0] low_15 = ~low_inverted_15;
   wire [863:0]  high_12 = ~high_inverted_12;

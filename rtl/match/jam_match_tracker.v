@@ -172,6 +172,7 @@ module jam_match_tracker (
     start_high_16 <= start_3;
   end
 
+  // Delay the starts of segment 0 to the others
   always @(posedge clock_16) begin
     start_low_17 <= start_low_15;
   end
