@@ -67,6 +67,10 @@ Both partitions are larger than planned (25,000 and 20,000 cells). At these outl
 5 + 4 x 156.8 + 241.1 + 44 + 13 = 930 um long against the planned 600 um, with 12 um channels
 beside the match and 10 um outer channels.
 
+The match's RTL was changed after the freeze to cut its cells and wires (run S2). It now synthesizes
+to 60,145 cells (10,292 um2 at synthesis), so its frozen outline is filled to 51.6% at placement,
+below the 54% that it was sized for.
+
 The outlines are frozen with the RTL at these sizes. Coordinates are in um, with the origin at the
 lower left corner of each die.
 
@@ -345,21 +349,19 @@ typical-only view and are estimates.
      - Match
    * - WNS, TNS
      - 0.0 ps, 0.0 ps
-     - -291 ps, -311 ns
+     - -51.0 ps, -1.07 ns
    * - utilization
      - 52.4%
-     - 56.7%
+     - 51.6%
    * - cells (taps aside)
      - 43,391
-     - 71,763
+     - 59,418
    * - SLVT share
      - 0.4%
-     - 6.1%
+     - 3.2%
 
 The match is placed for wire length and repaired afterwards, because timing-driven global placement
-took over an hour a pass at its size. Its worst paths end in the compare lanes (``compare_hit``,
-from the rule version ``version_17``), in the configuration decoder (``message``, from the stage-17
-clock gate's enable) and in the rule table's write (``mask_0`` and ``mask_1``, from ``message``).
-The action pins of all four slices share one register for ``act_valid``, ``act_half`` and
-``act_rewrite``, so a register drives pins on both the west and the east edge. These are fixed in
-the RTL. Clock trees, hold repair and routing have not been run yet.
+took over an hour a pass at its size. Its figures are those of run P2h, with the RTL changed after
+the freeze. Its worst path runs from the input port ``hdr0_valid`` into ``west_any``, then come the
+compare lanes and the action ports at about -21 ps. Its clock tree and global routing are given
+with runs C3, R3, C4 and R4 in the run records.

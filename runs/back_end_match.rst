@@ -325,3 +325,7 @@ layers are fixed at M1 to M5. The match therefore needs fewer cells and fewer lo
 RTL, which the size check asks for too (64,990 cells against 60,000). The candidate named at trial
 synthesis stands: the DW holding registers (about 5,700 flops) in a memory. That is an RTL change after the freeze, whose reasons are R3's
 congestion report and the size check, and it has not been made.
+
+An RTL change was made and measured instead, in runs S2 to R4 (:doc:`match_rtl_change`). It keeps
+the DWs in flops, since the architecture allows no SRAM beyond the jam log's, and leaves 94,977
+overflow.

@@ -344,7 +344,61 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - 3,056
      - 2,686.8
      - from the floorplan with the RX and TX ports on M7 over the slice pins, on S3's and E2's views; extraction passed; SIGNOFF FAIL with 21 passed (equiv, gatesim, power 372.9 mW, parasitics, macros); IR 7.72%; the GDS merge repeated the partitions' cell shapes, fixed afterwards
+   * - S2
+     - match
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,291.6
+     - RTL changed after the freeze (:doc:`match_rtl_change`): 60,145 cells, 14,181 flops; the size
+       check counts 55,106 against 60,000
+   * - P2h
+     - match
+     - placement
+     - -51.0
+     - -1.07
+     -
+     -
+     -
+     - 10,513.6
+     - S2 placed for wire length as P2g, 51.6%; worst path the input port ``hdr0_valid`` into
+       ``west_any``
+   * - C4
+     - match
+     - clock tree
+     - -103.1
+     - -8.18
+     - -26.3 (SS), -33.6 (FF)
+     -
+     -
+     - 11,500.4
+     - hand-built tree, flop skew 34.6 ps, mean insertion 268.5 ps, 4,495 hold buffers (3.99%)
+   * - R4
+     - match
+     - global routing
+     - -557.1 (global route)
+     - -212.2
+     - -107.8 (SS), -126.5 (FF)
+     - 94,977
+     -
+     - 11,500.4
+     - five passes with congestion allowed, as R3 (M2 80.6%, M4 77.6%); flop clock arrivals 259.7
+       to 437.5 ps on its wires
+   * - B4
+     - match, top
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - S2's RTL: the 12 runs pass; coverage match 100% and 99.6%, top 100% and 99.1%; mutants match
+       28 of 30 and 17 of 20, top 28 of 30 and 19 of 20
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
-:doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match` and
-:doc:`top_backend`.
+:doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
+:doc:`match_rtl_change` and :doc:`top_backend`.

@@ -38,8 +38,13 @@ rules), the masked compares of 11 physical lanes that serve the 20 lanes in two 
 2,700 flops of segment tables in the boundary tracker. The slice is off by 1.75 times, mostly from
 about 6,900 data pipeline flops, the eight read ports of the replace table and four CRC trees.
 
-The match at 70,828 cells fails the size check of its limits (1.5 times 40,000). This stands open
-in ``signoff/pending``. No function was cut to reach a size.
+The match at 70,828 cells failed the size check of its limits (1.5 times 40,000). No function was
+cut to reach a size.
 
-What was not run: a synthesis of the match with a memory macro in place of the DW holding
-registers, which is the next candidate.
+The match's RTL was changed after the freeze (run S2, :doc:`match_rtl_change`). It synthesizes to
+60,145 cells with ``RULES`` = 4, three times its estimate: the 5,664 holding flops stay, but they no
+longer need an inverter each, the rule table takes one gate in front of each storage bit instead of
+three, and the boundary tracker holds 1,763 flops instead of 2,701. The size check then counts
+55,106 cells and passes, although the match stays above its ceiling of 40,000. A memory in place of
+the DW holding registers was not tried, because the architecture allows no SRAM beyond the four
+banks of the jam log.

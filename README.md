@@ -41,12 +41,12 @@ views.
 | Hold buffers | 8% a partition, 10% the block | slice 5.97% [S3]; match 3.34% [E2]; block 5.16% [P10] | met |
 | SLVT cells per level | 35% | slice 1.8% [S3]; match 8.8% [E2]; top 2.5% [P10] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S3]; match passes its share [E2]; top 7.72% (VDD) and 5.43% (VSS) against its 2.25%, worst inside slice 0 [P10] | open |
-| Utilization | 52% slice, 54% match | slice 52.3% placed, 58.6% final [S3]; match 55.8% placed, 60.5% after its tree [P2g, C3] | open |
+| Utilization | 52% slice, 54% match | slice 52.3% placed, 58.6% final [S3]; match 51.6% placed, 55.9% after its tree [P2h, C4] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
 | Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 50,522 final [S3] | over ceiling after routing |
-| Cells, match | 20,000 planned, 40,000 ceiling | 69,656 at synthesis, `RULES` = 4 [P2e]; 64,990 counted by the size check, against 60,000 [E2] | over ceiling, open |
+| Cells, match | 20,000 planned, 40,000 ceiling | 60,145 at synthesis, `RULES` = 4, 55,106 counted by the size check against 60,000 [S2]; 69,656 before the RTL change [P2e] | over ceiling |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,509 at synthesis [S1] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b]; every level passes [B3, E2] | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B3, R1] | met |
@@ -66,10 +66,11 @@ What is closed:
   (`doc/signoff_scripts.rst`), each seen to fail on a bad input.
 
 What is open (each item with its figure stands in `signoff/pending`):
-- The match cannot be routed on M2 to M5 at the specification's 54%: global routing leaves 238,631
-  overflow (M2 91%, M4 83%) and one detailed pass 70,098 markers. It needs an RTL change that cuts
-  its cells and long horizontal wires, which its size check asks for too (64,990 cells against
-  60,000). That change has not been made (`runs/back_end_match.rst`).
+- The match cannot be routed on M2 to M5. Its RTL was changed after the freeze (S2), which cut its
+  cells from 69,656 to 60,145 and its global-routing overflow from 238,631 (M2 91%, M4 83%, R3) to
+  94,977 (M2 81%, M4 78%, R4), with its size check now passing. The long wires that remain carry
+  header bits from the west and east edges to the compare lanes and rule bits across the lanes
+  (`runs/match_rtl_change.rst`).
 - The slice, routed again from its floorplan (S3), leaves 8 router markers (7 shorts). Setup misses
   by 41.3 ps into a clock gate's enable and by 31.5 ps on header outputs, hold by 91.8 ps from the
   scan inputs, and 381 pins miss the slew limit: the ECO's repair, which these need, was not run,
