@@ -264,7 +264,9 @@ What the match still needs
 --------------------------
 
 R4 still leaves 94,977 overflow, 80,120 of it on the horizontal layers, so the match still cannot be
-routed on M2 to M5. The longest wires now carry header bits from the pins on the west and east edges
+routed on M2 to M5. Nearly all of the congested cells in its report lie between x = 140 and 200 um,
+where the rule table's 1,024 bits run west into the lanes, while R3's lay between x = 80 and 160 um
+among its spread lanes. The longest wires now carry header bits from the pins on the west and east edges
 to the lanes in the middle (132,173 um of span in nets above 40 um) and rule bits across the lanes
 (128,913 um). Both follow from the pins on both edges and the 11 lanes, and no further cut of the
 RTL within the architecture was found that would remove them. The size check passes with the
