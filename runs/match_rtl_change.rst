@@ -301,7 +301,9 @@ cycles sampled, no unknown control output).
      - 28 of 30, 19 of 20
 
 ``lock`` found no lock folder beside the worktree that these runs were made in, so it compared
-nothing. The limits files are unchanged.
+nothing. The limits files are unchanged. ``signoff run signoff/jam_match.toml --only gatesim`` ran
+the 12 bench runs on S2's synthesized netlist, and each passes from three random starts and from all
+ones. Its part on the final netlist failed, because the changed RTL has no final database yet.
 
 The match's two survivors in the first group (``u_rules.value[195]`` stuck at 0 in ``ones`` as lane
 0 sees it, and bit 77 of rule 0's mismatch stuck at 0 in lane 7) lie in compare logic that the
@@ -315,4 +317,4 @@ Not run
 -------
 
 Detailed routing, the ECO, the finish, GDS, views and the full ``signoff run`` on the changed RTL,
-and gate-level simulation and equivalence of its netlist.
+so there is no final netlist to simulate or to prove equal to the synthesized one.
