@@ -1348,7 +1348,64 @@ def run_rules():
         link.pad_to(0)
         start = case.drain(gap=2)[0]
         case.expect(start, "version 0 rule %d compared against zero values" % rule, trig=1 << (4 + rule))
+
+    # Save the generator's state for the idle bytes, which are drawn last, so that the lines before
+    # the sweep do not depend on it
+    idle = rng.getstate()
+
+    # Draw four exact rules on 4-DW reads, each replacing DW 3 with its own trigger bit
+    headers = []
+    for rule in range(framing.RULES):
+        words = [rng.getrandbits(32) for _ in range(3)]
+        headers.append([traffic.header0(traffic.TYPE_READ64, rng.getrandbits(10), rng.getrandbits(14))] + words)
+
+    def near_rules(headers):
+        return {rule: traffic.Rule(header, exact, REPLACE, 3, rule, 0xA5A5A5A5 ^ rule, 0xFFFFFFFF)
+                for rule, header in enumerate(headers)}
+
+    def sweep(headers, label):
+        """Hit each rule once, then miss it by each header bit in turn."""
+        print("gen_cases: %-14s %s sweep from cycle %d" % ("rules", label, case.schedule.base()))
+        for rule, header in enumerate(headers):
+            link.pad_to(0)
+            link.pad_to(4 * rule + 1)
+            link.add(list(header))
+            link.pad_to(0)
+            start = case.drain()[0]
+            case.expect(start, "%s: rule %d hit exactly" % (label, rule), rewritten=True, trig=1 << rule)
+
+        # Pack 14 misses into a flit from DW 0, 1, 2 or 3 as the bit steps, so that the misses reach
+        # every compare lane. Bits 29 and 30 of DW 0 give the TLP's header length and are never flipped.
+        for rule, header in enumerate(headers):
+            for bit in range(128):
+                if bit in (29, 30):
+                    continue
+                words = list(header)
+                words[bit // 32] ^= 1 << (bit % 32)
+                link.pad_to(0)
+                link.pad_to((bit + rule) % 4)
+                for _ in range(14):
+                    link.add(list(words))
+                link.pad_to(0)
+                start = case.drain()[0]
+                case.expect(start, "%s: rule %d missed by bit %d" % (label, rule, bit), rewritten=False, trig=0)
+
+    # Load the drawn rules after a reset and sweep them. Every configuration message would hit the
+    # rules of version 0 above, so the reset clears them first.
+    case.reopen(near_rules(headers))
+    committed = len(case.schedule.flits)
+    sweep(headers, "near miss")
+
+    # Wait out the lockout, then load every header bit but bits 29 and 30 inverted and sweep again,
+    # so that each bit of each rule is compared against both a 1 and a 0
+    case.traffic(framing.LOCKOUT_FLITS - (len(case.schedule.flits) - committed), quiet_tlp)
+    inverted = [[header[0] ^ 0x9FFFFFFF] + [word ^ 0xFFFFFFFF for word in header[1:]] for header in headers]
+    case.configure(near_rules(inverted))
+    link.add_whole(config_commit())
+    case.drain()
+    sweep(inverted, "inverted near miss")
     case.schedule.idle(10)
+    rng.setstate(idle)
     return case.finish()
 
 
