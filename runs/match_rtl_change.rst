@@ -313,6 +313,41 @@ the model (1,071 flits, 8 rewritten) and passes on the changed RTL, but the benc
 runs that ``design`` allows. It would have to join an existing run and change that run's case
 files, so it was not added.
 
+Near-miss sweep (B5)
+--------------------
+
+The sweep was then added to the end of the ``rules`` run, so the bench keeps 12 runs. A reset comes
+first, because every configuration message would hit the run's last rule set, which compares only
+bit 18 of each DW against 0. The run grew from 1,682 to 3,860 cycles, and its lines before that
+reset are unchanged. ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 2``
+was run for the match, the slice and the top (out folders ``h3_match``, ``h3_slice`` and
+``h3_top``). Every check passes, and ``lock`` again compared nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants before
+     - Mutants after
+     - Coverage after
+   * - ``jam_match``
+     - 28 of 30, 17 of 20 [B4]
+     - 30 of 30, 17 of 20
+     - 100%, 99.6%
+   * - ``jam_slice``
+     - 27 of 30, 18 of 20 [S3]
+     - 27 of 30, 18 of 20
+     - 100%, 95.3%
+   * - ``jam_top``
+     - 28 of 30, 19 of 20 [B4]
+     - 28 of 30, 19 of 20
+     - 100%, 99.1%
+
+Both survivors above (mutants 8 and 32 of the same draw) are now caught by the ``rules`` run. The
+three control survivors of the match are the ones in Mutants that no top-level run can catch in the
+testbench guide. The slice and the top keep the same survivors as before. The RTL simulation of the
+12 runs took 1.7 s for the match against the 40 s that its design description allows.
+
 Not run
 -------
 

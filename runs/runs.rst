@@ -399,6 +399,18 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - S2's RTL: the 12 runs pass, on S2's netlist too from three random starts and all ones;
        coverage match 100% and 99.6%, top 100% and 99.1%; mutants match 28 of 30 and 17 of 20, top
        28 of 30 and 19 of 20
+   * - B5
+     - all
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - the ``rules`` run with the near-miss sweep at its end (1,682 to 3,860 cycles): the 12 runs
+       pass; coverage unchanged; mutants match 30 of 30 and 17 of 20, slice 27 of 30 and 18 of 20,
+       top 28 of 30 and 19 of 20
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

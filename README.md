@@ -49,7 +49,7 @@ views.
 | Cells, match | 20,000 planned, 40,000 ceiling | 60,145 at synthesis, `RULES` = 4, 55,106 counted by the size check against 60,000 [S2]; 69,656 before the RTL change [P2e] | over ceiling |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,509 at synthesis [S1] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b]; every level passes [B3, E2] | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B3, R1] | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B5] | met |
 
 ## Status
 
