@@ -268,7 +268,10 @@ rule deck's via spacing above M5.
 The bumps stand on M9 straps, 50 um apart for each supply along the strip, in two rows at a
 quarter and three quarters of the height (24.3 and 72.9 um). The VSS bumps are offset 25 um from
 the VDD bumps along the strip. The bumps are the block's supply connections, and the grid has no
-supply pins of its own, so a static drop analysis must be fed at the bumps as its sources.
+supply pins of its own, so a static drop analysis must be fed at the bumps as its sources. Each
+bump's 16 um pad covers three M9 straps of its net, so ``signoff/jam_top.toml`` feeds each bump at
+five points along each of those straps (written by ``scripts/bump_sources.py``). One point a bump
+read 7.72% on P10's grid, and the pads 4.15%.
 
 Static drop
 ~~~~~~~~~~~
@@ -298,7 +301,10 @@ as follows.
 
 That leaves at least 5 mV of the top's share for the local peaks that a uniform load leaves out,
 such as the SRAM rows. These are estimates. The signoff IR check, fed at the bumps above, gives
-the figure that counts.
+the figure that counts, and it misses the top's share: 4.31% on VDD at the block's 385 mW (run
+P11), 2.6 times the estimated current. The solver draws each partition's current at the middle row
+of its M5 supply pins, so the stacks do not share it as the estimate above assumes: on P10 a slice's
+drop was 8 mV in the stack nearest that row and 14 mV on the 3 um of M5 below it.
 
 Building the top
 ----------------

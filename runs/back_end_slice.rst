@@ -486,3 +486,67 @@ Power is 74.7 mW on the bench's workload and the static drop passes its share. T
 the scan inputs and the slews are what the ECO's repair is for; it was not run on S3, and it is
 known to extract in the session that it repairs in, which drops the patches of every net that its
 routing does not touch again.
+
+Fourth routing (S4)
+-------------------
+
+S4 takes S3's placement through the tree, routing, finish and views again with two changes. The
+RX and scan inputs are held from 100 ps before the slice's mean arrival (``-min -100`` in both
+constraint files), because the top wires them from its ports without a buffer and missed hold on
+them by 72 ps at SS and 64 ps at FF in P10, and scan_in takes RX's 500 ps in ``func``. The tree
+stage splits every leaf net of the tree builder that spans more than 40 um into groups of 20 um,
+each on a copy of the leaf buffer fed from the same net: the builder drove 20 flops of one stage
+register across 129 um from one buffer in S3, also with its clustering diameter set to 30 um. On
+S3's placement the split took 49 leaf nets and 160 buffers. The run used 6 threads on cores 8 to 13
+and 12 detailed passes (``make final views LEVEL=jam_slice THREADS=6 CPU_SET=8-13 DROUTE_END_ITER=12
+ROUTE_KEEP_MARKERS=1 ECO_SKIP_REPAIR=1 ECO_SKIP_DROUTE=1 ECO_KEEP_MARKERS=1 -o
+build/jam_slice/placed.odb``). A first start with scan_in at the crossings' 800 ps left -162.7 ps on
+scan_in after the tree's hold repair, a window too narrow to repair, and was stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - S3
+     - S4
+   * - flop skew after the tree (estimate)
+     - 75.1 ps
+     - 62.2 ps
+   * - setup, hold after the tree
+     - -34.0 ps, -50.1 ps
+     - -45.4 ps, -36.9 ps
+   * - setup, hold on global routes after repair
+     - -37.2 ps, -96.2 ps
+     - -56.8 ps, -63.4 ps
+   * - hold buffers
+     - 5.97%
+     - 6.81%
+   * - detailed passes, markers after the last
+     - 8, 8
+     - 12: 29,528, 9,106, 8,470 to 122, 98, 46, 37, 32
+   * - flop arrivals in the finish (own extraction)
+     - 284.3 to 393.2 ps
+     - 283.5 to 441.2 ps
+
+``signoff run signoff/jam_slice.toml -j 5 --out build/signoff/jam_slice.s4`` (afterwards moved to
+``jam_slice.full``) gave:
+
+::
+
+   PASS   clocks       port skew and clock-pin slew (jam_slice:clocks no longer applies)
+   FAIL   slack        setup -84.1 ps (u_rewrite.act_rule_q[5] to g_late[1].u_stage.d[37], 98
+                       endpoints), output setup -40.5 ps (139 of 756); hold -59.0 ps at SS, -49.3 ps
+                       at FF from fix_valid and fix_mag into fix_chain; shift hold -108.4 ps at SS
+                       from scan_en into u_rewrite.u_table.mask_1[57]/SE
+   FAIL   electrical   369 slew misses at SS (worst 409.5 ps); port_buffers: scan_en meets logic
+   FAIL   ir           VSS 0.82% against the partition's 0.75% (VDD passes)
+   FAIL   routing, lvs 32 markers, among them 11 shorts, at x = 49 um and x = 127 to 133 um; lvs 4 shorts
+
+The scan inputs now hold inside the slice and, at the top, the RX and scan pins no longer miss
+hold (P11). The split fixed the clock-pin slew and port skew that S3 failed, but it made the slice's
+own spread worse on routed wires: the copies hang on the net of the leaf buffers' parent, which
+spans 117 um, and the latest flops (``delayed[*]``, 441 ps) sit behind a copy at x = 130 um fed from
+x = 77 um. The copies need their own feed, and the groups their delay trimmed, before the split
+serves. Setup and hold on the crossing inputs are worse than S3's, the ECO's repair was again not
+run, and the routing left 32 markers against S3's 8. S3's databases are kept outside the
+repository for comparison; its figures stand in the table above.

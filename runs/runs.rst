@@ -411,6 +411,26 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - the ``rules`` run with the near-miss sweep at its end (1,682 to 3,860 cycles): the 12 runs
        pass; coverage unchanged; mutants match 30 of 30 and 17 of 20, slice 27 of 30 and 18 of 20,
        top 28 of 30 and 19 of 20
+   * - S4
+     - slice
+     - GDS and sign-off
+     - -84.1 (signoff)
+     - -2.30
+     - -59.0 (SS), -49.3 (FF), -108.4 (shift)
+     - 0
+     - 32
+     - 7,998.7
+     - S3's placement with RX and scan inputs held 100 ps early and the tree's wide leaves split; twelve detailed passes; ECO without repair; clocks pass, hold at the top's RX pins closes; setup, routing and VSS drop (0.82%) worse than S3; SIGNOFF FAIL
+   * - P11
+     - top
+     - GDS and sign-off (without lvs)
+     - -206.2 (signoff)
+     - -6.27
+     - -7.9 (SS), -25.1 (FF), -26.5 (shift)
+     - 628
+     - 2,806
+     - 2,689.0
+     - from the floorplan with the clock port on M7, slack-weighted cone cut, a tie cell a pin, trunk fixed once balanced; S4's views at sign-off; clocks pass, RX hold closes; IR 4.31% with the bumps' pads as sources; finish's timing now equals sign-off's; SIGNOFF FAIL with 21 passed
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

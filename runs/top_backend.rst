@@ -420,3 +420,139 @@ own-checks OWN_THREADS=4``) gave::
 The clock table on extracted wires puts slice 1's registers 97 ps after slice 0's, where the top's
 own estimate after its tree had them within 47 ps: the trunk's balance was judged on placement
 estimates, and the routed trunk differs.
+
+Analysis of P10, and the sixth pass (P11)
+-----------------------------------------
+
+P10's sign-off figures were read against its database before the next pass:
+
+- The setup miss on ``fix_pos`` is real. Its SPEF read in a new OpenSTA session gives sign-off's
+  -363.1 ps exactly, so the finish's +179.8 ps came from its in-session extraction. The finish now
+  reads the SPEF it writes, one corner at a time, before it reports. The two long nets are on M6
+  (242 um, 3.2 kOhm and 63 fF, and 168 um), about 100 to 220 ps each with their repeater.
+- The min cut that assigns the combine cones to channels counted every net alike, and put the
+  syndrome sum in the outer channel east, two crossings from both its sources and ``fix_pos``. The
+  cut now weighs each net by its slack on ideal wires (up to nine below 600 ps).
+- The clock port was drawn on M5 exactly on ``u_match``'s ``evt_trig[13]`` pin, a short that the
+  router did not mark. The top's wiring trace (``scripts/top_trace.sh``, the stand-in for ``lvs``)
+  found it with the router's own 83 shorts. The port is now on M7.
+- Synthesis left one tie cell for the whole top, whose net ran from slice 1 to slice 3 and into
+  the reset synchronizer (the 1.57 ns slew). Each constant pin now gets its own tie cell.
+- ``scan_en`` missed slew by up to 597 ps because the repair on global routes ran with it held
+  constant. It is now timed during that repair.
+- ``rx0`` and ``rx3`` valid and start met flit-lock gates at the top without a buffer. The flit
+  lock's loads of every RX port now get their own buffer (``port_buffers`` own check).
+- The static drop is concentrated where the solver draws a partition's current: at the middle row
+  of each of its M5 supply pins. On P10, 14 mV of the slice's 29 mV was the 3 um of M5 between
+  that row and the nearest stacked via, and 8 mV the stack. Feeding each bump's 16 um pad at five
+  points on each of the three M9 straps under it (``scripts/bump_sources.py``) gave 4.15% on VDD
+  and 3.69% on VSS instead of 7.72% and 5.43%; the top's own cells dropped at most 1.13%.
+
+P11 was made from the floorplan with these changes, on S3's views and E2's, 8 threads on cores 0 to
+7 (``make -f flow/top.mk top-final TOP_THREADS=8 TOP_CPUS=0-7 TOP_ALLOW_OVERFLOW=1
+TOP_DROUTE_ITERATIONS=6``). Its first tree, before the trunk was fixed in place, put the match's
+registers 78 ps past the balanced target (693.3 ps insertion, 211.4 ps skew): the legalization of the
+later repairs had moved the match's delay buffers up to 40 um along their channel. The trunk's cells
+are now fixed once balanced, and the run was started again from the tree, then from the floorplan
+for the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - P10
+     - P11
+   * - setup after placement (ideal clocks)
+     - -1.5 ps
+     - +0.5 ps
+   * - latest register, skew (top's estimate after the tree)
+     - 649.3 ps, 168.6 ps
+     - 618.6 ps, 137.1 ps
+   * - the same in the finish, on its extracted wires
+     -
+     - 590.4 ps, 146.5 ps
+   * - partition pins after the tree (early to late)
+     - 251.0 to 306.7 ps
+     - 251.8 to 267.6 ps
+   * - global routing overflow
+     - 611 (M7 179, M6 92)
+     - 628 (M5 398, M7 165, M6 55)
+   * - setup, hold on global routes after repair
+     - -109.6 ps, -59.9 ps (FF -61.0 ps)
+     - -95.1 ps, -11.1 ps (FF -56.7 ps)
+   * - detailed passes, markers after each
+     - 12,711 to 3,056 (72 minutes)
+     - 12,960, 6,208, 6,062, 3,912, 3,510, 2,998, 2,806 (70 minutes)
+   * - finish's own setup and hold (from its SPEF)
+     - +179.8 ps (in-session extraction)
+     - -206.2 ps, -7.9 ps (FF -28.8 ps)
+
+The finish now reports what sign-off reports. The slice views were then replaced by S4's, whose RX
+and scan inputs hold from 100 ps before the slice's mean arrival, and the GDS streamed again with
+S4's GDS (``make -f flow/top.mk build/jam_top/final.gds -o build/jam_top/final.odb``). ``signoff run
+signoff/jam_top.toml -j 8 --out build/signoff/jam_top.p11`` (moved to ``jam_top.full`` afterwards,
+and P10's run to ``jam_top.p10``) was run with every check but ``lvs``
+(``--only``), which ran out of memory twice on P10; the own trace ``top_trace`` stands in for it.
+
+::
+
+   PASS   lock, placement, grid, size, structure, design, parasitics, crossings, corners, equiv,
+          macros, bench, gatesim, power, constrained, exceptions, sdc, coverage, rtl, mutants
+   PASS   clocks       port skew and clock-pin slew (jam_top:clocks no longer applies)
+   FAIL   slack        setup -206.2 ps, u_reset.own_rst_n into trig[6] (93 endpoints), then
+                       -180.9 ps from slice 0's captured syndromes into u_fec_decode's log
+                       registers; output setup -52.0 ps to scan_out[24]; hold -7.9 ps (SS), -25.1 ps
+                       (FF) from the fix_pos port registers into u_slice0/fix_pos, -26.5 ps in shift
+   FAIL   electrical   486 slew misses at SS (worst 580.2 ps on a crossing's repeater);
+                       port_buffers: 2,096 RX and TX ports meet the slices' pins
+   FAIL   ir           VDD 2.26% against 2.25% (15.8 mV at u_match); VSS passes
+   FAIL   routing      the 2,806 markers of detailed routing
+   FAIL   drc          M4.AUX.3 3,688, M4.S.1 2,802, M3.S.6 2,043, M2.S.6 396 and 21 more rules in
+                       the deck's sample, around the router markers (21,712 in all)
+   OPEN   levels       the slice's and the match's own runs say FAIL
+   (not run: lvs)
+
+The run's ``power`` and ``ir`` left the slices out: ``build/signoff/jam_slice.full`` still held S3's
+run, which had judged another GDS, so the slices took no power (74.5 mW for the block, against
+372.9 mW in P10) and the drop read 2.26%. With S4's run in its place, ``signoff run
+signoff/jam_top.toml --only power,ir,levels --out build/signoff/jam_top.p11ir`` gave 385.0 mW and
+a drop of 4.31% on VDD (at ``u_slice2``) and 3.83% on VSS, in line with the 4.15% and 3.69% of the
+trial on P10's grid.
+
+The own trace of the top's wiring (``scripts/top_trace.sh``) on P11's GDS found 0 opens and 113
+shorts joining 780 nets, VDD and VSS among them; the clock port no longer touches a match pin. The
+router left 2,806 markers, and the trace's shorts were not matched one by one against them on P11
+(on P10, 83 of 84 were). ``signoff``'s own ``lvs`` was left out of the run for memory; see below for
+its retry.
+
+Two setup paths stay, each across a partition. The synchronous reset of the trigger registers,
+which stand in the margin at the east end of the strip, comes from ``u_reset.own_rst_n`` in the west match
+channel, nearly 600 um away (-206.2 ps, 16 trigger bits). Slice 0's captured syndromes reach the
+log registers of ``u_fec_decode`` across slice 1 (-180.9 ps). The first needs a reset register
+beside the trigger, an RTL change that was not made. Hold at the slices' RX and scan pins now
+closes with S4's early hold budget, and what is left of hold is 25 ps at FF from the ``fix_pos``
+port registers into slice 0.
+
+The project's own checks on the sign-off runs' netlists, parasitics and databases (S4, E2, P11;
+``make own-checks OWN_THREADS=4`` with the levels' folders named by ``OWN_DIR_*`` and the databases
+and chain files by ``ODB_*`` and ``CHAINS_*``, and ``top_trace`` run again on its default paths,
+since it looked for the GDS in the sign-off folder) gave::
+
+   four_state         FOUR_STATE PASS
+   static_inputs      STATIC_INPUTS PASS
+   scan_shift         SCAN_SHIFT PASS: 44 chains, 49708 flops
+   flat_timing        FLAT_TIMING FAIL: func setup -436.2 ps (SS), func hold -56.7 ps (SS) and
+                      -66.7 ps (FF), all inside the match; shift passes on its figures (setup
+                      +171.1 ps, hold +31.8 ps at SS and +5.9 ps at FF) but counts as missed on the
+                      match's 24 nets without parasitics
+   clock_table        CLOCK_TABLE FAIL: latest insertion 626.8 ps (slice 1), block skew 196.5 ps at
+                      SS; 146.5 ps inside each slice, 98.5 ps inside the match
+   hold_buffers       HOLD_BUFFERS PASS: slice 6.81%, match 3.34%, block 5.69%
+   slvt_share         SLVT_SHARE PASS: jam_slice 1.4%, jam_match 8.8%, jam_top 1.5%
+   floorplan_figures  FLOORPLAN_FIGURES PASS: jam_slice 52.3%, jam_match 55.8%, channels 10.464
+                      to 12.000 um
+   port_buffers       PORT_BUFFERS PASS: 2096 top RX and TX ports, 524 slice RX and TX ports
+   top_trace          TOP_TRACE FAIL: 0 opens, 113 shorts joining 780 nets
+
+Against P10 with S3, the latest register moved from 657.5 ps to 626.8 ps and the block's skew from
+201.7 ps to 196.5 ps; the slices' own spread grew from 98.5 ps to 146.5 ps with S4's leaf split.

@@ -9,43 +9,43 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 
 ![Routed top level: slices 0 and 1, the match partition, slices 2 and 3 (mirrored), west to east](doc/images/top_routed.png)
 
-The picture is the routed top level (run P10), drawn by `scripts/layout_picture.py` from
+The picture is the routed top level (run P11), drawn by `scripts/layout_picture.py` from
 `build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. No
 level has a clean routed layout yet. The placed top of run P4 is in `doc/images/top_placed.png`.
 
-In the fourth pass the slice was routed again from its floorplan (S3, 8 router markers, setup
--41.3 ps, `drc` passing), and the top was made again from its synthesis on the routed views. The
-extractor's stop at the top (ODB-0420) was traced to RX and TX ports drawn inside the slice pins;
-with the ports on M7 over the pins, the top (P10) was routed, extracted and signed off in full for
-the first time: 21 checks pass, among them `equiv`, gatesim, power (372.9 mW for the block),
-`parasitics` and `macros`; timing, routing, IR drop, `drc` and `lvs` fail. The GDS merge that
-made `lvs` fail has been fixed since, but `signoff`'s `lvs` on the top then ran out of this
-machine's 47 GB twice (pending row `jam_top:lvs`, reason "tool:"), so the top's connections have
-not been traced by any check. Nothing is signed off.
+In the fifth pass the slice was routed again from its placement (S4) with its RX and scan inputs
+held 100 ps before its mean arrival, and the top again from its floorplan (P11) with the combine
+logic cut by slack-weighted nets, the clock trunk fixed once balanced and the clock port moved off
+a match pin. The top's latest register now lies at 590.4 ps on its own extracted wires, its clock
+and port-skew checks pass, hold at the slices' RX and scan pins closes, and what is left of its
+setup is two crossings (-206.2 ps). The match's RTL was changed after the freeze, which cut it from
+69,656 to 60,145 cells and its global-routing overflow by 60%, not enough to route it. `signoff`'s
+`lvs` on the top cannot run in this machine's memory; the own wiring trace `top_trace` stands in
+and finds the router's shorts. Nothing is signed off.
 
 ## Targets and measured results
 
-Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of R2b
-S3, E2 and P10 are from `signoff run` on the final databases, with extracted parasitics. Timing is
+Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of S4,
+E2 and P11 are from `signoff run` on the final databases, with extracted parasitics. Timing is
 at the slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs
 have typical views only, and the top's tree figures are the flow's estimates from the partitions'
 views.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice -41.3 ps into a clock gate's enable, 8 endpoints, and -31.5 ps on outputs [S3]; match -436.2 ps on congested routes [E2]; top -363.1 ps on `fix_pos`, 89 endpoints [P10] | open |
-| Hold at SS and FF | 0 | slice -91.8 ps (SS), -85.1 ps (FF) from the scan inputs [S3]; match -56.7 ps (SS), -66.7 ps (FF) [E2]; top -71.9 ps (SS), -63.6 ps (FF) from the RX ports into the slices, -86 ps in shift [P10] | open |
-| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 657.5 ps at SS, in the match, by the own clock table on sign-off parasitics [S3, E2, P10]; slice 323.2 ps mean inside the partition [S3] | open |
-| Skew within a partition | 80 ps | slice 108.9 ps, port skew 55.3 ps against 50 ps [S3]; match 31.3 ps after the tree, 101 ps on global routes [C3, R3] | open |
-| Skew across the hierarchy | 100 ps | 201.7 ps at SS by the own clock table, 98.5 to 100.0 ps inside each partition there [S3, E2, P10]; top port skew 115.9 ps against 50 ps [P10] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.97% [S3]; match 3.34% [E2]; block 5.16% [P10] | met |
-| SLVT cells per level | 35% | slice 1.8% [S3]; match 8.8% [E2]; top 2.5% [P10] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S3]; match passes its share [E2]; top 7.72% (VDD) and 5.43% (VSS) against its 2.25%, worst inside slice 0 [P10] | open |
-| Utilization | 52% slice, 54% match | slice 52.3% placed, 58.6% final [S3]; match 51.6% placed, 55.9% after its tree [P2h, C4] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice -84.1 ps, 98 endpoints, and -40.5 ps on outputs [S4] (-41.3 ps in S3); match -436.2 ps on congested routes [E2]; top -206.2 ps on the trigger's synchronous reset, -180.9 ps on slice 0's syndromes into the FEC decoder [P11] | open |
+| Hold at SS and FF | 0 | slice -59.0 ps (SS), -49.3 ps (FF) on its crossing inputs, -108.4 ps in shift on `scan_en` [S4]; match -56.7 ps (SS), -66.7 ps (FF) [E2]; top -7.9 ps (SS), -25.1 ps (FF), -26.5 ps in shift, with the slices' RX and scan pins closed [P11] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 626.8 ps at SS, in slice 1, by the own clock table on sign-off parasitics [S4, E2, P11]; 590.4 ps by the top's finish on its extracted wires and the slices' views [P11] | open |
+| Skew within a partition | 80 ps | slice 146.5 ps by the own clock table, port skew and clock slew passing `signoff` [S4] (108.9 ps in S3); match 98.5 ps on congested routes [E2] | open |
+| Skew across the hierarchy | 100 ps | 196.5 ps at SS, 161.1 ps at FF by the own clock table [S4, E2, P11]; partition pins within 16 ps of each other after the top's tree, port skew 23.7 ps at the top [P11] | open |
+| Hold buffers | 8% a partition, 10% the block | slice 6.81% [S4]; match 3.34% [E2]; block 5.69% [P11] | met |
+| SLVT cells per level | 35% | slice 1.4% [S4]; match 8.8% [E2]; top 1.5% [P11] | met |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.82% on VSS [S4] (0.53% in S3); match passes its share [E2]; top 4.31% (VDD) and 3.83% (VSS) against its 2.25%, fed at the bumps' pads [P11] | open |
+| Utilization | 52% slice, 54% match | slice 52.3% placed, 60.1% final [S4]; match 51.6% placed, 55.9% after its tree [P2h, C4] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 50,522 final [S3] | over ceiling after routing |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,461 final [S4] | over ceiling after routing |
 | Cells, match | 20,000 planned, 40,000 ceiling | 60,145 at synthesis, `RULES` = 4, 55,106 counted by the size check against 60,000 [S2]; 69,656 before the RTL change [P2e] | over ceiling |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,509 at synthesis [S1] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b]; every level passes [B3, E2] | met |
@@ -64,6 +64,11 @@ What is closed:
 - The partition back end as make stages (clock tree, global and detailed routing, ECO, fill, GDS,
   hand-off views), the top's stages through routing, extraction and GDS, `make signoff`, and the project's own checks
   (`doc/signoff_scripts.rst`), each seen to fail on a bad input.
+- The top's clock: its trunk puts the partitions' pins within 16 ps of each other after the tree,
+  its latest register lies at 590.4 ps on its extracted wires, and `signoff`'s clock and port-skew
+  checks pass at the top and in the slice (P11, S4). The top's finish now times the SPEF that it
+  writes and reports sign-off's slack.
+- Hold at the slices' RX and scan pins, which the top wires from its ports (P11 with S4's views).
 
 What is open (each item with its figure stands in `signoff/pending`):
 - The match cannot be routed on M2 to M5. Its RTL was changed after the freeze (S2), which cut its
@@ -71,27 +76,29 @@ What is open (each item with its figure stands in `signoff/pending`):
   94,977 (M2 81%, M4 78%, R4), with its size check now passing. The long wires that remain carry
   header bits from the west and east edges to the compare lanes and rule bits across the lanes
   (`runs/match_rtl_change.rst`).
-- The slice, routed again from its floorplan (S3), leaves 8 router markers (7 shorts). Setup misses
-  by 41.3 ps into a clock gate's enable and by 31.5 ps on header outputs, hold by 91.8 ps from the
-  scan inputs, and 381 pins miss the slew limit: the ECO's repair, which these need, was not run,
-  since its rerouting crashed on the slice before and it extracts in the session that it repairs in,
-  which drops the router's patches from nets that it does not route again.
-- The top (P10) misses setup by 363 ps, where placement put the syndrome sum behind `fix_pos` in the
-  outer channel, 420 um from both ends of its paths; hold by 72 ps at SS and 64 ps at FF from the
-  RX ports into the slices, whose RX pins are held only against their own clock arrival; port skew
-  by 66 ps; and the static drop is 7.7% against 2.25%. Routing leaves 611 global-routing overflow
-  and 3,056 router markers, most of them in the channel west of the match. Its latest register is
-  clocked at about 649 ps against 595 ps, with 169 ps of skew, most of it the slice's own spread.
-- The top's finish reports setup +179.8 ps at SS where sign-off finds -363.1 ps on the same
-  database (P10); the cause has not been found, and only sign-off's figures are used.
-- The top's `lvs` could not run to its end on this machine (memory), so its connections are
-  untraced (`jam_top:lvs`, a "tool:" row).
-- The ECO stages extract in the session that they repair in, which drops the router's patches
-  from every net that their routing does not touch again; they were not run on S3 or P10.
-- Flat timing of the whole block (S3, E2, P10) misses setup by 436 ps (the match) and hold by
-  67 ps at FF, and its clock table puts the latest register at 657.5 ps with 201.7 ps of skew. The
-  scan shift of the whole block passes: 44 chains, 49,708 flops, every length and order as in the
-  chain files.
+- The match's routed database (E2) was made from its RTL before the change and misses setup by
+  436 ps on congested routes, with 175,815 router-rule violations.
+- The slice (S4) misses setup by 84.1 ps and hold by 59 ps at SS on its crossing inputs and by
+  108 ps in shift on `scan_en`, with 369 slew misses, 32 router markers and a VSS drop of 0.82%
+  against its 0.75%. Its tree stage's split of wide leaf nets fixed the clock-pin slew and port
+  skew that S3 failed, but spread the flops' arrivals on routed wires (latest 441 ps against S3's
+  393 ps), because the copies hang on a parent net that spans 117 um. S3 stays the recorded
+  reference (`jam_slice:record`). The ECO's repair was not run on S4: its rerouting crashed on the
+  slice before, and it extracts in the session that it repairs in, which drops the router's
+  patches from nets that it does not route again.
+- The top (P11) misses setup by 206 ps on the trigger registers' synchronous reset, which comes
+  from nearly 600 um away, and by 181 ps on slice 0's syndromes into the FEC decoder; hold by
+  25 ps at FF from the `fix_pos` port registers into slice 0; 486 pins miss the slew limit. Its
+  static drop is 4.31% against 2.25%, about half of it on the partitions' M5 pins where the solver
+  draws their current. Routing leaves 628 global-routing overflow and 2,806 router markers, most in
+  the match channels.
+- The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row). The own check
+  `top_trace` traces the top's wiring in its GDS instead and finds 0 opens and 113 shorts on P11,
+  among the router's markers. `signoff`'s `port_buffers` item reads each slice as its Liberty view
+  and cannot see the buffer at each slice pin; the own check `port_buffers` stands in and passes.
+- Flat timing of the whole block (S4, E2, P11) misses setup by 436 ps and hold by 67 ps at FF,
+  the worst endpoints all inside the match; its clock table puts the latest register at 626.8 ps
+  with 196.5 ps of skew. The scan shift of the whole block passes: 44 chains, 49,708 flops.
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
@@ -134,7 +141,7 @@ The sign-off checks run beside the slice flow. A clean clone with an empty HOME 
 commit 9b041a4, whose slice placement is routability-driven, with two back-end runs beside it, and
 in 17.5 minutes at commit 386c03a beside two sign-off runs and the top's routing, and in 18 minutes
 on 5 pinned cores at commit d4f0e22 beside the top's detailed routing, and in 12.5 minutes at commit
-74a61e4 on an idle machine.
+74a61e4 on an idle machine, and in 14 minutes at commit fe393c2 beside two sign-off runs.
 
 Other targets:
 
