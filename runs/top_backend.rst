@@ -522,8 +522,9 @@ trial on P10's grid.
 The own trace of the top's wiring (``scripts/top_trace.sh``) on P11's GDS found 0 opens and 113
 shorts joining 780 nets, VDD and VSS among them; the clock port no longer touches a match pin. The
 router left 2,806 markers, and the trace's shorts were not matched one by one against them on P11
-(on P10, 83 of 84 were). ``signoff``'s own ``lvs`` was left out of the run for memory; see below for
-its retry.
+(on P10, 83 of 84 were). ``signoff``'s own ``lvs`` was left out of the run for memory, and tried again alone afterwards
+(``signoff run signoff/jam_top.toml --only lvs -j 2 --out build/signoff/jam_top.lvs``): the kernel
+killed it after 31 minutes at 49.0 GB resident, as on P10.
 
 Two setup paths stay, each across a partition. The synchronous reset of the trigger registers,
 which stand in the margin at the east end of the strip, comes from ``u_reset.own_rst_n`` in the west match
