@@ -141,7 +141,8 @@ The sign-off checks run beside the slice flow. A clean clone with an empty HOME 
 commit 9b041a4, whose slice placement is routability-driven, with two back-end runs beside it, and
 in 17.5 minutes at commit 386c03a beside two sign-off runs and the top's routing, and in 18 minutes
 on 5 pinned cores at commit d4f0e22 beside the top's detailed routing, and in 12.5 minutes at commit
-74a61e4 on an idle machine, and in 14 minutes at commit fe393c2 beside two sign-off runs.
+74a61e4 on an idle machine, and in 14 minutes at commit fe393c2 beside two sign-off runs, and in 13 minutes at commit aa8a782
+on an idle machine.
 
 Other targets:
 
