@@ -136,13 +136,9 @@ slice's `slice_id` to its constant, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, the slice flow through global placement with
 its constraint checks, the floorplan and scan check on the placed slice, and `signoff run --early`
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
-The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in
-12.5 minutes on 15 cores (commit 3025c7f), most of it in the mutant runs, and in 18 minutes at
-commit 9b041a4, whose slice placement is routability-driven, with two back-end runs beside it, and
-in 17.5 minutes at commit 386c03a beside two sign-off runs and the top's routing, and in 18 minutes
-on 5 pinned cores at commit d4f0e22 beside the top's detailed routing, and in 12.5 minutes at commit
-74a61e4 on an idle machine, and in 14 minutes at commit fe393c2 beside two sign-off runs, and in 13 minutes at commit aa8a782
-on an idle machine.
+The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in 13
+minutes on 15 idle cores at commit aa8a782, most of it in the mutant runs, and in 14 to 18 minutes
+at earlier commits beside sign-off and routing runs.
 
 Other targets:
 
