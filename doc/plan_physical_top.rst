@@ -31,7 +31,8 @@ in whole rows, and the width is their sum, rounded up to a whole site.
    * - outer channel
      - 10.5
      - 10.464
-     - the top's port registers for slice 0, and the logic that only they feed
+     - the top's port registers for slice 0 (its partial syndromes aside), and the logic that only
+       they feed
    * - ``u_slice1``
      - slice
      - 156.816
@@ -39,7 +40,7 @@ in whole rows, and the width is their sum, rounded up to a whole site.
    * - match channel
      - 12
      - 12.000
-     - the top's port registers for slice 1, half of the combine logic
+     - the top's port registers for slices 1 and 0's partial syndromes, half of the combine logic
    * - ``u_match``
      - match
      - 241.056
@@ -47,7 +48,8 @@ in whole rows, and the width is their sum, rounded up to a whole site.
    * - match channel
      - 12
      - 11.976
-     - the top's port registers for slice 2, the other half of the combine logic
+     - the top's port registers for slices 2 and 3's partial syndromes, the other half of the
+       combine logic
    * - ``u_slice2`` (MY)
      - slice
      - 156.816
@@ -55,7 +57,8 @@ in whole rows, and the width is their sum, rounded up to a whole site.
    * - outer channel
      - 10.5
      - 10.464
-     - the top's port registers for slice 3, and the logic that only they feed
+     - the top's port registers for slice 3 (its partial syndromes aside), and the logic that only
+       they feed
    * - ``u_slice3`` (MY)
      - slice
      - 156.816
@@ -63,7 +66,7 @@ in whole rows, and the width is their sum, rounded up to a whole site.
    * - trigger margin
      - 13
      - 13.122
-     - trigger output registers
+     - trigger output registers and their reset register
 
 With slices of 156.816 by 97.2 um and a match of 241.056 by 97.2 um the strip is 931.338 by
 97.2 um. The plan's first cuts (107 by 98 um and 99 by 98 um) gave about 593 by 98 um, so the

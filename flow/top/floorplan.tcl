@@ -163,13 +163,15 @@ proc reaches_other {net partition} {
 }
 
 # Collect a slice's port registers: flops that capture its outputs, flops that drive its inputs
-# directly or through one buffer or inverter, and the clock gates that serve only these.
-proc port_registers {partition} {
+# directly or through one buffer or inverter, and the clock gates that serve only these. The pins
+# may be limited to those that match a pattern, or to those that don't.
+proc port_registers {partition {pattern *} {matching 1}} {
   set block [ord::get_db_block]
   set members {}
   foreach iterm [[$block findInst $partition] getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match $pattern [[$iterm getMTerm] getName]] != $matching} continue
     if {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[string match SDFH* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
@@ -273,17 +275,44 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Add the trigger registers' own reset register
+set trigger_resets 0
+foreach inst [$block getInsts] {
+  if {[string match u_trigger.trig_rst_n* [$inst getName]]} {
+    lappend trigger_cells $inst
+    incr trigger_resets
+  }
+}
+if {$trigger_resets != 1} {
+  error "floorplan: found $trigger_resets reset registers of the trigger registers, expected one"
+}
+
 # Fence each slice's port registers and the logic that only they feed into the channel at its pins,
 # and the trigger registers into their margin
 # Placement splits the rest of the combine logic between the channels and adds it to these groups.
+# The outer slices' partial syndromes are captured in the inner channels instead. Captured at their
+# own pins, slice 0's syndrome crossed slice 1 and the match on its way into the syndrome sum and its
+# logarithm, a setup miss of 181 ps at sign-off (run P11), while its capture path has no logic.
+set inward_pins part_rx_*
 foreach {group slice channel} {
   outer_west u_slice0 channel_0_1
   combine_west u_slice1 channel_1_match
   combine_east u_slice2 channel_match_2
   outer_east u_slice3 channel_2_3
 } {
-  set registers [port_registers $slice]
-  fence $group $gap_of($channel) [concat $registers [capture_cone $registers]]
+  if {$group in {outer_west outer_east}} {
+    set registers [port_registers $slice $inward_pins 0]
+  } else {
+    set registers [port_registers $slice]
+  }
+  set members($group) [concat $registers [capture_cone $registers]]
+}
+foreach {group slice} {combine_west u_slice0 combine_east u_slice3} {
+  set registers [port_registers $slice $inward_pins 1]
+  lappend members($group) {*}$registers {*}[capture_cone $registers]
+}
+foreach {group channel} {outer_west channel_0_1 combine_west channel_1_match combine_east channel_match_2 outer_east channel_2_3} {
+  fence $group $gap_of($channel) [lsort -unique $members($group)]
 }
 fence trigger $gap_of(trigger_margin) $trigger_cells
 

@@ -49,6 +49,13 @@ read_slang -D SYNTHESIS --ignore-assertions -Wno-undefined-param-override --top 
 setattr -unset init
 hierarchy -check -top jam_top
 
+# Keep every register whose output the RTL marks keep
+# Equal register copies are placed apart on purpose (the trigger pipeline's resets), and the merge
+# of equal cells would join them into one register again.
+yosys proc
+yosys {setattr -set keep 1 w:* a:keep %i %ci1:+$dff[Q] t:$dff %i}
+yosys {select -assert-min 4 t:$dff a:keep %i}
+
 # Synthesize flat around the partitions
 synth -top jam_top -flatten
 opt -purge

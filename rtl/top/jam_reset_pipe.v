@@ -20,6 +20,7 @@ module jam_reset_pipe (
 
   // Register once for the partitions and once more for the top, to match their pin registers
   reg pipe_rst_n;
+  (* keep *)
   reg own_rst_n;
 
   always @(posedge clk) begin

@@ -402,7 +402,8 @@ module jam_top (
   // Trigger
   jam_trigger_pipe u_trigger (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .partition_rst_n(partition_rst_n),
+    .test_mode(test_mode),
     .evt_trig(evt_trig),
     .trig(trig)
   );
