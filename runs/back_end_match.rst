@@ -329,3 +329,172 @@ congestion report and the size check, and it has not been made.
 An RTL change was made and measured instead, in runs S2 to R4 (:doc:`match_rtl_change`). It keeps
 the DWs in flops, since the architecture allows no SRAM beyond the jam log's, and leaves 94,977
 overflow.
+
+Changed RTL through routing (E3)
+--------------------------------
+
+Run E3 takes the changed RTL (S2) from R4's global routes through one detailed pass, the ECO, the
+finish, GDS, hand-off views and a full sign-off run, as E2 did for the frozen RTL from R3. Nothing
+in it was meant to close the match. It gives the routed database, views and sign-off figures of the
+RTL that now stands in ``rtl/match``. R4's folder held the databases of P2h, C4 and R4, so make was
+given that folder and told with ``-o`` to keep the earlier stages:
+
+::
+
+   make route LEVEL=jam_match BUILD=<folder> THREADS=4 CPU_SET=8-11 DROUTE_END_ITER=0 \
+     ROUTE_KEEP_MARKERS=1 -o <folder>/grouted.odb
+   make final views LEVEL=jam_match BUILD=<folder> THREADS=4 CPU_SET=8-11 ECO_SKIP_REPAIR=1 \
+     ECO_SKIP_DROUTE=1 ECO_KEEP_MARKERS=1 -o <folder>/grouted.odb -o <folder>/routed.odb
+
+The second command was run from an export of commit 782243e, so that the ECO script was the
+committed one, with ``LIB_CACHE`` set to the checkout's ``build/platform/lib``. The folder was then
+copied to ``build/jam_match``, and E2's database was kept as ``build/jam_match_e2``.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The route stage found no ``scan_out`` port to put back, since C4's restitch already keeps every port
+behind its buffer. The single pass took 83 minutes on 4 threads beside other runs (5.5 hours of
+CPU time) and peaked at 16.0 GB. The router counted 864,007 violations at the end of its pass,
+against 910,119 in R3. Its report holds 70,066 markers, because seven kinds of violation stop at
+its cap of 10,000 entries each::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0      0  20920      0  46520      0
+   EOL                  0      0  13407      0  13298      0   6144      0   2768
+   Metal Spacing      687      0  12109      0  23317      0  15317      0   4661
+   Short                0      2 103795   7950  62301   5312  92577  28973  37216
+   eolKeepOut           0      0  62026      0  49816      0 142381      0  96333
+   report route: 70066 DRC markers, 0 antenna violations
+
+Shorts on M2 fell from 166,747 in R3 to 103,795, while end-of-line keep-out on M4 and M5 rose.
+
+ECO, finish and views
+~~~~~~~~~~~~~~~~~~~~~
+
+With its repair left out and no scan port to put back, the ECO passed the routed database on
+unchanged. E3 therefore has no net without detailed routes, where E2 had 24::
+
+   eco: 70066 markers left by detailed routing
+   eco: setup -860.3 ps, hold -136.7 ps, 17514 electrical misses
+   eco: no repair asked for and no scan port to put back, the routed database passes unchanged
+
+The ECO, the finish, the GDS and the three Liberty corners took 16 minutes, with a peak of 5.8 GB.
+The finish's figures, at the slow corner unless a corner is named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E2 (frozen RTL)
+     - E3 (changed RTL)
+   * - setup WNS, TNS
+     - -436.2 ps, -537.3 ns
+     - -860.3 ps, -600.4 ns
+   * - hold WNS (SS, FF)
+     - -56.7 ps, -66.7 ps
+     - -115.2 ps, -136.7 ps
+   * - cells, utilization
+     - 78,704, 60.5%
+     - 67,284, 55.9%
+   * - hold buffers
+     - 4,121 (3.34%)
+     - 4,495 (3.99%)
+   * - SLVT share
+     - 8.8%
+     - 6.6%
+   * - flop clock arrival, skew
+     - 269.0 to 374.8 ps, 105.8 ps
+     - 265.3 to 470.9 ps, 205.6 ps
+
+The worst setup path is the one that led on R4's global routes, from the lane select copy
+``u_lanes.capture[7].second`` into ``message[6]``. Its launching flop is clocked at 446.2 ps and its
+capturing flop at 237.7 ps, and its data take 1.6 ns, of which two repeated wires take 206 ps and
+213 ps and an ``AO21x1`` that drives 42 fF takes 306 ps with a slew of 418 ps.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/jam_match.toml -j 4 --out build/signoff/jam_match.e3`` was run under
+``taskset -c 8-11`` on the result and took 38 minutes, with a largest process of 10.2 GB. Its folder
+was copied to ``build/signoff/jam_match.full``, and E2's folder is now
+``build/signoff/jam_match.e2``. The run was made without ``--record``. It ended::
+
+   SIGNOFF FAIL jam_match (not signed off): 20 passed; failed: parasitics, clocks, record; open:
+   routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+::
+
+   PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+         placement, macros, grid, power, ir, corners, sdc, constrained, exceptions
+   FAIL  parasitics  nothing fails under the pending row jam_match:parasitics
+   FAIL  clocks      port skew 68.0 ps at SS (73.3 ps at FF) against 50 ps, 467 of 1338 port registers over
+   FAIL  record      setup, hold, synth cells, cell area, endpoints and wire length differ from E2's record
+   OPEN  routing     119107 router-rule violations, 206481 shorts, 0 of 68462 nets open
+   OPEN  drc         15126 violations in the deck's sample of 50 of the die's 250 windows
+   OPEN  lvs         1188 shorts (VDD to VSS among them), 0 of 68464 nets open
+   OPEN  slack       setup -860.3 ps at SS (u_lanes.capture[7].second to message[6]),
+                     4190 of 28537 endpoints; hold -115.2 ps at SS, -136.7 ps at FF
+   OPEN  electrical  17342 pins over the slew limit at SS, worst 2.106 ns; 156 over capacitance;
+                     port_buffers: scan_en meets logic with no buffer
+
+``size`` now passes (55,106 cells against 60,000), and ``gatesim`` passes every run on the final
+netlist from three random starts and from all ones. Every net has parasitics, so the row
+``jam_match:parasitics`` no longer applies. The port skew fails on the congested clock wires, and
+``port_buffers`` fails because ``scan_en`` drives the test enables of the rule table's two clock
+gates (``u_rules.u_gate_0`` and ``u_gate_1``) directly, besides a hold buffer and a slew buffer.
+Both passed on E2. ``record`` compares with E2's figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff, SS unless named)
+     - E2
+     - E3
+   * - cells by the size check
+     - 64,990
+     - 55,106
+   * - setup WNS
+     - -436.2 ps (4,395 endpoints)
+     - -860.3 ps (4,190 endpoints)
+   * - hold WNS (SS, FF)
+     - -56.7 ps, -66.7 ps
+     - -115.2 ps, -136.7 ps
+   * - pins over the slew limit
+     - 9,885, worst 0.95 ns
+     - 17,342, worst 2.106 ns
+   * - router-rule violations
+     - 175,815
+     - 119,107
+   * - router markers after the pass
+     - 70,098
+     - 70,066
+   * - lvs shorts, open nets
+     - 1,453, 24
+     - 1,188, 0
+   * - drc violations in the sample
+     - 25,331, and 36 shapes missing from the GDS
+     - 15,126, none missing
+   * - power (workload, TT)
+     - 62.2 mW
+     - 62.0 mW
+   * - static drop (VDD, VSS)
+     - 0.44%, 0.42%
+     - 0.49%, 0.52%
+   * - flop clock skew
+     - 98.5 ps
+     - 192.4 ps
+   * - port skew (func, SS)
+     - 23.9 ps
+     - 68.0 ps
+
+After one pass each, the changed RTL leaves fewer router-rule violations, LVS shorts and DRC
+violations than the frozen RTL. Its timing on the congested wires is worse, with both the clock
+arrivals and the data paths stretched by detours.
+
+Not run
+~~~~~~~
+
+The ECO's timing repair and its rerouting, more than one detailed pass, and the scan shift
+simulation, flat timing and clock table on E3's netlist and parasitics were not run. The top was
+not built again on E3's views.
