@@ -19,10 +19,14 @@ set dbu [$block getDbUnitsPerMicron]
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
 
-# Time the routed wires as extracted
+# Time the routed wires on the finish's parasitics
+# An extraction in this session would drop the router's patches from every net that the ECO does not
+# route again, and the database is written from this session.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
 report_top_slack eco_before
 
 # Hold every placed cell, so that only new and resized cells move
