@@ -550,3 +550,204 @@ x = 77 um. The copies need their own feed, and the groups their delay trimmed, b
 serves. Setup and hold on the crossing inputs are worse than S3's, the ECO's repair was again not
 run, and the routing left 32 markers against S3's 8. S3's databases are kept outside the
 repository for comparison; its figures stand in the table above.
+
+ECO on the routed slice (S5)
+----------------------------
+
+The ECO stage (``make eco``) repairs the routed slice before the finish. Until S5 it had never given
+a result: its repair and rerouting crashed on R2, and S3 and S4 ran it with both turned off
+(``ECO_SKIP_REPAIR=1 ECO_SKIP_DROUTE=1``). S5 runs it on S4's routed database, in a copy of S4's
+build folder (``<copy>`` below, ``/var/cache/douro-jam/build_s5/jam_slice``), on 3 threads pinned
+to cores 12 to 14.
+
+Cause
++++++
+
+Small sessions on S4's ``routed.odb`` found three obstacles before any routing was tried.
+
+Extraction rewrites the wires of the session that runs it. Written as DEF before and after
+``extract_parasitics``, all 51,787 signal nets differed, and 86,305 of the router's 87,522 patches
+were gone. Every ECO attempt on R2 extracted in the session that it then routed and wrote.
+
+The incremental global route reads the guides back from the database as its routes. At its end it
+routes only the nets that it has marked (``GRT-0009 rerouting 2 nets.`` after one cell was moved)
+but still reports ``GRT-0014 Routed nets: 51787``, and it writes the guides of about 7,100 other
+nets again, covering the same area but cut differently. With the incremental route open,
+``repair_timing`` timed the changed nets on those routes and stopped::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Opened only after the repairs, the incremental route marked none of the changed nets
+(``rerouting 0 nets.``), because it marks a net only when a cell on it moves while the route is
+open. A plain ``global_route`` on a routed database routes only the nets that have no wires
+(``Routed nets: 2974`` in the trial below) and leaves the guides of every other net as they were.
+
+The detailed router routes every net of the slice again in its first pass. In the trial below only
+the 2,974 changed nets lacked wires, and the other 49,115 kept their wires and their guides, yet
+the first pass had 7,596 violations at 30% after 7 minutes and used 17 GB, as S4's own first pass
+from global routes had (7,069 at 30%). A first pass started through ``drt::step_dr`` with another
+ripup mode went the same way. The line ``Routed nets`` thus counts every net without routing
+them, and the rerouting of the whole slice on R2 (3,005,320 violations, then the crash) was most
+likely the detailed router's first pass, there over wires that the extraction had rewritten.
+
+What the ECO does now
++++++++++++++++++++++
+
+``flow/partition/eco.tcl`` runs each step as an OpenROAD process of its own, so that no session
+extracts a database that it writes and the router never shares memory with the timer:
+
+1. It extracts ``routed.odb`` into ``eco_input.spef``.
+2. It times the slice on that extraction, with placement estimates only for the nets that the
+   repairs change. It puts ``scan_out`` ports back behind their buffers, gives each input port that
+   meets logic directly a buffer at its pin (``scan_en``), and repairs slew, setup (5 ps of margin)
+   and hold (8 ps, since flat timing reads hold 4 to 6 ps worse inside a slice). The shift paths
+   are repaired in functional mode, with ``scan_en`` timed from its pin and its setup taken off.
+   The new and resized cells are legalized with every other cell locked, and the wires and guides
+   of exactly the nets whose pins changed or moved, and of those under the router's markers, are
+   stripped (``eco_stripped.odb``).
+3. It routes the stripped nets globally and in detail around the wires that stay, and writes
+   ``eco.odb``. The fill comes in the finish, as before.
+4. It extracts ``eco.odb`` and reports its timing in both modes.
+
+With ``ECO_SWAP_ONLY=1`` the second step only swaps LVT cells on the paths that miss setup for
+their SLVT twins, which have the same footprint and pins, so no net is routed again and the
+repaired database is written as it is. ``repair_timing`` stopped with a segmentation fault when it
+was restricted to threshold swaps (``-sequence vt_swap``), so the swap is a short loop of its own.
+
+Two findings shaped the repair. The shift paths cannot be repaired with the shift constraints
+loaded, because the timer passes no clock through a clock gate whose test enable is held at 1.
+Repaired that way, 380 hold buffers went onto functional paths and cost 110 ps of functional setup
+(76 ps with the data pins left out). The hold of the ``fix_*`` crossings cannot be closed by delay
+inside the slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (own extraction of S4)
+     - Slack
+   * - ``fix_mag[19]`` into ``fix_chain[19]``, setup at SS
+     - +77.6 ps
+   * - the same path, hold at FF
+     - -46.4 ps
+   * - ``fix_valid[1]`` into ``fix_chain[46]``, hold at SS
+     - -57.6 ps
+
+A delay cell is 1.7 to 1.9 times slower at SS than at FF (``HB1xp67`` to ``HB4xp67`` and
+``BUFx2``), so the 46.4 ps that FF needs cost at least 79 ps at SS, more than the 77.6 ps of setup.
+Hold repair stopped with ``RSZ-0064`` after two buffers. Closing these paths needs another budget
+for the crossings or an earlier clock at ``fix_chain``.
+
+Trial with every repair
++++++++++++++++++++++++
+
+The full ECO was run up to the detailed route and stopped in the router's first pass::
+
+   make eco LEVEL=jam_slice BUILD=<copy> THREADS=3 CPU_SET=12-14 ECO_KEEP_MARKERS=1 \
+     ECO_DROUTE_END_ITER=20 -o <copy>/routed.odb
+
+Its repair step gave, on the extraction with estimates for the changed nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Before
+     - After repair, not routed
+   * - setup WNS, TNS
+     - -84.1 ps, -3.75 ns
+     - +0.9 ps, 0
+   * - hold WNS at SS, FF
+     - -57.6 ps, -48.1 ps
+     - -55.0 ps, -46.8 ps (``fix_*``)
+   * - hold of the shift paths, with ``scan_en`` free
+     - -82.4 ps
+     - no worse than the ``fix_*`` paths
+   * - slew repair
+     -
+     - 72 nets, 58 buffers
+   * - cells new, moved or resized
+     -
+     - 1,291, and 255 swapped in place
+   * - nets routed again
+     -
+     - 2,974, with 2,640 wires stripped
+   * - hold buffers
+     - 6.81%
+     - 7.07%
+
+Run (S5)
+++++++++
+
+A detailed route of the whole slice does not fit on 3 threads in the time at hand, so S5 is the
+swap-only ECO, taken through the finish, GDS and views in the copied folder::
+
+   make eco final views LEVEL=jam_slice BUILD=<copy> THREADS=3 CPU_SET=12-14 ECO_SWAP_ONLY=1 \
+     -o <copy>/routed.odb
+
+It swapped 1,172 cells in one pass, after which no path that still missed setup had an LVT cell
+left, and it routed no net again. SLVT cells are now 3.7% of the slice (1,898). S4's build folder
+was then kept as ``build/jam_slice_s4`` and S5's copied to ``build/jam_slice``, and ``signoff run
+signoff/jam_slice.toml -j 3 --out build/signoff/jam_slice.s5`` was run on it, pinned to the same
+cores. S4's sign-off folder is kept as ``jam_slice.s4``, and S5's is now ``jam_slice.full``.
+
+The sign-off run ended ``SIGNOFF OPEN jam_slice (not signed off): 21 passed; open: routing, ir, drc,
+lvs, slack, electrical, record``, every failure on a pending row. Against S4's run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - S4
+     - S5
+   * - setup at SS
+     - -84.1 ps, 98 endpoints
+     - -0.7 ps, 1 endpoint (``rx_data[217]`` into ``u_align.reversed[38]``)
+   * - output setup at SS
+     - -40.5 ps, 139 of 756
+     - -40.5 ps, 36 of 756 (``hdr_data[120]``)
+   * - hold at SS, TT, FF
+     - -59.0, -48.3, -49.3 ps (91, 137, 292 endpoints)
+     - -59.0, -48.3, -49.3 ps (115, 164, 306 endpoints)
+   * - hold in shift at SS, FF
+     - -108.4, -87.0 ps (110, 311 endpoints)
+     - -108.4, -87.0 ps (134, 325 endpoints)
+   * - slew misses at SS, TT, FF
+     - 369, 174, 175 (worst 409.5 ps)
+     - 361, 174, 175 (worst 395.3 ps)
+   * - ``port_buffers``
+     - ``scan_en`` unbuffered
+     - ``scan_en`` unbuffered
+   * - router markers, ``lvs`` shorts, ``drc``
+     - 32, 4, 6 M4.AUX.3
+     - 32, 4, 6 M4.AUX.3 (no net routed again)
+   * - static drop on VSS
+     - 0.82%
+     - 0.82%
+   * - hold buffers (flow's count)
+     - 6.81%
+     - 6.81%
+   * - SLVT cells
+     - 1.4%
+     - 3.7%
+   * - power (bench workload, TT)
+     - 77.6 mW
+     - 77.7 mW
+   * - clocks (port skew, clock-pin slew)
+     - pass
+     - pass
+
+The swap loop of S5 also swapped 274 hold buffers and some cells of short paths, which added hold
+misses at the same worst slack (own extraction: 98 against 76 endpoints at SS, 295 against 280 at
+FF). The script now leaves hold buffers, delay cells and the cells on paths with less than 16 ps of
+hold slack at LVT. Run that way in a second copy (not signed off), the swap took 860 cells, the
+worst setup of all endpoints stopped at -61.3 ps (own extraction, TNS -1.36 ns, 110 endpoints,
+against -42.4 ps and 49 endpoints for S5's loop), and the hold endpoints stayed at 76 and 280.
+
+Not run
++++++++
+
+The full ECO with rerouting (``scan_en``'s port buffer, the hold of the shift paths, the slew
+repair and the router's markers) was not taken through detailed routing, because its first pass
+routes the whole slice again and would take about as long as S4's twelve passes. Routing the
+changed nets alone needs every other net held as fixed wiring, for example as special wires in a
+scratch session, which was not tried. The script's current swap loop was not signed off.

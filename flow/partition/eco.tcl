@@ -8,15 +8,28 @@ source flow/common/scan.tcl
 source flow/common/clock.tcl
 source $::env(SETTINGS)
 source $::env(BACKEND_SETTINGS)
+set eco_script [info script]
 
-read_views {slow fast}
-read_db $build_dir/routed.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-set_flow_rc
-set_flow_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+# Levels without ECO settings of their own take the routing stage's margin and the platform's buffer
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $setup_margin
+}
+if {![info exists port_buffer_cell]} {
+  set port_buffer_cell $buffer_cell
+}
+
+# Read the views and a database for timing
+proc open_database {file} {
+  global min_routing_layer max_routing_layer clock_min_layer
+  read_views {slow fast}
+  read_db $file
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  set_flow_rc
+  set_flow_dont_use
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+}
 
 # Read an extraction for both corners, then the constraints, so that the port delays' reference
 # register is chosen on extracted wires, then the extraction again, under which the SDC's loads
@@ -33,34 +46,13 @@ proc read_extraction {file} {
   }
 }
 
-# Start an incremental global route with the level's layer adjustments, so that every net that
-# changes below is routed again at the end. On a routed database it routes nothing now, so the
-# repairs below are timed on placement estimates.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
-if {[info exists layer_adjustments]} {
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+# Load the constraints of one mode over those in force
+# read_sdc adds to the constraints, so scan_en is freed from functional mode's case analysis first.
+proc load_mode {sdc} {
+  unset_case_analysis [get_ports scan_en]
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
 }
-global_route -start_incremental
-
-# Put the scan_out ports back behind their port buffers where the chains were stitched again by
-# moving the ports, and strip those nets' wires. This comes ahead of the extraction, because the
-# timer crashed on parasitics read for a net whose pins changed afterwards.
-set block [ord::get_db_block]
-set scan_changed [repair_scan_out_ports $scan_chain_count]
-foreach net $scan_changed {
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# Time the routed wires as sign-off does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_input.spef
-read_extraction eco_input.spef
-report_corner_slack eco_before
 
 # Find what is left: setup or hold below zero in either corner, or a slew or capacitance miss
 # Fanout is left to sign-off, because the timer's fanout count crashed here (signal 11 in
@@ -73,141 +65,475 @@ proc eco_misses {} {
   return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 }
 
-# Markers that detailed routing left, by its own report
-set route_markers 0
-if {[file exists $report_dir/route.txt]} {
-  set channel [open $report_dir/route.txt]
-  regexp -line {^drc_markers (\d+)} [read $channel] -> route_markers
+# Nets under the markers that detailed routing left, by its report
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set name [string map {\\ {}} $name]
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
   close $channel
-}
-puts "eco: $route_markers markers left by detailed routing"
-
-# The extraction above drops the router's patches from the session's wires (as the finish notes), so
-# a database that the ECO leaves unchanged is passed on as the file that routing wrote. Written from
-# this session, it lost about 17,000 minimum-area patches and sign-off counted 9,976 corner-spacing
-# misses on M2 to M4 (run S3's first sign-off).
-proc pass_routed_database {reason} {
-  global build_dir
-  file copy -force $build_dir/routed.odb $build_dir/eco.odb
-  puts "eco: $reason, the routed database passes unchanged"
-  exit
-}
-if {![eco_misses] && ![llength $scan_changed] && !$route_markers} {
-  pass_routed_database "nothing to repair"
-}
-if {[env_flag ECO_SKIP_REPAIR] && ![llength $scan_changed]} {
-  pass_routed_database "no repair asked for and no scan port to put back"
+  return $names
 }
 
-# Record every cell's master and place, so that the nets of changed cells can be found afterwards
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Repair slew, then setup, then hold, with the unchanged cells held in place
-# ECO_SKIP_REPAIR = 1 leaves timing as it is, for a database whose wires are too congested for
-# their timing to mean anything, so that only the connection changes above are routed.
-if {![env_flag ECO_SKIP_REPAIR]} {
-
-  # Pull the crossings' port registers to their pins, where placement left them far away
-  pull_port_registers $port_register_patterns $port_register_reach
-  estimate_parasitics -placement
-
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_hold $eco_hold_margin $hold_buffer_percent
-}
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before $name] 1] eq [$inst getLocation]} {
-    $inst setPlacementStatus LOCKED
+# Input ports that meet logic without a buffer first
+# buffer_ports skips inputs under case analysis, which holds scan_en in functional mode.
+proc unbuffered_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
   }
-}
-global_connect
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    lappend ports [$bterm getName]
   }
+  return $ports
 }
 
-# Strip the wires of every net on a new, resized or moved cell, so that the router routes them again
-set touched {}
-if {![info exists released_clock_nets]} {
-  set released_clock_nets {}
-}
-foreach net [concat $scan_changed $released_clock_nets] {
-  if {$net ne "NULL"} {
-    dict set touched [$net getName] $net
-  }
-}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
+# A cell's master, place and connections
+proc cell_state {inst} {
+  set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
+# Two masters have the same footprint when their outlines and every pin's shapes agree, as between
+# threshold flavours of one cell
+proc same_footprint {old new} {
+  set old [[ord::get_db] findMaster $old]
+  if {$old eq "NULL" || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set twin [$new findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    set twin_shapes {}
+    foreach pin [$twin getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend twin_shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    if {$shapes ne $twin_shapes} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Repair hold in the mode that the constraints loaded give, with the delay cells allowed
+# This copies repair_hold without freeing the test controls, because at 1 GHz the scan_en tree
+# missed setup by 852 ps in functional mode and blocked every hold fix that shared a path with it.
+proc repair_mode_hold {margin buffer_percent} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set_dont_use $delay_cells
+}
+
+# Cells on the worst path to each endpoint whose slack is below a limit, as a dictionary of names
+proc path_cells {delay limit} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $limit] {
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_property $point pin]]
+      set slash [string last / $name]
+      if {$slash > 0} {
+        dict set names [string range $name 0 [expr {$slash - 1}]] 1
+      }
+    }
+  }
+  return $names
+}
+
+# Swap the LVT cells on the paths that miss setup by less than the margin for their SLVT twins,
+# which have the same footprint, until no path misses or no cell is left to swap
+# repair_timing stopped with a segmentation fault when it was given threshold swaps alone. Hold
+# buffers, delay cells and the cells on paths with less hold slack than the guard keep their
+# threshold: swapped in run S5, they added 22 hold misses at SS and 15 at FF.
+proc swap_critical_cells {margin hold_guard} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set names [path_cells max $margin]
+    set protected [path_cells min $hold_guard]
+    set count 0
+    foreach name [dict keys $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[string match hold* $name] || [string match HB* $master]} continue
+      if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} continue
+      if {[dict exists $protected $name]} continue
+      set twin [[ord::get_db] findMaster $twin]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr count
+    }
+    incr swapped $count
+    puts [format "eco: swap pass %d, %d cells to SLVT, setup %.1f ps" $pass $count \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {!$count} break
+  }
+  return $swapped
+}
+
+# Guides of a net, as lists of layers, box and flags
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+# Run one step of the ECO as an OpenROAD process of its own, on the same cores
+# Each step reads and writes databases, so that the detailed router never shares memory with the
+# timer, and no session extracts a database that it writes: extraction rewrites every net's wire
+# in its session and drops the router's patches.
+proc run_step {step args} {
+  global eco_script
+  puts "eco: step $step"
+  set ::env(ECO_STEP) $step
+  foreach {name value} $args {
+    set ::env($name) $value
+  }
+  exec openroad -no_init -no_splash -exit $eco_script >@ stdout 2>@ stdout
+  unset ::env(ECO_STEP)
+  foreach {name value} $args {
+    unset ::env($name)
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
+
+# Extract a database
+if {$step eq "extract"} {
+  read_db $::env(ECO_EXTRACT_DB)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(ECO_EXTRACT_SPEF)
+  puts "eco: [file tail $::env(ECO_EXTRACT_DB)] extracted to [file tail $::env(ECO_EXTRACT_SPEF)]"
+  exit
+}
+
+# Repair the routed database and strip the wires of the nets that change
+# The step writes eco_stripped.odb, or eco.odb when no net needs routing again.
+if {$step eq "repair"} {
+  open_database $build_dir/routed.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Time the routed wires as sign-off does
+  # Placement estimates are made first, so that the repairs below estimate only the nets that
+  # they change, while every other net keeps its extracted parasitics.
+  estimate_parasitics -placement
+  read_extraction eco_input.spef
+  report_corner_slack eco_before
+
+  set marked {}
+  foreach name [marker_nets $report_dir/route_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend marked $net
+    }
   }
-}
-puts "eco: $changed cells changed, [dict size $touched] nets to route again"
+  puts "eco: [llength $marked] signal nets under the markers of detailed routing"
 
-# Route the changed nets
-# The end of the incremental route routes every net globally, and overflow is allowed there, because
-# the detailed routes already exist
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
-# ECO_DROUTE_END_ITER caps the router's passes, as DROUTE_END_ITER does in routing
-set iteration_option {}
-if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
-  set iteration_option [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
-}
-# ECO_SKIP_DROUTE = 1 leaves the changed nets with global routes only, for a database whose
-# detailed routing is known to fail and will be made again
-file delete -force $report_dir/eco_drc.rpt
-if {[env_flag ECO_SKIP_DROUTE]} {
-  puts "eco: detailed routing skipped, [dict size $touched] nets left without detailed routes"
-} else {
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$iteration_option
-}
-set drc_count 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set channel [open $report_dir/eco_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-if {![env_flag ECO_SKIP_DROUTE]} {
-  puts "eco: $drc_count DRC markers after routing"
+  # ECO_SWAP_ONLY = 1 repairs setup by swapping cells for masters of the same footprint alone, so
+  # that every wire stays and no net is routed again. The detailed router routes every net of the
+  # slice again in its first pass even when all but a few keep their wires (run S5), which takes
+  # as long as routing the slice.
+  set swap_only [env_flag ECO_SWAP_ONLY]
+  if {$swap_only} {
+    set marked {}
+  }
+
+  # Leave the nets under the markers routed where no detailed route follows (ECO_SKIP_DROUTE = 1)
+  # Stripped, they would keep global routes only: 14,951 nets of the match's run E3.
+  if {[env_flag ECO_SKIP_DROUTE]} {
+    set marked {}
+  }
+
+  # Record every cell, so that the nets of changed cells can be found afterwards
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+
+  # Put the scan_out ports back behind their port buffers where the chains were stitched again by
+  # moving the ports
+  set scan_changed [repair_scan_out_ports $scan_chain_count]
+
+  # Buffer the input ports that meet logic directly, at their pins
+  set port_buffers 0
+  foreach name [expr {$swap_only ? {} : [unbuffered_inputs]}] {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name input_$name
+    incr port_buffers
+    puts "eco: port buffer on $name"
+  }
+
+  set repair [expr {![env_flag ECO_SKIP_REPAIR] && [eco_misses]}]
+  if {!$repair && !$port_buffers && ![llength $scan_changed] && ![llength $marked]} {
+    file copy -force $build_dir/routed.odb $build_dir/eco.odb
+    puts "eco: nothing to repair, the routed database passes unchanged"
+    exit
+  }
+
+  # Repair slew, setup and hold in functional mode, then the hold of the shift paths
+  # ECO_SKIP_REPAIR = 1 leaves timing as it is, so that only the connection changes and markers
+  # above are routed again.
+  if {$repair && $swap_only} {
+    swap_critical_cells $eco_setup_margin [expr {2 * $eco_hold_margin}]
+    report_corner_slack eco_repaired
+  } elseif {$repair} {
+
+    # Pull the crossings' port registers to their pins, where placement left them far away
+    pull_port_registers $port_register_patterns $port_register_reach
+
+    repair_design
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    repair_mode_hold $eco_hold_margin $hold_buffer_percent
+    report_corner_slack eco_func
+
+    # Repair the hold of the shift paths in functional mode, with scan_en timed from its pin and
+    # its setup taken off, so that every fix keeps functional setup
+    # In shift mode the timer passes no clock through a clock gate whose test enable is held at 1,
+    # and the 10 ns period hides functional setup. Repaired there, the hold buffers cost 110 ps of
+    # functional setup, and still 76 ps with the data pins left out (run S5).
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    report_corner_slack eco_shift_before
+    repair_mode_hold $eco_hold_margin $hold_buffer_percent
+    report_corner_slack eco_shift
+    unset_path_exceptions -setup -from [get_ports scan_en]
+    load_mode $::env(SDC_FUNC)
+    report_corner_slack eco_repaired
+  }
+
+  # Legalize the new and resized cells around the unchanged ones, which are locked in place
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [dict get $before $name] old_master old_location
+    if {$old_location ne [$inst getLocation]} continue
+    if {$old_master eq [[$inst getMaster] getName] || [same_footprint $old_master [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_connect
+  detailed_placement
+  set shifted 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+    if {[lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]} {
+      incr shifted
+    }
+  }
+  if {$shifted} {
+    error "detailed placement moved $shifted locked cells"
+  }
+  check_placement -verbose
+
+  # Find the nets to route again: those on new, moved or resized cells, those whose pins changed,
+  # those under the markers, and the scan and clock nets changed above
+  # A cell swapped for a master of the same footprint keeps its wires.
+  set touched {}
+  if {![info exists released_clock_nets]} {
+    set released_clock_nets {}
+  }
+  foreach net [concat $scan_changed $released_clock_nets $marked] {
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+  set changed 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [cell_state $inst]
+    if {[dict exists $before $name]} {
+      set was [dict get $before $name]
+      if {$was eq $now} continue
+      lassign $was old_master old_location old_orient old_pins
+      if {$old_location eq [$inst getLocation] && $old_orient eq [$inst getOrient] \
+        && $old_pins eq [lindex $now 3] && [same_footprint $old_master [$inst getMaster]]} {
+        incr swapped
+        continue
+      }
+      foreach {pin net} $old_pins {
+        if {$net ne ""} {
+          dict set touched $net 1
+        }
+      }
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+
+  # Strip the wires and guides of the nets to route again
+  set stripped 0
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      dict unset touched $name
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+    $net clearGuides
+  }
+  puts "eco: $changed cells new, moved or resized, $swapped swapped in place, [dict size $touched] nets to route again ($stripped wires stripped)"
+  report_hold_buffers eco_repaired
+  if {$swap_only && [dict size $touched]} {
+    error "swaps of the same footprint changed [dict size $touched] nets"
+  }
+  if {![dict size $touched]} {
+    write_db $build_dir/eco.odb
+    puts "eco: no net to route again, the repaired database is written as it is"
+    exit
+  }
+  write_db $build_dir/eco_stripped.odb
+  exit
 }
 
-# ECO_KEEP_MARKERS = 1 keeps a database with markers for a trial finish and sign-off run, whose
-# drc and lvs checks then fail on them
-if {$drc_count && ![env_flag ECO_KEEP_MARKERS]} {
-  write_db $build_dir/eco_with_markers.odb
-  error "the ECO's routing left $drc_count DRC markers, database kept as eco_with_markers.odb"
+# Route the stripped nets, around the wires that stay
+if {$step eq "route"} {
+  read_db $build_dir/eco_stripped.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+  # Route globally the nets without wires
+  # On a database with detailed routes the global router routes only the nets that have no
+  # wires, and every other net keeps the guides of routing. Should any of them change, they are
+  # put back, because new guides for nets that keep their wires send the detailed router over the
+  # whole slice.
+  set guides_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set guides_before [$net getName] [net_guides $net]
+    }
+  }
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+  if {[info exists layer_adjustments]} {
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+  set restored 0
+  dict for {name guides} $guides_before {
+    set net [$block findNet $name]
+    if {[net_guides $net] eq $guides} continue
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper terminal
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $terminal
+    }
+    incr restored
+  }
+  puts "eco: [dict size $guides_before] nets keep their wires, $restored of them had their guides put back"
+
+  # Route in detail
+  # ECO_DROUTE_END_ITER caps the router's passes, as DROUTE_END_ITER does in routing.
+  # ECO_SKIP_DROUTE = 1 leaves the stripped nets with global routes only, for a trial of the repairs.
+  set iteration_option {}
+  if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
+    set iteration_option [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+  }
+  file delete -force $report_dir/eco_drc.rpt
+  set drc_count 0
+  if {[env_flag ECO_SKIP_DROUTE]} {
+    puts "eco: detailed routing skipped, the stripped nets have global routes only"
+  } else {
+    set start [clock seconds]
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$iteration_option
+    puts "eco: detailed routing took [expr {[clock seconds] - $start}] s"
+    if {[file exists $report_dir/eco_drc.rpt]} {
+      set channel [open $report_dir/eco_drc.rpt]
+      set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+      close $channel
+    }
+    puts "eco: $drc_count DRC markers after routing"
+  }
+
+  # ECO_KEEP_MARKERS = 1 keeps a database with markers for a trial finish and sign-off run, whose
+  # drc and lvs checks then fail on them
+  if {$drc_count && ![env_flag ECO_KEEP_MARKERS]} {
+    write_db $build_dir/eco_with_markers.odb
+    error "the ECO's routing left $drc_count DRC markers, database kept as eco_with_markers.odb"
+  }
+  check_placement -verbose
+  write_db $build_dir/eco.odb
+  exit
 }
-check_placement -verbose
 
-# Write the database ahead of the extraction, which drops the router's patches
-write_db $build_dir/eco.odb
+# Extract the routed database, repair it, route the changed nets, and extract the result
+file delete -force $build_dir/eco_stripped.odb $build_dir/eco.odb
+run_step extract ECO_EXTRACT_DB $build_dir/routed.odb ECO_EXTRACT_SPEF $build_dir/eco_input.spef
+run_step repair
+if {[file exists $build_dir/eco_stripped.odb]} {
+  run_step route
+}
+run_step extract ECO_EXTRACT_DB $build_dir/eco.odb ECO_EXTRACT_SPEF $build_dir/eco_output.spef
 
-# Time the result again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_output.spef
+# Time the result on its own extraction
+open_database $build_dir/eco.odb
 read_extraction eco_output.spef
 report_corner_slack eco_after
 report_hold_buffers eco
+report_stage eco
 eco_misses
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
+load_mode $::env(SDC_SHIFT)
+report_corner_slack eco_after_shift

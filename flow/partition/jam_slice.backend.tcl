@@ -25,8 +25,17 @@ set macro_clock_lead 30.0
 # repair after global routing stopped with misses left; the hold-buffer limit is on area.
 set setup_margin 0.0
 set hold_margin 8.0
-set eco_hold_margin 5.0
 set hold_buffer_percent 25
+
+# ECO margins in ps on the routed database
+# Flat timing of the block reads hold 4 to 6 ps worse inside a slice than the slice alone, so the ECO
+# leaves 8 ps. Nets that the repairs change are timed on placement estimates until they are routed,
+# which setup keeps 5 ps for.
+set eco_setup_margin 5.0
+set eco_hold_margin 8.0
+
+# Buffer that the ECO puts on an input port that meets logic directly (scan_en)
+set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # Global routing capacity held back on every layer
 # The platform's 0.25 left overflow at the east pin wall of the slice that the router worked on for
