@@ -431,6 +431,36 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - 2,806
      - 2,689.0
      - from the floorplan with the clock port on M7, slack-weighted cone cut, a tie cell a pin, trunk fixed once balanced; S4's views at sign-off; clocks pass, RX hold closes; IR 4.31% with the bumps' pads as sources; finish's timing now equals sign-off's; SIGNOFF FAIL with 21 passed
+   * - S5
+     - slice
+     - ECO (threshold swaps), GDS and sign-off
+     - -0.7 (signoff), -40.5 on outputs
+     -
+     - -59.0 (SS), -49.3 (FF), -108.4 (shift)
+     - 0
+     - 32
+     - 7,998.7
+     - S4's routed database with 1,172 LVT cells on paths that miss setup swapped for their SLVT twins by the rewritten ECO stage; no net routed again; SIGNOFF OPEN, every miss on a pending row
+   * - E3
+     - match
+     - one detailed pass, GDS and sign-off
+     - -860.3 (signoff)
+     - -596.8
+     - -115.2 (SS), -136.7 (FF)
+     - 94,977
+     - 70,066
+     - 11,500.4
+     - the changed RTL (S2) from R4's global routes; the ECO passed the database on; no open net; size, equiv, structure and gatesim pass; SIGNOFF FAIL
+   * - P12
+     - top
+     - GDS and sign-off (without lvs)
+     - -170.6 (signoff)
+     - -2.58
+     - -41.4 (SS), -56.2 (FF), -25.4 (shift, TT)
+     - 1,020
+     - 12,541
+     - 2,688.5
+     - from synthesis with the trigger stages' own reset registers (RTL change) and the outer slices' syndromes captured in the match channels; S4's and E2's views, streamed and signed off with S5's and E3's; trigger reset closes, the FEC decoder's crossings of the match stay; east match channel at 78.9%; SIGNOFF PARTIAL with 22 passed
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

@@ -557,3 +557,99 @@ since it looked for the GDS in the sign-off folder) gave::
 
 Against P10 with S3, the latest register moved from 657.5 ps to 626.8 ps and the block's skew from
 201.7 ps to 196.5 ps; the slices' own spread grew from 98.5 ps to 146.5 ps with S4's leaf split.
+
+Seventh pass (P12)
+------------------
+
+P11's two setup misses each crossed a partition with a register on one side only. The RTL of the
+top was changed after the freeze for them, with P11's sign-off report as the reason::
+
+   Startpoint: u_reset.own_rst_n$_DFF_P_          Endpoint: trig[6]$_SDFF_PN0_     -0.2062 (VIOLATED)
+   Startpoint: u_fec_decode.gen_input[0].captured[8]$_DFF_P_
+   Endpoint: u_fec_decode.gen_codeword[0].log_s1[7]$_DFF_P_                         -0.1809 (VIOLATED)
+
+- Each of the trigger pipeline's three stages now takes its own copy of the top's reset register
+  (``near_match_rst_n``, ``midway_rst_n``, ``trig_rst_n``), registered from the partitions' reset
+  as ``own_rst_n`` is, so the reset reaches every stage in the same cycle as before. The top's
+  synthesis keeps registers whose output the RTL marks ``keep``, since the merge of equal cells
+  joined the copies with ``own_rst_n`` in a trial. The floorplan fences ``trig_rst_n`` with the
+  trigger registers in the east margin. The top's bench, coverage and mutants pass on the change
+  (``signoff run signoff/jam_top.toml --only lock,design,bench,coverage,mutants``).
+- The outer slices' partial syndromes (``part_rx_syn`` and ``part_rx_valid`` of slices 0 and 3)
+  are now captured in the match channels instead of the outer channels. Captured at slice 0's pins,
+  the syndrome crossed slice 1 and the match in the cycle that also adds the four partials and
+  takes the logarithm. Now the capture cycle, which has no logic, crosses slice 1, and the sum
+  crosses only the match. No RTL changed for this.
+
+P12 was made from synthesis with S4's and E2's views (copied aside, so that the partitions' own
+runs could go on), on 8 threads on cores 0 to 7 (``make -f flow/top.mk top-final TOP_THREADS=8
+TOP_CPUS=0-7 TOP_ALLOW_OVERFLOW=1 TOP_DROUTE_ITERATIONS=6`` with ``VIEWS_jam_slice`` and
+``VIEWS_jam_match`` naming the copies).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - P11
+     - P12
+   * - setup after placement (ideal clocks)
+     - +0.5 ps
+     - +0.1 ps
+   * - partition pins after the tree (early to late)
+     - 251.8 to 267.6 ps
+     - 251.9 to 284.5 ps
+   * - global routing overflow
+     - 628 (M5 398, M7 165, M6 55)
+     - 1,020 (M5 349, M6 303, M7 196, M4 111)
+   * - setup, hold on global routes after repair
+     - -95.1 ps, -11.1 ps (FF -56.7 ps)
+     - -60.3 ps, +11.8 ps (FF -3.7 ps)
+   * - detailed passes, markers after each
+     - 12,960 to 2,806 (70 minutes)
+     - 21,682, 15,038, 16,270, 13,917, 13,129, 12,743, 12,541 (174 minutes, 13.4 GB)
+   * - finish's setup and hold (from its SPEF)
+     - -206.2 ps, -7.9 ps (FF -28.8 ps)
+     - -170.6 ps, -41.4 ps (FF -11.1 ps)
+   * - latest register, skew (finish, on the slices' views)
+     - 590.4 ps, 146.5 ps (S3's views)
+     - 670.6 ps, 222.8 ps (S4's views)
+
+The GDS was then streamed again with S5's and E3's layouts (``make -f flow/top.mk
+build/jam_top/final.gds -o build/jam_top/final.odb -W build/jam_slice/views/jam_slice.gds``),
+whose LEF abstracts are byte for byte those of S4 and E2, and ``signoff run signoff/jam_top.toml
+-j 8 --out build/signoff/jam_top.p12`` was run with every check but ``lvs``, on cores 0 to 7::
+
+   PASS   lock, placement, size, grid, structure, design, equiv, parasitics, corners, crossings,
+          bench, clocks, exceptions, constrained, macros, gatesim, sdc, power, coverage, rtl,
+          mutants, goals
+   OPEN   slack        setup -170.6 ps from slice 1's captured syndromes into the logarithm
+                       registers across the match (63 endpoints), -142.4 ps from the logarithms
+                       into slice 0's fix_pos copies; output setup -22.9 ps to scan_out[38];
+                       hold -41.4 ps at SS into fix_valid[2]/SI, -56.2 ps at FF from
+                       u_slice2/hdr_half into u_match/hdr2_half (277 endpoints)
+   OPEN   electrical   509 slew misses at SS (worst 668.7 ps); port_buffers as on P11
+   OPEN   routing      12,529 router-rule violations, most in the east match channel
+   OPEN   drc          12,504 in the deck's sample (M4.AUX.3 3,264, M4.S.2 2,548, M4.S.1 2,466)
+   OPEN   ir, levels   (run again below)
+   (not run: lvs)
+
+The trigger's reset no longer misses: each stage's reset register stands beside it. The syndrome
+path did not close. With slices 0 and 3 captured in the match channels, the sum and logarithm
+(placed in the east match channel) now take slice 1's syndromes across the match, and the
+logarithms' way back to slice 0's ``fix_pos`` copies crosses the match and slice 1 (-142.4 ps).
+Each stage of the FEC decoder must cross the 240 um match in the same cycle as its logic, since
+the logic can only stand in one of the two match channels. Duplicating the sum, the logarithms and
+the position logic in both match channels would leave each cycle one crossing without logic, at the
+cost of about 600 cells; that RTL change was not made.
+
+The east match channel, which took slice 3's syndrome captures, reached 78.9% utilization in the
+finish (68.9% in P11), and the router's markers, the sign-off violations and the DRC sample all sit
+in it between x = 584 and 592 um. The longer tree arrivals also come from the slices' views: S4's
+flops spread from 231 to 398 ps behind their pin, against S3's 121 ps. P12 is the top of the
+current RTL. P11, from the RTL before the trigger change, had the cleaner routing and is kept
+outside the repository for comparison.
+
+``signoff``'s ``lvs`` was not run on P12. On P11 it was tried again with signoff 1.6d alone
+(``signoff run signoff/jam_top.toml --only lvs -j 2 --out build/signoff/jam_top.lvs16``): the
+kernel killed it after 30 minutes at 48.1 GB resident, past the layout export and the routing
+shapes, as with the earlier version.
