@@ -304,8 +304,8 @@ as follows.
 
 That leaves at least 5 mV of the top's share for the local peaks that a uniform load leaves out,
 such as the SRAM rows. These are estimates. The signoff IR check, fed at the bumps above, gives
-the figure that counts, and it misses the top's share: 4.31% on VDD at the block's 385 mW (run
-P11), 2.6 times the estimated current. The solver draws each partition's current at the middle row
+the figure that counts, and it misses the top's share: 4.31% on VDD at the block's 385 mW (runs
+P11 and P12), 2.6 times the estimated current. The solver draws each partition's current at the middle row
 of its M5 supply pins, so the stacks do not share it as the estimate above assumes: on P10 a slice's
 drop was 8 mV in the stack nearest that row and 14 mV on the 3 um of M5 below it.
 

@@ -653,3 +653,27 @@ outside the repository for comparison.
 (``signoff run signoff/jam_top.toml --only lvs -j 2 --out build/signoff/jam_top.lvs16``): the
 kernel killed it after 30 minutes at 48.1 GB resident, past the layout export and the routing
 shapes, as with the earlier version.
+
+With S5's and E3's runs in place of S4's and E2's, ``signoff run signoff/jam_top.toml --only
+power,ir,levels --out build/signoff/jam_top.p12ir`` gave 384.8 mW for the block and a drop of
+4.31% on VDD (at ``u_slice2``) and 3.84% on VSS (at ``u_slice0``), as on P11. The project's own
+checks on S5, E3 and P12 (``make -f flow/signoff.mk own-checks OWN_THREADS=4`` with
+``OWN_DIR_jam_top`` naming P12's sign-off folder and ``ODB_jam_top``, ``CHAINS_jam_top`` and
+``GDS_jam_top`` the flow's files) gave::
+
+   four_state         FOUR_STATE PASS
+   static_inputs      STATIC_INPUTS PASS
+   scan_shift         SCAN_SHIFT PASS: 44 chains, 48773 flops
+   flat_timing        FLAT_TIMING FAIL: func setup -860.3 ps (SS), func hold -115.2 ps (SS) and
+                      -136.8 ps (FF), all inside the match; shift setup +111.5 ps, shift hold
+                      -77.9 ps (FF) and -0.8 ps (SS)
+   clock_table        CLOCK_TABLE FAIL: latest insertion 669.6 ps (the match), block skew 211.1 ps
+                      at SS; 146.5 ps inside each slice, 192.4 ps inside the match
+   hold_buffers       HOLD_BUFFERS PASS: slice 6.81%, match 3.99%, block 6.00%
+   slvt_share         SLVT_SHARE PASS: jam_slice 3.7%, jam_match 6.6%, jam_top 0.8%
+   floorplan_figures  FLOORPLAN_FIGURES PASS: jam_slice 52.3%, jam_match 51.6%, channels 10.464
+                      to 12.000 um
+   port_buffers       PORT_BUFFERS PASS: 2096 top RX and TX ports, 524 slice RX and TX ports
+   top_trace          TOP_TRACE FAIL: 0 opens, 122 shorts joining 2338 nets, 2 partition intrusions
+
+Every net of E3 now has parasitics, so flat timing judges the shift mode in full for the first time.

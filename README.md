@@ -9,45 +9,44 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 
 ![Routed top level: slices 0 and 1, the match partition, slices 2 and 3 (mirrored), west to east](doc/images/top_routed.png)
 
-The picture is the routed top level (run P11), drawn by `scripts/layout_picture.py` from
+The picture is the routed top level (run P12), drawn by `scripts/layout_picture.py` from
 `build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. No
 level has a clean routed layout yet. The placed top of run P4 is in `doc/images/top_placed.png`.
 
-In the fifth pass the slice was routed again from its placement (S4) with its RX and scan inputs
-held 100 ps before its mean arrival, and the top again from its floorplan (P11) with the combine
-logic cut by slack-weighted nets, the clock trunk fixed once balanced and the clock port moved off
-a match pin. The top's latest register now lies at 590.4 ps on its own extracted wires, its clock
-and port-skew checks pass, hold at the slices' RX and scan pins closes, and what is left of its
-setup is two crossings (-206.2 ps). The match's RTL was changed after the freeze, which cut it from
-69,656 to 60,145 cells and its global-routing overflow by 60%, not enough to route it. `signoff`'s
-`lvs` on the top cannot run in this machine's memory; the own wiring trace `top_trace` stands in
-and finds the router's shorts. Nothing is signed off.
+In the sixth pass the top's trigger registers took their reset from register copies beside them,
+an RTL change after the freeze, and the top was built again from synthesis (P12). The slice's ECO
+stage was rewritten and repaired S4's setup by threshold swaps (S5), and the match's changed RTL
+was routed, streamed and signed off (E3). The trigger path now closes, but the FEC decoder's
+crossings of the match still miss setup by 171 ps, and P12's routing is dirtier than P11's, with
+its east match channel at 79%. The match still cannot be routed. `signoff`'s `lvs` on the top
+cannot run in this machine's memory, with signoff 1.6d as before; the own wiring trace
+`top_trace` stands in and finds the router's shorts. Nothing is signed off.
 
 ## Targets and measured results
 
-Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of S4,
-E2 and P11 are from `signoff run` on the final databases, with extracted parasitics. Timing is
+Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of S5,
+E3 and P12 are from `signoff run` on the final databases, with extracted parasitics. Timing is
 at the slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs
 have typical views only, and the top's tree figures are the flow's estimates from the partitions'
 views.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice -84.1 ps, 98 endpoints, and -40.5 ps on outputs [S4] (-41.3 ps in S3); match -436.2 ps on congested routes [E2]; top -206.2 ps on the trigger's synchronous reset, -180.9 ps on slice 0's syndromes into the FEC decoder [P11] | open |
-| Hold at SS and FF | 0 | slice -59.0 ps (SS), -49.3 ps (FF) on its crossing inputs, -108.4 ps in shift on `scan_en` [S4]; match -56.7 ps (SS), -66.7 ps (FF) [E2]; top -7.9 ps (SS), -25.1 ps (FF), -26.5 ps in shift, with the slices' RX and scan pins closed [P11] | open |
-| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 626.8 ps at SS, in slice 1, by the own clock table on sign-off parasitics [S4, E2, P11]; 590.4 ps by the top's finish on its extracted wires and the slices' views [P11] | open |
-| Skew within a partition | 80 ps | slice 146.5 ps by the own clock table, port skew and clock slew passing `signoff` [S4] (108.9 ps in S3); match 98.5 ps on congested routes [E2] | open |
-| Skew across the hierarchy | 100 ps | 196.5 ps at SS, 161.1 ps at FF by the own clock table [S4, E2, P11]; partition pins within 16 ps of each other after the top's tree, port skew 23.7 ps at the top [P11] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 6.81% [S4]; match 3.34% [E2]; block 5.69% [P11] | met |
-| SLVT cells per level | 35% | slice 1.4% [S4]; match 8.8% [E2]; top 1.5% [P11] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.82% on VSS [S4] (0.53% in S3); match passes its share [E2]; top 4.31% (VDD) and 3.83% (VSS) against its 2.25%, fed at the bumps' pads [P11] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice -0.7 ps, one endpoint, and -40.5 ps on outputs [S5]; match -860.3 ps on congested routes [E3]; top -170.6 ps on the FEC decoder's crossings of the match [P12] | open |
+| Hold at SS and FF | 0 | slice -59.0 ps (SS), -49.3 ps (FF) on its `fix_*` inputs, -108.4 ps in shift on `scan_en` [S5]; match -115.2 ps (SS), -136.7 ps (FF) [E3]; top -41.4 ps (SS), -56.2 ps (FF) [P12] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, by the own clock table on sign-off parasitics [S5, E3, P12]; 670.6 ps by the top's finish on the slices' views [P12] (590.4 ps in P11) | open |
+| Skew within a partition | 80 ps | slice 146.5 ps by the own clock table, port skew and clock slew passing `signoff` [S5]; match 192.4 ps on congested routes, port skew failing [E3] | open |
+| Skew across the hierarchy | 100 ps | 211.1 ps at SS, 215.8 ps at FF by the own clock table [S5, E3, P12]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12] | open |
+| Hold buffers | 8% a partition, 10% the block | slice 6.81% [S5]; match 3.99% [E3]; block 6.00% [P12] | met |
+| SLVT cells per level | 35% | slice 3.7% [S5]; match 6.6% [E3]; top 0.8% [P12] | met |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.82% on VSS [S5]; match 0.52% [E3]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12] | open |
 | Utilization | 52% slice, 54% match | slice 52.3% placed, 60.1% final [S4]; match 51.6% placed, 55.9% after its tree [P2h, C4] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
 | Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,461 final [S4] | over ceiling after routing |
-| Cells, match | 20,000 planned, 40,000 ceiling | 60,145 at synthesis, `RULES` = 4, 55,106 counted by the size check against 60,000 [S2]; 69,656 before the RTL change [P2e] | over ceiling |
-| Cells, top's own | 8,000 planned, 16,000 ceiling | 10,509 at synthesis [S1] | over plan |
+| Cells, match | 20,000 planned, 40,000 ceiling | 60,145 at synthesis, `RULES` = 4, 55,106 counted by the size check against 60,000 [S2, E3]; 69,656 before the RTL change [P2e] | over ceiling |
+| Cells, top's own | 8,000 planned, 16,000 ceiling | 10,498 at synthesis [P12] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b]; every level passes [B3, E2] | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B5] | met |
 
@@ -64,41 +63,43 @@ What is closed:
 - The partition back end as make stages (clock tree, global and detailed routing, ECO, fill, GDS,
   hand-off views), the top's stages through routing, extraction and GDS, `make signoff`, and the project's own checks
   (`doc/signoff_scripts.rst`), each seen to fail on a bad input.
-- The top's clock: its trunk puts the partitions' pins within 16 ps of each other after the tree,
-  its latest register lies at 590.4 ps on its extracted wires, and `signoff`'s clock and port-skew
-  checks pass at the top and in the slice (P11, S4). The top's finish now times the SPEF that it
-  writes and reports sign-off's slack.
-- Hold at the slices' RX and scan pins, which the top wires from its ports (P11 with S4's views).
+- The top's clock: its trunk puts the partitions' pins within 16 ps of each other after the tree
+  (P11) and `signoff`'s clock and port-skew checks pass at the top and in the slice (P12, S5). The
+  top's finish times the SPEF that it writes and reports sign-off's slack.
+- Hold at the slices' RX and scan pins, which the top wires from its ports (P11, P12).
+- The trigger's reset: each stage of the trigger pipeline takes its own copy of the top's reset
+  register, and the 600 um reset path of P11 (-206.2 ps) is gone (P12).
+- The slice's ECO stage runs each step as an OpenROAD process of its own and never extracts in a
+  session whose database it writes. Its threshold swaps took the slice's setup from -84.1 ps to
+  -0.7 ps without routing a net again (S5).
 
 What is open (each item with its figure stands in `signoff/pending`):
 - The match cannot be routed on M2 to M5. Its RTL was changed after the freeze (S2), which cut its
   cells from 69,656 to 60,145 and its global-routing overflow from 238,631 (M2 91%, M4 83%, R3) to
-  94,977 (M2 81%, M4 78%, R4), with its size check now passing. The long wires that remain carry
-  header bits from the west and east edges to the compare lanes and rule bits across the lanes
-  (`runs/match_rtl_change.rst`).
-- The match's routed database (E2) was made from its RTL before the change and misses setup by
-  436 ps on congested routes, with 175,815 router-rule violations.
-- The slice (S4) misses setup by 84.1 ps and hold by 59 ps at SS on its crossing inputs and by
-  108 ps in shift on `scan_en`, with 369 slew misses, 32 router markers and a VSS drop of 0.82%
-  against its 0.75%. Its tree stage's split of wide leaf nets fixed the clock-pin slew and port
-  skew that S3 failed, but spread the flops' arrivals on routed wires (latest 441 ps against S3's
-  393 ps), because the copies hang on a parent net that spans 117 um. S3 stays the recorded
-  reference (`jam_slice:record`). The ECO's repair was not run on S4: its rerouting crashed on the
-  slice before, and it extracts in the session that it repairs in, which drops the router's
-  patches from nets that it does not route again.
-- The top (P11) misses setup by 206 ps on the trigger registers' synchronous reset, which comes
-  from nearly 600 um away, and by 181 ps on slice 0's syndromes into the FEC decoder; hold by
-  25 ps at FF from the `fix_pos` port registers into slice 0; 486 pins miss the slew limit. Its
-  static drop is 4.31% against 2.25%, about half of it on the partitions' M5 pins where the solver
-  draws their current. Routing leaves 628 global-routing overflow and 2,806 router markers, most in
-  the match channels.
-- The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row). The own check
-  `top_trace` traces the top's wiring in its GDS instead and finds 0 opens and 113 shorts on P11,
-  among the router's markers. `signoff`'s `port_buffers` item reads each slice as its Liberty view
-  and cannot see the buffer at each slice pin; the own check `port_buffers` stands in and passes.
-- Flat timing of the whole block (S4, E2, P11) misses setup by 436 ps and hold by 67 ps at FF,
-  the worst endpoints all inside the match; its clock table puts the latest register at 626.8 ps
-  with 196.5 ps of skew. The scan shift of the whole block passes: 44 chains, 49,708 flops.
+  94,977 (M2 81%, M4 78%, R4). One detailed pass of that RTL left 864,007 router violations, and
+  its sign-off run (E3) misses setup by 860 ps and hold by 137 ps on the congested wires, with
+  1,188 lvs shorts. The long wires carry header bits from the west and east edges to the compare
+  lanes and rule bits across the lanes (`runs/match_rtl_change.rst`).
+- The slice (S5) misses hold by 59 ps at SS on its `fix_*` inputs, which no delay cell closes
+  against their 78 ps of setup, and by 108 ps in shift on `scan_en`, with 361 slew misses, 32
+  router markers, 40.5 ps of output setup and a VSS drop of 0.82% against its 0.75%. The ECO
+  stage repairs all but the `fix_*` hold before routing, but its detailed route routes the whole
+  slice again, so those repairs were not routed. The tree stage's split of wide leaf nets spreads
+  the slice's flops by 146.5 ps, because the copies hang on a parent net that spans 117 um. S3
+  stays the recorded reference (`jam_slice:record`).
+- The top (P12) misses setup by 171 ps on the FEC decoder's crossings of the match: each of its
+  stages must cross the 240 um match in the cycle of its logic, since that logic stands in one
+  match channel. Hold misses by 56 ps at FF between slice 2 and the match, 509 pins miss the slew
+  limit, and its static drop is 4.31% against 2.25%. Global routing leaves 1,020 overflow and
+  detailed routing 12,541 markers, most in the east match channel at 79% (P11 left 2,806).
+- The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
+  with signoff 1.6d). The own check `top_trace` traces the top's wiring in its GDS instead and
+  finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
+  reads each slice as its Liberty view and cannot see the buffer at each slice pin; the own check
+  `port_buffers` stands in.
+- Flat timing of the whole block (S5, E3, P12) misses setup by 860 ps and hold by 137 ps at FF,
+  the worst endpoints all inside the match; its clock table puts the latest register at 669.6 ps
+  with 211.1 ps of skew. The scan shift of the whole block passes: 44 chains, 48,773 flops.
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
@@ -117,6 +118,10 @@ outlines are frozen with it (Physical design, Outlines, in the specification):
 | `jam_slice` | 156.816 by 97.2 | (0.432, 0.54) to (156.384, 96.66) |
 | `jam_match` | 241.056 by 97.2 | (0.432, 0.54) to (240.624, 96.66) |
 | `jam_top` | 931.338 by 97.2 | the whole die, first and last rows removed |
+
+Two RTL changes were made after the freeze, each with its report: the match's cell and wire cuts
+for routing (run R3's congestion, `runs/match_rtl_change.rst`) and the trigger pipeline's reset
+copies (run P11's setup report, `runs/top_backend.rst`, Seventh pass).
 
 ## Tools
 
@@ -137,8 +142,8 @@ lock,design,bench,coverage,mutants` at every level, the slice flow through globa
 its constraint checks, the floorplan and scan check on the placed slice, and `signoff run --early`
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
 The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in 13
-minutes on 15 idle cores at commit aa8a782, most of it in the mutant runs, and in 14 to 18 minutes
-at earlier commits beside sign-off and routing runs.
+minutes on 15 idle cores at commit aa8a782, most of it in the mutant runs, and in 16 minutes at
+commit 93ab147 on six cores beside other runs.
 
 Other targets:
 
