@@ -81,7 +81,7 @@ $(STAMPS)/floorplan.sum: FORCE
 
 $(STAMPS)/global.sum: FORCE
 	@flow/common/stamp.sh $@ flow/partition/global_place.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(COMMON_TCL) \
-	  -s "$(THREADS) $(TOOL_VERSIONS)"
+	  $(wildcard flow/partition/$(LEVEL).global.tcl) -s "$(THREADS) $(TOOL_VERSIONS)"
 
 $(STAMPS)/place.sum: FORCE
 	@flow/common/stamp.sh $@ flow/partition/place.tcl $(SETTINGS) $(SDC_FUNC) $(COMMON_TCL) \

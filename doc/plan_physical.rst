@@ -153,12 +153,37 @@ SRAMs
 Each slice places one ``fakeregfile_64x64`` (8.36 by 28 um) at mid-height on the west side of each
 lane column, mirrored (MY) so that its pins, all on its M4 edge, face east into the lane logic. The
 SRAMs are sorted by instance name, so lane 0's delay line lands in column 0. The match places its
-four ``fakeram7_256x32`` (8.36 by 42 um) along the north edge in two back-to-back pairs, centred at a
-third and two thirds of the width, the west bank of a pair at R0 with pins facing west and the east
-bank at MY with pins facing east. The header pins on the west and east edges are far from all four.
+four ``fakeram7_256x32`` (8.36 by 42 um) along the north edge in two back-to-back pairs, one pair
+just inside the 12 um reach of each edge's port registers (the pair's outer edge 14 um from the
+partition's edge), the outer bank of a pair with its pins facing the nearer edge (R0 in the west,
+MY in the east).
+
+A pair blocks M2 to M4 over 42 of the 97.2 um height. At a third and two thirds of the width the
+pairs stood in the match's dense middle, and the horizontal wires of the northern half could not
+pass them (run M2 in ``runs/back_end_match.rst``). Turned (R90), a bank would block only 10.4 um,
+but its M4 pins then lie along its south edge under its own M4 obstruction, and the router finds
+no access to them (run M3).
 
 Rows are cut 2 um around every SRAM (the halo), so no standard cell lies within 2 um of one. SRAMs
 stand 2.16 um apart in y from the rows' origin, which puts their M4 pins on the M4 tracks.
+
+Match datapath columns
+----------------------
+
+The match's DW holding, compare lanes and rule table are bit-sliced. Every register that holds
+bit ``j`` of a DW (the three holding stages of both halves, the lanes' header registers and
+message DWs, and the rule values and masks) is placed in column ``j`` before global placement and
+held there while the logic between them is placed, then released. The 32 columns are 7.5 um wide,
+in the order 16 to 31, then 0 to 15, west to east, so that the bits that the boundary tracker reads
+(24 to 31 and 0 to 9) stand together in the middle. Within a column the holding registers stand by
+DW (DW ``d`` at ``(d mod 32 + 0.5) / 32`` of the column's height), each lane's header registers at
+the height of its first DW, and the rule registers spread over the column, since every lane reads
+them. Each compare reduces four neighbouring columns first (``group_mismatch`` in
+``jam_match_compare``, kept through synthesis), so that no tree joins bits of distant columns.
+
+A rule bit thus runs up its column to all 11 lanes, and a lane takes its header from the holding
+below and above it. The long horizontal wires left are the header DWs, from the input register at
+the west and east edges to their columns, and the lanes' select signals across the width.
 
 Power grid
 ----------

@@ -499,3 +499,120 @@ The ECO's timing repair and its rerouting, more than one detailed pass, and the 
 simulation, flat timing and clock table on E3's netlist and parasitics were not run in this run.
 The top's P12 was built on E2's views, whose LEF equals E3's, and was streamed and signed off with
 E3's (runs/top_backend.rst, Seventh pass), where the whole block's own checks include E3.
+
+Datapath columns (M2 to M5)
+---------------------------
+
+The match's horizontal layers were overfull in R4 (M2 80.6%, M4 77.6%) while M5 was at 36%. On
+E3's placed database, each signal net's span was split into x and y and credited to the register
+at the head of its chain of buffers: 593 mm of x against 215 mm of y. Nets from the lanes' header
+registers took 127 mm of x, from the DW holding 97 mm, and from the input register 80 mm, because
+the placer had gathered the lanes in the middle and the rule table beside them, so that every
+rule bit and every header DW ran east or west to the lanes.
+
+Changes
+~~~~~~~
+
+The datapath is now placed in columns by DW bit (``flow/partition/jam_match.global.tcl``, in the
+plan's Physical design, Match datapath columns): before global placement the 9,384 registers of the
+DW holding, the lanes' header and message DWs and the rule values and masks are put in the column
+of their DW bit and held there while the logic between them is placed. A first try (M1) did that
+with the flat compare: each rule's 128-bit match then reduced bits of all 32 columns in one tree
+that synthesis built without regard to place, and the x span grew to 686 mm, so M1 was stopped after
+global placement. Each compare now reduces four neighbouring DW bits first
+(``group_mismatch`` in ``rtl/match/jam_match_compare.v``, kept through synthesis), which is an RTL
+change after the freeze with this report as its reason. It adds 2.6% of cell area at synthesis
+(10,558 um2 against 10,292 um2); the function is unchanged.
+
+M2 took the changed RTL through the clock tree and global routing with the SRAMs where they stood.
+Its overflow fell by 37%, but 24,000 of the 41,483 overflow in its congestion report lay over the
+two SRAM pairs, at x = 72 to 88 um and 152 to 168 um and above y = 50 um: a pair blocks M2 to M4
+over 42 of the 97.2 um height, and the wires of the northern half had to pass beneath it in the
+dense middle. M3 turned the banks (R90) into one row along the north edge, 10.4 um deep, which left
+11,765 overflow, but turned banks have their M4 pins along their south edge under their own M4
+obstruction, and detailed routing stopped in pin access::
+
+   [ERROR DRT-0073] No access point for u_log.banks\[0\].u_bank.u_mem/rd_out[0] (fakeram7_256x32).
+
+The pairs now stand upright just inside the reach of each edge's port registers, 14 um from the
+west and east edges (``flow/partition/jam_match.floorplan.tcl``), where the horizontal demand of
+M2 was lowest (M5a). M5b repeated M5a with a placement density of 0.56 in place of 0.64 and gave no
+gain. Each run was made by make in a folder of its own, M2 on 8 threads pinned to cores 0 to 7 and
+M5a and M5b on 4 threads each (cores 0 to 3 and 4 to 7), for example::
+
+   make global place cts groute LEVEL=jam_match BUILD=<folder> THREADS=4 CPU_SET=0-3 \
+     -o <folder>/synth.v -o <folder>/floorplan.odb
+
+Results
+~~~~~~~
+
+Figures at the slow corner, from each folder's reports. R4 is the run before the change (E3's
+global routes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R4
+     - M2
+     - M3 (turned SRAMs)
+     - M5a
+     - M5b (density 0.56)
+   * - placed WNS, TNS
+     - -51.0 ps, -1.07 ns
+     - -53.0 ps, -2.36 ns
+     - -54.9 ps, -2.13 ns
+     - -39.3 ps, -2.41 ns
+     - -37.5 ps, -2.45 ns
+   * - setup WNS, TNS after the tree
+     - -103.1 ps, -8.18 ns
+     - -101.2 ps, -4.19 ns
+     - -140.2 ps, -5.18 ns
+     - -82.7 ps, -3.97 ns
+     - -82.0 ps, -2.98 ns
+   * - hold WNS after the tree (SS, FF)
+     - -26.3 ps, -33.6 ps
+     - -26.4 ps, -37.7 ps
+     - -33.1 ps, -49.8 ps
+     - -31.3 ps, -46.5 ps
+     - -34.2 ps, -50.8 ps
+   * - global-routing overflow
+     - 94,977
+     - 59,512
+     - 11,765
+     - 15,088
+     - 14,365
+   * - M2, M4 overflow
+     - 40,153, 39,967
+     - 23,692, 33,972
+     - 5,481, 5,899
+     - 6,328, 7,754
+     - 6,507, 7,248
+   * - global-route wire length
+     - 1,312,981 um
+     - 1,279,583 um
+     - 1,212,048 um
+     - 1,277,404 um
+     - 1,303,527 um
+   * - setup WNS, TNS on global routes
+     - -557.1 ps, -212.2 ns
+     - -475.2 ps, -253.3 ns
+     - -264.1 ps, -67.3 ns
+     - -430.4 ps, -74.9 ns
+     - -530.9 ps, -47.8 ns
+   * - hold WNS on global routes (SS, FF)
+     - -107.8 ps, -126.5 ps
+     - -118.8 ps, -131.4 ps
+     - -53.4 ps, -68.8 ps
+     - -108.1 ps, -136.4 ps
+     - -120.8 ps, -136.3 ps
+
+The placed timing now meets the -50 ps of the trial netlist in M5a. M5a's remaining overflow lies
+around the two SRAM pairs (x = 8 to 32 um and 208 to 232 um, above y = 30 um) and in the columns
+between x = 96 and 136 um, where the lanes' select signals and the boundary tracker meet. Timing on
+the global routes is still set by detours of the congested nets, as in R4.
+
+``signoff run signoff/jam_match.toml --only lock,design,bench,coverage,mutants -j 1 --out
+build/signoff/m2_match`` passes on the changed RTL (bench 15 of 15 items; mutants 30 of 30 and
+17 of 20 caught, the three control survivors the same as before), and ``tests/four_state/run.sh``
+passes.

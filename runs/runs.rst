@@ -461,6 +461,46 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - 12,541
      - 2,688.5
      - from synthesis with the trigger stages' own reset registers (RTL change) and the outer slices' syndromes captured in the match channels; S4's and E2's views, streamed and signed off with S5's and E3's; trigger reset closes, the FEC decoder's crossings of the match stay; east match channel at 78.9%; SIGNOFF PARTIAL with 22 passed
+   * - M2
+     - match
+     - global routing
+     - -475.2 (global route)
+     - -253.3
+     - -118.8 (SS), -131.4 (FF)
+     - 59,512
+     -
+     - 11,908.8
+     - datapath registers held in columns by DW bit during global placement, compare reduced by groups of four columns (RTL change); 24,000 of the overflow over the two SRAM pairs
+   * - M3
+     - match
+     - global routing
+     - -264.1 (global route)
+     - -67.3
+     - -53.4 (SS), -68.8 (FF)
+     - 11,765
+     -
+     - 11,858.1
+     - M2 with the SRAMs turned (R90) in a row along the north edge; detailed routing stopped in pin access (DRT-0073), since turned pins lie under the SRAM's own M4 obstruction
+   * - M5a
+     - match
+     - global routing
+     - -430.4 (global route)
+     - -74.9
+     - -108.1 (SS), -136.4 (FF)
+     - 15,088
+     -
+     - 11,882.5
+     - M2 with the upright SRAM pairs 14 um from the west and east edges; placed WNS -39.3 ps
+   * - M5b
+     - match
+     - global routing
+     - -530.9 (global route)
+     - -47.8
+     - -120.8 (SS), -136.3 (FF)
+     - 14,365
+     -
+     - 11,947.5
+     - M5a with a placement density of 0.56 in place of 0.64; no gain
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

@@ -28,7 +28,16 @@ if {$timing_driven_global} {
 if {[info exists routability_driven_global] && $routability_driven_global} {
   lappend placement_options -routability_driven
 }
+# Hold the level's own structure in place, where it has one
+set seeded {}
+if {[info exists seed_script]} {
+  source $seed_script
+  set seeded [seed_placement]
+}
 global_placement {*}$placement_options -density $placement_density -pad_left 1 -pad_right 1
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # Stitch the chains by location

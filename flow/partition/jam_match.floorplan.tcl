@@ -34,8 +34,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   place_pin_row "scan_out\[$chain\]" south M5 $out_x $out_x
 }
 
-# Jam-log banks along the north edge in two back-to-back pairs, at a third and two thirds of
-# the width, pins facing outwards. The rows are cut 2.16 um apart, so that the M4 pins fall on tracks.
+# Jam-log banks along the north edge in two back-to-back pairs, pins facing outwards, one pair
+# just inside the reach of each edge's port registers. The rows are cut 2.16 um apart, so that
+# the M4 pins fall on tracks. A pair blocks M2 to M4 over 42 of the 97.2 um height, and at a
+# third and two thirds of the width the pairs stood in the dense middle, where global routing
+# overflowed around them.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
@@ -49,7 +52,8 @@ if {[llength $srams] != 4} {
 set sram_height 42.0
 set sram_width 8.36
 set sram_y [expr {floor(($die_height - $core_margin_y - $macro_halo - $sram_height) / 2.16) * 2.16}]
-foreach {west_bank east_bank} $srams centre [list [expr {$die_width / 3}] [expr {2 * $die_width / 3}]] {
+set pair_inset [expr {$port_register_reach + $macro_halo + $sram_width}]
+foreach {west_bank east_bank} $srams centre [list $pair_inset [expr {$die_width - $pair_inset}]] {
   set centre [expr {round($centre / 0.054) * 0.054}]
   place_macro -macro_name $west_bank -location [list [expr {$centre - $sram_width}] $sram_y] -orientation R0
   place_macro -macro_name $east_bank -location [list $centre $sram_y] -orientation MY

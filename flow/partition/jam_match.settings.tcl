@@ -17,6 +17,9 @@ set timing_driven_global 0
 # fanout, and left setup at -263.7 ps after repair against -69.7 ps placed for wire length.
 set routability_driven_global 0
 
+# Datapath registers held in columns by DW bit during global placement
+set seed_script flow/partition/jam_match.global.tcl
+
 # Routing and supply layers
 set min_routing_layer M2
 set max_routing_layer M5

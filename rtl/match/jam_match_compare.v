@@ -39,12 +39,25 @@ module jam_match_compare #(
 
   // Compare with every rule
   genvar rule;
+  genvar group;
   generate
     for (rule = 0; rule < RULES; rule = rule + 1) begin : rules
       wire        rule_valid = controls[7*rule];
       wire [1:0]  action = controls[7*rule+1 +: 2];
       wire [3:0]  target = controls[7*rule+3 +: 4];
-      wire        matched = (((header & zeros[128*rule +: 128]) | (~header & ones[128*rule +: 128])) == 128'd0);
+      wire [127:0] mismatch = (header & zeros[128*rule +: 128]) | (~header & ones[128*rule +: 128]);
+
+      // Reduce each group of four DW bits on its own. The floorplan places the DW bits in columns,
+      // and the kept group results stop synthesis from joining bits of distant columns in one tree.
+      (* keep *)
+      wire [7:0]   group_mismatch;
+
+      for (group = 0; group < 8; group = group + 1) begin : groups
+        assign group_mismatch[group] = |{mismatch[96+4*group +: 4], mismatch[64+4*group +: 4],
+                                         mismatch[32+4*group +: 4], mismatch[4*group +: 4]};
+      end
+
+      wire        matched = ~|group_mismatch;
 
       assign hit[rule] = forced ? (forced_rule == rule) : (enable & rule_valid & matched);
       assign effective[rule] = (action == NULL) | ((action == REPLACE) & fits[target]);

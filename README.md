@@ -119,9 +119,11 @@ outlines are frozen with it (Physical design, Outlines, in the specification):
 | `jam_match` | 241.056 by 97.2 | (0.432, 0.54) to (240.624, 96.66) |
 | `jam_top` | 931.338 by 97.2 | the whole die, first and last rows removed |
 
-Two RTL changes were made after the freeze, each with its report: the match's cell and wire cuts
-for routing (run R3's congestion, `runs/match_rtl_change.rst`) and the trigger pipeline's reset
-copies (run P11's setup report, `runs/top_backend.rst`, Seventh pass).
+Three RTL changes were made after the freeze, each with its report: the match's cell and wire cuts
+for routing (run R3's congestion, `runs/match_rtl_change.rst`), the trigger pipeline's reset
+copies (run P11's setup report, `runs/top_backend.rst`, Seventh pass), and the match compare's
+reduction by groups of four DW bits for its datapath columns (R4's and M1's wire spans,
+`runs/back_end_match.rst`, Datapath columns).
 
 ## Tools
 
