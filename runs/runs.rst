@@ -501,6 +501,16 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      -
      - 11,947.5
      - M5a with a placement density of 0.56 in place of 0.64; no gain
+   * - F1
+     - top
+     - global routing, stopped
+     - -290.8 (global route, before repair)
+     - -2.39
+     - +24.5 (SS), +10.3 (FF) after the tree
+     - 899
+     -
+     - 2,035.4 (synthesis)
+     - the FEC decoder copied into both match channels (patch, not adopted); +3,124 cells; match channels at 93.4% and 88.7% after the tree; legalization after the repair on global routes stopped (DPL-0016)
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

@@ -677,3 +677,206 @@ checks on S5, E3 and P12 (``make -f flow/signoff.mk own-checks OWN_THREADS=4`` w
    top_trace          TOP_TRACE FAIL: 0 opens, 122 shorts joining 2338 nets, 2 partition intrusions
 
 Every net of E3 now has parasitics, so flat timing judges the shift mode in full for the first time.
+
+FEC decoder in both match channels (F1)
+---------------------------------------
+
+P12's sign-off run left two setup misses on the FEC decoder, both across the match::
+
+   Startpoint: u_fec_decode.gen_input[1].captured[9]$_DFF_P_
+   Endpoint: u_fec_decode.gen_codeword[0].log_s1[3]$_DFF_P_
+     1    3.8   24.3  190.0  923.1 v wire8504/Y (BUFx12f_ASAP7_75t_L)
+                            -170.6   slack (VIOLATED)
+   Startpoint: u_fec_decode.gen_codeword[1].log_s0_inverse[0]$_DFF_P_
+   Endpoint: fix_pos[8]$_DFF_P_
+                            -142.4   slack (VIOLATED)
+
+The decoder's sum, logarithm registers and position logic stood once, in the east match channel.
+Slice 1's captures in the west match channel reached the sum across the match (190 ps on one wire
+over the match), and the sum and the logarithm tables then took 670 ps of the same cycle. The
+positions went back across the match and slice 1 to slice 0's ``fix_pos`` copies in the cycle of
+the position logic. Wherever the logic stood, each stage crossed the match together with it.
+
+A change of the top's RTL after the freeze was tried for this, with P12's sign-off report as the
+reason, and was not adopted (see the end of this section). It is kept as
+``runs/patches/fec_decoder_both_channels.patch``, which applies with ``git apply`` to commit 3295292
+(``rtl/top/jam_fec_decode.v`` and ``flow/top/floorplan.tcl``). In it ``jam_fec_decode`` holds two
+copies of the decoder, ``gen_side[0]`` for slices 0 and 1 and
+``gen_side[1]`` for slices 2 and 3. Each copy captures all four slices' partial syndromes in its own
+registers, adds them, registers the logarithms, finds the positions and drives the ``fix_*``
+register copies of its two slices. ``uncorrectable`` comes from the west copy. The ports, the three
+cycles and the function are those of P12, and ``jam_top`` is unchanged. The valid and ``fix_valid``
+registers of the copies carry ``keep``, because synthesis merges registers with equal data and
+clock. P12's netlist shows that merge: one set of three registers, fenced with slice 3, drove the
+``fix_valid`` pins of all four slices. The capture registers need no ``keep``, since each has a clock
+gate of its own. F1 itself was built with ``keep`` on them too, which left 384 inverters that drive
+nothing (``RSZ-0104`` on the kept nets), and the attribute was then removed (F1b below).
+
+The patched floorplan no longer fences the slices' partial syndrome captures with their port
+registers. It fences each copy by name into its match channel, with the logic that only the copy feeds and the
+logic that feeds only the copy, and stops when a copy has no registers. That stop was seen once,
+when the first version matched the database's names without removing their escapes. The registers
+for the ``fix_*`` pins of slices 0 and 3 stay with those slices' port registers in the outer
+channels. P12's fence of slice 0's and slice 3's captures into the match channels is still wanted,
+and each copy now holds it. A partial syndrome captured in an outer channel would cross a slice in
+the cycle of the sum and the tables, which leave no time for it.
+
+The first placement of F1 fenced only the logic that the copy feeds. The gate that takes the flit
+lock's verdict into slice 0's ``fix_valid`` stood beside the flit lock in the east match channel,
+so that path crossed the match twice and missed setup by 43.9 ps after the tree, with the match
+channels at 95.7% and 88.4%. The logic that feeds only a copy was then added to its fence, and the
+top was made again from the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - P12
+     - F1
+     - F1b
+   * - the top's own cells
+     - 10,498
+     - 14,011
+     - 13,622
+   * - cell area (um2)
+     - 1,657.6
+     - 2,035.4
+     - 2,017.1
+   * - flops, clock gates
+     - 1,924, 25
+     - 2,208, 30
+     - 2,208, 30
+
+The second copy costs 3,124 cells (F1b), mostly its six logarithm tables, not the 600 that P12's
+record estimated. The top stays under its ceiling of 16,000 cells but far over its plan of 8,000.
+
+F1 was made from synthesis with P12's copies of S4's and E2's views, on 3 threads on cores 12 to 14,
+in a build folder of its own (``make -f flow/top.mk $B/grouted.odb TOP_BUILD=$B TOP_THREADS=3
+TOP_CPUS=12-14 TOP_ALLOW_OVERFLOW=1`` with ``VIEWS_jam_slice`` and ``VIEWS_jam_match`` naming the
+copies). F1b was made the same way from the RTL without ``keep`` on the capture registers and was
+stopped after the tree. The decoder's paths at each stage were timed on the stage's database in a
+separate OpenSTA session with the stage's own estimate of the wires, which gives back the stage's
+own WNS and TNS for P12 and F1. The first figure of each pair is the worst path from the captures
+into the logarithm registers, the second from the logarithm registers into the ``fix_*`` and
+``uncorrectable`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - P12
+     - F1
+     - F1b
+   * - setup WNS, TNS after placement (ideal clocks)
+     - +0.1 ps, 0
+     - +112.5 ps, 0
+     - +99.8 ps, 0
+   * - FEC decoder after placement
+     - +197.5 ps, +2.8 ps
+     - +164.8 ps, +156.5 ps
+     - +132.9 ps, +99.8 ps
+   * - match channels after placement (west, east)
+     - 67.5%, 72.7%
+     - 89.0%, 80.9%
+     - 88.6%, 80.4%
+   * - setup WNS, TNS after the tree
+     - +0.7 ps, 0
+     - +0.5 ps, 0
+     - -2.5 ps, -2.5 ps
+   * - FEC decoder after the tree
+     - +71.1 ps, +8.2 ps
+     - +20.3 ps, +0.5 ps
+     - -2.5 ps, +2.8 ps
+   * - match channels after the tree (west, east)
+     - 74.3%, 78.2%
+     - 93.4%, 88.7%
+     - 94.5%, 88.7%
+   * - hold WNS after the tree (SS, FF), hold buffers
+     - +11.0 ps, -4.5 ps, 1,757 (``RSZ-0060``)
+     - +24.5 ps, +10.3 ps, 1,849
+     - -54.7 ps, -27.2 ps, 2,115 (``RSZ-0060``)
+   * - nets crossing ``u_match``, ``u_slice1``, ``u_slice2``
+     - 672, 989, 815
+     - 711, 974, 821
+     -
+   * - global routing time, overflow
+     - 547 s, 1,020 (M5 349, M6 303, M7 196, M4 111, M3 44, M2 17)
+     - 1,925 s, 899 (M6 349, M5 205, M7 159, M4 122, M3 50, M2 14)
+     -
+   * - congestion report's overflow within 10 um of the match channels (west, east)
+     - 130, 580
+     - 380, 230
+     -
+   * - setup WNS, TNS on global routes before repair
+     - -68.5 ps, -3,008.8 ps
+     - -290.8 ps, -2,390.1 ps
+     -
+   * - FEC decoder on global routes before repair
+     - not reported, no worse than the WNS
+     - -290.8 ps, -58.7 ps
+     -
+   * - setup WNS, TNS on global routes after repair
+     - -60.3 ps (``u_slice2/rx_data[217]``), -1,417.7 ps
+     - -66.3 ps (``u_slice1/rx_data[217]``), -1,179.5 ps, not legalized
+     -
+   * - FEC decoder on global routes after repair
+     - -18.0 ps, -15.6 ps
+     - -12.8 ps, +0.3 ps, before legalization
+     -
+   * - hold WNS (SS, FF) and hold buffers on global routes after repair
+     - +11.8 ps, -3.7 ps, 90
+     - +5.7 ps, -5.1 ps, 581, before legalization
+     -
+
+At placement the change does what it was made for: the positions to slice 0's ``fix_pos`` went from
++2.8 ps to +156.5 ps, because they cross only slice 1 now. The capture paths lost some slack, since
+each copy's 3,000 cells spread over the whole 97 um height of a 12 um channel. After the tree both
+paths lost most of it again, and on global routes before repair the west copy's logarithm registers
+were the worst endpoints of the top (-290.8 ps at ``gen_side[0].gen_codeword[0].log_s1[0]``). The
+match channels are the cause. That path stays inside the west match channel, but each of its
+nets carries 6 to 18 fF on congested global routes, so every gate takes 65 to 120 ps with slews up
+to 180 ps::
+
+     3   17.7  174.9  141.2  803.7 v u_fec_decode.gen_side[0].gen_input[0].captured[10]$_DFF_P_/QN
+     5   13.4  180.6  106.4 1170.1 ^ _20398_/Y (NAND2x1_ASAP7_75t_L)
+     1   12.8  122.9  121.7 1470.2 v _21809_/Y (AO32x1_ASAP7_75t_L)
+               102.3   12.5 1862.1 ^ u_fec_decode.gen_side[0].gen_codeword[0].log_s1[0]$_DFF_P_/D
+
+Both copies together add about 360 um2 of cells and their capture wires, so the west match channel
+reaches 93.4% after the tree, the global router took 1,925 s against 547 s, and the overflow moved
+from the east to the west match channel. The repair on global routes brought setup back to -66.3 ps,
+on a slice's RX pin as in P12, and then added 581 hold buffers, after which the legalizer stopped::
+
+   [ERROR DPL-0016] cannot place instance _23821_.
+   Error: route.tcl, 159 DPL-0016
+
+``_23821_`` is an XOR of the west copy's sum, fenced in ``combine_west``. The stage wrote no
+``grouted.odb``. The decoder's figures on global routes come from the route stage's own commands,
+run again on F1's ``cts.odb`` in a session that also reported the decoder's paths and gave the same
+WNS, TNS and stop. After the repair and before the failed legalization the decoder stood at
+-12.8 ps and +0.3 ps, against P12's -18.0 ps and -15.6 ps on its legalized global routes. How much
+of that holds on extracted wires, where P12 lost another 150 ps on its crossings of the match, was
+not measured.
+
+F1b, without the idle inverters, gives the same picture up to the tree. Its worst path after the
+tree is the west copy's capture path (-2.5 ps), and its hold repair stopped at the buffer limit as
+P12's did, with -54.7 ps left at SS and -27.2 ps at FF.
+
+The final RTL, without ``keep`` on the capture registers, passed ``signoff run signoff/jam_top.toml
+--only lock,design,bench,coverage,mutants -j 3 --out build/signoff/f1_top`` on cores 12 to 14: bench
+(15 of 15 items), coverage 100% of 816 lines and 99.1% of 350 branches, mutants 28 of 30 and 19 of
+20 in control. The three survivors are P12's, none of them in the decoder, and the two mutants drawn
+in the decoder, one in each copy, were caught. ``tests/four_state/run.sh`` passed. The same checks
+passed on the RTL of F1.
+
+Detailed routing, the finish, the GDS and the sign-off run were not started, so the figures above
+are the flow's estimates on the partitions' views. F1b's global routing was not run.
+
+The open point is that the two copies do not fit the 12 um match channels together with the rest of
+the combine logic, the repeaters of the crossings and the repairs. The cut of the combine logic
+still puts 772 and 487 of its cells in the match channels (F1), and it counts neither the repeaters
+nor the hold buffers that later land there, so the match channels fill well past the outer ones (70%
+and 70% after the tree). Moving that logic out, or a smaller logarithm stage, was not tried.
+
+The change was therefore not adopted. The RTL, the floorplan and the specification stay as in P12,
+and the decoder's setup miss at sign-off stands (``jam_top:slack``).
