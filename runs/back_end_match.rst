@@ -612,6 +612,30 @@ around the two SRAM pairs (x = 8 to 32 um and 208 to 232 um, above y = 30 um) an
 between x = 96 and 136 um, where the lanes' select signals and the boundary tracker meet. Timing on
 the global routes is still set by detours of the congested nets, as in R4.
 
+Detailed routing of M5a
+~~~~~~~~~~~~~~~~~~~~~~~
+
+M5a's global routes were taken into detailed routing by make (``make route LEVEL=jam_match
+BUILD=<folder> THREADS=8 CPU_SET=0-7 ROUTE_KEEP_MARKERS=1 DROUTE_END_ITER=30``). Pin access passed.
+The first pass took 25 minutes and 15.4 GB and ended with 358,252 violations, against 864,007 for
+R4's routes; the second pass still had 347,454 at 40% after a further 12 minutes. At that rate the
+router would not converge in the session, so the run was stopped, and no routed database of the
+new flow exists. The match stays recorded by E3.
+
+Header pins below the SRAMs (M6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M6 repeated M5a with each edge's header pins packed between y = 0.8 and 50.4 um, below the SRAMs'
+rows, and the action pins beside the SRAMs, so that the header DWs would not pass the pairs. Its
+overflow rose to 22,531 (M2 10,512, M4 10,684): the header DWs crowded the edges' lower halves
+(up to 903 overflow in an 8 by 10 um bin at x = 0 to 8 um), and the overflow around the SRAM pairs
+stayed as in M5a, so the wires that pass the pairs are not the header DWs. M6 placed at -39.5 ps and
+reached -298.6 ps on global routes. It would also have moved the match's pins and with them the
+top's routes, and it was not kept.
+
+Checks
+~~~~~~
+
 ``signoff run signoff/jam_match.toml --only lock,design,bench,coverage,mutants -j 1 --out
 build/signoff/m2_match`` passes on the changed RTL (bench 15 of 15 items; mutants 30 of 30 and
 17 of 20 caught, the three control survivors the same as before), and ``tests/four_state/run.sh``

@@ -501,6 +501,26 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      -
      - 11,947.5
      - M5a with a placement density of 0.56 in place of 0.64; no gain
+   * - M5a route
+     - match
+     - detailed routing, stopped
+     -
+     -
+     -
+     - 15,088
+     - 358,252 (router, first pass)
+     - 11,882.5
+     - M5a's global routes on 8 threads; 347,454 violations at 40% of the second pass; stopped as not converging
+   * - M6
+     - match
+     - global routing
+     - -298.6 (global route)
+     - -37.7
+     - -76.7 (SS), -97.7 (FF)
+     - 22,531
+     -
+     - 11,904.6
+     - M5a with the header pins packed below the SRAMs' rows; the edges' lower halves overflowed; not kept
    * - F1
      - top
      - global routing, stopped
