@@ -22,6 +22,13 @@ its east match channel at 79%. The match still cannot be routed. `signoff`'s `lv
 cannot run in this machine's memory, with signoff 1.6d as before; the own wiring trace
 `top_trace` stands in and finds the router's shorts. Nothing is signed off.
 
+In the seventh pass the match's datapath was placed in columns by DW bit, its compare reduced by
+groups of four columns (an RTL change after the freeze), and its SRAM pairs moved next to the port
+registers at the west and east edges. Its global-routing overflow fell from 94,977 to 15,088 (M5a)
+and its placed setup from -51.0 ps to -39.3 ps, but the detailed router did not converge on those
+routes, so E3 still stands for the match. The FEC decoder copied into both match channels (F1)
+closed the top's crossings at placement but did not fit the channels, and was not adopted.
+
 ## Targets and measured results
 
 Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of S5,
@@ -40,7 +47,7 @@ views.
 | Hold buffers | 8% a partition, 10% the block | slice 6.81% [S5]; match 3.99% [E3]; block 6.00% [P12] | met |
 | SLVT cells per level | 35% | slice 3.7% [S5]; match 6.6% [E3]; top 0.8% [P12] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice 0.82% on VSS [S5]; match 0.52% [E3]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12] | open |
-| Utilization | 52% slice, 54% match | slice 52.3% placed, 60.1% final [S4]; match 51.6% placed, 55.9% after its tree [P2h, C4] | open |
+| Utilization | 52% slice, 54% match | slice 52.3% placed, 60.1% final [S4]; match 53.2% placed, 57.6% after its tree [M5a] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
@@ -74,12 +81,14 @@ What is closed:
   -0.7 ps without routing a net again (S5).
 
 What is open (each item with its figure stands in `signoff/pending`):
-- The match cannot be routed on M2 to M5. Its RTL was changed after the freeze (S2), which cut its
-  cells from 69,656 to 60,145 and its global-routing overflow from 238,631 (M2 91%, M4 83%, R3) to
-  94,977 (M2 81%, M4 78%, R4). One detailed pass of that RTL left 864,007 router violations, and
-  its sign-off run (E3) misses setup by 860 ps and hold by 137 ps on the congested wires, with
-  1,188 lvs shorts. The long wires carry header bits from the west and east edges to the compare
-  lanes and rule bits across the lanes (`runs/match_rtl_change.rst`).
+- The match cannot yet be routed on M2 to M5. Its RTL was changed after the freeze (S2), which cut its
+  cells from 69,656 to 60,145 and its global-routing overflow from 238,631 (R3) to 94,977 (R4).
+  One detailed pass of that RTL left 864,007 router violations, and its sign-off run (E3) misses
+  setup by 860 ps and hold by 137 ps on the congested wires, with 1,188 lvs shorts. With the
+  datapath in columns and the SRAM pairs at the edges, global routing leaves 15,088 overflow (M5a),
+  mostly around the SRAM pairs, which block M2 to M4 over 42 of the 97.2 um height, and in the
+  middle columns; the first detailed pass on those routes left 358,252 violations and the second
+  was not converging (`runs/back_end_match.rst`, Datapath columns).
 - The slice (S5) misses hold by 59 ps at SS on its `fix_*` inputs, which no delay cell closes
   against their 78 ps of setup, and by 108 ps in shift on `scan_en`, with 361 slew misses, 32
   router markers, 40.5 ps of output setup and a VSS drop of 0.82% against its 0.75%. The ECO
