@@ -751,3 +751,177 @@ repair and the router's markers) was not taken through detailed routing, because
 routes the whole slice again and would take about as long as S4's twelve passes. Routing the
 changed nets alone needs every other net held as fixed wiring, for example as special wires in a
 scratch session, which was not tried. The script's current swap loop was not signed off.
+
+Fifth routing (S6)
+------------------
+
+S6 takes S4's placement (``placed.odb``, which S4 and S5 share) through a new clock tree and a
+global routing that trims the tree again on its routes, so that every repair is made before the
+detailed route and routed once. It was run in a copy of S4's build folder (``<copy>`` below,
+``/var/cache/douro-jam/build_s6/jam_slice``) on 4 threads pinned to cores 8 to 11.
+
+Cause
++++++
+
+The tree stage trims its groups on placement estimates, and the routed clock of S4 did not follow
+them. Each leaf net of S5 was timed on S4's placement estimates, on S4's global routes and on S5's
+extraction, and the arrivals compared after their common offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf arrivals at SS against S5's extraction
+     - Placement estimates
+     - Global routes
+   * - rms error
+     - 17.6 ps
+     - 5.5 ps
+   * - largest error
+     - 96.5 ps
+     - 24.4 ps
+
+The worst leaves lie in the gated trees of the delay line (``u_delayed``) and the rewrite tables
+(``u_rewrite.u_table.u_gate_1``, ``u_rewrite.u_rewritten``), up to 441 ps where 337 ps was
+estimated. S4's split of wide leaves hung its copies on the leaves' parent nets. One of them,
+``clknet_1_1__leaf_u_delayed.stage_clk`` with 11 loads, was estimated at 54.7 fF and extracted at
+94.3 fF, and the leaf buffers behind it took 158.5 ps with their input wire against 60.8 ps
+estimated. The split also added 160 ``BUFx24`` cells to the tree, and S3, which had no split,
+passed its share of the static drop.
+
+The port misses come from the same clock. The ``fix_chain`` registers (gate ``u_fix``) were clocked
+26 ps later on routed wires than estimated, and the ``hdr_data`` registers (gate
+``u_header.u_header``) 31 ps after the reference register of the port delays::
+
+   g_late[3].u_stage.q[14]$_DFF_P_/CLK   273.9   reference, early arrival at SS
+   fix_chain[46]$_DFF_P_/CLK             340.7   capture, late arrival
+   fix_chain[46]$_DFF_P_/D               296.1   data
+   slack                                 -59.0
+
+The other misses have causes of their own. ``buffer_ports`` skips inputs under case analysis, which
+holds ``scan_en`` in functional mode, so it met logic unbuffered. The hold repair of the tree and
+routing stages times ``scan_en`` from its pin, but with its functional setup in force, which misses
+by far at 1 GHz and blocked every fix on the shift paths. The slews are on placement buffers with up
+to 47 loads (``place3524``), repaired to the limit on global routes and 23% over it once
+extracted.
+
+Fix
++++
+
+The fix is kept as ``runs/patches/slice_tree_s6.patch`` and was not adopted (see Not run). Applied
+with ``git apply``, it gives the slice its own tree and global-routing scripts,
+``flow/partition/jam_slice.cts.tcl`` and ``jam_slice.groute.tcl``, whose procedures and settings are
+in ``jam_slice.backend.tcl``.
+
+- The tree stage puts a port buffer on ``scan_en`` before the tree is built.
+- The far flops of a leaf net wider than 40 um move to the nearest other leaf of their clock gate
+  within 30 um, since every leaf below one gate carries the same clock. No buffer is added and no
+  parent net grows. On S4's placement 725 flops of 49 leaf nets moved, and 3 groups without such a
+  neighbour got a copy of their leaf buffer.
+- The groups that hold the port registers of ``fix_*`` and ``hdr_*`` (``u_fix``,
+  ``u_header.u_header`` and three clusters) aim 25 ps ahead of the flops' mean, inside sign-off's
+  50 ps for port registers.
+- A late group is hung one buffer higher only where that buffer stands within 10 um. A first trim
+  on global routes without that limit hung 145 leaves higher in its first pass and 199 in its
+  second, whose long new wires spread the gates' means over 249 to 620 ps.
+- Global routing times the tree on its routes and trims it again, down to each leaf buffer, in four
+  passes carried out inside the incremental route. The repairs then run in a second OpenROAD
+  process on the trimmed database (``groute_trimmed.odb``), because ``repair_design`` stopped with
+  EST-0104 (inconsistent parasitics state) after the incremental routes.
+- Hold is repaired in both stages with ``scan_en`` and ``test_mode`` timed from their pins and their
+  setup taken off. Global routing repairs slew and capacitance with the test controls freed and
+  margins of 20% and 10%, and setup with 10 ps of margin.
+
+No constraint was changed. The crossings' minimum input delay cannot rise, since the
+specification's budget allows at most 0 ps there.
+
+Commands
+++++++++
+
+::
+
+   git apply runs/patches/slice_tree_s6.patch
+   cp -a build/jam_slice_s4 <copy>
+   make cts LEVEL=jam_slice BUILD=<copy> THREADS=4 CPU_SET=8-11 -o <copy>/placed.odb
+   make groute LEVEL=jam_slice BUILD=<copy> THREADS=4 CPU_SET=8-11 -o <copy>/placed.odb
+   make route LEVEL=jam_slice BUILD=<copy> THREADS=4 CPU_SET=8-11 DROUTE_END_ITER=16 \
+     ROUTE_KEEP_MARKERS=1 -o <copy>/grouted.odb
+   make eco final views LEVEL=jam_slice BUILD=<copy> THREADS=4 CPU_SET=8-11 ECO_SWAP_ONLY=1 \
+     -o <copy>/grouted.odb
+
+The tree took 4 minutes, global routing with its trim and repairs 10 minutes, and the first two
+detailed passes 27 minutes each.
+
+Results
++++++++
+
+Figures at SS unless a corner is named, from the flow's reports in ``<copy>/reports``. S5 shares
+S4's stages up to detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S4 and S5
+     - S6
+   * - flop arrivals after the tree (placement estimates)
+     - 285.6 to 347.8 ps
+     - 284.0 to 342.5 ps
+   * - flop arrivals on global routes, untrimmed
+     - 316.2 to 482.6 ps
+     - 312.0 to 471.5 ps
+   * - flop arrivals on global routes, after the trim and repairs
+     -
+     - 317.2 to 405.5 ps
+   * - setup, hold at SS and FF after global-route repair
+     - -56.8, -63.4, -54.5 ps
+     - -43.0, -49.9, -41.5 ps
+   * - worst hold before global-route repair
+     - -122.5 ps, shift path into ``u_rewrite.u_table.mask_1[57]/SE``
+     - -56.3 ps, ``cfg_data[20]`` into its port register
+   * - worst paths after global-route repair
+     - ``hdr_data[115]`` (setup)
+     - ``hdr_data[119]`` (setup), ``act_rule``, ``ins_data`` and ``cfg_data`` (hold)
+   * - slew and capacitance misses after global-route repair
+     - not reported
+     - 0
+   * - hold buffers after global routing
+     - 6.81%
+     - 6.29%
+   * - SLVT cells after global routing
+     - 1.4%
+     - 0.6%
+   * - clock delay buffers, all clock buffers
+     - 214, 997
+     - 334, 960
+   * - global-routing overflow
+     - 0
+     - 0
+   * - detailed passes, markers after each
+     - 12: 29,528, 9,106, 8,470, 1,547, 525 to 32
+     - 30,908, 9,831, 9,009, 2,771, 1,831, 1,457, 1,320, 1,269, 1,186, 1,036, 817, 730, 521,
+       486, 435, then still running
+
+Global routing of S6 ends better than S4's in setup, hold, hold buffers and the spread of the
+clock. Its flops spread by 88 ps on the global routes (late arrivals with derates), against 166 ps
+for S4, and the shift paths no longer lead the hold misses. The latest leaves stay at up to 406 ps,
+because no clock pin had an upper buffer within 10 um in the four passes. The crossing inputs
+(``act_rule``, ``cfg_data``, ``ins_data``) miss setup by up to 29 ps and hold by up to 50 ps at SS
+after repair. They missed hold in S5 too (``act_rule_q[35]``, -39.4 ps at SS at sign-off, behind
+the ``fix_*`` paths). Their 200 ps inside the slice lose about 55 ps between the reference
+register's early and late arrival at SS, and the delay cells that hold repair inserts for the fast
+corner (``HB4xp67``, 93 ps at SS) take the rest from setup.
+
+Detailed routing converges more slowly than S4's, with 435 markers after its fifteenth pass,
+where S4 ended at 32. Where the markers lie was not yet known at the time of writing.
+
+Not run
++++++++
+
+The detailed router was stopped in its sixteenth pass, the last that ``DROUTE_END_ITER=16``
+allowed, before it wrote a database, so the ECO, finish, GDS and views queued behind it did not run.
+S6 was therefore not extracted, not signed off and not moved into place. ``build/jam_slice`` is still
+S5, and ``build/signoff/jam_slice.full`` still S5's run. The comparison of S5 and S6 at sign-off and
+the own clock table on S6 were not made. With 435 markers after fifteen passes, where S4 ended at 32,
+S6 does not route better than S5, so its scripts were not adopted and stay a patch. Giving the other
+crossing inputs (``act_*``, ``cfg_*``, ``ins_data``) the lead of the ``fix_*`` registers, and finding
+where S6's markers lie, were not tried.
