@@ -521,6 +521,16 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      -
      - 11,904.6
      - M5a with the header pins packed below the SRAMs' rows; the edges' lower halves overflowed; not kept
+   * - S6
+     - slice
+     - detailed routing, stopped
+     - -43.0 (global route)
+     -
+     - -49.9 (SS), -41.5 (FF), global route
+     - 0
+     - 435 (router, fifteenth pass)
+     -
+     - S4's placement with the tree balanced again on global routes, port-register groups 25 ps early, scan_en buffered and shift paths repaired before routing (patch, not adopted); hold buffers 6.29%
    * - F1
      - top
      - global routing, stopped
