@@ -521,8 +521,9 @@ with the flat compare: each rule's 128-bit match then reduced bits of all 32 col
 that synthesis built without regard to place, and the x span grew to 686 mm, so M1 was stopped after
 global placement. Each compare now reduces four neighbouring DW bits first
 (``group_mismatch`` in ``rtl/match/jam_match_compare.v``, kept through synthesis), which is an RTL
-change after the freeze with this report as its reason. It adds 2.6% of cell area at synthesis
-(10,558 um2 against 10,292 um2); the function is unchanged.
+change after the freeze with this report as its reason. It adds 4,789 cells and 2.6% of cell
+area at synthesis (64,934 cells and 10,558 um2 against 60,145 and 10,292 um2), since the groups
+stop synthesis from sharing logic across them; the function is unchanged.
 
 M2 took the changed RTL through the clock tree and global routing with the SRAMs where they stood.
 Its overflow fell by 37%, but 24,000 of the 41,483 overflow in its congestion report lay over the
