@@ -52,7 +52,7 @@ views.
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
 | Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,461 final [S4, S5] | over ceiling after routing |
-| Cells, match | 20,000 planned, 40,000 ceiling | 60,145 at synthesis, `RULES` = 4, 55,106 counted by the size check against 60,000 [S2, E3]; 69,656 before the RTL change [P2e] | over ceiling |
+| Cells, match | 20,000 planned, 40,000 ceiling | 64,934 at synthesis with the compare's column groups, `RULES` = 4 [M2]; 60,145 before them and 55,106 counted by the size check against 60,000 [S2, E3]; 69,656 before the first RTL change [P2e] | over ceiling |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,498 at synthesis [P12] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b]; every level passes [B3, S5, E3, P12] | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B5] | met |
