@@ -623,6 +623,61 @@ R4's routes; the second pass still had 347,454 at 40% after a further 12 minutes
 router would not converge in the session, so the run was stopped, and no routed database of the
 new flow exists. The match stays recorded by E3.
 
+One detailed pass and sign-off (E4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As E3 was for R4, M5a's global routes were taken through one detailed pass, the ECO with its repair
+and routing skipped, the finish, GDS and views, and a full sign-off run, so that the current flow
+has sign-off figures::
+
+   make route LEVEL=jam_match BUILD=<folder> THREADS=8 CPU_SET=0-7 ROUTE_KEEP_MARKERS=1 \
+     DROUTE_END_ITER=0 -o <earlier stages>
+   make final views LEVEL=jam_match BUILD=<folder> THREADS=8 CPU_SET=0-7 ECO_SKIP_REPAIR=1 \
+     ECO_SKIP_DROUTE=1 ECO_KEEP_MARKERS=1 -o <earlier stages> -o <folder>/routed.odb
+   signoff run signoff/jam_match.toml -j 8 --out build/signoff/jam_match.e4
+
+The pass left 66,476 markers in the router's report. The ECO stage still buffered ``scan_en`` and
+``test_mode`` at their pins and placed hold buffers on 40 nets, whose wires it stripped and, with its
+detailed route skipped, left with global routes only, so E4 has 40 open nets that E3 did not have.
+The sign-off run ended ``SIGNOFF FAIL jam_match (not signed off): 20 passed; failed: parasitics;
+open: routing, drc, lvs, slack, clocks, electrical, record``. Against E3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff, SS unless named)
+     - E3
+     - E4
+   * - setup WNS
+     - -860.3 ps (4,190 endpoints)
+     - -744.0 ps (3,217 endpoints)
+   * - hold WNS (SS, FF)
+     - -115.2 ps, -136.7 ps
+     - -113.0 ps, -153.4 ps
+   * - pins over the slew limit
+     - 17,342, worst 2.106 ns
+     - 7,306, worst 2.611 ns
+   * - router-rule violations, shorts by the check's count
+     - 119,107, 206,481
+     - 144,460, 99,288
+   * - lvs shorts, open nets
+     - 1,188, 0
+     - 1,216, 40 (the ECO's stripped nets)
+   * - drc violations in the sample
+     - 15,126
+     - 12,673
+   * - port skew (func, SS)
+     - 68.0 ps
+     - 129.9 ps
+   * - power (workload, TT), static drop
+     - 62.0 mW, 0.52%
+     - 64.6 mW, 0.57%
+
+Setup, slews and the DRC sample are better and the shorts fewer, but the router's rule count, the
+port skew and the hold at FF are worse, and the match is no nearer sign-off after one pass. E4's
+folder is kept as ``build/jam_match_e4``, and E3 stays in ``build/jam_match``, since the top's P12
+and the whole block's own checks were made with it. ``parasitics`` fails only on the 40 open nets.
+
 Header pins below the SRAMs (M6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -511,6 +511,16 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - 358,252 (router, first pass)
      - 11,882.5
      - M5a's global routes on 8 threads; 347,454 violations at 40% of the second pass; stopped as not converging
+   * - E4
+     - match
+     - one detailed pass, GDS and sign-off
+     - -744.0 (signoff)
+     - -296.3
+     - -113.0 (SS), -153.4 (FF)
+     - 15,088
+     - 66,476
+     - 11,882.7
+     - M5a's routes after one pass; the ECO's 40 hold and port-buffer nets left unrouted (40 opens); 144,460 router-rule violations, 1,216 lvs shorts, port skew 129.9 ps; SIGNOFF FAIL; E3 stays in place
    * - M6
      - match
      - global routing
