@@ -26,7 +26,8 @@ In the seventh pass the match's datapath was placed in columns by DW bit, its co
 groups of four columns (an RTL change after the freeze), and its SRAM pairs moved next to the port
 registers at the west and east edges. Its global-routing overflow fell from 94,977 to 15,088 (M5a)
 and its placed setup from -51.0 ps to -39.3 ps, but the detailed router did not converge on those
-routes, so E3 still stands for the match. The FEC decoder copied into both match channels (F1)
+routes; signed off after one pass (E4), it misses setup by 744 ps against E3's 860 ps but has more
+router-rule violations, so E3 still stands for the match. The FEC decoder copied into both match channels (F1)
 closed the top's crossings at placement but did not fit the channels, and was not adopted.
 
 ## Targets and measured results
