@@ -500,8 +500,8 @@ simulation, flat timing and clock table on E3's netlist and parasitics were not 
 The top's P12 was built on E2's views, whose LEF equals E3's, and was streamed and signed off with
 E3's (runs/top_backend.rst, Seventh pass), where the whole block's own checks include E3.
 
-Datapath columns (M2 to M5)
----------------------------
+Datapath columns (M2 to M6, E4)
+-------------------------------
 
 The match's horizontal layers were overfull in R4 (M2 80.6%, M4 77.6%) while M5 was at 36%. On
 E3's placed database, each signal net's span was split into x and y and credited to the register
