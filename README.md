@@ -154,8 +154,8 @@ lock,design,bench,coverage,mutants` at every level, the slice flow through globa
 its constraint checks, the floorplan and scan check on the placed slice, and `signoff run --early`
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
 The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in 13
-minutes on 15 idle cores at commit 43c73da, most of it in the mutant runs, and in 16 minutes at
-commit 93ab147 on six cores beside other runs.
+minutes on 15 idle cores at commit 43c73da, most of it in the mutant runs, in 16 minutes at
+commit 93ab147 on six cores beside other runs, and in 9 minutes at commit 5467068 on 12 cores.
 
 Other targets:
 
