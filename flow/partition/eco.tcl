@@ -296,8 +296,12 @@ if {$step eq "repair"} {
   set scan_changed [repair_scan_out_ports $scan_chain_count]
 
   # Buffer the input ports that meet logic directly, at their pins
+  # A port buffer is a repair, and its nets need routing: ECO_SKIP_REPAIR = 1 and ECO_SKIP_DROUTE = 1
+  # leave the ports as they are. Run E4 of the match added buffers on scan_en and test_mode with
+  # both set, and their nets went unrouted into the finish and sign-off.
   set port_buffers 0
-  foreach name [expr {$swap_only ? {} : [unbuffered_inputs]}] {
+  set buffer_ports [expr {!$swap_only && ![env_flag ECO_SKIP_REPAIR] && ![env_flag ECO_SKIP_DROUTE]}]
+  foreach name [expr {$buffer_ports ? [unbuffered_inputs] : {}}] {
     set bterm [$block findBTerm $name]
     set box [$bterm getBBox]
     set core [$block getCoreArea]
@@ -494,7 +498,15 @@ if {$step eq "route"} {
   file delete -force $report_dir/eco_drc.rpt
   set drc_count 0
   if {[env_flag ECO_SKIP_DROUTE]} {
-    puts "eco: detailed routing skipped, the stripped nets have global routes only"
+    # The trial database is kept, but no later stage may take nets without detailed routes
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+      }
+    }
+    write_db $build_dir/eco_unrouted.odb
+    error "ECO_SKIP_DROUTE=1 left $unrouted nets with global routes only, database kept as eco_unrouted.odb"
   } else {
     set start [clock seconds]
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$iteration_option
