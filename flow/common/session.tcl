@@ -57,6 +57,15 @@ proc set_flow_dont_use {} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
 
+# Free SLVT for setup repair, but not its cells that the flow bars in every flavor
+# Freed whole, the SLVT delay cells served setup repair as buffers: run S7 had a port buffer
+# sized to HB2xp67 driving 28.7 fF (464 ps of slew, -82.0 ps of setup).
+proc allow_slvt {} {
+  global dont_use
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $dont_use
+}
+
 # Time the test controls from their pins instead of holding them by case analysis, so that
 # repair_design buffers their nets, which it skips while they are constant
 proc free_test_controls {clock} {

@@ -80,7 +80,7 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 # Repair setup at the slow corner, with SLVT allowed
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+allow_slvt
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 

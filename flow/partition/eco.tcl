@@ -118,7 +118,7 @@ proc cell_state {inst} {
 }
 
 # Two masters have the same footprint when their outlines and every pin's shapes agree, as between
-# threshold flavours of one cell
+# threshold flavors of one cell
 proc same_footprint {old new} {
   set old [[ord::get_db] findMaster $old]
   if {$old eq "NULL" || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
@@ -159,15 +159,18 @@ proc repair_mode_hold {margin buffer_percent} {
 }
 
 # Cells on the worst path to each endpoint whose slack is below a limit, as a dictionary of names
+# The names come from the database: the timer's names of cells in bused registers carry escapes
+# that findInst does not match, and such cells were left out of the swaps until run S7.
 proc path_cells {delay limit} {
   set names {}
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $limit] {
     foreach point [get_property $path_end points] {
-      set name [get_full_name [get_property $point pin]]
-      set slash [string last / $name]
-      if {$slash > 0} {
-        dict set names [string range $name 0 [expr {$slash - 1}]] 1
+      set instance [[get_property $point pin] instance]
+      if {$instance eq "NULL" || $instance eq ""} continue
+      set inst [sta::sta_to_db_inst $instance]
+      if {$inst ne "NULL"} {
+        dict set names [$inst getName] 1
       }
     }
   }
@@ -332,7 +335,7 @@ if {$step eq "repair"} {
     pull_port_registers $port_register_patterns $port_register_reach
 
     repair_design
-    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    allow_slvt
     repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     repair_mode_hold $eco_hold_margin $hold_buffer_percent

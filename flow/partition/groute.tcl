@@ -33,7 +33,7 @@ set_propagated_clock [all_clocks]
 report_corner_slack groute_before_repair
 
 # Repair setup, then hold, on global-route parasitics
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+allow_slvt
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -28,7 +28,7 @@ estimate_parasitics -placement
 report_stage design_repair
 
 # Repair setup at the slow corner, with SLVT allowed
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+allow_slvt
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 

@@ -286,7 +286,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
   > $report_dir/cts_tree_paths.txt
 
 # Repair setup at the slow corner, with SLVT allowed
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+allow_slvt
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 move_into_channels

@@ -257,7 +257,7 @@ report_stage design_repair
 
 # Repair setup at the slow corner, with SLVT allowed
 set start [clock seconds]
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+allow_slvt
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 global_connect

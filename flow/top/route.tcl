@@ -127,7 +127,7 @@ set start [clock seconds]
 free_test_controls core_clk
 repair_design
 hold_test_controls
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+allow_slvt
 # Each move is judged on incremental global routes, about 3 s apiece here. The first 2,000 moves
 # took it from -291 to -67 ps, and the rest of a repair of 108 minutes gained 3 ps (run P7).
 # Buffers are kept, since a repair that removed 47 of them on the crossings ended 120 ps worse on
