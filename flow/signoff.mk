@@ -27,7 +27,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_RESULTS)
 	$(call signoff_step,build_jam_slice,$(MAKE) final views LEVEL=jam_slice)
 	$(call signoff_step,build_jam_match,$(MAKE) final views LEVEL=jam_match)
-	$(call signoff_step,build_jam_top,$(MAKE) -f flow/top.mk top-final)
+	$(call signoff_step,build_jam_top,$(MAKE) -f flow/top.mk top-final top-eco)
 	$(call signoff_step,signoff_jam_slice,$(SIGNOFF_TASKSET)signoff run signoff/jam_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_slice.full)
 	$(call signoff_step,signoff_jam_match,$(SIGNOFF_TASKSET)signoff run signoff/jam_match.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_match.full)
 	$(call signoff_step,signoff_jam_top,$(SIGNOFF_TASKSET)signoff run signoff/jam_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_top.full)
@@ -157,7 +157,7 @@ own-checks-faults:
 
 # Wiring trace of the top level
 .PHONY: top-trace top-trace-faults
-TRACE_GDS = $(or $(GDS_jam_top),$(if $(OWN_DIR_jam_top),$(OWN_DIR_jam_top)/final.gds,build/jam_top/final.gds))
+TRACE_GDS = $(or $(GDS_jam_top),$(if $(OWN_DIR_jam_top),$(OWN_DIR_jam_top)/final.gds,build/jam_top/eco/final.gds))
 TRACE_DAMAGE = $(SIGNOFF_TASKSET)$(PYTHON_EXE) scripts/top_trace_damage.py --gds $(TRACE_GDS) \
   --database $(FAULT_DIR)/top_trace.tsv --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
 

@@ -18,11 +18,13 @@ TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_ABC_DELAY ?= 800
 TOP_DROUTE_ITERATIONS ?= 64
 TOP_ALLOW_OVERFLOW ?= 0
+# The ECO swaps threshold flavors in place by default; 0 repairs and routes the whole top again
+TOP_ECO_SWAP_ONLY ?= 1
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) rtl/common/jam_clock_gate.v rtl/common/jam_reset_sync.v
 TOP_SDC_FUNC := constraints/jam_top.func.sdc
 TOP_SDC_SHIFT := constraints/jam_top.shift.sdc
 
-# Layouts merged into the GDS: the cells of every flavour and the GDS beside each partition's views.
+# Layouts merged into the GDS: the cells of every flavor and the GDS beside each partition's views.
 # A partition whose views have no GDS yet (a placed partition's abstract) gets the outline and pins
 # of its LEF, and the log says so. The SRAMs stay empty cells, as in the partitions' own GDS.
 TOP_PARTITION_GDS = $(foreach p,jam_slice jam_match,$(wildcard $(VIEWS_$(p))/$(p).gds))
@@ -43,7 +45,7 @@ PARTITION_ODB_jam_match ?= build/jam_match/placed.odb
 VIEWS_jam_slice ?= $(if $(wildcard build/jam_slice/views/jam_slice.lef),build/jam_slice/views,$(TOP_VIEWS))
 VIEWS_jam_match ?= $(if $(wildcard build/jam_match/views/jam_match.lef),build/jam_match/views,$(TOP_VIEWS))
 
-export TOP_BUILD TOP_VIEWS TOP_ABC_DELAY TOP_DROUTE_ITERATIONS TOP_ALLOW_OVERFLOW TOP_SDC_FUNC TOP_SDC_SHIFT VIEWS_jam_slice VIEWS_jam_match
+export TOP_BUILD TOP_VIEWS TOP_ABC_DELAY TOP_DROUTE_ITERATIONS TOP_ALLOW_OVERFLOW TOP_ECO_SWAP_ONLY TOP_SDC_FUNC TOP_SDC_SHIFT VIEWS_jam_slice VIEWS_jam_match
 
 # OpenROAD runs pinned to its own cores, with its log beside the stage
 TOP_OPENROAD = LEVEL=jam_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
@@ -109,7 +111,8 @@ $(TOP_STAMPS)/final.sum: FORCE
 	@flow/common/stamp.sh $@ flow/top/final.tcl flow/top/clock.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_VIEW_FILES) -s "$(TOP_TOOL_VERSIONS)"
 
 $(TOP_STAMPS)/eco.sum: FORCE
-	@flow/common/stamp.sh $@ flow/top/eco.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) -s "$(TOP_TOOL_VERSIONS)"
+	@flow/common/stamp.sh $@ flow/top/eco.tcl $(TOP_FLOW_TCL) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+	  -s "$(TOP_ECO_SWAP_ONLY) $(TOP_TOOL_VERSIONS)"
 
 # Stages
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum $(LIB_CACHE)/.unpacked
@@ -162,6 +165,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.py $(TOP_GDS_FILES)
 	@grep "^gds" $(TOP_LOGS)/gds.log
 
 # Scripted ECO on the routed database, in a folder of its own
+# TOP_ECO_SWAP_ONLY=1 swaps threshold flavors in place, with no placement or routing.
 $(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/eco.sum
 	@mkdir -p $(TOP_BUILD)/eco
 	@echo "eco: jam_top, log in $(TOP_LOGS)/eco.log"

@@ -551,6 +551,16 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      -
      - 2,035.4 (synthesis)
      - the FEC decoder copied into both match channels (patch, not adopted); +3,124 cells; match channels at 93.4% and 88.7% after the tree; legalization after the repair on global routes stopped (DPL-0016)
+   * - T1
+     - top
+     - ECO (threshold swaps), GDS and sign-off (without lvs)
+     - -130.6 (signoff)
+     - -0.43
+     - -18.7 (SS), -56.2 (FF), -34.3 (shift)
+     - 1,020
+     - 12,541
+     - 2,688.5
+     - P12's routed database with 593 LVT cells on setup misses swapped for their SLVT twins and 38 on hold misses for their RVT twins; no cell moved and no net routed (frozen passes); SLVT 4.7%; 7 setup endpoints left, all on the FEC decoder's crossings; SIGNOFF PARTIAL with 23 passed
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

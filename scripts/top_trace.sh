@@ -14,7 +14,7 @@ out=${TRACE_OUT:-build/own_checks/top_trace}
 if [ -n "${OWN_DIR_jam_top:-}" ]; then
   gds=${GDS_jam_top:-$OWN_DIR_jam_top/final.gds}
 else
-  gds=${GDS_jam_top:-build/jam_top/final.gds}
+  gds=${GDS_jam_top:-build/jam_top/eco/final.gds}
 fi
 slice_lef=${LEF_jam_slice:-build/jam_slice/views/jam_slice.lef}
 match_lef=${LEF_jam_match:-build/jam_match/views/jam_match.lef}

@@ -3,8 +3,9 @@ design = "designs/jam_top.json"
 
 [files]
 synth = "build/jam_top/synth.v"
-odb = "build/jam_top/final.odb"
-gds = "build/jam_top/final.gds"
+# The ECO's database, whose cells on the worst paths took their SLVT or RVT twins in place
+odb = "build/jam_top/eco/final.odb"
+gds = "build/jam_top/eco/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
