@@ -37,7 +37,8 @@ set_input_delay {*}$outside -min 0 [get_ports {crc_ok lock rst_n}]
 
 # Actions and configuration to the slices, 200 inside the match
 set_output_delay {*}$outside -max 800 [get_ports {act0_* act1_* act2_* act3_* cfg_*}]
-set_output_delay {*}$outside -min 0 [get_ports {act0_* act1_* act2_* act3_* cfg_*}]
+# The match holds them 30 ps past its mean arrival, the slices' minimum input delay.
+set_output_delay {*}$outside -min -30 [get_ports {act0_* act1_* act2_* act3_* cfg_*}]
 
 # Trigger events to the top's trigger pipeline, 200 inside the match
 set_output_delay {*}$outside -max 800 [get_ports evt_trig*]

@@ -38,8 +38,9 @@ set_output_delay {*}$outside -max 500 [get_ports {tx_data* tx_valid tx_start tx_
 set_output_delay {*}$outside -min 0 [get_ports {tx_data* tx_valid tx_start tx_pos* tx_sds}]
 
 # Crossings from the top and the match, 200 inside the slice
+# The sender holds its outputs 30 ps past its mean arrival, so they change no earlier here.
 set_input_delay {*}$outside -max 800 [get_ports {fix_* act_* cfg_* ins_data* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {fix_* act_* cfg_* ins_data* rst_n}]
+set_input_delay {*}$outside -min 30 [get_ports {fix_* act_* cfg_* ins_data* rst_n}]
 
 # Crossings to the top and the match, 200 inside the slice
 set_output_delay {*}$outside -max 800 [get_ports {part_* hdr_*}]

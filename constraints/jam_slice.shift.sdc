@@ -42,7 +42,7 @@ set_output_delay {*}$outside -min 0 [get_ports {tx_data* tx_valid tx_start tx_po
 
 # Crossings at their functional budgets
 set_input_delay {*}$outside -max 800 [get_ports {fix_* act_* cfg_* ins_data* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {fix_* act_* cfg_* ins_data* rst_n}]
+set_input_delay {*}$outside -min 30 [get_ports {fix_* act_* cfg_* ins_data* rst_n}]
 
 # Slice number, tied at the top, with 100 for its tie cell and wire
 set_input_delay {*}$outside -max 100 [get_ports slice_id*]

@@ -86,7 +86,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg (see the testben
        port-register window are counted.
      - serious
      - 200 ps in each partition and 400 ps of top wire, with the derates and the window inside the
-       split.
+       split. The crossings into the slice split their hold too, 30 ps held by the sender (Physical
+       design, Port budgets).
      - partition SDCs; crossing paths timed at placement
    * - S1
      - A configuration message in a flit that first failed its CRC is seen only in its replay, which

@@ -249,10 +249,23 @@ port-register offset, 975 ps of the 1,000 ps cycle.
 
 All delays count from the mean clock arrival at the partition's registers (``at_mean_arrival``).
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF. Minimum delays are
-0, so each partition holds its own inputs against a change at its mean arrival, except on the
-slice's RX and scan inputs. Those come straight from the top's ports, which the top times from its
-own mean arrival, so the slice holds them from 100 ps before its mean, the specification's skew
-across the hierarchy. With a minimum of 0 the top missed hold on them by 72 ps at SS and 64 ps at
+0, so each partition holds its own inputs against a change at its mean arrival, with two
+exceptions.
+
+The crossings into the slice from the match (``act_*``, ``cfg_*``) and from the top (``fix_*``,
+``ins_data``, ``rst_n``) split their hold as their setup is split. The sender holds each of them 30 ps past
+its own mean arrival (``-min -30`` on the match's outputs, and the top's registers and wires, which
+the top's timing checks with the slices' views), and the slice sees them change no earlier than
+30 ps after its mean (``-min 30``). With a minimum of 0 the slice counted the 5% clock derate of
+both its reference register and its port register against a path of one input buffer, and missed
+hold at the fast corner by 34 to 49 ps where the same paths had only 67 to 78 ps of setup at the
+slow corner, too little for the delay cells that would close them, which are 1.7 to 1.9 times
+slower at SS than at FF (runs S5 and S7, ``rst_n`` by 45 ps). The crossings out of the slice keep 0, because its
+header outputs have no setup to spare.
+
+The other exception is the slice's RX and scan inputs. Those come straight from the top's ports,
+which the top times from its own mean arrival, so the slice holds them from 100 ps before its mean,
+the specification's skew across the hierarchy. With a minimum of 0 the top missed hold on them by 72 ps at SS and 64 ps at
 FF (run P10), where slice 1's registers were clocked late.
 
 .. list-table::
@@ -272,7 +285,7 @@ FF (run P10), where slice 1's registers were clocked late.
      - 500 ps
    * - slice ``fix_*``, ``act_*``, ``cfg_*``, ``ins_data``, ``rst_n``
      - both
-     - input 800, 0 ps
+     - input 800, 30 ps
      - 200 ps
    * - slice ``part_*``, ``hdr_*``
      - both
@@ -286,7 +299,11 @@ FF (run P10), where slice 1's registers were clocked late.
      - both
      - input 800, 0 ps
      - 200 ps
-   * - match ``act{g}_*``, ``cfg_*``, ``evt_trig``
+   * - match ``act{g}_*``, ``cfg_*``
+     - both
+     - output 800, -30 ps
+     - 200 ps
+   * - match ``evt_trig``
      - both
      - output 800, 0 ps
      - 200 ps

@@ -72,6 +72,13 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# Crossing inputs change no earlier than 30 ps after the mean, which the match and the top hold
+[[timing.port]]
+name = ["fix_*", "act_*", "cfg_*", "ins_data*", "rst_n"]
+input_ns = [0.03, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.8]
