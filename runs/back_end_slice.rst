@@ -925,3 +925,85 @@ the own clock table on S6 were not made. With 435 markers after fifteen passes, 
 S6 does not route better than S5, so its scripts were not adopted and stay a patch. Giving the other
 crossing inputs (``act_*``, ``cfg_*``, ``ins_data``) the lead of the ``fix_*`` registers, and finding
 where S6's markers lie, were not tried.
+
+Sixth routing (S7)
+------------------
+
+S7 takes S4's placement through S6's tree and global-routing scripts, adopted now, with the
+changes below. It runs in a copy of S4's build folder (``<copy>``,
+``/var/cache/douro-jam/build_s7/jam_slice``) on 8 threads pinned to cores 0 to 7::
+
+   make route LEVEL=jam_slice BUILD=<copy> THREADS=8 CPU_SET=0-7 DROUTE_END_ITER=30 \
+     ROUTE_KEEP_MARKERS=1 -o <copy>/placed.odb
+
+Cause
++++++
+
+S5's remaining hold misses sit on the crossing inputs (``fix_*`` -59.0 ps, ``act_rule`` -39.4 ps
+at SS). Timed on S7's first tree, a crossing input with nothing but its port buffer on the path
+(``ins_data[21]`` into ``insert_data[21]``) missed hold by 33.7 ps at both SS and FF and met setup
+by 67.5 ps at SS. The port delays count from a reference register whose early and late arrivals
+differ by 52 ps at SS with the 5% clock derate, and the port register's own arrivals by 49 ps, so
+the slice paid the derate of both clock paths on a path of one buffer. A delay cell is 1.7 to 1.9
+times slower at SS than at FF, and an earlier clock at the port register shortens the FF clock
+about as much as the SS one, so neither closes such a path at both corners inside the 200 ps. The
+same held for ``rst_n`` (-44.6 ps at FF).
+
+Three tool effects came up on the way:
+
+- Setup repair freed every SLVT cell, the delay cells and xp cells that the flow bars among them.
+  It then sized the RX port buffer ``input4432`` to ``HB2xp67_ASAP7_75t_SL``, which drove 28.7 fF
+  of wire with 464 ps of slew, and that path missed setup by 82.0 ps on the global routes.
+- ``repair_timing -hold`` stops at the first endpoint that it cannot repair. On the global routes
+  an RX path with no setup to spare left the crossing inputs at -21.3 ps after 10 buffers.
+- Offered ``HB4xp67``, the hold repair took it for every step (35.6 ps at FF where 19 ps were
+  needed) and then refused it on the crossing inputs, whose setup it would have broken.
+
+Fix
++++
+
+- The crossings into the slice split their hold as their setup is split (Physical design, Port
+  budgets, in the specification): the match's ``act_*`` and ``cfg_*`` outputs carry ``-min -30``,
+  and the slice's ``fix_*``, ``act_*``, ``cfg_*``, ``ins_data`` and ``rst_n`` inputs ``-min 30``.
+  The slice's sign-off configuration allows that minimum for those ports.
+- ``allow_slvt`` frees SLVT for setup repair in every stage and bars the flow's excluded cells
+  again.
+- Hold repair runs in up to six rounds, each leaving out the ten worst endpoints that the last
+  round left below zero, and on the global routes takes only ``HB1xp67`` and ``HB2xp67``. After the
+  tree it keeps all four delay cells: with the two small ones it strung up to nine on RX paths,
+  on placement estimates, and left -76.6 ps of setup.
+- Only the ``hdr_*`` registers' clock groups lead the mean by 25 ps. Led as well, the ``part_*``
+  groups, which clock whole stages, took internal hold to -108.6 ps at FF on the global routes.
+- Delay cells are legalized with one free site on each side, since S4's markers lay among 59 and
+  148 ``HB4xp67`` at x = 49 um and x = 127 to 134 um.
+
+Results
++++++++
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - S6
+     - S7
+   * - setup, hold at SS and FF after the tree (placement estimates)
+     - -15.4, -44.8, -38.3 ps
+     - -25.9, -15.9, -16.1 ps
+   * - setup, hold at SS and FF after global-route repair
+     - -43.0, -49.9, -41.5 ps
+     - -59.5, +8.3, -9.3 ps
+   * - worst paths after global-route repair
+     - ``hdr_data[119]`` (setup), ``act_rule``, ``ins_data``, ``cfg_data`` (hold)
+     - RX into ``u_align.reversed`` (setup), ``scan_in`` and RX (hold)
+   * - hold buffers after global routing
+     - 6.29%
+     - 6.34%
+   * - slew and capacitance misses after global-route repair
+     - 0
+     - 0
+
+The RX paths that lead the setup misses end at the RX port registers, which synthesis named
+``u_align.reversed[*]`` (``rx_data[201]`` into ``reversed[54]``). Each feeds both ends of the mirror
+multiplexer, so placement put it between them, up to 19 fF of wire from its pin, and the delay
+cells of its -100 ps hold budget stand in front of that wire. The placement pull that holds the
+crossings' port registers at their pins (``port_register_patterns``) does not take RX yet.
