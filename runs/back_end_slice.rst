@@ -1007,3 +1007,14 @@ The RX paths that lead the setup misses end at the RX port registers, which synt
 multiplexer, so placement put it between them, up to 19 fF of wire from its pin, and the delay
 cells of its -100 ps hold budget stand in front of that wire. The placement pull that holds the
 crossings' port registers at their pins (``port_register_patterns``) does not take RX yet.
+
+Detailed routing converged as slowly as S6's: 33,868 violations after the first pass, 3,894 after
+the fourth and 1,973 after the eighth (S4: 29,528, 1,547 and 122). Cell area in 10 um bins of the
+globally routed databases shows why neither S4's nor S7's slice routes clean. The densest bins hold
+88 to 91% of their area in cells, against 60% for the slice, and 100 to 185 of their cells are hold
+delay cells: at the RX edge (y under 10 um, x = 120 to 140 um), at x = 50 to 60 um and y = 20 to
+30 um, and in the north rows (y = 70 to 90 um, x = 0 to 20 um and 120 to 140 um). S4's markers lay
+in two of these spots. S7 has more delay cells than S4 in
+three of them (185 against 146, 158 against 134, 150 against 114), and the free site beside each
+did not thin them, since the bins are full. Lowering those bins' density before hold repair, and
+pulling the RX port registers to their pins, are the next changes.

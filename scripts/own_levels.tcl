@@ -38,6 +38,10 @@ proc own_odb {level} {
   if {[info exists ::env(OWN_DIR_$level)]} {
     return [own_file ODB_$level [list $::env(OWN_DIR_$level)/final.odb]]
   }
+  # The top is signed off on its ECO's database
+  if {$level eq "jam_top"} {
+    return [own_file ODB_$level [list build/jam_top/eco/final.odb]]
+  }
   return [own_file ODB_$level [list build/$level/final.odb]]
 }
 
