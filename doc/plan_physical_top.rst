@@ -340,8 +340,11 @@ content of its inputs changes.
      - ``final.odb``, ``final.v``, ``final.def``, ``final.spef`` and the reports on extracted wires,
        then ``final.gds`` with the cells', the partitions' and the SRAMs' layouts
    * - ``make -f flow/top.mk top-eco``
-     - ``eco/final.odb`` and ``eco/final.gds``: setup and hold repair on the extracted routed
-       database, with only new and resized cells moved and their nets routed again
+     - ``eco/final.odb`` and ``eco/final.gds``, which the top's sign-off reads: the LVT cells on
+       setup misses take their SLVT twins and those on hold misses their RVT twins, in place, with
+       no cell moved and no net routed again. With ``TOP_ECO_SWAP_ONLY=0`` it repairs setup and hold
+       on the extracted routed database instead, moves only new and resized cells and routes their
+       nets again.
 
 OpenROAD runs on ``TOP_THREADS`` threads (4), pinned to the cores in ``TOP_CPUS`` (0-3).
 The SRAMs have no layout in the kit, so the GDS gives each one the outline, pins and pin labels of

@@ -58,8 +58,8 @@ Full sign-off run
 ``make signoff`` rebuilds the block and judges it. It runs these steps in order and records the
 log and status of each in ``build/signoff/summary/``:
 
-#. ``make final views`` for ``jam_slice`` and ``jam_match``, then ``make -f flow/top.mk top-final``,
-   which take every level to GDS.
+#. ``make final views`` for ``jam_slice`` and ``jam_match``, then ``make -f flow/top.mk top-final
+   top-eco``, which take every level to GDS, the top through its ECO.
 #. ``signoff run`` on each level in every mode, the partitions first, with ``--out
    build/signoff/LEVEL.full``.
 #. When ``signoff/`` holds an ECO's configuration (any file there other than the three levels'
@@ -175,9 +175,9 @@ Across the block each slice counts four times and the top's own cells once.
 SLVT share
 ----------
 
-``slvt_share.tcl`` counts each level's standard cells by the flavour that their name ends with
+``slvt_share.tcl`` counts each level's standard cells by the flavor that their name ends with
 (``_L``, ``_R`` or ``_SL``) and judges the share of SLVT cells in the count. The share of area is
-printed beside it. A cell name without a flavour stops the check.
+printed beside it. A cell name without a flavor stops the check.
 
 Utilization and channels
 ------------------------

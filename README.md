@@ -40,13 +40,13 @@ views.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice -0.7 ps, one endpoint, and -40.5 ps on outputs [S5]; match -860.3 ps on congested routes [E3]; top -170.6 ps on the FEC decoder's crossings of the match [P12] | open |
-| Hold at SS and FF | 0 | slice -59.0 ps (SS), -49.3 ps (FF) on its `fix_*` inputs, -108.4 ps in shift on `scan_en` [S5]; match -115.2 ps (SS), -136.7 ps (FF) [E3]; top -41.4 ps (SS), -56.2 ps (FF) [P12] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice -0.7 ps, one endpoint, and -40.5 ps on outputs [S5]; match -860.3 ps on congested routes [E3]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1] (-170.6 ps before [P12]) | open |
+| Hold at SS and FF | 0 | slice -59.0 ps (SS), -49.3 ps (FF) on its `fix_*` inputs, -108.4 ps in shift on `scan_en` [S5]; match -115.2 ps (SS), -136.7 ps (FF) [E3]; top -18.7 ps (SS), -56.2 ps (FF) [T1] | open |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, by the own clock table on sign-off parasitics [S5, E3, P12]; 670.6 ps by the top's finish on the slices' views [P12] (590.4 ps in P11) | open |
 | Skew within a partition | 80 ps | slice 146.5 ps by the own clock table, port skew and clock slew passing `signoff` [S5]; match 192.4 ps on congested routes, port skew failing [E3] | open |
 | Skew across the hierarchy | 100 ps | 211.1 ps at SS, 215.8 ps at FF by the own clock table [S5, E3, P12]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12] | open |
 | Hold buffers | 8% a partition, 10% the block | slice 6.81% [S5]; match 3.99% [E3]; block 6.00% [P12] | met |
-| SLVT cells per level | 35% | slice 3.7% [S5]; match 6.6% [E3]; top 0.8% [P12] | met |
+| SLVT cells per level | 35% | slice 3.7% [S5]; match 6.6% [E3]; top 4.7% [T1] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice 0.82% on VSS [S5]; match 0.52% [E3]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12] | open |
 | Utilization | 52% slice, 54% match | slice 52.3% placed, 60.1% final [S4]; match 53.2% placed, 57.6% after its tree [M5a] | open |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
@@ -97,9 +97,10 @@ What is open (each item with its figure stands in `signoff/pending`):
   slice again, so those repairs were not routed. The tree stage's split of wide leaf nets spreads
   the slice's flops by 146.5 ps, because the copies hang on a parent net that spans 117 um. S3
   stays the recorded reference (`jam_slice:record`).
-- The top (P12) misses setup by 171 ps on the FEC decoder's crossings of the match: each of its
-  stages must cross the 240 um match in the cycle of its logic, since that logic stands in one
-  match channel. Hold misses by 56 ps at FF between slice 2 and the match, 509 pins miss the slew
+- The top misses setup by 131 ps on the FEC decoder's crossings of the match after its ECO's
+  threshold swaps (T1, 171 ps in P12): each of its stages must cross the 240 um match in the cycle
+  of its logic, since that logic stands in one match channel, and every cell of the worst path is
+  now SLVT. Hold misses by 56 ps at FF between slice 2 and the match, 495 pins miss the slew
   limit, and its static drop is 4.31% against 2.25%. Global routing leaves 1,020 overflow and
   detailed routing 12,541 markers, most in the east match channel at 79% (P11 left 2,806).
 - The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
@@ -155,7 +156,8 @@ its constraint checks, the floorplan and scan check on the placed slice, and `si
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
 The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in 13
 minutes on 15 idle cores at commit 43c73da, most of it in the mutant runs, in 16 minutes at
-commit 93ab147 on six cores beside other runs, and in 9 minutes at commit 5467068 on 12 cores.
+commit 93ab147 on six cores beside other runs, in 9 minutes at commit 5467068 on 12 cores, and in
+12 minutes at commit 1c07107 on 7 cores beside a detailed route.
 
 Other targets:
 
@@ -164,6 +166,7 @@ Other targets:
 | `make place LEVEL=jam_slice` | synthesis, floorplan, power grid, scan, placement of a partition |
 | `make final views LEVEL=jam_slice` | clock tree, routing, ECO, fill, GDS and the hand-off views of a partition |
 | `make -f flow/top.mk top-final` | the top level through routing, fill and GDS, with the partitions' views |
+| `make -f flow/top.mk top-eco` | the top's ECO on its routed database: threshold swaps in place (`TOP_ECO_SWAP_ONLY=0` repairs and routes again) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/gen_cases.py` | rewrites every bench case in `tests/cases/` |
