@@ -9,7 +9,7 @@ set lib_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 # Corners by name, as the Liberty files end
 set corner_codes {slow SS typical TT fast FF}
 
-# Threshold flavours
+# Threshold flavors
 set flavor_suffix {LVT L RVT R SLVT SL}
 set synth_flavors {LVT}
 set repair_flavors {SLVT}
@@ -17,7 +17,7 @@ set repair_flavors {SLVT}
 # The clock-gate wrapper names an RVT cell
 set all_flavors {LVT SLVT RVT}
 
-# Standard-cell Liberty of one corner code (SS, TT, FF) for the given flavours
+# Standard-cell Liberty of one corner code (SS, TT, FF) for the given flavors
 proc cell_libs {code flavors} {
   global lib_cache lib_groups
   set files {}
@@ -45,7 +45,7 @@ foreach name $macro_names {
   lappend macro_libs $platform_dir/lib/NLDM/$name.lib
 }
 
-# Cells of the main flavour
+# Cells of the main flavor
 set main_suffix [dict get $flavor_suffix [lindex $synth_flavors 0]]
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_$main_suffix

@@ -24,7 +24,7 @@ proc area_summary {} {
     utilization [expr {100.0 * ($cells + $macros) / $core_area}]]
 }
 
-# Cell counts by kind and by threshold flavour
+# Cell counts by kind and by threshold flavor
 proc cell_counts {} {
   set counts [dict create total 0 scan_flops 0 other_flops 0 clock_gates 0 buffers 0 inverters 0 \
     taps 0 macros 0 logic 0 LVT 0 RVT 0 SLVT 0]

@@ -12,7 +12,7 @@ file mkdir $out_dir/reports
 set libs [cell_libs SS $synth_flavors]
 set seq_lib [lsearch -inline $libs *SEQ*]
 
-# Read cells and SRAMs as black boxes, with the other flavours' flops and clock gates for the wrappers
+# Read cells and SRAMs as black boxes, with the other flavors' flops and clock gates for the wrappers
 set wrapper_libs [lsearch -all -inline [cell_libs SS $all_flavors] *SEQ*]
 set blackbox_libs [lsort -unique [concat $libs $wrapper_libs $macro_libs]]
 foreach lib $blackbox_libs {

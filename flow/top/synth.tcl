@@ -15,7 +15,7 @@ foreach lib $libs {
   read_liberty -lib $lib
 }
 
-# Read the other flavours' flops, since the clock-gate wrapper names its cell
+# Read the other flavors' flops, since the clock-gate wrapper names its cell
 foreach vt [dict keys $flavor_suffix] {
   if {$vt ni $synth_flavors} {
     read_liberty -lib [lindex [cell_libs SS $vt] end]
