@@ -561,6 +561,26 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - 12,541
      - 2,688.5
      - P12's routed database with 593 LVT cells on setup misses swapped for their SLVT twins and 38 on hold misses for their RVT twins; no cell moved and no net routed (frozen passes); SLVT 4.7%; 7 setup endpoints left, all on the FEC decoder's crossings; SIGNOFF PARTIAL with 23 passed
+   * - S7
+     - slice
+     - detailed routing (see its record)
+     - -59.5 (global route)
+     -
+     - +8.3 (SS), -9.3 (FF), global route
+     - 0
+     - 723 (router, sixteenth pass, still running)
+     -
+     - S6's tree and global-routing scripts adopted; crossing hold split 30 ps with the match and the top; hold repair in rounds past stuck endpoints with HB1xp67 and HB2xp67; allow_slvt; hold buffers 6.34%
+   * - S8
+     - slice
+     - global routing, stopped (GRT-0183 in repair)
+     - -28.9 (global route, before repair)
+     -
+     - -32.6 (SS), -52.6 (FF), before repair
+     -
+     -
+     -
+     - S7 with four boxes capped at 45% density during global placement (patch, not adopted); the RX band fell from 64% to 40% cells, but the densest bins moved beside the boxes
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

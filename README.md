@@ -30,6 +30,17 @@ routes; signed off after one pass (E4), it misses setup by 744 ps against E3's 8
 router-rule violations, so E3 still stands for the match. The FEC decoder copied into both match channels (F1)
 closed the top's crossings at placement but did not fit the channels, and was not adopted.
 
+In the eighth pass the top's ECO stage swapped the LVT cells on its setup and hold misses for their
+SLVT and RVT twins in place (T1, now the stage's default), which took the top's setup from -170.6 ps
+to -130.6 ps and its hold at SS from -41.4 ps to -18.7 ps without moving a cell. The slice took
+over S6's tree and global-routing scripts (S7), and the crossings into the slice now split their
+hold as their setup is split: the match and the top hold them 30 ps past their mean arrival, and
+the slice sees them change no earlier (Physical design, Port budgets). On S7's global routes the
+slice's hold is +8.3 ps at SS and -9.3 ps at FF, against -49.9 ps and -41.5 ps in S6, while RX
+paths miss setup by 59.5 ps. S7's detailed routing converges as slowly as S6's, because the
+densest 10 um bins of the slice hold 88 to 91% cells, most of them hold delay cells; capping those
+bins during placement (S8) only moved the crowding. S5 still stands for the slice.
+
 ## Targets and measured results
 
 Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of S5,
@@ -41,7 +52,7 @@ views.
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Setup at SS, 1.0 GHz | WNS 0 | slice -0.7 ps, one endpoint, and -40.5 ps on outputs [S5]; match -860.3 ps on congested routes [E3]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1] (-170.6 ps before [P12]) | open |
-| Hold at SS and FF | 0 | slice -59.0 ps (SS), -49.3 ps (FF) on its `fix_*` inputs, -108.4 ps in shift on `scan_en` [S5]; match -115.2 ps (SS), -136.7 ps (FF) [E3]; top -18.7 ps (SS), -56.2 ps (FF) [T1] | open |
+| Hold at SS and FF | 0 | slice -29.0 ps (SS), -19.3 ps (FF) on its `fix_*` inputs under their 30 ps minimum input delay (S5 timed again; -59.0 ps and -49.3 ps with a minimum of 0), -108.4 ps in shift on `scan_en` [S5], +8.3 ps (SS) and -9.3 ps (FF) on global routes [S7]; match -115.2 ps (SS), -136.7 ps (FF) [E3]; top -18.7 ps (SS), -56.2 ps (FF) [T1] | open |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, by the own clock table on sign-off parasitics [S5, E3, P12]; 670.6 ps by the top's finish on the slices' views [P12] (590.4 ps in P11) | open |
 | Skew within a partition | 80 ps | slice 146.5 ps by the own clock table, port skew and clock slew passing `signoff` [S5]; match 192.4 ps on congested routes, port skew failing [E3] | open |
 | Skew across the hierarchy | 100 ps | 211.1 ps at SS, 215.8 ps at FF by the own clock table [S5, E3, P12]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12] | open |
@@ -90,13 +101,16 @@ What is open (each item with its figure stands in `signoff/pending`):
   mostly around the SRAM pairs, which block M2 to M4 over 42 of the 97.2 um height, and in the
   middle columns; the first detailed pass on those routes left 358,252 violations and the second
   was not converging (`runs/back_end_match.rst`, Datapath columns).
-- The slice (S5) misses hold by 59 ps at SS on its `fix_*` inputs, which no delay cell closes
-  against their 78 ps of setup, and by 108 ps in shift on `scan_en`, with 361 slew misses, 32
-  router markers, 40.5 ps of output setup and a VSS drop of 0.82% against its 0.75%. The ECO
-  stage repairs all but the `fix_*` hold before routing, but its detailed route routes the whole
-  slice again, so those repairs were not routed. The tree stage's split of wide leaf nets spreads
-  the slice's flops by 146.5 ps, because the copies hang on a parent net that spans 117 um. S3
-  stays the recorded reference (`jam_slice:record`).
+- The slice (S5) misses hold by 29 ps at SS on its `fix_*` inputs, timed again under the 30 ps
+  minimum input delay that the crossings into the slice now have (59 ps with a minimum of 0, which
+  no delay cell closed against their 78 ps of setup), and by 108 ps in shift on `scan_en`, with
+  361 slew misses, 32 router markers, 40.5 ps of output setup and a VSS drop of 0.82% against its
+  0.75%. The tree stage's split of wide leaf nets spreads the slice's flops by 146.5 ps, because the
+  copies hang on a parent net that spans 117 um. S7, with S6's tree scripts and the new hold
+  repair, holds +8.3 ps at SS and -9.3 ps at FF on its global routes, but its RX port registers
+  stand up to 19 fF of wire from their pins (-59.5 ps of setup), and its detailed routing
+  converges slowly among dense bins of hold delay cells. S3 stays the recorded reference
+  (`jam_slice:record`).
 - The top misses setup by 131 ps on the FEC decoder's crossings of the match after its ECO's
   threshold swaps (T1, 171 ps in P12): each of its stages must cross the 240 um match in the cycle
   of its logic, since that logic stands in one match channel, and every cell of the worst path is
