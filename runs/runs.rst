@@ -581,6 +581,16 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      -
      -
      - S7 with four boxes capped at 45% density during global placement (patch, not adopted); the RX band fell from 64% to 40% cells, but the densest bins moved beside the boxes
+   * - S9
+     - slice
+     - global routing
+     - -95.8 (global route)
+     - -1.67
+     - -8.5 (SS), -27.6 (FF), global route
+     - 0
+     -
+     -
+     - S4's placement with the RX port registers pulled to their pins (settings copy, not adopted); five delay cells now stand in front of the worst RX register
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
