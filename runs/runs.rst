@@ -563,12 +563,12 @@ and routed figures are from extracted parasitics. The DRC column counts the rout
      - P12's routed database with 593 LVT cells on setup misses swapped for their SLVT twins and 38 on hold misses for their RVT twins; no cell moved and no net routed (frozen passes); SLVT 4.7%; 7 setup endpoints left, all on the FEC decoder's crossings; SIGNOFF PARTIAL with 23 passed
    * - S7
      - slice
-     - detailed routing (see its record)
+     - detailed routing, stopped
      - -59.5 (global route)
      -
      - +8.3 (SS), -9.3 (FF), global route
      - 0
-     - 723 (router, sixteenth pass, still running)
+     - 918 (router, twenty-second pass of thirty)
      -
      - S6's tree and global-routing scripts adopted; crossing hold split 30 ps with the match and the top; hold repair in rounds past stuck endpoints with HB1xp67 and HB2xp67; allow_slvt; hold buffers 6.34%
    * - S8
