@@ -38,10 +38,10 @@ hold as their setup is split: the match and the top hold them 30 ps past their m
 the slice sees them change no earlier (Physical design, Port budgets). On S7's global routes the
 slice's hold is +8.3 ps at SS and -9.3 ps at FF, against -49.9 ps and -41.5 ps in S6, while RX
 paths miss setup by 59.5 ps. S7's detailed routing converged as slowly as S6's (918 violations after 22
-passes, stopped), because the densest 10 um bins of the slice hold 88 to 91% cells, most of them
-hold delay cells for the RX inputs' 100 ps hold budget; capping those bins during placement (S8)
-only moved the crowding, and pulling the RX registers to their pins (S9) left the delay cells in
-front of them. S5 still stands for the slice.
+passes, stopped), because the densest 10 um bins of the slice, at the RX edge and near the north
+corners, hold 88 to 91% cells, 100 to 185 of them hold delay cells; capping those bins during
+placement (S8) only moved the crowding, and pulling the RX registers to their pins (S9) left the
+five delay cells of the RX inputs' 100 ps hold budget in front of them. S5 still stands for the slice.
 
 ## Targets and measured results
 
