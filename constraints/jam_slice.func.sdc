@@ -29,9 +29,12 @@ set outside [at_mean_arrival core_clk]
 
 # RX from the south edge, 400 outside the die and 100 of top wire
 # The top times its RX ports from its own mean arrival and wires them to these pins without a
-# buffer, so the slice holds them 100 ps early, the specification's skew across the hierarchy.
+# buffer, so the slice holds them 50 ps early. On the routed top (runs P12 and T1) RX met hold by
+# 67.9 ps at FF into slices that missed their own -100 ps by 13.8 ps, so the top's RX arrives about
+# 18 ps ahead of a slice's mean; 50 ps leaves 32 ps for the top's tree. At 100 ps the slice's delay
+# cells crowded its RX edge (runs S4 and S7).
 set_input_delay {*}$outside -max 500 [get_ports {rx_data* rx_valid rx_start rx_pos* rx_sds}]
-set_input_delay {*}$outside -min -100 [get_ports {rx_data* rx_valid rx_start rx_pos* rx_sds}]
+set_input_delay {*}$outside -min -50 [get_ports {rx_data* rx_valid rx_start rx_pos* rx_sds}]
 
 # TX to the north edge, 400 outside the die and 100 of top wire
 set_output_delay {*}$outside -max 500 [get_ports {tx_data* tx_valid tx_start tx_pos* tx_sds}]
@@ -57,6 +60,6 @@ set_false_path -setup -from [get_ports slice_id*]
 # scan_in comes from a top port without a buffer, as RX does, so it takes RX's budget. With the
 # crossings' 800 ps and the early hold, the window was too narrow for hold repair (-162.7 ps left).
 set_input_delay {*}$outside -max 500 [get_ports scan_in*]
-set_input_delay {*}$outside -min -100 [get_ports scan_in*]
+set_input_delay {*}$outside -min -50 [get_ports scan_in*]
 set_output_delay {*}$outside -max 800 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -27,16 +27,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set outside [at_mean_arrival core_clk]
 
 # Scan ports, 40% of the shift period outside the block
-# scan_in comes from a top port without a buffer, so it is held 100 ps early, as RX is.
+# scan_in comes from a top port without a buffer, so it is held 50 ps early, as RX is.
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -min -100 [get_ports scan_in*]
+set_input_delay {*}$outside -min -50 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RX and TX at their functional budgets
 set_input_delay {*}$outside -max 500 [get_ports {rx_data* rx_valid rx_start rx_pos* rx_sds}]
-set_input_delay {*}$outside -min -100 [get_ports {rx_data* rx_valid rx_start rx_pos* rx_sds}]
+set_input_delay {*}$outside -min -50 [get_ports {rx_data* rx_valid rx_start rx_pos* rx_sds}]
 set_output_delay {*}$outside -max 500 [get_ports {tx_data* tx_valid tx_start tx_pos* tx_sds}]
 set_output_delay {*}$outside -min 0 [get_ports {tx_data* tx_valid tx_start tx_pos* tx_sds}]
 

@@ -264,9 +264,15 @@ slower at SS than at FF (runs S5 and S7, ``rst_n`` by 45 ps). The crossings out 
 header outputs have no setup to spare.
 
 The other exception is the slice's RX and scan inputs. Those come straight from the top's ports,
-which the top times from its own mean arrival, so the slice holds them from 100 ps before its mean,
-the specification's skew across the hierarchy. With a minimum of 0 the top missed hold on them by 72 ps at SS and 64 ps at
-FF (run P10), where slice 1's registers were clocked late.
+which the top times from its own mean arrival, so the slice holds them from 50 ps before its mean.
+With a minimum of 0 the top missed hold on them by 72 ps at SS and 64 ps at FF (run P10), where
+slice 1's registers were clocked late, before the top's trunk put the partitions' clock pins
+within 16 ps of each other (P11). The slices of runs P12 and T1 were built against 100 ps, the
+specification's skew across the hierarchy, and missed that by 13.8 ps at FF themselves (S5), while
+the routed top met hold on every RX pin of every slice by at least 67.9 ps at FF: the top's RX
+arrives about 18 ps ahead of a slice's mean. A budget of 50 ps leaves 32 ps of that for changes
+of the top's tree, and halves the delay cells in front of the RX registers, which crowded the
+slice's RX edge at 100 ps (runs S4 and S7). The top's own timing with the slices' views checks it.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +283,7 @@ FF (run P10), where slice 1's registers were clocked late.
      - Inside
    * - slice ``rx_*``
      - both
-     - input 500, -100 ps
+     - input 500, -50 ps
      - 500 ps
    * - slice ``tx_*``
      - both
@@ -309,11 +315,11 @@ FF (run P10), where slice 1's registers were clocked late.
      - 200 ps
    * - ``scan_in``, ``scan_out``
      - ``func``
-     - 800, 0 ps (slice ``scan_in``: 500, -100 ps, as RX)
+     - 800, 0 ps (slice ``scan_in``: 500, -50 ps, as RX)
      - 200 ps (slice ``scan_in``: 500 ps)
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - ``shift``
-     - 4,000, 0 ps (40% of 10 ns; slice ``scan_in``: 4,000, -100 ps)
+     - 4,000, 0 ps (40% of 10 ns; slice ``scan_in``: 4,000, -50 ps)
      - 6,000 ps
 
 RX and TX pins lie on the die's south and north edges, so their top wire is a port buffer and a few
