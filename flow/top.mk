@@ -68,7 +68,8 @@ top-route: $(TOP_BUILD)/routed.odb
 top-final: $(TOP_BUILD)/final.gds
 top-eco: $(TOP_BUILD)/eco/final.gds
 
-# Partition abstracts, the LEF and the slow view in one session and the fast view in another
+# Partition abstracts, the LEF and the slow view in one session, the fast and the typical view each in
+# another
 .SECONDEXPANSION:
 $(TOP_VIEWS)/%.lef $(TOP_VIEWS)/%.slow.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/abstract.tcl
 	@mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
@@ -81,6 +82,12 @@ $(TOP_VIEWS)/%.fast.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/a
 	@echo "abstract: $* at the fast corner"
 	PARTITION=$* PARTITION_ODB=$< PARTITION_SDC=constraints/$*.func.sdc CORNER=fast \
 	  $(TOP_OPENROAD) flow/top/abstract.tcl > $(TOP_LOGS)/abstract_$*_fast.log 2>&1
+
+$(TOP_VIEWS)/%.typical.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/abstract.tcl
+	@mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
+	@echo "abstract: $* at the typical corner"
+	PARTITION=$* PARTITION_ODB=$< PARTITION_SDC=constraints/$*.func.sdc CORNER=typical \
+	  $(TOP_OPENROAD) flow/top/abstract.tcl > $(TOP_LOGS)/abstract_$*_typical.log 2>&1
 
 # Stage stamps follow the content of each stage's inputs
 $(TOP_STAMPS)/synth.sum: FORCE $(TOP_VIEW_FILES)
