@@ -12,6 +12,9 @@ TOP_BUILD ?= build/jam_top
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_VIEWS ?= $(TOP_BUILD)/views
+# Hand-off views, from the ECO's database, netlist and GDS, which sign-off reads
+TOP_HANDOFF ?= $(TOP_BUILD)/handoff
+TOP_HANDOFF_SOURCE ?= $(TOP_BUILD)/eco
 TOP_THREADS ?= 4
 TOP_CPUS ?= 0-3
 TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -54,7 +57,7 @@ TOP_TOOL_VERSIONS := $(shell yosys -V 2>/dev/null | head -1) $(shell openroad -v
 TOP_FLOW_TCL := flow/common/platform.tcl flow/common/session.tcl flow/common/checks.tcl \
   flow/common/reports.tcl flow/common/scan.tcl flow/top/session.tcl
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-eco FORCE
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-eco top-handoff FORCE
 
 TOP_VIEW_FILES := $(foreach p,jam_slice jam_match,$(VIEWS_$(p))/$(p).lef $(VIEWS_$(p))/$(p).slow.lib $(VIEWS_$(p))/$(p).fast.lib)
 
@@ -67,6 +70,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-final: $(TOP_BUILD)/final.gds
 top-eco: $(TOP_BUILD)/eco/final.gds
+top-handoff: $(TOP_HANDOFF)/jam_top.slow.lib
 
 # Partition abstracts, the LEF and the slow view in one session, the fast and the typical view each in
 # another
@@ -183,5 +187,29 @@ $(TOP_BUILD)/eco/final.gds: $(TOP_BUILD)/eco/final.odb flow/top/gds.py $(TOP_GDS
 	taskset -c $(TOP_CPUS) $(TOP_PYTHON) flow/top/gds.py --def $(TOP_BUILD)/eco/final.def --top jam_top $(TOP_GDS_ARGS) \
 	  --out $@ > $(TOP_LOGS)/eco_gds.log 2>&1 || { tail -5 $(TOP_LOGS)/eco_gds.log; exit 1; }
 	@grep "^gds" $(TOP_LOGS)/eco_gds.log
+
+# Hand-off views, each Liberty from a session with one corner and the partitions' views of it
+# The SPEF is the finish's, which matches the ECO's database only while the ECO swaps cells in
+# place, so the rule stops when TOP_ECO_SWAP_ONLY is 0.
+TOP_HANDOFF_VIEWS := $(foreach p,jam_slice jam_match,$(foreach corner,slow typical fast,$(VIEWS_$(p))/$(p).$(corner).lib))
+
+$(TOP_HANDOFF)/jam_top.slow.lib: $(TOP_HANDOFF_SOURCE)/final.odb $(TOP_HANDOFF_SOURCE)/final.v $(TOP_HANDOFF_SOURCE)/final.gds \
+    $(TOP_BUILD)/final.spef $(TOP_BUILD)/reports/final_clock.txt $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HANDOFF_VIEWS) \
+    flow/top/handoff.tcl flow/common/session.tcl flow/common/platform.tcl flow/top/session.tcl
+	@[ "$(TOP_HANDOFF_SOURCE)" != $(TOP_BUILD)/eco ] || [ "$(TOP_ECO_SWAP_ONLY)" = 1 ] \
+	  || { echo "handoff: the ECO routed nets again, so the finish's SPEF does not match it"; exit 1; }
+	@mkdir -p $(TOP_HANDOFF) $(TOP_LOGS)
+	for corner in fast typical slow; do \
+	  echo "handoff: jam_top at the $$corner corner, log in $(TOP_LOGS)/handoff_$$corner.log"; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DB=$(TOP_HANDOFF_SOURCE)/final.odb HANDOFF_SPEF=$(TOP_BUILD)/final.spef \
+	    TOP_HANDOFF=$(TOP_HANDOFF) $(TOP_OPENROAD) flow/top/handoff.tcl > $(TOP_LOGS)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/handoff_$$corner.log; exit 1; }; \
+	  grep "^handoff:" $(TOP_LOGS)/handoff_$$corner.log; \
+	done
+	cp $(TOP_HANDOFF_SOURCE)/final.v $(TOP_HANDOFF)/jam_top.v
+	cp $(TOP_HANDOFF_SOURCE)/final.gds $(TOP_HANDOFF)/jam_top.gds
+	cp $(TOP_BUILD)/final.spef $(TOP_HANDOFF)/jam_top.spef
+	cp $(TOP_BUILD)/reports/final_clock.txt $(TOP_HANDOFF)/jam_top.clock.txt
+	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HANDOFF)/
 
 FORCE:
