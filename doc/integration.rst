@@ -71,11 +71,85 @@ partitions' resets inactive, so the reset is controlled from ``rst_n`` during te
 Hand-off views
 --------------
 
+``make -f flow/top.mk top-handoff`` writes the block's views into ``build/jam_top/handoff/``. They
+are taken from the ECO's database ``build/jam_top/eco/final.odb``, which the top's sign-off reads,
+and make builds the top up to that stage first. ``TOP_HANDOFF`` names another output folder, and
+``TOP_HANDOFF_SOURCE`` the folder of another stage's ``final.odb``, ``final.v`` and ``final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``jam_top.lef``
+     - abstract by ``write_abstract_lef``, with every occupied layer blocked over the die
+   * - ``jam_top.slow.lib``, ``jam_top.typical.lib``, ``jam_top.fast.lib``
+     - timing models by ``write_timing_model``, functional mode
+   * - ``jam_top.v``
+     - the ECO's netlist
+   * - ``jam_top.gds``
+     - the ECO's GDS, with the partitions' layouts merged in
+   * - ``jam_top.spef``
+     - the parasitics that the finish extracted (``build/jam_top/final.spef``)
+   * - ``jam_top.func.sdc``, ``jam_top.shift.sdc``
+     - the constraints of both modes
+   * - ``jam_top.clock.txt``
+     - the finish's clock table: latency at each partition's clock pin and at the top's own
+       flops, insertion delay and skew, in ps at SS with the earliest at FF
+
+Each Liberty is written by ``flow/top/handoff.tcl`` in an OpenROAD session of its own. The session
+loads the cell and SRAM Liberty of that corner only, and each partition as its view of the same
+corner, as the top's flow reads them. With several corners loaded, every model would get the slow
+clock-to-output and hide hold. It reads the ECO's database, the finish's SPEF and the functional
+constraints without their ``set_driving_cell``, which ``write_timing_model`` would count into every
+arc. The clock's source latency is set to 0, so your clock tree adds its own. Note that the clock
+table counts the constraints' ``BUFx4`` driver at ``clk`` (about 60 ps at SS), which the models
+leave to your clock driver.
+
+The models cover functional mode only. The functional constraints hold ``scan_en``, ``test_mode``
+and ``scan_in`` at 0, so these ports have no arcs, and scan shift is timed from
+``jam_top.shift.sdc`` on the netlist and SPEF. ``VDD`` and ``VSS`` appear in the models as plain
+input pins without arcs, as they do in the partitions' views. Both constraint files source
+``/opt/signoff/sdc.tcl`` of the sign-off installation, whose ``at_mean_arrival`` puts the port
+budgets at the mean clock arrival.
+
+The SPEF is the finish's extraction of ``final.odb``. The ECO only swaps cells for twins of the same
+footprint and routes no net again, so the SPEF holds for its database too. With
+``TOP_ECO_SWAP_ONLY=0`` the ECO routes nets again, and the target stops.
+
+The abstract's supply pins are the ends of the M1, M2 and M8 rails at the west and east edges. M9,
+where the bumps feed the block, is blocked like every other layer, so the LEF shows none of its
+straps.
+
 ``make views LEVEL=jam_slice`` (and ``LEVEL=jam_match``) writes a partition's views into
-``build/LEVEL/views/``: the LEF abstract, Liberty at the slow, typical and fast corners (each
-written in a session with one corner loaded, from the constraints without a driving cell), GDS,
-netlist, SPEF and both constraint files. ``make -f flow/top.mk top-final`` builds the top's
-database, netlist and GDS with the partitions merged in. ``make signoff`` rebuilds all of them and
-writes the clock table per partition instance into ``build/own_checks/clock_table/``. The views are built from the
-routed databases and are not committed. Which views exist and what they rest on is in the README:
-so far only the slice's, written from a routing trial that did not converge.
+``build/LEVEL/views/`` in the same way: the LEF abstract, Liberty at the three corners, GDS,
+netlist, SPEF and both constraint files. ``make signoff`` rebuilds every level and writes the
+clock table per partition instance into ``build/own_checks/clock_table/``. No view is committed,
+and no level is signed off yet, so every view rests on a database that misses some of its targets.
+
+The target was tested on the ECO database of run T1 (``build/jam_top/eco/final.odb``), with the
+partitions' views in ``build/jam_slice/views`` and ``build/jam_match/views``. It ran on one thread
+into a folder of its own, with ``make -o`` on every upstream file, so that only its own recipe ran.
+Each corner's session took about 20 s and at most 0.83 GB. The written files were then checked as
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - each Liberty read back by ``read_liberty`` in a new session
+     - no warning or error at any corner
+   * - ports of each Liberty against the netlist
+     - all 2,204 signal ports, plus ``VDD`` and ``VSS``
+   * - arcs of each Liberty
+     - setup and hold to ``clk`` on all 1,048 ``rx*`` bits, clock-to-output from ``clk`` on all
+       1,048 ``tx*`` bits
+   * - LEF outline and pins
+     - 931.338 by 97.2 um, 2,206 pins
+   * - clock table against the ECO's database, timed again with the driver at ``clk``
+     - top flops 530.9 to 670.6 ps at SS, as in the table
+   * - netlist, GDS and SPEF
+     - byte for byte the files that they were copied from
+
+No sign-off run or chip-level tool has read these views yet.
