@@ -183,6 +183,7 @@ Other targets:
 | `make final views LEVEL=jam_slice` | clock tree, routing, ECO, fill, GDS and the hand-off views of a partition |
 | `make -f flow/top.mk top-final` | the top level through routing, fill and GDS, with the partitions' views |
 | `make -f flow/top.mk top-eco` | the top's ECO on its routed database: threshold swaps in place (`TOP_ECO_SWAP_ONLY=0` repairs and routes again) |
+| `make -f flow/top.mk top-handoff` | the block's hand-off views from the top's ECO database into `build/jam_top/handoff/`: LEF, Liberty at three corners, netlist, GDS, SPEF, constraints and clock table |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/gen_cases.py` | rewrites every bench case in `tests/cases/` |
