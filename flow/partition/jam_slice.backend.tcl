@@ -81,7 +81,10 @@ set hold_rounds 6
 set hold_round_endpoints 10
 
 # Clock trim passes on the global routes
-set groute_trim_passes 4
+# None: in runs S10 and S11 the trim widened the flops' spread on the global routes from 84 to 149
+# and from 123 to 229 ps, since it detoured upper tree nets whose pins it moved, and with a full
+# route after each pass (S14) the spread came back to 84 ps after four passes, no narrower.
+set groute_trim_passes 0
 
 # Repair margins on the global routes, slew and capacitance in percent, setup in ps
 # The hdr_* outputs missed setup by 40.5 ps at sign-off (run S5) after repair at 0 ps here.
