@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by reviewers who had no part in
 writing it and who worked concrete cases through it. A second reading later added cases S1 to S6.
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run
-that covers it. Bench runs are named by their ``+test`` plusarg (see the testbench's README).
+that covers it. Bench runs are named by their ``+test`` plusarg (Top-level testbench).
 
 .. list-table::
    :header-rows: 1

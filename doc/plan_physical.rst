@@ -160,9 +160,9 @@ MY in the east).
 
 A pair blocks M2 to M4 over 42 of the 97.2 um height. At a third and two thirds of the width the
 pairs stood in the match's dense middle, and the horizontal wires of the northern half could not
-pass them (run M2 in ``runs/back_end_match.rst``). Turned (R90), a bank would block only 10.4 um,
-but its M4 pins then lie along its south edge under its own M4 obstruction, and the router finds
-no access to them (run M3).
+pass them (run M2, Back end of the match, Datapath columns). Turned (R90), a bank would block only
+10.4 um, but its M4 pins then lie along its south edge under its own M4 obstruction, and the router
+finds no access to them (run M3).
 
 Rows are cut 2 um around every SRAM (the halo), so no standard cell lies within 2 um of one. SRAMs
 stand 2.16 um apart in y from the rows' origin, which puts their M4 pins on the M4 tracks.

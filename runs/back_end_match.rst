@@ -498,7 +498,8 @@ Not run
 The ECO's timing repair and its rerouting, more than one detailed pass, and the scan shift
 simulation, flat timing and clock table on E3's netlist and parasitics were not run in this run.
 The top's P12 was built on E2's views, whose LEF equals E3's, and was streamed and signed off with
-E3's (runs/top_backend.rst, Seventh pass), where the whole block's own checks include E3.
+E3's (Top-level clock trunk and routing, Seventh pass), where the whole block's own checks include
+E3.
 
 Datapath columns (M2 to M6, E4)
 -------------------------------

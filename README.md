@@ -45,7 +45,7 @@ five delay cells of the RX inputs' 100 ps hold budget in front of them. S5 still
 
 ## Targets and measured results
 
-Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of S5,
+Figures come from the runs in the run table (Runs), whose ids are given in brackets. Those of S5,
 E3 and P12 are from `signoff run` on the final databases, with extracted parasitics. Timing is
 at the slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs
 have typical views only, and the top's tree figures are the flow's estimates from the partitions'
@@ -74,8 +74,8 @@ views.
 ## Status
 
 What is closed:
-- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table
-  (`doc/design_review.rst`). The replay rules hold the seven changes that the Murphi model found
+- The specification (Douro-JAM specification), the interface (Interface) and the review table
+  (Design review). The replay rules hold the seven changes that the Murphi model found
   (M1 to M7), in the specification, the RTL, the reference model and the bench, whose
   `replay_rules` run checks each case.
 - The RTL of every level, the Python reference model (`model/`), the self-checking testbench
@@ -83,7 +83,7 @@ What is closed:
   at RTL from zero, all-ones and random starts.
 - The partition back end as make stages (clock tree, global and detailed routing, ECO, fill, GDS,
   hand-off views), the top's stages through routing, extraction and GDS, `make signoff`, and the project's own checks
-  (`doc/signoff_scripts.rst`), each seen to fail on a bad input.
+  (Own sign-off checks), each seen to fail on a bad input.
 - The top's clock: its trunk puts the partitions' pins within 16 ps of each other after the tree
   (P11) and `signoff`'s clock and port-skew checks pass at the top and in the slice (P12, S5). The
   top's finish times the SPEF that it writes and reports sign-off's slack.
@@ -102,7 +102,7 @@ What is open (each item with its figure stands in `signoff/pending`):
   datapath in columns and the SRAM pairs at the edges, global routing leaves 15,088 overflow (M5a),
   mostly around the SRAM pairs, which block M2 to M4 over 42 of the 97.2 um height, and in the
   middle columns; the first detailed pass on those routes left 358,252 violations and the second
-  was not converging (`runs/back_end_match.rst`, Datapath columns).
+  was not converging (Back end of the match, Datapath columns).
 - The slice (S5) misses hold by 29 ps at SS on its `fix_*` inputs, timed again under the 30 ps
   minimum input delay that the crossings into the slice now have (59 ps with a minimum of 0, which
   no delay cell closed against their 78 ps of setup), and by 108 ps in shift on `scan_en`, with
@@ -147,10 +147,10 @@ outlines are frozen with it (Physical design, Outlines, in the specification):
 | `jam_top` | 931.338 by 97.2 | the whole die, first and last rows removed |
 
 Three RTL changes were made after the freeze, each with its report: the match's cell and wire cuts
-for routing (run R3's congestion, `runs/match_rtl_change.rst`), the trigger pipeline's reset
-copies (run P11's setup report, `runs/top_backend.rst`, Seventh pass), and the match compare's
-reduction by groups of four DW bits for its datapath columns (R4's and M1's wire spans,
-`runs/back_end_match.rst`, Datapath columns).
+for routing (run R3's congestion, RTL change of the match for routing), the trigger pipeline's
+reset copies (run P11's setup report, Top-level clock trunk and routing, Seventh pass), and the
+match compare's reduction by groups of four DW bits for its datapath columns (R4's and M1's wire
+spans, Back end of the match, Datapath columns).
 
 ## Tools
 
