@@ -90,9 +90,9 @@ lower left corner of each die.
      - (0, 0) to (931.338, 97.2)
      - (0, 0) to (931.338, 97.2), with the first and last rows removed
 
-The strip is about 9.6 times as long as high, against about six in the requirements. Meeting that
-ratio would need partitions about 25% taller and narrower, which the frozen floorplan does not
-have, so the ratio stands as an open item.
+The strip is about 9.6 times as long as high, against the specification's ratio of about six.
+Meeting that ratio would need partitions about 25% taller and narrower, which the frozen floorplan
+does not have, so the ratio stands as an open item.
 
 Pins
 ----
@@ -200,7 +200,7 @@ slice's SRAMs take 10 mW and the match's 6 mW.
 
 The drop was estimated on the placed slice at the typical corner, fed over the whole length of the
 M5 straps, with 20% activity on every net and the SRAMs' Liberty power (5.5 mW each, more than the
-2.5 mW of the requirements). The slice then draws 48 mW. At a strap pitch of 5.4 um the worst drop
+specification's 2.5 mW). The slice then draws 48 mW. At a strap pitch of 5.4 um the worst drop
 was 1.21% on VDD and 2.01% on VSS, at rail ends beyond the last strap. At 2.7 um it is 0.65% on VDD
 and 1.18% on VSS, the VSS figure at one rail segment beside the halo of the easternmost SRAM. These
 are estimates, and the drop is judged at sign-off with the partition's pins as the feed points.

@@ -5,7 +5,7 @@ set settings $::env(SETTINGS)
 set database $::env(CHECK_DB)
 set chain_file $::env(CHAIN_FILE)
 
-# Targets of the requirements
+# Targets of the specification
 set utilization_targets {jam_slice 52.0 jam_match 54.0}
 set required_max_layer M5
 set required_supply_layer M5
