@@ -10,9 +10,10 @@ Outlines
 --------
 
 The outlines are set by trial synthesis at the slow corner (SS, LVT) with ``RULES`` = 8. The counts
-in the table are those of the synthesized netlist. Scan adds 0.073 um2 for each flop, the area step
-from ``DFFHQNx1`` to ``SDFHx1``. Utilization is the area of standard cells (scan flops in, taps out)
-and SRAMs over the core, at placement.
+in the table are those of the synthesized netlist. The match's 70,828 cells are those of run S1. The
+slice's 43,821 differ from S1's 43,870 and come from a synthesis that the run table does not list.
+Scan adds 0.073 um2 for each flop, the area step from ``DFFHQNx1`` to ``SDFHx1``. Utilization is
+the area of standard cells (scan flops in, taps out) and SRAMs over the core, at placement.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +69,8 @@ Both partitions are larger than planned (25,000 and 20,000 cells). At these outl
 beside the match and 10 um outer channels.
 
 The match's RTL was changed after the freeze to cut its cells and wires (run S2). It now synthesizes
-to 60,145 cells (10,292 um2 at synthesis), so its frozen outline is filled to 51.6% at placement,
-below the 54% that it was sized for.
+to 60,145 cells (10,292 um2 at synthesis), so its frozen outline is filled to 51.6% at placement
+(run P2h), below the 54% that it was sized for.
 
 The outlines are frozen with the RTL at these sizes. Coordinates are in um, with the origin at the
 lower left corner of each die.
@@ -354,6 +355,10 @@ stage inverts the shifted bit. The order of every chain is written to
      - 8
      - 1,894 to 1,895
 
+The flop counts are those of the trial synthesis (Outlines). On the final netlist of run R2b the
+slice's 8 chains shifted 8,167 flops with the lengths and order of the chain file, and the match's
+8 chains of run E2 shifted 15,119 flops.
+
 Flow
 ----
 
@@ -406,8 +411,9 @@ typical-only view and are estimates.
      - 0.4%
      - 3.2%
 
-The match is placed for wire length and repaired afterwards, because timing-driven global placement
-took over an hour a pass at its size. Its figures are those of run P2h, with the RTL changed after
-the freeze. Its worst path runs from the input port ``hdr0_valid`` into ``west_any``, then come the
-compare lanes and the action ports at about -21 ps. Its clock tree and global routing are given
-with runs C3, R3, C4 and R4 in the run records.
+The slice's figures are those of run P1. The match is placed for wire length and repaired
+afterwards, because timing-driven global placement took over an hour a pass at its size. Its
+figures are those of run P2h, with the RTL changed after the freeze. Its worst path runs from the
+input port ``hdr0_valid`` into ``west_any``, then come the compare lanes and the action ports at
+about -21 ps. Its clock tree and global routing are given with runs C3, R3, C4 and R4 in the run
+records.

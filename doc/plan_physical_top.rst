@@ -5,7 +5,7 @@ The top level is a strip between the RX PCS to the south and the TX PCS to the n
 the four slices and the match as hardened partitions, and its own logic in the margins and
 channels between them. The scripts in ``flow/top`` build it from the partitions' abstracts, and
 every size below is computed from the partitions' outlines when you run them. The figures in this
-section are from the current trial outlines.
+section are from the frozen outlines.
 
 Strip
 -----
@@ -67,6 +67,9 @@ in whole rows, and the width is their sum, rounded up to a whole site.
      - 13
      - 13.122
      - trigger output registers and their reset register
+
+The own floorplan check measured the channels at 10.464 to 12.000 um on the final tops of runs
+P10, P11 and P12.
 
 With slices of 156.816 by 97.2 um and a match of 241.056 by 97.2 um the strip is 931.338 by
 97.2 um. The plan's first cuts (107 by 98 um and 99 by 98 um) gave about 593 by 98 um, so the

@@ -62,7 +62,7 @@ views.
 | SLVT cells per level | 35% | slice 3.7% [S5]; match 6.6% [E3]; top 4.7% [T1] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice 0.82% on VSS [S5]; match 0.52% [E3]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12] | open |
 | Utilization | 52% slice, 54% match | slice 52.3% placed, 60.1% final [S4]; match 53.2% placed, 57.6% after its tree [M5a] | open |
-| Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
+| Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
 | Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,461 final [S4, S5] | over ceiling after routing |
@@ -126,7 +126,8 @@ What is open (each item with its figure stands in `signoff/pending`):
   `port_buffers` stands in.
 - Flat timing of the whole block (S5, E3, P12) misses setup by 860 ps and hold by 137 ps at FF,
   the worst endpoints all inside the match; its clock table puts the latest register at 669.6 ps
-  with 211.1 ps of skew. The scan shift of the whole block passes: 44 chains, 48,773 flops.
+  with 211.1 ps of skew. The scan shift of the whole block passes: 44 chains, 48,773 flops
+  (S5, E3, P12).
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
