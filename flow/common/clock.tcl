@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 # Take the SRAM clock pins off their nets, so that the tree builder leaves them out of its macro
 # tree. Returns {instance pin net} for each pin taken off.

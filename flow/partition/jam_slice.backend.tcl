@@ -89,7 +89,7 @@ set groute_slew_margin 20
 set groute_cap_margin 10
 set groute_setup_margin 10.0
 
-# Clock helpers of the slice
+# Clock procedures of the slice
 
 # Flops that take an input port matching the patterns through buffers, or drive an output port
 # matching them through buffers and inverters, by name without escapes

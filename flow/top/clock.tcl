@@ -1,4 +1,4 @@
-# Top-level clock helpers
+# Top-level clock procedures
 
 # Place a clock buffer at a point in microns, driven by a net, and return the net that it drives
 proc clock_buffer {name master x y input_net} {

@@ -1,4 +1,4 @@
-# Top-level session helpers
+# Top-level session procedures
 
 # Folder of a partition's views: its own hand-off views once routed, else the top's abstracts
 proc view_dir {partition} {
