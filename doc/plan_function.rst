@@ -170,7 +170,9 @@ through ``rst_n``.
 Rules and actions
 -----------------
 
-The rule table holds ``RULES`` rules (8 by default, 4 to 16) in two versions. Each rule has:
+The rule table holds ``RULES`` rules in two versions. The RTL is built with ``RULES`` = 4, the value
+chosen by trial synthesis (run S1). The accepted range is 4 to 16, and the throughput does not
+depend on the count. Each rule has:
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ routes on M1 to M7 and places the slices and the match with channels between the
 Outlines
 --------
 
-The outlines are set by trial synthesis at the slow corner (SS, LVT) with ``RULES`` = 8. The counts
+The outlines are set by trial synthesis at the slow corner (SS, LVT) with ``RULES`` = 4. The counts
 in the table are those of the synthesized netlist. The match's 70,828 cells are those of run S1. The
 slice's 43,821 differ from S1's 43,870 and come from a synthesis that the run table does not list.
 Scan adds 0.073 um2 for each flop, the area step from ``DFFHQNx1`` to ``SDFHx1``. Utilization is
