@@ -2,8 +2,7 @@ Interface
 =========
 
 Douro-JAM has one clock, ``clk``, and one reset, ``rst_n``. Every port is sampled or driven at the
-rising edge of ``clk``. Bit layouts, flit format and rule fields are in the specification
-(Function).
+rising edge of ``clk``. Bit layouts and the flit format are in the specification (Function).
 
 Top-level ports
 ---------------
@@ -51,7 +50,7 @@ Top-level ports
    * - ``trig``
      - out
      - 16
-     - trigger events, one cycle each (Function, Trigger)
+     - trigger events, one cycle each (Trigger)
    * - ``scan_en``
      - in
      - 1
@@ -91,7 +90,83 @@ The **gap** between flits ``n`` and ``n+1`` is the number of beats by which the 
 ``n+1`` comes later than the beat two after flit ``n``'s start beat (0 when packed). A header that
 spans into flit ``n+1`` is compared when that gap is at most ``G = 4`` beats.
 
-The trigger cycle of a flit, at ``trig``, is 24 cycles after the RX beat two after its start beat.
+Rule table
+----------
+
+Each of the ``RULES`` rules has these fields in each of its two versions (Function, Rules and
+actions). The index is the field index of a configuration write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Index
+     - Bits
+     - Meaning
+   * - match value
+     - 0 to 3
+     - 32 each
+     - expected header DW0 to DW3
+   * - match mask
+     - 4 to 7
+     - 32 each
+     - 1 where the header bit is compared
+   * - control
+     - 8
+     - [0] valid, [2:1] action, [6:3] target, [7] trigger enable, [11:8] trigger bit
+     - action 0: none, 1: replace, 2: null, 3: none
+   * - replace value
+     - 9
+     - 32
+     - kept in every slice
+   * - replace mask
+     - 10
+     - 32
+     - kept in every slice
+
+Configuration messages
+----------------------
+
+A configuration message is a vendor-defined message of 5 DWs (Function, Configuration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - DW
+     - Content
+   * - DW0
+     - Type 74 (hexadecimal), Length 1
+   * - DW1
+     - bits [7:0] are 7F (hexadecimal)
+   * - DW2
+     - 4A414D31 (hexadecimal)
+   * - DW3
+     - [31:28] operation (1 write, 2 commit), [27:24] rule, [23:20] field index
+   * - DW4
+     - data of a write
+
+Trigger
+-------
+
+Each bit of ``trig[15:0]`` is high for one cycle for a flit, in the flit's trigger cycle, which is
+24 cycles after the RX beat two after the flit's start beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 0 to 11
+     - a TLP of the flit hit a rule whose trigger is enabled with this trigger bit (a rule's
+       trigger bit 12 to 15 selects nothing)
+   * - 12
+     - a header that spans into the next flit was passed unmatched
+   * - 13
+     - a configuration message was refused or ignored
+   * - 14
+     - the flit failed (uncorrectable FEC or CRC) while locked
+   * - 15
+     - the flit is a replay
 
 Reset
 -----
@@ -101,8 +176,11 @@ Reset
 partition's ``rst_n`` pin (the top's own logic has an equal one). The logic is held in reset at every
 rising edge at which the last of these registers holds 0, so reset takes hold at the third edge after
 ``rst_n`` falls and the first RX beat taken is the one sampled at the 5th rising edge after ``rst_n``
-rises. The minimum assertion is 4 cycles of ``clk``. With ``test_mode`` = 1 the synchronizer is
-bypassed and each partition holds its reset inactive.
+rises. The minimum assertion is 4 cycles of ``clk``. Because the synchronizer clears at once, the
+fall of ``rst_n`` reaches the last register in two edges and its rise in four, so an assertion of
+``n`` cycles holds the logic in reset at ``n + 2`` rising edges, and the minimum, one cycle for
+each of the four registers, gives six. With ``test_mode`` = 1 the synchronizer is bypassed and each
+partition holds its reset inactive.
 
 Reset clears, at every level together, the pipelines' valid bits, lock, the tracker, the live and
 replay carries, the skipped range, the expected number and the window depth, and both rule

@@ -172,35 +172,8 @@ Rules and actions
 
 The rule table holds ``RULES`` rules in two versions. The RTL is built with ``RULES`` = 4, the value
 chosen by trial synthesis (run S1). The accepted range is 4 to 16, and the throughput does not
-depend on the count. Each rule has:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Field
-     - Index
-     - Bits
-     - Meaning
-   * - match value
-     - 0 to 3
-     - 32 each
-     - expected header DW0 to DW3
-   * - match mask
-     - 4 to 7
-     - 32 each
-     - 1 where the header bit is compared
-   * - control
-     - 8
-     - [0] valid, [2:1] action, [6:3] target, [7] trigger enable, [11:8] trigger bit
-     - action 0: none, 1: replace, 2: null, 3: none
-   * - replace value
-     - 9
-     - 32
-     - kept in every slice
-   * - replace mask
-     - 10
-     - 32
-     - kept in every slice
+depend on the count. The rule fields and their indexes are listed in the interface document
+(Interface, Rule table).
 
 A non-NOP TLP **hits** rule ``r`` when rule ``r`` is valid and ``(hdr xor value) and mask`` is zero
 over the 128 bits of its header DW0 to DW3, where the header DWs are the four DWs of the DW stream
@@ -234,23 +207,8 @@ Configuration
 -------------
 
 Configuration arrives as vendor-defined messages (VDMs) among the TLPs. A configuration message is
-a TLP of exactly 5 DWs that lies wholly in one flit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - DW
-     - Content
-   * - DW0
-     - Type 74 (hexadecimal), Length 1
-   * - DW1
-     - bits [7:0] are 7F (hexadecimal)
-   * - DW2
-     - 4A414D31 (hexadecimal)
-   * - DW3
-     - [31:28] operation (1 write, 2 commit), [27:24] rule, [23:20] field index
-   * - DW4
-     - data of a write
+a TLP of exactly 5 DWs that lies wholly in one flit, in the format given in the interface document
+(Interface, Configuration messages).
 
 A message is applied only in a good flit while the tracker is framed, and only if the flit is new
 or is a replay whose record shows no earlier processing. The first two messages of a flit, in DW
@@ -369,28 +327,11 @@ and leaves ``E``, ``W``, the skipped range and both carries as they are.
 Trigger
 -------
 
+The trigger bits are listed in the interface document (Interface, Trigger).
+
 Bit 15 marks good replays only. A flit that fails during a replay raises bit 14 alone. A replay with
 a valid record repeats bits 0 to 11, the logged spanning hit included, and never raises 12 or 13.
 The write lockout counts new flits, one for each, whatever the jump of ``E``. Writes are refused
 in the 511 new flits after the commit flit and accepted from the 512th. A replay
 processed live uses the active version. A replace counts as a rewrite even when the value is
 unchanged.
-
-Each bit of ``trig[15:0]`` is high for one cycle for a flit, in the flit's trigger cycle.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bit
-     - Event
-   * - 0 to 11
-     - a TLP of the flit hit a rule whose trigger is enabled with this trigger bit (a rule's
-       trigger bit 12 to 15 selects nothing)
-   * - 12
-     - a header that spans into the next flit was passed unmatched
-   * - 13
-     - a configuration message was refused or ignored
-   * - 14
-     - the flit failed (uncorrectable FEC or CRC) while locked
-   * - 15
-     - the flit is a replay
