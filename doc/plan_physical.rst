@@ -236,6 +236,30 @@ The margin of 145 ps under the insertion limit covers the outer slices, which si
 clock entry. Port registers must lie within 30 ps of their partition's mean clock arrival, because
 the port budgets count from that mean.
 
+Clock gating
+------------
+
+Every clock gate is the wrapper ``jam_clock_gate`` around one ``ICGx1_ASAP7_75t_R`` cell. Its test
+enable (``SE``) is ``scan_en`` at every level, so every gate is open while ``scan_en`` is 1 and the
+flops behind it shift with the rest of their chain.
+
+Each pipeline stage has a gate of its own, enabled by the stage's load. In the slice the stage
+registers are ``jam_slice_stage`` instances, which hold data only and have no reset. In the match
+each of the stages 10 to 19 has a gate on its valid, and three more gates (``u_lane_gate``,
+``u_compare_gate`` and ``u_output_gate``) serve registers that take two cycles of a flit and are
+enabled by the valids of both cycles. The output gate is also open in reset. The top gates the
+registers that capture each slice's partials and the stages of its combine and decode logic in the
+same way, each on its valid.
+
+The rule table has one gate per version, in the match (``u_rules.u_gate_0`` and ``u_gate_1``) and
+in each slice's replace table. A version's gate opens for a write to that version and in reset, so
+that reset can clear both versions.
+
+A slice thus has 50 gates, 48 on its stages and 2 on the versions, and the match 15 (Outlines). A
+gate is clocked ahead of its registers by the depth of its subtree, and its enable path loses that
+time. In the match's hand-built tree the gates were clocked at 65.0 ps against 268.6 ps at their
+flops (run C3).
+
 Port budgets
 ------------
 

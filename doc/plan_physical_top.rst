@@ -172,6 +172,71 @@ the PCS lane order from west to east.
      - M4
      - evenly spread, 2 um clear of the corners, ``scan_in[i]`` beside ``scan_out[i]``
 
+Port budgets
+------------
+
+The top's constraints count every port's delay from the mean clock arrival at the top's own
+registers (``at_mean_arrival``). Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output
+carries 10 fF, in both modes. The clock has a period of 1,000 ps in ``func`` and 10,000 ps in
+``shift``, with 30 ps of setup and 10 ps of hold uncertainty and a derate of 5%. The RX, TX and
+trigger budgets of ``func`` are also the limits of the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Pins
+     - ``func`` (max, min)
+     - ``shift`` (max, min)
+   * - ``rx{g}_*``
+     - south
+     - 1,048
+     - input 400, 0 ps
+     - input 400, 0 ps
+   * - ``clk``
+     - south
+     - 1
+     - clock
+     - clock
+   * - ``tx{g}_*``
+     - north
+     - 1,048
+     - output 400, 0 ps
+     - output 400, 0 ps
+   * - ``trig[15:0]``
+     - east
+     - 16
+     - output 550, 0 ps
+     - output 550, 0 ps
+   * - ``rst_n``
+     - west
+     - 1
+     - input 0, 0 ps, at most 1,000 ps to the synchronizer's clear pins, hold not checked
+     - as in ``func``, and through the bypass to the reset pipeline register
+   * - ``scan_en``
+     - west
+     - 1
+     - held at 0
+     - held at 1
+   * - ``test_mode``
+     - west
+     - 1
+     - held at 0
+     - held at 1
+   * - ``scan_in[43:0]``
+     - west
+     - 44
+     - held at 0
+     - input 4,000, 0 ps
+   * - ``scan_out[43:0]``
+     - west
+     - 44
+     - output 200, 0 ps
+     - output 4,000, 0 ps
+
+The south edge has 1,049 pins, the north 1,048, the east 16 and the west 91.
+
 Scan
 ----
 
