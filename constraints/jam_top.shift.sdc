@@ -11,6 +11,7 @@ set_timing_derate -late 1.05
 
 # Mode
 # Hold scan shift on, so that every flop takes its scan input.
+# Unlike the partitions, the top thus never times scan_en's change between shift and capture, an open weakness.
 set_case_analysis 1 [get_ports scan_en]
 # Hold the reset bypass on, as the tester does for the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
