@@ -5,6 +5,8 @@ Every run below was made on this machine with the flow in this repository, on 2 
 threads, which each record names. Placement figures are at the slow corner (SS) with 5% derate and 30 ps
 uncertainty and ideal clocks, so hold is not meaningful there. Later stages have propagated clocks,
 and routed figures are from extracted parasitics. The DRC column counts the router's markers.
+``runs/signoff.csv`` holds the figures that sign-off's ``record`` check compares a run with, and is
+written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,9 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 
 The picture is the routed top level (run P12), drawn by `scripts/layout_picture.py` from
 `build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. No
-level has a clean routed layout yet. The placed top of run P4 is in `doc/images/top_placed.png`.
+level has a clean routed layout yet. The placed top of run P3 in `doc/images/top_placed.png` was
+drawn by the same script from `build/jam_top/placed.odb`, with the folder of the partitions'
+abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
 
 In the sixth pass the top's trigger registers took their reset from register copies beside them,
 an RTL change after the freeze, and the top was built again from synthesis (P12). The slice's ECO
