@@ -371,8 +371,10 @@ the check failed, in agreement with the flow's own report (``cts_hold_buffers.tx
 What is not checked
 -------------------
 
-- The flat timing and clock table have not yet been run on routed views, so neither has been seen
-  to pass. Routed views of the top and the match are the next input for both.
+- Flat timing and the clock table have been run on the routed sign-off views of runs S3, E2 and
+  P10, of S4, E2 and P11, and of S5, E3 and P12 (Top-level clock trunk and routing), and missed on
+  each, so neither has yet been seen to pass. Their figures on S5, E3 and P12 stand in the pending
+  rows ``flat-timing`` and ``clock-table``.
 - Flat timing reads the SRAMs' typical views at both corners with a 10% derate, so its figures on
   SRAM paths are estimates.
 - On earlier trial views OpenSTA left 16 pins without parasitics after reading the partitions'
