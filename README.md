@@ -21,14 +21,14 @@ stage was rewritten and repaired S4's setup by threshold swaps (S5), and the mat
 was routed, streamed and signed off (E3). The trigger path now closes, but the FEC decoder's
 crossings of the match still miss setup by 171 ps, and P12's routing is dirtier than P11's, with
 its east match channel at 79%. The match still cannot be routed. `signoff`'s `lvs` on the top
-cannot run in this machine's memory, with signoff 1.6d as before; the own wiring trace
+cannot run in this machine's memory, with signoff 1.6d as before. The own wiring trace
 `top_trace` stands in and finds the router's shorts. Nothing is signed off.
 
 In the seventh pass the match's datapath was placed in columns by DW bit, its compare reduced by
 groups of four columns (an RTL change after the freeze), and its SRAM pairs moved next to the port
 registers at the west and east edges. Its global-routing overflow fell from 94,977 to 15,088 (M5a)
 and its placed setup from -51.0 ps to -39.3 ps, but the detailed router did not converge on those
-routes; signed off after one pass (E4), it misses setup by 744 ps against E3's 860 ps but has more
+routes. Signed off after one pass (E4), it misses setup by 744 ps against E3's 860 ps but has more
 router-rule violations, so E3 still stands for the match. The FEC decoder copied into both match channels (F1)
 closed the top's crossings at placement but did not fit the channels, and was not adopted.
 
@@ -41,7 +41,7 @@ the slice sees them change no earlier (Physical design, Port budgets). On S7's g
 slice's hold is +8.3 ps at SS and -9.3 ps at FF, against -49.9 ps and -41.5 ps in S6, while RX
 paths miss setup by 59.5 ps. S7's detailed routing converged as slowly as S6's (918 violations after 22
 passes, stopped), because the densest 10 um bins of the slice, at the RX edge and near the north
-corners, hold 88 to 91% cells, 100 to 185 of them hold delay cells; capping those bins during
+corners, hold 88 to 91% cells, 100 to 185 of them hold delay cells. Capping those bins during
 placement (S8) only moved the crowding, and pulling the RX registers to their pins (S9) left the
 five delay cells of the RX inputs' 100 ps hold budget in front of them. S5 still stands for the slice.
 
@@ -112,7 +112,7 @@ What is open (each item with its figure stands in `signoff/pending`):
   setup by 860 ps and hold by 137 ps on the congested wires, with 1,188 lvs shorts. With the
   datapath in columns and the SRAM pairs at the edges, global routing leaves 15,088 overflow (M5a),
   mostly around the SRAM pairs, which block M2 to M4 over 42 of the 97.2 um height, and in the
-  middle columns; the first detailed pass on those routes left 358,252 violations and the second
+  middle columns. The first detailed pass on those routes left 358,252 violations and the second
   was not converging (Back end of the match, Datapath columns).
 - The slice (S5) misses hold by 29 ps at SS on its `fix_*` inputs, timed again under the 30 ps
   minimum input delay that the crossings into the slice now have (59 ps with a minimum of 0, which
@@ -133,10 +133,10 @@ What is open (each item with its figure stands in `signoff/pending`):
 - The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
   with signoff 1.6d). The own check `top_trace` traces the top's wiring in its GDS instead and
   finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
-  reads each slice as its Liberty view and cannot see the buffer at each slice pin; the own check
+  reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
   `port_buffers` stands in.
 - Flat timing of the whole block (S5, E3, P12) misses setup by 860 ps and hold by 137 ps at FF,
-  the worst endpoints all inside the match; its clock table puts the latest register at 669.6 ps
+  the worst endpoints all inside the match. Its clock table puts the latest register at 669.6 ps
   with 211.1 ps of skew. The scan shift of the whole block passes: 44 chains, 48,773 flops
   (S5, E3, P12).
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
