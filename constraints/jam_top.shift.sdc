@@ -11,6 +11,7 @@ set_timing_derate -late 1.05
 
 # Mode
 # Hold scan shift on, so that every flop takes its scan input.
+# Unlike the partitions, the top thus never times scan_en's change between shift and capture, an open weakness.
 set_case_analysis 1 [get_ports scan_en]
 # Hold the reset bypass on, as the tester does for the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
@@ -50,5 +51,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # Bound the asynchronous rst_n to one functional period at the synchronizer's clear pins and, through
 # the bypass, at the reset pipeline register, as in functional mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# Drop the hold check of rst_n, which has no clock to hold against.
+# Drop the hold check of rst_n. With test_mode at 1 the synchronizer's bypass makes rst_n a core_clk
+# input of the reset pipeline register, so this relies on the tester holding rst_n steady while the
+# clock runs, which no proof or bench assertion covers yet (pending row top-shift-reset-hold).
 set_false_path -hold -from [get_ports rst_n]

@@ -9,10 +9,11 @@ routes on M1 to M7 and places the slices and the match with channels between the
 Outlines
 --------
 
-The outlines are set by trial synthesis at the slow corner (SS, LVT) with ``RULES`` = 8. The counts
-in the table are those of the synthesized netlist. Scan adds 0.073 um2 for each flop, the area step
-from ``DFFHQNx1`` to ``SDFHx1``. Utilization is the area of standard cells (scan flops in, taps out)
-and SRAMs over the core, at placement.
+The outlines are set by trial synthesis at the slow corner (SS, LVT) with ``RULES`` = 4. The counts
+in the table are those of the synthesized netlist. The match's 70,828 cells are those of run S1. The
+slice's 43,821 differ from S1's 43,870 and come from a synthesis that the run table does not list.
+Scan adds 0.073 um2 for each flop, the area step from ``DFFHQNx1`` to ``SDFHx1``. Utilization is
+the area of standard cells (scan flops in, taps out) and SRAMs over the core, at placement.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +69,8 @@ Both partitions are larger than planned (25,000 and 20,000 cells). At these outl
 beside the match and 10 um outer channels.
 
 The match's RTL was changed after the freeze to cut its cells and wires (run S2). It now synthesizes
-to 60,145 cells (10,292 um2 at synthesis), so its frozen outline is filled to 51.6% at placement,
-below the 54% that it was sized for.
+to 60,145 cells (10,292 um2 at synthesis), so its frozen outline is filled to 51.6% at placement
+(run P2h), below the 54% that it was sized for.
 
 The outlines are frozen with the RTL at these sizes. Coordinates are in um, with the origin at the
 lower left corner of each die.
@@ -90,9 +91,9 @@ lower left corner of each die.
      - (0, 0) to (931.338, 97.2)
      - (0, 0) to (931.338, 97.2), with the first and last rows removed
 
-The strip is about 9.6 times as long as high, against about six in the requirements. Meeting that
-ratio would need partitions about 25% taller and narrower, which the frozen floorplan does not
-have, so the ratio stands as an open item.
+The strip is about 9.6 times as long as high, against the specification's ratio of about six.
+Meeting that ratio would need partitions about 25% taller and narrower, which the frozen floorplan
+does not have, so the ratio stands as an open item.
 
 Pins
 ----
@@ -160,9 +161,9 @@ MY in the east).
 
 A pair blocks M2 to M4 over 42 of the 97.2 um height. At a third and two thirds of the width the
 pairs stood in the match's dense middle, and the horizontal wires of the northern half could not
-pass them (run M2 in ``runs/back_end_match.rst``). Turned (R90), a bank would block only 10.4 um,
-but its M4 pins then lie along its south edge under its own M4 obstruction, and the router finds
-no access to them (run M3).
+pass them (run M2, Back end of the match, Datapath columns). Turned (R90), a bank would block only
+10.4 um, but its M4 pins then lie along its south edge under its own M4 obstruction, and the router
+finds no access to them (run M3).
 
 Rows are cut 2 um around every SRAM (the halo), so no standard cell lies within 2 um of one. SRAMs
 stand 2.16 um apart in y from the rows' origin, which puts their M4 pins on the M4 tracks.
@@ -200,7 +201,7 @@ slice's SRAMs take 10 mW and the match's 6 mW.
 
 The drop was estimated on the placed slice at the typical corner, fed over the whole length of the
 M5 straps, with 20% activity on every net and the SRAMs' Liberty power (5.5 mW each, more than the
-2.5 mW of the requirements). The slice then draws 48 mW. At a strap pitch of 5.4 um the worst drop
+specification's 2.5 mW). The slice then draws 48 mW. At a strap pitch of 5.4 um the worst drop
 was 1.21% on VDD and 2.01% on VSS, at rail ends beyond the last strap. At 2.7 um it is 0.65% on VDD
 and 1.18% on VSS, the VSS figure at one rail segment beside the halo of the easternmost SRAM. These
 are estimates, and the drop is judged at sign-off with the partition's pins as the feed points.
@@ -234,6 +235,30 @@ which covers the SRAMs' 50 ps hold time against flops launching at the mean arri
 The margin of 145 ps under the insertion limit covers the outer slices, which sit furthest from the
 clock entry. Port registers must lie within 30 ps of their partition's mean clock arrival, because
 the port budgets count from that mean.
+
+Clock gating
+------------
+
+Every clock gate is the wrapper ``jam_clock_gate`` around one ``ICGx1_ASAP7_75t_R`` cell. Its test
+enable (``SE``) is ``scan_en`` at every level, so every gate is open while ``scan_en`` is 1 and the
+flops behind it shift with the rest of their chain.
+
+Each pipeline stage has a gate of its own, enabled by the stage's load. In the slice the stage
+registers are ``jam_slice_stage`` instances, which hold data only and have no reset. In the match
+each of the stages 10 to 19 has a gate on its valid, and three more gates (``u_lane_gate``,
+``u_compare_gate`` and ``u_output_gate``) serve registers that take two cycles of a flit and are
+enabled by the valids of both cycles. The output gate is also open in reset. The top gates the
+registers that capture each slice's partials and the stages of its combine and decode logic in the
+same way, each on its valid.
+
+The rule table has one gate per version, in the match (``u_rules.u_gate_0`` and ``u_gate_1``) and
+in each slice's replace table. A version's gate opens for a write to that version and in reset, so
+that reset can clear both versions.
+
+A slice thus has 50 gates, 48 on its stages and 2 on the versions, and the match 15 (Outlines). A
+gate is clocked ahead of its registers by the depth of its subtree, and its enable path loses that
+time. In the match's hand-built tree the gates were clocked at 65.0 ps against 268.6 ps at their
+flops (run C3).
 
 Port budgets
 ------------
@@ -360,6 +385,18 @@ stage inverts the shifted bit. The order of every chain is written to
      - 8
      - 1,894 to 1,895
 
+The flop counts are those of the trial synthesis (Outlines). On the final netlist of run R2b the
+slice's 8 chains shifted 8,167 flops with the lengths and order of the chain file, and the match's
+8 chains of run E2 shifted 15,119 flops.
+
+The partitions' shift constraints time ``scan_en`` from their pins, but the top's shift constraints
+hold it at 1 by case analysis, and its functional constraints hold it at 0. The path from the top's
+``scan_en`` port to the partitions' pins and to the top's own scan flops and clock gates is
+therefore timed in neither mode, at the top's sign-off or by flat timing, which reads the top's
+constraints. No reason for holding it at the top is known, and this stays an open weakness. The
+change of ``scan_en`` between shift and capture is checked only inside each partition, where the
+slice misses hold on it by 108.4 ps (run S5).
+
 Flow
 ----
 
@@ -412,8 +449,9 @@ typical-only view and are estimates.
      - 0.4%
      - 3.2%
 
-The match is placed for wire length and repaired afterwards, because timing-driven global placement
-took over an hour a pass at its size. Its figures are those of run P2h, with the RTL changed after
-the freeze. Its worst path runs from the input port ``hdr0_valid`` into ``west_any``, then come the
-compare lanes and the action ports at about -21 ps. Its clock tree and global routing are given
-with runs C3, R3, C4 and R4 in the run records.
+The slice's figures are those of run P1. The match is placed for wire length and repaired
+afterwards, because timing-driven global placement took over an hour a pass at its size. Its
+figures are those of run P2h, with the RTL changed after the freeze. Its worst path runs from the
+input port ``hdr0_valid`` into ``west_any``, then come the compare lanes and the action ports at
+about -21 ps. Its clock tree and global routing are given with runs C3, R3, C4 and R4 in the run
+records.

@@ -11,7 +11,9 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 
 The picture is the routed top level (run P12), drawn by `scripts/layout_picture.py` from
 `build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. No
-level has a clean routed layout yet. The placed top of run P4 is in `doc/images/top_placed.png`.
+level has a clean routed layout yet. The placed top of run P3 in `doc/images/top_placed.png` was
+drawn by the same script from `build/jam_top/placed.odb`, with the folder of the partitions'
+abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
 
 In the sixth pass the top's trigger registers took their reset from register copies beside them,
 an RTL change after the freeze, and the top was built again from synthesis (P12). The slice's ECO
@@ -19,14 +21,14 @@ stage was rewritten and repaired S4's setup by threshold swaps (S5), and the mat
 was routed, streamed and signed off (E3). The trigger path now closes, but the FEC decoder's
 crossings of the match still miss setup by 171 ps, and P12's routing is dirtier than P11's, with
 its east match channel at 79%. The match still cannot be routed. `signoff`'s `lvs` on the top
-cannot run in this machine's memory, with signoff 1.6d as before; the own wiring trace
+cannot run in this machine's memory, with signoff 1.6d as before. The own wiring trace
 `top_trace` stands in and finds the router's shorts. Nothing is signed off.
 
 In the seventh pass the match's datapath was placed in columns by DW bit, its compare reduced by
 groups of four columns (an RTL change after the freeze), and its SRAM pairs moved next to the port
 registers at the west and east edges. Its global-routing overflow fell from 94,977 to 15,088 (M5a)
 and its placed setup from -51.0 ps to -39.3 ps, but the detailed router did not converge on those
-routes; signed off after one pass (E4), it misses setup by 744 ps against E3's 860 ps but has more
+routes. Signed off after one pass (E4), it misses setup by 744 ps against E3's 860 ps but has more
 router-rule violations, so E3 still stands for the match. The FEC decoder copied into both match channels (F1)
 closed the top's crossings at placement but did not fit the channels, and was not adopted.
 
@@ -39,13 +41,13 @@ the slice sees them change no earlier (Physical design, Port budgets). On S7's g
 slice's hold is +8.3 ps at SS and -9.3 ps at FF, against -49.9 ps and -41.5 ps in S6, while RX
 paths miss setup by 59.5 ps. S7's detailed routing converged as slowly as S6's (918 violations after 22
 passes, stopped), because the densest 10 um bins of the slice, at the RX edge and near the north
-corners, hold 88 to 91% cells, 100 to 185 of them hold delay cells; capping those bins during
+corners, hold 88 to 91% cells, 100 to 185 of them hold delay cells. Capping those bins during
 placement (S8) only moved the crowding, and pulling the RX registers to their pins (S9) left the
 five delay cells of the RX inputs' 100 ps hold budget in front of them. S5 still stands for the slice.
 
 ## Targets and measured results
 
-Figures come from the runs listed in `runs/runs.rst`, whose ids are given in brackets. Those of S5,
+Figures come from the runs in the run table (Runs), whose ids are given in brackets. Those of S5,
 E3 and P12 are from `signoff run` on the final databases, with extracted parasitics. Timing is
 at the slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs
 have typical views only, and the top's tree figures are the flow's estimates from the partitions'
@@ -55,18 +57,20 @@ views.
 |---|---|---|---|
 | Setup at SS, 1.0 GHz | WNS 0 | slice -0.7 ps, one endpoint, and -40.5 ps on outputs [S5]; match -860.3 ps on congested routes [E3]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1] (-170.6 ps before [P12]) | open |
 | Hold at SS and FF | 0 | slice -29.0 ps (SS), -19.3 ps (FF) on its `fix_*` inputs under their 30 ps minimum input delay (S5 timed again; -59.0 ps and -49.3 ps with a minimum of 0), -108.4 ps in shift on `scan_en` [S5], +8.3 ps (SS) and -9.3 ps (FF) on global routes [S7]; match -115.2 ps (SS), -136.7 ps (FF) [E3]; top -18.7 ps (SS), -56.2 ps (FF) [T1] | open |
+| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold -108.4 ps (SS) and -87.0 ps (FF) on `scan_en` [S5]; top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1]; whole block by flat timing, setup +111.5 ps, hold -0.8 ps (SS) and -77.9 ps (FF) [S5, E3, P12] | open |
+| Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S5, E3, P12] | met |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, by the own clock table on sign-off parasitics [S5, E3, P12]; 670.6 ps by the top's finish on the slices' views [P12] (590.4 ps in P11) | open |
 | Skew within a partition | 80 ps | slice 146.5 ps by the own clock table, port skew and clock slew passing `signoff` [S5]; match 192.4 ps on congested routes, port skew failing [E3] | open |
 | Skew across the hierarchy | 100 ps | 211.1 ps at SS, 215.8 ps at FF by the own clock table [S5, E3, P12]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12] | open |
 | Hold buffers | 8% a partition, 10% the block | slice 6.81% [S5]; match 3.99% [E3]; block 6.00% [P12] | met |
 | SLVT cells per level | 35% | slice 3.7% [S5]; match 6.6% [E3]; top 4.7% [T1] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice 0.82% on VSS [S5]; match 0.52% [E3]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12] | open |
-| Utilization | 52% slice, 54% match | slice 52.3% placed, 60.1% final [S4]; match 53.2% placed, 57.6% after its tree [M5a] | open |
-| Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um (own floorplan check on the placed top) | met |
+| Utilization at placement | 52% slice, 54% match | slice 52.3% [S4]; match 51.6% with E3's RTL [P2h] and 53.2% with the datapath columns [M5a]; the own floorplan check passes on S5 and E3 [P12] (final, as a note: slice 60.1% [S4], match 57.6% after its tree [M5a]) | met |
+| Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,461 final [S4, S5] | over ceiling after routing |
-| Cells, match | 20,000 planned, 40,000 ceiling | 64,934 at synthesis with the compare's column groups, `RULES` = 4 [M2]; 60,145 before them and 55,106 counted by the size check against 60,000 [S2, E3]; 69,656 before the first RTL change [P2e] | over ceiling |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,461 final [S4, S5] | over plan, `signoff`'s size check passes [S5] |
+| Cells, match | 20,000 planned, 40,000 ceiling | 64,934 at synthesis with the compare's column groups, `RULES` = 4 [M2]; 60,145 before them and 55,106 counted by the size check against 60,000 [S2, E3]; 69,656 before the first RTL change [P2e] | over plan, `signoff`'s size check passes [E3] |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,498 at synthesis [P12] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b]; every level passes [B3, S5, E3, P12] | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B5] | met |
@@ -74,16 +78,23 @@ views.
 ## Status
 
 What is closed:
-- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table
-  (`doc/design_review.rst`). The replay rules hold the seven changes that the Murphi model found
+- The specification (Douro-JAM specification), the interface (Interface) and the review table
+  (Design review). The replay rules hold the seven changes that the Murphi model found
   (M1 to M7), in the specification, the RTL, the reference model and the bench, whose
   `replay_rules` run checks each case.
 - The RTL of every level, the Python reference model (`model/`), the self-checking testbench
   (`tb/`) with twelve runs generated by the model, and the four-state reset check. Every run passes
   at RTL from zero, all-ones and random starts.
 - The partition back end as make stages (clock tree, global and detailed routing, ECO, fill, GDS,
-  hand-off views), the top's stages through routing, extraction and GDS, `make signoff`, and the project's own checks
-  (`doc/signoff_scripts.rst`), each seen to fail on a bad input.
+  hand-off views), the top's stages through routing, extraction and GDS, `make signoff`, and the
+  project's own checks (Own sign-off checks). Scan shift, hold buffers, SLVT share, floorplan
+  figures and static inputs were each seen to fail on a damaged copy of their input (Own sign-off
+  checks, Bad inputs). The first four pass on the same views undamaged, and static inputs passes on
+  the top's RTL. Flat timing and the clock table failed on their damaged copies too, but they also
+  fail undamaged, so those runs do not yet show that a fault is caught. The four-state reset check
+  has no bad-input run. `make own-checks-faults` also damages the inputs of port buffers and of the
+  top wiring trace, but no verdict of either is recorded. The floorplan and scan check that CI runs
+  on the placed slice has no recorded bad-input run.
 - The top's clock: its trunk puts the partitions' pins within 16 ps of each other after the tree
   (P11) and `signoff`'s clock and port-skew checks pass at the top and in the slice (P12, S5). The
   top's finish times the SPEF that it writes and reports sign-off's slack.
@@ -101,8 +112,8 @@ What is open (each item with its figure stands in `signoff/pending`):
   setup by 860 ps and hold by 137 ps on the congested wires, with 1,188 lvs shorts. With the
   datapath in columns and the SRAM pairs at the edges, global routing leaves 15,088 overflow (M5a),
   mostly around the SRAM pairs, which block M2 to M4 over 42 of the 97.2 um height, and in the
-  middle columns; the first detailed pass on those routes left 358,252 violations and the second
-  was not converging (`runs/back_end_match.rst`, Datapath columns).
+  middle columns. The first detailed pass on those routes left 358,252 violations and the second
+  was not converging (Back end of the match, Datapath columns).
 - The slice (S5) misses hold by 29 ps at SS on its `fix_*` inputs, timed again under the 30 ps
   minimum input delay that the crossings into the slice now have (59 ps with a minimum of 0, which
   no delay cell closed against their 78 ps of setup), and by 108 ps in shift on `scan_en`, with
@@ -122,11 +133,12 @@ What is open (each item with its figure stands in `signoff/pending`):
 - The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
   with signoff 1.6d). The own check `top_trace` traces the top's wiring in its GDS instead and
   finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
-  reads each slice as its Liberty view and cannot see the buffer at each slice pin; the own check
+  reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
   `port_buffers` stands in.
 - Flat timing of the whole block (S5, E3, P12) misses setup by 860 ps and hold by 137 ps at FF,
-  the worst endpoints all inside the match; its clock table puts the latest register at 669.6 ps
-  with 211.1 ps of skew. The scan shift of the whole block passes: 44 chains, 48,773 flops.
+  the worst endpoints all inside the match. Its clock table puts the latest register at 669.6 ps
+  with 211.1 ps of skew. The scan shift of the whole block passes: 44 chains, 48,773 flops
+  (S5, E3, P12).
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
@@ -147,10 +159,10 @@ outlines are frozen with it (Physical design, Outlines, in the specification):
 | `jam_top` | 931.338 by 97.2 | the whole die, first and last rows removed |
 
 Three RTL changes were made after the freeze, each with its report: the match's cell and wire cuts
-for routing (run R3's congestion, `runs/match_rtl_change.rst`), the trigger pipeline's reset
-copies (run P11's setup report, `runs/top_backend.rst`, Seventh pass), and the match compare's
-reduction by groups of four DW bits for its datapath columns (R4's and M1's wire spans,
-`runs/back_end_match.rst`, Datapath columns).
+for routing (run R3's congestion, RTL change of the match for routing), the trigger pipeline's
+reset copies (run P11's setup report, Top-level clock trunk and routing, Seventh pass), and the
+match compare's reduction by groups of four DW bits for its datapath columns (R4's and M1's wire
+spans, Back end of the match, Datapath columns).
 
 ## Tools
 
