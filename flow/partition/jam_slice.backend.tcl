@@ -76,15 +76,20 @@ set hold_cell_padding 1
 set tree_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 
+# Hold repair after the tree, on placement estimates, or only on the global routes
+# Repaired on placement estimates, before the leaves had their global routes, S13 took 4,316 delay
+# cells at the tree and ended with 6.35% of the cell area in them, hold -2.0 ps at FF on the global
+# routes. Repaired there only, S14 took 5,196 smaller ones, 4.86% of the area, and met hold at
+# both corners. In S7, 466 of the 715 register pins fed straight by a delay cell held more than
+# 20 ps of hold slack at the end.
+set tree_hold_repair 0
+
 # Rounds of hold repair, and the worst endpoints left out after each
 set hold_rounds 6
 set hold_round_endpoints 10
 
 # Clock trim passes on the global routes
-# None: in runs S10 and S11 the trim widened the flops' spread on the global routes from 84 to 149
-# and from 123 to 229 ps, since it detoured upper tree nets whose pins it moved, and with a full
-# route after each pass (S14) the spread came back to 84 ps after four passes, no narrower.
-set groute_trim_passes 0
+set groute_trim_passes 4
 
 # Repair margins on the global routes, slew and capacitance in percent, setup in ps
 # The hdr_* outputs missed setup by 40.5 ps at sign-off (run S5) after repair at 0 ps here.

@@ -71,8 +71,13 @@ allow_slvt
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-# Repair hold at both corners, the shift paths too
-repair_hold_with_shift $hold_margin $hold_buffer_percent $tree_delay_cells
+# Repair hold at both corners, the shift paths too, where the level asks for it here
+# The slice leaves hold to the global routes, after the clock's last trim (tree_hold_repair).
+if {$tree_hold_repair} {
+  repair_hold_with_shift $hold_margin $hold_buffer_percent $tree_delay_cells
+} else {
+  puts "clock: hold left to the repair on the global routes"
+}
 
 # Legalize the repairs
 global_connect

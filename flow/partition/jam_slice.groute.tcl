@@ -37,18 +37,18 @@ if {$step eq "route"} {
   # Trim the clock again on the global routes, down to each leaf buffer
   # Placement estimates put S4's routed leaves up to 96 ps off (17.6 ps rms), worst in the gated
   # trees of the delay line and the rewrite tables, and its global routes within 24 ps (5.5 ps
-  # rms). The plan is made on clean parasitics and carried out inside the incremental route, so
-  # that the global router routes every net that it changes.
+  # rms). Each pass routes the whole slice again. The incremental route detoured the upper tree
+  # nets whose pins a trim had moved: in run S10 the root net's wire to one branch buffer went from
+  # 70.9 to 127.0 ps, and 6,230 of 8,167 flops came more than 30 ps later.
   set clock_target [mean_register_arrival]
   set leads [port_group_leads $port_clock_patterns $port_clock_lead]
   puts [format "clock: target %.1f ps on global routes" $clock_target]
   for {set pass 0} {$pass < $groute_trim_passes} {incr pass} {
     set plan [plan_clock_trim [leaf_groups] $clock_target $leads $macro_clock_lead $cluster_tolerance $delay_step]
     if {![llength $plan]} break
-    global_route -start_incremental
     apply_clock_trim $plan $delay_buffer $clock_raise_reach
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/route_congestion_trim.rpt
+    global_route -congestion_report_file $report_dir/route_congestion_trim.rpt -congestion_iterations 50
     estimate_parasitics -global_routing
     report_flop_spread "trim pass $pass"
   }
