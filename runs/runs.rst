@@ -593,6 +593,56 @@ written by ``signoff run --record``.
      -
      -
      - S4's placement with the RX port registers pulled to their pins (settings copy, not adopted); five delay cells now stand in front of the worst RX register
+   * - S10
+     - slice
+     - global routing
+     - -22.3 (global route)
+     -
+     - +7.2 (SS), -31.8 (FF), global route
+     - 0
+     -
+     -
+     - S4's placement, RX held from 50 ps before the mean, hold left to the global routes, trims on incremental routes (flops' spread 83.5 to 149.3 ps); delay cells 5.19%
+   * - S11
+     - slice
+     - global routing
+     - -5.6 (global route)
+     -
+     - +3.1 (SS), -43.1 (FF), global route
+     - 0
+     -
+     -
+     - S10 with hold repaired after the tree as well (spread 123.3 to 229.3 ps after the trims); delay cells 7.37%
+   * - S12
+     - slice
+     - global routing, stopped in its repair step
+     - -60.6 (global route, before repair)
+     -
+     - -126.8 (SS), -117.9 (FF), before repair
+     - 0
+     -
+     -
+     - S10 without trims; the stage's script was edited on disk while the run read it; not repeated
+   * - S13
+     - slice
+     - global routing (detailed routing stopped after 12 minutes)
+     - -5.0 (global route)
+     - -0.01
+     - +5.6 (SS), -2.0 (FF), global route
+     - 0
+     -
+     -
+     - S11 without trims (spread 123.3 ps); delay cells 6.35%; ten 10 um bins over 80% cells
+   * - S14
+     - slice
+     - global routing, then detailed routing
+     - -21.0 (global route)
+     - -0.26
+     - +13.8 (SS), +4.8 (FF), global route
+     - 0
+     -
+     -
+     - S10 with a full global route after each trim (spread 83.5 to 84.3 ps); hold met at both corners on the global routes; delay cells 4.86%; seven bins over 80%
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
