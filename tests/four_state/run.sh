@@ -24,9 +24,11 @@ work=$(mktemp -d "$TMPDIR/four_state.XXXXXX") || fail "cannot make a work folder
 trap 'rm -rf "$work"' EXIT
 
 # List the RTL, include folders and defines
-if [ -f designs/jam_top.json ]; then
-  echo "four_state: RTL list from designs/jam_top.json"
-  python3 - designs/jam_top.json > "$work/args" 2> "$work/json.log" <<'EOF' || fail "designs/jam_top.json: $(tail -n 1 "$work/json.log")"
+design=${FOUR_STATE_DESIGN:-designs/jam_top.json}
+[ -z "${FOUR_STATE_DESIGN:-}" ] || [ -f "$design" ] || fail "$design is missing"
+if [ -f "$design" ]; then
+  echo "four_state: RTL list from $design"
+  python3 - "$design" > "$work/args" 2> "$work/json.log" <<'EOF' || fail "$design: $(tail -n 1 "$work/json.log")"
 import json
 import os
 import sys
