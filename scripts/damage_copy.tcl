@@ -88,6 +88,39 @@ switch $damage {
     $moved connect $port_net
     puts "damage_copy: [[$moved getInst] getName] moved onto rx_data\[0\]"
   }
+  orient {
+    # Turn the first SRAM to R0, which faces its pins away from the lane logic
+    set macro ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set macro $inst
+        break
+      }
+    }
+    if {$macro eq ""} {
+      error "no SRAM in $path"
+    }
+    set before [$macro getOrient]
+    if {$before eq "R0"} {
+      error "[$macro getName] is already R0 in $path"
+    }
+
+    # Unlock the SRAM, since OpenDB turns no locked instance, and put its outline back where it was.
+    # The turn alone moves the outline about its origin onto cells, which would add a keep-out miss.
+    set status [$macro getPlacementStatus]
+    set box [$macro getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    $macro setPlacementStatus PLACED
+    $macro setOrient R0
+    $macro setLocation $x $y
+    $macro setPlacementStatus $status
+    set box [$macro getBBox]
+    if {[$box xMin] != $x || [$box yMin] != $y} {
+      error "[$macro getName] left its place when turned"
+    }
+    puts "damage_copy: [$macro getName] turned from $before to [$macro getOrient]"
+  }
   default {
     error "unknown damage $damage"
   }
