@@ -152,8 +152,51 @@ own-checks-faults:
 	@python3 -c 'import json, sys; d = json.load(open("designs/jam_top.json")); d["files"] = [sys.argv[1] if f == "rtl/top/jam_top.v" else f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
 	  $(FAULT_DIR)/jam_top_tied.v $(FAULT_DIR)/jam_top_tied.json
 	$(call fault_run,static_inputs,STATIC_DESIGN=$(FAULT_DIR)/jam_top_tied.json STATIC_OUT=$(FAULT_DIR)/static_inputs $(SIGNOFF_TASKSET)scripts/static_inputs.sh)
+	@$(MAKE) --no-print-directory four-state-fault
+	@$(MAKE) --no-print-directory floorplan-check-fault
 	@$(MAKE) --no-print-directory top-trace-faults
 	@echo "fault: every bad input was caught"
+
+.PHONY: four-state-fault floorplan-check-fault
+
+# A copy of the slice's control RTL in which the valid marker line has no reset. The line is 34
+# stages deep and holds its unknown bits through reset, so tx<g>_valid must be reported unknown.
+four-state-fault:
+	@mkdir -p $(FAULT_DIR)
+	@echo "fault: take the reset off valid_tap, which drives tx_valid, in a copy of jam_slice_control.v"
+	@sed -e "/valid_tap <= {DEPTH{1'b0}};/d" rtl/slice/jam_slice_control.v > $(FAULT_DIR)/jam_slice_control_unreset.v
+	@if cmp -s rtl/slice/jam_slice_control.v $(FAULT_DIR)/jam_slice_control_unreset.v; then \
+	  echo "fault: no reset of valid_tap found in rtl/slice/jam_slice_control.v"; exit 1; fi
+	@python3 -c 'import json, sys; d = json.load(open("designs/jam_top.json")); d["files"] = [sys.argv[1] if f == "rtl/slice/jam_slice_control.v" else f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
+	  $(FAULT_DIR)/jam_slice_control_unreset.v $(FAULT_DIR)/jam_slice_control_unreset.json
+	$(call fault_run,four_state,FOUR_STATE_DESIGN=$(FAULT_DIR)/jam_slice_control_unreset.json $(SIGNOFF_TASKSET)bash tests/four_state/run.sh)
+	@grep -q "^four_state: cycle [0-9]* tx0_valid is x" $(FAULT_DIR)/four_state.log \
+	  || { echo "fault: four_state names no unknown tx0_valid"; exit 1; }
+	@grep -m 1 "^four_state: cycle [0-9]* tx0_valid is x" $(FAULT_DIR)/four_state.log | sed -e "s/^/  /"
+
+# The placed slice with one SRAM turned to R0, checked as CI checks it. The floorplan check ends
+# with "check_floorplan: N misses" rather than a NAME FAIL line, and prints one FAIL line per miss.
+FLOORPLAN_ODB = $(or $(PLACED_ODB_jam_slice),build/jam_slice/placed.odb)
+FLOORPLAN_CHAINS = $(or $(CHAINS_jam_slice),build/jam_slice/reports/scan_chains.txt)
+
+floorplan-check-fault:
+	@mkdir -p $(FAULT_DIR)
+	@echo "fault: turn one SRAM to R0 in a copy of the placed slice's database"
+	@ODB_jam_slice=$(FLOORPLAN_ODB) DAMAGE=orient DAMAGE_LEVEL=jam_slice DAMAGE_OUT=$(FAULT_DIR)/orient.odb \
+	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl \
+	  | grep "^damage_copy" | tee $(FAULT_DIR)/orient.damage
+	@echo "fault: check_floorplan"
+	@set +e; LEVEL=jam_slice SETTINGS=flow/partition/jam_slice.settings.tcl CHECK_DB=$(FAULT_DIR)/orient.odb \
+	  CHAIN_FILE=$(FLOORPLAN_CHAINS) $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(FAULT_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  macro=$$(sed -n -e "s/^damage_copy: \(.*\) turned from .*/\1/p" $(FAULT_DIR)/orient.damage); \
+	  [ -n "$$macro" ] || { echo "fault: no SRAM was turned"; exit 1; }; \
+	  verdict=$$(grep -aE "^check_floorplan: ([0-9]+ misses|all items met)$$" $(FAULT_DIR)/check_floorplan.log | tail -n 1); \
+	  echo "  $$verdict"; grep -a "^FAIL " $(FAULT_DIR)/check_floorplan.log | sed -e "s/^/  /"; \
+	  case $$verdict in *" misses") [ "$$status" != 0 ] || { echo "fault: check_floorplan missed with exit 0"; exit 1; } ;; \
+	    *) echo "fault: check_floorplan was not caught, log in $(FAULT_DIR)/check_floorplan.log"; exit 1 ;; esac; \
+	  grep -qF "FAIL macro $$macro:" $(FAULT_DIR)/check_floorplan.log \
+	    || { echo "fault: check_floorplan names no miss on $$macro"; exit 1; }
 
 # Wiring trace of the top level
 .PHONY: top-trace top-trace-faults
