@@ -134,19 +134,19 @@ own-checks-faults:
 	@echo "fault: name cells of the match hold<N> up to 9% of its cell area, in a copy of its database"
 	@DAMAGE=hold DAMAGE_LEVEL=jam_match DAMAGE_OUT=$(FAULT_DIR)/hold.odb \
 	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
-	$(call fault_run,hold_buffers,ODB_jam_match=$(FAULT_DIR)/hold.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh hold_buffers scripts/hold_buffers.tcl)
+	$(call fault_run,hold_buffers,ODB_jam_match=$(FAULT_DIR)/hold.odb OWN_OUT=$(FAULT_DIR)/own $(SIGNOFF_TASKSET)scripts/own_check.sh hold_buffers scripts/hold_buffers.tcl)
 	@echo "fault: swap two cells in five of the top to SLVT, in a copy of its database"
 	@DAMAGE=slvt DAMAGE_LEVEL=jam_top DAMAGE_OUT=$(FAULT_DIR)/slvt.odb \
 	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
-	$(call fault_run,slvt_share,ODB_jam_top=$(FAULT_DIR)/slvt.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh slvt_share scripts/slvt_share.tcl)
+	$(call fault_run,slvt_share,ODB_jam_top=$(FAULT_DIR)/slvt.odb OWN_OUT=$(FAULT_DIR)/own $(SIGNOFF_TASKSET)scripts/own_check.sh slvt_share scripts/slvt_share.tcl)
 	@echo "fault: move u_slice3 6 um east, in a copy of the top's database"
 	@DAMAGE=channel DAMAGE_LEVEL=jam_top DAMAGE_OUT=$(FAULT_DIR)/channel.odb \
 	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
-	$(call fault_run,floorplan_figures,ODB_jam_top=$(FAULT_DIR)/channel.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl)
+	$(call fault_run,floorplan_figures,ODB_jam_top=$(FAULT_DIR)/channel.odb OWN_OUT=$(FAULT_DIR)/own $(SIGNOFF_TASKSET)scripts/own_check.sh floorplan_figures scripts/floorplan_figures.tcl)
 	@echo "fault: take the buffer off the slice's rx_data[0], in a copy of its database"
 	@DAMAGE=port DAMAGE_LEVEL=jam_slice DAMAGE_OUT=$(FAULT_DIR)/port.odb \
 	  $(SIGNOFF_TASKSET)openroad -threads 1 -no_init -no_splash -exit scripts/damage_copy.tcl | grep "^damage_copy"
-	$(call fault_run,port_buffers,ODB_jam_slice=$(FAULT_DIR)/port.odb OWN_OUT=$(FAULT_DIR) $(SIGNOFF_TASKSET)scripts/own_check.sh port_buffers scripts/port_buffers.tcl)
+	$(call fault_run,port_buffers,ODB_jam_slice=$(FAULT_DIR)/port.odb OWN_OUT=$(FAULT_DIR)/own $(SIGNOFF_TASKSET)scripts/own_check.sh port_buffers scripts/port_buffers.tcl)
 	@echo "fault: tie u_slice1's slice number to 0 in a copy of the top's RTL"
 	@sed -e "s/\.slice_id(2'd1)/.slice_id(2'd0)/" rtl/top/jam_top.v > $(FAULT_DIR)/jam_top_tied.v
 	@python3 -c 'import json, sys; d = json.load(open("designs/jam_top.json")); d["files"] = [sys.argv[1] if f == "rtl/top/jam_top.v" else f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
