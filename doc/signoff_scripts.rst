@@ -226,8 +226,35 @@ Bad inputs
 ----------
 
 ``make own-checks-faults`` damages copies of the views and runs each check on them. The target
-fails if a check passes on its damaged copy or stops without a verdict. It was last run on the
-trial views of the run below, and printed these verdicts.
+fails if a check passes on its damaged copy or stops without a verdict. It also runs the four-state
+and floorplan faults, which you can run alone with ``make -f flow/signoff.mk four-state-fault`` and
+``make -f flow/signoff.mk floorplan-check-fault``. The damaged copies and logs go to ``FAULT_DIR``
+(``build/own_checks/faults`` unless set on the command line).
+
+The four-state fault simulates the RTL list of ``designs/jam_top.json`` with
+``jam_slice_control.v`` replaced by a copy in which ``valid_tap`` has no reset. That line is 34
+stages deep and holds its unknown bits through reset, so ``tx0_valid`` to ``tx3_valid`` stay unknown
+for 34 cycles. The target also fails unless the log reports ``tx0_valid`` as unknown.
+
+The floorplan fault turns the slice's first SRAM from ``MY`` to ``R0`` in a copy of its placed
+database (``DAMAGE=orient`` of ``scripts/damage_copy.tcl``) and runs ``scripts/check_floorplan.tcl``
+on it with the slice's settings and chain file, as CI does. The outline is put back where it was
+after the turn, so the orientation is the only miss. This check ends with ``check_floorplan: N
+misses`` or ``check_floorplan: all items met`` rather than a ``NAME FAIL`` line, and prints one
+``FAIL`` line for each missed item. The target therefore reads that last line and also requires a
+``FAIL macro`` line that names the turned SRAM.
+
+The first eight rows below were printed by a run of ``own-checks-faults`` on the trial views of
+the next section. The last three were printed by ``four-state-fault``, ``floorplan-check-fault``
+and the two commands of the port buffers step, each run alone with
+``FAULT_DIR=build/own_checks/faults_new``, on these inputs:
+
+- four-state reset: the RTL of the checkout,
+- floorplan and scan: the slice's placed database in the build folder
+  (``build/jam_slice/placed.odb``, the placement that S4 and S5 share) and its chain file
+  ``build/jam_slice/reports/scan_chains.txt``,
+- port buffers: S5's final slice database (``build/jam_slice/final.odb``), with the top's ECO
+  database of T1 (``build/jam_top/eco/final.odb``) read undamaged beside it.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +291,31 @@ trial views of the run below, and printed these verdicts.
    * - static inputs
      - a copy of ``jam_top.v`` that ties ``u_slice1`` to 0
      - ``STATIC_INPUTS FAIL: 1 slice instances without their constant slice number``
+   * - four-state reset
+     - a copy of ``jam_slice_control.v`` in which ``valid_tap``, the register line that drives
+       ``tx_valid``, has no reset
+     - ``FOUR_STATE FAIL: 136 unknown values on TX control or trig``, with ``four_state: cycle 6
+       tx0_valid is x``
+   * - floorplan and scan
+     - the slice's placed database with ``u_delay_line.g_lane[0].u_memory.u_mem`` turned from
+       ``MY`` to ``R0`` in place
+     - ``check_floorplan: 1 misses``, with ``FAIL macro
+       u_delay_line.g_lane\[0\].u_memory.u_mem: fakeregfile_64x64 R0, allowed MY``
+   * - port buffers
+     - the slice's final database with the first logic load behind ``rx_data[0]``'s buffers (the
+       flop ``u_align.reversed[255]``) moved onto the port's net
+     - ``PORT_BUFFERS FAIL: 1 ports without a single buffer at the slice pin``, with
+       ``port_buffers: jam_slice rx_data[0] meets SDFHx1_ASAP7_75t_L/D, HB4xp67_ASAP7_75t_L/A``
 
 The scan shift of the slice, the hold-buffer, SLVT and floorplan checks pass on the same views
 undamaged. The flat timing and clock table checks fail on them undamaged too, so these two runs
 do not yet show a fault that a passing input would hide. They need routed views that pass.
+
+On the inputs of the last three rows undamaged, the four-state check printed ``FOUR_STATE PASS``
+(114 cycles sampled, 0 unknown values), the floorplan check ``check_floorplan: all items met`` (all
+32 items, the four SRAMs in ``MY`` among them) and the port buffers check ``PORT_BUFFERS PASS: 2096
+top RX and TX ports each meet one slice pin and otherwise only buffers, and all 524 slice RX and TX
+ports have one buffer or delay cell at the pin``.
 
 Results on the trial views
 --------------------------
