@@ -88,13 +88,12 @@ What is closed:
 - The partition back end as make stages (clock tree, global and detailed routing, ECO, fill, GDS,
   hand-off views), the top's stages through routing, extraction and GDS, `make signoff`, and the
   project's own checks (Own sign-off checks). Scan shift, hold buffers, SLVT share, floorplan
-  figures and static inputs were each seen to fail on a damaged copy of their input (Own sign-off
-  checks, Bad inputs). The first four pass on the same views undamaged, and static inputs passes on
-  the top's RTL. Flat timing and the clock table failed on their damaged copies too, but they also
-  fail undamaged, so those runs do not yet show that a fault is caught. The four-state reset check
-  has no bad-input run. `make own-checks-faults` also damages the inputs of port buffers and of the
-  top wiring trace, but no verdict of either is recorded. The floorplan and scan check that CI runs
-  on the placed slice has no recorded bad-input run.
+  figures, static inputs, port buffers, the four-state reset check and the floorplan and scan check
+  that CI runs on the placed slice were each seen to fail on a damaged copy of their input and to
+  pass on the same input undamaged (Own sign-off checks, Bad inputs). Flat timing and the clock
+  table failed on their damaged copies too, but they also fail undamaged, so those runs do not yet
+  show that a fault is caught. `make own-checks-faults` also damages the top's GDS for the wiring
+  trace, but no verdict of that run is recorded.
 - The top's clock: its trunk puts the partitions' pins within 16 ps of each other after the tree
   (P11) and `signoff`'s clock and port-skew checks pass at the top and in the slice (P12, S5). The
   top's finish times the SPEF that it writes and reports sign-off's slack.
