@@ -643,6 +643,16 @@ written by ``signoff run --record``.
      -
      -
      - S10 with a full global route after each trim (spread 83.5 to 84.3 ps); hold met at both corners on the global routes; delay cells 4.86%; seven bins over 80%
+   * - S15
+     - slice
+     - global routing
+     - -19.4 (global route)
+     - -0.14
+     - +2.2 (SS), -12.3 (FF), global route
+     - 0
+     -
+     -
+     - S14's flow with 7 free sites right of each of 4,200 pipeline flops at legalization (patch, not adopted); one bin over 85% against four, the densest unchanged at 88.8%; flops' spread 94.2 ps
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
