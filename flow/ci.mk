@@ -47,6 +47,7 @@ ci-floorplan: ci-slice
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # constraints and taps before routing, every level
+# The top is synthesized into a folder of its own, so that the top's flow keeps its netlist.
 ci-early: ci-floorplan
 	@echo "ci: early sign-off of the placed slice"
 	signoff run signoff/jam_slice.toml --early build/jam_slice/global.odb --out build/signoff/jam_slice.early
@@ -54,10 +55,10 @@ ci-early: ci-floorplan
 	@echo "ci: early sign-off of the synthesized match"
 	signoff run signoff/jam_match.toml --early build/jam_match/synth.v --out build/signoff/jam_match.early
 	@echo "ci: synthesis of the top with the partitions as black boxes from their RTL ports"
-	@mkdir -p build/jam_top/logs build/jam_top/views
-	TOP_BUILD=build/jam_top TOP_VIEWS=build/jam_top/views TOP_ABC_DELAY=800 TMPDIR=/tmp \
+	@mkdir -p build/ci/jam_top/logs build/ci/jam_top/views
+	TOP_BUILD=build/ci/jam_top TOP_VIEWS=build/ci/jam_top/views TOP_ABC_DELAY=800 TMPDIR=/tmp \
 	  TOP_PARTITION_RTL="rtl/slice/jam_slice.v rtl/match/jam_match.v" \
 	  TOP_RTL="$(sort $(wildcard rtl/top/*.v)) rtl/common/jam_clock_gate.v rtl/common/jam_reset_sync.v" \
-	  yosys -q -l build/jam_top/logs/synth.log -c flow/top/synth.tcl
+	  yosys -q -l build/ci/jam_top/logs/synth.log -c flow/top/synth.tcl
 	@echo "ci: early sign-off of the synthesized top"
-	signoff run signoff/jam_top.toml --early build/jam_top/synth.v --out build/signoff/jam_top.early
+	signoff run signoff/jam_top.toml --early build/ci/jam_top/synth.v --out build/signoff/jam_top.early
