@@ -183,8 +183,9 @@ its constraint checks, the floorplan and scan check on the placed slice, and `si
 on the placed slice and on the synthesized match and top (the top with its partitions as black boxes from their RTL ports).
 The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in 13
 minutes on 15 idle cores at commit 43c73da, most of it in the mutant runs, in 16 minutes at
-commit 93ab147 on six cores beside other runs, in 9 minutes at commit 5467068 on 12 cores, and in
-12 minutes at commit 1c07107 on 7 cores beside a detailed route.
+commit 93ab147 on six cores beside other runs, in 9 minutes at commit 5467068 on 12 cores, in
+12 minutes at commit 1c07107 on 7 cores beside a detailed route, and in 11 minutes at commit f76bbf9 on
+7 cores beside another.
 
 Other targets:
 
