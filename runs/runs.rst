@@ -653,6 +653,16 @@ written by ``signoff run --record``.
      -
      -
      - S14's flow with 7 free sites right of each of 4,200 pipeline flops at legalization (patch, not adopted); one bin over 85% against four, the densest unchanged at 88.8%; flops' spread 94.2 ps
+   * - S16
+     - slice
+     - global routing, stopped
+     -
+     -
+     -
+     - overflow after 50 extra iterations
+     -
+     -
+     - S14's tree routed with 0.45 of M2 and 0.30 of M3 held back (settings copy, not adopted)
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
