@@ -134,7 +134,7 @@ What is open (each item with its figure stands in `signoff/pending`):
   finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
   reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
   `port_buffers` stands in.
-- Flat timing of the whole block (S5, E3, P12) misses setup by 860 ps and hold by 137 ps at FF,
+- Flat timing of the whole block (S5, E3, T1) misses setup by 860 ps and hold by 137 ps at FF,
   the worst endpoints all inside the match. Its clock table puts the latest register at 669.6 ps
   with 211.1 ps of skew. The scan shift of the whole block passes: 44 chains, 48,773 flops
   (S5, E3, P12).
