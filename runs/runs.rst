@@ -635,14 +635,14 @@ written by ``signoff run --record``.
      - S11 without trims (spread 123.3 ps); delay cells 6.35%; ten 10 um bins over 80% cells
    * - S14
      - slice
-     - global routing, then detailed routing
-     - -21.0 (global route)
-     - -0.26
-     - +13.8 (SS), +4.8 (FF), global route
+     - ECO (threshold swaps), GDS and sign-off
+     - -12.1 (signoff)
+     - -0.06
+     - +13.3 (SS), -8.9 (FF), -8.9 (shift, FF)
      - 0
-     -
-     -
-     - S10 with a full global route after each trim (spread 83.5 to 84.3 ps); hold met at both corners on the global routes; delay cells 4.86%; seven bins over 80%
+     - 55
+     - 7,792.5
+     - S10 with a full global route after each trim (spread 83.5 to 84.3 ps); hold met at both corners on the global routes (+13.8, +4.8 ps), delay cells 4.86%; 24 detailed passes; 190 cells swapped to SLVT; IR 0.53%, clock skew 79.8 ps, 10 slew misses, 8 lvs shorts; SIGNOFF OPEN with 22 passed, recorded in place of S3
    * - S15
      - slice
      - global routing

@@ -43,33 +43,46 @@ paths miss setup by 59.5 ps. S7's detailed routing converged as slowly as S6's (
 passes, stopped), because the densest 10 um bins of the slice, at the RX edge and near the north
 corners, hold 88 to 91% cells, 100 to 185 of them hold delay cells. Capping those bins during
 placement (S8) only moved the crowding, and pulling the RX registers to their pins (S9) left the
-five delay cells of the RX inputs' 100 ps hold budget in front of them. S5 still stands for the slice.
+five delay cells of the RX inputs' 100 ps hold budget in front of them.
+
+In the ninth pass the slice was routed again (S14) and now stands for the slice. Its RX inputs are
+held from 50 ps before its mean arrival instead of 100 ps, since the routed top met hold on every
+RX pin by at least 67.9 ps at FF (Physical design, Port budgets), and its hold is repaired only on
+the global routes, after the clock's trims, where S7's repair after the tree had left most delay
+cells with more than 20 ps to spare. Each trim now routes the whole slice again, because the
+incremental route detoured the upper clock nets and made 6,230 flops 30 ps later or more (S10).
+On its global routes S14 met hold at both corners with 4.86% of the cell area in delay cells, and
+its detailed routing came down to 55 markers in 24 passes (S7: 918 after 22). At sign-off, after
+the ECO's threshold swaps, it misses setup by 12.1 ps and hold by 8.9 ps at FF (S5: -0.7 and
+-40.5 ps of setup, -108.4 ps of hold in shift), has 10 slew misses (S5: 361), passes IR (0.53%
+against 0.75%) and port skew, is recorded in place of S3, and keeps 50 router-rule violations with
+8 lvs shorts.
 
 ## Targets and measured results
 
-Figures come from the runs in the run table (Runs), whose ids are given in brackets. Those of S5,
-E3 and P12 are from `signoff run` on the final databases, with extracted parasitics. Timing is
+Figures come from the runs in the run table (Runs), whose ids are given in brackets. Those of S14,
+S5, E3, P12 and T1 are from `signoff run` on the final databases, with extracted parasitics. Timing is
 at the slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs
 have typical views only, and the top's tree figures are the flow's estimates from the partitions'
 views.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice -0.7 ps, one endpoint, and -40.5 ps on outputs [S5]; match -860.3 ps on congested routes [E3]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1] (-170.6 ps before [P12]) | open |
-| Hold at SS and FF | 0 | slice -29.0 ps (SS), -19.3 ps (FF) on its `fix_*` inputs under their 30 ps minimum input delay (S5 timed again; -59.0 ps and -49.3 ps with a minimum of 0), -108.4 ps in shift on `scan_en` [S5], +8.3 ps (SS) and -9.3 ps (FF) on global routes [S7]; match -115.2 ps (SS), -136.7 ps (FF) [E3]; top -18.7 ps (SS), -56.2 ps (FF) [T1] | open |
-| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold -108.4 ps (SS) and -87.0 ps (FF) on `scan_en` [S5]; top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1]; whole block by flat timing, setup +111.5 ps, hold -0.8 ps (SS) and -77.9 ps (FF) [S5, E3, P12] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice -12.1 ps, 13 endpoints, after the ECO's threshold swaps [S14] (-0.7 ps and -40.5 ps on outputs in S5); match -860.3 ps on congested routes [E3]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1] (-170.6 ps before [P12]) | open |
+| Hold at SS and FF | 0 | slice +13.3 ps (SS), -8.9 ps (FF), 4 endpoints [S14] (-29.0 ps and -19.3 ps in S5); match -115.2 ps (SS), -136.7 ps (FF) [E3]; top -18.7 ps (SS), -56.2 ps (FF) [T1] | open |
+| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold -8.9 ps (FF) [S14] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1]; whole block by flat timing, setup +111.5 ps, hold -0.8 ps (SS) and -77.9 ps (FF) [S5, E3, P12] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S5, E3, P12] | met |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, by the own clock table on sign-off parasitics [S5, E3, P12]; 670.6 ps by the top's finish on the slices' views [P12] (590.4 ps in P11) | open |
-| Skew within a partition | 80 ps | slice 146.5 ps by the own clock table, port skew and clock slew passing `signoff` [S5]; match 192.4 ps on congested routes, port skew failing [E3] | open |
+| Skew within a partition | 80 ps | slice 79.8 ps by `signoff`'s clock figure, port skew and clock slew passing [S14], 146.5 ps by the own clock table [S5]; match 192.4 ps on congested routes, port skew failing [E3] | open |
 | Skew across the hierarchy | 100 ps | 211.1 ps at SS, 215.8 ps at FF by the own clock table [S5, E3, P12]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 6.81% [S5]; match 3.99% [E3]; block 6.00% [P12] | met |
-| SLVT cells per level | 35% | slice 3.7% [S5]; match 6.6% [E3]; top 4.7% [T1] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.82% on VSS [S5]; match 0.52% [E3]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12] | open |
-| Utilization at placement | 52% slice, 54% match | slice 52.3% [S4]; match 51.6% with E3's RTL [P2h] and 53.2% with the datapath columns [M5a]; the own floorplan check passes on S5 and E3 [P12] (final, as a note: slice 60.1% [S4], match 57.6% after its tree [M5a]) | met |
+| Hold buffers | 8% a partition, 10% the block | slice 4.86% [S14]; match 3.99% [E3]; block 6.00% [P12] | met |
+| SLVT cells per level | 35% | slice 0.7% [S14]; match 6.6% [E3]; top 4.7% [T1] | met |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% on VDD, 0.48% on VSS [S14]; match 0.52% [E3]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12] | open |
+| Utilization at placement | 52% slice, 54% match | slice 52.3% [S4]; match 51.6% with E3's RTL [P2h] and 53.2% with the datapath columns [M5a]; the own floorplan check passes on S5 and E3 [P12] (final, as a note: slice 58.7% [S14], match 57.6% after its tree [M5a]) | met |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,461 final [S4, S5] | over plan, `signoff`'s size check passes [S5] |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,456 final [S14] | over plan, `signoff`'s size check passes [S14] |
 | Cells, match | 20,000 planned, 40,000 ceiling | 64,934 at synthesis with the compare's column groups, `RULES` = 4 [M2]; 60,145 before them and 55,106 counted by the size check against 60,000 [S2, E3]; 69,656 before the first RTL change [P2e] | over plan, `signoff`'s size check passes [E3] |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,498 at synthesis [P12] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b]; every level passes [B3, S5, E3, P12] | met |
@@ -113,16 +126,13 @@ What is open (each item with its figure stands in `signoff/pending`):
   mostly around the SRAM pairs, which block M2 to M4 over 42 of the 97.2 um height, and in the
   middle columns. The first detailed pass on those routes left 358,252 violations and the second
   was not converging (Back end of the match, Datapath columns).
-- The slice (S5) misses hold by 29 ps at SS on its `fix_*` inputs, timed again under the 30 ps
-  minimum input delay that the crossings into the slice now have (59 ps with a minimum of 0, which
-  no delay cell closed against their 78 ps of setup), and by 108 ps in shift on `scan_en`, with
-  361 slew misses, 32 router markers, 40.5 ps of output setup and a VSS drop of 0.82% against its
-  0.75%. The tree stage's split of wide leaf nets spreads the slice's flops by 146.5 ps, because the
-  copies hang on a parent net that spans 117 um. S7, with S6's tree scripts and the new hold
-  repair, holds +8.3 ps at SS and -9.3 ps at FF on its global routes, but its RX port registers
-  stand up to 19 fF of wire from their pins (-59.5 ps of setup), and its detailed routing
-  converges slowly among dense bins of hold delay cells. S3 stays the recorded reference
-  (`jam_slice:record`).
+- The slice (S14) misses setup by 12.1 ps at SS on 13 endpoints, from `cfg_data[31]` into its
+  port register, and hold by 8.9 ps at FF on 4 endpoints of the rewrite table, with 10 slew misses.
+  Its detailed routing stopped at 55 markers after 24 passes, the last three without gain, and
+  sign-off finds 50 router-rule violations, 8 lvs shorts and 3 DRC violations among them, most at
+  the RX edge (x = 125 to 133 um) and at SRAM pins. The densest 10 um bins still hold 80 to 89%
+  cells over the delay line's flops, each with a delay cell in front. The top was built with S5's
+  views and has not yet been built with S14's.
 - The top misses setup by 131 ps on the FEC decoder's crossings of the match after its ECO's
   threshold swaps (T1, 171 ps in P12): each of its stages must cross the 240 um match in the cycle
   of its logic, since that logic stands in one match channel, and every cell of the worst path is
