@@ -231,11 +231,26 @@ proc run_step {step args} {
   foreach {name value} $args {
     set ::env($name) $value
   }
-  exec openroad -no_init -no_splash -exit $eco_script >@ stdout 2>@ stdout
+  set failed [catch {exec openroad -no_init -no_splash -exit $eco_script |& tee $::report_dir/eco_$step.log >@ stdout} message]
   unset ::env(ECO_STEP)
   foreach {name value} $args {
     unset ::env($name)
   }
+  if {$failed} {
+    error "eco: step $step failed: $message"
+  }
+}
+
+# Pins that the detailed router found without an access point (DRT-1231), in a step's log
+proc pins_without_access {log} {
+  set channel [open $log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set found {}
+  foreach {line pin} $pins {
+    lappend found $pin
+  }
+  return [lsort -unique $found]
 }
 
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
@@ -463,6 +478,23 @@ if {$step eq "route"} {
   # wires, and every other net keeps the guides of routing. Should any of them change, they are
   # put back, because new guides for nets that keep their wires send the detailed router over the
   # whole slice.
+  # Strip the nets of pins that an earlier try found without an access point as well
+  # The router stopped with DRT-1231 on a pin of an untouched net whose wires stayed (run S14e).
+  if {[info exists ::env(ECO_STRIP_PINS)]} {
+    foreach pin $::env(ECO_STRIP_PINS) {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: [$net getName] stripped for $pin"
+    }
+  }
+
   set guides_before {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -538,7 +570,18 @@ file delete -force $build_dir/eco_stripped.odb $build_dir/eco.odb
 run_step extract ECO_EXTRACT_DB $build_dir/routed.odb ECO_EXTRACT_SPEF $build_dir/eco_input.spef
 run_step repair
 if {[file exists $build_dir/eco_stripped.odb]} {
-  run_step route
+
+  # Route again, with the nets of pins that the router found without access stripped too
+  set strip {}
+  for {set try 1} {1} {incr try} {
+    if {![catch {run_step route ECO_STRIP_PINS $strip} message]} break
+    set found [pins_without_access $report_dir/eco_route.log]
+    if {$try >= 3 || ![llength $found]} {
+      error $message
+    }
+    lappend strip {*}$found
+    puts "eco: route try $try stopped on [llength $found] pins without access, stripping their nets too"
+  }
 }
 run_step extract ECO_EXTRACT_DB $build_dir/eco.odb ECO_EXTRACT_SPEF $build_dir/eco_output.spef
 
