@@ -71,7 +71,7 @@ views.
 | Setup at SS, 1.0 GHz | WNS 0 | slice -12.1 ps, 13 endpoints, after the ECO's threshold swaps [S14] (-0.7 ps and -40.5 ps on outputs in S5); match -860.3 ps on congested routes [E3]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1] (-170.6 ps before [P12]) | open |
 | Hold at SS and FF | 0 | slice +13.3 ps (SS), -8.9 ps (FF), 4 endpoints [S14] (-29.0 ps and -19.3 ps in S5); match -115.2 ps (SS), -136.7 ps (FF) [E3]; top -18.7 ps (SS), -56.2 ps (FF) [T1] | open |
 | Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold -8.9 ps (FF) [S14] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1]; whole block by flat timing, setup +116.9 ps, hold -36.3 ps (SS) and -113.4 ps (FF) into the match's east inputs [S14, E3, T1] | open |
-| Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S5, E3, P12] | met |
+| Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S14, E3, T1] | met |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 575.1 ps, by the own clock table on sign-off parasitics [S14, E3, T1]; 670.6 ps by the top's finish on the slices' views [P12] (590.4 ps in P11) | open |
 | Skew within a partition | 80 ps | slice 79.8 ps by `signoff`'s clock figure, port skew and clock slew passing, and 79.7 ps at SS but 83.1 ps at FF by the own clock table [S14]; match 192.4 ps on congested routes, port skew failing [E3] | open |
 | Skew across the hierarchy | 100 ps | 197.9 ps at SS, 203.5 ps at FF by the own clock table [S14, E3, T1]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12] | open |
@@ -149,7 +149,7 @@ What is open (each item with its figure stands in `signoff/pending`):
   east inputs, since S14's flops are clocked 50 to 70 ps earlier than S5's in a top whose trunk was
   balanced against S5's views. Its clock table puts the latest register at 669.6 ps with 197.9 ps
   of skew. The scan shift of the whole block passes: 44 chains, 48,773 flops
-  (S5, E3, P12).
+  (S14, E3, T1).
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
