@@ -6,12 +6,14 @@ threads, which each record names. Placement figures are at the slow corner (SS) 
 uncertainty and ideal clocks, so hold is not meaningful there. Later stages have propagated clocks,
 and routed figures are from extracted parasitics. The DRC column counts the router's markers.
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check compares a run with, and is
-written by ``signoff run --record``.
+written by ``signoff run --record``. The commit given for a run is the one that first recorded it in
+this table.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Commit
      - Level
      - Stage reached
      - WNS (ps)
@@ -22,6 +24,7 @@ written by ``signoff run --record``.
      - Cell area (um2)
      - Note
    * - S0
+     - 3ed6480
      - all
      - synthesis
      -
@@ -32,6 +35,7 @@ written by ``signoff run --record``.
      - slice 7,935, top 1,658
      - ``RULES`` = 8: slice 52,436 cells, match 90,320 (first RTL), top 10,509
    * - P0
+     - 3ed6480
      - slice
      - placement
      - -157.6
@@ -42,6 +46,7 @@ written by ``signoff run --record``.
      - 5,619
      - first outline, 64.2% utilization
    * - S1
+     - 3ed6480
      - all
      - synthesis
      -
@@ -52,6 +57,7 @@ written by ``signoff run --record``.
      - slice 7,100, match 11,120, top 1,658
      - ``RULES`` = 4: slice 43,870 cells, match 70,828, top 10,509
    * - P1
+     - 3ed6480
      - slice
      - placement
      - 0.0
@@ -62,6 +68,7 @@ written by ``signoff run --record``.
      - 6,932
      - outline 156.8 x 97.2 um, 52.4% utilization, 0.4% SLVT
    * - P2
+     - 3ed6480
      - match
      - placement
      - -291.2
@@ -72,6 +79,7 @@ written by ``signoff run --record``.
      - 11,698
      - outline 241.1 x 97.2 um, 56.7% utilization
    * - P3
+     - 3ed6480
      - top
      - placement
      - 6.7
@@ -82,6 +90,7 @@ written by ``signoff run --record``.
      - 1,805
      - strip of the five partitions with 10.5 and 12 um channels, placeholder partition views
    * - P4
+     - fefd35c
      - top
      - placement
      - -1,683.7
@@ -93,6 +102,7 @@ written by ``signoff run --record``.
      - views written from the placed partitions (P1, P2); the views held the unbuffered clock nets
        as insertion delay (:doc:`top_placed_setup`)
    * - P2a
+     - 70e269f
      - match
      - placement
      - -69.4
@@ -103,6 +113,7 @@ written by ``signoff run --record``.
      -
      - select, version and marker copies; 74,165 cells at synthesis
    * - P2b
+     - 70e269f
      - match
      - placement
      - -57.5
@@ -113,6 +124,7 @@ written by ``signoff run --record``.
      -
      - flat message pick, shared select, edge markers; 69,978 cells
    * - P2c
+     - 70e269f
      - match
      - placement
      - -156.4
@@ -123,6 +135,7 @@ written by ``signoff run --record``.
      -
      - a version copy per DW, withdrawn; 70,452 cells
    * - P2d
+     - 70e269f
      - match
      - placement
      - -135.5
@@ -133,6 +146,7 @@ written by ``signoff run --record``.
      -
      - P2b with the replay rules M1 to M7; 69,624 cells
    * - P2e
+     - 70e269f
      - match
      - placement
      - -69.7
@@ -143,6 +157,7 @@ written by ``signoff run --record``.
      -
      - P2d with the replay ages from s + 1; 69,656 cells
    * - P5
+     - 87d0e58
      - top
      - placement
      - -41.8
@@ -153,6 +168,7 @@ written by ``signoff run --record``.
      -
      - views with a stand-in tree of 200 ps in each placed partition; ``scan_out`` gets no time outside the block in ``func`` (:doc:`top_placed_setup`)
    * - P6
+     - 87d0e58
      - top
      - clock tree
      - -291.9
@@ -163,6 +179,7 @@ written by ``signoff run --record``.
      -
      - insertion 471.7 ps, skew 39.5 ps across the hierarchy, 1,024 hold buffers; the ``crc_ok`` cone crosses the match five times; global routing stopped after 46 min without converging (:doc:`top_backend`)
    * - R1
+     - 6d8f724
      - slice
      - detailed routing, 2 passes
      - -203.0
@@ -173,6 +190,7 @@ written by ``signoff run --record``.
      - 7,740
      - clustered ungated flops, skew 75 ps after the tree and 176 ps extracted, 5.9% hold buffers, 57.9% utilization; GDS and views from this database; sign-off FAIL (:doc:`back_end_slice`)
    * - C2
+     - 6d8f724
      - match
      - clock tree, stopped
      - -135.5
@@ -183,6 +201,7 @@ written by ``signoff run --record``.
      -
      - gated subtrees of unequal depth, flop skew 282 ps (506 to 789 ps); stopped in hold repair (:doc:`back_end_match`)
    * - B1
+     - 3ed6480
      - top
      - bench, coverage, mutants
      -
@@ -193,6 +212,7 @@ written by ``signoff run --record``.
      -
      - 10 runs pass, latency 34, 128 bytes a cycle; coverage passed; mutants 23 of 30
    * - B2
+     - 6b7cff3
      - all
      - bench, coverage, mutants
      -
@@ -204,6 +224,7 @@ written by ``signoff run --record``.
      - 11 runs with ``rules``: every level passes lock, design, bench, coverage and mutants; top
        mutants 28 of 30 and 19 of 20 in control
    * - G1
+     - 1b2e5a2
      - slice
      - synthesis, gate-level bench
      -
@@ -215,6 +236,7 @@ written by ``signoff run --record``.
      - the current RTL synthesized again: sign-off's ``gatesim`` passes all 12 runs on it from seeds
        1 to 3 and all ones (the final netlist was not rebuilt)
    * - B3
+     - 418123c
      - all
      - bench, coverage, mutants
      -
@@ -227,6 +249,7 @@ written by ``signoff run --record``.
        128 bytes a cycle; mutants top 28 of 30 and 19 of 20, match 30 of 30 and 17 of 20
 
    * - R2
+     - 2e5d253
      - slice
      - detailed routing, 5 passes
      - -254.8 (global route)
@@ -237,6 +260,7 @@ written by ``signoff run --record``.
      - 7,978.9
      - frozen RTL, routability-driven placement with the middle thinned, M2 held back 0.25, router capped at five passes; 4,902 hold buffers (6.25%), 59.5% utilization
    * - P2f
+     - 2e5d253
      - match
      - placement
      - -263.7
@@ -247,6 +271,7 @@ written by ``signoff run --record``.
      - 12,196.6
      - routability-driven placement inflated cells by 39%, withdrawn
    * - P2g
+     - 2e5d253
      - match
      - placement
      - -69.7
@@ -257,6 +282,7 @@ written by ``signoff run --record``.
      - 11,473.6
      - wire-length placement of the frozen RTL, same figures as P2e, 55.8%
    * - C3
+     - 2e5d253
      - match
      - clock tree
      - -108.9
@@ -267,6 +293,7 @@ written by ``signoff run --record``.
      - 12,571.2
      - hand-built tree, flop skew 31.3 ps, mean insertion 268.6 ps, 4,121 hold buffers (3.34%)
    * - R3
+     - 2e5d253
      - match
      - detailed routing, 1 pass
      - -304.1 (global route)
@@ -277,6 +304,7 @@ written by ``signoff run --record``.
      - 12,571.2
      - global routing allowed to end congested (M2 91%, M4 83%); skew 101 ps on its wires
    * - P7
+     - 2e5d253
      - top
      - global routing (stopped)
      - -50.2 (after the tree)
@@ -287,6 +315,7 @@ written by ``signoff run --record``.
      -
      - combine logic split by register cones, port registers fenced at slice pins; placed -1.2 ps; trunk insertion 664.1 ps, skew 193.5 ps; repair on global-route wires stopped by the session end after 108 minutes
    * - R2b
+     - 1b96143
      - slice
      - sign-off, 6 routing passes
      - -278.2 (signoff)
@@ -297,6 +326,7 @@ written by ``signoff run --record``.
      - 7,978.9
      - R2's global routes routed again with the scan ports behind their buffers, ECO not run (its rerouting crashed); equiv, gatesim, power (75.5 mW) and IR (0.53%) pass; SIGNOFF FAIL on routing, drc, lvs, slack, clocks, electrical
    * - E2
+     - 1b96143
      - match
      - sign-off
      - -436.2 (signoff)
@@ -307,6 +337,7 @@ written by ``signoff run --record``.
      - 12,571.2
      - R3 with the scan ports put back by the ECO and 24 nets left without detailed routes; equiv, structure, power and IR pass
    * - P8
+     - 1b96143
      - top
      - detailed routing, 5 passes
      - -161.6 (global route)
@@ -317,6 +348,7 @@ written by ``signoff run --record``.
      -
      - P7's placement on the routed partition views; clock tree again (insertion 648.8 ps, skew 152.0 ps), 676 hold buffers; ten routing passes in 134 minutes lost to a fill error, routed again with five in 67 minutes; the finish's extraction stopped (ODB-0420)
    * - S3
+     - d4f0e22
      - slice
      - GDS and sign-off
      - -41.3 (signoff)
@@ -327,6 +359,7 @@ written by ``signoff run --record``.
      - 7,850.1
      - from the floorplan again with the current flow, port registers at their pins; eight detailed passes; ECO without repair; SIGNOFF FAIL on its stale drc row, open routing, lvs, slack, clocks, electrical
    * - P9
+     - d4f0e22
      - top
      - detailed routing, 6 passes
      - -115.6 (global route)
@@ -337,6 +370,7 @@ written by ``signoff run --record``.
      - 2,698.1
      - made again from synthesis on the routed views (R2b, E2); third tree 652.5 ps, skew 170.8 ps; hold repair now reaches the flit lock's RX registers; the extraction stopped again (ODB-0420), traced to RX and TX ports drawn inside the slice pins
    * - P10
+     - 0732496
      - top
      - GDS and sign-off
      - -363.1 (signoff)
@@ -347,6 +381,7 @@ written by ``signoff run --record``.
      - 2,686.8
      - from the floorplan with the RX and TX ports on M7 over the slice pins, on S3's and E2's views; extraction passed; SIGNOFF FAIL with 21 passed (equiv, gatesim, power 372.9 mW, parasitics, macros); IR 7.72%; the GDS merge repeated the partitions' cell shapes, fixed afterwards
    * - S2
+     - 535dd94
      - match
      - synthesis
      -
@@ -358,6 +393,7 @@ written by ``signoff run --record``.
      - RTL changed after the freeze (:doc:`match_rtl_change`): 60,145 cells, 14,181 flops; the size
        check counts 55,106 against 60,000
    * - P2h
+     - 535dd94
      - match
      - placement
      - -51.0
@@ -369,6 +405,7 @@ written by ``signoff run --record``.
      - S2 placed for wire length as P2g, 51.6%; worst path the input port ``hdr0_valid`` into
        ``west_any``
    * - C4
+     - 535dd94
      - match
      - clock tree
      - -103.1
@@ -379,6 +416,7 @@ written by ``signoff run --record``.
      - 11,500.4
      - hand-built tree, flop skew 34.6 ps, mean insertion 268.5 ps, 4,495 hold buffers (3.99%)
    * - R4
+     - 535dd94
      - match
      - global routing
      - -557.1 (global route)
@@ -390,6 +428,7 @@ written by ``signoff run --record``.
      - five passes with congestion allowed, as R3 (M2 80.6%, M4 77.6%); flop clock arrivals 259.7
        to 437.5 ps on its wires
    * - B4
+     - 535dd94
      - match, top
      - bench, coverage, mutants
      -
@@ -402,6 +441,7 @@ written by ``signoff run --record``.
        coverage match 100% and 99.6%, top 100% and 99.1%; mutants match 28 of 30 and 17 of 20, top
        28 of 30 and 19 of 20
    * - B5
+     - 1130407
      - all
      - bench, coverage, mutants
      -
@@ -414,6 +454,7 @@ written by ``signoff run --record``.
        pass; coverage unchanged; mutants match 30 of 30 and 17 of 20, slice 27 of 30 and 18 of 20,
        top 28 of 30 and 19 of 20
    * - S4
+     - 2cf9f2d
      - slice
      - GDS and sign-off
      - -84.1 (signoff)
@@ -424,6 +465,7 @@ written by ``signoff run --record``.
      - 7,998.7
      - S3's placement with RX and scan inputs held 100 ps early and the tree's wide leaves split; twelve detailed passes; ECO without repair; clocks pass, hold at the top's RX pins closes; setup, routing and VSS drop (0.82%) worse than S3; SIGNOFF FAIL
    * - P11
+     - 2cf9f2d
      - top
      - GDS and sign-off (without lvs)
      - -206.2 (signoff)
@@ -434,6 +476,7 @@ written by ``signoff run --record``.
      - 2,689.0
      - from the floorplan with the clock port on M7, slack-weighted cone cut, a tie cell a pin, trunk fixed once balanced; S4's views at sign-off; clocks pass, RX hold closes; IR 4.31% with the bumps' pads as sources; finish's timing now equals sign-off's; SIGNOFF FAIL with 21 passed
    * - S5
+     - 93ab147
      - slice
      - ECO (threshold swaps), GDS and sign-off
      - -0.7 (signoff), -40.5 on outputs
@@ -444,6 +487,7 @@ written by ``signoff run --record``.
      - 7,998.7
      - S4's routed database with 1,172 LVT cells on paths that miss setup swapped for their SLVT twins by the rewritten ECO stage; no net routed again; SIGNOFF OPEN, every miss on a pending row
    * - E3
+     - 93ab147
      - match
      - one detailed pass, GDS and sign-off
      - -860.3 (signoff)
@@ -454,6 +498,7 @@ written by ``signoff run --record``.
      - 11,500.4
      - the changed RTL (S2) from R4's global routes; the ECO passed the database on; no open net; size, equiv, structure and gatesim pass; SIGNOFF FAIL
    * - P12
+     - 93ab147
      - top
      - GDS and sign-off (without lvs)
      - -170.6 (signoff)
@@ -464,6 +509,7 @@ written by ``signoff run --record``.
      - 2,688.5
      - from synthesis with the trigger stages' own reset registers (RTL change) and the outer slices' syndromes captured in the match channels; S4's and E2's views, streamed and signed off with S5's and E3's; trigger reset closes, the FEC decoder's crossings of the match stay; east match channel at 78.9%; SIGNOFF PARTIAL with 22 passed
    * - M2
+     - a36e30c
      - match
      - global routing
      - -475.2 (global route)
@@ -474,6 +520,7 @@ written by ``signoff run --record``.
      - 11,908.8
      - datapath registers held in columns by DW bit during global placement, compare reduced by groups of four columns (RTL change); 24,000 of the overflow over the two SRAM pairs
    * - M3
+     - a36e30c
      - match
      - global routing
      - -264.1 (global route)
@@ -484,6 +531,7 @@ written by ``signoff run --record``.
      - 11,858.1
      - M2 with the SRAMs turned (R90) in a row along the north edge; detailed routing stopped in pin access (DRT-0073), since turned pins lie under the SRAM's own M4 obstruction
    * - M5a
+     - a36e30c
      - match
      - global routing
      - -430.4 (global route)
@@ -494,6 +542,7 @@ written by ``signoff run --record``.
      - 11,882.5
      - M2 with the upright SRAM pairs 14 um from the west and east edges; placed WNS -39.3 ps
    * - M5b
+     - a36e30c
      - match
      - global routing
      - -530.9 (global route)
@@ -504,6 +553,7 @@ written by ``signoff run --record``.
      - 11,947.5
      - M5a with a placement density of 0.56 in place of 0.64; no gain
    * - M5a route
+     - 62ecaba
      - match
      - detailed routing, stopped
      -
@@ -514,6 +564,7 @@ written by ``signoff run --record``.
      - 11,882.5
      - M5a's global routes on 8 threads; 347,454 violations at 40% of the second pass; stopped as not converging
    * - E4
+     - e4cc30d
      - match
      - one detailed pass, GDS and sign-off
      - -744.0 (signoff)
@@ -524,6 +575,7 @@ written by ``signoff run --record``.
      - 11,882.7
      - M5a's routes after one pass; the ECO's 40 hold and port-buffer nets left unrouted (40 opens); 144,460 router-rule violations, 1,216 lvs shorts, port skew 129.9 ps; SIGNOFF FAIL; E3 stays in place
    * - M6
+     - 62ecaba
      - match
      - global routing
      - -298.6 (global route)
@@ -534,6 +586,7 @@ written by ``signoff run --record``.
      - 11,904.6
      - M5a with the header pins packed below the SRAMs' rows; the edges' lower halves overflowed; not kept
    * - S6
+     - 4c67cbf
      - slice
      - detailed routing, stopped
      - -43.0 (global route)
@@ -544,6 +597,7 @@ written by ``signoff run --record``.
      -
      - S4's placement with the tree balanced again on global routes, port-register groups 25 ps early, scan_en buffered and shift paths repaired before routing (patch, not adopted); hold buffers 6.29%
    * - F1
+     - 540349e
      - top
      - global routing, stopped
      - -290.8 (global route, before repair)
@@ -554,6 +608,7 @@ written by ``signoff run --record``.
      - 2,035.4 (synthesis)
      - the FEC decoder copied into both match channels (patch, not adopted); +3,124 cells; match channels at 93.4% and 88.7% after the tree; legalization after the repair on global routes stopped (DPL-0016)
    * - T1
+     - 9b82ab3
      - top
      - ECO (threshold swaps), GDS and sign-off (without lvs)
      - -130.6 (signoff)
@@ -564,6 +619,7 @@ written by ``signoff run --record``.
      - 2,688.5
      - P12's routed database with 593 LVT cells on setup misses swapped for their SLVT twins and 38 on hold misses for their RVT twins; no cell moved and no net routed (frozen passes); SLVT 4.7%; 7 setup endpoints left, all on the FEC decoder's crossings; SIGNOFF PARTIAL with 23 passed
    * - S7
+     - 6ad5736
      - slice
      - detailed routing, stopped
      - -59.5 (global route)
@@ -574,6 +630,7 @@ written by ``signoff run --record``.
      -
      - S6's tree and global-routing scripts adopted; crossing hold split 30 ps with the match and the top; hold repair in rounds past stuck endpoints with HB1xp67 and HB2xp67; allow_slvt; hold buffers 6.34%
    * - S8
+     - 6ad5736
      - slice
      - global routing, stopped (GRT-0183 in repair)
      - -28.9 (global route, before repair)
@@ -584,6 +641,7 @@ written by ``signoff run --record``.
      -
      - S7 with four boxes capped at 45% density during global placement (patch, not adopted); the RX band fell from 64% to 40% cells, but the densest bins moved beside the boxes
    * - S9
+     - 36b38bb
      - slice
      - global routing
      - -95.8 (global route)
@@ -594,6 +652,7 @@ written by ``signoff run --record``.
      -
      - S4's placement with the RX port registers pulled to their pins (settings copy, not adopted); five delay cells now stand in front of the worst RX register
    * - S10
+     - cc03bc6
      - slice
      - global routing
      - -22.3 (global route)
@@ -604,6 +663,7 @@ written by ``signoff run --record``.
      -
      - S4's placement, RX held from 50 ps before the mean, hold left to the global routes, trims on incremental routes (flops' spread 83.5 to 149.3 ps); delay cells 5.19%
    * - S11
+     - cc03bc6
      - slice
      - global routing
      - -5.6 (global route)
@@ -614,6 +674,7 @@ written by ``signoff run --record``.
      -
      - S10 with hold repaired after the tree as well (spread 123.3 to 229.3 ps after the trims); delay cells 7.37%
    * - S12
+     - cc03bc6
      - slice
      - global routing, stopped in its repair step
      - -60.6 (global route, before repair)
@@ -624,6 +685,7 @@ written by ``signoff run --record``.
      -
      - S10 without trims; the stage's script was edited on disk while the run read it; not repeated
    * - S13
+     - cc03bc6
      - slice
      - global routing (detailed routing stopped after 12 minutes)
      - -5.0 (global route)
@@ -634,6 +696,7 @@ written by ``signoff run --record``.
      -
      - S11 without trims (spread 123.3 ps); delay cells 6.35%; ten 10 um bins over 80% cells
    * - S14
+     - cc03bc6
      - slice
      - ECO (threshold swaps), GDS and sign-off
      - -12.1 (signoff)
@@ -644,6 +707,7 @@ written by ``signoff run --record``.
      - 7,792.5
      - S10 with a full global route after each trim (spread 83.5 to 84.3 ps); hold met at both corners on the global routes (+13.8, +4.8 ps), delay cells 4.86%; 24 detailed passes; 190 cells swapped to SLVT; IR 0.53%, clock skew 79.8 ps, 10 slew misses, 8 lvs shorts; SIGNOFF OPEN with 22 passed, recorded in place of S3
    * - S15
+     - f1514c9
      - slice
      - global routing
      - -19.4 (global route)
@@ -654,6 +718,7 @@ written by ``signoff run --record``.
      -
      - S14's flow with 7 free sites right of each of 4,200 pipeline flops at legalization (patch, not adopted); one bin over 85% against four, the densest unchanged at 88.8%; flops' spread 94.2 ps
    * - S16
+     - a64bac8
      - slice
      - global routing, stopped
      -
