@@ -6,7 +6,7 @@ threads, which each record names. Placement figures are at the slow corner (SS) 
 uncertainty and ideal clocks, so hold is not meaningful there. Later stages have propagated clocks,
 and routed figures are from extracted parasitics. The DRC column counts the router's markers.
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check compares a run with, and is
-written by ``signoff run --record``. The commit given for a run is the one that first recorded it in
+written by ``signoff run --record``. The commit given for a run is the one that recorded its figures in
 this table.
 
 .. list-table::
@@ -696,7 +696,7 @@ this table.
      -
      - S11 without trims (spread 123.3 ps); delay cells 6.35%; ten 10 um bins over 80% cells
    * - S14
-     - cc03bc6
+     - b73f1e7
      - slice
      - ECO (threshold swaps), GDS and sign-off
      - -12.1 (signoff)
