@@ -48,8 +48,8 @@ five delay cells of the RX inputs' 100 ps hold budget in front of them.
 In the ninth pass the slice was routed again (S14) and now stands for the slice. Its RX inputs are
 held from 50 ps before its mean arrival instead of 100 ps, since the routed top met hold on every
 RX pin by at least 67.9 ps at FF (Physical design, Port budgets), and its hold is repaired only on
-the global routes, after the clock's trims, where S7's repair after the tree had left most delay
-cells with more than 20 ps to spare. Each trim now routes the whole slice again, because the
+the global routes, after the clock's trims. S7's repair after the tree had left 466 of the 715
+register pins fed straight by a delay cell with more than 20 ps to spare. Each trim now routes the whole slice again, because the
 incremental route detoured the upper clock nets and made 6,230 flops 30 ps later or more (S10).
 On its global routes S14 met hold at both corners with 4.86% of the cell area in delay cells, and
 its detailed routing came down to 55 markers in 24 passes (S7: 918 after 22). At sign-off, after
