@@ -198,8 +198,8 @@ on the placed slice and on the synthesized match and top (the top with its parti
 The sign-off checks run beside the slice flow. A clean clone with an empty HOME passed in 13
 minutes on 15 idle cores at commit 43c73da, most of it in the mutant runs, in 16 minutes at
 commit 93ab147 on six cores beside other runs, in 9 minutes at commit 5467068 on 12 cores, in
-12 minutes at commit 1c07107 on 7 cores beside a detailed route, and in 11 minutes at commit f76bbf9 on
-7 cores beside another.
+12 minutes at commit 1c07107 on 7 cores beside a detailed route, in 11 minutes at commit f76bbf9 on
+7 cores beside another, and in 13 minutes at commit 07a972a on 8 cores beside a third.
 
 Other targets:
 
