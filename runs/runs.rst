@@ -707,16 +707,16 @@ this table.
      - 7,792.5
      - S10 with a full global route after each trim (spread 83.5 to 84.3 ps); hold met at both corners on the global routes (+13.8, +4.8 ps), delay cells 4.86%; 24 detailed passes; 190 cells swapped to SLVT; IR 0.53%, clock skew 79.8 ps, 10 slew misses, 8 lvs shorts; SIGNOFF OPEN with 22 passed, recorded in place of S3
    * - S14e
-     - a781d22
+     - COMMIT
      - slice
-     - ECO detailed routing, stopped
-     - +5.0 (ECO, before routing)
-     -
-     - +13.6 (SS), +2.6 (FF), ECO before routing
-     -
-     - 90 (router, ninth pass)
-     -
-     - S14's routes through the full ECO (278 delay cells, 1,500 nets routed again); the first try stopped on DRT-1231, the second, with the pin's net stripped too, routed; not finished
+     - ECO (repair, detailed route again), GDS and sign-off
+     - -5.0 (signoff, outputs)
+     - -0.02
+     - +12.6 (SS), +2.3 (FF)
+     - 0
+     - 48
+     - 7,822.6
+     - S14's routes through the full ECO (278 delay cells, 1,500 nets routed again); the first try stopped on DRT-1231, the second, with the pin's net stripped too, routed the whole slice in 21 passes (107 minutes); 26 slew misses, port skew 50.6 ps on one register, IR 0.53%, 27 router-rule violations, 4 lvs shorts, no DRC violation in the sample; SIGNOFF FAIL on drc (pending row left from S14) and clocks, both now pending rows; adopted
    * - S15
      - f1514c9
      - slice
