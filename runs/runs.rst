@@ -707,7 +707,7 @@ this table.
      - 7,792.5
      - S10 with a full global route after each trim (spread 83.5 to 84.3 ps); hold met at both corners on the global routes (+13.8, +4.8 ps), delay cells 4.86%; 24 detailed passes; 190 cells swapped to SLVT; IR 0.53%, clock skew 79.8 ps, 10 slew misses, 8 lvs shorts; SIGNOFF OPEN with 22 passed, recorded in place of S3
    * - S14e
-     - COMMIT
+     - 4681445
      - slice
      - ECO (repair, detailed route again), GDS and sign-off
      - -5.0 (signoff, outputs)
