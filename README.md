@@ -45,7 +45,8 @@ corners, hold 88 to 91% cells, 100 to 185 of them hold delay cells. Capping thos
 placement (S8) only moved the crowding, and pulling the RX registers to their pins (S9) left the
 five delay cells of the RX inputs' 100 ps hold budget in front of them.
 
-In the ninth pass the slice was routed again (S14) and now stands for the slice. Its RX inputs are
+In the ninth pass the slice was routed again (S14), and the ECO on its routes (S14e) now stands for
+the slice. Its RX inputs are
 held from 50 ps before its mean arrival instead of 100 ps, since the routed top met hold on every
 RX pin by at least 67.9 ps at FF (Physical design, Port budgets), and its hold is repaired only on
 the global routes, after the clock's trims. S7's repair after the tree had left 466 of the 715
