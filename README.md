@@ -79,10 +79,10 @@ Each bracket names the run and the commit that recorded its figures in the run t
 | Hold at SS and FF | 0 | slice +12.6 ps (SS), +2.3 ps (FF) [S14e 4681445] (-8.9 ps at FF in S14); match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3] | open |
 | Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.3 ps (FF) [S14e 4681445] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3]; whole block by flat timing, setup +116.9 ps, hold -36.3 ps (SS) and -113.4 ps (FF) into the match's east inputs [S14 b73f1e7, E3 93ab147, T1 9b82ab3] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S14 b73f1e7, E3 93ab147, T1 9b82ab3] | met |
-| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 575.1 ps, by the own clock table on sign-off parasitics [S14 b73f1e7, E3 93ab147, T1 9b82ab3]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
-| Skew within a partition | 80 ps | slice 81.7 ps by `signoff`'s clock figure and port skew 50.6 ps against 50 ps on one register [S14e 4681445], 79.7 ps at SS but 83.1 ps at FF by the own clock table [S14 b73f1e7]; match 192.4 ps on congested routes, port skew failing [E3 93ab147] | open |
-| Skew across the hierarchy | 100 ps | 197.9 ps at SS, 203.5 ps at FF by the own clock table [S14 b73f1e7, E3 93ab147, T1 9b82ab3]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.20% [S14e 4681445]; match 3.99% [E3 93ab147]; block 4.65% [S14 b73f1e7, E3 93ab147, T1 9b82ab3] | met |
+| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 581.2 ps, by the own clock table on sign-off parasitics [S14e 4681445, E3 93ab147, T1 9b82ab3]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
+| Skew within a partition | 80 ps | slice 81.7 ps by `signoff`'s clock figure and port skew 50.6 ps against 50 ps on one register [S14e 4681445], 81.5 ps at SS and 86.6 ps at FF by the own clock table [S14e 4681445]; match 192.4 ps on congested routes, port skew failing [E3 93ab147] | open |
+| Skew across the hierarchy | 100 ps | 193.7 ps at SS, 201.4 ps at FF by the own clock table [S14e 4681445, E3 93ab147, T1 9b82ab3]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
+| Hold buffers | 8% a partition, 10% the block | slice 5.20% [S14e 4681445]; match 3.99% [E3 93ab147]; block 4.88% [S14e 4681445, E3 93ab147, T1 9b82ab3] | met |
 | SLVT cells per level | 35% | slice 0.4% [S14e 4681445]; match 6.6% [E3 93ab147]; top 4.7% [T1 9b82ab3] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S14e 4681445]; match 0.52% [E3 93ab147]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12 93ab147] | open |
 | Utilization at placement | 52% slice, 54% match | slice 52.3% [S4 2cf9f2d]; match 51.6% with E3's RTL [P2h 535dd94] and 53.2% with the datapath columns [M5a a36e30c]; the own floorplan check passes on S5 and E3 [P12 93ab147] (final, as a note: slice 58.9% [S14e 4681445], match 57.6% after its tree [M5a a36e30c]) | met |
@@ -153,8 +153,8 @@ What is open (each item with its figure stands in `signoff/pending`):
 - Flat timing of the whole block (S14, E3, T1) misses setup by 860 ps and hold by 137 ps at FF,
   the worst endpoints all inside the match. In shift, hold misses by 113 ps at FF into the match's
   east inputs, since S14's flops are clocked 50 to 70 ps earlier than S5's in a top whose trunk was
-  balanced against S5's views. Its clock table puts the latest register at 669.6 ps with 197.9 ps
-  of skew. The scan shift of the whole block passes: 44 chains, 48,773 flops
+  balanced against S5's views. Its clock table puts the latest register at 669.6 ps with 193.7 ps
+  of skew (S14e). The scan shift of the whole block passes: 44 chains, 48,773 flops
   (S14, E3, T1).
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned.
