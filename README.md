@@ -77,7 +77,7 @@ Each bracket names the run and the commit that recorded its figures in the run t
 |---|---|---|---|
 | Setup at SS, 1.0 GHz | WNS 0 | slice -5.0 ps on 5 outputs after the ECO's repair and route [S14e 4681445] (-12.1 ps after threshold swaps only [S14 b73f1e7]); match -860.3 ps on congested routes [E3 93ab147]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
 | Hold at SS and FF | 0 | slice +12.6 ps (SS), +2.3 ps (FF) [S14e 4681445] (-8.9 ps at FF in S14); match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3] | open |
-| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.3 ps (FF) [S14e 4681445] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3]; whole block by flat timing, setup +116.9 ps, hold -36.3 ps (SS) and -113.4 ps (FF) into the match's east inputs [S14 b73f1e7, E3 93ab147, T1 9b82ab3] | open |
+| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.3 ps (FF) [S14e 4681445] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3]; whole block by flat timing, setup +114.8 ps, hold -32.6 ps (SS) and -110.3 ps (FF) into the match's east inputs [S14e 4681445, E3 93ab147, T1 9b82ab3] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S14 b73f1e7, E3 93ab147, T1 9b82ab3] | met |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 581.2 ps, by the own clock table on sign-off parasitics [S14e 4681445, E3 93ab147, T1 9b82ab3]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
 | Skew within a partition | 80 ps | slice 81.7 ps by `signoff`'s clock figure and port skew 50.6 ps against 50 ps on one register [S14e 4681445], 81.5 ps at SS and 86.6 ps at FF by the own clock table [S14e 4681445]; match 192.4 ps on congested routes, port skew failing [E3 93ab147] | open |
@@ -150,9 +150,9 @@ What is open (each item with its figure stands in `signoff/pending`):
   finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
   reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
   `port_buffers` stands in.
-- Flat timing of the whole block (S14, E3, T1) misses setup by 860 ps and hold by 137 ps at FF,
-  the worst endpoints all inside the match. In shift, hold misses by 113 ps at FF into the match's
-  east inputs, since S14's flops are clocked 50 to 70 ps earlier than S5's in a top whose trunk was
+- Flat timing of the whole block (S14e, E3, T1) misses setup by 860 ps and hold by 137 ps at FF,
+  the worst endpoints all inside the match. In shift, hold misses by 110 ps at FF into the match's
+  east inputs, since S14e's flops are clocked 50 to 70 ps earlier than S5's in a top whose trunk was
   balanced against S5's views. Its clock table puts the latest register at 669.6 ps with 193.7 ps
   of skew (S14e). The scan shift of the whole block passes: 44 chains, 48,773 flops
   (S14, E3, T1).
