@@ -209,6 +209,45 @@ proc swap_critical_cells {margin hold_guard} {
   return $swapped
 }
 
+# Swap the leaf buffers of the flops clocked more than a margin after the flops' mean for their SLVT
+# twins, which have the same footprint, so that no wire changes
+# A leaf whose net detours around an SRAM took one port register 50.6 ps past the port registers'
+# mean, and the flops of the slice to 81.5 ps of skew (run S14e).
+proc speed_late_leaves {margin} {
+  set arrivals {}
+  foreach clock_pin [get_pins */CLK] {
+    set inst [sta::sta_to_db_inst [$clock_pin instance]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    lappend arrivals [list $inst [get_property $clock_pin arrival_max_rise]]
+  }
+  if {![llength $arrivals]} {
+    error "eco: no flop clock arrivals found"
+  }
+  set total 0.0
+  foreach item $arrivals {
+    set total [expr {$total + [lindex $item 1]}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  set swapped {}
+  foreach item $arrivals {
+    lassign $item inst arrival
+    if {$arrival <= $mean + $margin} continue
+    set leaf [clock_driver [[$inst findITerm CLK] getNet]]
+    if {$leaf eq "" || [dict exists $swapped [$leaf getName]]} continue
+    set master [[$leaf getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin_name]} continue
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL" || ![same_footprint $master $twin]} continue
+    $leaf swapMaster $twin
+    dict set swapped [$leaf getName] $arrival
+  }
+  puts [format "eco: flops' clock mean %.1f ps, %d late leaves swapped to SLVT" $mean [dict size $swapped]]
+  dict for {name arrival} $swapped {
+    puts [format "eco:   %s (flop at %.1f ps)" $name $arrival]
+  }
+  return [dict size $swapped]
+}
+
 # Guides of a net, as lists of layers, box and flags
 proc net_guides {net} {
   set guides {}
@@ -231,7 +270,8 @@ proc run_step {step args} {
   foreach {name value} $args {
     set ::env($name) $value
   }
-  set failed [catch {exec openroad -no_init -no_splash -exit $eco_script |& tee $::report_dir/eco_$step.log >@ stdout} message]
+  set failed [catch {exec openroad -no_init -no_splash -exit $eco_script |& tee $::report_dir/eco_$step$::eco_log_tag.log \
+    >@ stdout} message]
   unset ::env(ECO_STEP)
   foreach {name value} $args {
     unset ::env($name)
@@ -268,7 +308,7 @@ if {$step eq "extract"} {
 # Repair the routed database and strip the wires of the nets that change
 # The step writes eco_stripped.odb, or eco.odb when no net needs routing again.
 if {$step eq "repair"} {
-  open_database $build_dir/routed.odb
+  open_database $build_dir/$::env(ECO_INPUT)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -280,7 +320,7 @@ if {$step eq "repair"} {
   report_corner_slack eco_before
 
   set marked {}
-  foreach name [marker_nets $report_dir/route_drc.rpt] {
+  foreach name [marker_nets $report_dir/$::env(ECO_MARKERS)] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
       lappend marked $net
@@ -301,6 +341,16 @@ if {$step eq "repair"} {
   # Stripped, they would keep global routes only: 14,951 nets of the match's run E3.
   if {[env_flag ECO_SKIP_DROUTE]} {
     set marked {}
+  }
+
+  # Take the double spacing of the tree builder's rule off the clock nets under the markers
+  # The root net of a gated tree kept twice the spacing where it passes the corner of an SRAM, among
+  # the signal wires there, and the router left 38 markers on it through 21 passes (run S14e).
+  foreach net $marked {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      puts "eco: [$net getName] routed again without its non-default rule"
+    }
   }
 
   # Record every cell, so that the nets of changed cells can be found afterwards
@@ -333,7 +383,7 @@ if {$step eq "repair"} {
 
   set repair [expr {![env_flag ECO_SKIP_REPAIR] && [eco_misses]}]
   if {!$repair && !$port_buffers && ![llength $scan_changed] && ![llength $marked]} {
-    file copy -force $build_dir/routed.odb $build_dir/eco.odb
+    file copy -force $build_dir/$::env(ECO_INPUT) $build_dir/eco.odb
     puts "eco: nothing to repair, the routed database passes unchanged"
     exit
   }
@@ -348,6 +398,14 @@ if {$step eq "repair"} {
 
     # Pull the crossings' port registers to their pins, where placement left them far away
     pull_port_registers $port_register_patterns $port_register_reach
+
+    # Speed up the latest leaves of the tree, ahead of the repairs that follow the new arrivals
+    # The swaps leave the estimator's parasitics inconsistent (EST-0104 in repair_design), so the
+    # estimates and the extraction are read again after them.
+    if {[info exists late_leaf_margin] && [speed_late_leaves $late_leaf_margin]} {
+      estimate_parasitics -placement
+      read_extraction eco_input.spef
+    }
 
     repair_design
     allow_slvt
@@ -554,34 +612,71 @@ if {$step eq "route"} {
     puts "eco: $drc_count DRC markers after routing"
   }
 
-  # ECO_KEEP_MARKERS = 1 keeps a database with markers for a trial finish and sign-off run, whose
-  # drc and lvs checks then fail on them
-  if {$drc_count && ![env_flag ECO_KEEP_MARKERS]} {
-    write_db $build_dir/eco_with_markers.odb
-    error "the ECO's routing left $drc_count DRC markers, database kept as eco_with_markers.odb"
-  }
   check_placement -verbose
-  write_db $build_dir/eco.odb
+  write_db $build_dir/eco_routed.odb
   exit
 }
 
-# Extract the routed database, repair it, route the changed nets, and extract the result
-file delete -force $build_dir/eco_stripped.odb $build_dir/eco.odb
-run_step extract ECO_EXTRACT_DB $build_dir/routed.odb ECO_EXTRACT_SPEF $build_dir/eco_input.spef
-run_step repair
-if {[file exists $build_dir/eco_stripped.odb]} {
+# Extract the routed database, repair it, route the changed nets, and extract the result, in rounds
+# Each round after the first takes the markers that the last one left. ECO_FIRST_ROUND resumes from
+# the database and markers that an earlier round kept (eco_round<N>.odb, eco_round<N>_drc.rpt).
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : ([info exists eco_rounds] ? $eco_rounds : 1)}]
+set first_round [expr {[info exists ::env(ECO_FIRST_ROUND)] ? $::env(ECO_FIRST_ROUND) : 1}]
+set input routed.odb
+set markers route_drc.rpt
+if {$first_round > 1} {
+  set input eco_round[expr {$first_round - 1}].odb
+  set markers eco_round[expr {$first_round - 1}]_drc.rpt
+  if {![file exists $build_dir/$input] || ![file exists $report_dir/$markers]} {
+    error "eco: round $first_round needs $input and $markers"
+  }
+}
+set eco_log_tag ""
+for {set round $first_round} {$round <= $rounds} {incr round} {
+  set eco_log_tag [expr {$round > 1 ? "_round$round" : ""}]
+  puts "eco: round $round of $rounds, from $input and $markers"
+  file delete -force $build_dir/eco_stripped.odb $build_dir/eco.odb $build_dir/eco_routed.odb
+  run_step extract ECO_EXTRACT_DB $build_dir/$input ECO_EXTRACT_SPEF $build_dir/eco_input.spef
+  run_step repair ECO_INPUT $input ECO_MARKERS $markers
+  if {![file exists $build_dir/eco_stripped.odb]} break
 
   # Route again, with the nets of pins that the router found without access stripped too
   set strip {}
   for {set try 1} {1} {incr try} {
     if {![catch {run_step route ECO_STRIP_PINS $strip} message]} break
-    set found [pins_without_access $report_dir/eco_route.log]
+    set found [pins_without_access $report_dir/eco_route$eco_log_tag.log]
     if {$try >= 3 || ![llength $found]} {
       error $message
     }
     lappend strip {*}$found
     puts "eco: route try $try stopped on [llength $found] pins without access, stripping their nets too"
   }
+  set drc_count 0
+  if {[file exists $report_dir/eco_drc.rpt]} {
+    set channel [open $report_dir/eco_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  puts "eco: round $round left $drc_count DRC markers"
+  if {!$drc_count} {
+    file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb
+    break
+  }
+  if {$round < $rounds} {
+    set input eco_round$round.odb
+    set markers eco_round${round}_drc.rpt
+    file rename -force $build_dir/eco_routed.odb $build_dir/$input
+    file copy -force $report_dir/eco_drc.rpt $report_dir/$markers
+    continue
+  }
+
+  # ECO_KEEP_MARKERS = 1 keeps a database with markers for a trial finish and sign-off run, whose
+  # drc and lvs checks then fail on them
+  if {![env_flag ECO_KEEP_MARKERS]} {
+    file rename -force $build_dir/eco_routed.odb $build_dir/eco_with_markers.odb
+    error "the ECO's routing left $drc_count DRC markers, database kept as eco_with_markers.odb"
+  }
+  file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb
 }
 run_step extract ECO_EXTRACT_DB $build_dir/eco.odb ECO_EXTRACT_SPEF $build_dir/eco_output.spef
 
