@@ -3,6 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by reviewers who had no part in
 writing it and who worked concrete cases through it. A second reading later added cases S1 to S6.
+After trial synthesis the partitions came out 1.5 times (slice) and about 2.4 times (match) their
+planned area, and the frozen strip is 931.338 by 97.2 um against about 600 by 98 um. A review of
+that grown strip, made from the runs' records, added cases G1 to G10.
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Bench runs are named by their ``+test`` plusarg (Top-level testbench).
 
@@ -132,3 +135,106 @@ that covers it. Bench runs are named by their ``+test`` plusarg (Top-level testb
      - A failed flit gets no number. It writes no record and leaves the expected number, the window
        and both carries alone (M5).
      - replay Murphi model; ``test=failed_replay``; ``test=replay_rules`` (case M5)
+   * - G1
+     - The FEC decoder stands once, in the east match channel, so each of its stages crosses the
+       match in the cycle of its own logic. T1 misses setup by 130.6 ps from the logarithm registers
+       into slice 0's ``fix_pos`` copies, with every cell SLVT and 250 ps on two repeater spans
+       (165.0 ps over the match, 85.4 ps over slice 1). Scaled to the planned spans, those would
+       take about 132 ps, so the grown strip accounts for most of the miss.
+     - serious
+     - One more register stage after the position logic, so that the positions cross the match and
+       slice 1 in a cycle without logic: either ``L`` = 35 with ``G`` = 4, or ``L`` = 34 with ``G``
+       = 3. Both stay within the architecture's 35. This is an RTL change after the freeze in the
+       top and the slice, with T1's report as its reason, and it has not been made. F1's copy of the
+       decoder in both match channels overfilled them.
+     - pending ``jam_top:slack`` and ``top-placed-setup`` (T1); after the change, ``test=gaps`` and
+       the latency figure
+   * - G2
+     - Both clock limits fail. The own clock table on S14e, E3 and T1 puts the latest flop at 669.6
+       ps (match) against 595 ps, and the skew across the hierarchy at 193.7 ps at SS against 100
+       ps. The trunk reaches the partition pins within its planned 250 ps (P12). The grown
+       partitions are the cause: a slice's flops sit up to 398 ps behind its pin and the match's up
+       to 471 ps on E3's routes, against 200 ps planned, and the four slices alone span 105.3 ps.
+     - serious
+     - Route the match first (G4), since it holds the latest flop and 192.4 ps of the skew. Then
+       balance the trunk against the current views, at FF as well as at SS and with a finer step
+       than 24 ps, and bring each slice's own spread under 80 ps.
+     - pending ``clock-table``, ``match-clock`` and ``jam_slice:clocks``; the own clock table
+   * - G3
+     - The header crossings from a slice into the match keep a minimum delay of 0 ps at both ends
+       (slice ``hdr_*`` outputs, match ``hdr{g}_*`` inputs), so neither level holds anything for the
+       offset between the partitions' mean clock arrivals (up to the 100 ps skew limit) or for the
+       derate on clock paths that part at the port. At FF slice 2's mean is 64.5 ps ahead of the
+       match's. T1 timed with S14's views misses hold by 96.5 ps at FF from ``u_slice2/hdr_sds``
+       into ``u_match/hdr2_sds`` (484 endpoints), and flat timing in shift by 110.3 ps into the
+       match's east inputs.
+     - serious
+     - Reserve a hold share for these crossings, as R11's fix did for the crossings into the slice,
+       and count the skew across the hierarchy in the crossing budget. Until then the trunk must
+       hold the partitions' means together at FF as well as at SS.
+     - pending ``jam_top:slack`` and ``flat-timing`` (T1, S14e, E3)
+   * - G4
+     - At the fixed height the match is 241.056 by 97.2 um, 2.5 times as wide as high, so its wiring
+       runs along the strip on M2 and M4, the only horizontal layers that it owns (593 mm of x span
+       against 215 mm of y on E3's placement). Global routing leaves 15,088 overflow with the
+       datapath in columns (M5a), and no detailed route of the match converges.
+     - serious
+     - None by the outline, which is frozen, and partitions route on M1 to M5 only. What remains is
+       fewer long horizontal wires from the RTL, which is an architecture change that needs a review
+       of its own.
+     - pending ``match-back-end``, ``jam_match:routing`` and ``jam_match:slack`` (M5a, E3, E4)
+   * - G5
+     - The top misses its share of the static drop: 4.31% on VDD and 3.84% on VSS against 2.25% at
+       384.8 mW (P12). The longer strip is not the cause, since each 50 um has its own bumps. The
+       power density is: 4.25 W/mm2 against the plan's 2.6 W/mm2, and the grid estimate of the
+       specification assumed 150 mW and ten cuts a layer where the grid keeps three rows.
+     - serious
+     - Size the M8 and M9 mesh for the measured power, with full via stacks under the strap nearest
+       each partition's middle supply row, where the solver draws its current.
+     - pending ``jam_top:ir`` (P11, P12)
+   * - G6
+     - Repeaters stand only in channels, so a net that crosses the match has one span of about 250
+       um of M6 against about 110 um planned, and about five times the planned RC. T1 has 495 pins
+       over the slew limit, the worst (668.7 ps) on a repeater of such a net.
+     - moderate
+     - Route the longest crossings of the match on the wider M6 width of the layer's width table,
+       first the decoder's positions (G1) and the nets that miss slew. Repeater sites over the match
+       would change its floorplan and pins.
+     - pending ``jam_top:electrical:slew/*`` (T1)
+   * - G7
+     - Because a crossing of the match costs about 200 ps, every top stage that must meet its logic
+       in one cycle stands beside the match. P12 moved slice 3's syndrome captures into the east
+       match channel, which reached 78.9%, and detailed routing left 12,541 markers there.
+     - moderate
+     - Move cones with slack from the east match channel into the outer channels (50.4% and 65.7%),
+       and reserve room for the repeaters and hold buffers that land later. P11's 68.9% left 2,806
+       markers.
+     - pending ``top-routing``, ``jam_top:routing``, ``jam_top:drc`` and ``top-trace`` (P12)
+   * - G8
+     - The lane order at the edges holds, since a mirrored slice reverses its bit order, but the
+       lane positions do not fit a PCS of the planned width: the 16 RX lanes are centred from 24.6
+       to 898.6 um, with 304.2 um between lanes 7 and 8, and lane 15 lies 335 um east of its planned
+       place.
+     - moderate
+     - None for the block, whose outline is frozen. The integration notes must give the x window of
+       every lane at both edges, so that the PCS is placed at the block's lane pitch.
+     - not covered; a comparison of the hand-off LEF's RX and TX pin windows with the PCS abstracts,
+       once those exist
+   * - G9
+     - The strip is 9.6 times as long as high against about six in the requirements. At a ratio of
+       six the same area would be about 737 by 123 um. This shape is the common cause of G1, G4, G6,
+       G7 and G8. No limits file of the repository holds the outline, so the lock check cannot see a
+       change of it.
+     - moderate
+     - None at this stage, because the outline was frozen with the RTL (a8fbb62). A later outline
+       should start from about 123 um of height.
+     - pending ``strip-outline``
+   * - G10
+     - Every scan port is on the west edge, so the chains of the match and of the east slices reach
+       ``scan_out`` across up to about 900 um. In ``func`` the top gives ``scan_out`` 200 ps outside
+       the block, and T1 misses that by 22.9 ps from ``u_match/scan_out[6]`` to ``scan_out[38]``.
+     - minor
+     - Place the scan ports of slices 2 and 3 and of the match's east chains on the east edge, which
+       changes the interface, or give ``scan_out`` in ``func`` a written exception, since it carries
+       no data there and ``shift`` times it at 100 MHz.
+     - pending ``jam_top:slack`` (T1)

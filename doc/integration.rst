@@ -117,9 +117,9 @@ The SPEF is the finish's extraction of ``final.odb``. The ECO only swaps cells f
 footprint and routes no net again, so the SPEF holds for its database too. With
 ``TOP_ECO_SWAP_ONLY=0`` the ECO routes nets again, and the target stops.
 
-The abstract's supply pins are the ends of the M1, M2 and M8 rails at the west and east edges. M9,
-where the bumps feed the block, is blocked like every other layer, so the LEF shows none of its
-straps.
+The abstract's supply pins are every M9 strap of their net, where your bumps land (1.6 um wide on a
+5.2 um pitch, alternating VDD and VSS), and the ends of the M1, M2 and M8 rails at the west and
+east edges. Every layer, M9 included, is blocked over the whole die around the pins.
 
 ``make views LEVEL=jam_slice`` (and ``LEVEL=jam_match``) writes a partition's views into
 ``build/LEVEL/views/`` in the same way: the LEF abstract, Liberty at the three corners, GDS,
@@ -147,6 +147,8 @@ below.
        1,048 ``tx*`` bits
    * - LEF outline and pins
      - 931.338 by 97.2 um, 2,206 pins
+   * - LEF supply pins, from a second run of the slow corner after the M9 straps were added
+     - 179 M9 straps in each of ``VDD`` and ``VSS``, besides the rail ends
    * - clock table against the ECO's database, timed again with the driver at ``clk``
      - top flops 530.9 to 670.6 ps at SS, as in the table
    * - netlist, GDS and SPEF

@@ -36,7 +36,34 @@ write_timing_model -library_name jam_top_$corner $handoff_dir/jam_top.$corner.li
 puts "handoff: wrote $handoff_dir/jam_top.$corner.lib"
 
 # Write the abstract once, with the slow view
+# The supply pins take every M9 strap of their net, where the chip's bumps land, besides the rail
+# ends at the edges that the database holds.
 if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set bump_layer [[ord::get_db_tech] findLayer M9]
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set bterm [lindex [$net getBTerms] 0]
+    if {$bterm eq ""} {
+      set bterm [odb::dbBTerm_create $net $name]
+      $bterm setIoType INOUT
+      $bterm setSigType [$net getSigType]
+    }
+    set straps 0
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $bump_layer} continue
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $bump_layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        $pin setPlacementStatus FIRM
+        incr straps
+      }
+    }
+    if {!$straps} {
+      error "handoff: $name has no M9 strap for its pins"
+    }
+    puts "handoff: $straps M9 straps are pins of $name"
+  }
   write_abstract_lef -bloat_occupied_layers $handoff_dir/jam_top.lef
   puts "handoff: wrote $handoff_dir/jam_top.lef"
 }
