@@ -742,4 +742,4 @@ this table.
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
-:doc:`match_rtl_change` and :doc:`top_backend`.
+:doc:`match_rtl_change` and :doc:`top_backend`, and the passes in :doc:`passes`.

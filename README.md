@@ -15,53 +15,8 @@ level has a clean routed layout yet. The placed top of run P3 in `doc/images/top
 drawn by the same script from `build/jam_top/placed.odb`, with the folder of the partitions'
 abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
 
-In the sixth pass the top's trigger registers took their reset from register copies beside them,
-an RTL change after the freeze, and the top was built again from synthesis (P12). The slice's ECO
-stage was rewritten and repaired S4's setup by threshold swaps (S5), and the match's changed RTL
-was routed, streamed and signed off (E3). The trigger path now closes, but the FEC decoder's
-crossings of the match still miss setup by 171 ps, and P12's routing is dirtier than P11's, with
-its east match channel at 79%. The match still cannot be routed. `signoff`'s `lvs` on the top
-cannot run in this machine's memory, with signoff 1.6d as before. The own wiring trace
-`top_trace` stands in and finds the router's shorts. Nothing is signed off.
-
-In the seventh pass the match's datapath was placed in columns by DW bit, its compare reduced by
-groups of four columns (an RTL change after the freeze), and its SRAM pairs moved next to the port
-registers at the west and east edges. Its global-routing overflow fell from 94,977 to 15,088 (M5a)
-and its placed setup from -51.0 ps to -39.3 ps, but the detailed router did not converge on those
-routes. Signed off after one pass (E4), it misses setup by 744 ps against E3's 860 ps but has more
-router-rule violations, so E3 still stands for the match. The FEC decoder copied into both match channels (F1)
-closed the top's crossings at placement but did not fit the channels, and was not adopted.
-
-In the eighth pass the top's ECO stage swapped the LVT cells on its setup and hold misses for their
-SLVT and RVT twins in place (T1, now the stage's default), which took the top's setup from -170.6 ps
-to -130.6 ps and its hold at SS from -41.4 ps to -18.7 ps without moving a cell. The slice took
-over S6's tree and global-routing scripts (S7), and the crossings into the slice now split their
-hold as their setup is split: the match and the top hold them 30 ps past their mean arrival, and
-the slice sees them change no earlier (Physical design, Port budgets). On S7's global routes the
-slice's hold is +8.3 ps at SS and -9.3 ps at FF, against -49.9 ps and -41.5 ps in S6, while RX
-paths miss setup by 59.5 ps. S7's detailed routing converged as slowly as S6's (918 violations after 22
-passes, stopped), because the densest 10 um bins of the slice, at the RX edge and near the north
-corners, hold 88 to 91% cells, 100 to 185 of them hold delay cells. Capping those bins during
-placement (S8) only moved the crowding, and pulling the RX registers to their pins (S9) left the
-five delay cells of the RX inputs' 100 ps hold budget in front of them.
-
-In the ninth pass the slice was routed again (S14), and the ECO on its routes (S14e) now stands for
-the slice. Its RX inputs are
-held from 50 ps before its mean arrival instead of 100 ps, since the routed top met hold on every
-RX pin by at least 67.9 ps at FF (Physical design, Port budgets), and its hold is repaired only on
-the global routes, after the clock's trims. S7's repair after the tree had left 466 of the 715
-register pins fed straight by a delay cell with more than 20 ps to spare. Each trim now routes the whole slice again, because the
-incremental route detoured the upper clock nets and made 6,230 flops 30 ps later or more (S10).
-On its global routes S14 met hold at both corners with 4.86% of the cell area in delay cells, and
-its detailed routing came down to 55 markers in 24 passes (S7: 918 after 22). At sign-off, after
-the ECO's threshold swaps, it misses setup by 12.1 ps and hold by 8.9 ps at FF (S5: -0.7 and
--40.5 ps of setup, -108.4 ps of hold in shift), has 10 slew misses (S5: 361), passes IR (0.53%
-against 0.75%) and port skew, is recorded in place of S3, and keeps 50 router-rule violations with
-8 lvs shorts. The ECO's full repair on S14's routes (S14e), whose detailed route now strips the net of
-a pin left without an access point and tries again, routed the whole slice again in 21 passes to 48
-markers. S14e meets hold at every corner, misses setup by 5.0 ps on 5 outputs and has 27 router-rule
-violations, 4 lvs shorts and no DRC violation in the deck's sample, but 26 slew misses and one port
-register 0.6 ps over the 50 ps port skew. S14e now stands for the slice.
+How each level reached its present state is told pass by pass in `runs/` (Passes), with a record
+of each run that decided something.
 
 ## Targets and measured results
 
