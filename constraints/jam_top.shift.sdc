@@ -51,7 +51,3 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # Bound the asynchronous rst_n to one functional period at the synchronizer's clear pins and, through
 # the bypass, at the reset pipeline register, as in functional mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# Drop the hold check of rst_n. With test_mode at 1 the synchronizer's bypass makes rst_n a core_clk
-# input of the reset pipeline register, so this relies on the tester holding rst_n steady while the
-# clock runs, which no proof or bench assertion covers yet (pending row top-shift-reset-hold).
-set_false_path -hold -from [get_ports rst_n]
