@@ -767,6 +767,46 @@ def run_config():
     case.compare(commit, again[2])
     case.compare(carried, again[3])
     case.traffic(6, busy_tlp)
+    case.drain()
+
+    # Refuse a write in the 511th new flit after the commit and accept one in the 512th. The
+    # refused write would move rule 2 to trigger bit 10, the accepted one moves rule 1 to bit 11.
+    commit_number = case.flits_numbered([commit])[0]
+    while (link.sequence - commit_number) % 1024 < framing.LOCKOUT_FLITS - 8:
+        case.traffic(1, busy_tlp)
+    case.drain()
+    while (link.sequence - commit_number) % 1024 < framing.LOCKOUT_FLITS:
+        link.add(quiet_tlp(rng))
+        link.pad_to(0)
+        case.new()
+    moved = standard_rules()
+    moved[2].trigger_bit = 10
+    moved[1].trigger_bit = 11
+    edge = []
+    for rule in (2, 1):
+        control = moved[rule].fields()[framing.FIELD_CONTROL]
+        case.message_flit([config_write(rule, framing.FIELD_CONTROL, control)], quiet_tlp)
+        edge.append(case.new())
+
+    def new_flits(result, last):
+        return sum(1 for f in result.flits if commit < f.start <= last and f.outcome is not None
+                   and f.outcome.kind in ("new", "jump"))
+    for count, start in enumerate(edge, framing.LOCKOUT_FLITS):
+        case.require("write in new flit %d after the commit" % count,
+                     lambda r, count=count, start=start: new_flits(r, start) == count)
+    case.expect(edge[0], "write in the 511th new flit after the commit is refused", kind="new",
+                trig=1 << TRIG_CONFIG)
+    case.expect(edge[1], "write in the 512th new flit after the commit is accepted", kind="new", trig=0)
+    link.add_whole(config_commit())
+    link.pad_to(0)
+    case.new()
+    link.add(hit_tlp(rng, 1))
+    link.add(hit_tlp(rng, 2))
+    link.pad_to(0)
+    shown = case.new()
+    case.expect(shown, "rule 1 on the accepted trigger bit, rule 2 on its own", rewritten=True,
+                trig=1 << 11 | 1 << 2)
+    case.traffic(6, busy_tlp)
     case.schedule.idle(8)
     return case.finish()
 
@@ -1173,6 +1213,109 @@ def run_failed_replay():
     case.expect(lone, "valid record kept through the failed replay", kind="replay", source="log",
                 rewritten=True, trig=1 | 1 << TRIG_REPLAY)
     case.traffic(8, busy_tlp)
+    case.drain()
+
+    # Count a failed or unlocked flit as read for the record window
+    marked = []
+    for rule in (0, 3, 1):
+        link.add(quiet_tlp(rng))
+        link.add(hit_tlp(rng, rule))
+        link.pad_to(0)
+        marked.append(case.new(gap=1))
+    case.traffic(3, busy_tlp)
+    case.drain()
+    numbers = case.flits_numbered(marked)
+    failed = case.resend(numbers[0], corrupt=lambda data: traffic.crc_error(data, 90), gap=2)
+    caught = case.resend(numbers[0], soon=True, gap=6)
+    case.require("replay 8 cycles after a failed flit",
+                 lambda r, gap=caught - failed: gap == jamlog.READ_WINDOW - 1)
+    case.expect(failed, "failed flit of a logged number", good=False, trig=1 << TRIG_FAIL)
+    case.expect(caught, "replay 8 cycles after a failed flit of its number", kind="replay", record="in flight",
+                source="unframed", rewritten=False, trig=1 << TRIG_REPLAY)
+    unlocked = case.resend(numbers[2], gap=2, faults=[(0, 3, "sds", 1)])
+    caught = case.resend(numbers[2], soon=True)
+    case.expect(unlocked, "flit whose groups disagree on rx_sds", locked=False)
+    case.expect(caught, "replay 2 cycles after an unlocked flit of its number", kind="replay", record="in flight",
+                source="unframed", rewritten=False, trig=1 << TRIG_REPLAY)
+    failed = case.resend(numbers[1], corrupt=lambda data: traffic.crc_error(data, 90), gap=2)
+    settled = case.resend(numbers[1])
+    case.require("replay 9 cycles after a failed flit",
+                 lambda r, gap=settled - failed: gap == jamlog.READ_WINDOW)
+    case.expect(settled, "replay 9 cycles after a failed flit takes its record", kind="replay", record="valid",
+                source="log", rewritten=True, trig=1 << 3 | 1 << TRIG_REPLAY)
+    case.compare(marked[1], settled)
+    case.traffic(4, busy_tlp, gap=2)
+    case.drain()
+
+    # Apply the messages of a replay caught by the record window. Its replay carry comes from the
+    # replay of the flit before, which must wait 9 cycles for its own record, so the first pass of
+    # the caught flit starts 6 cycles after that flit.
+    link.add(quiet_tlp(rng))
+    link.pad_to(0)
+    before = case.new(gap=1)
+    case.message_flit([config_write(2, framing.FIELD_CONTROL, 0), config_commit()], quiet_tlp)
+    commit = case.new(gap=4)
+    chained = case.resend(case.flits_numbered([before])[0])
+    caught = case.resend(case.flits_numbered([commit])[0], soon=True)
+    case.require("caught replay 5 cycles after its first pass", lambda r, gap=caught - commit: gap == 5)
+    case.expect(commit, "commit in a new flit, write refused in the lockout", kind="new", source="live",
+                trig=1 << TRIG_CONFIG)
+    case.expect(chained, "replay of the flit before sets the replay carry", kind="replay", source="log")
+    case.expect(caught, "caught replay applies its messages", kind="replay", record="in flight",
+                source="replay carry", trig=1 << TRIG_CONFIG | 1 << TRIG_REPLAY)
+    hits = []
+    for rule in range(framing.RULES):
+        link.add(hit_tlp(rng, rule))
+        link.pad_to(0)
+        hits.append(case.new())
+    for rule, start in enumerate(hits):
+        case.expect(start, "rule %d in force again after the second commit" % rule, kind="new", source="live",
+                    rewritten=rule != 2, trig=1 << rule)
+    case.drain()
+
+    # Pass a higher skipped number untouched with bit 15 alone. Its record from before a reset is
+    # valid and lies inside the window, so only the skipped range keeps the record out of use.
+    lowest = link.sequence
+    link.add(quiet_tlp(rng))
+    link.add(config_write(1, 11, 0))
+    link.pad_to(0)
+    held = [case.new(gap=1)]
+    link.add(hit_tlp(rng, 0))
+    link.add(config_write(1, 11, 0))
+    link.pad_to(56)
+    link.add(hit_tlp(rng, 3))
+    held.append(case.new())
+    link.add(hit_tlp(rng, 2))
+    link.pad_to(0)
+    held.append(case.new())
+    case.expect(held[1], "flit logged before the reset", kind="new", rewritten=True,
+                trig=1 | 1 << 3 | 1 << TRIG_CONFIG)
+    case.restart(-len(held) - 30)
+    case.configure(standard_rules())
+    link.add_whole(config_commit())
+    case.drain()
+    while link.sequence != lowest:
+        link.add(quiet_tlp(rng))
+        link.pad_to(0)
+        case.new()
+    link.sequence = (lowest + len(held)) % 1024
+    link.add(quiet_tlp(rng))
+    link.pad_to(0)
+    jump = case.new(gap=2)
+    skipped = case.resend((lowest + 1) % 1024, gap=1)
+    case.expect(jump, "jump over the numbers logged before the reset", kind="jump", source="unframed")
+    case.expect(skipped, "higher skipped number with a valid record", kind="skipped", source="held",
+                rewritten=False, trig=1 << TRIG_REPLAY)
+    again = case.replay(lowest, (lowest + len(held)) % 1024, gap=1)
+    case.expect(again[0], "lowest skipped number after the reset", kind="replay", record="lowest skipped",
+                source="live", rewritten=False, trig=1 << TRIG_CONFIG | 1 << TRIG_REPLAY)
+    case.expect(again[1], "former higher skipped number, now the lowest", kind="replay",
+                record="lowest skipped", source="replay carry", rewritten=True,
+                trig=1 | 1 << 3 | 1 << TRIG_CONFIG | 1 << TRIG_REPLAY)
+    case.compare(held[1], again[1])
+    case.expect(again[-1], "replay of the jump frames the stream again", source="replay carry")
+    after = case.traffic(4, busy_tlp)
+    case.expect(after[0], "new flit after the skipped range", kind="new", source="live")
     case.drain()
     case.schedule.idle(8)
     return case.finish()

@@ -181,6 +181,13 @@ def run(cycles, rules=framing.RULES):
         if f.good:
             f.number = codes.sequence_number(f.corrected)
 
+    # A flit counts as read when every group starts it at one position, with no start in the beat
+    # before. Any other start is left for a note, since the specification defines no read for it.
+    def header_read(beat):
+        starts = [m.start and m.valid for m in cycles[beat].markers]
+        before = beat > 0 and taken[beat - 1] and any(m.start and m.valid for m in cycles[beat - 1].markers)
+        return all(starts) and len({m.pos for m in cycles[beat].markers}) == 1 and not before
+
     # Process the flits in order
     table = framing.RuleTable(rules)
     control = jamlog.ReplayControl(table)
@@ -193,10 +200,12 @@ def run(cycles, rules=framing.RULES):
             active_segment = f.segment
         if not f.locked:
             if f.raw is not None:
-                control.unlocked_flit(f.start, codes.sequence_number(f.raw))
+                control.unlocked_flit(f.start, codes.sequence_number(f.raw), header_read(f.start))
             continue
         if not f.good:
-            f.outcome = control.failed_flit(f.start, codes.sequence_number(f.corrected))
+            # Leave a failed flit whose correction changed its field for a note
+            field = codes.sequence_number(f.corrected)
+            f.outcome = control.failed_flit(f.start, field, field == codes.sequence_number(f.raw))
         else:
             next_dws, next_kind = None, None
             if index + 1 < len(candidates):
@@ -412,6 +421,12 @@ def self_test(corrupt=False):
     control.failed_flit(140, 701)
     control.good_flit(701, quiet, False, None, 150)
     expect("lockout counts new flits once each", table.lockout, 3)
+    control.failed_flit(160, 700)
+    outcome = control.good_flit(700, quiet, False, None, 168)
+    expect("read 8 cycles after a failed flit of its number", outcome.record, "in flight")
+    control.unlocked_flit(180, 700)
+    outcome = control.good_flit(700, quiet, False, None, 182)
+    expect("read 2 cycles after an unlocked flit of its number", outcome.record, "in flight")
 
     # Lock on the first well-formed flit after reset
     import traffic

@@ -87,7 +87,6 @@ class Carry(NamedTuple):
 class Read(NamedTuple):
     start: int
     number: int
-    wrote: bool
 
 
 class ReplayControl:
@@ -136,16 +135,17 @@ class ReplayControl:
     def _recent(self, start, number, notes):
         """True when the same number was read fewer than READ_WINDOW cycles before."""
         self.reads = [r for r in self.reads if start - r.start < READ_WINDOW]
-        self.unsure = [u for u in self.unsure if start - u[0] < READ_WINDOW]
-        if any(field == number for _, field in self.unsure):
-            notes.append("number read fewer than 9 cycles after a failed or unlocked flit with that field")
-        recent = [r for r in self.reads if r.number == number]
-        if any(not r.wrote for r in recent):
-            notes.append("number read fewer than 9 cycles after a flit of that number that wrote no record")
-        return bool(recent)
+        self.unsure = [u for u in self.unsure if start - u.start < READ_WINDOW]
+        if any(u.number == number for u in self.unsure):
+            notes.append("number read fewer than 9 cycles after a flit whose read or field is not defined")
+        return any(r.number == number for r in self.reads)
 
-    def unlocked_flit(self, start, field):
-        self.unsure.append((start, field))
+    def unlocked_flit(self, start, field, read=True):
+        """Count a flit that did not lock as read, with its received field."""
+        if read:
+            self.reads.append(Read(start, field))
+        else:
+            self.unsure.append(Read(start, field))
 
     def good_flit(self, number, dws, sds, next_dws, start=0, first=False):
         notes = []
@@ -196,7 +196,6 @@ class ReplayControl:
 
         trig = 0 if is_new else 1 << TRIG_REPLAY
         frame = None
-        wrote = False
         if state is not None:
             logged_span = usable.span_rule if (not live and usable.span_hit) else None
             frame = frame_flit(dws, state, version, self.table, logged_span=logged_span,
@@ -204,8 +203,6 @@ class ReplayControl:
             trig |= frame.trig
 
             # Apply configuration messages
-            if frame.messages and taken == "in flight":
-                notes.append("configuration message in a flit whose record is still being written")
             for index, message in enumerate(frame.messages):
                 if message["hit"]:
                     notes.append("configuration message hit a rule")
@@ -220,7 +217,6 @@ class ReplayControl:
                 span_hit = span is not None and span["rule"] is not None
                 self.log.write(number, Record(True, True, state.carry, state.null, state.replace, version,
                                               span_hit, span["rule"] if span_hit else 0))
-                wrote = True
 
             # Move the carries on
             following = (number + 1) % SEQUENCE_MODULUS
@@ -230,7 +226,6 @@ class ReplayControl:
                 self.replay = Carry(frame.end, following)
         elif is_new or taken == "lowest skipped":
             self.log.write(number, Record(version=version))
-            wrote = True
 
         # Narrow the skipped range past its lowest number
         if taken == "lowest skipped":
@@ -240,10 +235,13 @@ class ReplayControl:
             self._advance(number, kind == "jump")
 
         self.table.flit_end(is_new)
-        self.reads.append(Read(start, number, wrote))
+        self.reads.append(Read(start, number))
         return Outcome(kind, number, taken, source, state, frame, trig, tuple(notes))
 
-    def failed_flit(self, start, field):
-        self.unsure.append((start, field))
+    def failed_flit(self, start, field, read=True):
+        if read:
+            self.reads.append(Read(start, field))
+        else:
+            self.unsure.append(Read(start, field))
         self.table.flit_end(False)
         return Outcome("failed", None, "none", "none", None, None, 1 << TRIG_FAIL, ())
