@@ -717,6 +717,17 @@ this table.
      - 48
      - 7,822.6
      - S14's routes through the full ECO (278 delay cells, 1,500 nets routed again); the first try stopped on DRT-1231, the second, with the pin's net stripped too, routed the whole slice in 21 passes (107 minutes); 26 slew misses, port skew 50.6 ps on one register, IR 0.53%, 27 router-rule violations, 4 lvs shorts, no DRC violation in the sample; SIGNOFF FAIL on drc (pending row left from S14) and clocks, both now pending rows; adopted
+   * - S17
+     - (this record)
+     - slice
+     - second ECO round on S14e, routed, GDS
+     - -46.8 (ECO, extracted)
+     - -0.05
+     - -44.5 (SS), -76.1 (FF)
+     - 0
+     - 4
+     - 7,830.7
+     - the ECO's second round (patch, not adopted): the clock root under S14e's markers routed without its double spacing, 8 late leaves swapped to SLVT, 147 cells changed and 683 nets routed again in 16 passes (79 minutes); the markers fell from 48 to 4, all at SRAM pins, but a leaf clock net of the delay line that crosses an SRAM column took a detour (wire 43.1 fF against 14.7 fF), and setup, hold and slews (62 misses) got worse; no sign-off run
    * - S15
      - f1514c9
      - slice

@@ -343,10 +343,12 @@ if {$step eq "repair"} {
     set marked {}
   }
 
-  # Take the double spacing of the tree builder's rule off the clock nets under the markers
+  # Take the double spacing of the tree builder's rule off the clock nets under the markers, where
+  # the level's settings ask for it (eco_release_clock_rules)
   # The root net of a gated tree kept twice the spacing where it passes the corner of an SRAM, among
   # the signal wires there, and the router left 38 markers on it through 21 passes (run S14e).
-  foreach net $marked {
+  set release_rules [expr {[info exists eco_release_clock_rules] && $eco_release_clock_rules}]
+  foreach net [expr {$release_rules ? $marked : {}}] {
     if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
       puts "eco: [$net getName] routed again without its non-default rule"

@@ -47,16 +47,6 @@ set hold_buffer_percent 25
 set eco_setup_margin 5.0
 set eco_hold_margin 8.0
 
-# ECO rounds, each taking the markers of the last
-# One round of S14 left 48 markers after 21 passes, most on one clock net that the second round
-# routes again without its non-default rule.
-set eco_rounds 2
-
-# Flops clocked this many ps after the flops' mean have their leaf buffers swapped to SLVT by the ECO
-# On S14e, 117 flops on 8 leaves were 30 to 58 ps late, among them a port register 50.6 ps past
-# the port registers' mean against sign-off's 50 ps.
-set late_leaf_margin 30.0
-
 # Buffer on an input port that meets logic directly, put by the tree stage on the ports that
 # buffer_ports skips under case analysis, and by the ECO on any other
 set port_buffer_cell BUFx4_ASAP7_75t_L
