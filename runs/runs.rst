@@ -718,7 +718,7 @@ this table.
      - 7,822.6
      - S14's routes through the full ECO (278 delay cells, 1,500 nets routed again); the first try stopped on DRT-1231, the second, with the pin's net stripped too, routed the whole slice in 21 passes (107 minutes); 26 slew misses, port skew 50.6 ps on one register, IR 0.53%, 27 router-rule violations, 4 lvs shorts, no DRC violation in the sample; SIGNOFF FAIL on drc (pending row left from S14) and clocks, both now pending rows; adopted
    * - S17
-     - (this record)
+     - 6e6f66d
      - slice
      - second ECO round on S14e, routed, GDS
      - -46.8 (ECO, extracted)
