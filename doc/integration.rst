@@ -34,6 +34,68 @@ Connections
      - west
      - 44 chains; ``test_mode`` = 0 in functional mode
 
+Each lane's 64 RX pins (``rx{g}_data[64l +: 64]`` for lane ``4g+l``) lie on the south edge, and
+its 64 TX pins on the north edge at the same x. The block is 931.338 um wide, wider than a PCS
+built for the planned strip of about 600 um, so place the PCS lanes at these windows (pin centres
+in the hand-off LEF of run T1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - x from (um)
+     - x to (um)
+   * - 0
+     - 8.912
+     - 40.272
+   * - 1
+     - 48.080
+     - 79.504
+   * - 2
+     - 87.312
+     - 118.672
+   * - 3
+     - 126.544
+     - 157.904
+   * - 4
+     - 176.144
+     - 207.568
+   * - 5
+     - 215.376
+     - 246.800
+   * - 6
+     - 254.608
+     - 285.968
+   * - 7
+     - 293.840
+     - 325.136
+   * - 8
+     - 598.032
+     - 629.392
+   * - 9
+     - 637.264
+     - 668.624
+   * - 10
+     - 676.432
+     - 707.792
+   * - 11
+     - 715.664
+     - 747.024
+   * - 12
+     - 765.328
+     - 796.688
+   * - 13
+     - 804.560
+     - 835.856
+   * - 14
+     - 843.728
+     - 875.088
+   * - 15
+     - 882.896
+     - 914.320
+
+Lanes 7 and 8 are 272.9 um apart, across the match partition and its channels.
+
 Port budgets count from the mean clock arrival at the block's port registers, so your clock tree
 must deliver ``clk`` to the block's port with the latency that the hand-off clock table gives.
 
