@@ -216,8 +216,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg (Top-level testb
        to 898.6 um, with 304.2 um between lanes 7 and 8, and lane 15 lies 335 um east of its planned
        place.
      - moderate
-     - None for the block, whose outline is frozen. The integration notes must give the x window of
-       every lane at both edges, so that the PCS is placed at the block's lane pitch.
+     - None for the block, whose outline is frozen. The integration notes give the x window of
+       every lane at both edges (Integration notes, Connections), for a PCS placed at the block's lane pitch.
      - not covered; a comparison of the hand-off LEF's RX and TX pin windows with the PCS abstracts,
        once those exist
    * - G9
