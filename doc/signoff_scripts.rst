@@ -308,8 +308,23 @@ and the two commands of the port buffers step, each run alone with
        ``port_buffers: jam_slice rx_data[0] meets SDFHx1_ASAP7_75t_L/D, HB4xp67_ASAP7_75t_L/A``
 
 The scan shift of the slice, the hold-buffer, SLVT and floorplan checks pass on the same views
-undamaged. The flat timing and clock table checks fail on them undamaged too, so these two runs
-do not yet show a fault that a passing input would hide. They need routed views that pass.
+undamaged. The flat timing and clock table checks fail on these views undamaged too, so their verdict lines
+alone show no fault that a passing input would hide. Their items do. Both were run again on the
+sign-off views of S14e, E3 and T1, with T1's SS parasitics damaged as above (flat timing in
+``shift`` at SS only, the clock table at SS). Items that pass undamaged fail on the damaged copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Undamaged
+     - Damaged
+   * - flat timing, ``shift`` setup at SS
+     - ``met``, WNS +114.8 ps
+     - ``missed``, WNS -564,462.7 ps
+   * - clock table, insertion of ``u_slice0`` to ``u_slice3`` at SS
+     - met, latest flop 557.5 to 581.2 ps
+     - missed, 42,651.2 to 75,340.6 ps
 
 On the inputs of the last three rows undamaged, the four-state check printed ``FOUR_STATE PASS``
 (114 cycles sampled, 0 unknown values), the floorplan check ``check_floorplan: all items met`` (all
