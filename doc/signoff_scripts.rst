@@ -270,7 +270,8 @@ and the two commands of the port buffers step, each run alone with
      - ``SCAN_SHIFT FAIL: 1 of 8 chains wrong, 3997 flop readings out of order``, with
        ``scan_in[4]: 5628 bits wrong at scan_out, no length fits, chain broken``
    * - flat timing
-     - the top's SS SPEF with every resistance a thousand times higher (``func`` at SS only)
+     - the top's SS SPEF with every resistance a thousand times higher (``func`` at SS only in
+       that run, ``shift`` at SS in the target now, as below)
      - ``FLAT_TIMING FAIL: 2 of 2 checks missed, worst setup -18912424.0 ps, worst hold
        -132946705.5 ps``
    * - clock table

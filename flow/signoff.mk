@@ -129,7 +129,7 @@ own-checks-faults:
 	@spef=$${SPEF_jam_top_SS:-$${OWN_DIR_jam_top:-build/signoff/jam_top.full}/parasitics/SS.spef}; \
 	  awk '/^\*[A-Z_]+/{section = $$1} section == "*RES" && NF == 4 {$$4 = $$4 * 1000} {print}' $$spef \
 	  > $(FAULT_DIR)/top_resistive.spef
-	$(call fault_run,flat_timing,SPEF_jam_top_SS=$(FAULT_DIR)/top_resistive.spef FLAT_MODES=func FLAT_CORNERS=SS FLAT_OUT=$(FAULT_DIR)/flat_timing $(SIGNOFF_TASKSET)scripts/flat_timing.sh)
+	$(call fault_run,flat_timing,SPEF_jam_top_SS=$(FAULT_DIR)/top_resistive.spef FLAT_MODES=shift FLAT_CORNERS=SS FLAT_OUT=$(FAULT_DIR)/flat_timing $(SIGNOFF_TASKSET)scripts/flat_timing.sh)
 	$(call fault_run,clock_table,SPEF_jam_top_SS=$(FAULT_DIR)/top_resistive.spef CLOCK_CORNERS=SS CLOCK_OUT=$(FAULT_DIR)/clock_table $(SIGNOFF_TASKSET)scripts/clock_table.sh)
 	@echo "fault: name cells of the match hold<N> up to 9% of its cell area, in a copy of its database"
 	@DAMAGE=hold DAMAGE_LEVEL=jam_match DAMAGE_OUT=$(FAULT_DIR)/hold.odb \
