@@ -16,7 +16,10 @@ drawn by the same script from `build/jam_top/placed.odb`, with the folder of the
 abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
 
 How each level reached its present state is told pass by pass in `runs/` (Passes), with a record
-of each run that decided something.
+of each run that decided something. Nothing is signed off. The slice (S14e) is nearest, with
+sign-off OPEN on small misses: 5.0 ps of output setup, 26 slews, 0.6 ps of port skew, 27
+router-rule violations and 4 lvs shorts at SRAM corners. The match cannot be routed in its frozen
+outline, and the top misses setup by 131 ps on the FEC decoder's crossings of the match.
 
 ## Targets and measured results
 
@@ -31,7 +34,7 @@ Each bracket names the run and the commit that recorded its figures in the run t
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Setup at SS, 1.0 GHz | WNS 0 | slice -5.0 ps on 5 outputs after the ECO's repair and route [S14e 4681445] (-12.1 ps after threshold swaps only [S14 b73f1e7]); match -860.3 ps on congested routes [E3 93ab147]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
-| Hold at SS and FF | 0 | slice +12.6 ps (SS), +2.3 ps (FF) [S14e 4681445] (-8.9 ps at FF in S14); match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3] | open |
+| Hold at SS and FF | 0 | slice +12.6 ps (SS), +2.3 ps (FF) [S14e 4681445] (-8.9 ps at FF in S14); match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e] | open |
 | Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.3 ps (FF) [S14e 4681445] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3]; whole block by flat timing, setup +114.8 ps, hold -32.6 ps (SS) and -110.3 ps (FF) into the match's east inputs [S14e 4681445, E3 93ab147, T1 9b82ab3] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S14 b73f1e7, E3 93ab147, T1 9b82ab3] | met |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 581.2 ps, by the own clock table on sign-off parasitics [S14e 4681445, E3 93ab147, T1 9b82ab3]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
@@ -66,9 +69,19 @@ What is closed:
   figures, static inputs, port buffers, the four-state reset check and the floorplan and scan check
   that CI runs on the placed slice were each seen to fail on a damaged copy of their input and to
   pass on the same input undamaged (Own sign-off checks, Bad inputs). Flat timing and the clock
-  table failed on their damaged copies too, but they also fail undamaged, so those runs do not yet
-  show that a fault is caught. `make own-checks-faults` also damages the top's GDS for the wiring
-  trace, but no verdict of that run is recorded.
+  table fail undamaged, but items of theirs that pass on S14e, E3 and T1 (setup in shift, the
+  slices' insertion) fail on damaged parasitics. `make own-checks-faults` also damages the top's
+  GDS for the wiring trace, but no verdict of that run is recorded.
+- The bench covers every rule of the specification that the earlier list left without a case: a
+  failed or unlocked flit read for the 9-cycle window, trigger bit 15 alone for a higher skipped
+  number, the end of the write lockout and a message in a caught replay. Each case was seen to fail
+  on a model changed on its rule (Top-level testbench).
+- The top's shift constraints time the hold of `rst_n`, which the reset synchronizer's bypass makes
+  a `core_clk` input in shift. T1 meets it by 12.9 ps at SS (removal) and 98.0 ps at FF (bypass), so
+  no false path inside `core_clk` is left without a proof (Top-level clock trunk and routing, Hold
+  of rst_n in shift).
+- The top's abstract has every M9 strap as a supply pin for the chip's bumps, and the integration
+  notes give each lane's pin window (Integration notes).
 - The top's clock: its trunk puts the partitions' pins within 16 ps of each other after the tree
   (P11) and `signoff`'s clock and port-skew checks pass at the top and in the slice (P12, S5). The
   top's finish times the SPEF that it writes and reports sign-off's slack.
@@ -90,14 +103,17 @@ What is open (each item with its figure stands in `signoff/pending`):
   was not converging (Back end of the match, Datapath columns).
 - The slice (S14e) misses setup by 5.0 ps at SS on 5 outputs (`part_rx_syn[4]`), has 26 slew
   misses and one port register 0.6 ps over the port-skew limit. Its detailed routing left 48
-  markers, and sign-off finds 27 router-rule violations and 4 lvs shorts among them, most on one
-  clock net of the rewrite table near x = 80 to 89 um and at SRAM pins. The densest 10 um bins hold
-  80 to 89% cells over the delay line's flops, each with a delay cell in front. The top was built
-  with S5's views and has not yet been built with S14e's.
+  markers, and sign-off finds 27 router-rule violations and 4 lvs shorts among them, on a clock root
+  that crosses over the top of an SRAM and at SRAM pins. A second ECO round (S17) took the markers
+  to 4, but routed a clock leaf of the delay line around the same SRAM corner and lost 76 ps of
+  hold, so S14e stands. The corners above the SRAMs need a floorplan change: clock leaves that do not
+  cross an SRAM column, and supply straps clear of the SRAMs' pin edges (Back end of the slice, A
+  second ECO round). The top was built with S5's views and has not yet been built with S14e's.
 - The top misses setup by 131 ps on the FEC decoder's crossings of the match after its ECO's
   threshold swaps (T1, 171 ps in P12): each of its stages must cross the 240 um match in the cycle
   of its logic, since that logic stands in one match channel, and every cell of the worst path is
-  now SLVT. Hold misses by 56 ps at FF between slice 2 and the match, 495 pins miss the slew
+  now SLVT. Hold misses by 93 ps at FF between slice 2 and the match with S14e's views (56 ps with
+  S5's, whose flops were clocked later), 495 pins miss the slew
   limit, and its static drop is 4.31% against 2.25%. Global routing leaves 1,020 overflow and
   detailed routing 12,541 markers, most in the east match channel at 79% (P11 left 2,806).
 - The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
@@ -112,7 +128,10 @@ What is open (each item with its figure stands in `signoff/pending`):
   of skew (S14e). The scan shift of the whole block passes: 44 chains, 48,773 flops
   (S14, E3, T1).
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
-  and about six, because both partitions are larger than planned.
+  and about six, because both partitions are larger than planned. A review of the grown strip
+  (Design review, G1 to G10) traces the top's setup, clock, hold, IR, routing and lane-pitch misses
+  to it. The locked limits hold no outline, so the lock check cannot see a change of it
+  (`outline-lock`).
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
   the previous lap's record (Models of the replay rules, Findings).
 - Only SIGNOFF PASS at every level, with the project's own checks passing, would sign the design
@@ -158,7 +177,8 @@ The sign-off checks run beside the slice flow. A clean clone with an empty HOME 
 minutes on 15 idle cores at commit 43c73da, most of it in the mutant runs, in 16 minutes at
 commit 93ab147 on six cores beside other runs, in 9 minutes at commit 5467068 on 12 cores, in
 12 minutes at commit 1c07107 on 7 cores beside a detailed route, in 11 minutes at commit f76bbf9 on
-7 cores beside another, and in 13 minutes at commit 07a972a on 8 cores beside a third.
+7 cores beside another, in 13 minutes at commit 07a972a on 8 cores beside a third, and in 14
+minutes at commit 41dff52 on 7 cores beside a detailed route.
 
 Other targets:
 
