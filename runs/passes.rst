@@ -63,3 +63,14 @@ in 21 passes to 48 markers. S14e meets hold at every corner, misses setup by 5.0
 has 27 router-rule violations, 4 lvs shorts and no DRC violation in the deck's sample, but 26 slew
 misses and one port register 0.6 ps over the 50 ps port skew. S14e now stands for the slice.
 
+
+Tenth pass
+----------
+
+A second round of the slice's ECO (S17) cleared the clock hotspot above the SRAM of lane 2 and took
+the markers from 48 to 4, but its router sent a clock leaf of the delay line around the same SRAM
+corner, and hold fell to -76.1 ps at FF. S14e stands, and the round stays an option of the ECO
+stage. The top's shift constraints now time the hold of ``rst_n``, which T1 meets, and the top's
+abstract carries its M9 straps as supply pins. The bench gained cases for the four rules that had
+none, and a review of the grown strip added rows G1 to G10 to the design review. The flat timing and
+clock table checks were shown to fail on damaged parasitics in items that pass undamaged.
