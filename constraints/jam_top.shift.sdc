@@ -10,10 +10,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Mode
-# Hold scan shift on, so that every flop takes its scan input.
-# Unlike the partitions, the top thus never times scan_en's change between shift and capture, an open weakness.
-set_case_analysis 1 [get_ports scan_en]
-# Hold the reset bypass on, as the tester does for the whole scan test.
+# The tester holds the reset bypass on for the whole test, while scan_en toggles between shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -24,9 +21,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Scan chains, 40% of the shift period outside the block
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# Scan chains and scan enable, 40% of the shift period outside the block
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -389,13 +389,12 @@ The flop counts are those of the trial synthesis (Outlines). On the final netlis
 slice's 8 chains shifted 8,167 flops with the lengths and order of the chain file, and the match's
 8 chains of run E2 shifted 15,119 flops.
 
-The partitions' shift constraints time ``scan_en`` from their pins, but the top's shift constraints
-hold it at 1 by case analysis, and its functional constraints hold it at 0. The path from the top's
-``scan_en`` port to the partitions' pins and to the top's own scan flops and clock gates is
-therefore timed in neither mode, at the top's sign-off or by flat timing, which reads the top's
-constraints. No reason for holding it at the top is known, and this stays an open weakness. The
-change of ``scan_en`` between shift and capture is checked only inside each partition, where the
-slice misses hold on it by 108.4 ps (run S5).
+Every level's shift constraints time ``scan_en`` from its pin with 40% of the shift period outside
+the block, as ``scan_in``, because it changes between shift and capture. At the top this times the
+path from the ``scan_en`` port to the top's own scan flops and clock gates. T1 meets it by 21.1 ps
+of hold at SS and 13.9 ps at FF, and by 3,981.6 ps of setup (Top-level clock trunk and routing,
+scan_en in shift). The partitions' timing views are written in ``func``, so the path from the top's
+port into a partition is timed inside the partition only.
 
 Flow
 ----

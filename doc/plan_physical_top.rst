@@ -212,13 +212,13 @@ trigger budgets of ``func`` are also the limits of the top's sign-off.
    * - ``rst_n``
      - west
      - 1
-     - input 0, 0 ps, at most 1,000 ps to the synchronizer's clear pins, hold not checked
+     - input 0, 0 ps, at most 1,000 ps to the synchronizer's clear pins
      - as in ``func``, and through the bypass to the reset pipeline register
    * - ``scan_en``
      - west
      - 1
      - held at 0
-     - held at 1
+     - input 4,000, 0 ps
    * - ``test_mode``
      - west
      - 1
