@@ -728,6 +728,17 @@ this table.
      - 4
      - 7,830.7
      - the ECO's second round (patch, not adopted): the clock root under S14e's markers routed without its double spacing, 8 late leaves swapped to SLVT, 147 cells changed and 683 nets routed again in 16 passes (79 minutes); the markers fell from 48 to 4, all at SRAM pins, but a leaf clock net of the delay line that crosses an SRAM column took a detour (wire 43.1 fF against 14.7 fF), and setup, hold and slews (62 misses) got worse; no sign-off run
+   * - S14f
+     - (this record)
+     - slice
+     - ECO swap round on S14e, GDS and sign-off
+     - +2.4 (signoff)
+     - 0
+     - +12.7 (SS), +2.1 (FF)
+     - 0
+     - 48
+     - 7,822.6
+     - a second ECO round that only swaps cells in place, now the slice's flow: 8 clock leaves of the rewrite table to SLVT, then 31 cells on the setup misses; port skew 38.5 ps; IR 0.53%; 26 slew misses, 27 router-rule violations and 4 lvs shorts left from S14e; SIGNOFF OPEN with 24 passed, recorded in place of S14; adopted
    * - S15
      - f1514c9
      - slice

@@ -281,6 +281,17 @@ proc run_step {step args} {
   }
 }
 
+# Markers in a detailed router's report, none where it wrote no report
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
 # Pins that the detailed router found without an access point (DRT-1231), in a step's log
 proc pins_without_access {log} {
   set channel [open $log]
@@ -394,6 +405,14 @@ if {$step eq "repair"} {
   # ECO_SKIP_REPAIR = 1 leaves timing as it is, so that only the connection changes and markers
   # above are routed again.
   if {$repair && $swap_only} {
+
+    # Speed up the latest leaves of the tree first, so that the swaps below see the new arrivals
+    # The swaps leave the estimator's parasitics inconsistent (EST-0104 in a later repair), so the
+    # estimates and the extraction are read again after them.
+    if {[info exists late_leaf_margin] && [speed_late_leaves $late_leaf_margin]} {
+      estimate_parasitics -placement
+      read_extraction eco_input.spef
+    }
     swap_critical_cells $eco_setup_margin [expr {2 * $eco_hold_margin}]
     report_corner_slack eco_repaired
   } elseif {$repair} {
@@ -401,13 +420,6 @@ if {$step eq "repair"} {
     # Pull the crossings' port registers to their pins, where placement left them far away
     pull_port_registers $port_register_patterns $port_register_reach
 
-    # Speed up the latest leaves of the tree, ahead of the repairs that follow the new arrivals
-    # The swaps leave the estimator's parasitics inconsistent (EST-0104 in repair_design), so the
-    # estimates and the extraction are read again after them.
-    if {[info exists late_leaf_margin] && [speed_late_leaves $late_leaf_margin]} {
-      estimate_parasitics -placement
-      read_extraction eco_input.spef
-    }
 
     repair_design
     allow_slvt
@@ -621,7 +633,8 @@ if {$step eq "route"} {
 
 # Extract the routed database, repair it, route the changed nets, and extract the result, in rounds
 # Each round after the first takes the markers that the last one left. ECO_FIRST_ROUND resumes from
-# the database and markers that an earlier round kept (eco_round<N>.odb, eco_round<N>_drc.rpt).
+# the database and markers that an earlier round kept (eco_round<N>.odb, eco_round<N>_drc.rpt). The
+# rounds in eco_swap_rounds only swap cells in place, as ECO_SWAP_ONLY = 1 does for every round.
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : ([info exists eco_rounds] ? $eco_rounds : 1)}]
 set first_round [expr {[info exists ::env(ECO_FIRST_ROUND)] ? $::env(ECO_FIRST_ROUND) : 1}]
 set input routed.odb
@@ -639,8 +652,19 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   puts "eco: round $round of $rounds, from $input and $markers"
   file delete -force $build_dir/eco_stripped.odb $build_dir/eco.odb $build_dir/eco_routed.odb
   run_step extract ECO_EXTRACT_DB $build_dir/$input ECO_EXTRACT_SPEF $build_dir/eco_input.spef
-  run_step repair ECO_INPUT $input ECO_MARKERS $markers
-  if {![file exists $build_dir/eco_stripped.odb]} break
+  set swap_round [expr {[info exists eco_swap_rounds] && $round in $eco_swap_rounds && ![env_flag ECO_SWAP_ONLY]}]
+  run_step repair ECO_INPUT $input ECO_MARKERS $markers {*}[expr {$swap_round ? {ECO_SWAP_ONLY 1} : {}}]
+
+  # A round that routes nothing passes the markers of its input on
+  if {![file exists $build_dir/eco_stripped.odb]} {
+    set drc_count [marker_count $report_dir/$markers]
+    puts "eco: round $round routed no net, $drc_count DRC markers left from $markers"
+    if {$drc_count && ![env_flag ECO_KEEP_MARKERS]} {
+      file rename -force $build_dir/eco.odb $build_dir/eco_with_markers.odb
+      error "the ECO left $drc_count DRC markers, database kept as eco_with_markers.odb"
+    }
+    break
+  }
 
   # Route again, with the nets of pins that the router found without access stripped too
   set strip {}
@@ -653,14 +677,10 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
     lappend strip {*}$found
     puts "eco: route try $try stopped on [llength $found] pins without access, stripping their nets too"
   }
-  set drc_count 0
-  if {[file exists $report_dir/eco_drc.rpt]} {
-    set channel [open $report_dir/eco_drc.rpt]
-    set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-  }
+  set drc_count [marker_count $report_dir/eco_drc.rpt]
   puts "eco: round $round left $drc_count DRC markers"
-  if {!$drc_count} {
+  set next_swap [expr {[info exists eco_swap_rounds] && $round + 1 in $eco_swap_rounds}]
+  if {!$drc_count && !($round < $rounds && $next_swap)} {
     file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb
     break
   }
@@ -668,7 +688,11 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
     set input eco_round$round.odb
     set markers eco_round${round}_drc.rpt
     file rename -force $build_dir/eco_routed.odb $build_dir/$input
-    file copy -force $report_dir/eco_drc.rpt $report_dir/$markers
+    if {[file exists $report_dir/eco_drc.rpt]} {
+      file copy -force $report_dir/eco_drc.rpt $report_dir/$markers
+    } else {
+      close [open $report_dir/$markers w]
+    }
     continue
   }
 

@@ -47,6 +47,18 @@ set hold_buffer_percent 25
 set eco_setup_margin 5.0
 set eco_hold_margin 8.0
 
+# A second ECO round swaps cells in place on the routed result of the first, and routes nothing
+# The full repair's new wires left setup 5.0 ps short on five outputs and one port register 0.6 ps
+# over the port skew (run S14e). A second round that also routed again made the markers fewer but
+# detoured a clock leaf around an SRAM (run S17).
+set eco_rounds 2
+set eco_swap_rounds {2}
+
+# Flops clocked this many ps after the flops' mean have their leaf buffers swapped to SLVT in a swap
+# round. On S14e, 117 flops on 8 leaves of the rewrite table were 30 to 58 ps late, among them the
+# port register 50.6 ps past the port registers' mean.
+set late_leaf_margin 30.0
+
 # Buffer on an input port that meets logic directly, put by the tree stage on the ports that
 # buffer_ports skips under case analysis, and by the ECO on any other
 set port_buffer_cell BUFx4_ASAP7_75t_L
