@@ -729,7 +729,7 @@ this table.
      - 7,830.7
      - the ECO's second round (patch, not adopted): the clock root under S14e's markers routed without its double spacing, 8 late leaves swapped to SLVT, 147 cells changed and 683 nets routed again in 16 passes (79 minutes); the markers fell from 48 to 4, all at SRAM pins, but a leaf clock net of the delay line that crosses an SRAM column took a detour (wire 43.1 fF against 14.7 fF), and setup, hold and slews (62 misses) got worse; no sign-off run
    * - S14f
-     - (this record)
+     - f9ab2fd
      - slice
      - ECO swap round on S14e, GDS and sign-off
      - +2.4 (signoff)
