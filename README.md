@@ -16,9 +16,9 @@ drawn by the same script from `build/jam_top/placed.odb`, with the folder of the
 abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
 
 How each level reached its present state is told pass by pass in `runs/` (Passes), with a record
-of each run that decided something. Nothing is signed off. The slice (S14e) is nearest, with
-sign-off OPEN on small misses: 5.0 ps of output setup, 26 slews, 0.6 ps of port skew, 27
-router-rule violations and 4 lvs shorts at SRAM corners. The match cannot be routed in its frozen
+of each run that decided something. Nothing is signed off. The slice (S14f) is nearest, with
+sign-off OPEN: it meets timing and its clock checks, and keeps 26 slew misses, 27 router-rule
+violations and 4 lvs shorts at SRAM corners. The match cannot be routed in its frozen
 outline, and the top misses setup by 131 ps on the FEC decoder's crossings of the match.
 
 ## Targets and measured results
@@ -33,21 +33,21 @@ Each bracket names the run and the commit that recorded its figures in the run t
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice -5.0 ps on 5 outputs after the ECO's repair and route [S14e 4681445] (-12.1 ps after threshold swaps only [S14 b73f1e7]); match -860.3 ps on congested routes [E3 93ab147]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
-| Hold at SS and FF | 0 | slice +12.6 ps (SS), +2.3 ps (FF) [S14e 4681445] (-8.9 ps at FF in S14); match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e] | open |
-| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.3 ps (FF) [S14e 4681445] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3]; whole block by flat timing, setup +114.8 ps, hold -32.6 ps (SS) and -110.3 ps (FF) into the match's east inputs [S14e 4681445, E3 93ab147, T1 9b82ab3] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice +2.4 ps after the ECO's swap round [S14f f9ab2fd] (-5.0 ps on 5 outputs after its repair and route [S14e 4681445]); match -860.3 ps on congested routes [E3 93ab147]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
+| Hold at SS and FF | 0 | slice +12.4 ps (SS), +2.1 ps (FF) [S14f f9ab2fd]; match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e] | open |
+| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.1 ps (FF) [S14f f9ab2fd] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` now timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +133.5 ps, hold -115.2 ps (SS) and -136.8 ps (FF) inside the match, since shift now times the functional paths too [S14f f9ab2fd, E3 93ab147, T1 9b82ab3] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S14 b73f1e7, E3 93ab147, T1 9b82ab3] | met |
-| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 581.2 ps, by the own clock table on sign-off parasitics [S14e 4681445, E3 93ab147, T1 9b82ab3]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
-| Skew within a partition | 80 ps | slice 81.7 ps by `signoff`'s clock figure and port skew 50.6 ps against 50 ps on one register [S14e 4681445], 81.5 ps at SS and 86.6 ps at FF by the own clock table [S14e 4681445]; match 192.4 ps on congested routes, port skew failing [E3 93ab147] | open |
-| Skew across the hierarchy | 100 ps | 193.7 ps at SS, 201.4 ps at FF by the own clock table [S14e 4681445, E3 93ab147, T1 9b82ab3]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.20% [S14e 4681445]; match 3.99% [E3 93ab147]; block 4.88% [S14e 4681445, E3 93ab147, T1 9b82ab3] | met |
-| SLVT cells per level | 35% | slice 0.4% [S14e 4681445]; match 6.6% [E3 93ab147]; top 4.7% [T1 9b82ab3] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S14e 4681445]; match 0.52% [E3 93ab147]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12 93ab147] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 569.0 ps, by the own clock table on sign-off parasitics [S14f f9ab2fd, E3 93ab147, T1 9b82ab3]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
+| Skew within a partition | 80 ps | slice 73.9 ps by `signoff`'s clock figure and port skew 38.5 ps at SS [S14f f9ab2fd], 69.3 ps at SS and 82.5 ps at FF with its SRAMs (flops alone 73.7 ps) by the own clock table [S14f f9ab2fd]; match 192.4 ps on congested routes, port skew failing [E3 93ab147] | open |
+| Skew across the hierarchy | 100 ps | 193.7 ps at SS, 201.4 ps at FF by the own clock table [S14f f9ab2fd, E3 93ab147, T1 9b82ab3]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
+| Hold buffers | 8% a partition, 10% the block | slice 5.20% [S14f f9ab2fd]; match 3.99% [E3 93ab147]; block 4.88% [S14f f9ab2fd, E3 93ab147, T1 9b82ab3] | met |
+| SLVT cells per level | 35% | slice 0.5% [S14f f9ab2fd]; match 6.6% [E3 93ab147]; top 4.7% [T1 9b82ab3] | met |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S14f f9ab2fd]; match 0.52% [E3 93ab147]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12 93ab147] | open |
 | Utilization at placement | 52% slice, 54% match | slice 52.3% [S4 2cf9f2d]; match 51.6% with E3's RTL [P2h 535dd94] and 53.2% with the datapath columns [M5a a36e30c]; the own floorplan check passes on S5 and E3 [P12 93ab147] (final, as a note: slice 58.9% [S14e 4681445], match 57.6% after its tree [M5a a36e30c]) | met |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12 93ab147] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3 418123c] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3 418123c] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,736 final [S14e 4681445] | over plan, `signoff`'s size check passes [S14e 4681445] |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,736 final [S14f f9ab2fd] | over plan, `signoff`'s size check passes [S14f f9ab2fd] |
 | Cells, match | 20,000 planned, 40,000 ceiling | 64,934 at synthesis with the compare's column groups, `RULES` = 4 [M2 a36e30c]; 60,145 before them and 55,106 counted by the size check against 60,000 [S2 535dd94, E3 93ab147]; 69,656 before the first RTL change [P2e 70e269f] | over plan, `signoff`'s size check passes [E3 93ab147] |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,498 at synthesis [P12 93ab147] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b 1b96143]; every level passes [B3 418123c, S5 93ab147, E3 93ab147, P12 93ab147] | met |
@@ -101,14 +101,14 @@ What is open (each item with its figure stands in `signoff/pending`):
   mostly around the SRAM pairs, which block M2 to M4 over 42 of the 97.2 um height, and in the
   middle columns. The first detailed pass on those routes left 358,252 violations and the second
   was not converging (Back end of the match, Datapath columns).
-- The slice (S14e) misses setup by 5.0 ps at SS on 5 outputs (`part_rx_syn[4]`), has 26 slew
-  misses and one port register 0.6 ps over the port-skew limit. Its detailed routing left 48
-  markers, and sign-off finds 27 router-rule violations and 4 lvs shorts among them, on a clock root
-  that crosses over the top of an SRAM and at SRAM pins. A second ECO round (S17) took the markers
-  to 4, but routed a clock leaf of the delay line around the same SRAM corner and lost 76 ps of
-  hold, so S14e stands. The corners above the SRAMs need a floorplan change: clock leaves that do not
-  cross an SRAM column, and supply straps clear of the SRAMs' pin edges (Back end of the slice, A
-  second ECO round). The top was built with S5's views and has not yet been built with S14e's.
+- The slice (S14f) keeps 26 slew misses, 27 router-rule violations and 4 lvs shorts from the 48
+  markers that its ECO's route left, on a clock root that crosses over the top of an SRAM and at
+  SRAM pins. A second ECO round that routed again (S17) took the markers to 4, but sent a clock leaf
+  of the delay line around the same SRAM corner and lost 76 ps of hold, so the slice's second round
+  now only swaps cells in place (S14f). The corners above the SRAMs need a floorplan change: clock
+  leaves that do not cross an SRAM column, and supply straps clear of the SRAMs' pin edges (Back end
+  of the slice, A second ECO round). Inside each slice the flops and SRAMs spread 82.5 ps at FF
+  against 80 ps. The top was built with S5's views and has not been built again with S14f's.
 - The top misses setup by 131 ps on the FEC decoder's crossings of the match after its ECO's
   threshold swaps (T1, 171 ps in P12): each of its stages must cross the 240 um match in the cycle
   of its logic, since that logic stands in one match channel, and every cell of the worst path is
@@ -121,12 +121,10 @@ What is open (each item with its figure stands in `signoff/pending`):
   finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
   reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
   `port_buffers` stands in.
-- Flat timing of the whole block (S14e, E3, T1) misses setup by 860 ps and hold by 137 ps at FF,
-  the worst endpoints all inside the match. In shift, hold misses by 110 ps at FF into the match's
-  east inputs, since S14e's flops are clocked 50 to 70 ps earlier than S5's in a top whose trunk was
-  balanced against S5's views. Its clock table puts the latest register at 669.6 ps with 193.7 ps
-  of skew (S14e). The scan shift of the whole block passes: 44 chains, 48,773 flops
-  (S14, E3, T1).
+- Flat timing of the whole block (S14f, E3, T1) misses setup by 860 ps and hold by 137 ps at FF,
+  the worst endpoints all inside the match, in both modes now that shift times the functional paths
+  too. Its clock table puts the latest register at 669.6 ps with 193.7 ps of skew, both in the
+  match. The scan shift of the whole block passes: 44 chains, 48,773 flops (S14, E3, T1).
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
   and about six, because both partitions are larger than planned. A review of the grown strip
   (Design review, G1 to G10) traces the top's setup, clock, hold, IR, routing and lane-pitch misses
