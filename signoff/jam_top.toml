@@ -35,6 +35,13 @@ to = ["u_reset.u_sync.meta", "u_reset.u_sync.sync"]
 modes = ["func"]
 reason = "asynchronous reset into the reset synchronizer, whose output feeds the reset pipeline"
 
+# In shift the tester drives rst_n as a timed input
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 the synchronizer is bypassed and rst_n is an input of core_clk, whose setup and hold the shift constraints time"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
