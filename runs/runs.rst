@@ -618,6 +618,17 @@ this table.
      - 12,541
      - 2,688.5
      - P12's routed database with 593 LVT cells on setup misses swapped for their SLVT twins and 38 on hold misses for their RVT twins; no cell moved and no net routed (frozen passes); SLVT 4.7%; 7 setup endpoints left, all on the FEC decoder's crossings; SIGNOFF PARTIAL with 23 passed
+   * - T1f
+     - 2406ebb
+     - top
+     - T1 streamed again with S14f's slice, sign-off (without lvs and record)
+     - -130.6 (signoff)
+     - -0.43
+     - -18.7 (SS), -93.4 (FF), -34.3 (shift)
+     - 1,020
+     - 12,541
+     - 2,688.5
+     - T1's databases with S14f's views in place of S5's; the shift constraints now time scan_en and the hold of rst_n; 497 slew misses, IR 4.16% (VDD) and 3.70% (VSS) at 373.7 mW with every partition's own run; a run with lvs was killed for memory; SIGNOFF PARTIAL with 22 passed
    * - S7
      - 6ad5736
      - slice

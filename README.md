@@ -42,7 +42,7 @@ Each bracket names the run and the commit that recorded its figures in the run t
 | Skew across the hierarchy | 100 ps | 193.7 ps at SS, 201.4 ps at FF by the own clock table [S14f f9ab2fd, E3 93ab147, T1 9b82ab3]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
 | Hold buffers | 8% a partition, 10% the block | slice 5.20% [S14f f9ab2fd]; match 3.99% [E3 93ab147]; block 4.88% [S14f f9ab2fd, E3 93ab147, T1 9b82ab3] | met |
 | SLVT cells per level | 35% | slice 0.5% [S14f f9ab2fd]; match 6.6% [E3 93ab147]; top 4.7% [T1 9b82ab3] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S14f f9ab2fd]; match 0.52% [E3 93ab147]; top 4.31% (VDD) and 3.84% (VSS) against its 2.25%, fed at the bumps' pads [P12 93ab147] | open |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S14f f9ab2fd]; match 0.52% [E3 93ab147]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S14f's and E3's own runs [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
 | Utilization at placement | 52% slice, 54% match | slice 52.3% [S4 2cf9f2d]; match 51.6% with E3's RTL [P2h 535dd94] and 53.2% with the datapath columns [M5a a36e30c]; the own floorplan check passes on S5 and E3 [P12 93ab147] (final, as a note: slice 58.9% [S14e 4681445], match 57.6% after its tree [M5a a36e30c]) | met |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12 93ab147] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3 418123c] | met |
@@ -114,7 +114,7 @@ What is open (each item with its figure stands in `signoff/pending`):
   of its logic, since that logic stands in one match channel, and every cell of the worst path is
   now SLVT. Hold misses by 93 ps at FF between slice 2 and the match with S14e's views (56 ps with
   S5's, whose flops were clocked later), 495 pins miss the slew
-  limit, and its static drop is 4.31% against 2.25%. Global routing leaves 1,020 overflow and
+  limit, and its static drop is 4.16% against 2.25%. Global routing leaves 1,020 overflow and
   detailed routing 12,541 markers, most in the east match channel at 79% (P11 left 2,806).
 - The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
   with signoff 1.6d). The own check `top_trace` traces the top's wiring in its GDS instead and
