@@ -108,16 +108,17 @@ What is open (each item with its figure stands in `signoff/pending`):
   now only swaps cells in place (S14f). The corners above the SRAMs need a floorplan change: clock
   leaves that do not cross an SRAM column, and supply straps clear of the SRAMs' pin edges (Back end
   of the slice, A second ECO round). Inside each slice the flops and SRAMs spread 82.5 ps at FF
-  against 80 ps. The top was built with S5's views and has not been built again with S14f's.
+  against 80 ps. The top was built with S5's views and has not been built again with S14f's, which
+  it was only timed and checked with (T1f).
 - The top misses setup by 131 ps on the FEC decoder's crossings of the match after its ECO's
   threshold swaps (T1, 171 ps in P12): each of its stages must cross the 240 um match in the cycle
   of its logic, since that logic stands in one match channel, and every cell of the worst path is
-  now SLVT. Hold misses by 93 ps at FF between slice 2 and the match with S14e's views (56 ps with
-  S5's, whose flops were clocked later), 495 pins miss the slew
-  limit, and its static drop is 4.16% against 2.25%. Global routing leaves 1,020 overflow and
+  now SLVT. Hold misses by 93 ps at FF between slice 2 and the match with S14f's views (56 ps with
+  S5's, whose flops were clocked later), 497 pins miss the slew limit, and its static drop is 4.16%
+  against 2.25% (T1f). Global routing leaves 1,020 overflow and
   detailed routing 12,541 markers, most in the east match channel at 79% (P11 left 2,806).
 - The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
-  with signoff 1.6d). The own check `top_trace` traces the top's wiring in its GDS instead and
+  with signoff 1.6d on T1f, where it took the whole run down with it). The own check `top_trace` traces the top's wiring in its GDS instead and
   finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
   reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
   `port_buffers` stands in.
