@@ -218,8 +218,13 @@ top-trace-faults:
 	$(call fault_run,top_trace_open,GDS_jam_top=$(FAULT_DIR)/top_trace_open.gds TRACE_OUT=$(FAULT_DIR)/top_trace_open $(SIGNOFF_TASKSET)scripts/top_trace.sh)
 	@net=$$(cat $(FAULT_DIR)/top_trace_open.nets); grep -q "^open.$$net: " $(FAULT_DIR)/top_trace_open/findings.txt \
 	  || { echo "fault: top_trace_open names no open on $$net"; exit 1; }
-	@echo "fault: join the M4 wires of two nets with a rectangle in a copy of the top's GDS"
-	@$(TRACE_DAMAGE) short --out $(FAULT_DIR)/top_trace_short.gds --nets $(FAULT_DIR)/top_trace_short.nets
+	@echo "fault: join the M4 wires of two nets that the layout does not short, in a copy of the top's GDS"
+	@echo "fault: trace of the undamaged GDS, for the nets that it shorts already"
+	@TRACE_OUT=$(FAULT_DIR)/top_trace_clean $(SIGNOFF_TASKSET)scripts/top_trace.sh > $(FAULT_DIR)/top_trace_clean.log 2>&1 || true; \
+	  grep -aE "^TOP_TRACE (PASS|FAIL)" $(FAULT_DIR)/top_trace_clean.log \
+	  || { echo "fault: the undamaged trace gave no verdict"; exit 1; }
+	@$(TRACE_DAMAGE) short --out $(FAULT_DIR)/top_trace_short.gds --nets $(FAULT_DIR)/top_trace_short.nets \
+	  --avoid $(FAULT_DIR)/top_trace_clean/findings.txt
 	$(call fault_run,top_trace_short,GDS_jam_top=$(FAULT_DIR)/top_trace_short.gds TRACE_OUT=$(FAULT_DIR)/top_trace_short $(SIGNOFF_TASKSET)scripts/top_trace.sh)
 	@set -- $$(cat $(FAULT_DIR)/top_trace_short.nets); grep "^short" $(FAULT_DIR)/top_trace_short/findings.txt \
 	  | grep " $$1 at " | grep -q " $$2 at " || { echo "fault: top_trace_short names no short of $$1 and $$2"; exit 1; }

@@ -70,7 +70,10 @@ Tenth pass
 A second round of the slice's ECO (S17) cleared the clock hotspot above the SRAM of lane 2 and took
 the markers from 48 to 4, but its router sent a clock leaf of the delay line around the same SRAM
 corner, and hold fell to -76.1 ps at FF. The slice's second round now only swaps cells in place
-(S14f), which met setup, hold and the port skew at sign-off without moving a wire. The top's shift constraints now time ``scan_en`` and the hold of ``rst_n``, which T1 meets, and the top's
-abstract carries its M9 straps as supply pins. The bench gained cases for the four rules that had
-none, and a review of the grown strip added rows G1 to G10 to the design review. The flat timing and
-clock table checks were shown to fail on damaged parasitics in items that pass undamaged.
+(S14f), which met setup, hold and the port skew at sign-off without moving a wire. T1 was streamed
+again and signed off with S14f's views (T1f), where hold between slice 2 and the match misses by
+93.4 ps at FF. The top's shift constraints now time ``scan_en`` and the hold of ``rst_n``, which T1
+meets, and the top's abstract carries its M9 straps as supply pins. The bench gained cases for the
+four rules that had none, and a review of the grown strip added rows G1 to G10 to the design review.
+The flat timing and clock table checks were shown to fail on damaged parasitics in items that pass
+undamaged.

@@ -34,6 +34,16 @@ def two_pin_nets(database):
             if pins[net] == ["cell", "cell"] and net not in ports and re.fullmatch(r"\w+", net)}
 
 
+def shorted_nets(findings):
+    """Nets that the shorts of an undamaged trace already join, by its findings."""
+    nets = set()
+    with open(findings) as handle:
+        for line in handle:
+            if line.startswith("short"):
+                nets.update(re.findall(r"(\S+) at ", line.split(":", 1)[1]))
+    return nets
+
+
 def labelled_wires(layout, top, layer):
     wires = []
     for shape in top.shapes(layer).each():
@@ -105,6 +115,7 @@ def main():
     parser.add_argument("--technology", required=True, help="the kit's KLayout technology file")
     parser.add_argument("--out", required=True)
     parser.add_argument("--nets", required=True, help="file that receives the damaged nets' names")
+    parser.add_argument("--avoid", help="findings of an undamaged trace, whose shorted nets are left alone")
     args = parser.parse_args()
 
     layout = kdb.Layout()
@@ -114,6 +125,10 @@ def main():
     if layer is None:
         sys.exit(f"top_trace_damage: {args.gds} has no M4")
     nets = two_pin_nets(args.database)
+
+    # Leave out the nets that the layout already shorts, so that the damage shows
+    if args.avoid:
+        nets -= shorted_nets(args.avoid)
     damaged = cut_wire(layout, top, layer, nets) if args.kind == "open" else bridge_wires(layout, top, layer, nets)
     layout.write(args.out)
     with open(args.nets, "w") as handle:
