@@ -327,14 +327,25 @@ sign-off views of S14e, E3 and T1, with T1's SS parasitics damaged as above (fla
      - met, latest flop 557.5 to 581.2 ps
      - missed, 42,651.2 to 75,340.6 ps
 
-``make top-trace-faults`` (run with ``FAULT_DIR`` and ``SIGNOFF_CPUS`` set, on T1's GDS streamed
-again with S14f's slice) cut one M4 wire of the two-pin net ``net9532`` and, in a second copy,
-joined the M4 wires of ``net8594`` and ``net8666``. Undamaged, the trace finds 0 opens and 122
-shorts. The cut copy gave ``TOP_TRACE FAIL: 19418 nets, 1 open, 122 shorts`` with ``open net9532:
-2 pieces``. The joined copy gave 0 opens and 122 shorts as before: both nets already lie in the
-group of 2,008 nets that the router's shorts join to VDD and VSS, so the finding names them but
-the run shows no fault that the undamaged GDS would hide. A short fault must join nets outside
-that group to show one.
+``make top-trace-faults`` damages two copies of the top's GDS (run with ``FAULT_DIR`` and
+``SIGNOFF_CPUS`` set, on T1's GDS streamed again with S14f's slice). The first loses one M4 wire of
+the two-pin net ``net9532``. The second joins the M4 wires of two two-pin nets on neighbouring
+tracks, chosen outside the nets that a trace of the undamaged GDS finds shorted, which the target
+runs first. A first version of the target chose ``net8594`` and ``net8666``, which the router's
+shorts had already joined to VDD and VSS, so its count did not change. The trace printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Verdict printed
+   * - undamaged
+     - ``TOP_TRACE FAIL: 19418 nets, 0 opens, 122 shorts joining 2338 nets``
+   * - one M4 wire of ``net9532`` removed
+     - ``TOP_TRACE FAIL: 19418 nets, 1 open, 122 shorts joining 2338 nets``, with ``open net9532: 2
+       pieces``
+   * - ``_02273_`` and ``net10321`` joined on M4
+     - ``TOP_TRACE FAIL: 19418 nets, 0 opens, 123 shorts joining 2340 nets``, with a short of the two
 
 On the inputs of the last three rows undamaged, the four-state check printed ``FOUR_STATE PASS``
 (114 cycles sampled, 0 unknown values), the floorplan check ``check_floorplan: all items met`` (all

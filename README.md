@@ -70,9 +70,8 @@ What is closed:
   that CI runs on the placed slice were each seen to fail on a damaged copy of their input and to
   pass on the same input undamaged (Own sign-off checks, Bad inputs). Flat timing and the clock
   table fail undamaged, but items of theirs that pass on S14e, E3 and T1 (setup in shift, the
-  slices' insertion) fail on damaged parasitics. The wiring trace finds a cut wire on a damaged
-  copy of the top's GDS, but its short fault joined two nets that the router's shorts had already
-  joined, so it shows nothing yet (Own sign-off checks, Bad inputs).
+  slices' insertion) fail on damaged parasitics, and the top's wiring trace finds a cut wire and a
+  new short in damaged copies of the top's GDS (Own sign-off checks, Bad inputs).
 - The bench covers every rule of the specification that the earlier list left without a case: a
   failed or unlocked flit read for the 9-cycle window, trigger bit 15 alone for a higher skipped
   number, the end of the write lockout and a message in a caught replay. Each case was seen to fail
