@@ -65,6 +65,23 @@ proc eco_misses {} {
   return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 }
 
+# Nets that drive a pin over the slew limit or that are over the capacitance limit, by name
+proc electrical_miss_nets {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
 # Nets under the markers that detailed routing left, by its report
 proc marker_nets {report} {
   set names {}
@@ -75,7 +92,6 @@ proc marker_nets {report} {
   foreach line [split [read $channel] "\n"] {
     if {![regexp {^\s*srcs:} $line]} continue
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set name [string map {\\ {}} $name]
       if {$name ni $names} {
         lappend names $name
       }
@@ -248,6 +264,89 @@ proc speed_late_leaves {margin} {
   return [dict size $swapped]
 }
 
+# Block the narrow strip between a macro's edge and its obstruction on the given layers, on each
+# side without pins, and the given margin outside it
+# The fakeregfile's M4 obstruction stops 0.1 um short of the edge opposite its pins. The router
+# ended wires in that strip and left spacing and short markers on them (S18, lanes 1 and 3).
+proc seal_macro_edges {layers margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin_dbu [expr {round($margin * $dbu)}]
+  set sealed 0
+
+  # Take out the strips of an earlier round, which may have had another margin
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ni $layers} continue
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set macro [$inst getBBox]
+      if {[$box yMin] == [$macro yMin] && [$box yMax] == [$macro yMax] \
+        && [$box xMax] > [$macro xMin] - $margin_dbu - $dbu && [$box xMin] < [$macro xMax] + $margin_dbu + $dbu} {
+        odb::dbObstruction_destroy $obstruction
+        break
+      }
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set width [$master getWidth]
+    set mirrored [expr {[$inst getOrient] in {MY R180}}]
+    foreach layer_name $layers {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set obstruction_min $width
+      set obstruction_max 0
+      foreach obstruction [$master getObstructions] {
+        if {[$obstruction getTechLayer] ne $layer} continue
+        set obstruction_min [expr {min($obstruction_min, [$obstruction xMin])}]
+        set obstruction_max [expr {max($obstruction_max, [$obstruction xMax])}]
+      }
+      if {$obstruction_min >= $obstruction_max} continue
+      set pins_low 0
+      set pins_high 0
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] ne $layer} continue
+            if {[$shape xMax] <= $obstruction_min} {
+              set pins_low 1
+            }
+            if {[$shape xMin] >= $obstruction_max} {
+              set pins_high 1
+            }
+          }
+        }
+      }
+
+      # Strips in the master's x, taken to the die through the orientation
+      set strips {}
+      if {!$pins_low && $obstruction_min > 0} {
+        lappend strips [list [expr {-$margin_dbu}] $obstruction_min]
+      }
+      if {!$pins_high && $obstruction_max < $width} {
+        lappend strips [list $obstruction_max [expr {$width + $margin_dbu}]]
+      }
+      foreach strip $strips {
+        lassign $strip low high
+        if {$mirrored} {
+          set x0 [expr {[$box xMax] - $high}]
+          set x1 [expr {[$box xMax] - $low}]
+        } else {
+          set x0 [expr {[$box xMin] + $low}]
+          set x1 [expr {[$box xMin] + $high}]
+        }
+        odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+        incr sealed
+      }
+    }
+  }
+  puts "eco: $sealed macro edge strips blocked on [join $layers {, }]"
+  return $sealed
+}
+
 # Guides of a net, as lists of layers, box and flags
 proc net_guides {net} {
   set guides {}
@@ -331,8 +430,13 @@ if {$step eq "repair"} {
   report_corner_slack eco_before
 
   set marked {}
+  # The report escapes the brackets of bus names as the database does. Until S19 the escapes were
+  # taken out here, and every bus net under a marker was missed.
   foreach name [marker_nets $report_dir/$::env(ECO_MARKERS)] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if {$net ne "NULL" && ![$net isSpecial]} {
       lappend marked $net
     }
@@ -348,6 +452,20 @@ if {$step eq "repair"} {
     set marked {}
   }
 
+  # Leave the clock nets under the markers to the router's repair (ECO_KEEP_CLOCK_WIRES = 1)
+  # Stripped, a leaf across an SRAM column was routed again around the column's congested corner
+  # (run S17: 43.1 fF against 14.7 fF, and its flops clocked 93 ps later at FF).
+  if {[env_flag ECO_KEEP_CLOCK_WIRES]} {
+    set kept {}
+    foreach net $marked {
+      if {[$net getSigType] ne "CLOCK"} {
+        lappend kept $net
+      }
+    }
+    puts "eco: [expr {[llength $marked] - [llength $kept]}] clock nets under the markers keep their wires"
+    set marked $kept
+  }
+
   # Leave the nets under the markers routed where no detailed route follows (ECO_SKIP_DROUTE = 1)
   # Stripped, they would keep global routes only: 14,951 nets of the match's run E3.
   if {[env_flag ECO_SKIP_DROUTE]} {
@@ -358,12 +476,18 @@ if {$step eq "repair"} {
   # the level's settings ask for it (eco_release_clock_rules)
   # The root net of a gated tree kept twice the spacing where it passes the corner of an SRAM, among
   # the signal wires there, and the router left 38 markers on it through 21 passes (run S14e).
-  set release_rules [expr {[info exists eco_release_clock_rules] && $eco_release_clock_rules}]
+  set release_rules [expr {([info exists eco_release_clock_rules] && $eco_release_clock_rules) \
+    || [env_flag ECO_RELEASE_CLOCK_RULES]}]
   foreach net [expr {$release_rules ? $marked : {}}] {
     if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
       puts "eco: [$net getName] routed again without its non-default rule"
     }
+  }
+
+  # Seal the macros' edges without pins before the nets under the markers are routed again
+  if {[env_flag ECO_DESIGN_ONLY] && [info exists eco_sealed_macro_layers] && [info exists ::env(ECO_SEAL_MARGIN)]} {
+    seal_macro_edges $eco_sealed_macro_layers $::env(ECO_SEAL_MARGIN)
   }
 
   # Record every cell, so that the nets of changed cells can be found afterwards
@@ -394,6 +518,7 @@ if {$step eq "repair"} {
     puts "eco: port buffer on $name"
   }
 
+  set design_only [env_flag ECO_DESIGN_ONLY]
   set repair [expr {![env_flag ECO_SKIP_REPAIR] && [eco_misses]}]
   if {!$repair && !$port_buffers && ![llength $scan_changed] && ![llength $marked]} {
     file copy -force $build_dir/$::env(ECO_INPUT) $build_dir/eco.odb
@@ -414,6 +539,31 @@ if {$step eq "repair"} {
       read_extraction eco_input.spef
     }
     swap_critical_cells $eco_setup_margin [expr {2 * $eco_hold_margin}]
+    report_corner_slack eco_repaired
+  } elseif {$repair && $design_only} {
+
+    # Repair slew and capacitance, and hold only where the new buffers break it, but not setup
+    # A design round fixes the few long nets that the first round's route left over the slew limit,
+    # and a swap round after it takes setup, so that few nets are routed again. With the ECO's hold
+    # margin the repair added 54 delay cells to a slice that met hold (S14f, +2.0 ps at FF), and
+    # their nets made up most of the 677 routed again.
+    # Repair only the nets over the limits, the others held as they are
+    # Their routed wires run two to three times their placement estimate around the SRAM columns
+    # (S18: 260 um for an 80 um net of a BUFx16f), so the estimate sees no miss on them, and a
+    # repeater every eco_design_wire_length um is put in instead. A slew margin over every net took
+    # 270 buffers and 39 delay cells, and 822 nets into the route (S19b).
+    set misses [electrical_miss_nets]
+    puts "eco: [llength $misses] nets over the slew or capacitance limit repaired, the rest held"
+    if {[llength $misses]} {
+      set_dont_touch [get_nets *]
+      unset_dont_touch [get_nets $misses]
+      repair_design -max_wire_length $eco_design_wire_length -slew_margin $eco_design_slew_margin \
+        -cap_margin $eco_design_slew_margin
+      unset_dont_touch [get_nets *]
+    }
+    if {[sta::worst_slack_cmd min] < 0} {
+      repair_mode_hold 0.0 $hold_buffer_percent
+    }
     report_corner_slack eco_repaired
   } elseif {$repair} {
 
@@ -484,6 +634,7 @@ if {$step eq "repair"} {
   }
   set changed 0
   set swapped 0
+  set rewired 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [cell_state $inst]
@@ -491,9 +642,26 @@ if {$step eq "repair"} {
       set was [dict get $before $name]
       if {$was eq $now} continue
       lassign $was old_master old_location old_orient old_pins
-      if {$old_location eq [$inst getLocation] && $old_orient eq [$inst getOrient] \
-        && $old_pins eq [lindex $now 3] && [same_footprint $old_master [$inst getMaster]]} {
+      set in_place [expr {$old_location eq [$inst getLocation] && $old_orient eq [$inst getOrient] \
+        && ($old_master eq [[$inst getMaster] getName] || [same_footprint $old_master [$inst getMaster]])}]
+      if {$in_place && $old_pins eq [lindex $now 3]} {
         incr swapped
+        continue
+      }
+
+      # Route again only the changed connections of a cell that stays in place
+      # A sink moved onto a new buffer keeps its other nets, which would otherwise be stripped with
+      # it: ten buffers of slew repair took 506 nets into the route in place of about 100.
+      if {$in_place} {
+        foreach {pin net} $old_pins {pin now_net} [lindex $now 3] {
+          if {$net eq $now_net} continue
+          foreach name [list $net $now_net] {
+            if {$name ne ""} {
+              dict set touched $name 1
+            }
+          }
+        }
+        incr rewired
         continue
       }
       foreach {pin net} $old_pins {
@@ -525,7 +693,7 @@ if {$step eq "repair"} {
     }
     $net clearGuides
   }
-  puts "eco: $changed cells new, moved or resized, $swapped swapped in place, [dict size $touched] nets to route again ($stripped wires stripped)"
+  puts "eco: $changed cells new, moved or resized, $rewired connected again in place, $swapped swapped in place, [dict size $touched] nets to route again ($stripped wires stripped)"
   report_hold_buffers eco_repaired
   if {$swap_only && [dict size $touched]} {
     error "swaps of the same footprint changed [dict size $touched] nets"
@@ -652,13 +820,38 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   puts "eco: round $round of $rounds, from $input and $markers"
   file delete -force $build_dir/eco_stripped.odb $build_dir/eco.odb $build_dir/eco_routed.odb
   run_step extract ECO_EXTRACT_DB $build_dir/$input ECO_EXTRACT_SPEF $build_dir/eco_input.spef
-  set swap_round [expr {[info exists eco_swap_rounds] && $round in $eco_swap_rounds && ![env_flag ECO_SWAP_ONLY]}]
-  run_step repair ECO_INPUT $input ECO_MARKERS $markers {*}[expr {$swap_round ? {ECO_SWAP_ONLY 1} : {}}]
+  set round_flags {}
+  if {[info exists eco_swap_rounds] && $round in $eco_swap_rounds && ![env_flag ECO_SWAP_ONLY]} {
+    lappend round_flags ECO_SWAP_ONLY 1
+  }
+  if {[info exists eco_design_rounds] && $round in $eco_design_rounds} {
+    lappend round_flags ECO_DESIGN_ONLY 1
+  }
+  if {[info exists eco_release_clock_rounds] && $round in $eco_release_clock_rounds} {
+    lappend round_flags ECO_RELEASE_CLOCK_RULES 1
+  }
+  if {[info exists eco_keep_clock_rounds] && $round in $eco_keep_clock_rounds} {
+    lappend round_flags ECO_KEEP_CLOCK_WIRES 1
+  }
+  if {[info exists eco_sealed_macro_margins] && [dict exists $eco_sealed_macro_margins $round]} {
+    lappend round_flags ECO_SEAL_MARGIN [dict get $eco_sealed_macro_margins $round]
+  }
+  run_step repair ECO_INPUT $input ECO_MARKERS $markers {*}$round_flags
 
-  # A round that routes nothing passes the markers of its input on
+  # A round that routes nothing passes the markers of its input on, to the next round if any
   if {![file exists $build_dir/eco_stripped.odb]} {
     set drc_count [marker_count $report_dir/$markers]
     puts "eco: round $round routed no net, $drc_count DRC markers left from $markers"
+    if {$round < $rounds} {
+      set next_markers eco_round${round}_drc.rpt
+      if {$markers ne $next_markers} {
+        file copy -force $report_dir/$markers $report_dir/$next_markers
+      }
+      set input eco_round$round.odb
+      set markers $next_markers
+      file rename -force $build_dir/eco.odb $build_dir/$input
+      continue
+    }
     if {$drc_count && ![env_flag ECO_KEEP_MARKERS]} {
       file rename -force $build_dir/eco.odb $build_dir/eco_with_markers.odb
       error "the ECO left $drc_count DRC markers, database kept as eco_with_markers.odb"

@@ -51,8 +51,32 @@ set eco_hold_margin 8.0
 # The full repair's new wires left setup 5.0 ps short on five outputs and one port register 0.6 ps
 # over the port skew (run S14e). A second round that also routed again made the markers fewer but
 # detoured a clock leaf around an SRAM (run S17).
-set eco_rounds 2
-set eco_swap_rounds {2}
+set eco_rounds 6
+set eco_swap_rounds {2 4 6}
+
+# The third and fifth rounds repair only the nets over the slew limit and route the nets under the
+# markers again, with the clock nets among them left in place, and the rounds after them swap cells
+# for setup again
+# After S14f's swap round, 24 of the 26 slew misses lay on two wide nets (a 78 um net of a BUFx16f
+# and a fanout of 23 over 70 um), and 38 of the 48 markers on one clock root that passes the corner
+# of lane 2's SRAM with twice the spacing. A stripped clock leaf across an SRAM column was routed
+# around the column's corner in S17, so the clock nets keep their wires and the signal nets move.
+# The nets routed again in the third round ran up to 200 um around the SRAM columns and missed the
+# slew limit in their turn (S19d), which the fifth round repairs.
+set eco_design_rounds {3 5}
+set eco_keep_clock_rounds {3 5}
+
+# Slew and capacitance margin in percent of these rounds' repair, and the longest wire in um that
+# they leave without a repeater on the nets that miss
+set eco_design_slew_margin 30
+set eco_design_wire_length 40.0
+
+# Layers on which these rounds block each SRAM's edge without pins, and the margin in um outside
+# the SRAM by round
+# With 0.1 um outside the SRAM, two stacked vias of a read data net beside lane 1 met the blockage
+# (S19d), so the fifth round blocks the strip inside the SRAM only.
+set eco_sealed_macro_layers {M4}
+set eco_sealed_macro_margins {3 0.1 5 0.0}
 
 # Flops clocked this many ps after the flops' mean have their leaf buffers swapped to SLVT in a swap
 # round. On S14e, 117 flops on 8 leaves of the rewrite table were 30 to 58 ps late, among them the
