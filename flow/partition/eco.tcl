@@ -222,6 +222,38 @@ proc swap_critical_cells {margin hold_guard} {
       [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     if {!$count} break
   }
+
+  # Try the cells that the hold guard kept, one at a time, and keep a swap only where every hold
+  # path through the cell keeps half the guard
+  # The guard kept the only LVT cell on S20's worst output path, the launching flop, for its own
+  # scan input's 13.7 ps of hold, which the swap took to 12.0 ps while the output gained 18 ps.
+  set names [path_cells max $margin]
+  set kept 0
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {[string match hold* $name] || [string match HB* $master]} continue
+    if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} continue
+    set twin [[ord::get_db] findMaster $twin]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+    if {$worst < $hold_guard / 2.0} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    incr kept
+  }
+  incr swapped $kept
+  puts [format "eco: %d cells kept by the hold guard swapped after a check of their own, setup %.1f ps" $kept \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   return $swapped
 }
 
@@ -520,6 +552,14 @@ if {$step eq "repair"} {
 
   set design_only [env_flag ECO_DESIGN_ONLY]
   set repair [expr {![env_flag ECO_SKIP_REPAIR] && [eco_misses]}]
+
+  # Let a swap round take setup below the ECO's margin as well, since swaps move no wire
+  # Sign-off timed S20's outputs 3.5 ps worse than the ECO did (part_rx_syn[2]: -1.5 ps against
+  # +2.0 ps), after a swap round that found nothing below zero.
+  if {$swap_only && !$repair && ![env_flag ECO_SKIP_REPAIR] \
+    && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+    set repair 1
+  }
   if {!$repair && !$port_buffers && ![llength $scan_changed] && ![llength $marked]} {
     file copy -force $build_dir/$::env(ECO_INPUT) $build_dir/eco.odb
     puts "eco: nothing to repair, the routed database passes unchanged"
