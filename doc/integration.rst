@@ -186,8 +186,9 @@ east edges. Every layer, M9 included, is blocked over the whole die around the p
 ``make views LEVEL=jam_slice`` (and ``LEVEL=jam_match``) writes a partition's views into
 ``build/LEVEL/views/`` in the same way: the LEF abstract, Liberty at the three corners, GDS,
 netlist, SPEF and both constraint files. ``make signoff`` rebuilds every level and writes the
-clock table per partition instance into ``build/own_checks/clock_table/``. No view is committed,
-and no level is signed off yet, so every view rests on a database that misses some of its targets.
+clock table per partition instance into ``build/own_checks/clock_table/``. No view is committed.
+The slice's views come from a signed-off database (run S22). The match and the top are not signed
+off, so their views and the block's rest on databases that miss some of their targets.
 
 The target was tested on the ECO database of run T1 (``build/jam_top/eco/final.odb``), with the
 partitions' views in ``build/jam_slice/views`` and ``build/jam_match/views``. It ran on one thread

@@ -17,18 +17,18 @@ jam_match,wire_length_um,1.17745e+06
 jam_slice,bench_cycles,1403
 jam_slice,bench_latency_cycles,34
 jam_slice,bench_tx_bytes_per_cycle,128
-jam_slice,cell_area_um2,7822.61
+jam_slice,cell_area_um2,7824.98
 jam_slice,core_area_um2,14990.1
 jam_slice,die_area_um2,15242.5
 jam_slice,excepted_endpoints,1683
 jam_slice,exceptions,4
-jam_slice,hold_slack_ns,0.002118
+jam_slice,hold_slack_ns,0.002419
 jam_slice,period_ns,1
-jam_slice,power_mw,74.8659
-jam_slice,setup_slack_ns,0.002369
+jam_slice,power_mw,74.8753
+jam_slice,setup_slack_ns,0.001776
 jam_slice,synth_cells,44263
 jam_slice,timed_endpoints,43113
-jam_slice,wire_length_um,445442
+jam_slice,wire_length_um,445816
 jam_top,bench_cycles,1403
 jam_top,bench_latency_cycles,34
 jam_top,bench_tx_bytes_per_cycle,128

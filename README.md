@@ -16,15 +16,15 @@ drawn by the same script from `build/jam_top/placed.odb`, with the folder of the
 abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
 
 How each level reached its present state is told pass by pass in `runs/` (Passes), with a record
-of each run that decided something. Nothing is signed off. The slice (S14f) is nearest, with
-sign-off OPEN: it meets timing and its clock checks, and keeps 26 slew misses, 27 router-rule
-violations and 4 lvs shorts at SRAM corners. The match cannot be routed in its frozen
-outline, and the top misses setup by 131 ps on the FEC decoder's crossings of the match.
+of each run that decided something. The slice is signed off: its run S22 gives SIGNOFF PASS with
+the committed configuration, after ECO rounds that repaired its last slews and router violations.
+The match cannot be routed in its frozen outline, and the top misses setup by 131 ps on the FEC
+decoder's crossings of the match, so the block is not signed off.
 
 ## Targets and measured results
 
-Figures come from the runs in the run table (Runs), whose ids are given in brackets. Those of S14,
-S5, E3, P12 and T1 are from `signoff run` on the final databases, with extracted parasitics. Timing is
+Figures come from the runs in the run table (Runs), whose ids are given in brackets. Those of S22,
+S14f, S5, E3, P12 and T1 are from `signoff run` on the final databases, with extracted parasitics. Timing is
 at the slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs
 have typical views only, and the top's tree figures are the flow's estimates from the partitions'
 views.
@@ -33,21 +33,21 @@ Each bracket names the run and the commit that recorded its figures in the run t
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice +2.4 ps after the ECO's swap round [S14f f9ab2fd] (-5.0 ps on 5 outputs after its repair and route [S14e 4681445]); match -860.3 ps on congested routes [E3 93ab147]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
-| Hold at SS and FF | 0 | slice +12.4 ps (SS), +2.1 ps (FF) [S14f f9ab2fd]; match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e] | open |
-| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.1 ps (FF) [S14f f9ab2fd] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` now timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +133.5 ps, hold -115.2 ps (SS) and -136.8 ps (FF) inside the match, since shift now times the functional paths too [S14f f9ab2fd, E3 93ab147, T1 9b82ab3] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 3089542]; match -860.3 ps on congested routes [E3 93ab147]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
+| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 3089542]; match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e] | open |
+| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.4 ps (FF) [S22 3089542] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` now timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +133.5 ps, hold -115.2 ps (SS) and -136.8 ps (FF) inside the match, since shift now times the functional paths too [S14f f9ab2fd, E3 93ab147, T1 9b82ab3] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S14 b73f1e7, E3 93ab147, T1 9b82ab3] | met |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 569.0 ps, by the own clock table on sign-off parasitics [S14f f9ab2fd, E3 93ab147, T1 9b82ab3]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
-| Skew within a partition | 80 ps | slice 73.9 ps by `signoff`'s clock figure and port skew 38.5 ps at SS [S14f f9ab2fd], 69.3 ps at SS and 82.5 ps at FF with its SRAMs (flops alone 73.7 ps) by the own clock table [S14f f9ab2fd]; match 192.4 ps on congested routes, port skew failing [E3 93ab147] | open |
+| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 3089542], 69.3 ps at SS and 82.5 ps at FF with its SRAMs (flops alone 73.7 ps) by the own clock table [S14f f9ab2fd]; match 192.4 ps on congested routes, port skew failing [E3 93ab147] | open |
 | Skew across the hierarchy | 100 ps | 193.7 ps at SS, 201.4 ps at FF by the own clock table [S14f f9ab2fd, E3 93ab147, T1 9b82ab3]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.20% [S14f f9ab2fd]; match 3.99% [E3 93ab147]; block 4.88% [S14f f9ab2fd, E3 93ab147, T1 9b82ab3] | met |
-| SLVT cells per level | 35% | slice 0.5% [S14f f9ab2fd]; match 6.6% [E3 93ab147]; top 4.7% [T1 9b82ab3] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S14f f9ab2fd]; match 0.52% [E3 93ab147]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S14f's and E3's own runs [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
+| Hold buffers | 8% a partition, 10% the block | slice 5.20% [S22 3089542]; match 3.99% [E3 93ab147]; block 4.88% [S14f f9ab2fd, E3 93ab147, T1 9b82ab3] | met |
+| SLVT cells per level | 35% | slice 0.5% [S22 3089542]; match 6.6% [E3 93ab147]; top 4.7% [T1 9b82ab3] | met |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 3089542]; match 0.52% [E3 93ab147]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S14f's and E3's own runs [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
 | Utilization at placement | 52% slice, 54% match | slice 52.3% [S4 2cf9f2d]; match 51.6% with E3's RTL [P2h 535dd94] and 53.2% with the datapath columns [M5a a36e30c]; the own floorplan check passes on S5 and E3 [P12 93ab147] (final, as a note: slice 58.9% [S14e 4681445], match 57.6% after its tree [M5a a36e30c]) | met |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12 93ab147] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3 418123c] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3 418123c] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,736 final [S14f f9ab2fd] | over plan, `signoff`'s size check passes [S14f f9ab2fd] |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,750 final [S22 3089542] | over plan, `signoff`'s size check passes [S22 3089542] |
 | Cells, match | 20,000 planned, 40,000 ceiling | 64,934 at synthesis with the compare's column groups, `RULES` = 4 [M2 a36e30c]; 60,145 before them and 55,106 counted by the size check against 60,000 [S2 535dd94, E3 93ab147]; 69,656 before the first RTL change [P2e 70e269f] | over plan, `signoff`'s size check passes [E3 93ab147] |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,498 at synthesis [P12 93ab147] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b 1b96143]; every level passes [B3 418123c, S5 93ab147, E3 93ab147, P12 93ab147] | met |
@@ -88,6 +88,12 @@ What is closed:
 - Hold at the slices' RX and scan pins, which the top wires from its ports (P11, P12).
 - The trigger's reset: each stage of the trigger pipeline takes its own copy of the top's reset
   register, and the 600 um reset path of P11 (-206.2 ps) is gone (P12).
+- The slice: run S22 gives `SIGNOFF PASS jam_slice` with the committed configuration, with setup
+  +1.8 ps, hold +2.4 ps at FF, no slew miss, no router-rule violation and no lvs short. Its ECO runs
+  in six rounds: a full repair and route, threshold swaps, two rounds that repair only the nets over
+  the slew limit and route the nets under the markers again with the clock wires kept and the
+  SRAMs' pinless M4 edges blocked, each followed by swaps (Back end of the slice, Rounds that route
+  again).
 - The slice's ECO stage runs each step as an OpenROAD process of its own and never extracts in a
   session whose database it writes. Its threshold swaps took the slice's setup from -84.1 ps to
   -0.7 ps without routing a net again (S5).
@@ -101,15 +107,9 @@ What is open (each item with its figure stands in `signoff/pending`):
   mostly around the SRAM pairs, which block M2 to M4 over 42 of the 97.2 um height, and in the
   middle columns. The first detailed pass on those routes left 358,252 violations and the second
   was not converging (Back end of the match, Datapath columns).
-- The slice (S14f) keeps 26 slew misses, 27 router-rule violations and 4 lvs shorts from the 48
-  markers that its ECO's route left, on a clock root that crosses over the top of an SRAM and at
-  SRAM pins. A second ECO round that routed again (S17) took the markers to 4, but sent a clock leaf
-  of the delay line around the same SRAM corner and lost 76 ps of hold, so the slice's second round
-  now only swaps cells in place (S14f). The corners above the SRAMs need a floorplan change: clock
-  leaves that do not cross an SRAM column, and supply straps clear of the SRAMs' pin edges (Back end
-  of the slice, A second ECO round). Inside each slice the flops and SRAMs spread 82.5 ps at FF
-  against 80 ps. The top was built with S5's views and has not been built again with S14f's, which
-  it was only timed and checked with (T1f).
+- The slice's own clock table still counts its SRAMs with its flops at FF (S14f: 82.5 ps against
+  80 ps, Own sign-off checks). The top was built with S5's views and has not been built again with
+  the signed-off slice's, with which it was only timed and checked (T1 streamed again with S22).
 - The top misses setup by 131 ps on the FEC decoder's crossings of the match after its ECO's
   threshold swaps (T1, 171 ps in P12): each of its stages must cross the 240 um match in the cycle
   of its logic, since that logic stands in one match channel, and every cell of the worst path is
