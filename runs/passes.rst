@@ -77,3 +77,14 @@ meets, and the top's abstract carries its M9 straps as supply pins. The bench ga
 four rules that had none, and a review of the grown strip added rows G1 to G10 to the design review.
 The flat timing and clock table checks were shown to fail on damaged parasitics in items that pass
 undamaged.
+
+
+Eleventh pass
+-------------
+
+The slice is signed off. Its ECO gained rounds that repair only the nets over the slew limit and
+route the nets under the markers again, with the clock wires under them kept and the SRAMs' pinless
+M4 edges blocked, and its swap rounds now also take setup below the ECO's margin. From S14f's 27
+router-rule violations, 4 lvs shorts and 26 slew misses, two such rounds (S19d, S20) and a swap
+round (S22) left none, and S22 gives SIGNOFF PASS with the committed configuration. T1 was streamed
+again with S22's slice (T1g) and its figures did not change.

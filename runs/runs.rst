@@ -629,6 +629,17 @@ this table.
      - 12,541
      - 2,688.5
      - T1's databases with S14f's views in place of S5's; the shift constraints now time scan_en and the hold of rst_n; 497 slew misses, IR 4.16% (VDD) and 3.70% (VSS) at 373.7 mW with every partition's own run; a run with lvs was killed for memory; SIGNOFF PARTIAL with 22 passed
+   * - T1g
+     - 3089542
+     - top
+     - T1 streamed again with S22's slice, sign-off (without lvs and record)
+     - -130.6 (signoff)
+     - -0.43
+     - -18.7 (SS), -93.4 (FF), -34.3 (shift)
+     - 1,020
+     - 12,529 (sign-off's count)
+     - 2,688.5
+     - T1's databases with the signed-off slice's views and GDS; every figure as in T1f; levels now finds the slice's run passing and the match's failing; port_buffers still reads the slices as their Liberty views; SIGNOFF PARTIAL with 22 passed
    * - S7
      - 6ad5736
      - slice
