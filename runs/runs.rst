@@ -630,7 +630,7 @@ this table.
      - 2,688.5
      - T1's databases with S14f's views in place of S5's; the shift constraints now time scan_en and the hold of rst_n; 497 slew misses, IR 4.16% (VDD) and 3.70% (VSS) at 373.7 mW with every partition's own run; a run with lvs was killed for memory; SIGNOFF PARTIAL with 22 passed
    * - T1g
-     - 3089542
+     - f48f344
      - top
      - T1 streamed again with S22's slice, sign-off (without lvs and record)
      - -130.6 (signoff)
@@ -762,7 +762,7 @@ this table.
      - 7,822.6
      - a second ECO round that only swaps cells in place, now the slice's flow: 8 clock leaves of the rewrite table to SLVT, then 31 cells on the setup misses; port skew 38.5 ps; IR 0.53%; 26 slew misses, 27 router-rule violations and 4 lvs shorts left from S14e; SIGNOFF OPEN with 24 passed, recorded in place of S14; adopted
    * - S18a
-     - 51042d5
+     - 9ca9acb
      - slice
      - ECO design round on S14f, detailed routing, stopped
      -
@@ -773,7 +773,7 @@ this table.
      -
      - third ECO round: 10 buffers of slew repair, the clock root under the markers routed again without its double spacing, 46 nets routed again; stopped for S19
    * - S18b
-     - 51042d5
+     - 9ca9acb
      - slice
      - ECO design and swap rounds on S14f, GDS and views
      - +1.6 (ECO, extracted)
@@ -784,7 +784,7 @@ this table.
      -
      - as S18a with the clock nets under the markers kept in place; 44 nets routed in 96 minutes (7 threads); 4 markers at the pinless M4 edge of lane 1's and lane 3's SRAMs; 10 slew misses (worst 504 ps, a BUFx16f net routed 260 um for 80 um); no sign-off run
    * - S19b
-     - 51042d5
+     - 9ca9acb
      - slice
      - ECO design round on S14f, detailed routing, stopped
      -
@@ -795,7 +795,7 @@ this table.
      -
      - a 30% slew margin on every net: 270 buffers, 72 resized cells and 40 delay cells, 822 nets to route; stopped
    * - S19c
-     - 51042d5
+     - 9ca9acb
      - slice
      - fifth ECO round on S18b, detailed routing, stopped
      -
@@ -806,7 +806,7 @@ this table.
      -
      - repair of the 4 nets over the slew limit only (9 buffers), SRAM edge strips blocked on M4, 13 nets routed again; stopped for S20
    * - S19d
-     - 51042d5
+     - 9ca9acb
      - slice
      - ECO design and swap rounds on S14f, GDS and sign-off
      - +2.3 (signoff)
@@ -817,7 +817,7 @@ this table.
      - 7,823.7
      - third round repairing only the 3 nets over the slew limit (6 buffers), clock nets kept, SRAM edge strips blocked on M4 with 0.1 um outside, bus nets under markers found; 37 nets routed in 42 minutes; 2 markers (the blockage against a read data net's vias), 19 slew misses on nets routed again, lvs clean; SIGNOFF FAIL with 25 passed (the lvs row had nothing under it)
    * - S20
-     - 51042d5
+     - 9ca9acb
      - slice
      - fifth and sixth ECO rounds on S19d, GDS and sign-off
      - -1.5 (signoff, outputs)
@@ -828,7 +828,7 @@ this table.
      - 7,825.0
      - fifth round: 8 buffers on the 4 nets over the slew limit, blockage inside the SRAMs only, 17 nets routed in 23 minutes to 0 markers; sixth round swapped nothing at +2.0 ps by the ECO's timing; sign-off: routing, lvs and electrical pass, output setup -1.5 ps on part_rx_syn[2] (2 endpoints); SIGNOFF FAIL with 27 passed, on slack only
    * - S21
-     - 3089542
+     - 9ca9acb
      - slice
      - sixth ECO round on S20, GDS and views
      - +2.0 (ECO, extracted)
@@ -839,7 +839,7 @@ this table.
      -
      - the swap round now also acts below the 5 ps setup margin, but found no LVT cell to swap on the worst paths: the launching flop of part_rx_syn[2] was kept by the hold guard; no sign-off run
    * - S22
-     - 3089542
+     - 9ca9acb
      - slice
      - sixth ECO round on S20, GDS and sign-off
      - +1.8 (signoff)

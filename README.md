@@ -33,21 +33,21 @@ Each bracket names the run and the commit that recorded its figures in the run t
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 3089542]; match -860.3 ps on congested routes [E3 93ab147]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
-| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 3089542]; match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e] | open |
-| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.4 ps (FF) [S22 3089542] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` now timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +135.0 ps, hold -115.2 ps (SS) and -136.8 ps (FF) inside the match, since shift now times the functional paths too [S22 3089542, E3 93ab147, T1 9b82ab3] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb]; match -860.3 ps on congested routes [E3 93ab147]; top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
+| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb]; match -115.2 ps (SS), -136.7 ps (FF) [E3 93ab147]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e] | open |
+| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.4 ps (FF) [S22 9ca9acb] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` now timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +135.0 ps, hold -115.2 ps (SS) and -136.8 ps (FF) inside the match, since shift now times the functional paths too [S22 9ca9acb, E3 93ab147, T1 9b82ab3] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S14 b73f1e7, E3 93ab147, T1 9b82ab3] | met |
-| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 568.5 ps, by the own clock table on sign-off parasitics [S22 3089542, E3 93ab147, T1 9b82ab3]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
-| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 3089542], 69.1 ps at SS and 82.3 ps at FF with its SRAMs (flops alone 73.3 ps) by the own clock table [S22 3089542]; match 192.4 ps on congested routes, port skew failing [E3 93ab147] | open |
-| Skew across the hierarchy | 100 ps | 193.9 ps at SS, 201.5 ps at FF by the own clock table [S22 3089542, E3 93ab147, T1 9b82ab3]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.20% [S22 3089542]; match 3.99% [E3 93ab147]; block 4.88% [S22 3089542, E3 93ab147, T1 9b82ab3] | met |
-| SLVT cells per level | 35% | slice 0.5% [S22 3089542]; match 6.6% [E3 93ab147]; top 4.7% [T1 9b82ab3] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 3089542]; match 0.52% [E3 93ab147]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E3's own runs [T1g 3089542] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 669.6 ps at SS, in the match, the slices' at most 568.5 ps, by the own clock table on sign-off parasitics [S22 9ca9acb, E3 93ab147, T1 9b82ab3]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
+| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb], 69.1 ps at SS and 82.3 ps at FF with its SRAMs (flops alone 73.3 ps) by the own clock table [S22 9ca9acb]; match 192.4 ps on congested routes, port skew failing [E3 93ab147] | open |
+| Skew across the hierarchy | 100 ps | 193.9 ps at SS, 201.5 ps at FF by the own clock table [S22 9ca9acb, E3 93ab147, T1 9b82ab3]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
+| Hold buffers | 8% a partition, 10% the block | slice 5.20% [S22 9ca9acb]; match 3.99% [E3 93ab147]; block 4.88% [S22 9ca9acb, E3 93ab147, T1 9b82ab3] | met |
+| SLVT cells per level | 35% | slice 0.5% [S22 9ca9acb]; match 6.6% [E3 93ab147]; top 4.7% [T1 9b82ab3] | met |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.52% [E3 93ab147]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E3's own runs [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
 | Utilization at placement | 52% slice, 54% match | slice 52.3% [S4 2cf9f2d]; match 51.6% with E3's RTL [P2h 535dd94] and 53.2% with the datapath columns [M5a a36e30c]; the own floorplan check passes on S5 and E3 [P12 93ab147] (final, as a note: slice 58.9% [S14e 4681445], match 57.6% after its tree [M5a a36e30c]) | met |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12 93ab147] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3 418123c] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3 418123c] | met |
-| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,750 final [S22 3089542] | over plan, `signoff`'s size check passes [S22 3089542] |
+| Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,750 final [S22 9ca9acb] | over plan, `signoff`'s size check passes [S22 9ca9acb] |
 | Cells, match | 20,000 planned, 40,000 ceiling | 64,934 at synthesis with the compare's column groups, `RULES` = 4 [M2 a36e30c]; 60,145 before them and 55,106 counted by the size check against 60,000 [S2 535dd94, E3 93ab147]; 69,656 before the first RTL change [P2e 70e269f] | over plan, `signoff`'s size check passes [E3 93ab147] |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,498 at synthesis [P12 93ab147] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b 1b96143]; every level passes [B3 418123c, S5 93ab147, E3 93ab147, P12 93ab147] | met |
