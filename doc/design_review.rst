@@ -150,8 +150,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg (Top-level testb
      - pending ``jam_top:slack`` and ``top-placed-setup`` (T1); after the change, ``test=gaps`` and
        the latency figure
    * - G2
-     - Both clock limits fail. The own clock table on S14e, E3 and T1 puts the latest flop at 669.6
-       ps (match) against 595 ps, and the skew across the hierarchy at 193.7 ps at SS against 100
+     - Both clock limits fail. The own clock table on S22, E3 and T1 puts the latest flop at 669.6
+       ps (match) against 595 ps, and the skew across the hierarchy at 193.9 ps at SS against 100
        ps. The trunk reaches the partition pins within its planned 250 ps (P12). The grown
        partitions are the cause: a slice's flops sit up to 398 ps behind its pin and the match's up
        to 471 ps on E3's routes, against 200 ps planned, and the four slices alone span 105.3 ps.
@@ -159,7 +159,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg (Top-level testb
      - Route the match first (G4), since it holds the latest flop and 192.4 ps of the skew. Then
        balance the trunk against the current views, at FF as well as at SS and with a finer step
        than 24 ps, and bring each slice's own spread under 80 ps.
-     - pending ``clock-table``, ``match-clock`` and ``jam_slice:clocks``; the own clock table
+     - pending ``clock-table`` and ``match-clock``, by the own clock table (S22, E3, T1)
    * - G3
      - The header crossings from a slice into the match keep a minimum delay of 0 ps at both ends
        (slice ``hdr_*`` outputs, match ``hdr{g}_*`` inputs), so neither level holds anything for the
