@@ -179,7 +179,8 @@ commit 93ab147 on six cores beside other runs, in 9 minutes at commit 5467068 on
 12 minutes at commit 1c07107 on 7 cores beside a detailed route, in 11 minutes at commit f76bbf9 on
 7 cores beside another, in 13 minutes at commit 07a972a on 8 cores beside a third, and in 14
 minutes at commit 41dff52 on 7 cores beside a detailed route, in 15 minutes at commit 9105351 on
-8 cores, and in 14 minutes at commit 9edb168 on 8 cores.
+8 cores, in 14 minutes at commit 9edb168 on 8 cores, and in 15 minutes at commit 758749a on 8 cores
+beside an ECO route.
 
 Other targets:
 
