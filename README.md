@@ -10,8 +10,8 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 ![Routed top level: slices 0 and 1, the match partition, slices 2 and 3 (mirrored), west to east](doc/images/top_routed.png)
 
 The picture is the routed top level (run P12), drawn by `scripts/layout_picture.py` from
-`build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. No
-level has a clean routed layout yet. The placed top of run P3 in `doc/images/top_placed.png` was
+`build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. Only
+the slice has a clean routed layout (S22); the top and the match keep router violations. The placed top of run P3 in `doc/images/top_placed.png` was
 drawn by the same script from `build/jam_top/placed.odb`, with the folder of the partitions'
 abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
 
@@ -135,7 +135,7 @@ What is open (each item with its figure stands in `signoff/pending`):
 - After a jump of 511 in the expected number, a replay from inside the dropped skipped range reads
   the previous lap's record (Models of the replay rules, Findings).
 - Only SIGNOFF PASS at every level, with the project's own checks passing, would sign the design
-  off. No level has it.
+  off. Only the slice has it (S22).
 
 ## RTL freeze and outlines
 
