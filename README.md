@@ -11,7 +11,7 @@ unchanged. The design has four identical lane-group slices (`jam_slice`), one ma
 
 The picture is the routed top level (run P12), drawn by `scripts/layout_picture.py` from
 `build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. Only
-the slice has a clean routed layout (S22); the top and the match keep router violations. The placed top of run P3 in `doc/images/top_placed.png` was
+the slice has a clean routed layout (S22). The top and the match keep router violations. The placed top of run P3 in `doc/images/top_placed.png` was
 drawn by the same script from `build/jam_top/placed.odb`, with the folder of the partitions'
 abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
 
