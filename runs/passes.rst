@@ -87,4 +87,5 @@ route the nets under the markers again, with the clock wires under them kept and
 M4 edges blocked, and its swap rounds now also take setup below the ECO's margin. From S14f's 27
 router-rule violations, 4 lvs shorts and 26 slew misses, two such rounds (S19d, S20) and a swap
 round (S22) left none, and S22 gives SIGNOFF PASS with the committed configuration. T1 was streamed
-again with S22's slice (T1g) and its figures did not change.
+again with S22's slice (T1g) and its figures did not change. The committed flow's rounds 3 to 6, run
+again from S14f's rounds (S23), gave a database identical to S22's.

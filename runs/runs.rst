@@ -849,6 +849,17 @@ this table.
      - 0
      - 7,825.0
      - the swap round tries the cells kept by the hold guard one at a time (2 swapped, part_rx_syn[2] +20.0 ps by the ECO's timing); no slew miss, router-rule violation or lvs short; port skew 38.3 ps; IR 0.53%; SIGNOFF PASS with 27 passed on the committed configuration, recorded in place of S14f; adopted
+   * - S23
+     - 8336a11
+     - slice
+     - third to sixth ECO rounds again on S14f, GDS and sign-off
+     - +1.8 (signoff)
+     - 0
+     - +16.3 (SS), +2.4 (FF)
+     - 0
+     - 0
+     - 7,825.0
+     - the committed flow's rounds 3 to 6 from S14f's rounds, 8 threads: final DEF and netlist identical to S22's; SIGNOFF PASS with 28 passed on a copy of the configuration
    * - S15
      - f1514c9
      - slice
