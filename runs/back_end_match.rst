@@ -697,3 +697,73 @@ Checks
 build/signoff/m2_match`` passes on the changed RTL (bench 15 of 15 items; mutants 30 of 30 and
 17 of 20 caught, the three control survivors the same as before), and ``tests/four_state/run.sh``
 passes.
+
+Scan chains in place order (M7)
+-------------------------------
+
+M5a's global routes still used M2 and M4 for most of their length, and its placed database was
+measured cut by cut. Each vertical cut through the match was crossed by 1,700 signal nets near the
+edges and by up to 3,330 near the middle (x = 110 um), against a capacity of roughly 3,000 wires on
+M2 and M4 over the 97.2 um height. Between 312 and 484 of the nets across each cut went only to a
+scan input on the far side. The chains had been stitched by location after global placement, in
+bands 30 um wide that ran north on one half and south on the other in order of y only, so that
+consecutive flops could lie anywhere across their 15 um half. The tree stage then stitched each
+chain again by clock leaf, the latest leaf first, which keeps the order inside a leaf but jumps
+between leaves anywhere in the band. On M5a's global routes the scan nets took 77 mm of horizontal
+and 70 mm of vertical span, about a tenth of all wiring.
+
+The match's tree stage now stitches each chain cluster by cluster in place order
+(``restitch_chains_by_place`` in ``flow/partition/jam_match.clock.tcl``): the chain keeps its flops
+and ends, its clusters run north on the west half of its band and back south on the east half, and
+the flops of each cluster follow one another nearest first. Flops on one cluster share their clock
+path, so hold repair is needed only between clusters. The slice keeps its order by arrival.
+
+M7 repeated M5a from its placed database with only this change (``make cts groute LEVEL=jam_match
+BUILD=<folder> THREADS=8 CPU_SET=0-7 -o <earlier stages>``). M7b tried a plain serpentine in
+strips of 2.16 um that ignores the clusters, on 6 threads, and was not kept because of its hold
+buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - M5a
+     - M7 (by cluster in place order)
+     - M7b (serpentine, not kept)
+   * - scan net span on global routes, x and y
+     - 77.3 mm, 70.1 mm
+     - 50.1 mm, 26.7 mm
+     -
+   * - scan nets across a vertical cut
+     - 224 to 474
+     - 195 to 265
+     -
+   * - setup WNS, TNS after the tree
+     - -82.7 ps, -3.97 ns
+     - -82.9 ps, -3.94 ns
+     -
+   * - hold buffers after the tree
+     - 4,271 (3.67%)
+     - 5,100 (4.35%)
+     - 9,399 (7.73%)
+   * - global-routing overflow (M2, M4)
+     - 15,088 (6,328, 7,754)
+     - 9,404 (4,083, 4,616)
+     - 9,023 (3,895, 4,225)
+   * - global-route wire length
+     - 1,277,404 um
+     - 1,221,399 um
+     -
+   * - setup WNS, TNS on global routes
+     - -430.4 ps, -74.9 ns
+     - -336.3 ps, -98.0 ns
+     -
+   * - hold WNS on global routes (SS, FF)
+     - -108.1 ps, -136.4 ps
+     - -118.9 ps, -152.4 ps
+     -
+
+The overflow fell by 38%. Of M7's 9,404, 4,042 lie on global-routing cells with no capacity, over
+the two SRAM pairs, and most of the rest in the 40 um of each edge below the pairs (y = 20 to
+60 um) and in the columns between x = 80 and 140 um. The nets that cross the pairs are mostly those
+of the outer bank of each pair, whose pins face the edge.

@@ -236,3 +236,136 @@ proc cluster_arrival_target {fraction} {
   set means [lsort -real $means]
   return [lindex $means [expr {min([llength $means] - 1, int($fraction * [llength $means]))}]]
 }
+
+# Centre of an instance in microns
+proc match_inst_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Order instances from a start point, each time taking the nearest one left
+proc match_nearest_order {insts x y} {
+  set left {}
+  foreach inst $insts {
+    lappend left [concat [list $inst] [match_inst_centre $inst]]
+  }
+  set order {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach entry $left {
+      lassign $entry inst ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# Stitch every chain again with the same flops and ends, cluster by cluster in place order.
+# The clusters of each chain run north on the west half of its band and back south on the east
+# half, and each cluster's flops follow one another nearest first. Neighbours on one cluster share
+# their clock path, so only the steps between clusters can need hold buffers. Ordering the clusters
+# by arrival instead, as the slice does, sent 147 mm of scan wires across the match, a tenth of its
+# routing, and 300 to 470 of them across each vertical cut. Rewrites the chain file.
+proc restitch_chains_by_place {count report} {
+  set block [ord::get_db_block]
+  set channel [open $report w]
+  set total 0
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lassign [traced_chain $chain] flops buffers
+
+    # Group the chain's flops by clock leaf, and find the middle of its band
+    set leaves {}
+    set sum_x 0.0
+    foreach inst $flops {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+      set sum_x [expr {$sum_x + [lindex [match_inst_centre $inst] 0]}]
+    }
+    set middle [expr {$sum_x / [llength $flops]}]
+
+    # Order the clusters: north on the west half, south on the east half
+    set west {}
+    set east {}
+    dict for {leaf members} $leaves {
+      set cx 0.0
+      set cy 0.0
+      foreach inst $members {
+        lassign [match_inst_centre $inst] x y
+        set cx [expr {$cx + $x}]
+        set cy [expr {$cy + $y}]
+      }
+      set entry [list [expr {$cx / [llength $members]}] [expr {$cy / [llength $members]}] $members]
+      if {[lindex $entry 0] < $middle} {
+        lappend west $entry
+      } else {
+        lappend east $entry
+      }
+    }
+    set clusters [concat [lsort -real -increasing -index 1 $west] [lsort -real -decreasing -index 1 $east]]
+
+    # Order each cluster's flops from where the chain stands
+    set start [scan_in_net $block "scan_in\[$chain\]"]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set order {}
+    foreach cluster $clusters {
+      set members [match_nearest_order [lindex $cluster 2] $x $y]
+      lappend order {*}$members
+      lassign [match_inst_centre [lindex $members end]] x y
+    }
+
+    set previous $start
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    connect_scan_out $block "scan_out\[$chain\]" $previous
+
+    # Remove the chain's old buffers, which drive nothing now
+    set removed 0
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output ne "NULL" && ![has_loads $output]} {
+        sweep_unloaded $output
+        incr removed
+      }
+    }
+
+    if {!$chain} {
+      puts $channel "# $count chains, each stitched cluster by cluster in place order, [llength $flops] flops in chain 0; every stage inverts"
+    }
+    puts $channel "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
+    foreach inst $order {
+      puts $channel [$inst getName]
+    }
+    incr total [llength $order]
+    puts "scan: chain $chain stitched again over [llength $clusters] clusters, $removed buffers taken out"
+  }
+  close $channel
+  if {$total != $scan_flops} {
+    error "the chains hold $total of $scan_flops scan flops"
+  }
+  puts "scan: $total flops in $count chains"
+}

@@ -42,8 +42,8 @@ for {set pass 0} {$pass < $trim_passes} {incr pass} {
   if {!$changes} break
 }
 
-# Stitch the chains again in clock order
-restitch_chains_by_clock $scan_chain_count $report_dir/scan_chains.txt
+# Stitch the chains again cluster by cluster in place order
+restitch_chains_by_place $scan_chain_count $report_dir/scan_chains.txt
 
 # Legalize the tree's buffers and the moved clock gates
 detailed_placement
