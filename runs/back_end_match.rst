@@ -765,5 +765,48 @@ buffers.
 
 The overflow fell by 38%. Of M7's 9,404, 4,042 lie on global-routing cells with no capacity, over
 the two SRAM pairs, and most of the rest in the 40 um of each edge below the pairs (y = 20 to
-60 um) and in the columns between x = 80 and 140 um. The nets that cross the pairs are mostly those
-of the outer bank of each pair, whose pins face the edge.
+60 um) and in the columns between x = 80 and 140 um. Of the 144 nets over the pairs that could be
+looked up in the database, 13 reach an SRAM pin. The others run between the middle of the match and
+the pins or port registers behind the pairs: the action outputs, which stand at the north end of
+each edge, and the northern header DWs.
+
+SRAM pairs moved (M8, M9)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two floorplans were tried from synthesis with M7's stitching, each by make in a folder of its own
+on 8 threads (``make floorplan global place cts groute LEVEL=jam_match BUILD=<folder> THREADS=8
+CPU_SET=0-7 -o <folder>/synth.v``), and neither was kept:
+
+- M8 put the east pair on the south edge, since the DW holding puts the east slices' DWs in the
+  northern rows, which the east pair stood across. The overflow rose to 13,324 (M2 6,253,
+  M4 5,447), and 7,129 of it lay on cells with no capacity, over both pairs, 4,500 over the south
+  pair alone. Most of the nets over the pairs there were logic of the eastern columns and the
+  header port registers, not the header DWs on their way to the northern rows.
+- M9 kept both pairs on the north edge and turned every bank to face the middle, with a channel of
+  4.32 um between the banks of a pair for the outer bank's pins (on M7, 13 nets over the pairs
+  reached an SRAM pin, with 825 of the overflow). The overflow fell to 8,669 (M2 4,399,
+  M4 3,811), 8% below M7, but placed setup was -87.6 ps against M5a's -39.3 ps and setup on
+  global routes -437.0 ps against M7's -336.3 ps.
+
+The nets that cross the pairs run between the middle of the match and the pins behind the pairs,
+and the action outputs stand at the north end of each edge, behind them. Moving those pins would
+change the match's abstract, and the top would have to be placed and routed again, which was not
+done.
+
+One detailed pass on M7 (E5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M7's global routes were taken through one detailed pass on 6 threads (``make route
+LEVEL=jam_match BUILD=<folder> THREADS=6 CPU_SET=8-13 ROUTE_KEEP_MARKERS=1 DROUTE_END_ITER=0 -o
+<earlier stages>``). It took 42 minutes and 15.6 GB and ended with 297,183 violations, against
+358,252 for M5a's routes and 864,007 for R4's::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0   8207      0   4362      0
+   EOL                  0  12048      0   8182      0   4967      0    620
+   Metal Spacing      492   8590      0  15808      0   8132      0    885
+   Short                0  47803   3622  22064    762  24413    584   1660
+   eolKeepOut           0  48531      0  26373      0  32652      0   3801
+   report route: 64975 DRC markers, 0 antenna violations
+
+The router would not converge from there, so no further pass was run.
