@@ -810,3 +810,64 @@ LEVEL=jam_match BUILD=<folder> THREADS=6 CPU_SET=8-13 ROUTE_KEEP_MARKERS=1 DROUT
    report route: 64975 DRC markers, 0 antenna violations
 
 The router would not converge from there, so no further pass was run.
+
+The finish, GDS and views were then made from that pass with the ECO's repair and routing left
+out, as for E3 and E4 (``make final views LEVEL=jam_match BUILD=<folder> THREADS=8 CPU_SET=0-7
+ECO_SKIP_REPAIR=1 ECO_SKIP_DROUTE=1 ECO_KEEP_MARKERS=1 -o <earlier stages>``, 22 minutes), and
+``signoff run`` was run on a copy of ``signoff/jam_match.toml`` that names the folder (7 jobs on
+cores 8 to 14, 34 minutes). It ended::
+
+   SIGNOFF OPEN jam_match (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks,
+   electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff, SS unless named)
+     - E3
+     - E4
+     - E5
+   * - verdict
+     - FAIL (parasitics, clocks, record)
+     - FAIL (parasitics)
+     - OPEN
+   * - setup WNS
+     - -860.3 ps (4,190 endpoints)
+     - -744.0 ps (3,217 endpoints)
+     - -596.7 ps (3,279 endpoints)
+   * - hold WNS (SS, FF)
+     - -115.2 ps, -136.7 ps
+     - -113.0 ps, -153.4 ps
+     - -138.9 ps, -171.4 ps
+   * - pins over the slew limit, over the capacitance limit
+     - 17,342, 156
+     - 7,306
+     - 6,837, 63
+   * - router-rule violations, shorts by the check's count
+     - 119,107, 206,481
+     - 144,460, 99,288
+     - 136,571, 35,137
+   * - lvs shorts, open nets
+     - 1,188, 0
+     - 1,216, 40
+     - 1,379, 0
+   * - drc violations in the sample
+     - 15,126
+     - 12,673
+     - 10,945
+   * - port skew (func, SS)
+     - 68.0 ps
+     - 129.9 ps
+     - 155.1 ps
+   * - power (workload, TT), static drop
+     - 62.0 mW, 0.52%
+     - 64.6 mW, 0.57%
+     - 64.2 mW, 0.60%
+
+Setup, slews, the DRC sample and the check's count of shorts are better than E3's. Hold is worse:
+its worst endpoints are now the header port registers (``hdr0_data[186]`` into
+``header_data[186]``), whose clock arrives up to 155 ps after the registers' mean on the congested
+clock wires, and no ECO repaired it. E5 is made from the current RTL and flow, which E3 was not
+(E3 predates the compare's column groups), so E5 now stands in ``build/jam_match``, its sign-off
+folder is ``build/signoff/jam_match.full``, and E3's are kept as ``build/jam_match_e3`` and
+``build/signoff/jam_match.e3``. Its abstract is byte for byte E3's, so the top's routes stay valid.

@@ -585,6 +585,72 @@ this table.
      -
      - 11,904.6
      - M5a with the header pins packed below the SRAMs' rows; the edges' lower halves overflowed; not kept
+   * - M7
+     - 3b3b76a
+     - match
+     - global routing
+     - -336.3 (global route)
+     - -98.0
+     - -118.9 (SS), -152.4 (FF)
+     - 9,404
+     -
+     - 11,966.3
+     - M5a's placement with the chains stitched cluster by cluster in place order; scan wires 77 to 50 mm across, 70 to 27 mm up and down
+   * - M7b
+     - 3b3b76a
+     - match
+     - global routing
+     -
+     -
+     -
+     - 9,023
+     -
+     -
+     - M7 with a plain serpentine stitch in 2.16 um strips; 9,399 hold buffers (7.73%); not kept
+   * - M8
+     - c86baaa
+     - match
+     - global routing
+     -
+     -
+     -
+     - 13,324
+     -
+     -
+     - M7's stitching, from the floorplan with the east SRAM pair on the south edge; placed WNS -25.0 ps; not kept
+   * - M9
+     - c86baaa
+     - match
+     - global routing
+     - -437.0 (global route)
+     - -53.3
+     - -78.6 (SS), -114.4 (FF)
+     - 8,669
+     -
+     -
+     - M7's stitching, from the floorplan with every bank facing the middle and a 4.32 um channel in each pair; placed WNS -87.6 ps; not kept
+   * - M7 route
+     - c86baaa
+     - match
+     - one detailed pass
+     -
+     -
+     -
+     - 9,404
+     - 297,183 (router, first pass)
+     - 11,966.3
+     - M7's global routes on 6 threads, 42 minutes, 15.6 GB
+   * - E5
+     - c86baaa
+     - match
+     - one detailed pass, GDS and sign-off
+     - -596.7 (signoff)
+     - -342.4
+     - -138.9 (SS), -171.4 (FF)
+     - 9,404
+     - 64,975
+     - 11,966.3
+     - M7's routes after one pass, the ECO without repair; 136,571 router-rule violations, 1,379 lvs shorts, no open net, port skew 155.1 ps; SIGNOFF OPEN with 21 passed; the match's run in place of E3
    * - S6
      - 4c67cbf
      - slice
