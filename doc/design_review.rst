@@ -150,16 +150,16 @@ that covers it. Bench runs are named by their ``+test`` plusarg (Top-level testb
      - pending ``jam_top:slack`` and ``top-placed-setup`` (T1); after the change, ``test=gaps`` and
        the latency figure
    * - G2
-     - Both clock limits fail. The own clock table on S22, E3 and T1 puts the latest flop at 669.6
-       ps (match) against 595 ps, and the skew across the hierarchy at 193.9 ps at SS against 100
-       ps. The trunk reaches the partition pins within its planned 250 ps (P12). The grown
+     - Both clock limits fail. The own clock table on S22, E5 and T1e5 puts the latest flop at
+       713.7 ps (match) against 595 ps, and the skew across the hierarchy at 242.1 ps at SS against
+       100 ps. The trunk reaches the partition pins within its planned 250 ps (P12). The grown
        partitions are the cause: a slice's flops sit up to 398 ps behind its pin and the match's up
-       to 471 ps on E3's routes, against 200 ps planned, and the four slices alone span 105.3 ps.
+       to 471 ps on E3's routes and 714 ps on E5's, against 200 ps planned, and the four slices alone span 105.3 ps.
      - serious
-     - Route the match first (G4), since it holds the latest flop and 192.4 ps of the skew. Then
+     - Route the match first (G4), since it holds the latest flop and 242.1 ps of the skew. Then
        balance the trunk against the current views, at FF as well as at SS and with a finer step
        than 24 ps, and bring each slice's own spread under 80 ps.
-     - pending ``clock-table`` and ``match-clock``, by the own clock table (S22, E3, T1)
+     - pending ``clock-table`` and ``match-clock``, by the own clock table (S22, E5, T1e5)
    * - G3
      - The header crossings from a slice into the match keep a minimum delay of 0 ps at both ends
        (slice ``hdr_*`` outputs, match ``hdr{g}_*`` inputs), so neither level holds anything for the
@@ -177,12 +177,13 @@ that covers it. Bench runs are named by their ``+test`` plusarg (Top-level testb
      - At the fixed height the match is 241.056 by 97.2 um, 2.5 times as wide as high, so its wiring
        runs along the strip on M2 and M4, the only horizontal layers that it owns (593 mm of x span
        against 215 mm of y on E3's placement). Global routing leaves 15,088 overflow with the
-       datapath in columns (M5a), and no detailed route of the match converges.
+       datapath in columns (M5a) and 9,404 once the scan chains are stitched in place order (M7),
+       and no detailed route of the match converges.
      - serious
      - None by the outline, which is frozen, and partitions route on M1 to M5 only. What remains is
        fewer long horizontal wires from the RTL, which is an architecture change that needs a review
        of its own.
-     - pending ``match-back-end``, ``jam_match:routing`` and ``jam_match:slack`` (M5a, E3, E4)
+     - pending ``match-back-end``, ``jam_match:routing`` and ``jam_match:slack`` (M5a, M7, E5)
    * - G5
      - The top misses its share of the static drop: 4.31% on VDD and 3.84% on VSS against 2.25% at
        384.8 mW (P12). The longer strip is not the cause, since each 50 um has its own bumps. The

@@ -586,7 +586,7 @@ this table.
      - 11,904.6
      - M5a with the header pins packed below the SRAMs' rows; the edges' lower halves overflowed; not kept
    * - M7
-     - 3b3b76a
+     - 8232089
      - match
      - global routing
      - -336.3 (global route)
@@ -597,7 +597,7 @@ this table.
      - 11,966.3
      - M5a's placement with the chains stitched cluster by cluster in place order; scan wires 77 to 50 mm across, 70 to 27 mm up and down
    * - M7b
-     - 3b3b76a
+     - 8232089
      - match
      - global routing
      -
@@ -608,7 +608,7 @@ this table.
      -
      - M7 with a plain serpentine stitch in 2.16 um strips; 9,399 hold buffers (7.73%); not kept
    * - M8
-     - c86baaa
+     - 8232089
      - match
      - global routing
      -
@@ -619,7 +619,7 @@ this table.
      -
      - M7's stitching, from the floorplan with the east SRAM pair on the south edge; placed WNS -25.0 ps; not kept
    * - M9
-     - c86baaa
+     - 8232089
      - match
      - global routing
      - -437.0 (global route)
@@ -630,7 +630,7 @@ this table.
      -
      - M7's stitching, from the floorplan with every bank facing the middle and a 4.32 um channel in each pair; placed WNS -87.6 ps; not kept
    * - M7 route
-     - c86baaa
+     - 8232089
      - match
      - one detailed pass
      -
@@ -641,7 +641,7 @@ this table.
      - 11,966.3
      - M7's global routes on 6 threads, 42 minutes, 15.6 GB
    * - E5
-     - c86baaa
+     - 8232089
      - match
      - one detailed pass, GDS and sign-off
      - -596.7 (signoff)
@@ -706,6 +706,17 @@ this table.
      - 12,529 (sign-off's count)
      - 2,688.5
      - T1's databases with the signed-off slice's views and GDS; every figure as in T1f; levels now finds the slice's run passing and the match's failing; port_buffers still reads the slices as their Liberty views; SIGNOFF PARTIAL with 22 passed
+   * - T1e5
+     - 8232089
+     - top
+     - T1 streamed again with S22's slice and E5's match, sign-off (without lvs and record)
+     - -130.6 (signoff)
+     - -0.43
+     - -18.7 (SS), -114.7 (FF), -34.3 (shift)
+     - 1,020
+     - 12,529 (sign-off's count)
+     - 2,688.5
+     - E5's abstract is E3's byte for byte; hold at FF now misses from u_slice1/hdr_data into u_match/hdr1_data (616 endpoints), E5's port registers being clocked later; drc sample 10,200; SIGNOFF PARTIAL with 22 passed
    * - S7
      - 6ad5736
      - slice
