@@ -369,6 +369,12 @@ through the west half of the band and back south through the east half, and star
 stage inverts the shifted bit. The order of every chain is written to
 ``build/LEVEL/reports/scan_chains.txt``.
 
+Once the clock tree is built, each chain is stitched again with the same flops and ends, so that
+neighbours share a clock leaf and most shift paths need no hold buffer. The slice takes its leaves
+latest first. The match takes its clusters in place order, north on the west half of the band and
+back south on the east half, and the flops of each cluster nearest first, because its horizontal
+routing layers are full and the slice's order sent its scan wires across its 30 um bands.
+
 .. list-table::
    :header-rows: 1
 

@@ -89,3 +89,16 @@ router-rule violations, 4 lvs shorts and 26 slew misses, two such rounds (S19d, 
 round (S22) left none, and S22 gives SIGNOFF PASS with the committed configuration. T1 was streamed
 again with S22's slice (T1g) and its figures did not change. The committed flow's rounds 3 to 6, run
 again from S14f's rounds (S23), gave a database identical to S22's.
+
+
+Twelfth pass
+------------
+
+The match's global routes were measured cut by cut, and a tenth of its wiring turned out to be scan
+nets, which the tree stage had stitched by clock arrival across 30 um bands. Stitched cluster by
+cluster in place order (M7), the chains took half the wire and the overflow fell from 15,088 to
+9,404. Two moves of the SRAM pairs (M8, M9) gave no clear gain, since the nets that cross the pairs
+come from pins behind them. One detailed pass on M7's routes, signed off as it stands (E5), replaced
+E3 as the match's run, since E3 predates the compare's column groups. T1 was streamed again with
+E5's match (T1e5), and trials of the top's M8 straps showed that moving them to the partitions'
+middle row does not bring the static drop under the top's share.

@@ -707,7 +707,7 @@ this table.
      - 2,688.5
      - T1's databases with the signed-off slice's views and GDS; every figure as in T1f; levels now finds the slice's run passing and the match's failing; port_buffers still reads the slices as their Liberty views; SIGNOFF PARTIAL with 22 passed
    * - T1e5
-     - 8232089
+     - 8d9f901
      - top
      - T1 streamed again with S22's slice and E5's match, sign-off (without lvs and record)
      - -130.6 (signoff)
