@@ -871,3 +871,8 @@ clock wires, and no ECO repaired it. E5 is made from the current RTL and flow, w
 (E3 predates the compare's column groups), so E5 now stands in ``build/jam_match``, its sign-off
 folder is ``build/signoff/jam_match.full``, and E3's are kept as ``build/jam_match_e3`` and
 ``build/signoff/jam_match.e3``. Its abstract is byte for byte E3's, so the top's routes stay valid.
+The top's ``levels`` check found no run of the match that had judged the GDS in ``build/jam_match``,
+since the copied configuration named the other folder, so ``signoff run signoff/jam_match.toml -j 4
+--out build/signoff/jam_match.e5c`` was run again with the committed configuration on the copied
+folder (58 minutes on cores 11 to 14). It gave the same verdict and every figure as before, and its
+folder is the one in ``build/signoff/jam_match.full``.

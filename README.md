@@ -42,7 +42,7 @@ Each bracket names the run and the commit that recorded its figures in the run t
 | Skew across the hierarchy | 100 ps | 242.1 ps at SS, 261.1 ps at FF by the own clock table [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
 | Hold buffers | 8% a partition, 10% the block | slice 5.20% [S22 9ca9acb]; match 4.35% [E5 8232089]; block 4.97% [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met |
 | SLVT cells per level | 35% | slice 0.5% [S22 9ca9acb]; match 7.2% [E5 8232089]; top 4.7% [T1 9b82ab3] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.60% [E5 8232089]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E3's own runs [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.60% [E5 8232089]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E5's own runs [T1e5 8d9f901] and with S22's and E3's [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
 | Utilization at placement | 52% slice, 54% match | slice 52.3% [S4 2cf9f2d]; match 51.6% with E3's RTL [P2h 535dd94] and 53.2% with the datapath columns [M5a a36e30c]; the own floorplan check passes on S5 and E3 [P12 93ab147] (final, as a note: slice 58.9% [S14e 4681445], match 57.6% after its tree [M5a a36e30c]) | met |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12 93ab147] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3 418123c] | met |
