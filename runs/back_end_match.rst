@@ -789,9 +789,11 @@ CPU_SET=0-7 -o <folder>/synth.v``), and neither was kept:
   global routes -437.0 ps against M7's -336.3 ps.
 
 The nets that cross the pairs run between the middle of the match and the pins behind the pairs,
-and the action outputs stand at the north end of each edge, behind them. Moving those pins would
-change the match's abstract, and the top would have to be placed and routed again, which was not
-done.
+and the action outputs stand at the north end of each edge, behind them. M10 repeated M9 with the
+action pins at the south end of each edge and the header pins above them. The overflow rose to
+10,717 (M2 5,220, M4 4,689), 5,976 of it over the pairs, since more header pins now stood behind
+them, with placed setup at -65.3 ps and -388.7 ps on global routes. Moving the pins changes the
+match's abstract, so the top would have to be placed and routed again with any such change.
 
 One detailed pass on M7 (E5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

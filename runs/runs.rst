@@ -629,6 +629,17 @@ this table.
      -
      -
      - M7's stitching, from the floorplan with every bank facing the middle and a 4.32 um channel in each pair; placed WNS -87.6 ps; not kept
+   * - M10
+     - PENDINGHASH
+     - match
+     - global routing
+     - -388.7 (global route)
+     - -46.4
+     - -100.8 (SS), -132.8 (FF)
+     - 10,717
+     -
+     -
+     - M9 with the action pins at the south end of each edge, below the header pins; more header pins behind the pairs; placed WNS -65.3 ps; not kept
    * - M7 route
      - 8232089
      - match
