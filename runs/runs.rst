@@ -630,7 +630,7 @@ this table.
      -
      - M7's stitching, from the floorplan with every bank facing the middle and a 4.32 um channel in each pair; placed WNS -87.6 ps; not kept
    * - M10
-     - PENDINGHASH
+     - 8c275b9
      - match
      - global routing
      - -388.7 (global route)
