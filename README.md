@@ -127,7 +127,7 @@ What is open (each item with its figure stands in `signoff/pending`):
   that would block the top's M6 tracks, so the grid was not changed (T1 grid trials). Global routing leaves 1,020 overflow and
   detailed routing 12,541 markers, most in the east match channel at 79% (P11 left 2,806).
 - The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
-  with signoff 1.6d on T1f, where it took the whole run down with it). The own check `top_trace` traces the top's wiring in its GDS instead and
+  with signoff 1.6d on T1f, where it took the whole run down with it, and alone on T1e5, killed at 48.9 GB). The own check `top_trace` traces the top's wiring in its GDS instead and
   finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
   reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
   `port_buffers` stands in.
