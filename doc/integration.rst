@@ -96,8 +96,11 @@ in the hand-off LEF of run T1):
 
 Lanes 7 and 8 are 272.9 um apart, across the match partition and its channels.
 
-Port budgets count from the mean clock arrival at the block's port registers, so your clock tree
-must deliver ``clk`` to the block's port with the latency that the hand-off clock table gives.
+Port budgets count from the mean clock arrival at the top's own flops, which hold every port
+register. The hand-off clock table ``jam_top.clock.SS.csv`` gives that figure in its row ``top``,
+``flops``, column ``mean_ps`` (``jam_top.clock.FF.csv`` at FF), counted from the ``clk`` port. Your
+clock tree must clock the registers that drive ``rx*`` and capture ``tx*`` and ``trig`` that much
+later than the ``clk`` port, so that they take the same edge as the block's port registers.
 
 Configuration and status
 ------------------------
@@ -155,9 +158,10 @@ and make builds the top up to that stage first. ``TOP_HANDOFF`` names another ou
      - the parasitics that the finish extracted (``build/jam_top/final.spef``)
    * - ``jam_top.func.sdc``, ``jam_top.shift.sdc``
      - the constraints of both modes
-   * - ``jam_top.clock.txt``
-     - the finish's clock table: latency at each partition's clock pin and at the top's own
-       flops, insertion delay and skew, in ps at SS with the earliest at FF
+   * - ``jam_top.clock.SS.csv``, ``jam_top.clock.FF.csv`` (and ``.rst``)
+     - the clock table at each corner: earliest, mean and latest insertion delay and skew from the
+       ``clk`` port, in ps, for each partition instance and the top by sink group (``flops``,
+       ``srams``, ``all``), and for the whole block
 
 Each Liberty is written by ``flow/top/handoff.tcl`` in an OpenROAD session of its own. The session
 loads the cell and SRAM Liberty of that corner only, and each partition as its view of the same
@@ -183,10 +187,18 @@ The abstract's supply pins are every M9 strap of their net, where your bumps lan
 5.2 um pitch, alternating VDD and VSS), and the ends of the M1, M2 and M8 rails at the west and
 east edges. Every layer, M9 included, is blocked over the whole die around the pins.
 
+The clock table is written by ``scripts/clock_table.sh`` (Own sign-off checks), which times the
+whole block flat from the netlists and parasitics of each level's sign-off run in
+``build/signoff/LEVEL.full/``, in one session for each corner. The target needs those runs
+first, and it stops when a corner's table is not complete. The check's own verdict on the
+insertion and skew targets does not stop the hand-off, and its log is kept in
+``build/jam_top/logs/handoff_clock.log``. The flow's own estimate in
+``build/jam_top/reports/final_clock.txt``, timed on the partitions' Liberty views, is not handed
+over.
+
 ``make views LEVEL=jam_slice`` (and ``LEVEL=jam_match``) writes a partition's views into
 ``build/LEVEL/views/`` in the same way: the LEF abstract, Liberty at the three corners, GDS,
-netlist, SPEF and both constraint files. ``make signoff`` rebuilds every level and writes the
-clock table per partition instance into ``build/own_checks/clock_table/``. No view is committed.
+netlist, SPEF and both constraint files. No view is committed.
 The slice's views come from a signed-off database (run S22). The match and the top are not signed
 off, so their views and the block's rest on databases that miss some of their targets.
 
@@ -212,9 +224,8 @@ below.
      - 931.338 by 97.2 um, 2,206 pins
    * - LEF supply pins, from a second run of the slow corner after the M9 straps were added
      - 179 M9 straps in each of ``VDD`` and ``VSS``, besides the rail ends
-   * - clock table against the ECO's database, timed again with the driver at ``clk``
-     - top flops 530.9 to 670.6 ps at SS, as in the table
    * - netlist, GDS and SPEF
      - byte for byte the files that they were copied from
 
-No sign-off run or chip-level tool has read these views yet.
+The clock table's part of the target has not run yet, because no sign-off run of the top has been
+made since it joined the hand-off. No sign-off run or chip-level tool has read these views yet.

@@ -161,7 +161,9 @@ insertion and the skew (latest minus earliest). The last row covers every sink o
 
 The top's own registers are held to the block's limit only, since the 80 ps limit is the
 partitions'. The tables are written as ``clock_table.CORNER.rst`` and ``.csv`` in
-``build/own_checks/clock_table/`` and are part of the hand-off.
+``build/own_checks/clock_table/``. The top's hand-off target runs the same script into its own
+folder and hands both corners' tables over as ``jam_top.clock.SS.csv`` and ``jam_top.clock.FF.csv``
+(Integration notes, Hand-off views).
 
 Hold buffers
 ------------

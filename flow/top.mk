@@ -70,7 +70,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-final: $(TOP_BUILD)/final.gds
 top-eco: $(TOP_BUILD)/eco/final.gds
-top-handoff: $(TOP_HANDOFF)/jam_top.slow.lib
+top-handoff: $(TOP_HANDOFF)/jam_top.slow.lib $(TOP_HANDOFF)/jam_top.clock.SS.csv
 
 # Partition abstracts, the LEF and the slow view in one session, the fast and the typical view each in
 # another
@@ -194,7 +194,7 @@ $(TOP_BUILD)/eco/final.gds: $(TOP_BUILD)/eco/final.odb flow/top/gds.py $(TOP_GDS
 TOP_HANDOFF_VIEWS := $(foreach p,jam_slice jam_match,$(foreach corner,slow typical fast,$(VIEWS_$(p))/$(p).$(corner).lib))
 
 $(TOP_HANDOFF)/jam_top.slow.lib: $(TOP_HANDOFF_SOURCE)/final.odb $(TOP_HANDOFF_SOURCE)/final.v $(TOP_HANDOFF_SOURCE)/final.gds \
-    $(TOP_BUILD)/final.spef $(TOP_BUILD)/reports/final_clock.txt $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HANDOFF_VIEWS) \
+    $(TOP_BUILD)/final.spef $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HANDOFF_VIEWS) \
     flow/top/handoff.tcl flow/common/session.tcl flow/common/platform.tcl flow/top/session.tcl
 	@[ "$(TOP_HANDOFF_SOURCE)" != $(TOP_BUILD)/eco ] || [ "$(TOP_ECO_SWAP_ONLY)" = 1 ] \
 	  || { echo "handoff: the ECO routed nets again, so the finish's SPEF does not match it"; exit 1; }
@@ -209,7 +209,24 @@ $(TOP_HANDOFF)/jam_top.slow.lib: $(TOP_HANDOFF_SOURCE)/final.odb $(TOP_HANDOFF_S
 	cp $(TOP_HANDOFF_SOURCE)/final.v $(TOP_HANDOFF)/jam_top.v
 	cp $(TOP_HANDOFF_SOURCE)/final.gds $(TOP_HANDOFF)/jam_top.gds
 	cp $(TOP_BUILD)/final.spef $(TOP_HANDOFF)/jam_top.spef
-	cp $(TOP_BUILD)/reports/final_clock.txt $(TOP_HANDOFF)/jam_top.clock.txt
 	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HANDOFF)/
+
+# Clock table by partition instance and sink group at SS and FF, from the netlists and parasitics of
+# every level's sign-off run. The own check's verdict on the table's targets does not stop the
+# hand-off, but a corner that it did not finish does.
+TOP_CLOCK_TABLE := $(TOP_HANDOFF)/clock_table
+
+$(TOP_HANDOFF)/jam_top.clock.SS.csv: scripts/clock_table.sh scripts/clock_table.tcl scripts/own_levels.tcl $(TOP_SDC_FUNC) \
+    $(foreach level,jam_slice jam_match jam_top,build/signoff/$(level).full/report.json)
+	@mkdir -p $(TOP_HANDOFF) $(TOP_LOGS)
+	@echo "handoff: clock table, log in $(TOP_LOGS)/handoff_clock.log"
+	CLOCK_OUT=$(TOP_CLOCK_TABLE) taskset -c $(TOP_CPUS) scripts/clock_table.sh > $(TOP_LOGS)/handoff_clock.log 2>&1 || true
+	@grep -E "^CLOCK_TABLE (PASS|FAIL)" $(TOP_LOGS)/handoff_clock.log
+	for corner in FF SS; do \
+	  grep -q "^clock_table: $$corner done" $(TOP_CLOCK_TABLE)/$$corner.log \
+	    || { echo "handoff: the clock table did not finish at $$corner"; exit 1; }; \
+	  cp $(TOP_CLOCK_TABLE)/clock_table.$$corner.csv $(TOP_HANDOFF)/jam_top.clock.$$corner.csv; \
+	  cp $(TOP_CLOCK_TABLE)/clock_table.$$corner.rst $(TOP_HANDOFF)/jam_top.clock.$$corner.rst; \
+	done
 
 FORCE:
