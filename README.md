@@ -40,7 +40,7 @@ Each bracket names the run and the commit that recorded its figures in the run t
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 713.7 ps at SS, in the match, the slices' at most 568.5 ps, the top's own 630.8 ps, by the own clock table on sign-off parasitics [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
 | Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb], 69.1 ps at SS and 82.3 ps at FF with its SRAMs (flops alone 73.3 ps) by the own clock table [S22 9ca9acb]; match 242.1 ps on congested routes, port skew 155.1 ps [E5 8232089] | open |
 | Skew across the hierarchy | 100 ps | 242.1 ps at SS, 261.1 ps at FF by the own clock table [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.20% [S22 9ca9acb]; match 4.35% [E5 8232089]; block 4.97% [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met |
+| Hold buffers | 8% a partition, 10% the block | slice 5.20% with hold met at SS and FF [S22 9ca9acb]; match at least 4.35%, a lower bound, since E5's hold misses by 171.4 ps at FF on 2,364 endpoints with no repair after routing [E5 8232089]; block at least 4.97%, with the top's hold also unrepaired (-114.7 ps at FF) [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met in the slice, open in the match and the block |
 | SLVT cells per level | 35% | slice 0.5% [S22 9ca9acb]; match 7.2% [E5 8232089]; top 4.7% [T1 9b82ab3] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.60% [E5 8232089]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E5's own runs [T1e5 8d9f901] and with S22's and E3's [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
 | Utilization at placement | 52% slice, 54% match | slice 52.3% [S4 2cf9f2d]; match 51.6% with E3's RTL [P2h 535dd94] and 53.2% with the datapath columns [M5a a36e30c]; the own floorplan check passes on S5 and E3 [P12 93ab147] (final, as a note: slice 58.9% [S14e 4681445], match 57.6% after its tree [M5a a36e30c]) | met |
@@ -131,6 +131,9 @@ What is open (each item with its figure stands in `signoff/pending`):
   finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
   reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
   `port_buffers` stands in.
+- The hold-buffer shares of the match (4.35%) and the block (4.97%) are lower bounds, because
+  neither E5 nor T1e5 has had its hold repaired after routing (`hold-buffers`). Whether the
+  limits hold after that repair is not known.
 - Flat timing of the whole block (S22, E5, T1e5) misses setup by 597 ps and hold by 171 ps at FF,
   the worst endpoints all inside the match, in both modes now that shift times the functional paths
   too. Its clock table puts the latest register at 713.7 ps with 242.1 ps of skew, both in the
