@@ -72,8 +72,8 @@ RX contract
 - A flit occupies 16 consecutive lane bytes from lane byte ``rx{g}_pos`` of its start beat, so it
   ends in the beat after the start beat (``rx{g}_pos`` = 0) or in the second beat after it.
 - The next flit begins either right after it (packed): in the beat in which the flit ends, at the
-  same ``rx{g}_pos``, or for ``rx{g}_pos`` = 0 in the next beat. Or it begins in a later beat at any
-  position. A start inside a flit is a violation.
+  same ``rx{g}_pos`` when it is above 0, or for ``rx{g}_pos`` = 0 in the next beat. Or it begins in
+  a later beat at any position.
 - All four groups show the same ``rx{g}_valid``, ``rx{g}_start``, ``rx{g}_pos`` and ``rx{g}_sds``.
   Traffic that breaks this contract is passed, but not locked (Function, Flit lock).
 
@@ -83,8 +83,9 @@ TX behaviour
 Every RX beat appears on TX exactly ``L = 34`` cycles later. ``tx{g}_valid``, ``tx{g}_start``,
 ``tx{g}_pos`` and ``tx{g}_sds`` are copies of the RX signals. Lane bytes that belong to a flit carry
 the flit's outgoing bytes: the received bytes, or the rewritten ones for a rewritten flit. Lane bytes
-that belong to no flit are not specified. Throughput is one flit per two cycles at every gap, with
-no back-pressure.
+of a valid beat that belong to no flit leave unchanged while the ``rx{g}_pos`` of the last start
+stays the same. Bytes before the first start after reset and bytes of beats with ``rx{g}_valid`` low
+are not specified. Throughput is one flit per two cycles at every gap, with no back-pressure.
 
 The **gap** between flits ``n`` and ``n+1`` is the number of beats by which the start of flit
 ``n+1`` comes later than the beat two after flit ``n``'s start beat (0 when packed). A header that
@@ -157,8 +158,8 @@ Each bit of ``trig[15:0]`` is high for one cycle for a flit, in the flit's trigg
    * - Bit
      - Event
    * - 0 to 11
-     - a TLP of the flit hit a rule whose trigger is enabled with this trigger bit (a rule's
-       trigger bit 12 to 15 selects nothing)
+     - the rule taken for a TLP of the flit (the lowest that hits) has its trigger enabled with this
+       trigger bit (a rule's trigger bit 12 to 15 selects nothing)
    * - 12
      - a header that spans into the next flit was passed unmatched
    * - 13
@@ -190,8 +191,8 @@ is held in reset is lost: its TX copy has ``tx{g}_valid`` = 0. While reset is in
 first beat taken after it reaches TX, ``tx{g}_valid``, ``tx{g}_start``, ``tx{g}_pos`` and
 ``tx{g}_sds`` are 0, and ``trig`` is 0 until the trigger cycle of the first flit taken. A flit with a
 beat in the pipeline at an edge held in reset is lost with its trigger bits. Beats that reach TX
-before a reset takes hold carry their outgoing bytes. Only bytes of flits that a group carries whole
-are specified on TX. No RX beat is taken while reset is in force.
+before a reset takes hold carry their outgoing bytes. The bytes of a flit that a group does not
+carry whole are not specified on TX. No RX beat is taken while reset is in force.
 
 Concurrent requests
 -------------------
@@ -206,8 +207,9 @@ Concurrent requests
        which never holds a read because reads are at least two cycles apart; a read of a record that
        is still in the pipeline or in the buffer takes it from the bypass
    * - flit whose number was read fewer than 9 cycles before
-     - its record is taken as not valid, and the flit counts as a replay processed live (Function,
-       Jam log and replay)
+     - a replay takes the record of the earlier flit of its number from the pipeline, as if written,
+       so a copy leaves with that pass's rewrite and applies no message again (Function, Jam log
+       and replay)
    * - flit whose number was read 9 cycles before or earlier, with that record still in flight
      - the read returns the in-flight record (bypass), so the flit sees the record as if written
    * - configuration write against a compare of the same rule
@@ -220,7 +222,8 @@ Concurrent requests
    * - header whose tail arrives after a gap above ``G``
      - passed unmatched, trigger bit 12
    * - two configuration messages in one flit
-     - both applied, in DW order; a third and later one is ignored with trigger bit 13
+     - both applied or refused, in DW order, and a write after a commit is refused. A third and
+       later one is ignored with trigger bit 13
 
 Partition ports
 ---------------
@@ -348,7 +351,7 @@ Match ``jam_match`` (instance ``u_match``):
    * - ``cfg_valid``, ``cfg_version``, ``cfg_rule``, ``cfg_field``, ``cfg_data``
      - out
      - 1, 1, 4, 1, 32
-     - 20, 21
+     - 20 for the flit's first message, 21 for its second
      - replace-table writes, to every slice
    * - ``evt_trig``
      - out

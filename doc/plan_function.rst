@@ -130,8 +130,7 @@ at most one non-NOP TLP starts in each aligned triple of DW slots (DWs ``3t`` to
 ``t`` = 0 to 19; triple 19 holds DWs 57 and 58 only).
 
 The **carry** of a flit is the number of DWs of a TLP that began in an earlier flit and still
-remain at DW 0 of this flit (0 when a new TLP or NOP starts at DW 0). The carry after the last flit
-of one data stream is meaningless in the next stream.
+remain at DW 0 of this flit (0 when a new TLP or NOP starts at DW 0).
 
 Framing
 -------
@@ -208,14 +207,18 @@ Configuration
 
 Configuration arrives as vendor-defined messages (VDMs) among the TLPs. A configuration message is
 a TLP of exactly 5 DWs that lies wholly in one flit, in the format given in the interface document
-(Interface, Configuration messages).
+(Interface, Configuration messages). A message is applied as received, and rules act on it as on
+any other TLP.
 
 A message is applied only in a good flit while the tracker is framed, and only if the flit is new
 or is a replay whose record shows no earlier processing. The first two messages of a flit, in DW
 order, are applied or refused. A message is recognized by its DW0 (Type 74, Length 1), DW1[7:0] and
-DW2. An unknown operation is one other than 1 or 2, and an unknown field is 11 or above. A message that is refused or ignored pulses trigger bit 13: a third or
-later message, one that spans into the next flit, a write to a rule at ``RULES`` or above, an
-unknown operation or field, and a write refused as below.
+DW2. A message whose DW1 or DW2 lies in the next flit is recognized only when that flit is compared
+for a spanning header, and is then refused. An unknown operation is one other than 1 or 2, and an
+unknown field is 11 or above. A commit ignores the rule and field of DW3. A message that is refused
+or ignored pulses trigger bit 13: a third or later message, one that spans into the next flit, a
+write to a rule at ``RULES`` or above or to an unknown field, an unknown operation, and a write
+refused as below.
 
 Writes go to the inactive version. A commit makes the inactive version active for every TLP whose
 DW0 lies in a later flit, and the previous version becomes inactive. After a commit, writes are
@@ -268,13 +271,19 @@ replay carry, or arrives as the lowest skipped number. Loss of lock keeps the sa
 clears ``E``, ``W``, the skipped range and both carries. The log itself is not cleared: ``W`` keeps
 every record written before reset out of use.
 
-The log is read in pipeline cycle 11 and the record is complete and written in cycle 20 (see
-Pipeline). A flit whose number equals that of a flit read fewer than 9 cycles before takes its
-record as not valid, because the earlier flit's record is not complete yet. It is counted as a
-replay (trigger bit 15) and processed live, so a configuration message in it is applied if it is
-framed. Every flit whose start all four groups show in one beat counts as read, with the number
-in its received field, whether it was locked, failed or wrote a record. A replay over the link always comes later than that,
-because its nak crosses the other direction's jammer first.
+The log is read in pipeline cycle 11, and the record is complete and written in cycle 20 (see
+Pipeline and latency). Every flit whose start all four groups show in one beat counts as read, with
+its sequence field as received, corrected by FEC when the flit is locked, whether it was locked,
+failed or wrote a record. A replay started by the transmitter's replay timer can follow its
+original at any distance. A replay whose number was read fewer than 9 cycles before therefore sees
+the record of every earlier flit of its number as if that record had been written in the cycle of
+its read. It takes that flit's carry state, version and spanning result from the pipeline instead
+of the log. Where the nearest earlier flit of its number writes no record (it failed, was not
+locked, was a higher skipped number passed untouched, repeated its own logged rewrite, or was a
+replay processed live while unframed), the next earlier record in flight stands, or else the record
+in the log. A copy thus leaves with the earlier pass's rewrite and applies no configuration message
+a second time. The 9-cycle rule concerns replays (``d`` from 1 to 511) only. A flit with ``d`` = 0 is new, also
+after a failed read of its number.
 
 A record of 32 bits is kept for each of the 1,024 numbers, in bank ``s[1:0]`` at address
 ``s[9:2]``:
@@ -316,13 +325,17 @@ Flit lock
 
 The top watches the four groups' markers. A flit is **well formed** when all four groups show
 ``rx_start`` in the same beat with the same ``rx_pos``, every beat that holds a byte of the flit is
-valid in all four groups, and no group shows another ``rx_start`` before the flit's last byte except
-in the beat of that last byte at the same position. Any disagreement between groups is a violation.
+valid in all four groups, and no group shows another ``rx_start`` in a later beat that holds a byte
+of the flit, except in the beat of its last byte at the same position, for ``rx_pos`` above 0. A
+start in that beat at another position is a violation of the flit that ends there. Any other start
+inside a flit is a violation of both flits. Any disagreement between groups is a violation.
 A flit is **locked** when it is well formed. A violation ends the flit in which it is seen, which
 is then not locked, and the next well-formed flit is locked again, the first flit after reset
 included. Groups disagree when ``rx_valid`` or ``rx_start`` differ in any beat, or ``rx_pos`` or
-``rx_sds`` differ in a start beat. A flit that is not locked is not corrected, logged or rewritten,
-and leaves ``E``, ``W``, the skipped range and both carries as they are.
+``rx_sds`` differ in a start beat. A disagreement in a beat that two flits share is a violation of
+both. A start that not all four groups show in one beat begins no flit. It is not read, and it is
+never the next flit of a spanning header. A flit that is not locked is not corrected, logged or
+rewritten, and leaves ``E``, ``W``, the skipped range and both carries as they are.
 
 Trigger
 -------

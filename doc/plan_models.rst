@@ -117,10 +117,10 @@ The pipeline model runs the jam log cycle by cycle. A flit's number is registere
 its cycle 10, the log is read in cycle 11, and the record is complete and written in cycle 20. The
 log has four single-port banks, bank ``s[1:0]``, two numbers a bank in the model. A read and a write
 to one bank in one cycle are served read first, and the write waits in the bank's one-entry buffer
-and is written in the next cycle. A read returns the youngest record of its number in flight, else
-the buffered record of its address, else the bank. Flits arrive at most one every two cycles, after
-any gap, and with any number, so every replay distance and both cycle phases are seen. There are no
-stalls.
+and is written in the next cycle. A read returns the youngest record of its number in flight, at
+any stage from cycle 11 to cycle 20, else the buffered record of its address, else the bank. Flits
+arrive at most one every two cycles, after any gap, and with any number, so every replay distance
+and both cycle phases are seen. There are no stalls.
 
 The model checks that every read returns the latest record written or in flight for its number,
 that no completed record is lost, that the buffer never overflows, and that a buffered write is
@@ -192,9 +192,10 @@ trace numbers are the model's.
    * - M7
      - In the pipeline model, flit 5 and its replay come two cycles apart. The replay's read in
        cycle 11 comes before flit 5's record is complete, so no bypass can return it.
-     - A flit whose number matches a flit read fewer than 9 cycles earlier takes its record as not
-       valid and is counted. A replay over the link comes far later, because the nak crosses the
-       other direction's jammer.
+     - A replay whose number was read fewer than 9 cycles earlier takes the record of every earlier
+       flit of its number from the pipeline, as if it had been written in the cycle of the read,
+       because a timer replay can follow its original at any distance. The pipeline model checks
+       that the read bypasses every record in flight of its number.
 
 The pipeline model also shows that forwarding from a bank's write buffer is never used. The buffer
 is drained in the cycle after a collision, and the next read comes two cycles after the last one,
@@ -311,6 +312,6 @@ rule's outcome.
      - ``replay_rules``
    * - M7
      - 100, then 100 again packed two cycles later, then 100 again nine cycles after the second
-     - the second flit counts as a replay with no valid record, and the third takes the latest
-       record of 100 from the one in flight
+     - the second and third flits are replays (trigger bit 15) that leave as the first did, the
+       second with the first's record taken from the pipeline
      - ``replay_rules``

@@ -3,10 +3,8 @@ Pipeline and latency
 
 Each slice aligns its lanes continuously. From every beat ``t`` it forms the aligned half
 ``beat(t)[p..7]`` followed by ``beat(t+1)[0..p-1]``, where ``p`` is the ``rx_pos`` of the last
-``rx_start``, and on TX it puts every beat back together from the same halves. The data path is
-therefore transparent for every byte, in a flit or not, as long as ``rx_pos`` does not change
-between two adjacent beats. The half that begins at a start beat is half 0 of a flit, and the next
-one is half 1.
+``rx_start``, and on TX it puts every beat back together from the same halves. The half that
+begins at a start beat is half 0 of a flit, and the next one is half 1.
 
 Cycles count from cycle 0, in which the slice's RX pins carry the beat two after the flit's start
 beat. That beat completes half 1 for any ``rx_pos``.
