@@ -126,8 +126,10 @@ The model checks that every read returns the latest record written or in flight 
 that no completed record is lost, that the buffer never overflows, and that a buffered write is
 never drained in a cycle that reads its bank. It reaches a read and a write meeting in one bank,
 and a read taken from a record in flight. It leaves out the cycles before the read and the contents
-of a record, which it tracks only as the latest or an older one. The run explores 4,848 states in
-under a second, with no error.
+of a record, which it tracks only as the latest or an older one. Each flit may or may not write a
+record. The run explores 79,735 states in about a second, with no error. With ``BYPASS_EARLY`` set
+to false, so that a read finds no record younger than cycle 20, it fails on a copy two cycles
+behind its original.
 
 Findings
 --------

@@ -8,7 +8,6 @@ import sys
 import codes
 import framing
 import jam_model
-import jamlog
 import traffic
 from framing import FLIT_DWS, TRIG_CONFIG, TRIG_FAIL, TRIG_REPLAY, TRIG_SPAN
 from traffic import (Link, Schedule, completion, config_commit, config_write, message, nops,
@@ -18,6 +17,10 @@ CASES = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__))
 REPLACE = framing.ACTION_REPLACE
 NULL = framing.ACTION_NULL
 G = jam_model.GAP_TOLERANCE
+
+# A record is written 9 cycles after its number is read. A flit sent again waits for that by
+# default, and the cases that need a closer copy place it on purpose.
+RECORD_DELAY = 9
 
 
 class Case:
@@ -41,14 +44,14 @@ class Case:
         return self.send((number, data), **placement)
 
     def resend(self, number, corrupt=None, soon=False, **placement):
-        """Send a flit again, by default no sooner than the read of its number has completed."""
+        """Send a flit again, by default no sooner than the record of its number is written."""
         data = self.link.sent[number]
         if corrupt is not None:
             data = corrupt(data)
         if not soon and "at" not in placement:
             earlier = [flit["start"] for flit in self.schedule.flits if flit["number"] == number]
             if earlier:
-                settled = earlier[-1] + jamlog.READ_WINDOW - self.schedule.base()
+                settled = earlier[-1] + RECORD_DELAY - self.schedule.base()
                 placement["gap"] = max(placement.get("gap", 0), settled)
         return self.send((number, data), **placement)
 
@@ -618,6 +621,97 @@ def run_replay():
     fresh = case.traffic(12, REPLAY.busy)
     case.require("R7 rewrites resume after a reset and rx_sds", lambda r: any(
         f.outgoing is not None for f in r.flits if f.start in fresh))
+
+    # A replace rule on Type 4D for the carries and the range that a jump of 513 leaves 1,024 behind
+    lap_type = 0x4D
+    lap_rule = type_rule(lap_type, REPLACE, 2, 9, 0x4D4D0000, 0xFFFF0000)
+
+    def lap_flit(**placement):
+        link.add([traffic.header0(lap_type, 4), traffic.REQUESTER << 16 | 0xFF,
+                  0x40000000 | rng.getrandbits(20) << 2] + payload(rng, 4))
+        link.add(quiet_tlp(rng))
+        link.pad_to(0)
+        return case.new(**placement)
+
+    def quiet_flits(count):
+        starts = []
+        for _ in range(count):
+            link.add(quiet_tlp(rng))
+            link.pad_to(0)
+            starts.append(case.new())
+        return starts
+
+    def fail_and_fill(behind):
+        """Fail flit n and send new flits until n lies the given count behind E; return n."""
+        number = link.sequence
+        link.add(quiet_tlp(rng))
+        link.pad_to(0)
+        failed = case.new(corrupt=lambda data: traffic.uncorrectable(data, 90))
+        case.expect(failed, "flit %d fails" % number, good=False, trig=1 << TRIG_FAIL)
+        filled = quiet_flits(behind - 1)
+        case.expect(filled[0], "flit after the failure moves E ahead", kind="jump", source="unframed")
+        case.expect(filled[-1], "last flit before the jump", kind="new", source="unframed")
+        return number
+
+    def jump(to):
+        link.sequence = to % 1024
+        link.add(quiet_tlp(rng))
+        link.pad_to(0)
+        start = case.new()
+        case.expect(start, "jump to %d" % (to % 1024), kind="jump", source="unframed", rewritten=False, trig=0)
+        return start
+
+    # Live carry 511 behind E, then a jump of 513
+    case.reopen({0: lap_rule})
+    shown = lap_flit()
+    case.expect(shown, "Type 4D replaced", rewritten=True, trig=1 << 9)
+    quiet_flits(2)
+    number = fail_and_fill(511)
+    jump(number + 1023)
+    start = lap_flit()
+    case.expect(start, "live carry 511 behind dropped by a jump of 513", kind="new", source="unframed",
+                rewritten=False, trig=0)
+    quiet_flits(2)
+
+    # Replay carry 511 behind E, then a jump of 513
+    case.reopen({0: lap_rule})
+    first = quiet_flits(2)
+    number = case.flits_numbered(first[:1])[0]
+    again = case.resend(number)
+    case.expect(again, "replay sets the replay carry", kind="replay", record="valid", source="log")
+    for start in quiet_flits(510)[-1:]:
+        case.expect(start, "stream framed up to the jump", kind="new", source="live")
+    jump(number + 1024)
+    start = lap_flit()
+    case.expect(start, "replay carry 511 behind dropped by a jump of 513", kind="new", source="unframed",
+                rewritten=False, trig=0)
+    quiet_flits(2)
+
+    # Skipped range 511 behind E, then a jump of 513 and replays of the numbers below it
+    case.reopen({0: lap_rule})
+    logged = [lap_flit() for _ in range(8)]
+    for start in logged:
+        case.expect(start, "flit logged with a hit", kind="new", rewritten=True, trig=1 << 9)
+    quiet_flits(1)
+    number = fail_and_fill(511)
+    jump(number + 1023)
+    numbers = case.flits_numbered(logged)
+    for original, logged_number in zip(logged, numbers):
+        start = case.resend(logged_number)
+        case.expect(start, "range 511 behind dropped, replay of %d" % logged_number, kind="replay",
+                    record="valid", source="log", rewritten=True, trig=1 << 9 | 1 << TRIG_REPLAY)
+        case.compare(original, start)
+
+    # Live carry 510 behind E, 1,023 behind after the jump of 513
+    case.reopen({0: lap_rule})
+    quiet_flits(2)
+    number = fail_and_fill(510)
+    jump(number + 1022)
+    link.sequence = number
+    start = lap_flit()
+    case.expect(start, "live carry 510 behind dropped by a jump of 513", kind="jump", source="unframed",
+                rewritten=False, trig=0)
+    quiet_flits(2)
     case.schedule.idle(8)
     return case.finish()
 
@@ -983,6 +1077,80 @@ def run_gaps():
                 source="replay carry", rewritten=False)
     case.compare(ahead, resent[-1])
     quiet_flit(gap=1)
+
+    # A rule that compares DW2 and DW3, so that a header at DW 56 to 58 needs the next flit
+    span_rule = traffic.Rule((0x5A000000, 0, 0x00C0FFEE, 0xBEEF0000), (0xFF000000, 0, 0x00FFFFFF, 0xFFFF0000),
+                             REPLACE, 1, 3, 0x12345678, 0xFFFFFFFF)
+    case.reopen({0: span_rule})
+    case.traffic(4, quiet_tlp)
+    case.drain()
+
+    def span_tlp(rng):
+        return [0x5A000004, traffic.REQUESTER << 16 | 0xFF, rng.getrandbits(8) << 24 | 0x00C0FFEE,
+                0xBEEF0000 | rng.getrandbits(16)] + payload(rng, 3)
+
+    # Break the RX contract in the next flit of a spanning header, so that it does not lock. A start
+    # beat that the flit before ends in is left alone, since a fault there breaks both flits. The
+    # rx_pos fault is put in a group whose DWs the header does not use for DWs 56 and 57, and into
+    # the header's DWs for DW 58, since group 3 carries the sequence number.
+    def violation(kind, pos, position):
+        last = 1 if pos == 0 else 2
+        if kind == "rx_valid low in group 1":
+            return [(last, 1, "valid", 0)]
+        if kind == "rx_valid low in all groups":
+            return [(1, group, "valid", 0) for group in range(4)]
+        if kind == "rx_valid low in all groups in the last beat":
+            return [(last, group, "valid", 0) for group in range(4)]
+        if kind == "rx_pos differs in one group":
+            return [(0, 2 if position < 58 else 0, "pos", (pos + 4) % 8)]
+        return [(0, 3, "sds", 1)]
+
+    def unlocked_next(label, position, tlp, gap, kind):
+        link.add(quiet_tlp(rng))
+        link.pad_to(position)
+        link.add(tlp)
+        link.add(read32(0x10000300, 3, 2))
+        link.pad_to(0)
+        shared = gap == 0 and kind.startswith("rx_valid")
+        pos = 3 if shared else (0 if gap == 0 else rng.randrange(8))
+        head = case.new(gap=3, pos=pos)
+        number = link.sequence
+        tail_pos = pos if shared else rng.randrange(8)
+
+        # Keep a middle beat, which holds lane bytes of the first half, for rx_valid low in all groups
+        if kind == "rx_valid low in all groups" and tail_pos == 0:
+            tail_pos = 5
+        tail = case.new(gap=gap, pos=tail_pos, faults=violation(kind, tail_pos, position))
+        again = case.resend(number, gap=3)
+        what = "%s, gap %d, %s" % (label, gap, kind)
+        case.expect(head, what, kind="new", source="live", rewritten=False, trig=1 << TRIG_SPAN)
+        case.expect(tail, what + ", next flit", locked=False)
+        case.expect(again, what + ", next flit sent again", kind="new", source="live", rewritten=False, trig=0)
+
+    kinds = ("rx_valid low in group 1", "rx_valid low in all groups", "rx_pos differs in one group",
+             "rx_sds differs in one group")
+    for gap in range(G + 1):
+        for index, kind in enumerate(kinds):
+            position = 56 + (gap + index) % 3
+            unlocked_next("header at DW %d" % position, position, span_tlp(rng), gap, kind)
+    unlocked_next("message at DW 57", 57, config_write(0, framing.FIELD_REPLACE_VALUE, 0), 1, kinds[0])
+    unlocked_next("message at DW 58", 58, config_write(0, framing.FIELD_REPLACE_VALUE, 0), 3, kinds[2])
+    for gap, position in ((0, 57), (3, 58)):
+        unlocked_next("header at DW %d" % position, position, span_tlp(rng), gap,
+                      "rx_valid low in all groups in the last beat")
+
+    # Check that the same headers hit when the next flit locks
+    for position in (56, 57, 58):
+        link.add(quiet_tlp(rng))
+        link.pad_to(position)
+        link.add(span_tlp(rng))
+        link.add(read32(0x10000300, 3, 2))
+        link.pad_to(0)
+        head = case.new(gap=3, pos=1)
+        tail = case.new(gap=2, pos=2)
+        case.expect(head, "header at DW %d, next flit locked" % position, rewritten=position < 58, trig=1 << 3)
+        case.expect(tail, "header at DW %d, next flit locked, tail" % position, rewritten=position == 58, trig=0)
+    case.drain()
     case.schedule.idle(8)
     return case.finish()
 
@@ -1174,7 +1342,7 @@ def run_failed_replay():
     link.pad_to(0)
     fresh = case.new(gap=1)
     again = case.resend(case.flits_numbered([fresh])[0])
-    case.require("replay 9 cycles after its flit", lambda r, gap=again - fresh: gap == jamlog.READ_WINDOW)
+    case.require("replay 9 cycles after its flit", lambda r, gap=again - fresh: gap == RECORD_DELAY)
     case.expect(fresh, "flit with hits", rewritten=True, trig=0b1011)
     case.expect(again, "replay takes the record in flight", kind="replay", record="valid", source="log",
                 rewritten=True, trig=0b1011 | 1 << TRIG_REPLAY)
@@ -1215,7 +1383,7 @@ def run_failed_replay():
     case.traffic(8, busy_tlp)
     case.drain()
 
-    # Count a failed or unlocked flit as read for the record window
+    # Send copies soon after a copy that writes no record, so that the logged record stands
     marked = []
     for rule in (0, 3, 1):
         link.add(quiet_tlp(rng))
@@ -1226,55 +1394,59 @@ def run_failed_replay():
     case.drain()
     numbers = case.flits_numbered(marked)
     failed = case.resend(numbers[0], corrupt=lambda data: traffic.crc_error(data, 90), gap=2)
-    caught = case.resend(numbers[0], soon=True, gap=6)
+    copy = case.resend(numbers[0], soon=True, gap=6)
     case.require("replay 8 cycles after a failed flit",
-                 lambda r, gap=caught - failed: gap == jamlog.READ_WINDOW - 1)
+                 lambda r, gap=copy - failed: gap == RECORD_DELAY - 1)
     case.expect(failed, "failed flit of a logged number", good=False, trig=1 << TRIG_FAIL)
-    case.expect(caught, "replay 8 cycles after a failed flit of its number", kind="replay", record="in flight",
-                source="unframed", rewritten=False, trig=1 << TRIG_REPLAY)
+    case.expect(copy, "replay 8 cycles after a failed flit of its number", kind="replay", record="valid",
+                source="log", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
+    case.compare(marked[0], copy)
     unlocked = case.resend(numbers[2], gap=2, faults=[(0, 3, "sds", 1)])
-    caught = case.resend(numbers[2], soon=True)
+    copy = case.resend(numbers[2], soon=True)
     case.expect(unlocked, "flit whose groups disagree on rx_sds", locked=False)
-    case.expect(caught, "replay 2 cycles after an unlocked flit of its number", kind="replay", record="in flight",
-                source="unframed", rewritten=False, trig=1 << TRIG_REPLAY)
+    case.expect(copy, "replay 2 cycles after an unlocked flit of its number", kind="replay", record="valid",
+                source="log", rewritten=True, trig=1 << 1 | 1 << TRIG_REPLAY)
+    case.compare(marked[2], copy)
     failed = case.resend(numbers[1], corrupt=lambda data: traffic.crc_error(data, 90), gap=2)
     settled = case.resend(numbers[1])
     case.require("replay 9 cycles after a failed flit",
-                 lambda r, gap=settled - failed: gap == jamlog.READ_WINDOW)
+                 lambda r, gap=settled - failed: gap == RECORD_DELAY)
     case.expect(settled, "replay 9 cycles after a failed flit takes its record", kind="replay", record="valid",
                 source="log", rewritten=True, trig=1 << 3 | 1 << TRIG_REPLAY)
     case.compare(marked[1], settled)
     case.traffic(4, busy_tlp, gap=2)
     case.drain()
 
-    # Apply the messages of a replay caught by the record window. Its replay carry comes from the
-    # replay of the flit before, which must wait 9 cycles for its own record, so the first pass of
-    # the caught flit starts 6 cycles after that flit.
+    # Send a copy of a commit flit 5 cycles after its first pass. A replay of the flit before sets
+    # the replay carry, and it waits 9 cycles for its own record, so the commit flit starts 6 cycles
+    # after that flit.
     link.add(quiet_tlp(rng))
     link.pad_to(0)
     before = case.new(gap=1)
     case.message_flit([config_write(2, framing.FIELD_CONTROL, 0), config_commit()], quiet_tlp)
     commit = case.new(gap=4)
     chained = case.resend(case.flits_numbered([before])[0])
-    caught = case.resend(case.flits_numbered([commit])[0], soon=True)
-    case.require("caught replay 5 cycles after its first pass", lambda r, gap=caught - commit: gap == 5)
+    copy = case.resend(case.flits_numbered([commit])[0], soon=True)
+    case.require("copy 5 cycles after its first pass", lambda r, gap=copy - commit: gap == 5)
     case.expect(commit, "commit in a new flit, write refused in the lockout", kind="new", source="live",
                 trig=1 << TRIG_CONFIG)
     case.expect(chained, "replay of the flit before sets the replay carry", kind="replay", source="log")
-    case.expect(caught, "caught replay applies its messages", kind="replay", record="in flight",
-                source="replay carry", trig=1 << TRIG_CONFIG | 1 << TRIG_REPLAY)
+    case.expect(copy, "copy of the commit flit repeats its record", kind="replay", record="valid",
+                source="log", rewritten=False, trig=1 << TRIG_REPLAY)
     hits = []
     for rule in range(framing.RULES):
         link.add(hit_tlp(rng, rule))
         link.pad_to(0)
         hits.append(case.new())
     for rule, start in enumerate(hits):
-        case.expect(start, "rule %d in force again after the second commit" % rule, kind="new", source="live",
-                    rewritten=rule != 2, trig=1 << rule)
+        case.expect(start, "rule %d out of force, the commit applied once" % rule, kind="new", source="live",
+                    rewritten=False, trig=0)
     case.drain()
 
     # Pass a higher skipped number untouched with bit 15 alone. Its record from before a reset is
     # valid and lies inside the window, so only the skipped range keeps the record out of use.
+    # Version 0, which holds no rules, is active here, so the rules are loaded again first.
+    case.reopen(standard_rules())
     lowest = link.sequence
     link.add(quiet_tlp(rng))
     link.add(config_write(1, 11, 0))
@@ -1316,6 +1488,46 @@ def run_failed_replay():
     case.expect(again[-1], "replay of the jump frames the stream again", source="replay carry")
     after = case.traffic(4, busy_tlp)
     case.expect(after[0], "new flit after the skipped range", kind="new", source="live")
+    case.drain()
+
+    # Send copies after a copy with an uncorrectable codeword and after a replay of its record
+    marked = []
+    for rule in (0, 1, 3):
+        link.add(quiet_tlp(rng))
+        link.add(hit_tlp(rng, rule))
+        link.pad_to(0)
+        marked.append(case.new(gap=1))
+    case.traffic(3, busy_tlp)
+    case.drain()
+    numbers = case.flits_numbered(marked)
+    failed = case.resend(numbers[0], corrupt=lambda data: traffic.uncorrectable(data, 60), gap=2)
+    copy = case.resend(numbers[0], soon=True, gap=2)
+    case.expect(failed, "copy with an uncorrectable codeword", good=False, trig=1 << TRIG_FAIL)
+    case.expect(copy, "copy 4 cycles after it takes the logged record", kind="replay", record="valid",
+                source="log", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
+    case.compare(marked[0], copy)
+    repeated = case.resend(numbers[1], gap=2)
+    copy = case.resend(numbers[1], soon=True)
+    case.expect(repeated, "replay of a logged record", kind="replay", record="valid", source="log")
+    case.expect(copy, "copy 2 cycles after it takes the same record", kind="replay", record="valid",
+                source="log", rewritten=True, trig=1 << 1 | 1 << TRIG_REPLAY)
+    case.compare(marked[1], copy)
+
+    # Send a failed copy and a good one while the record of the first pass is still in flight
+    link.add(quiet_tlp(rng))
+    link.add(hit_tlp(rng, 3))
+    link.pad_to(0)
+    fresh = case.new(gap=2)
+    number = case.flits_numbered([fresh])[0]
+    failed = case.resend(number, corrupt=lambda data: traffic.crc_error(data, 90), soon=True)
+    copy = case.resend(number, soon=True)
+    case.require("copy 4 cycles after the first pass", lambda r, gap=copy - fresh: gap == 4)
+    case.expect(failed, "failed copy 2 cycles after the first pass", good=False, trig=1 << TRIG_FAIL)
+    case.expect(copy, "copy takes the record in flight past the failed copy", kind="replay", record="valid",
+                source="log", rewritten=True, trig=1 << 3 | 1 << TRIG_REPLAY)
+    case.compare(fresh, copy)
+    after = case.traffic(4, busy_tlp)
+    case.expect(after[0], "new flit after the copies", kind="new", source="live")
     case.drain()
     case.schedule.idle(8)
     return case.finish()
@@ -1559,6 +1771,7 @@ MISS_ADDRESS = 0x10001000
 REPLACE_TARGET = 12
 REPLACE_VALUE = 0xA5A5A5A5
 REPLACE_MASK = 0xFFFF0000
+COPY_TYPE = 0x41
 
 
 def null_control():
@@ -1782,8 +1995,9 @@ def run_replay_rules():
     case.require("M6 target DW 3 of the last 102 replaced", replaced)
     kept("M6 102 last", 4, 58, "M6")
 
-    # M7: a record is read valid only 9 cycles after its number's last read. Flit 100's record from
-    # before the reset, with a nulled carry, is still in the bank when the second 100 is read.
+    # M7: a copy read fewer than 9 cycles after a pass of its number takes that pass's record from
+    # the pipeline. Flit 100's record from before the reset, with a nulled carry, is still in the
+    # bank when the second 100 is read, and would null DWs 0 to 23.
     begin("M7 old 96", 96, control_write(null_control()), mask_write())
     flit("M7 old 97", config_commit())
     flit("M7 old 98", miss_write(rng, 8))
@@ -1800,31 +2014,109 @@ def run_replay_rules():
     flits["M7 100 second"] = case.resend(100, soon=True)
     flit("M7 101", spanning[2:], miss_write(rng, 4))
     link.pad_to(0)
-    flits["M7 100 third"] = case.resend(100, at=flits["M7 100 second"] + jamlog.READ_WINDOW)
+    flits["M7 100 third"] = case.resend(100, at=flits["M7 100 second"] + RECORD_DELAY)
     flit("M7 102", miss_write(rng, 4), hit_write(rng, 3))
     link.pad_to(0)
-    flits["M7 102 second"] = case.resend(102, at=flits["M7 102"] + jamlog.READ_WINDOW - 1)
-    flits["M7 102 third"] = case.resend(102, at=flits["M7 102 second"] + jamlog.READ_WINDOW)
+    flits["M7 102 second"] = case.resend(102, at=flits["M7 102"] + RECORD_DELAY - 1)
+    flits["M7 102 third"] = case.resend(102, at=flits["M7 102 second"] + RECORD_DELAY)
     case.traffic(3, lambda r: miss_write(r, 6))
     case.expect(flits["M7 old 100"], "M7 record 100 before the reset holds a nulled carry", rewritten=True)
     case.expect(flits["M7 99 again"], "M7 replay of 99 sets the replay carry", source="log")
     case.expect(flits["M7 100"], "M7 flit 100, spanning header not compared", kind="new", source="live",
                 rewritten=False, trig=1 << TRIG_SPAN)
     case.expect(flits["M7 100 second"], "M7 second 100, read 2 cycles after the first", kind="replay",
-                record="in flight", source="replay carry", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
-    nulled("M7 100 second", 57, 58, "M7")
-    kept("M7 100 second", 0, 56, "M7")
-    case.expect(flits["M7 100 third"], "M7 third 100 takes the second's record", kind="replay", record="valid",
-                source="log", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
+                record="valid", source="log", rewritten=False, trig=1 << TRIG_REPLAY)
+    kept("M7 100 second", 0, 58, "M7")
+    case.expect(flits["M7 101"], "M7 flit 101 framed from the second 100", kind="new", source="live",
+                rewritten=False, trig=0)
+    case.expect(flits["M7 100 third"], "M7 third 100 takes the first's record", kind="replay", record="valid",
+                source="log", rewritten=False, trig=1 << TRIG_REPLAY)
     case.expect_same(flits["M7 100 second"], flits["M7 100 third"], "M7 third 100 leaves as the second")
     case.expect(flits["M7 102"], "M7 flit 102 nulls its TLP", kind="new", source="live", rewritten=True, trig=1)
     case.expect(flits["M7 102 second"], "M7 102 again, read 8 cycles after the first", kind="replay",
-                record="in flight", source="unframed", rewritten=False, trig=1 << TRIG_REPLAY)
+                record="valid", source="log", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
+    case.expect_same(flits["M7 102"], flits["M7 102 second"], "M7 second 102 leaves as the first")
     case.expect(flits["M7 102 third"], "M7 102 a third time, read 9 cycles after the second", kind="replay",
                 record="valid", source="log", rewritten=True, trig=1 | 1 << TRIG_REPLAY)
     case.expect_same(flits["M7 102"], flits["M7 102 third"], "M7 third 102 leaves as the first")
+
+    # Rules on Types 40 and 41 for the copies below. No other TLP of these types is sent, so the
+    # fillers are NOPs and 3-DW reads.
+    copy_rules = {
+        0: type_rule(traffic.TYPE_WRITE32, REPLACE, 1, 1, 0x0C0C0C0C, 0xFFFFFFFF),
+        1: type_rule(COPY_TYPE, REPLACE, 1, 4, 0x0D0D0D0D, 0xFFFFFFFF),
+    }
+
+    def filler(rng):
+        return read32(0x10000000 | rng.getrandbits(20) << 2, rng.randrange(256), 1)
+
+    def load(label, number, rules):
+        begin(label, number, filler(rng))
+        case.configure(rules)
+        link.add_whole(config_commit())
+        case.drain()
+
+    def copied(label, original, copy, trig):
+        case.expect(flits[original], "%s: %s" % (label, original), kind="new", rewritten=True, trig=trig)
+        case.expect(flits[copy], "%s: %s repeats its record" % (label, copy), kind="replay", record="valid",
+                    source="log", rewritten=True, trig=trig | 1 << TRIG_REPLAY)
+        case.expect_same(flits[original], flits[copy], "%s: %s leaves as %s" % (label, copy, original))
+
+    # Packed copies: three flits, each copied 6 cycles after its first pass
+    load("packed 300", 300, {0: copy_rules[0]})
+    for number in range(3):
+        flit("packed %d" % number, filler(rng), hit_write(rng, 4), filler(rng), gap=2 if number == 0 else 0)
+    numbers = case.flits_numbered([flits["packed %d" % number] for number in range(3)])
+    for index, number in enumerate(numbers):
+        flits["packed %d again" % index] = case.resend(number, soon=True)
+    for index in range(3):
+        copied("packed", "packed %d" % index, "packed %d again" % index, 1 << 1)
+        case.require("packed: copy %d 6 cycles after its first pass" % index, lambda r, index=index: (
+            flits["packed %d again" % index] - flits["packed %d" % index] == 6))
+
+    # Copies at every distance from 2 to 8 cycles
+    case.traffic(2, filler)
+    for distance in range(2, RECORD_DELAY):
+        label = "distance %d" % distance
+        flit(label, filler(rng), hit_write(rng, 3), gap=4)
+        number = case.flits_numbered([flits[label]])[0]
+        flits[label + " again"] = case.resend(number, at=flits[label] + distance)
+        copied("distance", label, label + " again", 1 << 1)
+    case.traffic(3, filler)
+
+    # Commit in a copy: the inactive version gets rule 1 alone once the lockout has run out, and a
+    # flit with the commit is copied 4 cycles after its first pass
+    load("commit 400", 400, {0: copy_rules[0]})
+    case.traffic(framing.LOCKOUT_FLITS + 4, filler)
+    case.configure({1: copy_rules[1]})
+    flit("commit before", filler(rng), gap=2)
+    flit("commit flit", config_commit(), copy_write(rng, 3), gap=30)
+    numbers = case.flits_numbered([flits["commit before"], flits["commit flit"]])
+    flits["commit before again"] = case.resend(numbers[0])
+    flits["commit flit again"] = case.resend(numbers[1], soon=True)
+    link.pad_to(0)
+    flit("commit after", hit_write(rng, 3), copy_write(rng, 3))
+    case.traffic(2, filler)
+    case.require("commit: copy 4 cycles after its first pass",
+                 lambda r: flits["commit flit again"] - flits["commit flit"] == 4)
+    case.require("commit: replay of the flit before 2 cycles before the copy",
+                 lambda r: flits["commit flit again"] - flits["commit before again"] == 2)
+    case.expect(flits["commit flit"], "commit: Type 41 compared under the old version", kind="new",
+                rewritten=False, trig=0)
+    case.expect(flits["commit before again"], "commit: replay of the flit before", kind="replay",
+                record="valid", source="log")
+    case.expect(flits["commit flit again"], "commit: copy repeats its record", kind="replay", record="valid",
+                source="log", rewritten=False, trig=1 << TRIG_REPLAY)
+    case.compare(flits["commit flit"], flits["commit flit again"])
+    case.expect(flits["commit after"], "commit: new version in force, applied once", kind="new", source="live",
+                rewritten=True, trig=1 << 4)
     case.schedule.idle(8)
     return case.finish()
+
+
+def copy_write(rng, length):
+    return [traffic.header0(COPY_TYPE, length), traffic.REQUESTER << 16 | 0xFF,
+            0x30000000 | rng.getrandbits(20) << 2] + payload(rng, length)
 
 
 def rule_copy():

@@ -181,13 +181,6 @@ def run(cycles, rules=framing.RULES):
         if f.good:
             f.number = codes.sequence_number(f.corrected)
 
-    # A flit counts as read when every group starts it at one position, with no start in the beat
-    # before. Any other start is left for a note, since the specification defines no read for it.
-    def header_read(beat):
-        starts = [m.start and m.valid for m in cycles[beat].markers]
-        before = beat > 0 and taken[beat - 1] and any(m.start and m.valid for m in cycles[beat - 1].markers)
-        return all(starts) and len({m.pos for m in cycles[beat].markers}) == 1 and not before
-
     # Process the flits in order
     table = framing.RuleTable(rules)
     control = jamlog.ReplayControl(table)
@@ -199,34 +192,28 @@ def run(cycles, rules=framing.RULES):
             table.reset()
             active_segment = f.segment
         if not f.locked:
-            if f.raw is not None:
-                control.unlocked_flit(f.start, codes.sequence_number(f.raw), header_read(f.start))
             continue
         if not f.good:
-            # Leave a failed flit whose correction changed its field for a note
-            field = codes.sequence_number(f.corrected)
-            f.outcome = control.failed_flit(f.start, field, field == codes.sequence_number(f.raw))
+            f.outcome = control.failed_flit()
         else:
-            next_dws, next_kind = None, None
+            # Take the tail of a spanning header only from a locked next flit
+            next_dws, next_failed = None, False
             if index + 1 < len(candidates):
                 following = candidates[index + 1]
                 gap = following.start - (f.start + 2)
-                if following.segment == f.segment and gap <= GAP_TOLERANCE:
-                    if not following.locked:
-                        next_kind = "unlocked"
-                    elif not following.good:
+                if following.segment == f.segment and gap <= GAP_TOLERANCE and following.locked:
+                    if not following.good:
                         # A failed flit's CRC result comes too late, so its received number decides
                         if codes.sequence_number(following.corrected) == (f.number + 1) % jamlog.SEQUENCE_MODULUS:
-                            next_kind = "failed"
+                            next_failed = True
                             next_dws = following.dws()
                     elif following.number == (f.number + 1) % jamlog.SEQUENCE_MODULUS:
-                        next_kind = "next"
                         next_dws = following.dws()
-            f.outcome = control.good_flit(f.number, f.dws(), f.sds, next_dws, f.start, f.start in first_flits)
+            f.outcome = control.good_flit(f.number, f.dws(), f.sds, next_dws, f.start in first_flits)
             frame = f.outcome.frame
-            if frame is not None and next_kind in ("unlocked", "failed") and alive(f.start, TRIGGER_DELAY):
+            if frame is not None and next_failed and alive(f.start, TRIGGER_DELAY):
                 if frame.used_next or frame.trig & (1 << framing.TRIG_SPAN):
-                    notes.append((f.start, "spanning header into a flit that is %s" % next_kind))
+                    notes.append((f.start, "spanning header into a flit that is failed"))
             if frame is not None and any(op is not None for op in frame.operations):
                 dws = framing.rewrite_dws(f.dws(), frame.operations, table)
                 body = bytearray(f.corrected)
@@ -380,53 +367,66 @@ def self_test(corrupt=False):
     control = jamlog.ReplayControl(table)
     quiet = [0] * framing.FLIT_DWS
     long_write = [0] * 50 + [0x40000014, 0x010000FF, 0x20000000] + [1] * 6
-    outcome = control.good_flit(100, long_write, True, None, 0, True)
+    outcome = control.good_flit(100, long_write, True, None, True)
     expect("first flit after reset framed at rx_sds", (outcome.kind, outcome.carry_source), ("new", "sds"))
     expect("live carry after a new flit", (control.live.number, control.live.state.carry), (101, 14))
-    control.failed_flit(10, 101)
+    control.failed_flit()
     expect("failed flit leaves E and W", (control.expected, control.depth), (101, 1))
-    outcome = control.good_flit(102, quiet, True, None, 20)
+    outcome = control.good_flit(102, quiet, True, None)
     expect("flit ahead of E jumps, rx_sds gives no carry", (outcome.kind, outcome.carry_source), ("jump", "unframed"))
     expect("jump counted in W and skipped", (control.depth, control.skipped), (3, (101, 101)))
-    outcome = control.good_flit(101, long_write, False, None, 30)
+    outcome = control.good_flit(101, long_write, False, None)
     expect("lowest skipped number takes the live carry", (outcome.kind, outcome.record, outcome.carry_source),
            ("replay", "lowest skipped", "live"))
     expect("skipped range dropped after its last number", control.skipped, None)
     expect("replay below E - 1 leaves the live carry", control.live.number, 101)
-    outcome = control.good_flit(102, quiet, False, None, 40)
+    outcome = control.good_flit(102, quiet, False, None)
     expect("next replay takes the replay carry", (outcome.record, outcome.carry_source, outcome.state.carry),
            ("not valid", "replay carry", 14))
     expect("replay of E - 1 sets both carries", (control.live.number, control.replay.number), (103, 103))
-    outcome = control.good_flit(102, quiet, False, None, 48)
-    expect("read 8 cycles after the last read of its number", (outcome.record, outcome.carry_source),
-           ("in flight", "unframed"))
-    outcome = control.good_flit(102, quiet, False, None, 57)
-    expect("read 9 cycles after the last read of its number", (outcome.record, outcome.carry_source),
-           ("valid", "log"))
-    outcome = control.good_flit(100, long_write, False, None, 70)
+    outcome = control.good_flit(102, quiet, False, None)
+    expect("copy of a framed pass takes its record", (outcome.record, outcome.carry_source), ("valid", "log"))
+    outcome = control.good_flit(100, long_write, False, None)
     expect("older replay leaves the replay carry", (outcome.carry_source, control.replay.number), ("log", 103))
-    outcome = control.good_flit(103, quiet, False, None, 80)
+    outcome = control.good_flit(103, quiet, False, None)
     expect("new flit after the replays", (outcome.kind, outcome.carry_source), ("new", "live"))
-    control.good_flit(104, quiet, False, None, 90)
+    control.good_flit(104, quiet, False, None)
     expect("new flit framed from the live carry", control.live.number, 105)
-    control.good_flit(110, quiet, False, None, 100)
-    outcome = control.good_flit(107, quiet, False, None, 110)
+    control.good_flit(110, quiet, False, None)
+    outcome = control.good_flit(107, quiet, False, None)
     expect("higher skipped number passed untouched", (outcome.kind, outcome.frame, outcome.trig),
            ("skipped", None, 1 << framing.TRIG_REPLAY))
-    control.good_flit(111 + 510, quiet, False, None, 120)
+    control.good_flit(111 + 510, quiet, False, None)
     expect("carries and range dropped 512 behind E", (control.live, control.replay, control.skipped),
            (None, None, None))
     table.lockout = 5
-    control.good_flit(700, quiet, False, None, 130)
-    control.failed_flit(140, 701)
-    control.good_flit(701, quiet, False, None, 150)
+    control.good_flit(700, quiet, False, None)
+    control.failed_flit()
+    control.good_flit(701, quiet, False, None)
     expect("lockout counts new flits once each", table.lockout, 3)
-    control.failed_flit(160, 700)
-    outcome = control.good_flit(700, quiet, False, None, 168)
-    expect("read 8 cycles after a failed flit of its number", outcome.record, "in flight")
-    control.unlocked_flit(180, 700)
-    outcome = control.good_flit(700, quiet, False, None, 182)
-    expect("read 2 cycles after an unlocked flit of its number", outcome.record, "in flight")
+    control.failed_flit()
+    outcome = control.good_flit(700, quiet, False, None)
+    expect("copy after a failed copy takes the log", outcome.record, "not valid")
+
+    # Carries and range 511 behind E, then a jump of 513 that leaves them 1,024 behind
+    control = jamlog.ReplayControl(framing.RuleTable())
+    control.good_flit(0, quiet, True, None, True)
+    control.failed_flit()
+    for number in range(2, 512):
+        control.good_flit(number, quiet, False, None)
+    expect("live carry and range 511 behind", (control.behind(control.live.number), control.skipped),
+           (511, (1, 1)))
+    control.good_flit(0, quiet, False, None)
+    expect("jump of 513 drops live carry and range", (control.live, control.skipped), (None, None))
+    control = jamlog.ReplayControl(framing.RuleTable())
+    control.good_flit(0, quiet, True, None, True)
+    control.good_flit(1, quiet, False, None)
+    control.good_flit(0, quiet, False, None)
+    for number in range(2, 512):
+        control.good_flit(number, quiet, False, None)
+    expect("replay carry 511 behind", control.behind(control.replay.number), 511)
+    control.good_flit(0, quiet, False, None)
+    expect("jump of 513 drops the replay carry", control.replay, None)
 
     # Lock on the first well-formed flit after reset
     import traffic

@@ -8,9 +8,6 @@ SEQUENCE_MODULUS = 1024
 HALF_RANGE = 512
 WINDOW_LIMIT = 511
 
-# A record is complete 9 cycles after its number is read, so a nearer read of the same number misses it
-READ_WINDOW = 9
-
 
 class Record(NamedTuple):
     rewrite_valid: bool = False
@@ -84,11 +81,6 @@ class Carry(NamedTuple):
     number: int
 
 
-class Read(NamedTuple):
-    start: int
-    number: int
-
-
 class ReplayControl:
     """Expected number, window depth, skipped range, live and replay carries, and the per-flit decisions."""
 
@@ -103,8 +95,6 @@ class ReplayControl:
         self.live = None
         self.replay = None
         self.skipped = None
-        self.reads = []
-        self.unsure = []
 
     def behind(self, number):
         return (self.expected - number) % SEQUENCE_MODULUS
@@ -115,43 +105,34 @@ class ReplayControl:
         low, high = self.skipped
         return (number - low) % SEQUENCE_MODULUS <= (high - low) % SEQUENCE_MODULUS
 
+    def _move(self, number, jump):
+        """Return the count of numbers by which a new flit moves E."""
+        return (number - self.expected) % SEQUENCE_MODULUS + 1 if jump else 1
+
+    def _drop_carries(self, count):
+        # A carry 511 behind E lies 1,024 behind after a jump of 513, which reads as 0, so the
+        # distance is taken before the move and the whole move is added to it
+        if self.live is not None and self.behind(self.live.number) + count >= HALF_RANGE:
+            self.live = None
+        if self.replay is not None and self.behind(self.replay.number) + count >= HALF_RANGE:
+            self.replay = None
+
     def _advance(self, number, jump):
-        count = 1
+        count = self._move(number, jump)
         if jump:
-            count = (number - self.expected) % SEQUENCE_MODULUS + 1
             low = self.expected if self.skipped is None else self.skipped[0]
             self.skipped = (low, (number - 1) % SEQUENCE_MODULUS)
+
+        # Drop the range when its lowest number falls 512 behind
+        if self.skipped is not None and self.behind(self.skipped[0]) + count >= HALF_RANGE:
+            self.skipped = None
         self.expected = (number + 1) % SEQUENCE_MODULUS
         self.depth = min(self.depth + count, WINDOW_LIMIT)
 
-        # Drop the range and the carries that fell 512 behind
-        if self.skipped is not None and self.behind(self.skipped[0]) >= HALF_RANGE:
-            self.skipped = None
-        if self.live is not None and self.behind(self.live.number) >= HALF_RANGE:
-            self.live = None
-        if self.replay is not None and self.behind(self.replay.number) >= HALF_RANGE:
-            self.replay = None
-
-    def _recent(self, start, number, notes):
-        """True when the same number was read fewer than READ_WINDOW cycles before."""
-        self.reads = [r for r in self.reads if start - r.start < READ_WINDOW]
-        self.unsure = [u for u in self.unsure if start - u.start < READ_WINDOW]
-        if any(u.number == number for u in self.unsure):
-            notes.append("number read fewer than 9 cycles after a flit whose read or field is not defined")
-        return any(r.number == number for r in self.reads)
-
-    def unlocked_flit(self, start, field, read=True):
-        """Count a flit that did not lock as read, with its received field."""
-        if read:
-            self.reads.append(Read(start, field))
-        else:
-            self.unsure.append(Read(start, field))
-
-    def good_flit(self, number, dws, sds, next_dws, start=0, first=False):
+    def good_flit(self, number, dws, sds, next_dws, first=False):
         notes = []
         self.table.notes = notes
         distance = self.behind(number)
-        in_flight = self._recent(start, number, notes)
 
         # Classify the flit and take its record
         record = None
@@ -168,8 +149,6 @@ class ReplayControl:
                 taken = "lowest skipped"
             elif distance > self.depth:
                 taken = "outside"
-            elif in_flight:
-                taken = "in flight"
             else:
                 record = self.log.read(number)
                 taken = "valid" if record is not None and record.rewrite_valid else "not valid"
@@ -193,6 +172,10 @@ class ReplayControl:
             source, state = "sds", CarryState()
         else:
             source, state = "unframed", None
+
+        # Drop the carries that the move of E leaves 512 or more behind
+        if is_new:
+            self._drop_carries(self._move(number, kind == "jump"))
 
         trig = 0 if is_new else 1 << TRIG_REPLAY
         frame = None
@@ -235,13 +218,8 @@ class ReplayControl:
             self._advance(number, kind == "jump")
 
         self.table.flit_end(is_new)
-        self.reads.append(Read(start, number))
         return Outcome(kind, number, taken, source, state, frame, trig, tuple(notes))
 
-    def failed_flit(self, start, field, read=True):
-        if read:
-            self.reads.append(Read(start, field))
-        else:
-            self.unsure.append(Read(start, field))
+    def failed_flit(self):
         self.table.flit_end(False)
         return Outcome("failed", None, "none", "none", None, None, 1 << TRIG_FAIL, ())

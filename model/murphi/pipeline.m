@@ -6,9 +6,10 @@ const
   FINAL_AGE: 9;
   WRITE_AGE: 9;
 
--- Rule change that this model found; false restores the earlier rule and its counterexample
+-- A read takes a record still in flight at any age, as if it had been written at its own read.
+-- False bypasses complete records only and restores the counterexample of an old record read.
 const
-  EARLY_REPLAY_NOT_VALID: true;
+  BYPASS_EARLY: true;
 
 type
   bank_t: scalarset(4);
@@ -20,9 +21,12 @@ type
     address: address_t;
   end;
 
+  -- A flit that fails, is not locked, is passed untouched or repeats its logged rewrite writes
+  -- no record
   entry_t: record
     valid: boolean;
     number: number_t;
+    writes: boolean;
     latest: boolean;
   end;
 
@@ -42,6 +46,7 @@ procedure clear_entry(var e: entry_t);
 begin
   e.valid := false;
   undefine e.number;
+  undefine e.writes;
   undefine e.latest;
 end;
 
@@ -52,39 +57,40 @@ begin
   undefine b.latest;
 end;
 
--- Make the record that has just been completed the latest of its number
-procedure complete(n: number_t);
+-- Make the record of the flit just read the latest of its number
+procedure supersede(n: number_t);
 begin
   sram_latest[n.bank][n.address] := false;
   if bank_buffer[n.bank].valid & bank_buffer[n.bank].address = n.address then
     bank_buffer[n.bank].latest := false;
   endif;
   for a: age_t do
-    if a > FINAL_AGE & pipe[a].valid & pipe[a].number = n then
+    if a > 0 & pipe[a].valid & pipe[a].number = n & pipe[a].writes then
       pipe[a].latest := false;
     endif;
   end;
-  pipe[FINAL_AGE].latest := true;
 end;
 
 -- Read the log for a flit whose number has just been registered
 procedure read_log(n: number_t);
 var
   found: boolean;
-  early: boolean;
+  passed: boolean;
   latest: boolean;
 begin
-  -- Bypass records still in flight, youngest first
+  -- Bypass records still in flight, youngest first, past flits that write none
   found := false;
-  early := false;
+  passed := false;
   for a: age_t do
-    if a > 0 & pipe[a].valid & pipe[a].number = n then
-      if a < FINAL_AGE then
-        early := true;
-      elsif !found then
+    if a > 0 & pipe[a].valid & pipe[a].number = n & !found then
+      if !pipe[a].writes then
+        passed := true;
+      elsif BYPASS_EARLY | a >= FINAL_AGE then
         found := true;
         latest := pipe[a].latest;
-        cover "read bypasses a record in flight" true;
+        cover "read bypasses a record in flight" a >= FINAL_AGE;
+        cover "read takes a record that is not complete" a < FINAL_AGE;
+        cover "read passes a flit that writes no record" passed;
       endif;
     endif;
   end;
@@ -98,12 +104,7 @@ begin
     endif;
   endif;
 
-  if early then
-    cover "replay reads before the earlier record is complete" true;
-    assert EARLY_REPLAY_NOT_VALID "read cannot return a record that is not complete";
-  else
-    assert latest "read returned an old record";
-  endif;
+  assert latest "read returned an old record";
 end;
 
 -- Write a completed record, or hold it when the bank is being read
@@ -121,7 +122,7 @@ begin
 end;
 
 -- Run one clock cycle
-procedure cycle(arrive: boolean; n: number_t);
+procedure cycle(arrive: boolean; n: number_t; writes: boolean);
 var
   drained: array [bank_t] of boolean;
 begin
@@ -135,17 +136,12 @@ begin
     endif;
   end;
 
-  -- Complete the record
-  if pipe[FINAL_AGE].valid then
-    complete(pipe[FINAL_AGE].number);
-  endif;
-
   -- Read first, then write
   if arrive then
     assert !drained[n.bank] "read meets a buffer drain";
     read_log(n);
   endif;
-  if pipe[WRITE_AGE].valid then
+  if pipe[WRITE_AGE].valid & pipe[WRITE_AGE].writes then
     write_log(pipe[WRITE_AGE].number, pipe[WRITE_AGE].latest,
               arrive & n.bank = pipe[WRITE_AGE].number.bank);
   endif;
@@ -156,9 +152,15 @@ begin
   end;
   clear_entry(pipe[0]);
   if arrive then
+    if writes then
+      supersede(n);
+    endif;
     pipe[1].valid := true;
     pipe[1].number := n;
-    pipe[1].latest := false;
+    pipe[1].writes := writes;
+    if writes then
+      pipe[1].latest := true;
+    endif;
     spacing := 0;
   elsif spacing < 2 then
     spacing := spacing + 1;
@@ -180,7 +182,7 @@ begin
 end;
 
 -- Flits come at most one every two cycles, after any gap
-ruleset b: bank_t; x: address_t do
+ruleset b: bank_t; x: address_t; writes: boolean do
   rule "flit number registered"
     spacing >= 1
   ==>
@@ -189,7 +191,7 @@ ruleset b: bank_t; x: address_t do
   begin
     n.bank := b;
     n.address := x;
-    cycle(true, n);
+    cycle(true, n, writes);
   end;
 end;
 
@@ -200,7 +202,7 @@ var
   n: number_t;
 begin
   undefine n;
-  cycle(false, n);
+  cycle(false, n, false);
 end;
 
 invariant "no record is lost"
@@ -209,7 +211,7 @@ invariant "no record is lost"
       sram_latest[b][x]
       | (bank_buffer[b].valid & bank_buffer[b].address = x & bank_buffer[b].latest)
       | exists a: age_t do
-          a >= FINAL_AGE & pipe[a].valid & pipe[a].number.bank = b & pipe[a].number.address = x
+          a > 0 & pipe[a].valid & pipe[a].writes & pipe[a].number.bank = b & pipe[a].number.address = x
           & pipe[a].latest
         end
     end
