@@ -77,12 +77,18 @@ module jam_match #(
   // Register the inputs
   reg  [1023:0] header_data;
   reg           crc_ok_15;
-  reg           lock_15;
 
   always @(posedge clk) begin
     header_data <= {hdr3_data, hdr2_data, hdr1_data, hdr0_data};
     crc_ok_15 <= crc_ok;
-    lock_15 <= lock;
+  end
+
+  // Shift the lock from cycle 11 to 15 in every cycle, so that each stage holds the lock of its own
+  // flit. A spanning header takes the next flit's lock from whichever stage that flit has reached.
+  reg  [15:11]  lock_chain;
+
+  always @(posedge clk) begin
+    lock_chain <= {lock_chain[14:11], lock};
   end
 
   // Register the markers of each edge on its own. The header pins sit on the west and east edges,
@@ -150,6 +156,18 @@ module jam_match #(
       valid_chain <= 11'd0;
     end else begin
       valid_chain <= valid[20:10];
+    end
+  end
+
+  // Track flit starts in any group from cycle 11 to 15. A spanning header needs the flit right after
+  // it, and a start that only some groups show is that flit too, not locked.
+  reg  [15:11] start_chain;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      start_chain <= 5'd0;
+    end else begin
+      start_chain <= {start_chain[14:11], header_any};
     end
   end
 
@@ -354,11 +372,11 @@ module jam_match #(
     .clock_16(stage_clock[16]),
     .clock_17(stage_clock[17]),
     .clock_19(stage_clock[19]),
-    .valid(valid[21:13]),
+    .valid(valid[21:14]),
     .number_12(number_12),
     .stream_start_12(stream_start_12),
     .crc_ok_15(crc_ok_15),
-    .lock_15(lock_15),
+    .lock_15(lock_chain[15]),
     .stored_12(log_read_data),
     .carry_in_14(carry_14),
     .carry_out_15(carry_out_15),
@@ -422,7 +440,8 @@ module jam_match #(
     .clock_18(stage_clock[18]),
     .clock_19(stage_clock[19]),
     .group_one(group_select),
-    .valid(valid[15:11]),
+    .started(start_chain),
+    .lock(lock_chain),
     .low_15(low_15),
     .high_16(high_16),
     .next_13(low_13[95:0]),

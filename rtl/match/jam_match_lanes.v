@@ -8,7 +8,8 @@ module jam_match_lanes #(
   input  wire                 clock_18,
   input  wire                 clock_19,
   input  wire [9:0]           group_one,
-  input  wire [15:11]         valid,
+  input  wire [15:11]         started,
+  input  wire [15:11]         lock,
   input  wire [1023:0]        low_15,
   input  wire [863:0]         high_16,
   input  wire [95:0]          next_13,
@@ -70,19 +71,21 @@ module jam_match_lanes #(
   reg  [RULES*12-1:0]    compare_controls;
   reg                    compare_unmatched;
 
-  // Find the next flit for a header that spans. It is the oldest flit after this one.
-  wire         next_at_15 = valid[15];
-  wire         next_at_14 = ~valid[15] & valid[14];
-  wire         next_at_13 = ~valid[15] & ~valid[14] & valid[13];
-  wire         next_at_12 = ~valid[15] & ~valid[14] & ~valid[13] & valid[12];
-  wire         next_at_11 = ~valid[15] & ~valid[14] & ~valid[13] & ~valid[12] & valid[11];
+  // Find the next flit for a header that spans. It is the oldest start after this flit, and it counts
+  // only when locked.
+  wire         next_at_15 = started[15];
+  wire         next_at_14 = ~started[15] & started[14];
+  wire         next_at_13 = ~started[15] & ~started[14] & started[13];
+  wire         next_at_12 = ~started[15] & ~started[14] & ~started[13] & started[12];
+  wire         next_at_11 = ~started[15] & ~started[14] & ~started[13] & ~started[12] & started[11];
   wire [95:0]  tail_words = next_at_15 ? low_15[95:0] :
                             ((next_at_14 | next_at_13) ? next_13 :
                             ((next_at_12 | next_at_11) ? next_11 : 96'd0));
   wire [9:0]   tail_number = (next_at_15 | next_at_14) ? next_number_14 :
                              ((next_at_13 | next_at_12) ? next_number_12 : next_number_11);
-  wire         tail_present = next_at_15 | next_at_14 | next_at_13 | next_at_12 | next_at_11;
-  wire         tail_ok = tail_present & (tail_number == number_16 + 10'd1);
+  wire         tail_locked = (next_at_15 & lock[15]) | (next_at_14 & lock[14]) | (next_at_13 & lock[13]) |
+                             (next_at_12 & lock[12]) | (next_at_11 & lock[11]);
+  wire         tail_ok = tail_locked & (tail_number == number_16 + 10'd1);
 
   // Pad the DWs for the windows of unused lanes
   wire [32*70-1:0] words = {256'd0, tail_words, high_16, low_15};

@@ -9,7 +9,7 @@ module jam_match_replay (
   input  wire         clock_16,
   input  wire         clock_17,
   input  wire         clock_19,
-  input  wire [21:13] valid,
+  input  wire [21:14] valid,
   input  wire [9:0]   number_12,
   input  wire         stream_start_12,
   input  wire         crc_ok_15,
@@ -94,6 +94,7 @@ module jam_match_replay (
   reg          early_chain_valid;
   reg  [9:0]   early_chain_number;
   reg  [18:0]  early_late;
+  reg  [2:0]   early_writer_ahead;
 
   // Records on their way to the jam log
   reg  [9:0]   number_13;
@@ -110,22 +111,32 @@ module jam_match_replay (
   reg  [18:0]  late_16;
   reg  [17:0]  late_18;
   reg  [31:0]  record_20;
-
-  // Take a record that is being written in this cycle from the write stage
-  wire [31:0]  stored = stored_12[32*number_12[1:0] +: 32];
-  wire         written_now = valid[21] & writes_20 & (number_20 == number_12);
-  wire [31:0]  record = written_now ? record_20 : stored;
-
-  // A flit read fewer than 9 cycles earlier has not completed its record
-  wire         recent = ((valid[13] | valid[14]) & (number_13 == number_12)) |
-                        (valid[15] & (early_number == number_12)) |
-                        ((valid[16] | valid[17]) & (number_16 == number_12)) |
-                        ((valid[18] | valid[19]) & (number_18 == number_12)) |
-                        (valid[20] & (number_20 == number_12));
+  reg  [2:0]   writer_ahead_16;
+  reg          writer_near_18;
+  reg          version_17;
 
   // Decide under both outcomes of the previous flit, whose CRC result arrives only in its cycle 15.
   // Outcome 0 leaves the state as it is, outcome 1 takes the previous flit's state after a good pass.
   wire         pending = valid[14] | valid[15];
+  wire         early_framed = (early_choice != UNFRAMED);
+
+  // Find the nearest earlier flit of this number that writes a record. A record still in the
+  // pipeline is taken from there, as if every record were written at the read of its flit.
+  wire         written_14 = pending & early_writes & (early_number == number_12);
+  wire         written_16 = (valid[16] | valid[17]) & writes_16 & (number_16 == number_12);
+  wire         written_18 = (valid[18] | valid[19]) & writes_18 & (number_18 == number_12);
+  wire         written_20 = (valid[20] | valid[21]) & writes_20 & (number_20 == number_12);
+
+  // Take the rewrite bit and the carry now. Outcome 1 takes them from the previous flit if it writes.
+  wire [31:0]  stored = stored_12[32*number_12[1:0] +: 32];
+  wire         in_flight = written_16 | written_18 | written_20;
+  wire [12:0]  flight_early = written_16 ? early_16 : (written_18 ? early_18 : record_20[12:0]);
+  wire [12:0]  record_early = in_flight ? flight_early : stored[12:0];
+  wire [18:0]  record_late = written_20 ? record_20[31:13] : stored[31:13];
+  wire [1:0]   record_valid = {written_14 ? early_framed : record_early[0], record_early[0]};
+
+  // Keep the writer's distance in cycles, to collect the rest of its record as it completes
+  wire [2:0]   flight_ahead = written_16 ? {2'b10, valid[17]} : (written_18 ? {2'b11, valid[19]} : 3'd0);
 
   wire [19:0]  state_expected = {pending ? early_expected : expected, expected};
   wire [17:0]  state_window = {pending ? early_window : window, window};
@@ -180,8 +191,8 @@ module jam_match_replay (
       wire        skipped = state_skip & (skip_offset <= skip_span);
       wire        bottom = replay & skipped & (skip_offset == 10'd0);
       wire        held = replay & skipped & (skip_offset != 10'd0);
-      wire        usable = replay & ~skipped & ~recent & (distance <= {1'b0, state_w});
-      wire        rewrite = usable & record[0];
+      wire        usable = replay & ~skipped & (distance <= {1'b0, state_w});
+      wire        rewrite = usable & record_valid[outcome];
       wire        live_applies = state_live & (state_live_n == number_12);
       wire        chain_applies = state_chain & (state_chain_n == number_12);
       wire [2:0]  choice = held ? UNFRAMED :
@@ -192,13 +203,8 @@ module jam_match_replay (
       wire        framed = (choice != UNFRAMED);
       wire        is_new = first | sequential | ahead;
 
-      // Take the ages from s + 1, the expected number after a new flit, alongside the classification
-      wire [9:0]  age_expected = next_number_12 - state_e;
-      wire [9:0]  age_low = next_number_12 - state_low;
-      wire [9:0]  age_live = next_number_12 - state_live_n;
-      wire [9:0]  age_chain = next_number_12 - state_chain_n;
-
       // Count the window up by the jump of the expected number
+      wire [9:0]  age_expected = next_number_12 - state_e;
       wire [9:0]  jump = ahead ? age_expected : 10'd1;
       wire [10:0] window_sum = {2'd0, state_w} + {1'b0, jump};
       wire [8:0]  window_next = (window_sum > 11'd511) ? 9'd511 : window_sum[8:0];
@@ -209,12 +215,21 @@ module jam_match_replay (
       wire        skip_marked = ahead | (state_skip & ~last_skipped);
       wire [9:0]  low_marked = (ahead & ~state_skip) ? state_e : (bottom ? next_number_12 : state_low);
       wire [9:0]  high_marked = ahead ? (number_12 - 10'd1) : state_high;
-      wire        skip_old = (ahead & ~state_skip) ? age_expected[9] : age_low[9];
+
+      // Age the range and the carries by their distance behind the expected number plus the jump.
+      // The sum is kept to 11 bits, because 511 behind and a jump of 513 wrap to 0 in 10.
+      wire [9:0]  chain_old_distance = state_e - state_chain_n;
+      wire [10:0] age_low = {1'b0, state_e - state_low} + {1'b0, jump};
+      wire [10:0] age_live = {1'b0, state_e - state_live_n} + {1'b0, jump};
+      wire [10:0] age_chain = {1'b0, chain_old_distance} + {1'b0, jump};
+      wire        low_old = |age_low[10:9];
+      wire        live_old = |age_live[10:9];
+      wire        chain_old = |age_chain[10:9];
+      wire        skip_old = (ahead & ~state_skip) ? age_expected[9] : low_old;
 
       // Set the carries. The replay carry only moves nearer the expected number.
       wire        sets_live = framed & (is_new | (next_number_12 == state_e));
       wire [9:0]  chain_new_distance = state_e - next_number_12;
-      wire [9:0]  chain_old_distance = state_e - state_chain_n;
       wire        sets_chain = framed & replay & (~state_chain | (chain_new_distance < chain_old_distance));
       wire [9:0]  live_marked = sets_live ? next_number_12 : state_live_n;
       wire [9:0]  chain_marked = sets_chain ? next_number_12 : state_chain_n;
@@ -232,9 +247,9 @@ module jam_match_replay (
         hypothesis_skip_valid[outcome] <= skip_marked & ~(is_new & skip_old);
         hypothesis_skip_low[10*outcome +: 10] <= low_marked;
         hypothesis_skip_high[10*outcome +: 10] <= high_marked;
-        hypothesis_live_valid[outcome] <= (state_live | sets_live) & ~(is_new & ~sets_live & age_live[9]);
+        hypothesis_live_valid[outcome] <= (state_live | sets_live) & ~(is_new & ~sets_live & live_old);
         hypothesis_live_number[10*outcome +: 10] <= live_marked;
-        hypothesis_chain_valid[outcome] <= (state_chain | sets_chain) & ~(is_new & age_chain[9]);
+        hypothesis_chain_valid[outcome] <= (state_chain | sets_chain) & ~(is_new & chain_old);
         hypothesis_chain_number[10*outcome +: 10] <= chain_marked;
       end
     end
@@ -242,14 +257,22 @@ module jam_match_replay (
 
   // Keep the record's fields for the selected outcome
   reg  [10:0]  logged_carry_13;
+  reg  [10:0]  previous_carry_13;
   reg  [18:0]  late_13;
+  reg  [2:0]   writer_ahead_13;
   reg          pending_13;
+  reg          previous_written_13;
+  reg          previous_far_13;
 
   always @(posedge clock_12) begin
     number_13 <= number_12;
     pending_13 <= pending;
-    logged_carry_13 <= record[12:2];
-    late_13 <= record[31:13];
+    logged_carry_13 <= record_early[12:2];
+    previous_carry_13 <= carry_in_14;
+    late_13 <= record_late;
+    writer_ahead_13 <= flight_ahead;
+    previous_written_13 <= written_14;
+    previous_far_13 <= valid[15];
   end
 
   // Select the outcome of the previous flit
@@ -258,12 +281,17 @@ module jam_match_replay (
   wire         selected = pending_13 & previous_good;
   wire [2:0]   choice_13 = hypothesis_choice[3*selected +: 3];
 
+  // Take the record from the previous flit when it is good and writes one
+  wire         previous_record = selected & previous_written_13;
+  wire [10:0]  logged_carry = previous_record ? previous_carry_13 : logged_carry_13;
+  wire [2:0]   writer_ahead = previous_record ? {2'b01, previous_far_13} : writer_ahead_13;
+
   // Take the previous flit's carry out while it is still on its way to the registers
   wire         previous_now = valid[15] & lock_15 & crc_ok_15;
   wire [10:0]  live_value = (previous_now & early_sets_live) ? carry_out_15 : live_carry;
   wire [10:0]  chain_value = (previous_now & early_sets_chain) ? carry_out_15 : chain_carry;
 
-  assign carry_next_13 = (choice_13 == LOGGED) ? logged_carry_13 :
+  assign carry_next_13 = (choice_13 == LOGGED) ? logged_carry :
                          ((choice_13 == LIVE) ? live_value :
                          ((choice_13 == CHAIN) ? chain_value : 11'd0));
 
@@ -285,14 +313,14 @@ module jam_match_replay (
     early_live_number <= hypothesis_live_number[10*selected +: 10];
     early_chain_valid <= hypothesis_chain_valid[selected];
     early_chain_number <= hypothesis_chain_number[10*selected +: 10];
-    early_late <= late_13;
+    early_late <= (writer_ahead == 3'd7) ? record_20[31:13] : late_13;
+    early_writer_ahead <= writer_ahead;
   end
 
   // Apply the flit's own outcome. A failed or unlocked flit changes nothing.
   wire         good_15 = lock_15 & crc_ok_15;
   wire         failed_15 = lock_15 & ~crc_ok_15;
   wire         update = valid[15] & good_15;
-  wire         early_framed = (early_choice != UNFRAMED);
 
   assign advance_15 = update & early_new;
 
@@ -335,12 +363,22 @@ module jam_match_replay (
 
   wire [10:0]  previous_carry = early_framed ? carry_in_14 : 11'd0;
 
+  // Take an in-flight record's version, or the whole late part once it is complete
+  wire         writer_version_17 = (early_writer_ahead == 3'd2);
+  wire         writer_version_18 = (early_writer_ahead == 3'd3) | (early_writer_ahead == 3'd4);
+  wire         writer_complete_15 = (early_writer_ahead == 3'd5) | (early_writer_ahead == 3'd6);
+  wire         writer_version = writer_version_17 ? version_17 : version_18;
+  wire [18:0]  late_version = {early_late[18:14], writer_version, early_late[12:0]};
+  wire [18:0]  late_next = writer_complete_15 ? record_20[31:13] :
+                           ((writer_version_17 | writer_version_18) ? late_version : early_late);
+
   always @(posedge clock_15) begin
     number_16 <= early_number;
     writes_16 <= good_15 & early_writes;
     early_16 <= {previous_carry, early_framed, early_framed};
     choice_16 <= early_choice;
-    late_16 <= early_late;
+    late_16 <= late_next;
+    writer_ahead_16 <= early_writer_ahead;
     status_16[GOOD] <= good_15;
     status_16[LOCKED] <= lock_15;
     status_16[FRAMED] <= early_framed;
@@ -354,27 +392,30 @@ module jam_match_replay (
   end
 
   // Choose the version in force
-  reg          version_17;
-
   assign version_next_16 = status_16[REWRITE_LOGGED] ? late_16[13] : version_live_16;
 
   always @(posedge clock_16) begin
     version_17 <= version_next_16;
   end
 
+  wire         writer_complete_17 = (writer_ahead_16 == 3'd3) | (writer_ahead_16 == 3'd4);
+
   always @(posedge clock_17) begin
     number_18 <= number_16;
     writes_18 <= writes_16;
     early_18 <= early_16;
     choice_18 <= choice_16;
-    late_18 <= {late_16[18:14], late_16[12:0]};
+    late_18 <= writer_complete_17 ? {record_20[31:27], record_20[25:13]} : {late_16[18:14], late_16[12:0]};
+    writer_near_18 <= (writer_ahead_16 == 3'd2);
     status_18 <= status_16;
     version_18 <= version_17;
   end
 
-  // Take the carried null and replace from the chosen source
-  wire [4:0]   logged_span = late_18[17:13];
-  wire [12:0]  logged_carried = late_18[12:0];
+  // Take the carried null and replace from the chosen source. A record written two cycles ahead
+  // completes only in its cycle 20, so it is read from the write stage.
+  wire [17:0]  logged_late = writer_near_18 ? {record_20[31:27], record_20[25:13]} : late_18;
+  wire [4:0]   logged_span = logged_late[17:13];
+  wire [12:0]  logged_carried = logged_late[12:0];
 
   assign span_logged_hit_18 = status_18[REWRITE_LOGGED] & logged_span[0];
   assign span_logged_rule_18 = logged_span[4:1];

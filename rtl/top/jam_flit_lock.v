@@ -81,17 +81,19 @@ module jam_flit_lock (
   wire tail_ok = (older_pos == 3'd0) || (valid_all && !disagree && (!start_any || pos == older_pos));
   wire well_formed = start_ok && middle_ok && tail_ok;
 
-  // Lock every well formed flit and carry the verdict from cycle 2 to cycle 14
-  reg [12:0] lock_delay;
+  // Lock every well formed flit and carry the verdict from cycle 2 to cycle 10. The match registers
+  // it in cycle 11, because at a gap of 4 beats the next flit is still in cycle 11 when a header that
+  // spans into it reaches the compare lanes.
+  reg [8:0] lock_delay;
 
   always @(posedge clk) begin
     if (!rst_n)
-      lock_delay <= 13'd0;
+      lock_delay <= 9'd0;
     else
-      lock_delay <= {lock_delay[11:0], older_start_any && well_formed};
+      lock_delay <= {lock_delay[7:0], older_start_any && well_formed};
   end
 
   assign lock_fix = lock_delay[4];
-  assign lock = lock_delay[12];
+  assign lock = lock_delay[8];
 
 endmodule
