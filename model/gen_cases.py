@@ -980,6 +980,35 @@ def run_lock():
     for start in replayed[1:4]:
         case.expect(start, "R6 replayed flits reframed", source="replay carry", rewritten=True)
     case.traffic(10, busy_tlp)
+    case.drain()
+
+    # Start flit B inside a junk flit. B holds a correctable error and a hit of rule 0, and the flit
+    # after it shows by its kind and carry whether B moved E.
+    inner_starts = (
+        ("start in the last beat at rx_pos 0", 0, 1, 0, False),
+        ("start in the middle beat", 3, 1, 1, False),
+        ("start in the last beat at another position", 3, 2, 5, True),
+    )
+    for what, outer_pos, offset, inner_pos, inner_locked in inner_starts:
+        outer = case.junk(gap=3, pos=outer_pos)
+        number = link.sequence
+        link.add(quiet_tlp(rng))
+        link.add(hit_tlp(rng, 0))
+        link.pad_to(0)
+        inner = case.new(corrupt=lambda data: traffic.byte_error(data, 20, 0x5A), at=outer + offset,
+                         pos=inner_pos, inside=True)
+        case.expect(outer, what + ", outer flit", locked=False)
+        if inner_locked:
+            case.expect(inner, what + ", inner flit", locked=True, kind="new", source="live", rewritten=True,
+                        trig=1 << 0)
+            link.add(hit_tlp(rng, 0))
+            link.pad_to(0)
+            after = case.new(gap=2)
+        else:
+            case.expect(inner, what + ", inner flit", locked=False)
+            after = case.resend(number, gap=2)
+        case.expect(after, what + ", flit after it", kind="new", source="live", rewritten=True, trig=1 << 0)
+    case.traffic(10, busy_tlp)
     case.schedule.idle(8)
     return case.finish()
 
@@ -1101,17 +1130,21 @@ def run_gaps():
             return [(1, group, "valid", 0) for group in range(4)]
         if kind == "rx_valid low in all groups in the last beat":
             return [(last, group, "valid", 0) for group in range(4)]
+        if kind == "rx_valid low in all groups in the start beat":
+            return [(0, group, "valid", 0) for group in range(4)]
+        if kind == "rx_valid low in group 1 in the start beat":
+            return [(0, 1, "valid", 0)]
         if kind == "rx_pos differs in one group":
             return [(0, 2 if position < 58 else 0, "pos", (pos + 4) % 8)]
         return [(0, 3, "sds", 1)]
 
-    def unlocked_next(label, position, tlp, gap, kind):
+    def unlocked_next(label, position, tlp, gap, kind, again_gap=None):
         link.add(quiet_tlp(rng))
         link.pad_to(position)
         link.add(tlp)
         link.add(read32(0x10000300, 3, 2))
         link.pad_to(0)
-        shared = gap == 0 and kind.startswith("rx_valid")
+        shared = gap == 0 and kind.startswith("rx_valid") and not kind.endswith("start beat")
         pos = 3 if shared else (0 if gap == 0 else rng.randrange(8))
         head = case.new(gap=3, pos=pos)
         number = link.sequence
@@ -1121,7 +1154,10 @@ def run_gaps():
         if kind == "rx_valid low in all groups" and tail_pos == 0:
             tail_pos = 5
         tail = case.new(gap=gap, pos=tail_pos, faults=violation(kind, tail_pos, position))
-        again = case.resend(number, gap=3)
+        if again_gap is None:
+            again = case.resend(number, gap=3)
+        else:
+            again = case.resend(number, gap=again_gap, soon=True)
         what = "%s, gap %d, %s" % (label, gap, kind)
         case.expect(head, what, kind="new", source="live", rewritten=False, trig=1 << TRIG_SPAN)
         case.expect(tail, what + ", next flit", locked=False)
@@ -1138,6 +1174,32 @@ def run_gaps():
     for gap, position in ((0, 57), (3, 58)):
         unlocked_next("header at DW %d" % position, position, span_tlp(rng), gap,
                       "rx_valid low in all groups in the last beat")
+
+    # Send the next flit again right behind a start beat with rx_valid low, within G of the header,
+    # so that a compare against the copy shows
+    for gap, position, kind in ((0, 57, "rx_valid low in all groups in the start beat"),
+                                (1, 56, "rx_valid low in all groups in the start beat"),
+                                (0, 57, "rx_valid low in group 1 in the start beat"),
+                                (1, 58, "rx_valid low in group 1 in the start beat")):
+        unlocked_next("header at DW %d" % position, position, span_tlp(rng), gap, kind, again_gap=0)
+
+    # Show rx_start in some groups only in a valid idle beat between a spanning header and its locked
+    # next flit. That start is no flit, so the header is compared against the flit after it.
+    for position, gap, before, groups in ((57, 2, 2, (0, 1)), (58, 3, 1, (1, 2, 3)), (57, 3, 1, (0,))):
+        link.add(quiet_tlp(rng))
+        link.pad_to(position)
+        link.add(span_tlp(rng))
+        link.add(read32(0x10000300, 3, 2))
+        link.pad_to(0)
+        head = case.new(gap=3, pos=0)
+        tail_pos = rng.randrange(8)
+        faults = [(-before, group, field, value) for group in groups
+                  for field, value in (("start", 1), ("pos", tail_pos))]
+        tail = case.new(gap=gap, pos=tail_pos, valid_gap=True, faults=faults)
+        what = "header at DW %d, rx_start in groups %s %d beats before the next flit" % (
+            position, ",".join(map(str, groups)), before)
+        case.expect(head, what, kind="new", source="live", rewritten=position < 58, trig=1 << 3)
+        case.expect(tail, what + ", next flit", locked=True, kind="new", rewritten=position == 58, trig=0)
 
     # Check that the same headers hit when the next flit locks
     for position in (56, 57, 58):

@@ -137,16 +137,37 @@ def run(cycles, rules=framing.RULES):
         elif markers[0].start and (len({m.pos for m in markers}) > 1 or len({m.sds for m in markers}) > 1):
             violation[c] = True
 
-    # Collect flit candidates as the top sees them
+    # Collect the flits, which begin where all four groups show rx_start
     candidates = []
+    partial = []
     for c in range(count):
-        if taken[c] and any(m.start for m in cycles[c].markers):
-            first = next(m for m in cycles[c].markers if m.start)
-            candidates.append(Candidate(c, first.pos, first.sds, segment[c]))
+        if not taken[c] or not any(m.start for m in cycles[c].markers):
+            continue
+        markers = cycles[c].markers
+        if all(m.start for m in markers):
+            candidates.append(Candidate(c, markers[0].pos, markers[0].sds, segment[c]))
+        else:
+            partial.append(c)
     starts = {f.start: f for f in candidates}
+
+    # Find the starts inside a flit that break both flits. A start in the last beat at another
+    # position breaks only the flit that ends there, and for rx_pos 0 that beat is wholly the
+    # flit's own, so the model leaves that outcome open.
+    inside = set()
     for f in candidates:
-        ok = not violation[f.start] and f.end < count
-        ok = ok and all(m.start and m.valid for m in cycles[f.start].markers)
+        for beat in range(f.start + 1, f.end + 1):
+            other = starts.get(beat)
+            if other is None or (beat == f.end and f.pos > 0 and other.pos == f.pos):
+                continue
+            if beat == f.end and other.pos != f.pos:
+                if f.pos == 0:
+                    notes.append((beat, "start in the last beat of a flit at rx_pos 0, at another position"))
+                continue
+            inside.add(beat)
+
+    for f in candidates:
+        ok = not violation[f.start] and f.start not in inside and f.end < count
+        ok = ok and all(m.valid for m in cycles[f.start].markers)
         for beat in range(f.start + 1, f.end + 1):
             if not ok:
                 break
@@ -166,6 +187,8 @@ def run(cycles, rules=framing.RULES):
             first_flits.add(f.start)
             if violation[f.start]:
                 notes.append((f.start, "first flit after reset starts with groups that disagree"))
+            if any(segment[c] == f.segment and c < f.start for c in partial):
+                notes.append((f.start, "first flit after reset comes after a start that not all groups show"))
 
     # Check and correct every locked flit
     for f in candidates:
@@ -249,29 +272,28 @@ def run(cycles, rules=framing.RULES):
             data[k] = [bytearray(cycles[c].data[g]) for g in range(GROUPS)]
             controls[k] = cycles[c].control
 
-    # Put the outgoing bytes of every flit a group carries whole
+    # Put the outgoing bytes of every flit a group carries whole. Bytes of a flit in or after the
+    # beat of a later start are left out, except for a packed start, because the slices rotate
+    # every later byte to that start.
     rewritten = {f.start: f for f in candidates if f.outgoing is not None}
     for group in range(GROUPS):
         group_starts = [(c, cycles[c].markers[group].pos) for c in range(count)
                         if taken[c] and cycles[c].markers[group].start]
         for index, (start, pos) in enumerate(group_starts):
             end = start + (pos + 15) // 8
-            whole = end < count and all(taken[b] and cycles[b].markers[group].valid for b in range(start, end + 1))
-            if index > 0:
-                before, before_pos = group_starts[index - 1]
-                before_end = before + (before_pos + 15) // 8
-                whole = whole and (before_end < start or (before_end == start and before_pos == pos and pos > 0))
+            if end >= count or not all(taken[b] and cycles[b].markers[group].valid for b in range(start, end + 1)):
+                continue
+            cut = end + 1
             if index + 1 < len(group_starts):
                 after, after_pos = group_starts[index + 1]
-                whole = whole and (after > end or (after == end and after_pos == pos and pos > 0))
-            if not whole:
-                continue
+                if not (after == end and after_pos == pos and pos > 0):
+                    cut = min(cut, after)
             flit = rewritten.get(start)
             if flit is not None and flit.pos != pos:
                 flit = None
             for byte in range(codes.FLIT_BYTES):
                 beat, place, byte_group = lane_place(start, pos, byte)
-                if byte_group != group or beat + LATENCY >= count or data[beat + LATENCY] is None:
+                if byte_group != group or beat >= cut or beat + LATENCY >= count or data[beat + LATENCY] is None:
                     continue
                 k = beat + LATENCY
                 if flit is not None:
@@ -438,6 +460,17 @@ def self_test(corrupt=False):
     first = result.flits[0]
     expect("first flit after reset locked", (first.locked, first.outcome.kind, first.outcome.carry_source),
            (True, "new", "sds"))
+
+    # Starts inside a flit, and a start that only two groups show
+    outer = schedule.send(link.next_flit(), gap=2, pos=3)
+    inner = schedule.send(link.next_flit(), at=outer + 1, pos=1, inside=True)
+    ending = schedule.send(link.next_flit(), gap=3, pos=3)
+    after = schedule.send(link.next_flit(), at=ending + 2, pos=5, inside=True)
+    last = schedule.send(link.next_flit(), gap=4, pos=0, faults=[(-1, 0, "start", 1), (-1, 1, "start", 1)])
+    flits = {f.start: f for f in run(parse_rx(schedule.render())).flits}
+    expect("start inside a flit locks neither", (flits[outer].locked, flits[inner].locked), (False, False))
+    expect("start in the last beat elsewhere", (flits[ending].locked, flits[after].locked), (False, True))
+    expect("partial start begins no flit", (last - 1 in flits, flits[last].locked), (False, True))
 
     if corrupt:
         name, value, wanted = checks[0]

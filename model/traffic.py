@@ -219,12 +219,12 @@ class Schedule:
     def base(self):
         return self.cursor if self.last is None else self.last[0] + 2
 
-    def send(self, flit, gap=0, pos=None, sds=False, at=None, faults=(), valid_gap=False):
+    def send(self, flit, gap=0, pos=None, sds=False, at=None, faults=(), valid_gap=False, inside=False):
         number, data = flit
         if pos is None:
             pos = self.last[1] if self.last else 0
         start = at if at is not None else self.base() + gap
-        if start < self.earliest(pos):
+        if not inside and start < self.earliest(pos):
             raise ValueError("flit at cycle %d overlaps the one before" % start)
         if valid_gap:
             self.valid_idle.update(range(self.end_beat() + 1, start))

@@ -159,18 +159,6 @@ module jam_match #(
     end
   end
 
-  // Track flit starts in any group from cycle 11 to 15. A spanning header needs the flit right after
-  // it, and a start that only some groups show is that flit too, not locked.
-  reg  [15:11] start_chain;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      start_chain <= 5'd0;
-    end else begin
-      start_chain <= {start_chain[14:11], header_any};
-    end
-  end
-
   // Copy the cycle 17 valid for every four DWs that the lanes select, so that the select needs no
   // buffer tree across the partition
   reg  [9:0]  group_select;
@@ -440,7 +428,7 @@ module jam_match #(
     .clock_18(stage_clock[18]),
     .clock_19(stage_clock[19]),
     .group_one(group_select),
-    .started(start_chain),
+    .valid(valid[15:11]),
     .lock(lock_chain),
     .low_15(low_15),
     .high_16(high_16),

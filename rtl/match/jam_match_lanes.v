@@ -8,7 +8,7 @@ module jam_match_lanes #(
   input  wire                 clock_18,
   input  wire                 clock_19,
   input  wire [9:0]           group_one,
-  input  wire [15:11]         started,
+  input  wire [15:11]         valid,
   input  wire [15:11]         lock,
   input  wire [1023:0]        low_15,
   input  wire [863:0]         high_16,
@@ -71,13 +71,14 @@ module jam_match_lanes #(
   reg  [RULES*12-1:0]    compare_controls;
   reg                    compare_unmatched;
 
-  // Find the next flit for a header that spans. It is the oldest start after this flit, and it counts
-  // only when locked.
-  wire         next_at_15 = started[15];
-  wire         next_at_14 = ~started[15] & started[14];
-  wire         next_at_13 = ~started[15] & ~started[14] & started[13];
-  wire         next_at_12 = ~started[15] & ~started[14] & ~started[13] & started[12];
-  wire         next_at_11 = ~started[15] & ~started[14] & ~started[13] & ~started[12] & started[11];
+  // Find the next flit for a header that spans. It is the oldest flit after this one that all four
+  // groups started, which the slices took or which has a lock of 0. It counts only when locked.
+  wire [15:11] present = valid | ~lock;
+  wire         next_at_15 = present[15];
+  wire         next_at_14 = ~present[15] & present[14];
+  wire         next_at_13 = ~present[15] & ~present[14] & present[13];
+  wire         next_at_12 = ~present[15] & ~present[14] & ~present[13] & present[12];
+  wire         next_at_11 = ~present[15] & ~present[14] & ~present[13] & ~present[12] & present[11];
   wire [95:0]  tail_words = next_at_15 ? low_15[95:0] :
                             ((next_at_14 | next_at_13) ? next_13 :
                             ((next_at_12 | next_at_11) ? next_11 : 96'd0));

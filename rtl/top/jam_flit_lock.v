@@ -36,6 +36,7 @@ module jam_flit_lock (
   wire [2:0] pos = port_pos[2:0];
   wire       valid_all = &port_valid;
   wire       start_any = |port_start;
+  wire       start_all = &port_start;
   wire       pos_differs = (port_pos[5:3] != pos) || (port_pos[8:6] != pos) || (port_pos[11:9] != pos);
   wire       sds_differs = (port_sds != 4'b0000) && (port_sds != 4'b1111);
   wire       valid_differs = (port_valid != 4'b0000) && !valid_all;
@@ -45,10 +46,12 @@ module jam_flit_lock (
   // Keep the two beats before the current one
   reg       previous_valid_all;
   reg       previous_start_any;
+  reg       previous_start_all;
   reg       previous_disagree;
   reg [2:0] previous_pos;
   reg       older_valid_all;
   reg       older_start_any;
+  reg       older_start_all;
   reg       older_disagree;
   reg [2:0] older_pos;
 
@@ -56,16 +59,20 @@ module jam_flit_lock (
     if (!rst_n) begin
       previous_valid_all <= 1'b0;
       previous_start_any <= 1'b0;
+      previous_start_all <= 1'b0;
       previous_disagree <= 1'b0;
       older_valid_all <= 1'b0;
       older_start_any <= 1'b0;
+      older_start_all <= 1'b0;
       older_disagree <= 1'b0;
     end else begin
       previous_valid_all <= valid_all;
       previous_start_any <= start_any;
+      previous_start_all <= start_all;
       previous_disagree <= disagree;
       older_valid_all <= previous_valid_all;
       older_start_any <= previous_start_any;
+      older_start_all <= previous_start_all;
       older_disagree <= previous_disagree;
     end
   end
@@ -81,19 +88,32 @@ module jam_flit_lock (
   wire tail_ok = (older_pos == 3'd0) || (valid_all && !disagree && (!start_any || pos == older_pos));
   wire well_formed = start_ok && middle_ok && tail_ok;
 
-  // Lock every well formed flit and carry the verdict from cycle 2 to cycle 10. The match registers
-  // it in cycle 11, because at a gap of 4 beats the next flit is still in cycle 11 when a header that
-  // spans into it reaches the compare lanes.
+  // Lock every well formed flit for the FEC decoder
+  reg [4:0] fix_delay;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      fix_delay <= 5'd0;
+    else
+      fix_delay <= {fix_delay[3:0], older_start_any && well_formed};
+  end
+
+  assign lock_fix = fix_delay[4];
+
+  // Carry the match's lock from cycle 2 to cycle 10. It is 0 only for a flit that all four groups
+  // started and that is not well formed, because a start beat with rx_valid low reaches no slice and
+  // the match learns of that flit from this pin alone. The match registers it in cycle 11, since at a
+  // gap of 4 beats the next flit is still in cycle 11 when a header that spans into it reaches the
+  // compare lanes.
   reg [8:0] lock_delay;
 
   always @(posedge clk) begin
     if (!rst_n)
-      lock_delay <= 9'd0;
+      lock_delay <= 9'h1ff;
     else
-      lock_delay <= {lock_delay[7:0], older_start_any && well_formed};
+      lock_delay <= {lock_delay[7:0], !older_start_all || well_formed};
   end
 
-  assign lock_fix = lock_delay[4];
   assign lock = lock_delay[8];
 
 endmodule
