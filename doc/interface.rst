@@ -338,11 +338,17 @@ Match ``jam_match`` (instance ``u_match``):
      - 1, 1, 1, 256
      - 9, 10
      - the four slices' header buses
-   * - ``crc_ok``, ``lock``
+   * - ``crc_ok``
      - in
-     - 1, 1
+     - 1
      - 14
-     - the flit passed FEC and CRC; the flit is locked
+     - the flit passed FEC and CRC
+   * - ``lock``
+     - in
+     - 1
+     - 10
+     - 0 for a flit that all four groups started in one beat, with ``rx_valid`` high or low, and
+       that is not locked; 1 in every other cycle
    * - ``act{g}_valid``, ``act{g}_half``, ``act{g}_rewrite``, ``act{g}_op``, ``act{g}_rule``
      - out
      - 1, 1, 1, 16, 40

@@ -325,11 +325,11 @@ Flit lock
 
 The top watches the four groups' markers. A flit is **well formed** when all four groups show
 ``rx_start`` in the same beat with the same ``rx_pos``, every beat that holds a byte of the flit is
-valid in all four groups, and no group shows another ``rx_start`` in a later beat that holds a byte
-of the flit, except in the beat of its last byte at the same position, for ``rx_pos`` above 0. A
-start in that beat at another position is a violation of the flit that ends there. Any other start
-inside a flit is a violation of both flits. Any disagreement between groups is a violation.
-A flit is **locked** when it is well formed. A violation ends the flit in which it is seen, which
+valid in all four groups, no group shows ``rx_start`` in the beat before its start beat, and no
+group shows another ``rx_start`` in a later beat that holds a byte of the flit, except in the beat
+of its last byte at the same position, for ``rx_pos`` above 0. A start in that beat at another
+position is a violation of the flit that ends there. Any other start inside a flit is a violation
+of both flits. Any disagreement between groups is a violation. A flit is **locked** when it is well formed. A violation ends the flit in which it is seen, which
 is then not locked, and the next well-formed flit is locked again, the first flit after reset
 included. Groups disagree when ``rx_valid`` or ``rx_start`` differ in any beat, or ``rx_pos`` or
 ``rx_sds`` differ in a start beat. A disagreement in a beat that two flits share is a violation of

@@ -32,11 +32,11 @@ beat. That beat completes half 1 for any ``rx_pos``.
    * - 8 to 11
      - both halves corrected in cycle 8, header bus out (half 0 in cycle 9, half 1 in 10), check-CRC
        partial out in cycle 11
-     -
+     - ``lock`` out in cycle 10
      - headers in (cycles 10 and 11), sequence number, jam-log read
    * - 12 to 14
      -
-     - check-CRC combine, ``crc_ok`` and ``lock`` out in cycle 14
+     - check-CRC combine, ``crc_ok`` out in cycle 14
      - replay decision, carry selection
    * - 15 to 20
      -

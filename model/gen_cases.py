@@ -1183,9 +1183,14 @@ def run_gaps():
                                 (1, 58, "rx_valid low in group 1 in the start beat")):
         unlocked_next("header at DW %d" % position, position, span_tlp(rng), gap, kind, again_gap=0)
 
-    # Show rx_start in some groups only in a valid idle beat between a spanning header and its locked
-    # next flit. That start is no flit, so the header is compared against the flit after it.
-    for position, gap, before, groups in ((57, 2, 2, (0, 1)), (58, 3, 1, (1, 2, 3)), (57, 3, 1, (0,))):
+    # Show rx_start in some groups only in an idle beat of the gap after a spanning header. That start
+    # is no flit. Two beats ahead of the next flit it leaves that flit locked, so the header is compared
+    # against it. In the beat just before, with rx_valid high or low, it breaks the next flit, so the
+    # header is passed with bit 12 and the next flit is sent again to keep the stream framed. That next
+    # flit carries a correctable error, which must leave uncorrected.
+    partial_starts = ((57, 2, 2, (0, 1), True), (58, 3, 1, (1, 2, 3), True), (57, 3, 1, (0,), True),
+                      (57, 3, 1, (0,), False), (58, 3, 1, (1, 2, 3), False))
+    for position, gap, before, groups, valid_gap in partial_starts:
         link.add(quiet_tlp(rng))
         link.pad_to(position)
         link.add(span_tlp(rng))
@@ -1195,11 +1200,19 @@ def run_gaps():
         tail_pos = rng.randrange(8)
         faults = [(-before, group, field, value) for group in groups
                   for field, value in (("start", 1), ("pos", tail_pos))]
-        tail = case.new(gap=gap, pos=tail_pos, valid_gap=True, faults=faults)
-        what = "header at DW %d, rx_start in groups %s %d beats before the next flit" % (
-            position, ",".join(map(str, groups)), before)
-        case.expect(head, what, kind="new", source="live", rewritten=position < 58, trig=1 << 3)
-        case.expect(tail, what + ", next flit", locked=True, kind="new", rewritten=position == 58, trig=0)
+        number = link.sequence
+        corrupt = None if before > 1 else (lambda data: traffic.byte_error(data, 20, 0x5A))
+        tail = case.new(corrupt=corrupt, gap=gap, pos=tail_pos, valid_gap=valid_gap, faults=faults)
+        what = "header at DW %d, rx_start in groups %s %d beats before the next flit, rx_valid %d" % (
+            position, ",".join(map(str, groups)), before, valid_gap)
+        if before > 1:
+            case.expect(head, what, kind="new", source="live", rewritten=position < 58, trig=1 << 3)
+            case.expect(tail, what + ", next flit", locked=True, kind="new", rewritten=position == 58, trig=0)
+            continue
+        again = case.resend(number, gap=3)
+        case.expect(head, what, kind="new", source="live", rewritten=False, trig=1 << TRIG_SPAN)
+        case.expect(tail, what + ", next flit", locked=False)
+        case.expect(again, what + ", next flit sent again", kind="new", source="live", rewritten=False, trig=0)
 
     # Check that the same headers hit when the next flit locks
     for position in (56, 57, 58):

@@ -165,8 +165,12 @@ def run(cycles, rules=framing.RULES):
                 continue
             inside.add(beat)
 
+    # Judge every flit. A start in the beat before, in any group and with rx_valid high or low,
+    # breaks the flit, because the slice that took it still sends that start's second half.
     for f in candidates:
-        ok = not violation[f.start] and f.start not in inside and f.end < count
+        before = f.start - 1
+        started_before = before >= 0 and taken[before] and any(m.start for m in cycles[before].markers)
+        ok = not violation[f.start] and f.start not in inside and not started_before and f.end < count
         ok = ok and all(m.valid for m in cycles[f.start].markers)
         for beat in range(f.start + 1, f.end + 1):
             if not ok:
@@ -466,11 +470,13 @@ def self_test(corrupt=False):
     inner = schedule.send(link.next_flit(), at=outer + 1, pos=1, inside=True)
     ending = schedule.send(link.next_flit(), gap=3, pos=3)
     after = schedule.send(link.next_flit(), at=ending + 2, pos=5, inside=True)
-    last = schedule.send(link.next_flit(), gap=4, pos=0, faults=[(-1, 0, "start", 1), (-1, 1, "start", 1)])
+    last = schedule.send(link.next_flit(), gap=4, pos=0, faults=[(-2, 0, "start", 1), (-2, 1, "start", 1)])
+    behind = schedule.send(link.next_flit(), gap=4, pos=2, faults=[(-1, 3, "start", 1), (-1, 3, "valid", 0)])
     flits = {f.start: f for f in run(parse_rx(schedule.render())).flits}
     expect("start inside a flit locks neither", (flits[outer].locked, flits[inner].locked), (False, False))
     expect("start in the last beat elsewhere", (flits[ending].locked, flits[after].locked), (False, True))
-    expect("partial start begins no flit", (last - 1 in flits, flits[last].locked), (False, True))
+    expect("partial start begins no flit", (last - 2 in flits, flits[last].locked), (False, True))
+    expect("start in the beat before breaks lock", (behind - 1 in flits, flits[behind].locked), (False, False))
 
     if corrupt:
         name, value, wanted = checks[0]

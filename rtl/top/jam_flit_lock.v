@@ -43,7 +43,7 @@ module jam_flit_lock (
   wire       start_differs = start_any && (port_start != 4'b1111);
   wire       disagree = valid_differs || start_differs || (start_any && (pos_differs || sds_differs));
 
-  // Keep the two beats before the current one
+  // Keep the three beats before the current one
   reg       previous_valid_all;
   reg       previous_start_any;
   reg       previous_start_all;
@@ -54,6 +54,7 @@ module jam_flit_lock (
   reg       older_start_all;
   reg       older_disagree;
   reg [2:0] older_pos;
+  reg       earlier_start_any;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -65,6 +66,7 @@ module jam_flit_lock (
       older_start_any <= 1'b0;
       older_start_all <= 1'b0;
       older_disagree <= 1'b0;
+      earlier_start_any <= 1'b0;
     end else begin
       previous_valid_all <= valid_all;
       previous_start_any <= start_any;
@@ -74,6 +76,7 @@ module jam_flit_lock (
       older_start_any <= previous_start_any;
       older_start_all <= previous_start_all;
       older_disagree <= previous_disagree;
+      earlier_start_any <= older_start_any;
     end
   end
 
@@ -82,8 +85,10 @@ module jam_flit_lock (
     older_pos <= previous_pos;
   end
 
-  // Judge the flit that started two beats ago
-  wire start_ok = older_valid_all && !older_disagree;
+  // Judge the flit that started two beats ago. A slice that took a start in the beat before still
+  // sends that flit's second half when this one's first half arrives, so this flit never reaches the
+  // match whole and must not be locked.
+  wire start_ok = older_valid_all && !older_disagree && !earlier_start_any;
   wire middle_ok = previous_valid_all && !previous_disagree && !previous_start_any;
   wire tail_ok = (older_pos == 3'd0) || (valid_all && !disagree && (!start_any || pos == older_pos));
   wire well_formed = start_ok && middle_ok && tail_ok;
