@@ -878,3 +878,106 @@ since the copied configuration named the other folder, so ``signoff run signoff/
 --out build/signoff/jam_match.e5c`` was run again with the committed configuration on the copied
 folder (58 minutes on cores 11 to 14). It gave the same verdict and every figure as before, and its
 folder is the one in ``build/signoff/jam_match.full``.
+
+The mended RTL laid out again (E6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of commit 3cd6047, with the replay and spanning-header mends (Replay and spanning-header
+mends), was taken through the committed flow from synthesis on 8 threads on cores 0 to 7 (an
+export of that commit, ``make route LEVEL=jam_match THREADS=8 CPU_SET=0-7 ROUTE_KEEP_MARKERS=1
+DROUTE_END_ITER=0``, then ``make final views ... ECO_SKIP_REPAIR=1 ECO_SKIP_DROUTE=1
+ECO_KEEP_MARKERS=1``), as E5 was. The second make first began the flow again from synthesis,
+because the unpacked Liberty folder's stamp file had been touched in the meantime for the slice's
+rebuild. It was stopped in placement, the stage files were given their order again, and the finish
+ran on the first run's routed database. The second run had rewritten the logs of synthesis,
+floorplan and global placement, and sign-off's equivalence check passes between the synthesized
+netlist that it left and the final one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E5 (M7's flow, RTL of 0b00201)
+     - E6 (RTL of 3cd6047)
+   * - cells at synthesis
+     - 64,930
+     - 65,060
+   * - utilization after placement, setup there
+     - 53.2%, -39.3 ps (M5a's placement)
+     - 53.6%, -59.7 ps (``message[9]``, 382 endpoints)
+   * - tree: setup, hold at SS and FF, hold buffers
+     - not recorded
+     - -94.3 ps, +1.6 ps, -32.8 ps, 4,996 (4.23%)
+   * - global-routing overflow (M2, M4)
+     - 9,404 (4,083, 4,616)
+     - 10,769 (4,976, 5,138)
+   * - setup, hold at SS and FF on global routes
+     - -336.3 ps, -118.9 ps, -152.4 ps
+     - -459.0 ps, -127.8 ps, -164.0 ps
+   * - one detailed pass: violations, markers, time, peak memory
+     - 297,183, 64,975, 42 minutes on 6 threads, 15.6 GB
+     - 324,733, 65,400, 54 minutes on 8 threads, 16.1 GB
+
+The overflow rose by 14% and the worst path is the same kind as before, a lane's capture into
+``message``, which now also waits for the next flit's lock. The mends add 126 cells, so most of the
+change lies in the placement's response to the new lock and start chains rather than in their size.
+
+``signoff run signoff/jam_match.toml -j 11 --out build/signoff/jam_match.full`` (committed
+configuration, cores 0 to 11, 44 minutes) ended::
+
+   SIGNOFF OPEN jam_match (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks,
+   electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, SS unless named)
+     - E5
+     - E6
+   * - setup, TNS
+     - -596.7 ps, -342.4 ns
+     - -832.3 ps (``u_lanes.capture[7].second`` to ``message[7]``, 2,929 endpoints), -261.7 ns
+   * - output setup
+     - -117.2 ps (``act1_valid``)
+     - -129.8 ps (``act0_valid``, 70 of 299)
+   * - hold at SS, FF
+     - -138.9 ps, -171.4 ps
+     - -132.5 ps, -168.3 ps (``hdr1_data[253]`` into ``header_data[509]``, 3,350 endpoints at FF)
+   * - router-rule violations, lvs shorts, open nets
+     - 136,571, 1,379, 0
+     - 140,455, 1,377, 0
+   * - DRC in the sample
+     - 10,945
+     - 12,171
+   * - pins over the slew limit at SS, TT, FF
+     - 6,837, 1,642, 1,018
+     - 5,779, 1,913, 1,394 (worst 1.622 ns on ``header_data[660]/SI``)
+   * - port skew at SS, FF
+     - 155.1 ps, 160.5 ps
+     - 146.6 ps, 156.4 ps
+   * - power (workload, TT), static drop
+     - 64.2 mW, 0.60%
+     - 64.8 mW, 0.63%
+   * - cells by the size check, cell area, utilization
+     - 59,073, 11,966.3 um2, 57.9%
+     - 59,274, 12,047.1 um2, 58.6%
+
+Equivalence, gate-level simulation at every start, the bench, coverage and mutants pass on E6, so
+the mends hold in the netlist. Setup is 236 ps worse than E5's on the same kind of path, the lane
+captures into ``message`` across the congested middle columns, and the rest of the figures are
+within a few percent of E5's. E6 is now the match's run in ``build/jam_match``.
+
+The ECO made no hold repair, as in E5. To see what such a repair would cost, a hold repair alone
+(``repair_timing -hold`` with the ECO's 5 ps margin, the delay cells and the 25% buffer cap, in
+functional mode) was run on a copy of E6's routed database with its own extraction, without
+routing the new cells (a probe outside the flow, 7 threads on cores 8 to 14, about an hour)::
+
+   report probe_before: 4996 hold buffers, 509.9 um2, 4.23% of cell area
+   [INFO RSZ-0046] Found 3854 endpoints with hold violations.
+   report probe_after: 8135 hold buffers, 829.8 um2, 6.71% of cell area
+   fast setup_wns_ps -550.8 setup_tns_ps -12757.1 hold_wns_ps -168.0
+
+The repair took the hold buffers from 4.23% to 6.71% of cell area, and hold TNS at FF from -167.3 ns
+to -116.4 ns, but the worst endpoint (``header_data[509]``, -168.0 ps at FF) did not move, and the
+cause was not traced. So a repaired match would lie close to the 8% limit, and whether hold can be
+closed within it is still not known.

@@ -102,3 +102,17 @@ come from pins behind them. One detailed pass on M7's routes, signed off as it s
 E3 as the match's run, since E3 predates the compare's column groups. T1 was streamed again with
 E5's match (T1e5), and trials of the top's M8 straps showed that moving them to the partitions'
 middle row does not bring the static drop under the top's share.
+
+
+Thirteenth pass
+---------------
+
+Three faults of the match's RTL were mended with bench cases that fail before the mend (a header
+compared against a next flit that is not locked, copies within 9 cycles processed live, and ages
+that wrapped after a jump of 513), and the specification's 9-cycle rule changed so that a copy
+takes its original's record from the pipeline. The top's lock pin moved to cycle 10. The match was
+laid out again from synthesis (E6) and signs off OPEN as E5 did, with setup 236 ps worse. The
+build folder was lost with a change of machine, and the slice's rebuild from a clean checkout
+stopped in global routing (S24), so the top was not built again. The hand-off now carries the
+clock table by partition instance and sink group from the sign-off runs.
+

@@ -970,7 +970,29 @@ this table.
      -
      -
      - S14's tree routed with 0.45 of M2 and 0.30 of M3 held back (settings copy, not adopted)
+   * - E6
+     - 3cd6047
+     - match
+     - one detailed pass, GDS and sign-off
+     - -832.3 (signoff)
+     - -261.7
+     - -132.5 (SS), -168.3 (FF)
+     - 10,769
+     - 65,400
+     - 12,047.1
+     - the RTL with the replay and spanning-header mends from synthesis (65,060 cells), placed setup -59.7 ps; one pass left 324,733 violations; the ECO without repair; 140,455 router-rule violations, 1,377 lvs shorts, no open net, port skew 146.6 ps; SIGNOFF OPEN with 21 passed; a hold repair alone on its routed database (probe) took the hold buffers to 6.71% and left -168.0 ps at FF; the match's run in place of E5
+   * - S24
+     - 0b00201
+     - slice
+     - global routing, stopped (GRT-0183 in repair); with a full route in the repair step, detailed routing stopped (DRT-0222)
+     - -22.3 (global route, with the route added)
+     - -0.56
+     - +9.6 (SS), -18.4 (FF), global route
+     -
+     -
+     -
+     - the committed flow from a clean export on a new machine, 8 threads; 44,267 cells at synthesis; the route added in the repair step kept as a patch, not adopted; rebuild stopped
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
-:doc:`match_rtl_change` and :doc:`top_backend`, and the passes in :doc:`passes`.
+:doc:`match_rtl_change`, :doc:`replay_mends` and :doc:`top_backend`, and the passes in :doc:`passes`.
