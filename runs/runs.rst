@@ -971,7 +971,7 @@ this table.
      -
      - S14's tree routed with 0.45 of M2 and 0.30 of M3 held back (settings copy, not adopted)
    * - E6
-     - 3cd6047
+     - 03769dc
      - match
      - one detailed pass, GDS and sign-off
      - -832.3 (signoff)
@@ -982,7 +982,7 @@ this table.
      - 12,047.1
      - the RTL with the replay and spanning-header mends from synthesis (65,060 cells), placed setup -59.7 ps; one pass left 324,733 violations; the ECO without repair; 140,455 router-rule violations, 1,377 lvs shorts, no open net, port skew 146.6 ps; SIGNOFF OPEN with 21 passed; a hold repair alone on its routed database (probe) took the hold buffers to 6.71% and left -168.0 ps at FF; the match's run in place of E5
    * - S24
-     - 0b00201
+     - 03769dc
      - slice
      - global routing, stopped (GRT-0183 in repair); with a full route in the repair step, detailed routing stopped (DRT-0222)
      - -22.3 (global route, with the route added)
