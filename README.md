@@ -230,3 +230,15 @@ Other targets:
 | `python3 model/gen_cases.py` | rewrites every bench case in `tests/cases/` |
 
 The build folder is `build/`, one folder per level.
+
+Changes that were tried on a layout and not adopted are kept as patches in `runs/patches/`, outside
+the build and CI, each with its run record. They apply with `git apply` at these commits:
+
+| Patch | Run | Applies at |
+|---|---|---|
+| `slice_tree_s6.patch` | S6 | 4f82f39 |
+| `slice_headroom_s8.patch` | S8 | db98f6f |
+| `slice_pipeline_padding_s15.patch` | S15 | db98f6f |
+| `slice_eco_round2_s17.patch` | S17 | 6e6f66d |
+| `fec_decoder_both_channels.patch` | F1 | 3295292 and db98f6f |
+| `slice_groute_route_again_s24.patch` | S24 | db98f6f |
