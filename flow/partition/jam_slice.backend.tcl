@@ -499,7 +499,8 @@ proc apply_clock_trim {plan delay_master raise_reach} {
       set gate $inst
     } elseif {$kind ne "leaves"} {
       continue
-    } elseif {[raise_clock_pin $input $raise_reach]} {
+    } elseif {[set left_net [$input getNet]] ne "NULL" && [raise_clock_pin $input $raise_reach]} {
+      lappend released $left_net
       incr raised
       continue
     } else {
@@ -507,12 +508,27 @@ proc apply_clock_trim {plan delay_master raise_reach} {
     }
     if {$gate eq "" || [dict exists $raised_gates [$gate getName]]} continue
     dict set raised_gates [$gate getName] 1
-    incr raised [raise_clock_pin [$gate findITerm CLK] $raise_reach]
-  }
-  foreach net $released {
-    if {![has_loads $net]} {
-      sweep_unloaded $net
+    set left_net [[$gate findITerm CLK] getNet]
+    if {[raise_clock_pin [$gate findITerm CLK] $raise_reach]} {
+      lappend released $left_net
+      incr raised
     }
+  }
+
+  # Take out the buffers and delay cells left with no load, down the nets that they were fed by.
+  # A buffer whose loads were all hung further up kept a net of its own pin alone, which global
+  # routing gives no guide, and detailed routing stopped on its pin with DRT-0222 (S24).
+  set swept 0
+  foreach name [lsort -unique [lmap net $released {$net getName}]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![has_loads $net]} {
+      set before [llength [$block getInsts]]
+      sweep_unloaded $net
+      incr swept [expr {$before - [llength [$block getInsts]]}]
+    }
+  }
+  if {$swept} {
+    puts "clock: trim took out $swept cells left with no load"
   }
   puts "clock: trim added $added delay buffers, took out $removed and raised $raised clock pins"
   return [expr {$added + $removed + $raised}]

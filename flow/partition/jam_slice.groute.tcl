@@ -64,6 +64,10 @@ if {$step eq "route"} {
 if {![grt::have_routes]} {
   error "groute_trimmed.odb holds no global routes"
 }
+
+# Route again in this process, because repair_design's incremental routes on the routes read back
+# from the database stopped with GRT-0183 (heap underflow during 3D maze routing) on a new net
+global_route -congestion_report_file $report_dir/route_congestion_repair_start.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 
 # Read the constraints again on routed wires, so that the port delays' reference register is the

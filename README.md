@@ -241,4 +241,3 @@ the build and CI, each with its run record. They apply with `git apply` at these
 | `slice_pipeline_padding_s15.patch` | S15 | db98f6f |
 | `slice_eco_round2_s17.patch` | S17 | 6e6f66d |
 | `fec_decoder_both_channels.patch` | F1 | 3295292 and db98f6f |
-| `slice_groute_route_again_s24.patch` | S24 | db98f6f |
