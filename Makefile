@@ -39,6 +39,27 @@ BACKEND_TCL := $(COMMON_TCL) flow/common/clock.tcl flow/common/repair.tcl $(SETT
 export LEVEL THREADS ABC_DELAY SDC_FUNC SDC_SHIFT SETTINGS BACKEND_SETTINGS
 export BUILD_DIR := $(BUILD)
 
+# Router and ECO settings of each level's run of record, so that make signoff rebuilds it; each can
+# be given on the command line or in the environment instead. The slice's detailed route hands its
+# last markers to the ECO, whose rounds route them again. The match's route stops after two passes,
+# from which its router does not converge, and its ECO neither repairs nor routes, since every
+# added cell would need the congested guides again; its markers are kept for sign-off to count.
+ROUTE_KEEP_MARKERS_jam_slice := 1
+ROUTE_KEEP_MARKERS_jam_match := 1
+DROUTE_END_ITER_jam_match := 1
+ECO_SKIP_REPAIR_jam_match := 1
+ECO_SKIP_DROUTE_jam_match := 1
+ECO_KEEP_MARKERS_jam_match := 1
+LEVEL_FLAGS := ROUTE_KEEP_MARKERS DROUTE_END_ITER ECO_SKIP_REPAIR ECO_SKIP_DROUTE ECO_KEEP_MARKERS
+define level_default
+ifeq ($$(origin $(1)),undefined)
+ifneq ($$($(1)_$$(LEVEL)),)
+export $(1) := $$($(1)_$$(LEVEL))
+endif
+endif
+endef
+$(foreach flag,$(LEVEL_FLAGS),$(eval $(call level_default,$(flag))))
+
 # CPU_SET pins the OpenROAD runs to a set of cores (taskset -c), when given
 CPU_SET ?=
 OPENROAD := $(if $(CPU_SET),taskset -c $(CPU_SET) )stdbuf -oL openroad -no_init -no_splash -exit
