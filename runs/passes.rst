@@ -116,3 +116,18 @@ build folder was lost with a change of machine, and the slice's rebuild from a c
 stopped in global routing (S24), so the top was not built again. The hand-off now carries the
 clock table by partition instance and sink group from the sign-off runs.
 
+
+
+Fourteenth pass
+---------------
+
+The slice's global-routing stage now takes out the clock buffers that its trim leaves with no load
+and routes the trimmed placement again before its repair, and the slice's rebuild from the
+committed flow (S25) routed in detail to no marker; its ECO rounds had not finished when the pass
+was recorded, so the top was still not built from the current RTL and the hand-off's clock table
+did not run. The Makefile now gives each partition the router and ECO settings of its run of
+record, so that ``make signoff`` rebuilds them as recorded. The match's global-routing stage now
+routes its critical nets by resistance and repairs slew on the global routes, and its run from
+E6's tree (E7) signs off with setup -695.5 ps, 137 ps better than E6 but 99 ps worse than E5, with
+hold, router-rule violations and the DRC sample also worse than E5's. The README states the
+present results once and leaves the story of each change to the run records.

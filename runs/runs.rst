@@ -992,6 +992,39 @@ this table.
      -
      -
      - the committed flow from a clean export on a new machine, 8 threads; 44,267 cells at synthesis; the route added in the repair step kept as a patch, not adopted; rebuild stopped
+   * - G1 to G4
+     - (this commit)
+     - match
+     - global routing again on E6's tree, probes
+     - -459.0 to -367.8 (global route)
+     - -56.2 to -40.6
+     - -127.6 (SS), global route
+     - 10,769, 10,341
+     -
+     -
+     - critical-net share (no change), routing by resistance (overflow 10,341, TNS -47.6 ns) and repair on the global routes; repair_design took WNS to -367.8 ps, repair_timing was stopped after 25 minutes in its first pass
+   * - E7
+     - (this commit)
+     - match
+     - global routing with slew repair, two detailed passes, GDS and sign-off
+     - -695.5 (signoff)
+     - -203.7
+     - -145.2 (SS), -178.8 (FF)
+     - 10,341 before the repair
+     - 57,122
+     - 12,262.7
+     - E6's tree; routing by resistance and repair_design on the global routes (setup -331.0 ps there); two passes left 307,655 violations; 141,443 router-rule violations, 1,078 lvs shorts, DRC sample 13,112, 3,229 slew misses; SIGNOFF OPEN with 21 passed; worse than E5 in setup, hold, routing and DRC; the match's run in place of E6
+   * - S25
+     - (this commit)
+     - slice
+     - ECO rounds, running
+     - -42.4 (global route)
+     - -0.79
+     - -6.7 (SS), -12.0 (FF), global route
+     - 0
+     - 0
+     -
+     - S24's placement with the trim's unloaded buffers taken out and a route again in the repair step; detailed routing in 13 passes to no marker (3 h 23 min); the ECO's first round found setup -65.9 ps; no final database when recorded
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

@@ -16,16 +16,17 @@ drawn by the same script from `build/jam_top/placed.odb`, with the folder of the
 abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
 
 How each level reached its present state is told pass by pass in `runs/` (Passes), with a record
-of each run that decided something. The slice is signed off: its run S22 gives SIGNOFF PASS with
-the committed configuration, after ECO rounds that repaired its last slews and router violations.
-The match cannot be routed in its frozen outline, and the top misses setup by 131 ps on the FEC
-decoder's crossings of the match, so the block is not signed off. The top's figures are of the RTL
-before this round's mends (T1e5), because the top could not be built again on this machine.
+of each run that decided something. The slice's run S22 gives SIGNOFF PASS with the committed
+configuration, on a database made on an earlier machine; its rebuild on this machine (S25) routes
+to no marker and had not finished its ECO rounds when recorded. The match cannot be routed in its
+frozen outline (E7, SIGNOFF OPEN). The top's figures are of the RTL before the match's mends and
+the move of the `lock` pin (T1, T1e5), since no top has been built from the current RTL. The block
+is not signed off.
 
 ## Targets and measured results
 
 Figures come from the runs in the run table (Runs), whose ids are given in brackets. Those of S22,
-S14f, S5, E3, E5, E6, P12, T1, T1f, T1g and T1e5 are from `signoff run` on the final databases, with extracted parasitics. Timing is
+S14f, S5, E3, E5, E6, E7, P12, T1, T1f, T1g and T1e5 are from `signoff run` on the final databases, with extracted parasitics. Timing is
 at the slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs
 have typical views only, and the top's tree figures are the flow's estimates from the partitions'
 views.
@@ -34,22 +35,22 @@ Each bracket names the run and the commit that recorded its figures in the run t
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb]; match -832.3 ps on congested routes with the mended RTL [E6 03769dc] (-596.7 ps before the mends [E5 8232089]); top -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
-| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb]; match -132.5 ps (SS), -168.3 ps (FF) [E6 03769dc]; top -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e], -114.7 ps (FF) with E5's [T1e5 8d9f901] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb]; match -695.5 ps on congested routes [E7 E7HASH], against -596.7 ps on the RTL before the mends [E5 8232089]; top, on the RTL before the mends, -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
+| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb]; match -145.2 ps (SS), -178.8 ps (FF) [E7 E7HASH]; top, on the RTL before the mends, -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e], -114.7 ps (FF) with E5's [T1e5 8d9f901] | open |
 | Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.4 ps (FF) [S22 9ca9acb] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` now timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +148.1 ps, hold -103.1 ps (SS) and -170.8 ps (FF) inside the match, since shift now times the functional paths too [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 713.7 ps at SS, in the match, the slices' at most 568.5 ps, the top's own 630.8 ps, by the own clock table on sign-off parasitics [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
-| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb], 69.1 ps at SS and 82.3 ps at FF with its SRAMs (flops alone 73.3 ps) by the own clock table [S22 9ca9acb]; match 242.1 ps on congested routes by the own clock table [E5 8232089], 211.8 ps by `signoff`'s clock figure and port skew 146.6 ps [E6 03769dc] | open |
+| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb], 69.1 ps at SS and 82.3 ps at FF with its SRAMs (flops alone 73.3 ps) by the own clock table [S22 9ca9acb]; match 242.1 ps on congested routes by the own clock table [E5 8232089], 221.8 ps by `signoff`'s clock figure and port skew 160.2 ps [E7 E7HASH] | open |
 | Skew across the hierarchy | 100 ps | 242.1 ps at SS, 261.1 ps at FF by the own clock table [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.20% with hold met at SS and FF [S22 9ca9acb]; match at least 4.35%, a lower bound, since E5's hold misses by 171.4 ps at FF on 2,364 endpoints with no repair after routing [E5 8232089], and 6.71% after a hold repair alone on E6's routed database that left -168.0 ps at FF [E6 03769dc]; block at least 4.97%, with the top's hold also unrepaired (-114.7 ps at FF) [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met in the slice, open in the match and the block |
-| SLVT cells per level | 35% | slice 0.5% [S22 9ca9acb]; match 7.5% [E6 03769dc]; top 4.7% [T1 9b82ab3] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.63% [E6 03769dc]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E5's own runs [T1e5 8d9f901] and with S22's and E3's [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
+| Hold buffers | 8% a partition, 10% the block | slice 5.20% with hold met at SS and FF [S22 9ca9acb]; match at least 4.16%, a lower bound, since E7's hold misses by 178.8 ps at FF on 3,367 endpoints with no repair after routing [E7 E7HASH], and 6.71% after a hold repair alone on E6's routed database that left -168.0 ps at FF [E6 03769dc]; block at least 4.97%, with the top's hold also unrepaired (-114.7 ps at FF) [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met in the slice, open in the match and the block |
+| SLVT cells per level | 35% | slice 0.5% [S22 9ca9acb]; match 7.4% [E7 E7HASH]; top 4.7% [T1 9b82ab3] | met |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.66% [E7 E7HASH]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E5's own runs [T1e5 8d9f901] and with S22's and E3's [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
 | Utilization at placement | 52% slice, 54% match | slice 52.3% [S4 2cf9f2d]; match 51.6% with E3's RTL [P2h 535dd94], 53.2% with the datapath columns [M5a a36e30c] and 53.6% with the mended RTL [E6 03769dc]; the own floorplan check passes on S5 and E3 [P12 93ab147] (final, as a note: slice 58.9% [S14e 4681445], match 57.6% after its tree [M5a a36e30c]) | met |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12 93ab147] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3 418123c] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3 418123c] | met |
 | Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,750 final [S22 9ca9acb] | over plan, `signoff`'s size check passes [S22 9ca9acb] |
-| Cells, match | 20,000 planned, 40,000 ceiling | 65,056 at synthesis with the mended RTL, `RULES` = 4, and 59,274 counted by the size check against 60,000 [E6 03769dc]; 64,934 with the compare's column groups [M2 a36e30c]; 60,145 before them [S2 535dd94]; 69,656 before the first RTL change [P2e 70e269f] | over plan, `signoff`'s size check passes [E5 8232089] |
+| Cells, match | 20,000 planned, 40,000 ceiling | 65,056 at synthesis with the mended RTL, `RULES` = 4, and 59,274 counted by the size check against 60,000 [E6 03769dc, E7 E7HASH]; 64,934 with the compare's column groups [M2 a36e30c]; 60,145 before them [S2 535dd94]; 69,656 before the first RTL change [P2e 70e269f] | over plan, `signoff`'s size check passes [E5 8232089] |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,498 at synthesis [P12 93ab147] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b 1b96143]; every level passes [B3 418123c, S5 93ab147, E3 93ab147, P12 93ab147] | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B5 1130407] | met |
@@ -60,10 +61,7 @@ What is closed:
 - The specification (Douro-JAM specification), the interface (Interface) and the review table
   (Design review). The replay rules hold the seven changes that the Murphi models found
   (M1 to M7), in the specification, the RTL, the reference model and the bench, whose
-  `replay_rules` run checks each case. M7 now reads that a replay within 9 cycles of a flit of its
-  number takes that flit's record from the pipeline, so that a copy sent by the transmitter's
-  replay timer leaves with its original's rewrite and applies no message again (Function, Jam log
-  and replay).
+  `replay_rules` run checks each case (Function, Jam log and replay).
 - The RTL of every level, the Python reference model (`model/`), the self-checking testbench
   (`tb/`) with twelve runs generated by the model, and the four-state reset check. Every run passes
   at RTL from zero, all-ones and random starts.
@@ -80,13 +78,6 @@ What is closed:
   copies 2 to 8 cycles after a failed, an unlocked, a good and a replayed flit of their number,
   trigger bit 15 alone for a higher skipped number, the end of the write lockout and a commit in a
   copy. Each case was seen to fail on a model changed on its rule (Top-level testbench).
-- Three faults of the match's RTL are mended, each with bench cases that fail on the RTL before
-  the mend: a header that spans into a flit that is not locked was compared against it (`gaps`), a
-  copy within 9 cycles of its original was processed live (`replay_rules`, `failed_replay`), and a
-  carry or the skipped range 511 behind the expected number survived a jump of 513 (`replay`).
-  The top's `lock` pin now reaches the match in cycle 10 and marks every unlocked flit that all
-  four groups start, and a start in the beat before a flit makes that flit not well formed
-  (Replay and spanning-header mends).
 - The top's shift constraints time the hold of `rst_n`, which the reset synchronizer's bypass makes
   a `core_clk` input in shift. T1 meets it by 12.9 ps at SS (removal) and 98.0 ps at FF (bypass), so
   no false path inside `core_clk` is left without a proof (Top-level clock trunk and routing, Hold
@@ -110,28 +101,22 @@ What is closed:
   -0.7 ps without routing a net again (S5).
 
 What is open (each item with its figure stands in `signoff/pending`):
-- The match cannot yet be routed on M2 to M5. Its RTL was changed after the freeze (S2), which cut its
-  cells from 69,656 to 60,145 and its global-routing overflow from 238,631 (R3) to 94,977 (R4).
-  One detailed pass of that RTL left 864,007 router violations, and its sign-off run (E3) misses
-  setup by 860 ps and hold by 137 ps on the congested wires, with 1,188 lvs shorts. With the
-  datapath in columns and the SRAM pairs at the edges, global routing leaves 15,088 overflow (M5a),
-  mostly around the SRAM pairs, which block M2 to M4 over 42 of the 97.2 um height, and in the
-  middle columns. The first detailed pass on those routes left 358,252 violations and the second
-  was not converging (Back end of the match, Datapath columns). The match's scan chains are now
-  stitched cluster by cluster in place order, which took their wires from 147 mm to 77 mm and the
-  overflow to 9,404 (M7). Most of what is left lies over and below the SRAM pairs, which the
-  action outputs and the northern header DWs behind them must cross, and in the middle columns.
-  One detailed pass on M7's routes left 297,183 violations, and its sign-off run (E5) says OPEN
-  with setup -597 ps, hold -171 ps at FF, 136,571 router-rule violations and 1,379 lvs shorts
-  (Back end of the match, Scan chains in place order (M7)). The mended RTL, laid out the same way
-  from synthesis (E6, now the match's run in place), leaves 10,769 overflow and signs off OPEN with
-  setup -832 ps, hold -168 ps at FF, 140,455 router-rule violations and 1,377 lvs shorts (Back end
-  of the match, The mended RTL laid out again (E6)).
-- No top has been built from the current RTL (`top-current-rtl`). The build folder was lost with
-  a change of machine, and the slice's rebuild from a clean checkout stopped in global routing,
-  first with GRT-0183 in the repair step and then, with a full route added there, with DRT-0222 on
-  two trimmed clock leaves that keep no load (S24, `slice-rebuild`). The slice's PASS (S22) stands
-  on the database made on the earlier machine. The hand-off's clock table target has not run.
+- The match cannot yet be routed on M2 to M5 in its frozen outline. With the datapath in columns,
+  the SRAM pairs at the edges and the scan chains stitched in place order, global routing leaves
+  10,341 overflow on the current RTL, most of it over and below the SRAM pairs, which the action
+  outputs and the northern header DWs behind them must cross, and in the middle columns. Two
+  detailed passes leave 307,655 violations, from which the router does not converge. Its run E7
+  signs off OPEN with setup -695.5 ps, hold -178.8 ps at FF, 141,443 router-rule violations, a DRC
+  sample of 13,112 and 1,078 lvs shorts, no open net (Back end of the match). These are worse than
+  the figures of the RTL before the mends (E5: -596.7 ps, -171.4 ps, 136,571, 10,945), a miss of
+  its own (`match-after-mends`).
+- No top has been built from the current RTL (`top-current-rtl`), so the top's figures, its
+  sign-off and the hand-off views are of T1 and T1e5, on the RTL before the match's mends and the
+  move of the `lock` pin, and the hand-off's clock table by partition instance and sink group
+  (`make -f flow/top.mk top-handoff`) has not run. The slice's rebuild from the committed flow on
+  this machine (S25) passes global routing and routes to no marker, but had not finished its ECO
+  rounds when recorded (`slice-rebuild`), so the slice's PASS stands on S22, made on an earlier
+  machine.
 - Inside each slice the own clock table finds the flops and SRAMs 82.3 ps apart at FF against
   80 ps (flops alone 73.3 ps, the SRAMs about 9 ps earlier, S22), a target that `signoff` does not
   measure. The top was built with S5's views and has not been built again with
@@ -150,11 +135,11 @@ What is open (each item with its figure stands in `signoff/pending`):
   finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
   reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
   `port_buffers` stands in.
-- The hold-buffer shares of the match (4.35%) and the block (4.97%) are lower bounds, because
-  neither E5, E6 nor T1e5 has had its hold repaired after routing (`hold-buffers`). A hold repair
+- The hold-buffer shares of the match (4.16% in E7) and the block (4.97%) are lower bounds, because
+  neither E5, E7 nor T1e5 has had its hold repaired after routing (`hold-buffers`). A hold repair
   alone on E6's routed database, not routed again, took the match to 6.71% and left its worst
   endpoint at -168 ps at FF. Whether the limits hold once hold is closed is not known.
-- Flat timing of the whole block (S22, E5, T1e5, not run again with E6, since no top exists for it) misses setup by 597 ps and hold by 171 ps at FF,
+- Flat timing of the whole block (S22, E5, T1e5, not run again with E7, since no top exists for it) misses setup by 597 ps and hold by 171 ps at FF,
   the worst endpoints all inside the match, in both modes now that shift times the functional paths
   too. Its clock table puts the latest register at 713.7 ps with 242.1 ps of skew, both in the
   match. The scan shift of the whole block passes: 44 chains, 48,773 flops (S22, E5, T1e5).
@@ -229,7 +214,10 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/gen_cases.py` | rewrites every bench case in `tests/cases/` |
 
-The build folder is `build/`, one folder per level.
+The build folder is `build/`, one folder per level. The Makefile gives each partition the router
+and ECO settings that its run of record was made with (the slice hands its last router markers to
+its ECO; the match stops after two detailed passes and its ECO neither repairs nor routes), and
+each can be given on the command line instead.
 
 Changes that were tried on a layout and not adopted are kept as patches in `runs/patches/`, outside
 the build and CI, each with its run record. They apply with `git apply` at these commits:
