@@ -993,7 +993,7 @@ this table.
      -
      - the committed flow from a clean export on a new machine, 8 threads; 44,267 cells at synthesis; the route added in the repair step kept as a patch, not adopted; rebuild stopped
    * - G1 to G4
-     - (this commit)
+     - b8571a8
      - match
      - global routing again on E6's tree, probes
      - -459.0 to -367.8 (global route)
@@ -1004,7 +1004,7 @@ this table.
      -
      - critical-net share (no change), routing by resistance (overflow 10,341, TNS -47.6 ns) and repair on the global routes; repair_design took WNS to -367.8 ps, repair_timing was stopped after 25 minutes in its first pass
    * - E7
-     - (this commit)
+     - b8571a8
      - match
      - global routing with slew repair, two detailed passes, GDS and sign-off
      - -695.5 (signoff)
@@ -1015,7 +1015,7 @@ this table.
      - 12,262.7
      - E6's tree; routing by resistance and repair_design on the global routes (setup -331.0 ps there); two passes left 307,655 violations; 141,443 router-rule violations, 1,078 lvs shorts, DRC sample 13,112, 3,229 slew misses; SIGNOFF OPEN with 21 passed; worse than E5 in setup, hold, routing and DRC; the match's run in place of E6
    * - S25
-     - (this commit)
+     - b8571a8
      - slice
      - ECO rounds, running
      - -42.4 (global route)

@@ -35,22 +35,22 @@ Each bracket names the run and the commit that recorded its figures in the run t
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb]; match -695.5 ps on congested routes [E7 E7HASH], against -596.7 ps on the RTL before the mends [E5 8232089]; top, on the RTL before the mends, -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
-| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb]; match -145.2 ps (SS), -178.8 ps (FF) [E7 E7HASH]; top, on the RTL before the mends, -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e], -114.7 ps (FF) with E5's [T1e5 8d9f901] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb]; match -695.5 ps on congested routes [E7 b8571a8], against -596.7 ps on the RTL before the mends [E5 8232089]; top, on the RTL before the mends, -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
+| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb]; match -145.2 ps (SS), -178.8 ps (FF) [E7 b8571a8]; top, on the RTL before the mends, -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e], -114.7 ps (FF) with E5's [T1e5 8d9f901] | open |
 | Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.4 ps (FF) [S22 9ca9acb] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` now timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +148.1 ps, hold -103.1 ps (SS) and -170.8 ps (FF) inside the match, since shift now times the functional paths too [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 713.7 ps at SS, in the match, the slices' at most 568.5 ps, the top's own 630.8 ps, by the own clock table on sign-off parasitics [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
-| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb], 69.1 ps at SS and 82.3 ps at FF with its SRAMs (flops alone 73.3 ps) by the own clock table [S22 9ca9acb]; match 242.1 ps on congested routes by the own clock table [E5 8232089], 221.8 ps by `signoff`'s clock figure and port skew 160.2 ps [E7 E7HASH] | open |
+| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb], 69.1 ps at SS and 82.3 ps at FF with its SRAMs (flops alone 73.3 ps) by the own clock table [S22 9ca9acb]; match 242.1 ps on congested routes by the own clock table [E5 8232089], 221.8 ps by `signoff`'s clock figure and port skew 160.2 ps [E7 b8571a8] | open |
 | Skew across the hierarchy | 100 ps | 242.1 ps at SS, 261.1 ps at FF by the own clock table [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
-| Hold buffers | 8% a partition, 10% the block | slice 5.20% with hold met at SS and FF [S22 9ca9acb]; match at least 4.16%, a lower bound, since E7's hold misses by 178.8 ps at FF on 3,367 endpoints with no repair after routing [E7 E7HASH], and 6.71% after a hold repair alone on E6's routed database that left -168.0 ps at FF [E6 03769dc]; block at least 4.97%, with the top's hold also unrepaired (-114.7 ps at FF) [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met in the slice, open in the match and the block |
-| SLVT cells per level | 35% | slice 0.5% [S22 9ca9acb]; match 7.4% [E7 E7HASH]; top 4.7% [T1 9b82ab3] | met |
-| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.66% [E7 E7HASH]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E5's own runs [T1e5 8d9f901] and with S22's and E3's [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
+| Hold buffers | 8% a partition, 10% the block | slice 5.20% with hold met at SS and FF [S22 9ca9acb]; match at least 4.16%, a lower bound, since E7's hold misses by 178.8 ps at FF on 3,367 endpoints with no repair after routing [E7 b8571a8], and 6.71% after a hold repair alone on E6's routed database that left -168.0 ps at FF [E6 03769dc]; block at least 4.97%, with the top's hold also unrepaired (-114.7 ps at FF) [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met in the slice, open in the match and the block |
+| SLVT cells per level | 35% | slice 0.5% [S22 9ca9acb]; match 7.4% [E7 b8571a8]; top 4.7% [T1 9b82ab3] | met |
+| Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.66% [E7 b8571a8]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E5's own runs [T1e5 8d9f901] and with S22's and E3's [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
 | Utilization at placement | 52% slice, 54% match | slice 52.3% [S4 2cf9f2d]; match 51.6% with E3's RTL [P2h 535dd94], 53.2% with the datapath columns [M5a a36e30c] and 53.6% with the mended RTL [E6 03769dc]; the own floorplan check passes on S5 and E3 [P12 93ab147] (final, as a note: slice 58.9% [S14e 4681445], match 57.6% after its tree [M5a a36e30c]) | met |
 | Channels between partitions | 12 um | 10.46, 12.00, 11.98, 10.46 um on the placed top (own floorplan check on trial views); 10.464 to 12.000 um on the final top [P12 93ab147] | met |
 | TX throughput | 128 bytes a cycle | 128.0 (bench workload run) [B3 418123c] | met |
 | South-to-north latency | fixed, at most 36 cycles | 34 in every run, spread 0 [B3 418123c] | met |
 | Cells, slice | 25,000 planned, 50,000 ceiling | 44,263 at synthesis, 51,750 final [S22 9ca9acb] | over plan, `signoff`'s size check passes [S22 9ca9acb] |
-| Cells, match | 20,000 planned, 40,000 ceiling | 65,056 at synthesis with the mended RTL, `RULES` = 4, and 59,274 counted by the size check against 60,000 [E6 03769dc, E7 E7HASH]; 64,934 with the compare's column groups [M2 a36e30c]; 60,145 before them [S2 535dd94]; 69,656 before the first RTL change [P2e 70e269f] | over plan, `signoff`'s size check passes [E5 8232089] |
+| Cells, match | 20,000 planned, 40,000 ceiling | 65,056 at synthesis with the mended RTL, `RULES` = 4, and 59,274 counted by the size check against 60,000 [E6 03769dc, E7 b8571a8]; 64,934 with the compare's column groups [M2 a36e30c]; 60,145 before them [S2 535dd94]; 69,656 before the first RTL change [P2e 70e269f] | over plan, `signoff`'s size check passes [E5 8232089] |
 | Cells, top's own | 8,000 planned, 16,000 ceiling | 10,498 at synthesis [P12 93ab147] | over plan |
 | Line and branch coverage | 90% | slice 100% and 95.3% [R2b 1b96143]; every level passes [B3 418123c, S5 93ab147, E3 93ab147, P12 93ab147] | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; match 30 of 30 and 17 of 20; slice 27 of 30 and 18 of 20 [B5 1130407] | met |
