@@ -37,7 +37,7 @@ Each bracket names the run and the commit that recorded its figures in the run t
 |---|---|---|---|
 | Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb]; match -695.5 ps on congested routes [E7 b8571a8], against -596.7 ps on the RTL before the mends [E5 8232089]; top, on the RTL before the mends, -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
 | Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb]; match -145.2 ps (SS), -178.8 ps (FF) [E7 b8571a8]; top, on the RTL before the mends, -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e], -114.7 ps (FF) with E5's [T1e5 8d9f901] | open |
-| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.4 ps (FF) [S22 9ca9acb] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` now timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +148.1 ps, hold -103.1 ps (SS) and -170.8 ps (FF) inside the match, since shift now times the functional paths too [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
+| Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.4 ps (FF) [S22 9ca9acb] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +148.1 ps, hold -103.1 ps (SS) and -170.8 ps (FF) inside the match, since shift times the functional paths too [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met |
 | Insertion delay, top port to any flop or SRAM | 595 ps | latest register 713.7 ps at SS, in the match, the slices' at most 568.5 ps, the top's own 630.8 ps, by the own clock table on sign-off parasitics [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
 | Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb], 69.1 ps at SS and 82.3 ps at FF with its SRAMs (flops alone 73.3 ps) by the own clock table [S22 9ca9acb]; match 242.1 ps on congested routes by the own clock table [E5 8232089], 221.8 ps by `signoff`'s clock figure and port skew 160.2 ps [E7 b8571a8] | open |
@@ -124,7 +124,7 @@ What is open (each item with its figure stands in `signoff/pending`):
 - The top misses setup by 131 ps on the FEC decoder's crossings of the match after its ECO's
   threshold swaps (T1, 171 ps in P12): each of its stages must cross the 240 um match in the cycle
   of its logic, since that logic stands in one match channel, and every cell of the worst path is
-  now SLVT. Hold misses by 93 ps at FF between slice 2 and the match with S14f's and S22's views (T1f, T1g; 56 ps with
+  SLVT. Hold misses by 93 ps at FF between slice 2 and the match with S14f's and S22's views (T1f, T1g; 56 ps with
   S5's, whose flops were clocked later) and by 115 ps between slice 1 and the match with E5's
   (T1e5), 496 pins miss the slew limit, and its static drop is 4.16% against 2.25% (T1f). Trials of
   the M8 straps on T1's database brought the drop to 2.46% and 2.89% at best, with full via stacks
@@ -140,7 +140,7 @@ What is open (each item with its figure stands in `signoff/pending`):
   alone on E6's routed database, not routed again, took the match to 6.71% and left its worst
   endpoint at -168 ps at FF. Whether the limits hold once hold is closed is not known.
 - Flat timing of the whole block (S22, E5, T1e5, not run again with E7, since no top exists for it) misses setup by 597 ps and hold by 171 ps at FF,
-  the worst endpoints all inside the match, in both modes now that shift times the functional paths
+  the worst endpoints all inside the match, in both modes, since shift times the functional paths
   too. Its clock table puts the latest register at 713.7 ps with 242.1 ps of skew, both in the
   match. The scan shift of the whole block passes: 44 chains, 48,773 flops (S22, E5, T1e5).
 - The frozen strip is about 930 um long and 9.6 times as long as high, against the planned 600 um
