@@ -198,8 +198,8 @@ commit 93ab147 on six cores beside other runs, in 9 minutes at commit 5467068 on
 7 cores beside another, in 13 minutes at commit 07a972a on 8 cores beside a third, and in 14
 minutes at commit 41dff52 on 7 cores beside a detailed route, in 15 minutes at commit 9105351 on
 8 cores, in 14 minutes at commit 9edb168 on 8 cores, in 15 minutes at commit 758749a on 8 cores
-beside an ECO route, and in 24 minutes at commit ca87d52 on 7 cores beside the match's tree and
-global routing.
+beside an ECO route, in 24 minutes at commit ca87d52 on 7 cores beside the match's tree and
+global routing, and in 29 minutes at commit 439a84c on 7 cores beside the slice's ECO.
 
 Other targets:
 
