@@ -992,7 +992,7 @@ this table.
      -
      -
      - the committed flow from a clean export on a new machine, 8 threads; 44,267 cells at synthesis; the route added in the repair step kept as a patch, not adopted; rebuild stopped
-   * - G1 to G4
+   * - G1 to G5
      - b8571a8
      - match
      - global routing again on E6's tree, probes
@@ -1002,7 +1002,7 @@ this table.
      - 10,769, 10,341
      -
      -
-     - critical-net share (no change), routing by resistance (overflow 10,341, TNS -47.6 ns) and repair on the global routes; repair_design took WNS to -367.8 ps, repair_timing was stopped after 25 minutes in its first pass
+     - critical-net share (no change), routing by resistance (overflow 10,341, TNS -47.6 ns) and repair on the global routes; repair_design took WNS to -367.8 ps, repair_timing was stopped after 25 minutes in its first pass; G5, after E7, repaired E6's routes without routing by resistance (-501.7 ps)
    * - E7
      - b8571a8
      - match
