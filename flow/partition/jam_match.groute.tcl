@@ -4,7 +4,6 @@ source flow/common/session.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/common/repair.tcl
-source flow/common/clock.tcl
 source $::env(SETTINGS)
 source $::env(BACKEND_SETTINGS)
 
@@ -16,70 +15,6 @@ set_propagated_clock [all_clocks]
 set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-
-# Delay the clock of the message registers by a chain of tree delay buffers on each of their leaves
-# Their inputs missed setup by far more than their outputs in run E7's sign-off (the lane captures
-# into message at -695.5 ps, message into the rule masks at -289.5 ps), and six steps of about 25 ps
-# share the miss between the two. Each scan input gets a chain of the same buffers, so that shift
-# and capture hold, 42.6 ps at SS and 18.3 ps at FF into these inputs in E7, keep their margin.
-set skewed_flops {^message\[\d+\]\$_DFF_P_$}
-set skew_steps 6
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set skew_leaves [dict create]
-set skew_buffers 0
-foreach inst [$block getInsts] {
-  if {![regexp $skewed_flops [string map {\\ {}} [$inst getName]]]} continue
-  dict lappend skew_leaves [[$inst findITerm CLK] getNet] [$inst findITerm CLK]
-
-  # Chain the scan input
-  set scan_input [$inst findITerm SI]
-  lassign [$scan_input getAvgXY] found x y
-  set feed [$scan_input getNet]
-  for {set stage 0} {$stage < $skew_steps} {incr stage} {
-    set name skew_scan_[incr skew_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    set feed [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm Y] connect $feed
-  }
-  $scan_input disconnect
-  $scan_input connect $feed
-}
-
-# Chain each leaf, at the centre of its delayed flops
-dict for {leaf pins} $skew_leaves {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [$pin getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $pins] / double($dbu)}]
-  set y [expr {$sum_y / [llength $pins] / double($dbu)}]
-  set feed $leaf
-  for {set stage 0} {$stage < $skew_steps} {incr stage} {
-    set buffer [make_clock_buffer clkskew_[incr skew_buffers] $delay_buffer $x $y]
-    [$buffer findITerm A] connect $feed
-    set feed [[$buffer findITerm Y] getNet]
-  }
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $feed
-  }
-}
-puts "groute: [dict size $skew_leaves] leaves of the message registers delayed, $skew_buffers buffers added"
-global_connect
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_clock_table $report_dir/groute_clock_skewed.txt
-foreach pin [get_pins {message[*]$_DFF_P_/CLK}] {
-  puts [format "groute: clock at %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
-}
 
 # Route globally on M2 to M5, keeping what overflows
 # The match's horizontal demand is above what M2 and M4 hold (91% and 83% of M2 and M4 used after
