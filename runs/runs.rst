@@ -1025,6 +1025,17 @@ this table.
      - 0
      -
      - S24's placement with the trim's unloaded buffers taken out and a route again in the repair step; detailed routing in 13 passes to no marker (3 h 23 min); the ECO's first round found setup -65.9 ps; no final database when recorded
+   * - E8
+     - (this commit)
+     - match
+     - global routing, probe
+     - -389.0 (global route)
+     - -193.0
+     - -97.1 (SS), -134.7 (FF), global route
+     - 10,376
+     -
+     -
+     - E7's tree with six delay buffers on the message registers' clock leaves and scan inputs (commit dcdc293); the capture edge moved 123 ps, the worst path's data path 189 ps, so WNS on the global routes went from -331.0 to -389.0 ps and TNS from -39.5 to -193.0 ns; stopped in the first detailed pass, taken out again (1305f8c)
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
