@@ -1026,7 +1026,7 @@ this table.
      -
      - S24's placement with the trim's unloaded buffers taken out and a route again in the repair step; detailed routing in 13 passes to no marker (3 h 23 min); the ECO's first round found setup -65.9 ps; no final database when recorded
    * - E8
-     - (this commit)
+     - 5f6df13
      - match
      - global routing, probe
      - -389.0 (global route)
