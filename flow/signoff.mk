@@ -20,6 +20,11 @@ endef
 # Sign-off configurations of ECOs, which are built by the top's ECO target
 ECO_CONFIGS := $(filter-out %.limits.toml signoff/jam_slice.toml signoff/jam_match.toml signoff/jam_top.toml,$(wildcard signoff/*.toml))
 
+# Settings of the top's run of record (P12, T1), so that the rebuild repeats it: 8 threads, and
+# detailed routing in seven passes although global routing leaves overflow, for a database that is
+# known to stay dirty (jam_top:routing in signoff/pending). Each can be given on the command line.
+TOP_RECORD_FLAGS ?= TOP_THREADS=8 TOP_CPUS=0-7 TOP_ALLOW_OVERFLOW=1 TOP_DROUTE_ITERATIONS=6
+
 # Every level from its sources to GDS, the sign-off command on each level, partitions first,
 # then on each ECO, then the own checks. Every step runs, and the summary fails if any of them failed.
 signoff:
@@ -27,7 +32,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_RESULTS)
 	$(call signoff_step,build_jam_slice,$(MAKE) final views LEVEL=jam_slice)
 	$(call signoff_step,build_jam_match,$(MAKE) final views LEVEL=jam_match)
-	$(call signoff_step,build_jam_top,$(MAKE) -f flow/top.mk top-final top-eco)
+	$(call signoff_step,build_jam_top,$(MAKE) -f flow/top.mk top-final top-eco $(TOP_RECORD_FLAGS))
 	$(call signoff_step,signoff_jam_slice,$(SIGNOFF_TASKSET)signoff run signoff/jam_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_slice.full)
 	$(call signoff_step,signoff_jam_match,$(SIGNOFF_TASKSET)signoff run signoff/jam_match.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_match.full)
 	$(call signoff_step,signoff_jam_top,$(SIGNOFF_TASKSET)signoff run signoff/jam_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/jam_top.full)

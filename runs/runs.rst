@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine with the flow in this repository, on 2 to 8 pinned
+Every run below was made on a machine of this kind (15 cores, 47 GB) with the flow in this repository, on 2 to 8 pinned
 threads, which each record names. Placement figures are at the slow corner (SS) with 5% derate and 30 ps
 uncertainty and ideal clocks, so hold is not meaningful there. Later stages have propagated clocks,
 and routed figures are from extracted parasitics. The DRC column counts the router's markers.
@@ -1017,14 +1017,14 @@ this table.
    * - S25
      - b8571a8
      - slice
-     - ECO rounds, running
+     - ECO's first round, lost with its machine
      - -42.4 (global route)
      - -0.79
      - -6.7 (SS), -12.0 (FF), global route
      - 0
      - 0
      -
-     - S24's placement with the trim's unloaded buffers taken out and a route again in the repair step; detailed routing in 13 passes to no marker (3 h 23 min); the ECO's first round found setup -65.9 ps; no final database when recorded
+     - S24's placement with the trim's unloaded buffers taken out and a route again in the repair step; detailed routing in 13 passes to no marker (3 h 23 min); the ECO's first round found setup -65.9 ps and its route stopped twice on DRT-1231; the machine was shut down in its third try, and the build folder with it
    * - E8
      - 5f6df13
      - match
@@ -1036,6 +1036,17 @@ this table.
      -
      -
      - E7's tree with six delay buffers on the message registers' clock leaves and scan inputs (commit dcdc293); the capture edge moved 123 ps, the worst path's data path 189 ps, so WNS on the global routes went from -331.0 to -389.0 ps and TNS from -39.5 to -193.0 ns; stopped in the first detailed pass, taken out again (1305f8c)
+   * - T2
+     - (this commit)
+     - top
+     - synthesis to the clock tree on the current RTL, trial
+     - +0.6 (placement, ideal clocks)
+     - 0
+     - -12.5 (SS), -47.8 (FF), placement
+     -
+     -
+     - 1,659.5 (synthesis)
+     - slice abstracts from S25's placed database, E7's match views; insertion 669.5 ps, skew 235.3 ps after the tree, all of it E7's own tree; in global routing when its machine was shut down, build folder lost
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
