@@ -900,11 +900,13 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   }
 
   # Route again, with the nets of pins that the router found without access stripped too
+  # In S25 each try that stopped found one such pin, and its
+  # first round needed three tries, so a round may now take six before the stage stops.
   set strip {}
   for {set try 1} {1} {incr try} {
     if {![catch {run_step route ECO_STRIP_PINS $strip} message]} break
     set found [pins_without_access $report_dir/eco_route$eco_log_tag.log]
-    if {$try >= 3 || ![llength $found]} {
+    if {$try >= 6 || ![llength $found]} {
       error $message
     }
     lappend strip {*}$found
