@@ -1037,7 +1037,7 @@ this table.
      -
      - E7's tree with six delay buffers on the message registers' clock leaves and scan inputs (commit dcdc293); the capture edge moved 123 ps, the worst path's data path 189 ps, so WNS on the global routes went from -331.0 to -389.0 ps and TNS from -39.5 to -193.0 ns; stopped in the first detailed pass, taken out again (1305f8c)
    * - T2
-     - (this commit)
+     - fbe6440
      - top
      - synthesis to the clock tree on the current RTL, trial
      - +0.6 (placement, ideal clocks)
@@ -1047,6 +1047,17 @@ this table.
      -
      - 1,659.5 (synthesis)
      - slice abstracts from S25's placed database, E7's match views; insertion 669.5 ps, skew 235.3 ps after the tree, all of it E7's own tree; in global routing when its machine was shut down, build folder lost
+   * - E9
+     - (this commit)
+     - match
+     - GDS, views and sign-off, rebuilt from a clean export
+     - -695.5 (signoff)
+     - -203.7
+     - -145.2 (SS), -178.8 (FF)
+     - 10,341 before the repair
+     - 57,122
+     - 12,262.7
+     - the committed flow from synthesis on a new machine, 8 threads on cores 0 to 6, 3 h 48 min to views; every stage and every sign-off figure equal to E7's (141,443 router-rule violations, 1,078 lvs shorts, DRC sample 13,112); SIGNOFF OPEN with 21 passed; the match's run in place of E7
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
