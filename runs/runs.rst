@@ -1048,7 +1048,7 @@ this table.
      - 1,659.5 (synthesis)
      - slice abstracts from S25's placed database, E7's match views; insertion 669.5 ps, skew 235.3 ps after the tree, all of it E7's own tree; in global routing when its machine was shut down, build folder lost
    * - E9
-     - (this commit)
+     - 8b86f0d
      - match
      - GDS, views and sign-off, rebuilt from a clean export
      - -695.5 (signoff)
