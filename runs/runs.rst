@@ -1058,6 +1058,39 @@ this table.
      - 57,122
      - 12,262.7
      - the committed flow from synthesis on a new machine, 8 threads on cores 0 to 6, 3 h 48 min to views; every stage and every sign-off figure equal to E7's (141,443 router-rule violations, 1,078 lvs shorts, DRC sample 13,112); SIGNOFF OPEN with 21 passed; the match's run in place of E7
+   * - S26
+     - (this commit)
+     - slice
+     - ECO's third round, lost with its machine
+     - -40.9 (ECO, third round's input)
+     -
+     - -4.4 (SS), ECO
+     - 0
+     - 0
+     -
+     - S25 built again from a clean export of 64f92bf with the ECO's six route tries; every stage through detailed routing equal to S25's; the ECO's first round routed to no marker in its third try, the second (swaps) left setup -56.1 ps and hold -4.2 ps; the machine was shut down in the third round, and the build folder with it
+   * - E10
+     - (this commit)
+     - match
+     - GDS, views and sign-off, rebuilt from a clean export
+     - -695.5 (signoff)
+     - -203.7
+     - -145.2 (SS), -178.8 (FF)
+     - 10,341 before the repair
+     - 57,122
+     - 12,262.7
+     - the committed flow from synthesis on another new machine (export of df01e38), 8 threads on cores 0 to 6, about 2 h 40 min to views; every stage and sign-off figure equal to E9's (141,443 router-rule violations, 1,078 lvs shorts, DRC sample 13,112); SIGNOFF OPEN with 21 passed; the worst path has -221.6 ps on its global routes, and three of its nets lose about 300 ps more to longer routed wires and slews; the match's run in place of E9
+   * - T3
+     - (this commit)
+     - top
+     - detailed routing, on the current RTL
+     - -24.0 (global route)
+     - -0.19
+     - +9.7 (SS), -7.3 (FF), global route
+     - 584
+     - 10,069 after six passes
+     - 1,659.5 (synthesis)
+     - abstracts written from S27's and E10's global-routed databases (estimates); setup +2.4 ps at placement, -1.6 ps after the tree with the partitions' registers at 551.3 to 564.0 ps; hold repair after the tree stopped at 1,756 buffers (RSZ-0060); the match's abstract stops its obstructions 0.5 um short of the final LEF's north edge
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

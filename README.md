@@ -17,11 +17,15 @@ abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... O
 
 How each level reached its present state is told pass by pass in `runs/` (Passes), with a record
 of each run that decided something. The slice's run S22 gives SIGNOFF PASS with the committed
-configuration, on a database made on an earlier machine; its rebuild on this machine (S25) routes
-to no marker and had not finished its ECO rounds when recorded. The match cannot be routed in its
-frozen outline (E7, SIGNOFF OPEN). The top's figures are of the RTL before the match's mends and
-the move of the `lock` pin (T1, T1e5), since no top has been built from the current RTL. The block
-is not signed off.
+configuration, on a database made on an earlier machine. Its rebuilds by the committed flow (S25,
+S26, S27) repeat each other through detailed routing, to no marker, but none has yet reached its
+views and sign-off, since each machine was replaced during the ECO. The match of the current RTL
+(E7, built again as E9 and E10 with equal figures) signs off OPEN and cannot be routed in its
+frozen outline. The last finished top is T1e5 (recorded at 8d9f901), made from the RTL before the
+match's mends and the move of the `lock` pin (commits 374d788, ba859e8 and 3cd6047), with E5's
+match and S22's slice, so it does not hold those mends. The top of the current RTL (T3) has been
+routed on estimated abstracts of the partitions and has not been signed off. The block is not
+signed off.
 
 ## Targets and measured results
 
@@ -106,16 +110,20 @@ What is open (each item with its figure stands in `signoff/pending`):
   10,341 overflow on the current RTL, most of it over and below the SRAM pairs, which the action
   outputs and the northern header DWs behind them must cross, and in the middle columns. Two
   detailed passes leave 307,655 violations, from which the router does not converge. Its run E7
-  signs off OPEN with setup -695.5 ps, hold -178.8 ps at FF, 141,443 router-rule violations, a DRC
+  (built again as E9 and E10 with equal figures) signs off OPEN with setup -695.5 ps, hold -178.8 ps at FF, 141,443 router-rule violations, a DRC
   sample of 13,112 and 1,078 lvs shorts, no open net (Back end of the match). These are worse than
   the figures of the RTL before the mends (E5: -596.7 ps, -171.4 ps, 136,571, 10,945), a miss of
-  its own (`match-after-mends`).
-- No top has been built from the current RTL (`top-current-rtl`), so the top's figures, its
-  sign-off and the hand-off views are of T1 and T1e5, on the RTL before the match's mends and the
-  move of the `lock` pin, and the hand-off's clock table by partition instance and sink group
-  (`make -f flow/top.mk top-handoff`) has not run. The slice's rebuild from the committed flow on
-  this machine (S25) passes global routing and routes to no marker, but had not finished its ECO
-  rounds when recorded (`slice-rebuild`), so the slice's PASS stands on S22, made on an earlier
+  its own (`match-after-mends`). The worst path has -221.6 ps on E10's global routes and loses
+  the rest on three of its nets, which detailed routing lengthened and whose slew no stage after
+  routing repairs (Back end of the match, Where the worst path loses its time).
+- No top of the current RTL has been signed off (`top-current-rtl`). The top that would be handed
+  over today is T1e5 (recorded at 8d9f901), of the RTL before the match's mends and the move of the
+  `lock` pin, so it does not hold them, and the hand-off's clock table by partition instance and
+  sink group (`make -f flow/top.mk top-handoff`) has not run on any top. T3, made from the current
+  RTL on abstracts of the partitions' global-routed databases, reached detailed routing (Top-level
+  clock trunk and routing, The top on the current RTL). The slice's rebuilds by the committed flow
+  (S25 to S27) route to no marker, but none reached its views before its machine was replaced or
+  the session ended (`slice-rebuild`), so the slice's PASS stands on S22, made on an earlier
   machine.
 - Inside each slice the own clock table finds the flops and SRAMs 82.3 ps apart at FF against
   80 ps (flops alone 73.3 ps, the SRAMs about 9 ps earlier, S22), a target that `signoff` does not
