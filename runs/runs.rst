@@ -1059,7 +1059,7 @@ this table.
      - 12,262.7
      - the committed flow from synthesis on a new machine, 8 threads on cores 0 to 6, 3 h 48 min to views; every stage and every sign-off figure equal to E7's (141,443 router-rule violations, 1,078 lvs shorts, DRC sample 13,112); SIGNOFF OPEN with 21 passed; the match's run in place of E7
    * - S26
-     - (this commit)
+     - 8e3db44
      - slice
      - ECO's third round, lost with its machine
      - -40.9 (ECO, third round's input)
@@ -1070,7 +1070,7 @@ this table.
      -
      - S25 built again from a clean export of 64f92bf with the ECO's six route tries; every stage through detailed routing equal to S25's; the ECO's first round routed to no marker in its third try, the second (swaps) left setup -56.1 ps and hold -4.2 ps; the machine was shut down in the third round, and the build folder with it
    * - E10
-     - (this commit)
+     - 8e3db44
      - match
      - GDS, views and sign-off, rebuilt from a clean export
      - -695.5 (signoff)
@@ -1081,7 +1081,7 @@ this table.
      - 12,262.7
      - the committed flow from synthesis on another new machine (export of df01e38), 8 threads on cores 0 to 6, about 2 h 40 min to views; every stage and sign-off figure equal to E9's (141,443 router-rule violations, 1,078 lvs shorts, DRC sample 13,112); SIGNOFF OPEN with 21 passed; the worst path has -221.6 ps on its global routes, and three of its nets lose about 300 ps more to longer routed wires and slews; the match's run in place of E9
    * - T3
-     - (this commit)
+     - 8e3db44
      - top
      - detailed routing, on the current RTL
      - -24.0 (global route)
