@@ -1081,16 +1081,16 @@ this table.
      - 12,262.7
      - the committed flow from synthesis on another new machine (export of df01e38), 8 threads on cores 0 to 6, about 2 h 40 min to views; every stage and sign-off figure equal to E9's (141,443 router-rule violations, 1,078 lvs shorts, DRC sample 13,112); SIGNOFF OPEN with 21 passed; the worst path has -221.6 ps on its global routes, and three of its nets lose about 300 ps more to longer routed wires and slews; the match's run in place of E9
    * - T3
-     - 8e3db44
+     - (this commit)
      - top
-     - detailed routing, on the current RTL
-     - -24.0 (global route)
-     - -0.19
-     - +9.7 (SS), -7.3 (FF), global route
+     - finish and ECO (threshold swaps), on the current RTL
+     - -113.6 (ECO, on abstracts)
+     - -0.84
+     - -13.8 (SS), +2.5 (FF), ECO
      - 584
-     - 10,069 after six passes
+     - 9,983
      - 1,659.5 (synthesis)
-     - abstracts written from S27's and E10's global-routed databases (estimates); setup +2.4 ps at placement, -1.6 ps after the tree with the partitions' registers at 551.3 to 564.0 ps; hold repair after the tree stopped at 1,756 buffers (RSZ-0060); the match's abstract stops its obstructions 0.5 um short of the final LEF's north edge
+     - abstracts written from S27's and E10's global-routed databases (estimates); setup +2.4 ps at placement, -24.0 ps on global routes, -143.0 ps at the finish; hold repair after the tree stopped at 1,756 buffers (RSZ-0060); seven detailed passes in 173 minutes; five top nets run on M2 in the match's north margin, which the abstract left open and E10's final wires use, so T3 cannot be signed off with the final views
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,

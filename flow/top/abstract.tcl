@@ -85,5 +85,37 @@ if {!$tree_built} {
 puts "abstract: wrote $view"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$partition.lef
-  puts "abstract: wrote $views/$partition.lef"
+
+  # Stretch every obstruction to the whole die
+  # Before detailed routing the partition's shapes stop at its core, while its routed wires reach
+  # into the margin up to the die's edge. T3's router ran five top nets along the match's north
+  # margin on M2, where E10's final wires lie.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set die_rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set channel [open $views/$partition.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set in_obstruction 0
+  set stretched 0
+  set rewritten {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*)RECT } $line -> indent]} {
+      set line "$indent$die_rect"
+      incr stretched
+    }
+    lappend rewritten $line
+  }
+  if {$stretched == 0} {
+    error "abstract: no obstruction found in $views/$partition.lef"
+  }
+  set channel [open $views/$partition.lef w]
+  puts -nonewline $channel [join $rewritten "\n"]
+  close $channel
+  puts "abstract: wrote $views/$partition.lef, $stretched obstructions stretched to the die"
 }

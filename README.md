@@ -24,7 +24,8 @@ views and sign-off, since each machine was replaced during the ECO. The match of
 frozen outline. The last finished top is T1e5 (recorded at 8d9f901), made from the RTL before the
 match's mends and the move of the `lock` pin (commits 374d788, ba859e8 and 3cd6047), with E5's
 match and S22's slice, so it does not hold those mends. The top of the current RTL (T3) has been
-routed on estimated abstracts of the partitions and has not been signed off. The block is not
+routed on estimated abstracts of the partitions, which left a margin of the match open, and has not
+been signed off. The block is not
 signed off.
 
 ## Targets and measured results
@@ -120,8 +121,10 @@ What is open (each item with its figure stands in `signoff/pending`):
   over today is T1e5 (recorded at 8d9f901), of the RTL before the match's mends and the move of the
   `lock` pin, so it does not hold them, and the hand-off's clock table by partition instance and
   sink group (`make -f flow/top.mk top-handoff`) has not run on any top. T3, made from the current
-  RTL on abstracts of the partitions' global-routed databases, reached detailed routing (Top-level
-  clock trunk and routing, The top on the current RTL). The slice's rebuilds by the committed flow
+  RTL on abstracts of the partitions' global-routed databases, was routed and finished, but five
+  of its nets cross the match in a margin that those abstracts left open and the final match
+  uses, so it cannot be signed off with the final views (Top-level clock trunk and routing, The
+  top on the current RTL). The slice's rebuilds by the committed flow
   (S25 to S27) route to no marker, but none reached its views before its machine was replaced or
   the session ended (`slice-rebuild`), so the slice's PASS stands on S22, made on an earlier
   machine.
