@@ -1081,7 +1081,7 @@ this table.
      - 12,262.7
      - the committed flow from synthesis on another new machine (export of df01e38), 8 threads on cores 0 to 6, about 2 h 40 min to views; every stage and sign-off figure equal to E9's (141,443 router-rule violations, 1,078 lvs shorts, DRC sample 13,112); SIGNOFF OPEN with 21 passed; the worst path has -221.6 ps on its global routes, and three of its nets lose about 300 ps more to longer routed wires and slews; the match's run in place of E9
    * - T3
-     - (this commit)
+     - 4e22877
      - top
      - finish and ECO (threshold swaps), on the current RTL
      - -113.6 (ECO, on abstracts)
