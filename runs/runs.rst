@@ -1091,6 +1091,28 @@ this table.
      - 9,983
      - 1,659.5 (synthesis)
      - abstracts written from S27's and E10's global-routed databases (estimates); setup +2.4 ps at placement, -24.0 ps on global routes, -143.0 ps at the finish; hold repair after the tree stopped at 1,756 buffers (RSZ-0060); seven detailed passes in 173 minutes; five top nets run on M2 in the match's north margin, which the abstract left open and E10's final wires use, so T3 cannot be signed off with the final views
+   * - S27
+     - (this commit)
+     - slice
+     - ECO's third round
+     - -40.9 (ECO, third round's input)
+     -
+     - -4.4 (SS), ECO
+     - 0
+     - 0
+     -
+     - export of df01e38 on another new machine, 8 threads on cores 7 to 14; every stage through the ECO's second round equal to S25's and S26's, detailed routing to no marker in 1 h 21 min; the third round's route was killed for memory beside the match's sign-off and the top's route, and resumed with ECO_FIRST_ROUND=3; its second route try was still at 1 violation after 60 passes when recorded
+   * - T4
+     - (this commit)
+     - top
+     - detailed routing, on the current RTL
+     - -36.4 (global route)
+     - -0.24
+     - +3.6 (SS), -67.9 (FF), global route
+     - 287
+     -
+     - 1,659.5 (synthesis)
+     - T3's flow with the slice's abstract stretched to its die and E10's hand-off views for the match; hold repair after the tree stopped at 1,756 buffers (RSZ-0060), hold -71.7 ps at FF after the tree
 
 Records of the runs that decided something are in this folder: :doc:`trial_synthesis`,
 :doc:`placement`, :doc:`top_placed_setup`, :doc:`back_end_slice`, :doc:`back_end_match`,
