@@ -1092,7 +1092,7 @@ this table.
      - 1,659.5 (synthesis)
      - abstracts written from S27's and E10's global-routed databases (estimates); setup +2.4 ps at placement, -24.0 ps on global routes, -143.0 ps at the finish; hold repair after the tree stopped at 1,756 buffers (RSZ-0060); seven detailed passes in 173 minutes; five top nets run on M2 in the match's north margin, which the abstract left open and E10's final wires use, so T3 cannot be signed off with the final views
    * - S27
-     - (this commit)
+     - aa71e4d
      - slice
      - ECO's third round
      - -40.9 (ECO, third round's input)
@@ -1103,7 +1103,7 @@ this table.
      -
      - export of df01e38 on another new machine, 8 threads on cores 7 to 14; every stage through the ECO's second round equal to S25's and S26's, detailed routing to no marker in 1 h 21 min; the third round's route was killed for memory beside the match's sign-off and the top's route, and resumed with ECO_FIRST_ROUND=3; its second route try was still at 1 violation after 60 passes when recorded
    * - T4
-     - (this commit)
+     - aa71e4d
      - top
      - detailed routing, on the current RTL
      - -36.4 (global route)
