@@ -41,16 +41,19 @@ export BUILD_DIR := $(BUILD)
 
 # Router and ECO settings of each level's run of record, so that make signoff rebuilds it; each can
 # be given on the command line or in the environment instead. The slice's detailed route hands its
-# last markers to the ECO, whose rounds route them again. The match's route stops after two passes,
-# from which its router does not converge, and its ECO neither repairs nor routes, since every
-# added cell would need the congested guides again; its markers are kept for sign-off to count.
+# last markers to the ECO, whose rounds route them again, each route stopping after 21 passes so
+# that a marker that the router cannot take goes on to the next round that routes. The match's
+# route stops after two passes, from which its router does not converge; its ECO repairs the nets
+# over the slew and capacitance limits on the routed wires and routes the changed nets in two more
+# passes over the whole database, and its markers are kept for sign-off to count.
 ROUTE_KEEP_MARKERS_jam_slice := 1
 ROUTE_KEEP_MARKERS_jam_match := 1
 DROUTE_END_ITER_jam_match := 1
-ECO_SKIP_REPAIR_jam_match := 1
-ECO_SKIP_DROUTE_jam_match := 1
+ECO_DROUTE_END_ITER_jam_slice := 20
+ECO_DROUTE_END_ITER_jam_match := 1
 ECO_KEEP_MARKERS_jam_match := 1
-LEVEL_FLAGS := ROUTE_KEEP_MARKERS DROUTE_END_ITER ECO_SKIP_REPAIR ECO_SKIP_DROUTE ECO_KEEP_MARKERS
+LEVEL_FLAGS := ROUTE_KEEP_MARKERS DROUTE_END_ITER ECO_SKIP_REPAIR ECO_SKIP_DROUTE ECO_DROUTE_END_ITER \
+  ECO_KEEP_MARKERS
 define level_default
 ifeq ($$(origin $(1)),undefined)
 ifneq ($$($(1)_$$(LEVEL)),)

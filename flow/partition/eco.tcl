@@ -475,6 +475,13 @@ if {$step eq "repair"} {
   }
   puts "eco: [llength $marked] signal nets under the markers of detailed routing"
 
+  # Leave the nets under the markers to the router's own repair where the level's settings ask for
+  # it (eco_keep_marker_nets), so that they keep their wires and guides
+  if {[info exists eco_keep_marker_nets] && $eco_keep_marker_nets} {
+    puts "eco: the [llength $marked] nets under the markers keep their wires"
+    set marked {}
+  }
+
   # ECO_SWAP_ONLY = 1 repairs setup by swapping cells for masters of the same footprint alone, so
   # that every wire stays and no net is routed again. The detailed router routes every net of the
   # slice again in its first pass even when all but a few keep their wires (run S5), which takes
@@ -601,8 +608,10 @@ if {$step eq "repair"} {
         -cap_margin $eco_design_slew_margin
       unset_dont_touch [get_nets *]
     }
-    if {[sta::worst_slack_cmd min] < 0} {
-      repair_mode_hold 0.0 $hold_buffer_percent
+    # A level may repair hold only below a margin under zero (eco_design_hold_margin)
+    set design_hold_margin [expr {[info exists eco_design_hold_margin] ? $eco_design_hold_margin : 0.0}]
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $design_hold_margin} {
+      repair_mode_hold $design_hold_margin $hold_buffer_percent
     }
     report_corner_slack eco_repaired
   } elseif {$repair} {

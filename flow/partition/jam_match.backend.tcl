@@ -40,3 +40,19 @@ set hold_buffer_percent 25
 # in its 16th extra pass after 30 minutes on 2 threads, so the match holds back 5%.
 set layer_adjustment 0.05
 
+
+# ECO on the routed database: one round that repairs only the nets over the slew or capacitance
+# limit, with a repeater every eco_design_wire_length um, and the hold of the endpoints below
+# eco_design_hold_margin, then routes the changed nets in detailed passes over the whole database
+# On E10's routed wires the worst setup path lost 474 ps against its global routes, most of it on
+# three nets whose far pins' slew detailed routing took from 314 to 665 ps and from 239 to 463 ps.
+# The match's markers keep their nets' wires (eco_keep_marker_nets), since stripped, the nets under
+# them (14,951 in run E3) would all need the congested guides again. Hold is repaired only below
+# the margin, since a full repair on E6's routed database took the hold buffers from 4.2% to 6.7%
+# of the cell area (a probe), and every new cell needs routing again.
+set eco_rounds 1
+set eco_design_rounds {1}
+set eco_design_slew_margin 30
+set eco_design_wire_length 40.0
+set eco_design_hold_margin -130.0
+set eco_keep_marker_nets 1

@@ -86,10 +86,10 @@ puts "abstract: wrote $view"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$partition.lef
 
-  # Stretch every obstruction to the whole die
-  # Before detailed routing the partition's shapes stop at its core, while its routed wires reach
-  # into the margin up to the die's edge. T3's router ran five top nets along the match's north
-  # margin on M2, where E10's final wires lie.
+  # Stretch every obstruction to the whole die, so that the top routes over a partition nowhere
+  # but to its pins
+  # A database before detailed routing has shapes only inside the core, while the partition's
+  # routed wires reach into its margin up to the die's edge.
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set die_rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
