@@ -75,19 +75,19 @@ top-handoff: $(TOP_HANDOFF)/jam_top.slow.lib $(TOP_HANDOFF)/jam_top.clock.SS.csv
 # Partition abstracts, the LEF and the slow view in one session, the fast and the typical view each in
 # another
 .SECONDEXPANSION:
-$(TOP_VIEWS)/%.lef $(TOP_VIEWS)/%.slow.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/abstract.tcl
+$(TOP_VIEWS)/%.lef $(TOP_VIEWS)/%.slow.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/abstract.tcl $(LIB_CACHE)/.unpacked
 	@mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
 	@echo "abstract: $* at the slow corner"
 	PARTITION=$* PARTITION_ODB=$< PARTITION_SDC=constraints/$*.func.sdc CORNER=slow \
 	  $(TOP_OPENROAD) flow/top/abstract.tcl > $(TOP_LOGS)/abstract_$*_slow.log 2>&1
 
-$(TOP_VIEWS)/%.fast.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/abstract.tcl
+$(TOP_VIEWS)/%.fast.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/abstract.tcl $(LIB_CACHE)/.unpacked
 	@mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
 	@echo "abstract: $* at the fast corner"
 	PARTITION=$* PARTITION_ODB=$< PARTITION_SDC=constraints/$*.func.sdc CORNER=fast \
 	  $(TOP_OPENROAD) flow/top/abstract.tcl > $(TOP_LOGS)/abstract_$*_fast.log 2>&1
 
-$(TOP_VIEWS)/%.typical.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/abstract.tcl
+$(TOP_VIEWS)/%.typical.lib: $$(PARTITION_ODB_$$*) constraints/%.func.sdc flow/top/abstract.tcl $(LIB_CACHE)/.unpacked
 	@mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
 	@echo "abstract: $* at the typical corner"
 	PARTITION=$* PARTITION_ODB=$< PARTITION_SDC=constraints/$*.func.sdc CORNER=typical \
