@@ -10,7 +10,13 @@ ci:
 	$(MAKE) -j 4 --output-sync=line ci-steps
 	@echo "ci: every step passed"
 
-ci-steps: ci-model ci-four-state ci-signoff ci-slice ci-floorplan ci-early
+ci-steps: ci-model ci-four-state ci-signoff ci-slice ci-floorplan ci-early ci-clock-table
+
+# the hand-off clock table's row check, on a complete table and on one without the match's SRAMs
+ci-clock-table:
+	@echo "ci: clock table row check"
+	scripts/check_clock_table.sh tests/cases/clock_table_complete.csv
+	! scripts/check_clock_table.sh tests/cases/clock_table_no_match_srams.csv
 
 # reference model self-test
 ci-model:

@@ -216,7 +216,7 @@ $(TOP_HANDOFF)/jam_top.slow.lib: $(TOP_HANDOFF_SOURCE)/final.odb $(TOP_HANDOFF_S
 # hand-off, but a corner that it did not finish does.
 TOP_CLOCK_TABLE := $(TOP_HANDOFF)/clock_table
 
-$(TOP_HANDOFF)/jam_top.clock.SS.csv: scripts/clock_table.sh scripts/clock_table.tcl scripts/own_levels.tcl $(TOP_SDC_FUNC) \
+$(TOP_HANDOFF)/jam_top.clock.SS.csv: scripts/clock_table.sh scripts/clock_table.tcl scripts/check_clock_table.sh scripts/own_levels.tcl $(TOP_SDC_FUNC) \
     $(foreach level,jam_slice jam_match jam_top,build/signoff/$(level).full/report.json)
 	@mkdir -p $(TOP_HANDOFF) $(TOP_LOGS)
 	@echo "handoff: clock table, log in $(TOP_LOGS)/handoff_clock.log"
@@ -227,6 +227,8 @@ $(TOP_HANDOFF)/jam_top.clock.SS.csv: scripts/clock_table.sh scripts/clock_table.
 	    || { echo "handoff: the clock table did not finish at $$corner"; exit 1; }; \
 	  cp $(TOP_CLOCK_TABLE)/clock_table.$$corner.csv $(TOP_HANDOFF)/jam_top.clock.$$corner.csv; \
 	  cp $(TOP_CLOCK_TABLE)/clock_table.$$corner.rst $(TOP_HANDOFF)/jam_top.clock.$$corner.rst; \
+	  scripts/check_clock_table.sh $(TOP_HANDOFF)/jam_top.clock.$$corner.csv \
+	    || { rm -f $(TOP_HANDOFF)/jam_top.clock.$$corner.csv; exit 1; }; \
 	done
 
 FORCE:
