@@ -43,14 +43,17 @@ export BUILD_DIR := $(BUILD)
 # be given on the command line or in the environment instead. The slice's detailed route hands its
 # last markers to the ECO, whose rounds route them again, each route stopping after 21 passes so
 # that a marker that the router cannot take goes on to the next round that routes. The match's
-# route stops after two passes, from which its router does not converge; its ECO repairs the nets
-# over the slew and capacitance limits on the routed wires and routes the changed nets in two more
-# passes over the whole database, and its markers are kept for sign-off to count.
+# route stops after two passes, from which its router does not converge, and its ECO neither
+# repairs nor routes; its markers are kept for sign-off to count. The match's ECO rounds in its
+# back-end settings run only with ECO_SKIP_REPAIR=0 ECO_SKIP_DROUTE=0 ECO_DROUTE_END_ITER=1 given
+# (run E11): their repair and route took hold and slew closer to the targets but left setup,
+# router-rule violations and the DRC sample worse than the run without them.
 ROUTE_KEEP_MARKERS_jam_slice := 1
 ROUTE_KEEP_MARKERS_jam_match := 1
 DROUTE_END_ITER_jam_match := 1
 ECO_DROUTE_END_ITER_jam_slice := 20
-ECO_DROUTE_END_ITER_jam_match := 1
+ECO_SKIP_REPAIR_jam_match := 1
+ECO_SKIP_DROUTE_jam_match := 1
 ECO_KEEP_MARKERS_jam_match := 1
 LEVEL_FLAGS := ROUTE_KEEP_MARKERS DROUTE_END_ITER ECO_SKIP_REPAIR ECO_SKIP_DROUTE ECO_DROUTE_END_ITER \
   ECO_KEEP_MARKERS

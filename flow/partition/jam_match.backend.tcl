@@ -41,7 +41,9 @@ set hold_buffer_percent 25
 set layer_adjustment 0.05
 
 
-# ECO on the routed database: one round that repairs only the nets over the slew or capacitance
+# ECO on the routed database, which runs only when make is given ECO_SKIP_REPAIR=0 ECO_SKIP_DROUTE=0
+# ECO_DROUTE_END_ITER=1 (run E11), since the match's default ECO neither repairs nor routes
+# A first round repairs only the nets over the slew or capacitance
 # limit, with a repeater every eco_design_wire_length um, and the hold of the endpoints below
 # eco_design_hold_margin, then routes the changed nets in detailed passes over the whole database
 # On E10's routed wires the worst setup path lost 474 ps against its global routes, most of it on
@@ -50,8 +52,12 @@ set layer_adjustment 0.05
 # them (14,951 in run E3) would all need the congested guides again. Hold is repaired only below
 # the margin, since a full repair on E6's routed database took the hold buffers from 4.2% to 6.7%
 # of the cell area (a probe), and every new cell needs routing again.
-set eco_rounds 1
+# A second round swaps the LVT cells on the paths that still miss setup for their SLVT twins, with
+# no wire changed: the design round's repeaters are LVT, and in run E11 four of them in a row
+# took 337 ps on the worst path.
+set eco_rounds 2
 set eco_design_rounds {1}
+set eco_swap_rounds {2}
 set eco_design_slew_margin 30
 set eco_design_wire_length 40.0
 set eco_design_hold_margin -130.0
