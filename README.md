@@ -17,16 +17,19 @@ abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... O
 
 How each level reached its present state is told pass by pass in `runs/` (Passes), with a record
 of each run that decided something. The slice's run S22 gives SIGNOFF PASS with the committed
-configuration, on a database made on an earlier machine. Its rebuilds by the committed flow (S25,
-S26, S27) repeat each other through detailed routing, to no marker, but none has yet reached its
-views and sign-off, since each machine was replaced during the ECO. The match of the current RTL
-(E7, built again as E9 and E10 with equal figures) signs off OPEN and cannot be routed in its
-frozen outline. The last finished top is T1e5 (recorded at 8d9f901), made from the RTL before the
+configuration, on a database made on an earlier machine. Its rebuilds by the committed flow repeat
+each other through detailed routing, to no marker: S25 and S26 were lost with their machines in the
+ECO, S27's ECO lost its third round to the kernel's out-of-memory kill and was still routing that
+round when its session ended, and S28, whose ECO routes now stop after 21 passes, was in the ECO's
+fifth round when this was written, with setup -40.6 ps on its extraction. The match of the current
+RTL (E7, built again as E9 and E10 with equal figures, and as E12, whose ECO repeated E10's figures)
+signs off OPEN and cannot be routed in its frozen outline; a repair of its slew and hold after routing (E11) improved hold and slew but
+left setup, router-rule violations and the DRC sample worse, so it is not the match of record. The
+last finished top with a sign-off run is T1e5 (recorded at 8d9f901), made from the RTL before the
 match's mends and the move of the `lock` pin (commits 374d788, ba859e8 and 3cd6047), with E5's
-match and S22's slice, so it does not hold those mends. The top of the current RTL (T3) has been
-routed on estimated abstracts of the partitions, which left a margin of the match open, and has not
-been signed off. The block is not
-signed off.
+match and S22's slice, so it does not hold those mends. The top of the current RTL (T5) has been
+routed and finished on abstracts of the partitions stretched to their dies, and its ECO and sign-off
+on the partitions' final views had not run when this was written. The block is not signed off.
 
 ## Targets and measured results
 
