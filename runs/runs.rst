@@ -1114,7 +1114,7 @@ this table.
      - 1,659.5 (synthesis)
      - T3's flow with the slice's abstract stretched to its die and E10's hand-off views for the match; hold repair after the tree stopped at 1,756 buffers (RSZ-0060), hold -71.7 ps at FF after the tree
    * - E11
-     - COMMIT
+     - 5bfec67
      - match
      - ECO with repair and route, GDS, views and sign-off (a trial, not the run of record)
      - -744.0 (signoff)
@@ -1125,7 +1125,7 @@ this table.
      - 12,459.4
      - export of ea45dc2, 8 threads on cores 0 to 6; every stage through detailed routing equal to E10's; the ECO repaired the 535 nets over the slew or capacitance limit and the hold below -130 ps, buffered scan_en and test_mode, and routed 3,186 nets again in two detailed passes (380,165 and 328,019 violations); sign-off OPEN with 143,114 router-rule violations, a DRC sample of 13,454, 1,030 lvs shorts and 330 slew misses at SS; a swap round after it (7,908 cells to SLVT, in a copy) gave -708.5 ps on its extraction and was stopped before its finish; worse than E10 in setup, routing and DRC, so E10's flow stays the match's
    * - T5
-     - COMMIT
+     - 5bfec67
      - top
      - finish, on the current RTL, on stretched abstracts
      - -158.7 (finish, on abstracts)
