@@ -20,10 +20,12 @@ endef
 # Sign-off configurations of ECOs, which are built by the top's ECO target
 ECO_CONFIGS := $(filter-out %.limits.toml signoff/jam_slice.toml signoff/jam_match.toml signoff/jam_top.toml,$(wildcard signoff/*.toml))
 
-# Settings of the top's run of record (P12, T1), so that the rebuild repeats it: 8 threads, and
-# detailed routing in seven passes although global routing leaves overflow, for a database that is
-# known to stay dirty (jam_top:routing in signoff/pending). Each can be given on the command line.
-TOP_RECORD_FLAGS ?= TOP_THREADS=8 TOP_CPUS=0-7 TOP_ALLOW_OVERFLOW=1 TOP_DROUTE_ITERATIONS=6
+# Settings of the top's latest run (T5): 8 threads, and detailed routing in four passes although
+# global routing leaves overflow, for a database that is known to stay dirty (jam_top:routing in
+# signoff/pending). Each can be given on the command line. The rebuild reads the partitions' final
+# views from the start, where T5 was routed on abstracts of their global-routed databases and took
+# the final views only in its ECO.
+TOP_RECORD_FLAGS ?= TOP_THREADS=8 TOP_CPUS=0-7 TOP_ALLOW_OVERFLOW=1 TOP_DROUTE_ITERATIONS=3
 
 # Every level from its sources to GDS, the sign-off command on each level, partitions first,
 # then on each ECO, then the own checks. Every step runs, and the summary fails if any of them failed.
