@@ -114,23 +114,30 @@ What is open (each item with its figure stands in `signoff/pending`):
   10,341 overflow on the current RTL, most of it over and below the SRAM pairs, which the action
   outputs and the northern header DWs behind them must cross, and in the middle columns. Two
   detailed passes leave 307,655 violations, from which the router does not converge. Its run E7
-  (built again as E9 and E10 with equal figures) signs off OPEN with setup -695.5 ps, hold -178.8 ps at FF, 141,443 router-rule violations, a DRC
-  sample of 13,112 and 1,078 lvs shorts, no open net (Back end of the match). These are worse than
-  the figures of the RTL before the mends (E5: -596.7 ps, -171.4 ps, 136,571, 10,945), a miss of
-  its own (`match-after-mends`). The worst path has -221.6 ps on E10's global routes and loses
-  the rest on three of its nets, which detailed routing lengthened and whose slew no stage after
-  routing repairs (Back end of the match, Where the worst path loses its time).
-- No top of the current RTL has been signed off (`top-current-rtl`). The top that would be handed
-  over today is T1e5 (recorded at 8d9f901), of the RTL before the match's mends and the move of the
-  `lock` pin, so it does not hold them, and the hand-off's clock table by partition instance and
-  sink group (`make -f flow/top.mk top-handoff`) has not run on any top. T3, made from the current
-  RTL on abstracts of the partitions' global-routed databases, was routed and finished, but five
-  of its nets cross the match in a margin that those abstracts left open and the final match
-  uses, so it cannot be signed off with the final views (Top-level clock trunk and routing, The
-  top on the current RTL). The slice's rebuilds by the committed flow
-  (S25 to S27) route to no marker, but none reached its views before its machine was replaced or
-  the session ended (`slice-rebuild`), so the slice's PASS stands on S22, made on an earlier
-  machine.
+  (built again as E9, E10 and E12 with equal figures) signs off OPEN with setup -695.5 ps, hold
+  -178.8 ps at FF, 141,443 router-rule violations, a DRC sample of 13,112 and 1,078 lvs shorts, no
+  open net (Back end of the match). These are worse than the figures of the RTL before the mends
+  (E5: -596.7 ps, -171.4 ps, 136,571, 10,945), a miss of its own (`match-after-mends`). The worst
+  path has -221.6 ps on the global routes and loses the rest on three nets that detailed routing
+  lengthened. A repair of the nets over the slew limit and of hold below -130 ps after routing,
+  routed again in two detailed passes (E11), signed off with hold -94.9 ps at SS and -145.4 ps at
+  FF and 330 slew misses, but setup -744.0 ps, 143,114 router-rule violations and a DRC sample of
+  13,454, since its repeaters are LVT and the router's passes added violations; it is not the match
+  of record, and its rounds stay in the match's back-end settings, run only when make is given
+  `ECO_SKIP_REPAIR=0 ECO_SKIP_DROUTE=0 ECO_DROUTE_END_ITER=1` (commit 58cf810) (Back end of the
+  match, Repair after detailed routing (E11)).
+- No top of the current RTL has been signed off (`top-current-rtl`). T5, the top of the current
+  RTL, was routed in four detailed passes on abstracts of the partitions' global-routed databases
+  stretched to their dies, finished, and swapped in its ECO on the final views of S28's slice and
+  E12's match, with setup -145.8 ps, hold -24.4 ps at SS and -134.0 ps at FF by the ECO's own
+  timing; its hold repair after the tree stopped at 1,757 buffers (Top-level clock trunk and routing,
+  The top on both stretched abstracts (T5)). The last top with a full sign-off run, T1e5 (recorded
+  at 8d9f901), is of the RTL before the match's mends and the move of the `lock` pin, so it does
+  not hold them.
+- The slice's rebuild by the committed flow from a clean checkout (S28) reached final views and a
+  sign-off run for the first time, which fails on slack and record: output setup -39.9 ps, setup
+  -14.1 ps on one endpoint and hold -7.7 ps at SS, where S22, from an older placement on an earlier
+  machine, met them (`jam_slice:slack`, `jam_slice:record`). The slice's PASS stands on S22.
 - Inside each slice the own clock table finds the flops and SRAMs 82.3 ps apart at FF against
   80 ps (flops alone 73.3 ps, the SRAMs about 9 ps earlier, S22), a target that `signoff` does not
   measure. The top was built with S5's views and has not been built again with
