@@ -7,13 +7,15 @@ corrected, rewritten and sent with a new CRC and new FEC check bytes. Every othe
 unchanged. The design has four identical lane-group slices (`jam_slice`), one match partition
 (`jam_match`) and the top (`jam_top`), which holds the combine logic in the channels between them.
 
-![Routed top level: slices 0 and 1, the match partition, slices 2 and 3 (mirrored), west to east](doc/images/top_routed.png)
+![Routed top level of the current RTL: slices 0 and 1, the match partition, slices 2 and 3 (mirrored), west to east](doc/images/top_t5.png)
 
-The picture is the routed top level (run P12), drawn by `scripts/layout_picture.py` from
-`build/jam_top/final.odb`, with the partitions as their outlines under the top's M6 and M7 wires. Only
-the slice has a clean routed layout (S22). The top and the match keep router violations. The placed top of run P3 in `doc/images/top_placed.png` was
-drawn by the same script from `build/jam_top/placed.odb`, with the folder of the partitions'
-abstracts as its LEF folder (`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`).
+The picture is the routed top level of the current RTL (run T5), drawn by `scripts/layout_picture.py`
+from `build/jam_top/eco/final.odb`, with the folders of the slice's (S28) and the match's (E12)
+hand-off views as its LEF folders, so that the partitions are their outlines under the top's wires
+(`scripts/layout_picture.py DATABASE LEF_FOLDER... OUTPUT.png`, the folders given as absolute
+paths). Only the slice has had a clean routed layout (S22, S28). The top and the match keep router
+violations. `doc/images/top_routed.png` is the routed top of run P12 and `doc/images/top_placed.png`
+the placed top of run P3, drawn by the same script.
 
 How each level reached its present state is told pass by pass in `runs/` (Passes), with a record
 of each run that decided something. The slice's run S22 gives SIGNOFF PASS with the committed
