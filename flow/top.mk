@@ -177,11 +177,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.py $(TOP_GDS_FILES)
 
 # Scripted ECO on the routed database, in a folder of its own
 # TOP_ECO_SWAP_ONLY=1 swaps threshold flavors in place, with no placement or routing.
-$(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/eco.sum
+$(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/eco.sum flow/top/relink.tcl
 	@mkdir -p $(TOP_BUILD)/eco
 	@echo "eco: jam_top, log in $(TOP_LOGS)/eco.log"
 	$(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/eco.log 2>&1
 	@grep "^eco" $(TOP_LOGS)/eco.log
+	$(if $(filter $(TOP_VIEWS),$(VIEWS_jam_slice) $(VIEWS_jam_match)),@echo "eco: the database keeps the top's abstracts",\
+	  $(TOP_OPENROAD) flow/top/relink.tcl > $(TOP_LOGS)/relink.log 2>&1 || { tail -5 $(TOP_LOGS)/relink.log; exit 1; })
+	@grep -h "^relink" $(TOP_LOGS)/relink.log 2>/dev/null || true
 
 $(TOP_BUILD)/eco/final.gds: $(TOP_BUILD)/eco/final.odb flow/top/gds.py $(TOP_GDS_FILES)
 	taskset -c $(TOP_CPUS) $(TOP_PYTHON) flow/top/gds.py --def $(TOP_BUILD)/eco/final.def --top jam_top $(TOP_GDS_ARGS) \

@@ -36,7 +36,7 @@ on the partitions' final views had not run when this was written. The block is n
 ## Targets and measured results
 
 Figures come from the runs in the run table (Runs), whose ids are given in brackets. Those of S22,
-S14f, S5, E3, E5, E6, E7, P12, T1, T1f, T1g and T1e5 are from `signoff run` on the final databases, with extracted parasitics. Timing is
+S28, S14f, S5, E3, E5, E6, E7, E11, E12, P12, T1, T1f, T1g, T1e5 and T5 are from `signoff run` on the final databases, with extracted parasitics. Timing is
 at the slow corner (SS) with 5% derate and 30 ps uncertainty unless a corner is named. The SRAMs
 have typical views only, and the top's tree figures are the flow's estimates from the partitions'
 views.
@@ -45,13 +45,13 @@ Each bracket names the run and the commit that recorded its figures in the run t
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb]; match -695.5 ps on congested routes [E7 b8571a8], against -596.7 ps on the RTL before the mends [E5 8232089]; top, on the RTL before the mends, -130.6 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T1 9b82ab3] (-170.6 ps before [P12 93ab147]) | open |
-| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb]; match -145.2 ps (SS), -178.8 ps (FF) [E7 b8571a8]; top, on the RTL before the mends, -18.7 ps (SS), -56.2 ps (FF) [T1 9b82ab3], -93.4 ps (FF) with S14e's views in place of S5's [T1 13d900e], -114.7 ps (FF) with E5's [T1e5 8d9f901] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb], and -39.9 ps on outputs and -14.1 ps inside in its rebuild by the committed flow [S28 RECORD]; match -695.5 ps on congested routes [E7 b8571a8, E12 RECORD], -744.0 ps after a repair after routing that is not kept [E11 c0e8fd4], against -596.7 ps on the RTL before the mends [E5 8232089]; top of the current RTL -145.8 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T5 RECORD]; on the RTL before the mends -130.6 ps [T1 9b82ab3] | open |
+| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb], -7.7 ps (SS) and -6.6 ps (FF) in its rebuild [S28 RECORD]; match -145.2 ps (SS), -178.8 ps (FF) [E7 b8571a8, E12 RECORD], -94.9 ps (SS) and -145.4 ps (FF) after the repair that is not kept [E11 c0e8fd4]; top of the current RTL -24.4 ps (SS), -134.0 ps (FF) from slice 1 into the match [T5 RECORD]; on the RTL before the mends -18.7 ps (SS), -114.7 ps (FF) [T1 9b82ab3, T1e5 8d9f901] | open |
 | Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.4 ps (FF) [S22 9ca9acb] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +148.1 ps, hold -103.1 ps (SS) and -170.8 ps (FF) inside the match, since shift times the functional paths too [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met |
-| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 713.7 ps at SS, in the match, the slices' at most 568.5 ps, the top's own 630.8 ps, by the own clock table on sign-off parasitics [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; 670.6 ps by the top's finish on the slices' views [P12 93ab147] (590.4 ps in P11) | open |
-| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb], 69.1 ps at SS and 82.3 ps at FF with its SRAMs (flops alone 73.3 ps) by the own clock table [S22 9ca9acb]; match 242.1 ps on congested routes by the own clock table [E5 8232089], 221.8 ps by `signoff`'s clock figure and port skew 160.2 ps [E7 b8571a8] | open |
-| Skew across the hierarchy | 100 ps | 242.1 ps at SS, 261.1 ps at FF by the own clock table [S22 9ca9acb, E5 8232089, T1e5 8d9f901]; partition pins within 33 ps of each other after the top's tree, `signoff`'s clock checks passing at the top [P12 93ab147] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 701.4 ps at SS, in the match, slice 2's 596.2 ps, the top's own 599.4 ps, by the hand-off clock table on the sign-off runs' parasitics [S28 RECORD, E12 RECORD, T5 RECORD]; on the RTL before the mends 713.7 ps [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
+| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb]; by the hand-off clock table, each slice 91.1 to 91.2 ps at SS and 86.8 ps at FF with its SRAMs (flops alone 82.3 to 82.7 ps) and the match 215.0 ps at SS and 222.0 ps at FF [S28 RECORD, E12 RECORD, T5 RECORD]; match 221.8 ps by `signoff`'s clock figure and port skew 160.2 ps [E7 b8571a8, E12 RECORD] | open |
+| Skew across the hierarchy | 100 ps | 248.8 ps at SS, 266.0 ps at FF by the hand-off clock table [S28 RECORD, E12 RECORD, T5 RECORD]; 242.1 ps at SS on the RTL before the mends [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
 | Hold buffers | 8% a partition, 10% the block | slice 5.20% with hold met at SS and FF [S22 9ca9acb]; match at least 4.16%, a lower bound, since E7's hold misses by 178.8 ps at FF on 3,367 endpoints with no repair after routing [E7 b8571a8], and 6.71% after a hold repair alone on E6's routed database that left -168.0 ps at FF [E6 03769dc]; block at least 4.97%, with the top's hold also unrepaired (-114.7 ps at FF) [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met in the slice, open in the match and the block |
 | SLVT cells per level | 35% | slice 0.5% [S22 9ca9acb]; match 7.4% [E7 b8571a8]; top 4.7% [T1 9b82ab3] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.66% [E7 b8571a8]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E5's own runs [T1e5 8d9f901] and with S22's and E3's [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
@@ -131,33 +131,30 @@ What is open (each item with its figure stands in `signoff/pending`):
 - No top of the current RTL has been signed off (`top-current-rtl`). T5, the top of the current
   RTL, was routed in four detailed passes on abstracts of the partitions' global-routed databases
   stretched to their dies, finished, and swapped in its ECO on the final views of S28's slice and
-  E12's match, with setup -145.8 ps, hold -24.4 ps at SS and -134.0 ps at FF by the ECO's own
-  timing; its hold repair after the tree stopped at 1,757 buffers (Top-level clock trunk and routing,
-  The top on both stretched abstracts (T5)). The last top with a full sign-off run, T1e5 (recorded
-  at 8d9f901), is of the RTL before the match's mends and the move of the `lock` pin, so it does
-  not hold them.
+  E12's match; its database is then read again with those views' abstracts. Its sign-off of every
+  check but `lvs` and `record` finds setup -145.8 ps on the FEC decoder's crossings of the match
+  (each of its stages must cross the 240 um match in one cycle), hold -24.4 ps at SS and -134.0 ps
+  at FF from slice 1 into the match, whose port registers the final views clock later than the
+  abstracts that the top's tree was balanced against (its hold repair after the tree stopped at
+  1,757 buffers), 446 slew misses at SS, 12,456 router-rule violations and a DRC sample of 11,644,
+  most in the east match channel (Top-level clock trunk and routing, T5's ECO and sign-off on the
+  final views). The hand-off clock table by partition instance and sink group (`make -f
+  flow/top.mk top-handoff`) was made on T5's sign-off runs and holds every instance with its flop
+  and SRAM groups, at SS and FF; its figures are in the targets table. The last top with a full
+  sign-off run, T1e5 (recorded at 8d9f901), is of the RTL before the match's mends and the move of
+  the `lock` pin, so it does not hold them. The top's static drop was 4.16% against 2.25% on T1f,
+  and trials of the M8 straps on T1's database brought it to 2.46% and 2.89% at best, with full via
+  stacks that would block the top's M6 tracks, so the grid was not changed (T1 grid trials).
 - The slice's rebuild by the committed flow from a clean checkout (S28) reached final views and a
   sign-off run for the first time, which fails on slack and record: output setup -39.9 ps, setup
   -14.1 ps on one endpoint and hold -7.7 ps at SS, where S22, from an older placement on an earlier
   machine, met them (`jam_slice:slack`, `jam_slice:record`). The slice's PASS stands on S22.
-- Inside each slice the own clock table finds the flops and SRAMs 82.3 ps apart at FF against
-  80 ps (flops alone 73.3 ps, the SRAMs about 9 ps earlier, S22), a target that `signoff` does not
-  measure. The top was built with S5's views and has not been built again with
-  the signed-off slice's, with which it was only streamed again and checked (T1g).
-- The top misses setup by 131 ps on the FEC decoder's crossings of the match after its ECO's
-  threshold swaps (T1, 171 ps in P12): each of its stages must cross the 240 um match in the cycle
-  of its logic, since that logic stands in one match channel, and every cell of the worst path is
-  SLVT. Hold misses by 93 ps at FF between slice 2 and the match with S14f's and S22's views (T1f, T1g; 56 ps with
-  S5's, whose flops were clocked later) and by 115 ps between slice 1 and the match with E5's
-  (T1e5), 496 pins miss the slew limit, and its static drop is 4.16% against 2.25% (T1f). Trials of
-  the M8 straps on T1's database brought the drop to 2.46% and 2.89% at best, with full via stacks
-  that would block the top's M6 tracks, so the grid was not changed (T1 grid trials). Global routing leaves 1,020 overflow and
-  detailed routing 12,541 markers, most in the east match channel at 79% (P11 left 2,806).
 - The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
-  with signoff 1.6d on T1f, where it took the whole run down with it, and alone on T1e5, killed at 48.9 GB). The own check `top_trace` traces the top's wiring in its GDS instead and
-  finds 0 opens and 122 shorts on P12, among the router's markers. `signoff`'s `port_buffers` item
-  reads each slice as its Liberty view and cannot see the buffer at each slice pin. The own check
-  `port_buffers` stands in.
+  with signoff 1.6d on T1f, where it took the whole run down with it, and alone on T1e5, killed at
+  48.9 GB; not tried on T5, for lack of time). The own check `top_trace` traces the top's wiring in
+  its GDS instead and finds 0 opens and 122 shorts on P12, among the router's markers; it was not
+  run on T5. `signoff`'s `port_buffers` item reads each slice as its Liberty view and cannot see the
+  buffer at each slice pin. The own check `port_buffers` stands in.
 - The hold-buffer shares of the match (4.16% in E7) and the block (4.97%) are lower bounds, because
   neither E5, E7 nor T1e5 has had its hold repaired after routing (`hold-buffers`). A hold repair
   alone on E6's routed database, not routed again, took the match to 6.71% and left its worst
