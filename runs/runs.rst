@@ -1125,7 +1125,7 @@ this table.
      - 12,459.4
      - export of ea45dc2, 8 threads on cores 0 to 6; every stage through detailed routing equal to E10's; the ECO repaired the 535 nets over the slew or capacitance limit and the hold below -130 ps, buffered scan_en and test_mode, and routed 3,186 nets again in two detailed passes (380,165 and 328,019 violations); sign-off OPEN with 143,114 router-rule violations, a DRC sample of 13,454, 1,030 lvs shorts and 330 slew misses at SS; a swap round after it (7,908 cells to SLVT, in a copy) gave -708.5 ps on its extraction and was stopped before its finish; worse than E10 in setup, routing and DRC, so E10's flow stays the match's
    * - T5
-     - RECORD
+     - 5deb6ab
      - top
      - ECO on the final views and sign-off, on the current RTL
      - -145.8 (signoff)
@@ -1136,7 +1136,7 @@ this table.
      -
      - export of ea45dc2 with 4e64cf5's abstract rule, 8 threads on cores 0 to 14 at nice 5; abstracts of S28's and E11's global-routed databases, both stretched to their dies; hold repair after the tree stopped at 1,757 buffers (RSZ-0060); four detailed passes in 107 min (12,473 markers); on the abstracts, setup -158.7 ps and hold -2.9 ps (SS) and -44.8 ps (FF) at the finish; the ECO on S28's and E12's views swapped 572 cells to SLVT and 181 to RVT; sign-off of every check but lvs and record: 12,456 router-rule violations, DRC sample 11,644, 446 slew misses at SS
    * - S28
-     - RECORD
+     - 5deb6ab
      - slice
      - GDS, views and sign-off, rebuilt from a clean export
      - -39.9 (signoff, output); -14.1 inside
@@ -1147,7 +1147,7 @@ this table.
      - 7,826.8
      - export of ea45dc2 (ECO routes stopped after 21 passes), 8 threads on cores 7 to 14; every stage through the ECO's second round equal to S25's to S27's; the third round's route stopped at 5 markers after 21 passes, the fifth routed them to none; ECO 3 h 20 min; SIGNOFF FAIL with slack and record failing (26 passed), no router-rule violation, lvs clean, no slew miss; wire length 457,310 um
    * - E12
-     - RECORD
+     - 5deb6ab
      - match
      - GDS, views and sign-off, E11's routed database through the default ECO
      - -695.5 (signoff)

@@ -45,13 +45,13 @@ Each bracket names the run and the commit that recorded its figures in the run t
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb], and -39.9 ps on outputs and -14.1 ps inside in its rebuild by the committed flow [S28 RECORD]; match -695.5 ps on congested routes [E7 b8571a8, E12 RECORD], -744.0 ps after a repair after routing that is not kept [E11 c0e8fd4], against -596.7 ps on the RTL before the mends [E5 8232089]; top of the current RTL -145.8 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T5 RECORD]; on the RTL before the mends -130.6 ps [T1 9b82ab3] | open |
-| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb], -7.7 ps (SS) and -6.6 ps (FF) in its rebuild [S28 RECORD]; match -145.2 ps (SS), -178.8 ps (FF) [E7 b8571a8, E12 RECORD], -94.9 ps (SS) and -145.4 ps (FF) after the repair that is not kept [E11 c0e8fd4]; top of the current RTL -24.4 ps (SS), -134.0 ps (FF) from slice 1 into the match [T5 RECORD]; on the RTL before the mends -18.7 ps (SS), -114.7 ps (FF) [T1 9b82ab3, T1e5 8d9f901] | open |
+| Setup at SS, 1.0 GHz | WNS 0 | slice +1.8 ps [S22 9ca9acb], and -39.9 ps on outputs and -14.1 ps inside in its rebuild by the committed flow [S28 5deb6ab]; match -695.5 ps on congested routes [E7 b8571a8, E12 5deb6ab], -744.0 ps after a repair after routing that is not kept [E11 c0e8fd4], against -596.7 ps on the RTL before the mends [E5 8232089]; top of the current RTL -145.8 ps on the FEC decoder's crossings of the match after the ECO's threshold swaps [T5 5deb6ab]; on the RTL before the mends -130.6 ps [T1 9b82ab3] | open |
+| Hold at SS and FF | 0 | slice +16.3 ps (SS), +2.4 ps (FF) [S22 9ca9acb], -7.7 ps (SS) and -6.6 ps (FF) in its rebuild [S28 5deb6ab]; match -145.2 ps (SS), -178.8 ps (FF) [E7 b8571a8, E12 5deb6ab], -94.9 ps (SS) and -145.4 ps (FF) after the repair that is not kept [E11 c0e8fd4]; top of the current RTL -24.4 ps (SS), -134.0 ps (FF) from slice 1 into the match [T5 5deb6ab]; on the RTL before the mends -18.7 ps (SS), -114.7 ps (FF) [T1 9b82ab3, T1e5 8d9f901] | open |
 | Setup and hold in scan shift, 100 MHz | WNS 0 | slice hold +2.4 ps (FF) [S22 9ca9acb] (-108.4 ps on `scan_en` in S5); top hold -34.3 ps (SS) from `scan_in[43]` and -56.2 ps (FF) [T1 9b82ab3], its `scan_en` timed and met (+13.9 ps at FF) [T1 0cd8d88]; whole block by flat timing, setup +148.1 ps, hold -103.1 ps (SS) and -170.8 ps (FF) inside the match, since shift times the functional paths too [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
 | Scan chains | every chain shifts, as in its chain file | 44 chains, 48,773 flops, whole block [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met |
-| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 701.4 ps at SS, in the match, slice 2's 596.2 ps, the top's own 599.4 ps, by the hand-off clock table on the sign-off runs' parasitics [S28 RECORD, E12 RECORD, T5 RECORD]; on the RTL before the mends 713.7 ps [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
-| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb]; by the hand-off clock table, each slice 91.1 to 91.2 ps at SS and 86.8 ps at FF with its SRAMs (flops alone 82.3 to 82.7 ps) and the match 215.0 ps at SS and 222.0 ps at FF [S28 RECORD, E12 RECORD, T5 RECORD]; match 221.8 ps by `signoff`'s clock figure and port skew 160.2 ps [E7 b8571a8, E12 RECORD] | open |
-| Skew across the hierarchy | 100 ps | 248.8 ps at SS, 266.0 ps at FF by the hand-off clock table [S28 RECORD, E12 RECORD, T5 RECORD]; 242.1 ps at SS on the RTL before the mends [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
+| Insertion delay, top port to any flop or SRAM | 595 ps | latest register 701.4 ps at SS, in the match, slice 2's 596.2 ps, the top's own 599.4 ps, by the hand-off clock table on the sign-off runs' parasitics [S28 5deb6ab, E12 5deb6ab, T5 5deb6ab]; on the RTL before the mends 713.7 ps [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
+| Skew within a partition | 80 ps | slice 73.5 ps by `signoff`'s clock figure and port skew 38.3 ps at SS [S22 9ca9acb]; by the hand-off clock table, each slice 91.1 to 91.2 ps at SS and 86.8 ps at FF with its SRAMs (flops alone 82.3 to 82.7 ps) and the match 215.0 ps at SS and 222.0 ps at FF [S28 5deb6ab, E12 5deb6ab, T5 5deb6ab]; match 221.8 ps by `signoff`'s clock figure and port skew 160.2 ps [E7 b8571a8, E12 5deb6ab] | open |
+| Skew across the hierarchy | 100 ps | 248.8 ps at SS, 266.0 ps at FF by the hand-off clock table [S28 5deb6ab, E12 5deb6ab, T5 5deb6ab]; 242.1 ps at SS on the RTL before the mends [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | open |
 | Hold buffers | 8% a partition, 10% the block | slice 5.20% with hold met at SS and FF [S22 9ca9acb]; match at least 4.16%, a lower bound, since E7's hold misses by 178.8 ps at FF on 3,367 endpoints with no repair after routing [E7 b8571a8], and 6.71% after a hold repair alone on E6's routed database that left -168.0 ps at FF [E6 03769dc]; block at least 4.97%, with the top's hold also unrepaired (-114.7 ps at FF) [S22 9ca9acb, E5 8232089, T1e5 8d9f901] | met in the slice, open in the match and the block |
 | SLVT cells per level | 35% | slice 0.5% [S22 9ca9acb]; match 7.4% [E7 b8571a8]; top 4.7% [T1 9b82ab3] | met |
 | Static IR drop | 3% in all, partition share 0.75% | slice 0.53% [S22 9ca9acb]; match 0.66% [E7 b8571a8]; top 4.16% (VDD) and 3.70% (VSS) against its 2.25%, fed at the bumps' pads, with S22's and E5's own runs [T1e5 8d9f901] and with S22's and E3's [T1g f48f344] and with S14f's [T1f 2406ebb] (4.31% and 3.84% with S5's [P12 93ab147]) | open |
