@@ -15,7 +15,11 @@ proc obstruction_layers {file} {
   if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $text -> body]} {
     error "relink: no obstruction in $file"
   }
-  return [lsort -unique [regexp -all -inline -line {^\s*LAYER\s+(\S+)} $body]]
+  set layers {}
+  foreach {match layer} [regexp -all -inline -line {^\s*LAYER\s+(\S+)} $body] {
+    lappend layers $layer
+  }
+  return [lsort -unique $layers]
 }
 
 foreach partition {jam_slice jam_match} {
@@ -24,11 +28,8 @@ foreach partition {jam_slice jam_match} {
   if {[file normalize $final] eq [file normalize $routed]} {
     error "relink: $partition has no hand-off abstract apart from the one the top was routed on"
   }
-  set routed_layers {}
-  foreach {match layer} [obstruction_layers $routed] {
-    lappend routed_layers $layer
-  }
-  foreach {match layer} [obstruction_layers $final] {
+  set routed_layers [obstruction_layers $routed]
+  foreach layer [obstruction_layers $final] {
     if {$layer ni $routed_layers} {
       error "relink: $final obstructs $layer, which the abstract that the top was routed on leaves open"
     }
