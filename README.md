@@ -20,18 +20,19 @@ the placed top of run P3, drawn by the same script.
 How each level reached its present state is told pass by pass in `runs/` (Passes), with a record
 of each run that decided something. The slice's run S22 gives SIGNOFF PASS with the committed
 configuration, on a database made on an earlier machine. Its rebuilds by the committed flow repeat
-each other through detailed routing, to no marker: S25 and S26 were lost with their machines in the
-ECO, S27's ECO lost its third round to the kernel's out-of-memory kill and was still routing that
-round when its session ended, and S28, whose ECO routes now stop after 21 passes, was in the ECO's
-fifth round when this was written, with setup -40.6 ps on its extraction. The match of the current
-RTL (E7, built again as E9 and E10 with equal figures, and as E12, whose ECO repeated E10's figures)
-signs off OPEN and cannot be routed in its frozen outline; a repair of its slew and hold after routing (E11) improved hold and slew but
-left setup, router-rule violations and the DRC sample worse, so it is not the match of record. The
-last finished top with a sign-off run is T1e5 (recorded at 8d9f901), made from the RTL before the
-match's mends and the move of the `lock` pin (commits 374d788, ba859e8 and 3cd6047), with E5's
-match and S22's slice, so it does not hold those mends. The top of the current RTL (T5) has been
-routed and finished on abstracts of the partitions stretched to their dies, and its ECO and sign-off
-on the partitions' final views had not run when this was written. The block is not signed off.
+each other through detailed routing, to no marker; S25 and S26 were lost with their machines in the
+ECO, S27's ECO lost its third round to the kernel's out-of-memory kill and was still routing when
+its session ended, and S28, whose ECO routes stop after 21 passes, reached final views and a
+sign-off run that fails on slack (-39.9 ps) and record. The match of the current RTL (E7, built
+again as E9, E10 and E12 with equal figures) signs off OPEN and cannot be routed in its frozen
+outline; a repair of its slew and hold after routing (E11) improved hold and slew but left setup,
+router-rule violations and the DRC sample worse, so it is not the match of record. The top of the
+current RTL (T5) was routed on abstracts of the partitions stretched to their dies, swapped in its
+ECO on S28's and E12's final views, and run through every sign-off check but `lvs` and `record`; it
+misses setup, hold, routing, DRC, slew and drop. Its hand-off views and clock table were made. The
+last top with a full sign-off run, T1e5 (recorded at 8d9f901), is of the RTL before the match's
+mends and the move of the `lock` pin (commits 374d788, ba859e8 and 3cd6047), so it does not hold
+them. The block is not signed off.
 
 ## Targets and measured results
 
@@ -152,8 +153,8 @@ What is open (each item with its figure stands in `signoff/pending`):
 - The top's `lvs` cannot run in this machine's 47 GB (`jam_top:lvs`, a "tool:" row, tried again
   with signoff 1.6d on T1f, where it took the whole run down with it, and alone on T1e5, killed at
   48.9 GB; not tried on T5, for lack of time). The own check `top_trace` traces the top's wiring in
-  its GDS instead and finds 0 opens and 122 shorts on P12, among the router's markers; it was not
-  run on T5. `signoff`'s `port_buffers` item reads each slice as its Liberty view and cannot see the
+  its GDS instead and finds 0 opens, 83 shorts joining 2,183 nets (VDD and VSS among them) and one
+  M4 shape 11 nm inside slice 2's edge on T5, among the router's markers (`top-trace`). `signoff`'s `port_buffers` item reads each slice as its Liberty view and cannot see the
   buffer at each slice pin. The own check `port_buffers` stands in.
 - The hold-buffer shares of the match (4.16% in E7) and the block (4.97%) are lower bounds, because
   neither E5, E7 nor T1e5 has had its hold repaired after routing (`hold-buffers`). A hold repair
