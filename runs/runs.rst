@@ -1134,7 +1134,7 @@ this table.
      - 632
      - 12,473
      -
-     - export of ea45dc2 with 4e64cf5's abstract rule, 8 threads on cores 0 to 14 at nice 5; abstracts of S28's and E11's global-routed databases, both stretched to their dies; hold repair after the tree stopped at 1,757 buffers (RSZ-0060); four detailed passes in 107 min (12,473 markers); on the abstracts, setup -158.7 ps and hold -2.9 ps (SS) and -44.8 ps (FF) at the finish; the ECO on S28's and E12's views swapped 572 cells to SLVT and 181 to RVT; sign-off of every check but lvs and record: 12,456 router-rule violations, DRC sample 11,644, 446 slew misses at SS
+     - export of ea45dc2 with 4e64cf5's abstract rule, 8 threads on cores 0 to 14 at nice 5; abstracts of S28's and E11's global-routed databases, both stretched to their dies; hold repair after the tree stopped at 1,757 buffers (RSZ-0060); four detailed passes in 107 min (12,473 markers); on the abstracts, setup -158.7 ps and hold -2.9 ps (SS) and -44.8 ps (FF) at the finish; the ECO on S28's and E12's views swapped 572 cells to SLVT and 181 to RVT; sign-off of every check but lvs and record, after the relink with the hand-off abstracts: SIGNOFF PARTIAL (22 passed), 12,456 router-rule violations, DRC sample 11,644, 446 slew misses at SS, static drop 4.16%; hand-off views and clock table made (latest register 701.4 ps, block skew 248.8 ps at SS)
    * - S28
      - 5deb6ab
      - slice

@@ -139,7 +139,7 @@ What is open (each item with its figure stands in `signoff/pending`):
   abstracts that the top's tree was balanced against (its hold repair after the tree stopped at
   1,757 buffers), 446 slew misses at SS, 12,456 router-rule violations and a DRC sample of 11,644,
   most in the east match channel (Top-level clock trunk and routing, T5's ECO and sign-off on the
-  final views). The hand-off clock table by partition instance and sink group (`make -f
+  final views), and it ends `SIGNOFF PARTIAL jam_top` with 22 checks passed. The hand-off clock table by partition instance and sink group (`make -f
   flow/top.mk top-handoff`) was made on T5's sign-off runs and holds every instance with its flop
   and SRAM groups, at SS and FF; its figures are in the targets table. The last top with a full
   sign-off run, T1e5 (recorded at 8d9f901), is of the RTL before the match's mends and the move of
